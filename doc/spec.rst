@@ -1,0 +1,828 @@
+.. ============================================================================
+.. spec.rst  Ilheus-KMAP specification
+.. ============================================================================
+
+=========================
+Ilheus-KMAP Specification
+=========================
+
+1  Design overview
+==================
+
+Ilheus-KMAP builds the kernel map of a 3x3x3 sparse convolution for the lidar
+perception accelerator. Each input voxel is expanded into up to 27 shifted keys.
+Each key is hashed to one of eight banks, looked up there and, when it is not yet
+in the table, inserted and given the next dense output slot. Every key leaves the
+block as a kernel-map pair (input index, output slot, offset), and every new key
+also leaves on the coordinate stream with its slot. The sparse-convolution engine
+next to the block consumes both streams.
+
+The block is implemented in ASAP7 at 800 MHz with OpenROAD-flow-scripts as two
+levels. The top ``kmap`` holds the offset expansion, hashing, the bank crossbar,
+the slot allocator, the output streams and the register ring. The partition
+``kmap_bank`` holds one hash bank with four SRAMs. It is hardened once and placed
+eight times, as ``u_bank0`` to ``u_bank7``.
+
+What is visible at the ports and registers, with the outcome of every case where
+requests meet, is given in the Ilheus-KMAP Interface. This document gives the
+structure, sizes, floorplan, clocking and budgets behind it.
+
+The targets of the block are listed below.
+
+====================================  ==============================================================
+Item                                  Target
+====================================  ==============================================================
+Core clock ``clk``                    800 MHz (1.25 ns) at SS, 0.63 V, 100 C, with 5% OCV
+Clock uncertainty                     30 ps setup, 8 ps hold at SS and FF
+Ring clock ``ring_clk``               50 MHz, asynchronous to ``clk``
+Modes                                 ``func``, and ``shift`` with both clocks at 100 MHz
+Peak rate                             one voxel per 4 cycles (200 M voxels/s)
+Sustained rate                        one voxel per 5 cycles or better on the workload (160 M voxels/s)
+First-probe latency                   at most 16 cycles, input port to output port
+Instances                             about 22,000 per partition, about 16,000 of the top's own
+SLVT share                            at most 32% of the instances at each level
+Partition starting utilization        53%
+Plain channels between partitions     at most 12 um
+Static IR drop                        2% per rail, 0.5% in the partition and 1.5% at the top
+Pre-route RC                          per-layer R and C within 5% of extraction on the routed design
+Stage setup margins                   cover the 95th percentile of slack lost to sign-off, 1,000 worst endpoints
+====================================  ==============================================================
+
+2  Names and parameters
+=======================
+
+The names below are fixed because the sign-off limits and the flow use them.
+
+=========================================  ====================================================
+Item                                       Name
+=========================================  ====================================================
+Top level, module and sign-off set         ``kmap``
+Partition, module and sign-off set         ``kmap_bank``, instances ``u_bank0`` to ``u_bank7``
+Core clock port and SDC clock              ``clk``, 1.25 ns
+Ring clock port and SDC clock              ``ring_clk``, 20 ns, asynchronous to ``clk``
+Resets, active low                         ``rst_n`` (core domain), ``ring_rst_n`` (ring domain)
+Modes                                      ``func``, ``shift`` (``scan_en`` = 1, both clocks at 10 ns)
+Top port prefixes                          ``vox_``, ``pair_``, ``coord_``, ``ring_in_``, ``ring_out_``, ``scan_``
+Partition port prefixes                    ``req_``, ``res_``, ``slot_``, ``cfg_``, ``sts_``, ``scan_``
+SRAM macro                                 ``fakeram_256x64``, four per bank, 32 in all
+Bench figures                              ``sustained_cycles_per_voxel``, ``peak_cycles_per_voxel``,
+                                           ``first_probe_latency_cycles``
+=========================================  ====================================================
+
+The sizing parameters and constants are shown below. None is overridden at
+instantiation.
+
+====================  =========  ==============================================================
+Name                  Value      Meaning
+====================  =========  ==============================================================
+``INFLIGHT_ENTRIES``  16         in-flight entries per bank (12 to 24 accepted, section 5.7)
+``REQUEST_DEPTH``     8          bank request FIFO entries, and request credits per bank
+``RESULT_CREDITS``    8          entries of each lane result FIFO, and result credits per bank
+``COORD_CREDITS``     4          entries of each bank's coordinate FIFO, and coordinate credits
+``RETRY_DEPTH``       8          retry queue entries per bank
+``SCAN_CHAINS``       40         top scan chains (section 10)
+====================  =========  ==============================================================
+
+3  Units and pipeline
+=====================
+
+3.1  Top units
+--------------
+
+The top's own units are listed below with their place in the floorplan
+(section 6).
+
+===================  ==================================================  =====================
+Unit                 Function                                            Place
+===================  ==================================================  =====================
+``kmap_voxel_in``    input register and skid buffer, paced to one voxel  east spine, then one
+                     per 4 cycles, holding ``vox_ready`` low in reset,   transfer stage
+                     drain, apply and sweep
+``kmap_expand``      eight lane engines with mask and clipping           spine centre
+``kmap_hash``        one seeded non-linear mixer per lane                spine centre
+``kmap_xbar``        per-lane key FIFOs with a four-entry window, 8x8    spine centre
+                     crossbar with two matching rounds, request credits
+``kmap_slot_alloc``  slot counter loop, in-order slot returns to banks   spine centre
+``kmap_pair_out``    lane result FIFOs with result credits, two-entry    spine and north strip
+                     output stages
+``kmap_coord_out``   one coordinate FIFO per bank with credits,          spine centre and
+                     round-robin collector, two-entry output stage       north strip
+``kmap_ctrl``        drain detection, apply, sweep sequencing, reset     spine centre
+                     release
+``kmap_ring``        ring node (``ring_clk``)                            west strip
+``kmap_regs``        ring registers (``ring_clk``)                       west strip
+``kmap_cdc``         configuration transfer between the domains          west strip
+``kmap_counters``    event counters and their snapshot transfer          spine, west strip
+``kmap_sync``        two-flop synchronizer                               where used
+``kmap_reset_sync``  reset synchronizer with port gating flop            west strip
+``kmap_clock_gate``  ICG with test enable                                where used
+``kmap_sram``        ``fakeram_256x64`` wrapper                          in the banks
+===================  ==================================================  =====================
+
+Lane engine l takes the offsets o with (o + r) mod 8 = l in increasing order, one
+per cycle. The rotation r starts at 0 after reset and advances by 3 (27 mod 8) for
+every accepted voxel, so the lanes that carry four offsets change from voxel to
+voxel. A voxel occupies the lane engines for exactly 4 cycles, because a masked or
+clipped offset still uses its slot.
+
+3.2  Partition units
+--------------------
+
+The units of ``kmap_bank`` are listed below.
+
+====================  ==========================================================================
+Unit                  Function
+====================  ==========================================================================
+``kmap_bank_input``   request FIFO of 8 entries, freed entries returned as credits, dispatching
+                      either of the first two entries, whichever finds its home SRAM free
+``kmap_inflight``     ``INFLIGHT_ENTRIES`` entries holding key, input index, offset, start and
+                      current index, and state (probing, awaiting coordinate credit, awaiting
+                      slot, awaiting write, waiting on entry j, result ready)
+``kmap_probe``        one scheduler per SRAM (write first, then retry, then new request), read,
+                      compare with bypass, decision
+``kmap_retry``        8-entry queue of probes that continue at index + 1
+result select         finished entries hold their result, and the oldest leaves each cycle
+``kmap_sweep``        writes an invalid word to all 256 rows of the four SRAMs in parallel
+``kmap_sram`` x4      SRAM k holds the indices i with i mod 4 = k, at row i / 4
+====================  ==========================================================================
+
+3.3  Bank operation
+-------------------
+
+A table word is {12'b0, valid, epoch[3:0], key[29:0], slot[16:0]}. A word is live
+when valid is set and its epoch equals the applied epoch. Probing is linear from
+the home index (i, i + 1, i + 2 and so on, modulo 1,024), so consecutive probes of
+one key move to the next SRAM.
+
+A probe that reads a live word with its key is a hit and finishes with the word's
+slot. A probe that reads a word that is not live, at an index that no in-flight
+insert has claimed, decides an insert there. Any other probe continues at
+index + 1 through the retry queue. An insert is decided only while the bank holds
+a free coordinate credit, and the decision takes it. A probe that finds a free
+position without a credit waits in its entry and reads that index again when a
+credit returns. The refusal checks (section 9.3) are made with the insert decision,
+so a refused insert claims nothing. An accepted insert claims its index, waits for
+a result credit, leaves on the result port as a first insert, receives its slot in
+order, and is then written. A claimed index is never released, because a later
+probe may already have passed it.
+
+The hazard rules of the bank are these:
+
+- The same-key check and the entry allocation are made together at dispatch, so
+  two requests for one key can never both pass.
+- A second request for a key whose probe or insert is in flight takes its own
+  entry in the waiting state, holding its input index, offset and the owner's entry
+  number. The owner's hit or slot return wakes it with the owner's slot, and a
+  refusal of the owner refuses it too.
+- A probe of an index that an earlier insert has claimed but not yet written sees
+  the claim and continues.
+- An entry never retires in a cycle in which a check matches it.
+- A request is dispatched only while the retry queue has room for every probe in
+  flight that may still continue, so a continuing probe never finds it full.
+- Up to four probes can finish in one cycle. Finished entries hold their result,
+  and the oldest one leaves on the result port in each cycle that a credit allows.
+
+3.4  Latency
+------------
+
+The latency of an uncontended first-probe insert is shown below for the worst
+case, the last offset of a voxel (issued 3 cycles after the first) in a bank of a
+far column. Cycle n is the cycle in which the item sits in the register named.
+Empty FIFOs are bypassed. The latency is defined in the Ilheus-KMAP Interface,
+section 5.4, where the limit of 16 cycles is given. The planned 13 cycles leave 3
+cycles of margin against that limit.
+
+=======  ========================================================================
+Cycle    Stage
+=======  ========================================================================
+1        voxel input register (east spine)
+2        transfer to the spine centre
+3 to 6   offset add, mask, clip and hash into the lane FIFO, one offset per cycle
+7        arbitration and crossbar, request register
+8        bank input register and in-flight check, SRAM address
+9        SRAM read, compare with bypass, decision register driving the result port
+10       first-insert flags registered at the allocator
+11       slot allocation
+12       slot and result into the lane result FIFO under the column
+13       lane output stage under the pins, ``pair_valid`` high
+=======  ========================================================================
+
+4  Single-cycle loops
+=====================
+
+Three loops must close in one cycle, because a pipeline stage inside any of them
+would halve its rate or let two decisions miss each other. The register-to-register
+budget is 1,250 ps less 30 ps of setup uncertainty, about 15 ps of setup and 70 ps
+of clock-to-output for a lightly loaded ASAP7 flip-flop at SS, with 5% late derate
+on the rest, which leaves about 1.08 ns of logic and wire.
+
+4.1  Compare loop
+-----------------
+
+The bank's compare loop starts at the SRAM read data, compares valid, epoch and the
+30 key bits, and merges two bypasses: the decision made one cycle earlier on the
+same SRAM row, and any in-flight insert that has claimed this index. The decision
+(hit, insert here, continue) is registered and fed back to the next compare. The
+SRAM has only a typical view, so its arcs carry 10% derate. The budget is shown
+below.
+
+=================================================  ==========
+Item                                               ps
+=================================================  ==========
+Cycle                                              1,250
+Setup uncertainty                                  30
+Decision register setup                            15
+SRAM clock to output, 218 ps with 10% derate       240
+Left for route and logic, derated                  965
+Same before the 5% derate                          919
+Route from the SRAM pins into the channel          90
+Compare and bypass merge                           750
+Margin                                             79
+=================================================  ==========
+
+4.2  Dispatch loop
+------------------
+
+The dispatch loop compares the dispatched key with the keys of all in-flight
+entries and allocates an entry in the same cycle, with a bypass from the previous
+cycle's allocation. A claim decided in cycle d is seen by the compare bypass in
+cycle d + 1 and by the in-flight match from cycle d + 2. Of the 1.08 ns, the 16
+key compares take 0.5 ns and the free-entry selection with its bypass 0.4 ns,
+which leaves 0.18 ns for wires across the in-flight table.
+
+4.3  Slot counter loop
+----------------------
+
+The slot counter adds the popcount of eight first-insert flags to its 17-bit value
+in one cycle. The flags arrive registered at the allocator, and the flags of the
+far columns take their own stage before that register, so only the popcount, the
+add and the per-bank prefix sums lie in the loop. The popcount takes about
+0.25 ns, the 17-bit add about 0.45 ns, and the prefix sums run beside the add,
+which leaves about 0.38 ns of margin.
+
+5  Throughput and sizes
+=======================
+
+5.1  Rates
+----------
+
+The rates that set the sizes are shown below. A lane and a bank each carry one
+eighth of the keys on average.
+
+=============================  ====================  ==============  ====================
+Rate                           Voxels per cycle      Keys per cycle  Per lane and bank
+=============================  ====================  ==============  ====================
+Peak, one voxel per 4 cycles   0.25                  6.75            0.84
+Sustained, one per 5 cycles    0.20                  5.4             0.675
+=============================  ====================  ==============  ====================
+
+The peak rate is the input port's acceptance rate over a 16-voxel burst into an
+idle block. The lane engines add at most one key per lane per cycle, so the pacing
+of ``kmap_voxel_in`` gives exactly 4 cycles per voxel until a key FIFO fills. A
+long burst with random banks runs slower than that. The long-burst rate is the
+cycle model's rate for the workload's measured window fed a second time, so every
+key hits at 60% load. It is planned at 4.5 cycles per voxel or better and is
+reported by ``python3 model/kmap_cycle.py``. The sustained rate must be shown at
+4.5 cycles per voxel or better by the same command before the RTL is written, and
+is then measured by the testbench (section 13.3).
+
+5.2  Crossbar
+-------------
+
+At 0.675 requests per lane and cycle, a plain FIFO per lane saturates an 8x8
+crossbar at 0.618 under head-of-line blocking, and independent per-bank arbiters
+over two-entry windows reach only about 0.65. Both are below the sustained need. A
+bank that can only start its FIFO head, on that request's home SRAM, saturates on
+its own at about 0.85. The crossbar therefore takes a window of the first four
+entries of each lane's key FIFO and runs two matching rounds per cycle: each bank
+grants one requesting lane, each lane accepts one grant, and the unmatched lanes
+and banks try again. The bank dispatches either of its FIFO's first two entries.
+With these, the design review's throughput model gave about 4.3 cycles per voxel
+at 50% load with 3 of 27 keys new. The key FIFO holds 8 entries, deep enough that a
+16-voxel burst into an idle block does not fill it, which the cycle model reports
+as the largest occupancy.
+
+5.3  Credits and FIFO depths
+----------------------------
+
+Every FIFO between the levels is sized from its credit round trip, which includes
+one extra transfer stage each way for the far columns (banks 0, 1, 6 and 7). The
+loops are shown below.
+
+=======================  ==========================================================  ======  =========
+Credit                   Loop                                                        Cycles  Depth
+=======================  ==========================================================  ======  =========
+Request, per bank        grant and request register, bank input, dispatch frees the  5       8
+                         entry, ``req_credit`` register, column stage, counter
+Result, per bank         result port, flag register, allocation, lane FIFO, pop to   7       8
+                         output stage, ``res_credit`` register, column stage
+Coordinate, per bank     result port, flag register, allocation, coordinate FIFO,    7       4
+                         collector pop, ``slot_credit`` register, column stage
+=======================  ==========================================================  ======  =========
+
+Five request credits cover the loop at one request per cycle. The other three let
+the request FIFO hold requests whose home SRAM is busy, which dispatch from the
+first two entries needs. Eight result credits cover the 7-cycle loop at one result
+per cycle, so a lane's result FIFO never limits its bank. The coordinate stream
+carries one coordinate per cycle for all banks together, so the whole block needs
+about 7 credits in flight. Four per bank give 32, and one bank alone can still use
+4 in every 7 cycles. A bank decides an insert only while it holds a coordinate
+credit, so a tile start of all-new keys back-pressures the banks instead of
+overflowing a coordinate FIFO.
+
+The output stages hold two entries per lane and for the coordinate stream. Their
+load enables come straight from the ready pins, and a registered copy of each ready
+pops the FIFOs behind, which therefore see ready one cycle late. The second entry
+takes the item popped in the cycle in which ready fell, so the stream runs at one
+item per cycle without losing or repeating one.
+
+5.4  In-flight entries, retry queue and SRAMs
+---------------------------------------------
+
+An entry is held from dispatch until its result leaves and, for an insert, until
+its word is written. A hit holds it about 5 cycles and an insert about 14 (2.5
+probes, the credit wait, the slot round trip and the write). At the sustained rate
+with 3 of 27 keys new, a bank therefore holds about 0.675 x (0.89 x 5 + 0.11 x 14),
+which is about 4 entries on average. Sixteen entries leave room for waiters on
+keys in flight and for inserts held back by coordinate credits at a tile start.
+The setting is final only after the first synthesis (section 5.7). The cycle model
+reports the peak occupancy and the sustained rate at 12, 16 and 24 entries.
+
+Continuing probes come at about 0.675 x (0.89 x 0.5 + 0.11 x 1.5), which is about
+0.4 per bank and cycle, and each waits about one cycle, so 8 retry entries are
+ample. The cycle model reports the peak occupancy.
+
+At 50% load a hit takes about 1.5 probes and an insert about 2.5 probes and one
+write. A bank thus uses about 0.675 x (0.89 x 1.5 + 0.11 x 3.5), about 1.2 accesses
+per cycle, which is 29% of the four SRAMs' four. The cycle model reports the mean
+and largest accesses per SRAM on the workload.
+
+5.5  Workload and coordinate stream
+-----------------------------------
+
+The coordinate stream carries one new output per cycle, so at one voxel per 5
+cycles the workload must give fewer than 5 new outputs per voxel. The sustained
+rate is specified for workloads with at most 4.5 new outputs per voxel, which
+leaves 10% of the stream for bursts.
+
+The workload is one tile of a synthetic lidar frame, defined by the scan model
+below. The tile is chosen to represent the engine's tiles and is never tuned to
+pass the target.
+
+=======================  ===================================================================
+Parameter                Value
+=======================  ===================================================================
+Beams                    64, elevation +2.0 to -8.33 degrees in 32 even steps, then -8.83 to
+                         -24.33 degrees in 32 even steps
+Azimuth step             0.17 degrees over a full turn, 100 m range, 2 cm range noise
+Sensor height            1.73 m above a flat ground
+Scene                    street with facades at y = +7.0 m and y = -9.0 m, two cars, a pole
+Voxel size               0.1 m cubic, sensor at voxel (2048, 2048), ground at z = 3
+Tile extent              32 x 32 voxels in x and y, all 64 z levels
+Tile choice              most new outputs per voxel among the tiles that reach 60% load
+Order                    ascending packed coordinate {z, y, x}, input index 0, 1, 2 and on
+Measured window          from the voxel that brings the table to 40% load to the one that
+                         brings it to 60%
+=======================  ===================================================================
+
+The generator ``python3 model/workload.py --out tests/cases`` writes the workload
+and reports 3.17 new outputs per voxel in the measured window at a mean load of
+50.2%, and 4.49 over the whole tile. Over a whole frame the ratio is 5.75, because
+beyond a few metres the rings of a scanning lidar lie more than a voxel apart and
+each ring becomes a line of voxels with up to 9 new outputs each. A whole frame
+therefore cannot run at one voxel per 5 cycles through a coordinate stream of one
+per cycle, which the requirements fix. The sustained target applies to tiles like
+the workload's.
+
+5.6  Hash
+---------
+
+The hash is a seeded non-linear mixer, defined exactly in the Ilheus-KMAP
+Interface, section 4.3. A linear (XOR-matrix) hash maps the 27 neighbours of every
+voxel to the same bank pattern, which gives persistent bank conflicts, and it
+clusters neighbouring keys in linear probing. ``python3 model/kmap_cycle.py``
+reports bank balance, mean probes and the sustained rate for the chosen hash and,
+for comparison, for a linear hash of the same shape.
+
+5.7  Instance counts
+--------------------
+
+The size estimates are shown below. The partition's cell area assumes about
+0.12 um2 per instance.
+
+==============  ===============  ===================  ======================  ==================
+Level           Instances        Cell area            SRAM area               Outline
+==============  ===============  ===================  ======================  ==================
+``kmap_bank``   about 22,000     about 2,600 um2      4 x 702.24 um2          105 x 100 um
+``kmap`` own    about 16,000     about 1,900 um2      none                    480 x 240 um
+==============  ===============  ===================  ======================  ==================
+
+The cells are counted at the first synthesis. ``INFLIGHT_ENTRIES`` is then set
+within 12 to 24, where each entry moves about 200 instances, to come nearest
+22,000 instances per partition. The synthesis run record in runs/ states the
+setting and the count that decided it, and the sustained rate is measured at that
+setting. If the setting is below 16, the cycle model also reports the rate at 16.
+
+6  Floorplan
+============
+
+6.1  Top outline
+----------------
+
+The top is 480 x 240 um (2:1). The banks sit in two rows of four. Bank 2c is in the
+north row and bank 2c + 1 in the south row of column c (c = 0 to 3, west to east),
+so pair lanes 2c and 2c + 1 sit over their own column. The north row is placed R0
+with its pin edge facing south, and the south row is placed MX with its pin edge
+facing north, so both rows face the spine. The south row abuts the south edge. The
+regions are listed below.
+
+========================  ===================  ================================================
+Region                    Size                 Contents
+========================  ===================  ================================================
+North strip               480 x 8 um           port buffers and output stages for the 419
+                                               north pins
+North row                 4 x 105 x 100 um     banks 0, 2, 4, 6
+Spine                     470 x 32 um          all of the top's core-domain logic
+South row                 4 x 105 x 100 um     banks 1, 3, 5, 7
+Channels between columns  3 x 12 um wide       buffers and routing only
+West strip                10 um wide           ring node, CDC, reset synchronizers, clock
+                                               entry, scan ports
+East end                  14 um wide           buffers on the voxel and coordinate routes
+========================  ===================  ================================================
+
+The width is the west strip, four columns and three channels (10 + 4 x 105 +
+3 x 12 = 466 um), rounded up to 480 um. The height is two rows, the spine and the
+north strip (100 + 32 + 100 + 8 = 240 um), which gives 2:1.
+
+6.2  Spine height
+-----------------
+
+Expansion, hash, crossbar, allocator and coordinate FIFOs sit at the spine centre,
+so only the voxel input (49 signals) runs east to the centre and the coordinate
+stream (49) runs back. The worst cut is at the edge of the centre block. It
+carries four banks' requests (63 each), credits (3 each), first-insert flags,
+new keys (31 each) and slot returns (18 each), about 460 signals, plus the 98
+stream signals, about 560 in all. The horizontal layers M4 (0.048 um pitch) and M6
+(0.064 um pitch) give about 36 tracks per micrometre, of which half are planned
+for use, so the cut needs about 31 um, and the spine is 32 um. Each column's pair
+data goes straight north from its banks' ports to the lane FIFOs and output
+stages. Stream signals cross the north row on M7, which the partitions leave free.
+A top-level global route with no overflow in the spine confirms the height before
+the floorplan is frozen, and its run record in runs/ shows it.
+
+6.3  Pins
+---------
+
+All stream ports are on the north edge, on M5, in the sparse-convolution engine's
+order from west to east: pair lanes 0 to 7 (each lane in_index, out_slot, offset,
+valid), ``pair_ready``, the coordinate stream, then the voxel input. Each field is
+placed LSB first. Lanes 2c and 2c + 1 are centred over column c. Lanes 6 and 7,
+``pair_ready``, the coordinate stream and the voxel input run together from the
+west edge of column 3. Pins are 12 M5 tracks (0.576 um) apart, and the 419 pins
+fit within the columns.
+
+Ring, clocks, resets and scan ports are on the west edge, on M4, 20 tracks
+(0.96 um) apart. The scan ports sit south of the spine, ``rst_n``, ``clk``,
+``ring_clk`` and ``ring_rst_n`` sit at the spine's height, and the ring ports sit
+north of it.
+
+6.4  Partition
+--------------
+
+The partition outline follows from 53% starting utilization. Four SRAMs of
+16.72 x 42.0 um (702.24 um2 each, 2,809 um2 in all) and about 2,600 um2 of cells
+need 5,409 / 0.53, about 10,200 um2. The outline is 105 x 100 um (10,500 um2), so
+the 105 um pin edge holds the 186 signal pins with room, and cells of up to about
+2,750 um2 still fit at 53%.
+
+The SRAMs sit along the north edge, away from the pins, in two facing pairs. In
+each pair one SRAM is placed MY and the other R0, so that their pin edges face a
+12 um logic channel between them. A pair is 45.4 um wide, and the two pairs leave
+14 um for the halo at the outline and between the pairs. The probe logic of each
+pair sits in its channel, and the in-flight table, retry queue and request FIFO
+fill the 105 x 58 um area between the SRAMs and the pin edge. Pins are on M5 along
+the south edge, with ``clk`` in the middle. Signals use M1 to M6 in the partition
+and M1 to M7 at the top, and M8 and M9 carry power only.
+
+7  Clocking
+===========
+
+7.1  Core clock
+---------------
+
+``clk`` enters on the west edge at the spine's height and runs as a balanced trunk
+along the spine to four column taps. Each tap feeds the clock pins of its two
+banks, the spine registers of its column and, through the channel beside the
+column, the output stages in the north strip above it. The SRAM clock pins inside
+a bank hang on the bank's register tree, not on a separate macro tree.
+
+The partition's insertion delay is fixed early, from the first clock tree run of
+``kmap_bank``. It is planned at about 120 ps at SS, and that run's record in runs/
+states the value. The top's tree is then built so that the port registers of both
+levels see the same mean arrival, and later bank runs must stay within 15 ps of the
+fixed value. A flat timing script measures the skew between the levels on the
+routed design.
+
+7.2  Ring clock and shift mode
+------------------------------
+
+``ring_clk`` enters on the west edge and drives a small tree in the west strip. The
+ring node, the ring registers and the ring side of the crossings are all in the
+strip. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1, and the clock
+gates are transparent because ``scan_en`` drives their test enable.
+
+7.3  Crossings
+--------------
+
+Every crossing between ``clk`` and ``ring_clk`` goes through ``kmap_cdc`` and
+``kmap_counters``. Request and acknowledge levels (apply, configuration reload,
+counter snapshot) pass through two-flop ``kmap_sync`` synchronizers. The data that
+they qualify (the apply shadow, the applied copy, the held counter values) is held
+still while the request level is up and is taken only after the synchronized
+level is seen. For a snapshot, the core copies its counters into a held set at one
+``clk`` edge before it raises its acknowledge. Each crossing path is bounded by a
+maximum delay of 1.25 ns without clock latency, the specification's limit, and its
+hold check is cut.
+
+8  Resets
+=========
+
+Each domain has one reset synchronizer in the west strip, with asynchronous
+assertion and synchronous release. Its output feeds one more plain flip-flop on the
+domain clock, and the ports' valid and ready outputs are gated by that flop, so
+they change only after a clock edge of their domain. The logic behind a port is
+reset from that flop or later, never earlier than the port closes, and it leaves
+reset no later than the port opens. The core reset reaches every bank through the
+same number of pipeline stages. Functional flops have synchronous resets, because
+no ASAP7 scan flop has an asynchronous reset. The synchronizer flops are the only
+asynchronous flops, and they stay off the scan chains.
+
+A core reset clears the core domain and the slot counter. The table contents are
+unknown after it, so a sweep runs before ``vox_ready`` rises, and the core then
+loads a configuration from the ring side. It takes the shadow of a pending apply
+and acknowledges it, or otherwise the ring's applied copy, through a reload request
+level that the ring side answers.
+
+A ring reset returns the ring registers, the apply shadow and the applied copy to
+their reset values. It clears the apply request level at the first ``ring_clk``
+edge after the assertion, and resets the shadow and applied copy two ring cycles later by a stretched
+internal reset. The core therefore sees the cancellation before the data can
+change. The stretched reset is released no later than the ring port opens again.
+
+The outcome of each reset at the ports, including the ring's quiet window and the
+two resets in sequence, is given in the Ilheus-KMAP Interface, section 8.
+
+9  Configuration, sweep and limits
+==================================
+
+9.1  Apply
+----------
+
+Configuration (epoch, mask, seed, load limit) is written to staging registers and
+applied only at a drained point. The apply command copies the staging registers
+into an apply shadow in the ring domain, records the frame-start bit and raises an
+apply request level. The shadow stays frozen, with a readable busy bit, until the
+core acknowledges. The core stops ``vox_ready``, waits until every request has
+resolved and every FIFO and output stage is empty, however long the outputs are
+held, and then takes the shadow if it still sees the request level. It raises its
+acknowledge, the ring domain copies the shadow into the applied copy and clears the
+request level, and the core drops its acknowledge when it sees the level low. If
+the level falls before the core takes the shadow, the apply is abandoned and the
+core keeps its configuration.
+
+The applied copy is separate from the staging registers, so a later core reset can
+reload exactly what was last applied, even when software has written new staging
+values since.
+
+9.2  Sweep and epochs
+---------------------
+
+The core keeps a 16-bit mask of the epochs applied since the last sweep. When an
+apply brings an epoch whose bit is set (the current epoch included), the table is
+swept first and the mask becomes just that epoch. Otherwise the bit is added. A
+sweep writes an invalid word to all 256 rows of the four SRAMs of every bank in
+parallel, so it takes 256 cycles. Every apply therefore starts an empty table for
+its epoch. An apply with the frame-start bit also clears the slot counter and the
+sticky status bits. The banks see a new epoch and load limit at the drained point,
+and their live counts restart at 0 when the epoch changes.
+
+9.3  Load limit and slot exhaustion
+-----------------------------------
+
+Each bank counts its live entries. The count rises with each accepted insert
+decision, and it is cleared by a core reset, a sweep and an epoch change. An insert
+decision is refused when the count has reached the load limit. Decisions made in
+one cycle by several SRAMs are counted in SRAM order, so the limit is never passed.
+The load limit is at most 1,023, so a probe always finds a position that is neither
+live nor claimed, and it ends.
+
+When the slot counter exceeds 2^17 - 8 x ``INFLIGHT_ENTRIES`` (130,944 at 16), the
+allocator raises a registered slots-exhausted flag that stays until the counter is
+cleared, and every bank refuses insert decisions while it is set. A bank decides
+an insert only while it holds a free coordinate credit, and the decision takes that
+credit, so at most 32 accepted inserts wait for a slot at any time. Together with
+up to 8 allocations per cycle during the few cycles that the flag takes to reach
+the far banks, that stays well inside the margin of 128 slots. No slot is given
+twice and the counter never wraps.
+
+A refused insert claims no position and gives no pair and no coordinate. The
+request that decided it pulses the bank's refusal status, and its waiters are
+refused with it. A load-limit refusal is reported as such even when slots are also
+exhausted.
+
+10  Scan
+========
+
+The platform's dont-use list keeps scan flops and clock gates out of synthesis and
+repair, and the project keeps that list. Every functional flop is swapped to an
+``SDFH`` cell by a database script after synthesis, and ``kmap_clock_gate``
+instantiates an ``ICG`` cell of a fixed drive with ``scan_en`` on its test enable.
+Chains are stitched after placement in placement order.
+
+Chains stay inside one clock domain and one level, and each holds at most 1,200
+flops. Each bank has four chains, and the top has seven core-domain chains and one
+ring-domain chain. The top's 40 chains map to ``scan_in`` and ``scan_out`` as shown
+below.
+
+==================  ========================================  ==========
+Bits                Chain                                     Clock
+==================  ========================================  ==========
+4b + k              bank b (0 to 7), bank chain k (0 to 3)    ``clk``
+32 to 38            top core-domain chains                    ``clk``
+39                  top ring-domain chain                     ``ring_clk``
+==================  ========================================  ==========
+
+The limit of 1,200 flops allows 4,800 flops per bank and 8,400 core-domain flops
+at the top. The synthesis run record in runs/ gives the flop count per level and
+domain. The reset synchronizers and the SRAMs are not on any chain. In the RTL the
+top's own chain outputs are tied to 0 and the banks' chain outputs pass through,
+because the chains are stitched in the layout.
+
+11  Power grid
+==============
+
+The static IR-drop limit of 2% per rail is shared between the levels, because their
+drops add. The partition takes 0.5%, measured from its M6 supply pins, and the top
+takes 1.5%, measured from the bump sites. Each SRAM is taken at 3 mW, 12 mW per
+bank, and the logic at the power of the workload run. At the typical corner's
+0.70 V the shares are 3.5 mV and 10.5 mV. The partition gets the smaller share
+because its feed lies directly above its cells, while the top carries the current
+of all eight banks and the spine from the bumps.
+
+The partition's grid has M1 and M2 rails under the cell rows with M5 and M6 straps.
+M5 straps cross each SRAM's M4 supply pins, and the supply pins of the partition
+are its M6 straps. The top's grid has the same rails and straps in the spine and
+strips, M7 straps over the partitions and the spine that land on the partitions'
+M6 pins, and M8 and M9 meshes. The top is fed at bump sites on M9 spaced 60 um in
+both directions, with VDD and VSS alternating, and the top's sign-off
+configuration lists them as the sources of the IR analysis. M7 straps leave the
+tracks over the north row that the stream signals need (section 6.2).
+
+12  Timing budgets
+==================
+
+12.1  Core
+----------
+
+All budgets count from the mean clock arrival at the port registers, with 30 ps
+of setup uncertainty, 8 ps of hold uncertainty and 5% derate early and late on
+cells and nets (10% on the SRAM). Register to register in the core, about 1.08 ns
+is left for logic and wire (section 4). The SLVT share is held at 32% or less of
+the instances at each level by the technology setup, which also sets the dont-use
+lists, layer limits, pre-route RC per layer and the setup margins per stage.
+
+12.2  Top ports
+---------------
+
+The budgets of the top's ports in ``func`` are derived below. An input has the
+cycle less its external delay, the uncertainty and the capture register's setup,
+divided by 1.05. An output has the cycle less its external delay and the
+uncertainty, divided by 1.05, with clock-to-output included.
+
+=======================================  ==========  ===========  ===================================
+Path                                     External    Cycle        Internal budget
+=======================================  ==========  ===========  ===================================
+voxel inputs, ``pair_ready``,            625 ps      1,250 ps     about 550 ps, pin to register
+``coord_ready``
+pair and coordinate outputs,             440 ps      1,250 ps     about 740 ps, clock to pin
+``vox_ready``
+ring inputs                              9 ns        20 ns        about 10.4 ns, pin to register
+ring outputs                             9 ns        20 ns        about 10.4 ns, clock to pin
+=======================================  ==========  ===========  ===================================
+
+The voxel input register sits in the east spine, about 110 um below its pins. The
+output stages sit in the north strip under their pins, and each ready pin drives
+its output stages' load enables directly, within the 550 ps input budget.
+
+In ``shift`` every port other than the clocks and ``scan_en`` has 4.0 ns of
+external input or output delay on the 10 ns clock of its domain (``clk``, or
+``ring_clk`` for the ring ports and scan chain 39), which leaves about 5.7 ns inside.
+In ``func`` the scan ports carry no data. ``scan_en`` and ``scan_in`` are held at 0
+by case analysis, and ``scan_out`` is excluded from timing by a false path, with
+that reason written in the SDC. The resets are asynchronous inputs, each bounded by
+1.25 ns to its synchronizer with the hold check cut.
+
+12.3  Partition ports
+---------------------
+
+The partition's own port budgets split the cycle between the levels. Every port of
+``kmap_bank`` faces a register in the spine. The top gets 56% of the cycle outside
+the partition, which covers the spine register's clock to output, about 250 um of
+repeated route to the farthest column and a large reserve. The partition keeps the
+rest, as shown below.
+
+=======================  ================  ==================  ================================
+Mode                     External delay    Left inside          Internal budget after derate
+=======================  ================  ==================  ================================
+``func``, inputs         700 ps            520 ps               about 480 ps, pin to register
+``func``, outputs        700 ps            520 ps               about 495 ps, clock to pin
+``shift``, all ports     5.6 ns            4.4 ns               about 4.2 ns
+=======================  ================  ==================  ================================
+
+Every partition input goes to a register through at most one level of capture
+logic, and every output leaves a register. The minimum delays are 0, so hold at the
+ports rests on the matched insertion delay (section 7.1).
+
+13  Verification
+================
+
+13.1  Models
+------------
+
+The reference model (``python3 model/kmap_model.py``) comes before the RTL. It
+takes requests one at a time in voxel and offset order and fixes only the outcomes
+that the interface fixes: the set of pairs, one slot per key, each new key once on
+the coordinate stream, dense slots, and the number of inserts each bank takes
+before its load limit. It also runs the scenarios of the limits, epochs and resets.
+
+The cycle model (``python3 model/kmap_cycle.py``) follows the pipeline of
+section 3.4 with every FIFO, credit and window of section 5. It checks its output
+against the reference model, and it reports the sustained rate at 12, 16 and 24
+in-flight entries, the peak and long-burst rates, the uncontended latency, bank
+balance, probes, SRAM accesses and the peak occupancy of in-flight entries and the
+retry queue.
+
+13.2  Protocol models
+---------------------
+
+The bank's hazard rules and the top-to-bank message protocol are model-checked in
+Murphi before the bank RTL is written, and ``make model`` runs the models. The
+message model covers requests, credits, results, slot returns, the sweep and the
+apply with its cancel path, and a message that a state does not expect is an error.
+The bank model follows the pipeline cycle by cycle, with the in-flight table, the
+request FIFO, the retry queue and only the stalls and bypasses of section 3.3.
+
+Both run at the smallest size at which requests collide. The bank model has three
+keys, two SRAMs holding four table positions, three in-flight entries, two request
+and two retry entries, one credit of each kind and a load limit of 2, over four
+requests. It checks one claim per position, one live word and one owner per key, no
+insert of a key already in the table, no hole in a probe chain, the load limit, one
+access per SRAM per cycle, every request answered once, and freedom from deadlock.
+Five rules of section 3.3 are switches in the model (refusal with the insert
+decision, retry room at dispatch, no retirement on a match, the allocation bypass
+and the compare bypass), so that the counterexample that each one prevents can be
+shown. The models leave out data widths, the hash (home indices are chosen freely)
+and the ring side apart from the cancel path. Each counterexample becomes a case in
+the testbench run that covers its rule.
+
+13.3  Testbench
+---------------
+
+The top-level testbench is self-checking and independent of the hash. Every
+expected pair appears exactly once, every pair's slot belongs to its key, slots are
+dense and unique, and each new key is on the coordinate stream exactly once. Its
+runs are listed below, and all ten together must finish within 40 seconds.
+
+=================  ======================================================================
+Run                Content
+=================  ======================================================================
+``workload``       sustained lidar workload at 50% load, prints
+                   ``sustained_cycles_per_voxel`` and gives the activity for power
+``peak``           16-voxel burst into an idle block, prints ``peak_cycles_per_voxel``
+``latency``        one offset at a time over every offset and every bank, prints the
+                   worst as ``first_probe_latency_cycles``
+``stalls``         random ready stalls, single-cycle drops and long holds, with the hold
+                   rule asserted
+``tilestart``      a tile start of isolated voxels at peak rate, and ``coord_ready`` held
+                   low for 10,000 cycles with ``pair_ready`` high
+``hazards``        a key whose insert is in flight (adjacent voxels 4 and 5 cycles
+                   apart), one key from two lanes behind a stalled bank head, two probes
+                   finishing in one cycle, first inserts in a near and a far bank read
+                   back by hits
+``limits``         masks and clipping at both field ends, load-limit overflow, slot
+                   exhaustion, epoch change with wrap
+``apply``          an apply held up by ``pair_ready`` with a ring write and a ring reset
+                   during the drain
+``resets``         each reset alone in mid-traffic with an access in the first cycle after
+                   it ends, the two resets in sequence, assertion in mid-cycle
+``ring``           ring access, forwarding, the quiet window
+=================  ======================================================================
+
+13.4  Own checks
+----------------
+
+Short scripts of the project cover what the sign-off command does not: a scan shift
+simulation through every chain, a four-state simulation in which no control output
+is unknown after reset, flat timing across the two levels, the RC and margin
+correlation items, the SLVT share, and a check that holds the placed design and the
+flow's settings to the floorplan and scan targets above.
