@@ -1,0 +1,179 @@
+// ============================================================================
+// kmap_coord_out.v  Coordinate FIFOs, collector and output stage
+// ============================================================================
+
+module kmap_coord_out (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         port_enable,
+
+    // New keys from the allocator, one per bank
+    input  wire [7:0]   in_valid,
+    input  wire [239:0] in_key,
+    input  wire [135:0] in_slot,
+    output wire [7:0]   slot_credit,
+
+    // Coordinate port
+    output wire         coord_valid,
+    input  wire         coord_ready,
+    output wire [29:0]  coord_key,
+    output wire [16:0]  coord_slot,
+
+    output wire         sent,
+    output wire         idle
+);
+
+    localparam COORD_CREDITS = 4;
+    localparam WIDTH         = 30 + 17;
+
+    function [7:0] first_one8;
+        input [7:0] value;
+        integer i;
+        reg found;
+        begin
+            first_one8 = 8'd0;
+            found      = 1'b0;
+            for (i = 0; i < 8; i = i + 1) begin
+                if (value[i] && !found) begin
+                    first_one8[i] = 1'b1;
+                    found         = 1'b1;
+                end
+            end
+        end
+    endfunction
+
+    function [7:0] banks_above;
+        input [7:0] winner;
+        integer i;
+        begin
+            banks_above[0] = 1'b0;
+            for (i = 1; i < 8; i = i + 1) begin
+                banks_above[i] = banks_above[i-1] | winner[i-1];
+            end
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Coordinate FIFOs
+    // ------------------------------------------------------------------------
+
+    wire [7:0]   head_valid;
+    wire [375:0] head_data;
+    wire [7:0]   pick;
+
+    genvar b;
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : g_bank
+            kmap_fifo #(
+                .WIDTH        (WIDTH),
+                .DEPTH        (COORD_CREDITS),
+                .POINTER_BITS (2)
+            ) u_fifo (
+                .clk        (clk),
+                .rst_n      (rst_n),
+                .push       (in_valid[b]),
+                .push_data  ({in_key[30*b +: 30], in_slot[17*b +: 17]}),
+                .pop        (pick[b]),
+                .head_valid (head_valid[b]),
+                .head_data  (head_data[WIDTH*b +: WIDTH])
+            );
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Round-robin collector
+    // ------------------------------------------------------------------------
+
+    reg              main_valid;
+    reg  [WIDTH-1:0] main_data;
+    reg              skid_valid;
+    reg  [WIDTH-1:0] skid_data;
+    reg  [7:0]       turn;
+    reg  [7:0]       credit_pulse;
+    reg              sent_pulse;
+    reg  [WIDTH-1:0] collected;
+
+    wire             room;
+    wire [7:0]       masked;
+    wire [7:0]       choice;
+    wire             stage_valid;
+    wire             ready_effective;
+    wire             take;
+
+    assign room   = ~skid_valid;
+    assign masked = head_valid & turn;
+    assign choice = (masked != 8'd0) ? first_one8(masked) : first_one8(head_valid);
+    assign pick   = choice & {8{room}};
+
+    integer k;
+    always @(*) begin
+        collected = {WIDTH{1'b0}};
+        for (k = 0; k < 8; k = k + 1) begin
+            if (choice[k]) begin
+                collected = collected | head_data[WIDTH*k +: WIDTH];
+            end
+        end
+    end
+
+    assign stage_valid = |pick;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            turn <= 8'hFF;
+        end else if (stage_valid) begin
+            turn <= banks_above(pick);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output stage
+    // ------------------------------------------------------------------------
+
+    assign ready_effective = coord_ready & port_enable;
+    assign take            = ~main_valid | ready_effective;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            main_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (take) begin
+            main_valid <= skid_valid | stage_valid;
+            skid_valid <= 1'b0;
+        end else if (stage_valid) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take) begin
+            main_data <= skid_valid ? skid_data : collected;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!skid_valid) begin
+            skid_data <= collected;
+        end
+    end
+
+    // Credit and sent pulses
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            credit_pulse <= 8'd0;
+            sent_pulse   <= 1'b0;
+        end else begin
+            credit_pulse <= pick;
+            sent_pulse   <= main_valid & ready_effective;
+        end
+    end
+
+    assign slot_credit = credit_pulse;
+    assign sent        = sent_pulse;
+
+    assign coord_valid = main_valid & port_enable;
+    assign coord_key   = main_data[46:17];
+    assign coord_slot  = main_data[16:0];
+
+    assign idle = ~(|head_valid) & ~main_valid & ~skid_valid;
+
+endmodule

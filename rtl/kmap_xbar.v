@@ -1,0 +1,369 @@
+// ============================================================================
+// kmap_xbar.v  Lane key FIFOs and 8x8 bank crossbar
+// ============================================================================
+
+module kmap_xbar (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    // Hashed keys from the lane engines
+    input  wire [7:0]   in_valid,
+    input  wire [239:0] in_key,
+    input  wire [79:0]  in_index,
+    input  wire [23:0]  in_bank,
+    input  wire [135:0] in_in_index,
+    input  wire [39:0]  in_offset,
+    output wire         in_room,
+
+    // Bank request ports
+    output wire [7:0]   req_valid,
+    output wire [239:0] req_key,
+    output wire [79:0]  req_index,
+    output wire [135:0] req_in_index,
+    output wire [39:0]  req_offset,
+    input  wire [7:0]   req_credit,
+
+    output wire         idle
+);
+
+    localparam DEPTH         = 8;
+    localparam WINDOW        = 5;
+    localparam PAYLOAD_WIDTH = 62;
+    localparam CREDITS       = 4'd8;
+
+    // ------------------------------------------------------------------------
+    // Matching signals
+    // ------------------------------------------------------------------------
+
+    // Lane-major 8x8 vectors, bit 8*lane + bank
+    wire [63:0]  lane_request;
+    wire [63:0]  first_grant;
+    wire [63:0]  first_accept;
+    wire [63:0]  second_grant;
+    wire [63:0]  second_accept;
+    wire [63:0]  matched;
+
+    wire [7:0]   bank_taken;
+    wire [7:0]   lane_sent;
+    wire [7:0]   bank_sent;
+    wire [7:0]   credit_ok;
+
+    reg  [7:0]   launch_valid;
+    reg  [63:0]  launch_bank;
+    wire [495:0] launch_payload;
+    wire [7:0]   lane_room;
+    wire [7:0]   lane_empty;
+
+    // ------------------------------------------------------------------------
+    // Lane key FIFOs and lane side of the matching
+    // ------------------------------------------------------------------------
+
+    // Entries can leave from any window position. The entry matched in one
+    // cycle is marked launched and removed at the next edge, while its payload
+    // crosses to the bank request register, so the compaction never waits on
+    // the matching logic.
+    genvar l;
+    genvar p;
+    genvar b;
+    genvar c;
+    generate
+        for (l = 0; l < 8; l = l + 1) begin : g_lane
+            reg  [PAYLOAD_WIDTH-1:0] payload [0:DEPTH-1];
+            reg  [7:0]               bank_onehot [0:DEPTH-1];
+            reg  [DEPTH-1:0]         occupied;
+
+            reg  [3:0]               launched;
+            reg  [3:0]               launch_select;
+
+            wire                     removing;
+            wire [DEPTH-1:0]         removed_below;
+            wire [DEPTH-1:0]         remaining;
+            wire [DEPTH-1:0]         write_here;
+            wire [PAYLOAD_WIDTH-1:0] incoming;
+            wire [7:0]               incoming_bank;
+
+            wire [WINDOW-1:0]        eligible;
+            wire [8*WINDOW-1:0]      entry_bank;
+            wire [8*WINDOW-1:0]      seen_before;
+            wire [8*WINDOW-1:0]      first_of_bank;
+            wire [63:0]              older;
+            wire [WINDOW-1:0]        chosen;
+            wire [3:0]               launched_next;
+            reg  [PAYLOAD_WIDTH-1:0] launched_payload;
+
+            assign removing      = launch_valid[l];
+            assign incoming      = {in_offset[5*l +: 5], in_in_index[17*l +: 17],
+                                    in_index[10*l +: 10], in_key[30*l +: 30]};
+            assign incoming_bank = 8'd1 << in_bank[3*l +: 3];
+
+            // Compaction controls
+            assign removed_below = {{(DEPTH-4){|launch_select}}, |launch_select[3:0],
+                                    |launch_select[2:0], |launch_select[1:0], launch_select[0]};
+            assign remaining     = removing ? {1'b0, occupied[DEPTH-1:1]} : occupied;
+            assign write_here    = {DEPTH{in_valid[l]}} & ~remaining & {remaining[DEPTH-2:0], 1'b1};
+
+            // Storage with compaction
+            integer i;
+            always @(posedge clk) begin
+                for (i = 0; i < DEPTH - 1; i = i + 1) begin
+                    if (write_here[i]) begin
+                        payload[i]     <= incoming;
+                        bank_onehot[i] <= incoming_bank;
+                    end else if (removing && removed_below[i]) begin
+                        payload[i]     <= payload[i+1];
+                        bank_onehot[i] <= bank_onehot[i+1];
+                    end
+                end
+                if (write_here[DEPTH-1]) begin
+                    payload[DEPTH-1]     <= incoming;
+                    bank_onehot[DEPTH-1] <= incoming_bank;
+                end
+            end
+
+            // Window of four live entries
+            for (p = 0; p < WINDOW; p = p + 1) begin : g_position
+                if (p < 4) begin : g_inner
+                    assign eligible[p] = occupied[p] & ~launched[p];
+                end else begin : g_outer
+                    assign eligible[p] = occupied[p] & (|launched);
+                end
+
+                assign entry_bank[8*p +: 8] = {8{eligible[p]}} & bank_onehot[p];
+
+                if (p == 0) begin : g_head
+                    assign seen_before[7:0] = 8'd0;
+                end else begin : g_body
+                    assign seen_before[8*p +: 8] = seen_before[8*(p-1) +: 8] | entry_bank[8*(p-1) +: 8];
+                end
+
+                assign first_of_bank[8*p +: 8] = entry_bank[8*p +: 8] & ~seen_before[8*p +: 8];
+            end
+
+            // Requests, one bit per bank
+            assign lane_request[8*l +: 8] = credit_ok & (entry_bank[7:0] | entry_bank[15:8] | entry_bank[23:16] |
+                                                         entry_bank[31:24] | entry_bank[39:32]);
+
+            // Bank order, bit 8*bank + other set when the oldest entry of
+            // the other bank precedes the oldest entry of this bank
+            for (b = 0; b < 8; b = b + 1) begin : g_order
+                for (c = 0; c < 8; c = c + 1) begin : g_other
+                    if (c == b) begin : g_self
+                        assign older[8*b + c] = 1'b0;
+                    end else if (c < b) begin : g_lower
+                        assign older[8*b + c] = |{first_of_bank[8*4 + c] & ~seen_before[8*4 + b],
+                                                  first_of_bank[8*3 + c] & ~seen_before[8*3 + b],
+                                                  first_of_bank[8*2 + c] & ~seen_before[8*2 + b],
+                                                  first_of_bank[8*1 + c] & ~seen_before[8*1 + b],
+                                                  first_of_bank[c]};
+                    end else begin : g_upper
+                        assign older[8*b + c] = ~older[8*c + b];
+                    end
+                end
+            end
+
+            // Accept the granting bank with the oldest entry. Both rounds
+            // use the same order, because the window does not change between
+            // them.
+            for (b = 0; b < 8; b = b + 1) begin : g_accept
+                assign first_accept[8*l + b]  = first_grant[8*l + b] &
+                                                ~|(first_grant[8*l +: 8] & older[8*b +: 8]);
+                assign second_accept[8*l + b] = second_grant[8*l + b] &
+                                                ~|(second_grant[8*l +: 8] & older[8*b +: 8]);
+            end
+
+            assign matched[8*l +: 8] = first_accept[8*l +: 8] | second_accept[8*l +: 8];
+            assign lane_sent[l]      = |matched[8*l +: 8];
+
+            // Matched window position
+            for (p = 0; p < WINDOW; p = p + 1) begin : g_chosen
+                assign chosen[p] = |(first_of_bank[8*p +: 8] & matched[8*l +: 8]);
+            end
+
+            // Launched entry after this edge's removal
+            assign launched_next = {removed_below[3] ? chosen[4] : chosen[3],
+                                    removed_below[2] ? chosen[3] : chosen[2],
+                                    removed_below[1] ? chosen[2] : chosen[1],
+                                    removed_below[0] ? chosen[1] : chosen[0]};
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    occupied <= {DEPTH{1'b0}};
+                    launched <= 4'd0;
+                end else begin
+                    occupied <= remaining | write_here;
+                    launched <= removing ? launched_next : chosen[3:0];
+                end
+            end
+
+            // Copy of the launched entry for the payload multiplexers, so the
+            // loop copy carries no wide load. It needs no reset because every
+            // use is qualified by launch_valid, and the copy keeps the two
+            // registers from being merged.
+            always @(posedge clk) begin
+                launch_select <= removing ? launched_next : chosen[3:0];
+            end
+
+            // Payload of the launched entry
+            integer k;
+            always @(*) begin
+                launched_payload = {PAYLOAD_WIDTH{1'b0}};
+                for (k = 0; k < 4; k = k + 1) begin
+                    if (launch_select[k]) begin
+                        launched_payload = launched_payload | payload[k];
+                    end
+                end
+            end
+
+            assign launch_payload[PAYLOAD_WIDTH*l +: PAYLOAD_WIDTH] = launched_payload;
+
+            assign lane_room[l]  = ~occupied[DEPTH-1] | removing;
+            assign lane_empty[l] = ~occupied[0];
+        end
+    endgenerate
+
+    assign in_room = &lane_room;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            launch_valid <= 8'd0;
+        end else begin
+            launch_valid <= lane_sent;
+        end
+    end
+
+    always @(posedge clk) begin
+        launch_bank <= matched;
+    end
+
+    // ------------------------------------------------------------------------
+    // Bank side of the matching, credits and request register
+    // ------------------------------------------------------------------------
+
+    reg [7:0] credit_return;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            credit_return <= 8'd0;
+        end else begin
+            credit_return <= req_credit;
+        end
+    end
+
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : g_bank
+            reg  [3:0]               credits;
+            reg                      available;
+            reg  [6:0]               last_winner;
+            reg  [PAYLOAD_WIDTH-1:0] selected;
+            reg                      selected_valid;
+            reg                      valid_register;
+            reg  [PAYLOAD_WIDTH-1:0] payload_register;
+
+            wire [3:0]               credits_plus;
+            wire [3:0]               credits_minus;
+            wire [7:0]               first_column;
+            wire [7:0]               second_column;
+            wire [7:0]               winner_column;
+            wire [63:0]              ahead;
+
+            // Request columns. Round two leaves out the lanes granted by
+            // another bank in round one. A lane granted only by this bank
+            // accepted it, so this bank drops out anyway, and each bank gets
+            // its own term instead of one net loading all 64 arbiter inputs.
+            for (c = 0; c < 8; c = c + 1) begin : g_column
+                wire [7:0] other_banks;
+
+                assign other_banks      = 8'hFF ^ (8'd1 << b);
+                assign first_column[c]  = lane_request[8*c + b];
+                assign second_column[c] = lane_request[8*c + b] & ~|(first_grant[8*c +: 8] & other_banks);
+                assign winner_column[c] = matched[8*c + b];
+            end
+
+            // Round-robin order from the last winner, bit 8*lane + other set
+            // when the other lane goes first. Lane 7 as the last winner is
+            // the all-zero state, which also gives lane 0 first after reset.
+            for (l = 0; l < 8; l = l + 1) begin : g_priority
+                for (c = 0; c < 8; c = c + 1) begin : g_other
+                    if (c == l) begin : g_self
+                        assign ahead[8*l + c] = 1'b0;
+                    end else if (c < l) begin : g_lower
+                        assign ahead[8*l + c] = ~|last_winner[l-1:c];
+                    end else begin : g_upper
+                        assign ahead[8*l + c] = |last_winner[c-1:l];
+                    end
+                end
+            end
+
+            // Grants in both rounds. The round-two arbiter runs before this
+            // bank's round-one outcome is known, and a bank already taken
+            // drops its grant afterwards.
+            for (l = 0; l < 8; l = l + 1) begin : g_grant
+                assign first_grant[8*l + b]  = first_column[l] & ~|(first_column & ahead[8*l +: 8]);
+                assign second_grant[8*l + b] = second_column[l] & ~|(second_column & ahead[8*l +: 8]) &
+                                               ~bank_taken[b];
+            end
+
+            assign bank_taken[b] = |{first_accept[8*7 + b], first_accept[8*6 + b],
+                                     first_accept[8*5 + b], first_accept[8*4 + b],
+                                     first_accept[8*3 + b], first_accept[8*2 + b],
+                                     first_accept[8*1 + b], first_accept[b]};
+            assign bank_sent[b]  = |winner_column;
+
+            // Both credit outcomes are prepared, so the match only selects
+            assign credits_plus  = credits + {3'd0, credit_return[b]};
+            assign credits_minus = credits_plus - 4'd1;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    credits     <= CREDITS;
+                    available   <= 1'b1;
+                    last_winner <= 7'd0;
+                end else begin
+                    credits   <= bank_sent[b] ? credits_minus : credits_plus;
+                    available <= bank_sent[b] ? (credits_plus != 4'd1) : (credits_plus != 4'd0);
+                    if (bank_sent[b]) begin
+                        last_winner <= winner_column[6:0];
+                    end
+                end
+            end
+
+            assign credit_ok[b] = available;
+
+            // Crossbar from the launched entries
+            integer k;
+            always @(*) begin
+                selected       = {PAYLOAD_WIDTH{1'b0}};
+                selected_valid = 1'b0;
+                for (k = 0; k < 8; k = k + 1) begin
+                    if (launch_valid[k] && launch_bank[8*k + b]) begin
+                        selected       = selected | launch_payload[PAYLOAD_WIDTH*k +: PAYLOAD_WIDTH];
+                        selected_valid = 1'b1;
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    valid_register <= 1'b0;
+                end else begin
+                    valid_register <= selected_valid;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (selected_valid) begin
+                    payload_register <= selected;
+                end
+            end
+
+            assign req_valid[b]             = valid_register;
+            assign req_key[30*b +: 30]      = payload_register[29:0];
+            assign req_index[10*b +: 10]    = payload_register[39:30];
+            assign req_in_index[17*b +: 17] = payload_register[56:40];
+            assign req_offset[5*b +: 5]     = payload_register[61:57];
+        end
+    endgenerate
+
+    assign idle = (&lane_empty) & ~(|launch_valid) & ~(|req_valid);
+
+endmodule

@@ -1,0 +1,814 @@
+// ============================================================================
+// kmap_tb_runs.svh  Runs of the kmap testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Shared steps
+  // ==========================================================================
+  task automatic power_on_reset();
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    reset_edges = 2;
+    checking    = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_checking = 1'b1;
+    release_ring_reset();
+    release_core_reset();
+    wait_ready(3000);
+  endtask
+
+  task automatic wait_accepted(longint target, int timeout);
+    int waited;
+
+    waited = 0;
+    while (total_voxels < target && waited < timeout) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (total_voxels < target)
+      fail($sformatf("only %0d of %0d voxels accepted in %0d cycles", total_voxels, target, timeout));
+  endtask
+
+  // Stops offering voxels; the one on the port is accepted first
+  task automatic pause_voxels();
+    vox_enable = 1'b0;
+    while (vox_valid)
+      @(negedge clk);
+  endtask
+
+  function automatic setting_t next_epoch(setting_t base);
+    setting_t next;
+
+    next       = base;
+    next.epoch = base.epoch + 4'd1;
+    return next;
+  endfunction
+
+  // Settles with refusals, then checks them against the counters
+  task automatic check_refused(output int missing_keys, output longint refused_load, output longint refused_slots);
+    int missing_pairs;
+
+    wait_settle(400, 60000);
+    missing_summary(missing_keys, missing_pairs);
+    take_snapshot();
+    refused_load  = snap_refused_load - refused_load_base;
+    refused_slots = snap_refused_slots - refused_slots_base;
+    refused_load_base  = snap_refused_load;
+    refused_slots_base = snap_refused_slots;
+    note($sformatf("refusals: %0d keys and %0d pairs missing, %0d refused at the load limit, %0d for slots",
+                   missing_keys, missing_pairs, refused_load, refused_slots));
+    if (refused_load + refused_slots < missing_keys)
+      fail($sformatf("%0d keys gave no pair, but only %0d refusals were counted",
+                     missing_keys, refused_load + refused_slots));
+    if (refused_load + refused_slots > missing_pairs)
+      fail($sformatf("%0d refusals counted, but only %0d pairs are missing",
+                     refused_load + refused_slots, missing_pairs));
+    if (snap_voxels != (voxel_count & 64'hFFFF_FFFF) || snap_pairs != (pair_count & 64'hFFFF_FFFF) ||
+        snap_coords != (coord_count & 64'hFFFF_FFFF))
+      fail($sformatf("counters VOXELS %0d PAIRS %0d COORDS %0d, scoreboard %0d %0d %0d",
+                     snap_voxels, snap_pairs, snap_coords, voxel_count, pair_count, coord_count));
+    if (snap_slot_count != (frame_coords % SLOT_SPACE))
+      fail($sformatf("SLOT_COUNT reads %0d, %0d slots given in this frame", snap_slot_count, frame_coords));
+    forgive_missing();
+    check_dense();
+  endtask
+
+  // ==========================================================================
+  // workload: lidar workload, sustained rate
+  // ==========================================================================
+  localparam int WORKLOAD_WORDS = 65536;
+
+  logic [63:0] workload_words  [WORKLOAD_WORDS];
+  logic [31:0] workload_window [2];
+
+  task automatic run_workload();
+    int     file;
+    int     count;
+    int     preload;
+    real    sustained;
+    voxel_t entry;
+
+    for (int i = 0; i < WORKLOAD_WORDS; i++)
+      workload_words[i] = '1;
+    workload_window[0] = '0;
+    workload_window[1] = '0;
+    file = $fopen("tests/cases/workload.hex", "r");
+    if (file != 0) begin
+      $fclose(file);
+      $readmemh("tests/cases/workload.hex", workload_words);
+      $readmemh("tests/cases/workload_window.hex", workload_window);
+      preload = int'(workload_window[0]);
+      count   = int'(workload_window[1]);
+      if (count < 2 || count > WORKLOAD_WORDS || preload > count - 2 || workload_words[count - 1] == '1) begin
+        fail($sformatf("workload window %0d of %0d voxels does not match the workload", preload, count));
+        return;
+      end
+      for (int i = 0; i < count; i++) begin
+        entry.coord = workload_words[i][29:0];
+        entry.index = workload_words[i][46:30];
+        entry.delay = '0;
+        voxel_queue.push_back(entry);
+      end
+      next_index = 17'(count);
+      note($sformatf("workload: %0d voxels from tests/cases/workload.hex, %0d of them preload", count, preload));
+    end
+    else begin
+      // Stand-in scene: ground plane and a wall, scanned row by row
+      for (int row = 0; row < 32; row++) begin
+        for (int column = 0; column < 32; column++)
+          push_voxel(1200 + column, 800 + row, 8);
+        for (int column = 0; column < 8; column++)
+          push_voxel(1232 + column, 800 + row, 9 + column);
+      end
+      count   = voxel_queue.size();
+      preload = 0;
+      note($sformatf("workload: %0d voxels from the stand-in scene", count));
+    end
+
+    recording = 1'b1;
+    wait_sent(count * 40);
+    recording = 1'b0;
+    wait_drain(20000);
+
+    if (accept_cycles.size() != count) begin
+      fail($sformatf("workload recorded %0d acceptances of %0d", accept_cycles.size(), count));
+      return;
+    end
+    sustained = real'(accept_cycles[count - 1] - accept_cycles[preload]) / real'(count - 1 - preload);
+    note($sformatf("workload: %0d new keys for %0d voxels, measured window from cycle %0d to %0d",
+                   frame_coords, count, accept_cycles[preload], accept_cycles[count - 1]));
+    $display("FIGURE sustained_cycles_per_voxel %0.3f", sustained);
+    check_counters(1'b0);
+  endtask
+
+  // ==========================================================================
+  // peak: 16-voxel burst into an idle, swept block
+  // ==========================================================================
+  task automatic run_peak();
+    real   peak;
+    string gaps;
+
+    wait_cycles(16);
+    recording = 1'b1;
+    push_plane(1000, 2000, 30, 4, 4);
+    wait_sent(2000);
+    recording = 1'b0;
+    wait_drain(5000);
+    if (accept_cycles.size() != 16) begin
+      fail($sformatf("peak burst recorded %0d acceptances", accept_cycles.size()));
+      return;
+    end
+    peak = real'(accept_cycles[15] - accept_cycles[0]) / 15.0;
+    for (int n = 1; n < 16; n++)
+      gaps = {gaps, $sformatf(" %0d", accept_cycles[n] - accept_cycles[n - 1])};
+    note($sformatf("peak burst accepted from cycle %0d, gaps%s", accept_cycles[0], gaps));
+    $display("FIGURE peak_cycles_per_voxel %0.3f", peak);
+    if (peak > 4.0)
+      fail($sformatf("peak rate %0.3f cycles per voxel, above 4.0", peak));
+    check_counters(1'b0);
+  endtask
+
+  // ==========================================================================
+  // latency: uncontended first-probe inserts, every offset and bank
+  // ==========================================================================
+  task automatic run_latency();
+    setting_t    setting;
+    int          tries;
+    int          worst;
+    int          worst_offset;
+    int          worst_lane;
+
+    setting       = core_setting;
+    latency_probe = 1'b1;
+    for (int o = 0; o < OFFSETS; o++) begin
+      // One key per voxel, so nothing contends
+      setting      = next_epoch(setting);
+      setting.mask = 27'd1 << o;
+      apply_setting(setting, 1'b0);
+      tries = 0;
+      while (latency_lanes[o] != 8'hFF && tries < 128) begin
+        push_voxel($urandom_range(4094, 1), $urandom_range(4094, 1), $urandom_range(62, 1));
+        wait_drain(300);
+        wait_cycles(2);
+        tries++;
+      end
+      if (latency_lanes[o] != 8'hFF)
+        fail($sformatf("offset %0d reached lanes %b only, in %0d voxels", o, latency_lanes[o], tries));
+    end
+    latency_probe = 1'b0;
+
+    worst        = 0;
+    worst_offset = 0;
+    worst_lane   = 0;
+    for (int o = 0; o < OFFSETS; o++)
+      for (int l = 0; l < LANES; l++)
+        if (latency_min[o][l] < 1000000 && latency_min[o][l] > worst) begin
+          worst        = latency_min[o][l];
+          worst_offset = o;
+          worst_lane   = l;
+        end
+    note($sformatf("worst first-probe latency at offset %0d, bank %0d", worst_offset, worst_lane));
+    $display("FIGURE first_probe_latency_cycles %0d", worst);
+    if (worst > 16)
+      fail($sformatf("first-probe latency %0d cycles, above 16", worst));
+    check_counters(1'b0);
+  endtask
+
+  // ==========================================================================
+  // stalls: random ready drops and long holds
+  // ==========================================================================
+  task automatic run_stalls();
+    pair_mode       = READY_RANDOM;
+    coord_mode      = READY_RANDOM;
+    vox_gap_percent = 20;
+
+    push_plane(200, 300, 12, 16, 12);
+    push_isolated(600, 600, 20, 64);
+    for (int n = 0; n < 200; n++)
+      push_voxel(900 + $urandom_range(15), 900 + $urandom_range(15), 30 + $urandom_range(3));
+    push_plane(204, 304, 12, 8, 8);
+    push_plane(2000, 100, 40, 24, 8);
+    wait_sent(60000);
+
+    pair_mode       = READY_HIGH;
+    coord_mode      = READY_HIGH;
+    vox_gap_percent = 0;
+    wait_drain(20000);
+    check_counters(1'b0);
+  endtask
+
+  // ==========================================================================
+  // tilestart: all-new keys at the peak rate, coordinate stream held
+  // ==========================================================================
+  task automatic run_tilestart();
+    longint pairs_before;
+
+    apply_setting(next_epoch(core_setting), 1'b1);
+
+    // Every key new
+    push_isolated(100, 100, 10, 48);
+    wait_sent(20000);
+    wait_drain(20000);
+    check_counters(1'b0);
+
+    // Coordinates held for 10,000 cycles, old and new keys mixed
+    coord_mode = READY_LOW;
+    for (int n = 0; n < 16; n++)
+      push_voxel(100 + 3 * n, 100, 10);
+    for (int n = 0; n < 32; n++) begin
+      push_voxel(100 + 3 * (n % 16), 103 + 3 * (n / 16), 10);
+      push_voxel(400 + 3 * (n % 16), 400 + 3 * (n / 16), 10);
+    end
+    pairs_before = total_pairs;
+    wait_cycles(10000);
+    note($sformatf("coordinate hold: %0d pairs sent, %0d voxels accepted, %0d still queued",
+                   total_pairs - pairs_before, total_voxels, voxel_queue.size()));
+    coord_mode = READY_HIGH;
+    wait_sent(20000);
+    wait_drain(20000);
+    check_counters(1'b0);
+  endtask
+
+  // ==========================================================================
+  // hazards: masks, clipping, keys in flight, stalled banks
+  // ==========================================================================
+  task automatic run_hazards();
+    setting_t    setting;
+    logic [26:0] masks [5];
+    int          ends_xy [5];
+    int          ends_z  [5];
+
+    // Masks
+    masks[0] = 27'($urandom);
+    masks[1] = 27'd1 << 13;
+    masks[2] = 27'd0;
+    masks[3] = 27'h555_5555;
+    masks[4] = MASK_RESET ^ (27'd1 << 13);
+    setting  = core_setting;
+    for (int m = 0; m < 5; m++) begin
+      setting      = next_epoch(setting);
+      setting.mask = masks[m];
+      apply_setting(setting, 1'b0);
+      push_plane(300, 300 + 10 * m, 20, 6, 3);
+      push_isolated(700, 700 + 10 * m, 21, 8);
+      wait_sent(5000);
+      wait_drain(5000);
+    end
+
+    // Clipping at both ends of every field
+    setting      = next_epoch(setting);
+    setting.mask = MASK_RESET;
+    apply_setting(setting, 1'b0);
+    ends_xy = '{0, 1, 2048, 4094, 4095};
+    ends_z  = '{0, 1, 31, 62, 63};
+    foreach (ends_xy[i])
+      foreach (ends_xy[j])
+        foreach (ends_z[k])
+          push_voxel(ends_xy[i], ends_xy[j], ends_z[k]);
+    wait_sent(10000);
+    wait_drain(10000);
+
+    // Second request for a key in flight, 4 and 5 cycles apart
+    apply_setting(next_epoch(core_setting), 1'b0);
+    recording = 1'b1;
+    accept_cycles.delete();
+    for (int k = 0; k < 6; k++) begin
+      for (int gap = 4; gap <= 5; gap++) begin
+        push_voxel(100 + 8 * k, 200 + 20 * gap, 10, 40);
+        push_voxel(101 + 8 * k, 200 + 20 * gap, 10, gap - 1);
+        push_voxel(100 + 8 * k, 600 + 20 * gap, 12, 40);
+        push_voxel(100 + 8 * k, 601 + 20 * gap, 12, gap - 1);
+        push_voxel(100 + 8 * k, 900 + 20 * gap, 20, 40);
+        push_voxel(100 + 8 * k, 900 + 20 * gap, 21, gap - 1);
+      end
+    end
+    wait_sent(20000);
+    recording = 1'b0;
+    wait_drain(5000);
+    for (int n = 0; n + 1 < accept_cycles.size(); n += 2)
+      if (n < 12)
+        note($sformatf("adjacent pair %0d accepted %0d cycles apart", n / 2, accept_cycles[n + 1] - accept_cycles[n]));
+
+    // Same keys queued behind stalled banks
+    apply_setting(next_epoch(core_setting), 1'b0);
+    pair_mode  = READY_LOW;
+    coord_mode = READY_LOW;
+    for (int z = 0; z < 2; z++)
+      push_plane(1500, 1500, 30 + z, 6, 6);
+    wait_cycles(300);
+    pair_mode  = READY_HIGH;
+    coord_mode = READY_HIGH;
+    wait_sent(10000);
+    wait_drain(10000);
+
+    coord_mode = READY_LOW;
+    for (int z = 0; z < 2; z++)
+      push_plane(1800, 1500, 30 + z, 6, 6);
+    wait_cycles(300);
+    coord_mode = READY_HIGH;
+    wait_sent(10000);
+    wait_drain(10000);
+
+    // Hits in bulk, several finishing per cycle
+    for (int z = 0; z < 2; z++)
+      push_plane(1500, 1500, 30 + z, 6, 6);
+    wait_sent(10000);
+    wait_drain(10000);
+
+    // First inserts in every bank, read back by hits at once
+    apply_setting(next_epoch(core_setting), 1'b0);
+    push_isolated(2500, 2500, 40, 32);
+    push_isolated(2500, 2500, 40, 32);
+    wait_sent(20000);
+    wait_drain(20000);
+    check_counters(1'b0);
+  endtask
+
+  // ==========================================================================
+  // limits: load-limit overflow
+  // ==========================================================================
+  task automatic run_limits();
+    setting_t setting;
+    int       missing_keys;
+    int       missing_again;
+    longint   refused_load;
+    longint   refused_slots;
+    int       full_banks;
+
+    // Load limit of 8 live keys per bank
+    setting       = SETTING_RESET;
+    setting.epoch = 4'd1;
+    setting.limit = 10'd8;
+    apply_setting(setting, 1'b1);
+    push_isolated(100, 100, 10, 30);
+    wait_sent(20000);
+    check_refused(missing_keys, refused_load, refused_slots);
+    full_banks = 0;
+    for (int l = 0; l < LANES; l++)
+      if (lane_keys[l] == 8)
+        full_banks++;
+    note($sformatf("banks at the limit: %0d, keys per bank %0d %0d %0d %0d %0d %0d %0d %0d", full_banks,
+                   lane_keys[0], lane_keys[1], lane_keys[2], lane_keys[3],
+                   lane_keys[4], lane_keys[5], lane_keys[6], lane_keys[7]));
+    if (missing_keys > 0 && full_banks == 0)
+      fail("keys refused while no bank had reached the load limit");
+    if (missing_keys == 0)
+      fail("no key refused with 810 keys against a limit of 8 per bank");
+    if (refused_slots != 0)
+      fail($sformatf("%0d slot refusals below slot exhaustion", refused_slots));
+    if (snap_sticky != 1)
+      fail($sformatf("STICKY reads %0d after load-limit refusals, expected 1", snap_sticky));
+
+    // The same voxels again: accepted keys hit, the others stay refused
+    push_isolated(100, 100, 10, 30);
+    wait_sent(20000);
+    check_refused(missing_again, refused_load, refused_slots);
+    if (missing_again != missing_keys)
+      fail($sformatf("second pass refused %0d keys, first pass %0d", missing_again, missing_keys));
+
+    // Limit 0 refuses every insert
+    setting.epoch = 4'd2;
+    setting.limit = 10'd0;
+    apply_setting(setting, 1'b0);
+    push_isolated(900, 900, 30, 4);
+    wait_sent(5000);
+    check_refused(missing_keys, refused_load, refused_slots);
+    if (missing_keys != 4 * 27)
+      fail($sformatf("limit 0 refused %0d of 108 keys", missing_keys));
+
+    // Frame start clears the sticky bits, full limit refuses nothing
+    setting.epoch = 4'd3;
+    setting.limit = LIMIT_RESET;
+    apply_setting(setting, 1'b1);
+    push_plane(1200, 1200, 20, 12, 8);
+    wait_sent(10000);
+    wait_drain(10000);
+    take_snapshot();
+    if (snap_sticky != 0)
+      fail($sformatf("STICKY reads %0d after an apply with frame start", snap_sticky));
+    if (snap_refused_load != refused_load_base || snap_refused_slots != refused_slots_base)
+      fail($sformatf("refusals below the load limit: REFUSED_LOAD %0d to %0d, REFUSED_SLOTS %0d to %0d",
+                     refused_load_base, snap_refused_load, refused_slots_base, snap_refused_slots));
+  endtask
+
+  // ==========================================================================
+  // slots: slot exhaustion with more than 2^17 new keys in one frame
+  // ==========================================================================
+  task automatic run_slots();
+    setting_t setting;
+    int       missing_keys;
+    longint   refused_load;
+    longint   refused_slots;
+    int       batches;
+
+    setting       = SETTING_RESET;
+    setting.limit = 10'd1023;
+    setting       = next_epoch(setting);
+    apply_setting(setting, 1'b1);
+
+    // Each batch is 3,996 new keys in a fresh table, about half load
+    batches = 0;
+    while (frame_coords + 4000 <= SLOT_GUARD_LOW) begin
+      push_isolated(100, 100, 10, 148);
+      wait_sent(20000);
+      wait_drain(20000);
+      setting = next_epoch(setting);
+      apply_setting(setting, 1'b0);
+      batches++;
+    end
+    note($sformatf("%0d batches, %0d slots given in this frame", batches, frame_coords));
+
+    // Crossing the threshold
+    push_isolated(100, 100, 10, 148);
+    push_isolated(100, 200, 10, 148);
+    wait_sent(40000);
+    check_refused(missing_keys, refused_load, refused_slots);
+    note($sformatf("slots given in this frame: %0d", frame_coords));
+    if (frame_coords <= SLOT_GUARD_LOW)
+      fail($sformatf("inserts refused after only %0d slots", frame_coords));
+    if (frame_coords > SLOT_SPACE)
+      fail($sformatf("%0d slots given in one frame, more than 2^17", frame_coords));
+    if (refused_slots == 0)
+      fail("no slot refusal after the slot counter passed its threshold");
+    if (refused_load != 0)
+      fail($sformatf("%0d load-limit refusals below the load limit", refused_load));
+    if (snap_sticky[1] != 1'b1)
+      fail($sformatf("STICKY reads %0d after slot exhaustion", snap_sticky));
+
+    // Frame start gives slots from 0 again
+    setting = next_epoch(setting);
+    apply_setting(setting, 1'b1);
+    push_isolated(100, 100, 10, 20);
+    wait_sent(5000);
+    wait_drain(5000);
+    take_snapshot();
+    if (snap_sticky != 0)
+      fail($sformatf("STICKY reads %0d after an apply with frame start", snap_sticky));
+    if (snap_slot_count != frame_coords)
+      fail($sformatf("SLOT_COUNT reads %0d, %0d slots given in this frame", snap_slot_count, frame_coords));
+  endtask
+
+  // ==========================================================================
+  // apply: held apply, write and ring reset in the drain, epoch wrap
+  // ==========================================================================
+  task automatic run_apply();
+    setting_t    first;
+    setting_t    second;
+    setting_t    third;
+    setting_t    setting;
+    logic [31:0] status;
+    longint      start;
+    longint      request_cycle;
+    bit          frame_start;
+
+    first       = '{4'd3, MASK_RESET & ~(27'd1 << 13) & ~27'd1, 32'h1234_5678, 10'd700};
+    second      = '{4'd4, MASK_RESET & ~(27'd1 << 26), 32'h1234_5678, 10'd700};
+    third       = '{4'd5, 27'h0F0_F0F0, 32'h0BAD_CAFE, 10'd500};
+    apply_setting(first, 1'b1);
+    push_plane(300, 300, 10, 8, 8);
+    wait_sent(5000);
+    wait_drain(5000);
+
+    // Apply held by pair_ready, a staging write and a second apply inside
+    start = total_voxels;
+    push_plane(600, 300, 10, 12, 6);
+    wait_accepted(start + 30, 5000);
+    pause_voxels();
+    pair_mode = READY_LOW;
+    wait_cycles(30);
+    if (pending_key.num() == 0)
+      fail("nothing in flight for the held apply");
+    stage_setting(second);
+    request_apply(1'b0);
+    request_cycle = cycle;
+    ring_write(ADDR_MASK, 32'h000_0FFF);
+    request_apply(1'b0);
+    ring_read(ADDR_STATUS, status);
+    if (!status[0])
+      fail("STATUS shows no apply in progress while the drain is held");
+    while (cycle < request_cycle + 2000) begin
+      @(negedge clk);
+      if (cycle > request_cycle + 40 && vox_ready)
+        fail("vox_ready high while an apply waits for the drain");
+    end
+    pair_mode = READY_HIGH;
+    wait_not_busy(400);
+    commit_apply(1'b0);
+    read_applied();
+    ring_read(ADDR_MASK, status);
+    vox_enable = 1'b1;
+    wait_sent(5000);
+    push_plane(300, 300, 10, 8, 8);
+    wait_sent(5000);
+    wait_drain(5000);
+
+    // Apply held, then a staging write and a ring reset cancel it
+    start = total_voxels;
+    push_plane(900, 300, 10, 12, 6);
+    wait_accepted(start + 30, 5000);
+    pause_voxels();
+    pair_mode = READY_LOW;
+    wait_cycles(30);
+    stage_setting(third);
+    request_apply(1'b1);
+    request_cycle = cycle;
+    ring_write(ADDR_MASK, 32'h7FF_0000);
+    while (cycle < request_cycle + 300) begin
+      @(negedge clk);
+      if (cycle > request_cycle + 40 && vox_ready)
+        fail("vox_ready high while an apply waits for the drain");
+    end
+    assert_ring_reset();
+    repeat (3) @(negedge ring_clk);
+    release_ring_reset();
+    while (cycle < request_cycle + 2000)
+      @(negedge clk);
+    pair_mode  = READY_HIGH;
+    vox_enable = 1'b1;
+    wait_sent(5000);
+    wait_drain(5000);
+    ring_read(ADDR_STATUS, status);
+    read_applied();
+    ring_read(ADDR_MASK, status);
+    ring_read(ADDR_EPOCH, status);
+
+    // The old configuration still holds: old keys hit with their slots
+    push_plane(300, 300, 10, 8, 8);
+    push_plane(900, 300, 10, 12, 6);
+    wait_sent(5000);
+    wait_drain(5000);
+    check_counters(1'b0);
+
+    // Epoch wrap through all 16 values, one epoch applied twice in a row
+    setting = core_setting;
+    for (int step = 0; step < 19; step++) begin
+      if (step != 9)
+        setting = next_epoch(setting);
+      frame_start = (step % 6) == 0;
+      apply_setting(setting, frame_start);
+      push_plane(300, 300, 10, 4, 4);
+      push_isolated(500, 500, 10, 4);
+      wait_sent(5000);
+      wait_drain(5000);
+      if (frame_start)
+        check_counters(1'b0);
+    end
+    check_counters(1'b0);
+  endtask
+
+  // ==========================================================================
+  // resets: each reset alone in mid-traffic, and in sequence
+  // ==========================================================================
+  task automatic run_resets();
+    setting_t    first;
+    setting_t    second;
+    setting_t    third;
+    logic [31:0] value;
+    longint      start;
+    longint      release_cycle;
+
+    first  = '{4'd6, MASK_RESET & ~(27'd1 << 4), 32'hCAFE_F00D, 10'd800};
+    second = '{4'd9, MASK_RESET & ~(27'd1 << 22), 32'h5EED_0001, 10'd600};
+    third  = '{4'd2, MASK_RESET & ~(27'd1 << 8), 32'h0DDB_A11, 10'd900};
+    apply_setting(first, 1'b1);
+
+    // Core reset alone in mid-traffic
+    start = total_voxels;
+    push_plane(500, 500, 20, 10, 6);
+    wait_accepted(start + 30, 5000);
+    pair_mode  = READY_LOW;
+    coord_mode = READY_LOW;
+    wait_cycles(4);
+    assert_core_reset();
+    pair_mode  = READY_HIGH;
+    coord_mode = READY_HIGH;
+    wait_cycles(12);
+    release_core_reset();
+    release_cycle = cycle;
+    wait_ready(3000);
+    note($sformatf("vox_ready rose %0d cycles after core reset release", cycle - release_cycle));
+    if (core_setting != first)
+      fail("scoreboard lost the applied configuration");
+    push_plane(500, 500, 20, 10, 6);
+    wait_sent(10000);
+    wait_drain(10000);
+    read_applied();
+    check_counters(1'b0);
+
+    // Ring reset alone in mid-traffic
+    pair_mode  = READY_RANDOM;
+    coord_mode = READY_RANDOM;
+    push_plane(800, 800, 20, 12, 12);
+    wait_cycles(100);
+    assert_ring_reset();
+    ring_write(ADDR_MASK, 32'd0);
+    ring_read(ADDR_ID, value);
+    repeat (2) @(negedge ring_clk);
+    release_ring_reset();
+    ring_read(ADDR_ID, value);
+    ring_read(ADDR_MASK, value);
+    read_applied();
+    wait_sent(20000);
+    pair_mode  = READY_HIGH;
+    coord_mode = READY_HIGH;
+    wait_drain(10000);
+    check_counters(1'b0);
+
+    // Ring reset, then core reset: the core loads the reset values
+    apply_setting(second, 1'b1);
+    push_plane(500, 500, 20, 6, 6);
+    wait_sent(5000);
+    wait_drain(5000);
+    assert_ring_reset();
+    repeat (3) @(negedge ring_clk);
+    release_ring_reset();
+    push_plane(500, 500, 21, 6, 6);
+    wait_accepted(total_voxels + 10, 5000);
+    assert_core_reset();
+    wait_cycles(8);
+    release_core_reset();
+    wait_ready(3000);
+    if (core_setting != SETTING_RESET)
+      fail("scoreboard expects other than the reset configuration");
+    push_plane(500, 500, 20, 6, 6);
+    wait_sent(10000);
+    wait_drain(10000);
+    read_applied();
+    check_counters(1'b0);
+
+    // Core reset while an apply waits for the drain: the core takes it
+    start = total_voxels;
+    push_plane(700, 700, 20, 10, 6);
+    wait_accepted(start + 20, 5000);
+    pause_voxels();
+    pair_mode = READY_LOW;
+    wait_cycles(20);
+    stage_setting(third);
+    request_apply(1'b1);
+    wait_cycles(200);
+    assert_core_reset();
+    pair_mode = READY_HIGH;
+    wait_cycles(8);
+    release_core_reset();
+    wait_ready(3000);
+    wait_not_busy(400);
+    read_applied();
+    if (core_setting != third)
+      fail("scoreboard expects other than the pending configuration");
+    vox_enable = 1'b1;
+    push_plane(700, 700, 20, 10, 6);
+    wait_sent(10000);
+    wait_drain(10000);
+    check_counters(1'b0);
+    note($sformatf("%0d pairs dropped by core resets", lost_pairs));
+  endtask
+
+  // ==========================================================================
+  // ring: every register, writes, forwarding, quiet window
+  // ==========================================================================
+  task automatic ring_burst(int packets);
+    logic [11:0] address;
+    int          pick;
+
+    for (int n = 0; n < packets; n++) begin
+      @(negedge ring_clk);
+      pick = $urandom_range(99);
+      if (pick < 45) begin
+        address = 12'($urandom);
+        while (in_window(address))
+          address = 12'($urandom);
+        if (pick < 4)
+          address = (pick < 2) ? 12'h0FF : 12'h140;
+        ring_in_valid = 1'b1;
+        ring_in_write = $urandom_range(1);
+        ring_in_addr  = address;
+        ring_in_data  = $urandom;
+      end
+      else if (pick < 75) begin
+        ring_in_valid = 1'b1;
+        ring_in_write = 1'b0;
+        ring_in_addr  = 12'h100 + 12'($urandom_range(63));
+        ring_in_data  = $urandom;
+      end
+      else if (pick < 88) begin
+        address = 12'h100 + 12'($urandom_range(63));
+        if (address == ADDR_CONTROL)
+          address = ADDR_SEED;
+        ring_in_valid = 1'b1;
+        ring_in_write = 1'b1;
+        ring_in_addr  = address;
+        ring_in_data  = $urandom;
+      end
+      else begin
+        ring_idle();
+      end
+    end
+    @(negedge ring_clk);
+    ring_idle();
+  endtask
+
+  task automatic run_ring();
+    logic [31:0] value;
+
+    // Reset values of every address in the window
+    for (int a = 0; a < 64; a++)
+      ring_read(12'h100 + 12'(a), value);
+
+    // All ones, then noise, into every address but CONTROL
+    for (int a = 0; a < 64; a++)
+      if (12'h100 + 12'(a) != ADDR_CONTROL)
+        ring_write(12'h100 + 12'(a), 32'hFFFF_FFFF);
+    for (int a = 0; a < 64; a++)
+      ring_read(12'h100 + 12'(a), value);
+    for (int a = 0; a < 64; a++)
+      if (12'h100 + 12'(a) != ADDR_CONTROL)
+        ring_write(12'h100 + 12'(a), $urandom);
+    for (int a = 0; a < 64; a++)
+      ring_read(12'h100 + 12'(a), value);
+    ring_write(ADDR_CONTROL, 32'd0);
+    ring_read(ADDR_STATUS, value);
+
+    // Staging alone does not reach the core
+    push_plane(400, 400, 10, 8, 8);
+    wait_sent(5000);
+    wait_drain(5000);
+
+    // Back-to-back packets with core traffic
+    push_plane(400, 420, 10, 16, 8);
+    ring_burst(300);
+    wait_sent(10000);
+    wait_drain(10000);
+
+    // Quiet window after a ring reset, then packets back to back
+    assert_ring_reset();
+    repeat (2) @(negedge ring_clk);
+    release_ring_reset();
+    ring_burst(60);
+    for (int a = 0; a < 64; a++)
+      ring_read(12'h100 + 12'(a), value);
+
+    // Apply through the ring, counters through the snapshot
+    stage_setting('{4'd7, 27'h3FF_FFFF, 32'hA5A5_5A5A, 10'd512});
+    apply_setting('{4'd7, 27'h3FF_FFFF, 32'hA5A5_5A5A, 10'd512}, 1'b1);
+    push_plane(400, 400, 10, 8, 8);
+    wait_sent(5000);
+    wait_drain(5000);
+    check_counters(1'b0);
+    for (int a = 0; a < 64; a++)
+      ring_read(12'h100 + 12'(a), value);
+  endtask
+
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+  task automatic run_end_checks();
+    if (pending_key.num() != 0) begin
+      report_outstanding();
+      fail($sformatf("%0d pairs outstanding at the end of the run", pending_key.num()));
+    end
+    if (bound_keys != coord_keys)
+      fail($sformatf("%0d keys without coordinate at the end of the run", bound_keys - coord_keys));
+    check_dense();
+  endtask

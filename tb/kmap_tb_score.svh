@@ -1,0 +1,602 @@
+// ============================================================================
+// kmap_tb_score.svh  Stream drivers, monitors and scoreboard
+// ============================================================================
+
+  // ==========================================================================
+  // Stream state
+  // ==========================================================================
+  typedef struct packed {
+    logic [7:0]  delay;
+    logic [16:0] index;
+    logic [29:0] coord;
+  } voxel_t;
+
+  localparam int READY_HIGH   = 0;
+  localparam int READY_LOW    = 1;
+  localparam int READY_RANDOM = 2;
+
+  voxel_t      voxel_queue[$];
+  bit          vox_enable       = 1'b1;
+  bit          vox_taken        = 1'b0;
+  int          vox_gap_percent  = 0;
+  int          since_accept     = 0;
+  logic [16:0] next_index       = '0;
+
+  int          pair_mode        = READY_HIGH;
+  int          pair_left        = 0;
+  bit          pair_level       = 1'b1;
+  int          coord_mode       = READY_HIGH;
+  int          coord_left       = 0;
+  bit          coord_level      = 1'b1;
+
+  // ==========================================================================
+  // Scoreboard state
+  // ==========================================================================
+  bit          checking         = 1'b0;
+  int          reset_edges      = 0;
+  int          release_edges    = 0;
+  bit          hold_armed       = 1'b0;
+  logic [7:0]  held_pair_valid  = '0;
+  bit          held_pair_ready  = 1'b0;
+  logic [135:0] held_in_index   = '0;
+  logic [135:0] held_out_slot   = '0;
+  logic [39:0] held_offset      = '0;
+  bit          held_coord_valid = 1'b0;
+  bit          held_coord_ready = 1'b0;
+  logic [29:0] held_coord_key   = '0;
+  logic [16:0] held_coord_slot  = '0;
+
+  setting_t    core_setting     = SETTING_RESET;
+  int          period           = 0;
+  int          frame            = 0;
+
+  // Outstanding pairs by {input index, offset}
+  logic [29:0] pending_key   [logic [21:0]];
+  longint      pending_cycle [logic [21:0]];
+
+  // Keys of the current table period, slots of the current frame
+  logic [16:0] key_slot      [logic [29:0]];
+  bit          key_coord     [logic [29:0]];
+  bit          key_request   [logic [29:0]];
+  logic [2:0]  key_lane      [logic [29:0]];
+  logic [29:0] slot_key      [int];
+  logic [2:0]  seed_lane     [logic [61:0]];
+  int          lane_keys     [LANES];
+  int          bound_keys       = 0;
+  int          coord_keys       = 0;
+  int          frame_coords     = 0;
+  int          frame_max_slot   = -1;
+
+  // Event counts since the last core reset
+  longint      voxel_count      = 0;
+  longint      pair_count       = 0;
+  longint      coord_count      = 0;
+  longint      lost_pairs       = 0;
+  longint      last_transfer    = 0;
+  longint      last_accept      = 0;
+
+  // Acceptance record and latency table
+  bit          recording        = 1'b0;
+  longint      accept_cycles[$];
+  bit          latency_probe    = 1'b0;
+  int          latency_min   [OFFSETS][LANES];
+  logic [7:0]  latency_lanes [OFFSETS];
+
+  // ==========================================================================
+  // Periods and frames
+  // ==========================================================================
+  function automatic void scoreboard_start();
+    pending_key.delete();
+    pending_cycle.delete();
+    seed_lane.delete();
+    voxel_queue.delete();
+    accept_cycles.delete();
+    for (int o = 0; o < OFFSETS; o++) begin
+      latency_lanes[o] = '0;
+      for (int l = 0; l < LANES; l++)
+        latency_min[o][l] = 1000000;
+    end
+    new_period();
+    new_frame();
+  endfunction
+
+  function automatic void new_period();
+    key_slot.delete();
+    key_coord.delete();
+    key_request.delete();
+    key_lane.delete();
+    for (int l = 0; l < LANES; l++)
+      lane_keys[l] = 0;
+    bound_keys = 0;
+    coord_keys = 0;
+    period++;
+  endfunction
+
+  function automatic void new_frame();
+    slot_key.delete();
+    frame_coords   = 0;
+    frame_max_slot = -1;
+    frame++;
+  endfunction
+
+  function automatic string key_text(logic [29:0] key);
+    return $sformatf("(%0d,%0d,%0d)", key[11:0], key[23:12], key[29:24]);
+  endfunction
+
+  // ==========================================================================
+  // Expected pairs of one voxel
+  // ==========================================================================
+  function automatic void accept_voxel(logic [29:0] coord, logic [16:0] index);
+    int          x;
+    int          y;
+    int          z;
+    int          kx;
+    int          ky;
+    int          kz;
+    logic [29:0] key;
+    logic [21:0] tag;
+
+    x = int'(coord[11:0]);
+    y = int'(coord[23:12]);
+    z = int'(coord[29:24]);
+    total_voxels++;
+    voxel_count++;
+    last_accept = cycle;
+    if (recording)
+      accept_cycles.push_back(cycle);
+
+    for (int o = 0; o < OFFSETS; o++) begin
+      kx = x + (o % 3) - 1;
+      ky = y + ((o / 3) % 3) - 1;
+      kz = z + (o / 9) - 1;
+      if (core_setting.mask[o] == 1'b0)
+        continue;
+      if (kx < 0 || kx > 4095 || ky < 0 || ky > 4095 || kz < 0 || kz > 63)
+        continue;
+      key = {kz[5:0], ky[11:0], kx[11:0]};
+      tag = {index, o[4:0]};
+      if (pending_key.exists(tag))
+        fail($sformatf("testbench reused input index %0d while its pairs were outstanding", index));
+      pending_key[tag]   = key;
+      pending_cycle[tag] = cycle;
+      key_request[key]   = 1'b1;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Slot binding
+  // ==========================================================================
+  function automatic void bind_slot(logic [29:0] key, logic [16:0] slot, int lane, bit from_pair);
+    logic [61:0] seeded;
+
+    if (from_pair) begin
+      seeded = {core_setting.seed, key};
+      if (seed_lane.exists(seeded)) begin
+        if (int'(seed_lane[seeded]) != lane)
+          fail($sformatf("key %s left on lane %0d, earlier on lane %0d under the same seed",
+                         key_text(key), lane, seed_lane[seeded]));
+      end
+      else begin
+        seed_lane[seeded] = lane[2:0];
+      end
+    end
+
+    if (key_slot.exists(key)) begin
+      if (key_slot[key] != slot)
+        fail($sformatf("key %s carries slot %0d, earlier slot %0d", key_text(key), slot, key_slot[key]));
+    end
+    else if (slot_key.exists(int'(slot))) begin
+      fail($sformatf("slot %0d given to key %s was already given to key %s in this frame",
+                     slot, key_text(key), key_text(slot_key[int'(slot)])));
+    end
+    else begin
+      key_slot[key]         = slot;
+      slot_key[int'(slot)]  = key;
+      bound_keys++;
+      if (int'(slot) > frame_max_slot)
+        frame_max_slot = int'(slot);
+    end
+
+    if (from_pair && !key_lane.exists(key)) begin
+      key_lane[key] = lane[2:0];
+      lane_keys[lane]++;
+      if (lane_keys[lane] > int'(core_setting.limit))
+        fail($sformatf("bank %0d holds %0d live keys, above the load limit %0d",
+                       lane, lane_keys[lane], core_setting.limit));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Pair and coordinate arrivals
+  // ==========================================================================
+  function automatic void take_pair(int lane, logic [16:0] index, logic [16:0] slot, logic [4:0] offset);
+    logic [21:0] tag;
+    logic [29:0] key;
+    int          latency;
+
+    tag = {index, offset};
+    total_pairs++;
+    pair_count++;
+    last_transfer = cycle;
+    if (!pending_key.exists(tag)) begin
+      fail($sformatf("unexpected pair on lane %0d: index %0d offset %0d slot %0d", lane, index, offset, slot));
+      return;
+    end
+    key     = pending_key[tag];
+    latency = int'(cycle - pending_cycle[tag]);
+    pending_key.delete(tag);
+    pending_cycle.delete(tag);
+
+    if (latency_probe) begin
+      latency_lanes[offset][lane] = 1'b1;
+      if (latency < latency_min[offset][lane])
+        latency_min[offset][lane] = latency;
+    end
+
+    bind_slot(key, slot, lane, 1'b1);
+  endfunction
+
+  function automatic void take_coord(logic [29:0] key, logic [16:0] slot);
+    total_coords++;
+    coord_count++;
+    last_transfer = cycle;
+    if (!key_request.exists(key))
+      fail($sformatf("coordinate %s slot %0d for a key that no voxel of this table period asked for",
+                     key_text(key), slot));
+    if (key_coord.exists(key)) begin
+      fail($sformatf("key %s appeared twice on the coordinate stream", key_text(key)));
+    end
+    else begin
+      key_coord[key] = 1'b1;
+      coord_keys++;
+      frame_coords++;
+    end
+    bind_slot(key, slot, 0, 1'b0);
+  endfunction
+
+  // ==========================================================================
+  // Core reset as seen by the scoreboard
+  // ==========================================================================
+  // Traffic in flight is lost by a core reset, so its outstanding pairs are
+  // dropped; a later pair for them is reported as unexpected.
+  function automatic void core_reset_scoreboard();
+    lost_pairs += pending_key.num();
+    pending_key.delete();
+    pending_cycle.delete();
+    new_period();
+    new_frame();
+    voxel_count = 0;
+    pair_count  = 0;
+    coord_count = 0;
+    core_setting = ring_busy ? ring_shadow : ring_applied;
+    counters_known = 1'b1;
+    refused_load_base  = 0;
+    refused_slots_base = 0;
+  endfunction
+
+  // ==========================================================================
+  // Monitor
+  // ==========================================================================
+  function automatic void check_hold();
+    for (int l = 0; l < LANES; l++) begin
+      if (held_pair_valid[l] && !held_pair_ready) begin
+        if (!pair_valid[l])
+          fail($sformatf("lane %0d dropped pair_valid while pair_ready was low", l));
+        else if (pair_in_index[17*l +: 17] != held_in_index[17*l +: 17] ||
+                 pair_out_slot[17*l +: 17] != held_out_slot[17*l +: 17] ||
+                 pair_offset[5*l +: 5]     != held_offset[5*l +: 5])
+          fail($sformatf("lane %0d changed its pair while pair_ready was low", l));
+      end
+    end
+    if (held_coord_valid && !held_coord_ready) begin
+      if (!coord_valid)
+        fail("coord_valid dropped while coord_ready was low");
+      else if (coord_key != held_coord_key || coord_slot != held_coord_slot)
+        fail("coordinate changed while coord_ready was low");
+    end
+  endfunction
+
+  function automatic void hold_capture();
+    held_pair_valid  = pair_valid;
+    held_pair_ready  = pair_ready;
+    held_in_index    = pair_in_index;
+    held_out_slot    = pair_out_slot;
+    held_offset      = pair_offset;
+    held_coord_valid = coord_valid;
+    held_coord_ready = coord_ready;
+    held_coord_key   = coord_key;
+    held_coord_slot  = coord_slot;
+    hold_armed       = 1'b1;
+  endfunction
+
+  function automatic void take_transfers();
+    if (vox_valid && vox_ready) begin
+      accept_voxel(vox_coord, vox_index);
+      vox_taken = 1'b1;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (pair_valid[l] && pair_ready)
+        take_pair(l, pair_in_index[17*l +: 17], pair_out_slot[17*l +: 17], pair_offset[5*l +: 5]);
+    end
+    if (coord_valid && coord_ready)
+      take_coord(coord_key, coord_slot);
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    last_edge_time = $realtime;
+    if (checking && !concluded) begin
+      if (!rst_n) begin
+        reset_edges++;
+        release_edges = 0;
+        // The port closes at the first edge after the assertion
+        if (reset_edges == 1) begin
+          if (hold_armed)
+            check_hold();
+          take_transfers();
+          core_reset_scoreboard();
+        end
+        else if (pair_valid != '0 || coord_valid || vox_ready) begin
+          fail($sformatf("outputs open during core reset: pair_valid %b coord_valid %b vox_ready %b",
+                         pair_valid, coord_valid, vox_ready));
+        end
+        hold_armed = 1'b0;
+      end
+      else begin
+        if (reset_edges > 0)
+          release_edges = 1;
+        else if (release_edges > 0 && release_edges < 1000)
+          release_edges++;
+        reset_edges = 0;
+        // The sweep after a core reset keeps the input closed
+        if (release_edges > 0 && release_edges <= 256 && vox_ready)
+          fail($sformatf("vox_ready high %0d cycles after core reset release, inside the sweep", release_edges));
+        if (hold_armed)
+          check_hold();
+        take_transfers();
+        hold_capture();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Voxel driver
+  // ==========================================================================
+  always @(negedge clk) begin
+    voxel_t head;
+
+    if (vox_taken) begin
+      vox_taken    = 1'b0;
+      vox_valid    = 1'b0;
+      since_accept = 0;
+      if (voxel_queue.size() > 0)
+        void'(voxel_queue.pop_front());
+    end
+    else if (since_accept < 1000000) begin
+      since_accept++;
+    end
+
+    if (!vox_valid && vox_enable && voxel_queue.size() > 0) begin
+      head = voxel_queue[0];
+      if (since_accept >= int'(head.delay) && $urandom_range(99) >= vox_gap_percent) begin
+        vox_valid = 1'b1;
+        vox_coord = head.coord;
+        vox_index = head.index;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Ready drivers
+  // ==========================================================================
+  function automatic bit ready_step(int mode, inout int left, inout bit level);
+    int pick;
+
+    if (mode == READY_HIGH)
+      return 1'b1;
+    if (mode == READY_LOW)
+      return 1'b0;
+    if (left > 0) begin
+      left--;
+      return level;
+    end
+    pick = $urandom_range(99);
+    if (pick < 22) begin
+      level = 1'b0;
+      left  = 0;
+    end
+    else if (pick < 23) begin
+      level = 1'b0;
+      left  = $urandom_range(300, 40);
+    end
+    else if (pick < 35) begin
+      level = 1'b0;
+      left  = $urandom_range(6, 1);
+    end
+    else begin
+      level = 1'b1;
+      left  = $urandom_range(10, 0);
+    end
+    return level;
+  endfunction
+
+  always @(negedge clk) begin
+    pair_ready  = ready_step(pair_mode, pair_left, pair_level);
+    coord_ready = ready_step(coord_mode, coord_left, coord_level);
+  end
+
+  // ==========================================================================
+  // Traffic helpers
+  // ==========================================================================
+  function automatic void push_voxel(int x, int y, int z, int delay = 0);
+    voxel_t entry;
+
+    entry.coord = {z[5:0], y[11:0], x[11:0]};
+    entry.index = next_index;
+    entry.delay = delay[7:0];
+    next_index  = next_index + 17'd1;
+    voxel_queue.push_back(entry);
+  endfunction
+
+  // Ground-plane patch in raster order
+  function automatic void push_plane(int x0, int y0, int z0, int width, int depth);
+    for (int j = 0; j < depth; j++)
+      for (int i = 0; i < width; i++)
+        push_voxel(x0 + i, y0 + j, z0);
+  endfunction
+
+  // Voxels three apart, so that every key is new
+  function automatic void push_isolated(int x0, int y0, int z0, int count);
+    for (int n = 0; n < count; n++)
+      push_voxel(x0 + 3 * (n % 16), y0 + 3 * (n / 16), z0);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_sent(int timeout);
+    int waited;
+
+    waited = 0;
+    while ((voxel_queue.size() != 0 || vox_valid) && waited < timeout) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (voxel_queue.size() != 0 || vox_valid)
+      fail($sformatf("input stalled: %0d voxels not accepted in %0d cycles", voxel_queue.size(), timeout));
+  endtask
+
+  function automatic bit drained();
+    return voxel_queue.size() == 0 && !vox_valid && pending_key.num() == 0 && bound_keys == coord_keys;
+  endfunction
+
+  function automatic void report_outstanding();
+    int shown;
+
+    shown = 0;
+    foreach (pending_key[tag]) begin
+      if (shown < 4)
+        note($sformatf("outstanding pair: index %0d offset %0d key %s accepted at cycle %0d",
+                       tag[21:5], tag[4:0], key_text(pending_key[tag]), pending_cycle[tag]));
+      shown++;
+    end
+    shown = 0;
+    foreach (key_slot[key]) begin
+      if (!key_coord.exists(key) && shown < 4) begin
+        note($sformatf("key %s slot %0d has pairs but no coordinate", key_text(key), key_slot[key]));
+        shown++;
+      end
+    end
+  endfunction
+
+  // Every expected pair and coordinate out, slots dense
+  task automatic wait_drain(int timeout);
+    int waited;
+
+    waited = 0;
+    while (!drained() && waited < timeout) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!drained()) begin
+      report_outstanding();
+      fail($sformatf("not drained after %0d cycles: %0d voxels queued, %0d pairs outstanding, %0d keys without coordinate",
+                     timeout, voxel_queue.size(), pending_key.num(), bound_keys - coord_keys));
+    end
+    check_dense();
+  endtask
+
+  // No transfer for a while, used where refusals leave pairs outstanding
+  task automatic wait_settle(int quiet, int timeout);
+    int waited;
+
+    waited = 0;
+    while ((voxel_queue.size() != 0 || vox_valid || cycle - last_transfer < quiet) && waited < timeout) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= timeout)
+      fail($sformatf("outputs still moving after %0d cycles", timeout));
+  endtask
+
+  function automatic void check_dense();
+    if (frame_coords != frame_max_slot + 1)
+      fail($sformatf("slots not dense: %0d coordinates in this frame, highest slot %0d",
+                     frame_coords, frame_max_slot));
+  endfunction
+
+  // Pairs left outstanding after a settle belong to refused keys only
+  function automatic void missing_summary(output int missing_keys, output int missing_pairs);
+    bit counted [logic [29:0]];
+    logic [29:0] key;
+
+    missing_keys  = 0;
+    missing_pairs = 0;
+    foreach (pending_key[tag]) begin
+      key = pending_key[tag];
+      missing_pairs++;
+      if (key_slot.exists(key))
+        fail($sformatf("pair index %0d offset %0d of accepted key %s never arrived",
+                       tag[21:5], tag[4:0], key_text(key)));
+      if (!counted.exists(key)) begin
+        counted[key] = 1'b1;
+        missing_keys++;
+      end
+    end
+  endfunction
+
+  function automatic void forgive_missing();
+    pending_key.delete();
+    pending_cycle.delete();
+  endfunction
+
+  // ==========================================================================
+  // Core reset driver
+  // ==========================================================================
+  // The reset is asserted away from the clock edge, and the stream ports must
+  // not move before the next edge.
+  task automatic assert_core_reset();
+    real    offset_ns;
+    real    next_edge;
+    logic [7:0] pair_before;
+    logic   coord_before;
+    logic   ready_before;
+
+    @(posedge clk);
+    offset_ns = (period_ns > 1.0) ? 0.8 : period_ns * 0.64;
+    #(offset_ns);
+    next_edge    = last_edge_time + period_ns;
+    pair_before  = pair_valid;
+    coord_before = coord_valid;
+    ready_before = vox_ready;
+    note($sformatf("core reset asserted with pair_valid %b coord_valid %b vox_ready %b",
+                   pair_before, coord_before, ready_before));
+    rst_n = 1'b0;
+    #(0.01);
+    if (pair_valid != pair_before || coord_valid != coord_before || vox_ready != ready_before)
+      fail("stream outputs changed at the core reset assertion, before the next clock edge");
+    while ($realtime < next_edge - 0.001) begin
+      @(pair_valid or coord_valid or vox_ready or posedge clk);
+      if ($realtime < next_edge - 0.001 &&
+          (pair_valid != pair_before || coord_valid != coord_before || vox_ready != ready_before))
+        fail("stream outputs changed between the core reset assertion and the next clock edge");
+    end
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready(int timeout);
+    int waited;
+
+    waited = 0;
+    while (!vox_ready && waited < timeout) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!vox_ready)
+      fail($sformatf("vox_ready still low %0d cycles after reset release", timeout));
+  endtask
