@@ -1,0 +1,151 @@
+# ============================================================================
+# kmap.sdc  Constraints of the kmap top level
+# ============================================================================
+# Read alone by the flow, which leaves scan_en free so that shift paths are
+# repaired too. The mode files set ::sdc_mode to func or shift first.
+
+if {![info exists ::sdc_mode]} {
+    set ::sdc_mode flow
+}
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+if {$::sdc_mode eq "shift"} {
+    set core_period 10000
+    set ring_period 10000
+} else {
+    set core_period 1250
+    set ring_period 20000
+}
+
+create_clock -name clk      -period $core_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk ring_clk}]
+
+# ============================================================================
+# Scan enable by mode
+# ============================================================================
+
+if {$::sdc_mode eq "func"} {
+    # Functional mode holds scan_en low, so the shift paths leave the timing.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$::sdc_mode eq "shift"} {
+    # Shift mode holds scan_en high, so only the chains are timed.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# ============================================================================
+# Port electrical environment
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 5.0 [all_outputs]
+set_load 5.0 [all_inputs -no_clocks]
+
+# ============================================================================
+# On-chip variation
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so its arcs and checks carry 10%. The
+# SRAMs sit inside the partitions and are seen here only when the levels are
+# timed flat, hence the quiet query.
+set sram [get_lib_cells -quiet */fakeram_256x64]
+if {[llength $sram]} {
+    set_timing_derate -early 0.90 -cell_delay $sram
+    set_timing_derate -late  1.10 -cell_delay $sram
+    set_timing_derate -early 0.90 -cell_check $sram
+    set_timing_derate -late  1.10 -cell_check $sram
+}
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# ============================================================================
+# Stream interfaces, clk
+# ============================================================================
+
+# Voxel input and the two readys
+set stream_inputs [get_ports {vox_valid vox_coord[*] vox_index[*] pair_ready coord_ready}]
+set_input_delay  {*}$core_clock -max 625 $stream_inputs
+set_input_delay  {*}$core_clock -min 0   $stream_inputs
+
+# Pair and coordinate streams, voxel ready
+set stream_outputs [get_ports {pair_valid[*] pair_in_index[*] pair_out_slot[*] pair_offset[*]
+                               coord_valid coord_key[*] coord_slot[*] vox_ready}]
+set_output_delay {*}$core_clock -max 440 $stream_outputs
+set_output_delay {*}$core_clock -min 0   $stream_outputs
+
+# ============================================================================
+# Register ring, ring_clk
+# ============================================================================
+
+set ring_inputs  [get_ports {ring_in_valid ring_in_write ring_in_addr[*] ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_write ring_out_addr[*] ring_out_data[*]}]
+set_input_delay  {*}$ring_clock -max 9000 $ring_inputs
+set_input_delay  {*}$ring_clock -min 0    $ring_inputs
+set_output_delay {*}$ring_clock -max 9000 $ring_outputs
+set_output_delay {*}$ring_clock -min 0    $ring_outputs
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+# Chains 0 to 38 shift on clk and chain 39 on ring_clk. The tester drives and
+# samples them with 40% of the shift period. Outside shift they carry no data
+# and get the whole period, which keeps a bound and a hold check on them.
+
+if {$::sdc_mode eq "shift"} {
+    set scan_budget 4000
+} else {
+    set scan_budget 0
+}
+
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+    lappend core_scan_in  "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+
+set_input_delay  {*}$core_clock -max $scan_budget [get_ports $core_scan_in]
+set_input_delay  {*}$core_clock -min 0            [get_ports $core_scan_in]
+set_output_delay {*}$core_clock -max $scan_budget [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -min 0            [get_ports $core_scan_out]
+set_input_delay  {*}$ring_clock -max $scan_budget [get_ports {scan_in[39]}]
+set_input_delay  {*}$ring_clock -min 0            [get_ports {scan_in[39]}]
+set_output_delay {*}$ring_clock -max $scan_budget [get_ports {scan_out[39]}]
+set_output_delay {*}$ring_clock -min 0            [get_ports {scan_out[39]}]
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# Both resets are asserted without a clock and released through their own
+# domain's synchronizer. The path to the synchronizer is bounded by one core
+# period.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+
+# An asynchronous assertion has no hold check.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# ============================================================================
+# Crossings between clk and ring_clk
+# ============================================================================
+
+# The clocks are asynchronous. Every crossing is a handshake whose data stays
+# still until the synchronized request or acknowledge is seen, so the data is
+# bounded by one core period in each direction.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Asynchronous clocks have no hold relation, so the crossings keep no hold check.
+set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,0 +1,54 @@
+# ============================================================================
+# clock.tcl  SRAM clock pins off the tree builder, onto the register tree
+# ============================================================================
+# The tree builder would give the SRAMs a macro tree of their own, clocked well
+# ahead of the registers, so their clock pins are lifted before the tree is
+# built and joined to the leaf net of the nearest register afterwards.
+
+proc kmap_macro_clocks_lift {clock_pin} {
+    set ::kmap_macro_clocks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set iterm [$inst findITerm $clock_pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lappend ::kmap_macro_clocks [list [$inst getName] [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+    utl::info FLW 931 "clock: [llength $::kmap_macro_clocks] SRAM clock pins lifted"
+}
+
+proc kmap_macro_clocks_join {clock_pin} {
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential]} {
+            continue
+        }
+        set iterm [$inst findITerm CLK]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend sinks [list {*}[$iterm getAvgXY] [$iterm getNet]]
+        }
+    }
+    foreach entry $::kmap_macro_clocks {
+        lassign $entry name root
+        set iterm [[$block findInst $name] findITerm $clock_pin]
+        lassign [$iterm getAvgXY] found x y
+        set best {}
+        set distance 1e18
+        foreach sink $sinks {
+            lassign $sink ok sx sy net
+            set d [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$d < $distance} {
+                set distance $d
+                set best $net
+            }
+        }
+        $iterm connect $best
+        utl::info FLW 932 "clock: $name/$clock_pin joins [$best getName]"
+    }
+}

@@ -1,0 +1,41 @@
+# ============================================================================
+# views.tcl  Abstract LEF and a Liberty view of one corner
+# ============================================================================
+# Only the corner named by KMAP_VIEW_CORNER is loaded, because a session with
+# several corners gives every view the slow clock to output, which hides hold
+# misses at the top. The SDC is read without port drivers, which
+# write_timing_model would otherwise count into every arc.
+
+set corner  $::env(KMAP_VIEW_CORNER)
+set stage   $::env(KMAP_VIEW_STAGE)
+set design  $::env(DESIGN_NAME)
+set results $::env(RESULTS_DIR)
+
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+}
+read_db $results/$stage.odb
+source $::env(LAYER_PARASITICS_FILE)
+
+# Parasitics
+set spef $results/$stage.$corner.spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
+
+# Constraints
+set ::sdc_views        1
+set ::clock_tree_built [expr {$stage ni {3_place 3_3_place_gp}}]
+read_sdc $::env(KMAP_SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+# Views
+write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
+if {$corner eq [lindex $::env(CORNERS) 0]} {
+    write_abstract_lef -bloat_occupied_layers $results/$design.lef
+}

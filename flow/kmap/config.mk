@@ -1,0 +1,99 @@
+# ============================================================================
+# config.mk  Flow settings of the kmap top level
+# ============================================================================
+
+KMAP_ROOT   ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+KMAP_BUILD  ?= $(KMAP_ROOT)/build
+KMAP_FLOW    = $(KMAP_ROOT)/flow/kmap
+export KMAP_COMMON = $(KMAP_ROOT)/flow/common
+
+include $(KMAP_BUILD)/tech/asap7.mk
+
+# ============================================================================
+# Design
+# ============================================================================
+# The partitions come in as their abstract and Liberty views, so their own
+# RTL stays out of the top's sources.
+
+export DESIGN_NAME      = kmap
+export DESIGN_NICKNAME  = kmap
+export PLATFORM         = asap7
+
+KMAP_BANK_VIEWS ?= $(KMAP_BUILD)/flow_bank/results/asap7/kmap_bank/base
+KMAP_BANK_RTL    = kmap_bank% kmap_inflight.v kmap_probe.v kmap_retry.v kmap_sweep.v kmap_sram.v
+KMAP_TOP_RTL    ?= $(filter-out $(addprefix $(KMAP_ROOT)/rtl/,$(KMAP_BANK_RTL)),$(wildcard $(KMAP_ROOT)/rtl/*.v))
+export VERILOG_FILES      = $(KMAP_TOP_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(KMAP_ROOT)/constraints/kmap.sdc
+export KMAP_SDC           = $(SDC_FILE)
+
+export ADDITIONAL_LEFS  = $(KMAP_BANK_VIEWS)/kmap_bank.lef
+export ADDITIONAL_LIBS  = $(KMAP_BANK_VIEWS)/kmap_bank_slow.lib
+
+# ============================================================================
+# Corners and cells
+# ============================================================================
+
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(KMAP_BANK_VIEWS)/kmap_bank_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(KMAP_BANK_VIEWS)/kmap_bank_fast.lib
+export ASAP7_USE_VT     = $(TECH_VT_LIST)
+export LAYER_PARASITICS_FILE = $(KMAP_LAYER_RC)
+export KMAP_SLVT_CAP_PCT     = $(TECH_SLVT_CAP_PCT)
+export KMAP_SLVT_SUFFIX      = $(TECH_SLVT_SUFFIX)
+export KMAP_HOLD_BUFFERS     = $(TECH_HOLD_BUF_LIST)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export ABC_CLOCK_PERIOD_IN_PS  = 1250
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+export SYNTH_HIERARCHICAL     ?= 0
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Two rows of four partitions face a 32 um spine. The outline is fixed by
+# the partitions, the spine, an 8 um north strip and a 10 um west strip.
+
+export DIE_AREA             = 0 0 480 240
+export CORE_AREA            = 0 0 480 240
+export KMAP_MACRO_HALO      = 1.0
+export FOOTPRINT_TCL        = $(KMAP_FLOW)/pins.tcl
+export FASTROUTE_TCL        = $(KMAP_FLOW)/route_layers.tcl
+export POST_FLOORPLAN_TCL   = $(KMAP_FLOW)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(KMAP_FLOW)/banks.tcl
+export POST_MACRO_PLACE_TCL = $(KMAP_FLOW)/regions.tcl
+export MACRO_PLACE_HALO     = $(KMAP_MACRO_HALO) $(KMAP_MACRO_HALO)
+export MACRO_ROWS_HALO_X    = $(KMAP_MACRO_HALO)
+export MACRO_ROWS_HALO_Y    = $(KMAP_MACRO_HALO)
+export PDN_TCL              = $(KMAP_FLOW)/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# The placer diverged (GPL-0307) on the narrow port register regions at the
+# stock step bound, so it takes smaller steps.
+export PLACE_DENSITY            = 0.50
+export MAX_PLACE_STEP_COEF      = 1.00
+export GPL_ROUTABILITY_DRIVEN   = 1
+export GPL_TIMING_DRIVEN        = 1
+export POST_RESIZE_TCL          = $(KMAP_FLOW)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL    = $(KMAP_FLOW)/post_detail_place.tcl
+export SETUP_SLACK_MARGIN      ?= $(KMAP_SETUP_MARGIN_PLACE)
+export HOLD_SLACK_MARGIN        = $(KMAP_HOLD_MARGIN)
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER        = $(KMAP_MIN_LAYER)
+export MAX_ROUTING_LAYER        = $(KMAP_MAX_LAYER)
+export MIN_CLK_ROUTING_LAYER    = $(KMAP_MIN_CLK_LAYER)
+export SKIP_REPORT_METRICS     ?= 1

@@ -1,0 +1,85 @@
+# ============================================================================
+# route_check.tcl  Global route of the placed top, spine cut usage
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+source $::env(FASTROUTE_TCL)
+
+# Global route
+global_route -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/3_7_congestion.rpt
+write_db $::env(RESULTS_DIR)/3_7_grt_check.odb
+
+# Timing on routed estimates
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/3_7_worst_paths.rpt
+
+# ============================================================================
+# Spine cuts
+# ============================================================================
+# Horizontal guides that cross a vertical cut through the spine, per layer,
+# against the tracks that the cut offers after the layer adjustment.
+
+set block       [ord::get_db_block]
+set spine_low   100.0
+set spine_high  132.0
+set cut_step    10.0
+set layers      {M2 M4 M6}
+set adjustment  {M2 0.5 M4 0.25 M6 0.25}
+
+set tracks {}
+foreach layer $layers {
+    set pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getPitchY]]
+    set free  [expr {1.0 - [dict get $adjustment $layer]}]
+    dict set tracks $layer [expr {int(($spine_high - $spine_low) / $pitch * $free)}]
+}
+
+set crossings {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach guide [$net getGuides] {
+        set layer [[$guide getLayer] getName]
+        if {$layer ni $layers} {
+            continue
+        }
+        set box [$guide getBox]
+        set y0  [ord::dbu_to_microns [$box yMin]]
+        set y1  [ord::dbu_to_microns [$box yMax]]
+        if {$y1 <= $spine_low || $y0 >= $spine_high} {
+            continue
+        }
+        set x0 [ord::dbu_to_microns [$box xMin]]
+        set x1 [ord::dbu_to_microns [$box xMax]]
+        for {set x [expr {ceil($x0 / $cut_step) * $cut_step}]} {$x < $x1} {set x [expr {$x + $cut_step}]} {
+            if {$x > $x0} {
+                dict incr crossings "$x $layer"
+            }
+        }
+    }
+}
+
+set report [open $::env(REPORTS_DIR)/3_7_spine_cuts.rpt w]
+puts $report [format "%-8s %-14s %-14s %-14s %-8s" "x (um)" "M2 used/free" "M4 used/free" "M6 used/free" "share"]
+set worst 0.0
+for {set x $cut_step} {$x < 480.0} {set x [expr {$x + $cut_step}]} {
+    set line  [format "%-8.0f" $x]
+    set used  0
+    set total 0
+    foreach layer $layers {
+        set count [expr {[dict exists $crossings "$x $layer"] ? [dict get $crossings "$x $layer"] : 0}]
+        append line [format " %-14s" "$count/[dict get $tracks $layer]"]
+        incr used  $count
+        incr total [dict get $tracks $layer]
+    }
+    set share [expr {100.0 * $used / $total}]
+    set worst [expr {max($worst, $share)}]
+    puts $report "$line [format %5.1f%% $share]"
+}
+close $report
+puts [format "spine: worst cut uses %.1f%% of its free horizontal tracks" $worst]

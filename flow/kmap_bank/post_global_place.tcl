@@ -1,0 +1,12 @@
+# ============================================================================
+# post_global_place.tcl  Scan chains stitched by location
+# ============================================================================
+
+source $::env(KMAP_COMMON)/procs.tcl
+
+set scan_chains     4
+set chain_limit     1200
+set band_height     10.0
+
+kmap_scan_stitch $scan_chains $chain_limit $band_height
+estimate_parasitics -placement
