@@ -1,0 +1,81 @@
+# ============================================================================
+# kmap.toml  Sign-off configuration of the KMAP top level
+# ============================================================================
+include  = "signoff/kmap.limits.toml"
+design   = "design.json"
+patience = 4
+
+# Build locations
+[vars]
+results = "build/flow_top/results/asap7/kmap/base"
+bank    = "build/flow_bank/results/asap7/kmap_bank/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/kmap.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kmap_shift.sdc"]
+
+# Macros
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/fakeram_256x64.v"]
+
+[[macro]]
+name = "kmap_bank"
+lef  = "$bank/kmap_bank.lef"
+gds  = "$bank/6_final.gds"
+lib  = { slow = "$bank/kmap_bank_slow.lib", typical = "$bank/kmap_bank_typ.lib", fast = "$bank/kmap_bank_fast.lib" }
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "both resets are asserted asynchronously and released through kmap_reset_sync, one per domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "resets are held inactive during scan shift, and the reset synchronizers are off the chains"
+
+# Configuration apply and counter snapshot
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.apply_pending", "u_cdc.reload_answer", "u_cdc.snapshot_pending"]
+reason = "ring-domain request levels of the apply, reload and snapshot handshakes, each through a two-flop kmap_sync on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.ack_register", "u_ctrl.reload_register", "u_counters.ack_register"]
+reason = "core-domain acknowledge and reload levels, each through a two-flop kmap_sync on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.shadow_*_register*", "u_cdc.applied_*_register*"]
+reason = "configuration held frozen while the apply or reload request level is up, and taken by the core only after its synchronised copy is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counters.hold_register*"]
+reason = "counter snapshot held until the ring domain sees the synchronised acknowledge, then copied"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own flops are swapped to scan flops and stitched into chains 32 to 39 after synthesis, so their scan_out bits are rewired"
+
+# SRAM power inside the partitions
+[power]
+macro_mw.fakeram_256x64 = 3.0
