@@ -43,7 +43,7 @@ module kmap_xbar (
     wire [63:0]  second_accept;
     wire [63:0]  matched;
 
-    wire [7:0]   bank_taken;
+    wire [63:0]  taken_elsewhere;
     wire [7:0]   lane_sent;
     wire [7:0]   bank_sent;
     wire [7:0]   credit_ok;
@@ -70,25 +70,27 @@ module kmap_xbar (
         for (l = 0; l < 8; l = l + 1) begin : g_lane
             reg  [PAYLOAD_WIDTH-1:0] payload [0:DEPTH-1];
             reg  [7:0]               bank_onehot [0:DEPTH-1];
-            reg  [DEPTH-1:0]         occupied;
+            reg  [DEPTH-1:0]         vacant;
+            reg  [WINDOW-1:0]        eligible;
 
-            reg  [3:0]               launched;
             reg  [3:0]               launch_select;
 
             wire                     removing;
+            wire [DEPTH-1:0]         filled;
             wire [DEPTH-1:0]         removed_below;
             wire [DEPTH-1:0]         remaining;
             wire [DEPTH-1:0]         write_here;
+            wire [DEPTH-1:0]         occupied_next;
             wire [PAYLOAD_WIDTH-1:0] incoming;
             wire [7:0]               incoming_bank;
 
-            wire [WINDOW-1:0]        eligible;
             wire [8*WINDOW-1:0]      entry_bank;
             wire [8*WINDOW-1:0]      seen_before;
             wire [8*WINDOW-1:0]      first_of_bank;
             wire [63:0]              older;
             wire [WINDOW-1:0]        chosen;
             wire [3:0]               launched_next;
+            wire [3:0]               launched_after;
             reg  [PAYLOAD_WIDTH-1:0] launched_payload;
 
             assign removing      = launch_valid[l];
@@ -99,7 +101,8 @@ module kmap_xbar (
             // Compaction controls
             assign removed_below = {{(DEPTH-4){|launch_select}}, |launch_select[3:0],
                                     |launch_select[2:0], |launch_select[1:0], launch_select[0]};
-            assign remaining     = removing ? {1'b0, occupied[DEPTH-1:1]} : occupied;
+            assign filled        = ~vacant;
+            assign remaining     = removing ? {1'b0, filled[DEPTH-1:1]} : filled;
             assign write_here    = {DEPTH{in_valid[l]}} & ~remaining & {remaining[DEPTH-2:0], 1'b1};
 
             // Storage with compaction
@@ -122,12 +125,6 @@ module kmap_xbar (
 
             // Window of four live entries
             for (p = 0; p < WINDOW; p = p + 1) begin : g_position
-                if (p < 4) begin : g_inner
-                    assign eligible[p] = occupied[p] & ~launched[p];
-                end else begin : g_outer
-                    assign eligible[p] = occupied[p] & (|launched);
-                end
-
                 assign entry_bank[8*p +: 8] = {8{eligible[p]}} & bank_onehot[p];
 
                 if (p == 0) begin : g_head
@@ -143,8 +140,7 @@ module kmap_xbar (
             assign lane_request[8*l +: 8] = credit_ok & (entry_bank[7:0] | entry_bank[15:8] | entry_bank[23:16] |
                                                          entry_bank[31:24] | entry_bank[39:32]);
 
-            // Bank order, bit 8*bank + other set when the oldest entry of
-            // the other bank precedes the oldest entry of this bank
+            // Bank order, bit 8*bank + other set when the other comes first
             for (b = 0; b < 8; b = b + 1) begin : g_order
                 for (c = 0; c < 8; c = c + 1) begin : g_other
                     if (c == b) begin : g_self
@@ -161,14 +157,33 @@ module kmap_xbar (
                 end
             end
 
-            // Accept the granting bank with the oldest entry. Both rounds
-            // use the same order, because the window does not change between
-            // them.
+            // Banks taken in round one by other lanes. A bank taken by this
+            // lane can only repeat that match in round two, so it is left
+            // out, which gives every lane its own term with a small load.
+            for (b = 0; b < 8; b = b + 1) begin : g_taken
+                wire [7:0] column;
+
+                for (c = 0; c < 8; c = c + 1) begin : g_lane_bit
+                    if (c == l) begin : g_self
+                        assign column[c] = 1'b0;
+                    end else begin : g_other
+                        assign column[c] = first_accept[8*c + b];
+                    end
+                end
+
+                assign taken_elsewhere[8*l + b] = |column;
+            end
+
+            // Oldest-entry accept
+            wire [7:0] second_open;
+
+            assign second_open = second_grant[8*l +: 8] & ~taken_elsewhere[8*l +: 8];
+
             for (b = 0; b < 8; b = b + 1) begin : g_accept
                 assign first_accept[8*l + b]  = first_grant[8*l + b] &
                                                 ~|(first_grant[8*l +: 8] & older[8*b +: 8]);
-                assign second_accept[8*l + b] = second_grant[8*l + b] &
-                                                ~|(second_grant[8*l +: 8] & older[8*b +: 8]);
+                assign second_accept[8*l + b] = second_open[b] &
+                                                ~|(second_open & older[8*b +: 8]);
             end
 
             assign matched[8*l +: 8] = first_accept[8*l +: 8] | second_accept[8*l +: 8];
@@ -185,22 +200,26 @@ module kmap_xbar (
                                     removed_below[1] ? chosen[2] : chosen[1],
                                     removed_below[0] ? chosen[1] : chosen[0]};
 
+            // Next window. Eligible (occupied and not launched) is registered
+            // so that the requests start at flip-flops.
+            assign occupied_next  = remaining | write_here;
+            assign launched_after = removing ? launched_next : chosen[3:0];
+
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    occupied <= {DEPTH{1'b0}};
-                    launched <= 4'd0;
+                    vacant   <= {DEPTH{1'b1}};
+                    eligible <= {WINDOW{1'b0}};
                 end else begin
-                    occupied <= remaining | write_here;
-                    launched <= removing ? launched_next : chosen[3:0];
+                    vacant   <= ~occupied_next;
+                    eligible <= {occupied_next[4] & lane_sent[l],
+                                 occupied_next[3:0] & ~launched_after};
                 end
             end
 
-            // Copy of the launched entry for the payload multiplexers, so the
-            // loop copy carries no wide load. It needs no reset because every
-            // use is qualified by launch_valid, and the copy keeps the two
-            // registers from being merged.
+            // Launched entry for the payload multiplexers. It has no reset
+            // because launch_valid qualifies every use.
             always @(posedge clk) begin
-                launch_select <= removing ? launched_next : chosen[3:0];
+                launch_select <= launched_after;
             end
 
             // Payload of the launched entry
@@ -216,8 +235,8 @@ module kmap_xbar (
 
             assign launch_payload[PAYLOAD_WIDTH*l +: PAYLOAD_WIDTH] = launched_payload;
 
-            assign lane_room[l]  = ~occupied[DEPTH-1] | removing;
-            assign lane_empty[l] = ~occupied[0];
+            assign lane_room[l]  = vacant[DEPTH-1] | removing;
+            assign lane_empty[l] = vacant[0];
         end
     endgenerate
 
@@ -253,23 +272,26 @@ module kmap_xbar (
         for (b = 0; b < 8; b = b + 1) begin : g_bank
             reg  [3:0]               credits;
             reg                      available;
+            reg                      sent;
+            reg                      keep_pointer;
+            reg  [6:0]               winner;
             reg  [6:0]               last_winner;
             reg  [PAYLOAD_WIDTH-1:0] selected;
             reg                      selected_valid;
             reg                      valid_register;
             reg  [PAYLOAD_WIDTH-1:0] payload_register;
 
-            wire [3:0]               credits_plus;
-            wire [3:0]               credits_minus;
+            wire [3:0]               credits_now;
+            wire [6:0]               pointer;
             wire [7:0]               first_column;
             wire [7:0]               second_column;
             wire [7:0]               winner_column;
             wire [63:0]              ahead;
 
             // Request columns. Round two leaves out the lanes granted by
-            // another bank in round one. A lane granted only by this bank
-            // accepted it, so this bank drops out anyway, and each bank gets
-            // its own term instead of one net loading all 64 arbiter inputs.
+            // another bank in round one. A lane granted only by this bank has
+            // accepted it, so the bank is out of round two anyway, and one
+            // shared net no longer loads all 64 arbiter inputs.
             for (c = 0; c < 8; c = c + 1) begin : g_column
                 wire [7:0] other_banks;
 
@@ -279,51 +301,54 @@ module kmap_xbar (
                 assign winner_column[c] = matched[8*c + b];
             end
 
-            // Round-robin order from the last winner, bit 8*lane + other set
-            // when the other lane goes first. Lane 7 as the last winner is
-            // the all-zero state, which also gives lane 0 first after reset.
+            // Round-robin order, bit 8*lane + other set when the other lane
+            // goes first. Lane 7 as last winner is the all-zero pointer. The
+            // order is decoded from both pointer candidates and then selected
+            // by keep_pointer, a separate inverse of sent that carries the
+            // 56 select loads.
+            assign pointer = sent ? winner : last_winner;
+
             for (l = 0; l < 8; l = l + 1) begin : g_priority
                 for (c = 0; c < 8; c = c + 1) begin : g_other
                     if (c == l) begin : g_self
                         assign ahead[8*l + c] = 1'b0;
                     end else if (c < l) begin : g_lower
-                        assign ahead[8*l + c] = ~|last_winner[l-1:c];
+                        assign ahead[8*l + c] = keep_pointer ? ~|last_winner[l-1:c] : ~|winner[l-1:c];
                     end else begin : g_upper
-                        assign ahead[8*l + c] = |last_winner[c-1:l];
+                        assign ahead[8*l + c] = keep_pointer ? |last_winner[c-1:l] : |winner[c-1:l];
                     end
                 end
             end
 
-            // Grants in both rounds. The round-two arbiter runs before this
-            // bank's round-one outcome is known, and a bank already taken
-            // drops its grant afterwards.
+            // Grants of both rounds. Round two is arbitrated before round one
+            // settles, and the lanes drop grants of banks taken in round one.
             for (l = 0; l < 8; l = l + 1) begin : g_grant
                 assign first_grant[8*l + b]  = first_column[l] & ~|(first_column & ahead[8*l +: 8]);
-                assign second_grant[8*l + b] = second_column[l] & ~|(second_column & ahead[8*l +: 8]) &
-                                               ~bank_taken[b];
+                assign second_grant[8*l + b] = second_column[l] & ~|(second_column & ahead[8*l +: 8]);
             end
 
-            assign bank_taken[b] = |{first_accept[8*7 + b], first_accept[8*6 + b],
-                                     first_accept[8*5 + b], first_accept[8*4 + b],
-                                     first_accept[8*3 + b], first_accept[8*2 + b],
-                                     first_accept[8*1 + b], first_accept[b]};
-            assign bank_sent[b]  = |winner_column;
+            assign bank_sent[b] = |winner_column;
 
-            // Both credit outcomes are prepared, so the match only selects
-            assign credits_plus  = credits + {3'd0, credit_return[b]};
-            assign credits_minus = credits_plus - 4'd1;
+            // Credit count and pointer. A match is registered before it
+            // enters the count and the pointer, so the loop ends at the
+            // available flag, which is prepared for both outcomes.
+            assign credits_now = credits + {3'd0, credit_return[b]} - {3'd0, sent};
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    credits     <= CREDITS;
-                    available   <= 1'b1;
-                    last_winner <= 7'd0;
+                    credits      <= CREDITS;
+                    available    <= 1'b1;
+                    sent         <= 1'b0;
+                    keep_pointer <= 1'b1;
+                    winner       <= 7'd0;
+                    last_winner  <= 7'd0;
                 end else begin
-                    credits   <= bank_sent[b] ? credits_minus : credits_plus;
-                    available <= bank_sent[b] ? (credits_plus != 4'd1) : (credits_plus != 4'd0);
-                    if (bank_sent[b]) begin
-                        last_winner <= winner_column[6:0];
-                    end
+                    credits      <= credits_now;
+                    available    <= bank_sent[b] ? (credits_now > 4'd1) : (credits_now != 4'd0);
+                    sent         <= bank_sent[b];
+                    keep_pointer <= ~bank_sent[b];
+                    winner       <= winner_column[6:0];
+                    last_winner  <= pointer;
                 end
             end
 
