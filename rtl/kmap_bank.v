@@ -3,7 +3,7 @@
 // ============================================================================
 
 module kmap_bank #(
-    parameter INFLIGHT_ENTRIES = 16
+    parameter INFLIGHT_ENTRIES = 12
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -31,8 +31,10 @@ module kmap_bank #(
     output wire        sts_sweeping,
     output wire        sts_refused_load,
     output wire        sts_refused_slots,
+    // verilator lint_off UNUSEDSIGNAL
     input  wire        scan_en,
     input  wire [3:0]  scan_in,
+    // verilator lint_on UNUSEDSIGNAL
     output wire [3:0]  scan_out
 );
 
@@ -113,23 +115,30 @@ module kmap_bank #(
     wire [ENTRY_BITS-1:0]      dispatch_entry;
     wire                       dispatch_waiter;
 
+    wire [3:0]                 compare_active;
+    wire [3:0]                 compare_hit;
+    wire [3:0]                 compare_free;
+    wire [3:0]                 compare_full;
+    wire [4*ENTRY_BITS-1:0]    compare_entry;
+    wire [67:0]                compare_slot;
+
     wire [3:0]                 decision_hit;
-    wire [3:0]                 decision_insert;
     wire [3:0]                 decision_continue;
-    wire [3:0]                 decision_full;
+    wire [3:0]                 decision_accept;
+    wire [3:0]                 decision_stall;
+    wire [3:0]                 decision_refuse;
+    wire [4*ENTRIES-1:0]       decision_select;
     wire [4*ENTRY_BITS-1:0]    decision_entry;
     wire [39:0]                decision_index;
     wire [119:0]               decision_key;
     wire [39:0]                decision_start;
     wire [67:0]                decision_slot;
     wire [39:0]                next_index;
+    wire                       coord_credit_held;
 
     wire [ENTRIES-1:0]         depart_select;
     wire [ENTRY_BITS-1:0]      depart_entry;
-    wire                       depart_new;
-    wire                       depart_wake;
-    wire                       depart_refuse;
-    wire                       depart_reason_load;
+    wire                       refusal_pending;
 
     wire                       return_valid;
     wire [ENTRY_BITS-1:0]      return_entry;
@@ -142,8 +151,6 @@ module kmap_bank #(
     wire [ENTRIES-1:0]         entry_valid;
     wire [ENTRIES-1:0]         entry_ready_hit;
     wire [ENTRIES-1:0]         entry_ready_new;
-    wire [ENTRIES-1:0]         entry_refused;
-    wire [ENTRIES-1:0]         entry_reason_load;
     wire [ENTRIES-1:0]         entry_claim;
     wire [ENTRIES*17-1:0]      entry_slot;
     wire [ENTRIES*30-1:0]      entry_key;
@@ -156,92 +163,88 @@ module kmap_bank #(
         .INFLIGHT_ENTRIES (INFLIGHT_ENTRIES),
         .ENTRY_BITS       (ENTRY_BITS)
     ) u_inflight (
-        .clk                (clk),
-        .rst_n              (rst_n),
-        .dispatch_valid     (dispatch_valid),
-        .dispatch_second    (dispatch_second),
-        .head_key           (head_key),
-        .second_key         (second_key),
-        .dispatch_key       (dispatch_key),
-        .dispatch_index     (dispatch_index),
-        .dispatch_in_index  (dispatch_in_index),
-        .dispatch_offset    (dispatch_offset),
-        .dispatch_ready     (dispatch_ready),
-        .dispatch_entry     (dispatch_entry),
-        .dispatch_waiter    (dispatch_waiter),
-        .decision_hit       (decision_hit),
-        .decision_insert    (decision_insert),
-        .decision_full      (decision_full),
-        .decision_entry     (decision_entry),
-        .decision_index     (decision_index),
-        .decision_slot      (decision_slot),
-        .depart_select      (depart_select),
-        .depart_new         (depart_new),
-        .depart_wake        (depart_wake),
-        .depart_refuse      (depart_refuse),
-        .depart_reason_load (depart_reason_load),
-        .depart_slot        (res_slot),
-        .slot_return_valid  (return_valid),
-        .slot_return_entry  (return_entry),
-        .slot_return_value  (return_value),
-        .write_done_valid   (write_valid),
-        .write_done_entry   (write_entry),
-        .entry_valid        (entry_valid),
-        .entry_ready_hit    (entry_ready_hit),
-        .entry_ready_new    (entry_ready_new),
-        .entry_refused      (entry_refused),
-        .entry_reason_load  (entry_reason_load),
-        .entry_claim        (entry_claim),
-        .entry_slot         (entry_slot),
-        .entry_key          (entry_key),
-        .entry_in_index     (entry_in_index),
-        .entry_offset       (entry_offset),
-        .entry_index        (entry_index),
-        .entry_older        (entry_older)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .dispatch_valid    (dispatch_valid),
+        .dispatch_second   (dispatch_second),
+        .head_key          (head_key),
+        .second_key        (second_key),
+        .dispatch_key      (dispatch_key),
+        .dispatch_index    (dispatch_index),
+        .dispatch_in_index (dispatch_in_index),
+        .dispatch_offset   (dispatch_offset),
+        .dispatch_ready    (dispatch_ready),
+        .dispatch_entry    (dispatch_entry),
+        .dispatch_waiter   (dispatch_waiter),
+        .decision_hit      (decision_hit),
+        .decision_accept   (decision_accept),
+        .decision_refuse   (decision_refuse),
+        .decision_select   (decision_select),
+        .decision_index    (decision_index),
+        .decision_slot     (decision_slot),
+        .depart_select     (depart_select),
+        .depart_valid      (res_valid),
+        .depart_new        (res_new),
+        .depart_slot       (res_slot),
+        .slot_return_valid (return_valid),
+        .slot_return_entry (return_entry),
+        .slot_return_value (return_value),
+        .write_done_valid  (write_valid),
+        .write_done_entry  (write_entry),
+        .entry_valid       (entry_valid),
+        .entry_ready_hit   (entry_ready_hit),
+        .entry_ready_new   (entry_ready_new),
+        .entry_claim       (entry_claim),
+        .entry_slot        (entry_slot),
+        .entry_key         (entry_key),
+        .entry_in_index    (entry_in_index),
+        .entry_offset      (entry_offset),
+        .entry_index       (entry_index),
+        .entry_older       (entry_older)
     );
 
     // ------------------------------------------------------------------------
-    // Result select
+    // Insert check and result register
     // ------------------------------------------------------------------------
     kmap_bank_result #(
         .INFLIGHT_ENTRIES (INFLIGHT_ENTRIES),
         .ENTRY_BITS       (ENTRY_BITS)
     ) u_result (
-        .clk                (clk),
-        .rst_n              (rst_n),
-        .entry_ready_hit    (entry_ready_hit),
-        .entry_ready_new    (entry_ready_new),
-        .entry_refused      (entry_refused),
-        .entry_reason_load  (entry_reason_load),
-        .entry_slot         (entry_slot),
-        .entry_key          (entry_key),
-        .entry_in_index     (entry_in_index),
-        .entry_offset       (entry_offset),
-        .entry_older        (entry_older),
-        .decision_hit       (decision_hit),
-        .decision_insert    (decision_insert),
-        .decision_full      (decision_full),
-        .decision_entry     (decision_entry),
-        .decision_slot      (decision_slot),
-        .res_credit         (res_credit),
-        .slot_credit        (slot_credit),
-        .slot_exhausted     (slot_exhausted),
-        .cfg_load_limit     (cfg_load_limit),
-        .live_clear         (live_clear),
-        .res_valid          (res_valid),
-        .res_new            (res_new),
-        .res_key            (res_key),
-        .res_in_index       (res_in_index),
-        .res_offset         (res_offset),
-        .res_slot           (res_slot),
-        .depart_select      (depart_select),
-        .depart_entry       (depart_entry),
-        .depart_new         (depart_new),
-        .depart_wake        (depart_wake),
-        .depart_refuse      (depart_refuse),
-        .depart_reason_load (depart_reason_load),
-        .sts_refused_load   (sts_refused_load),
-        .sts_refused_slots  (sts_refused_slots)
+        .clk                  (clk),
+        .rst_n                (rst_n),
+        .compare_active       (compare_active),
+        .compare_hit          (compare_hit),
+        .compare_free         (compare_free),
+        .compare_full         (compare_full),
+        .compare_entry        (compare_entry),
+        .compare_slot         (compare_slot),
+        .entry_ready_hit      (entry_ready_hit),
+        .entry_ready_new      (entry_ready_new),
+        .entry_slot           (entry_slot),
+        .entry_key            (entry_key),
+        .entry_in_index       (entry_in_index),
+        .entry_offset         (entry_offset),
+        .entry_older          (entry_older),
+        .res_credit           (res_credit),
+        .slot_credit          (slot_credit),
+        .slot_exhausted       (slot_exhausted),
+        .cfg_load_limit       (cfg_load_limit),
+        .live_clear           (live_clear),
+        .decision_accept      (decision_accept),
+        .decision_stall       (decision_stall),
+        .decision_refuse      (decision_refuse),
+        .coord_credit_held    (coord_credit_held),
+        .res_valid            (res_valid),
+        .res_new              (res_new),
+        .res_key              (res_key),
+        .res_in_index         (res_in_index),
+        .res_offset           (res_offset),
+        .res_slot             (res_slot),
+        .depart_select        (depart_select),
+        .depart_entry         (depart_entry),
+        .sts_refused_load     (sts_refused_load),
+        .sts_refused_slots    (sts_refused_slots),
+        .refusal_pending      (refusal_pending)
     );
 
     // ------------------------------------------------------------------------
@@ -254,7 +257,7 @@ module kmap_bank #(
         .clk          (clk),
         .rst_n        (rst_n),
         .epoch        (epoch),
-        .depart_new   (depart_new),
+        .depart_new   (res_new),
         .depart_entry (depart_entry),
         .slot_valid   (slot_valid),
         .slot_value   (slot_value),
@@ -274,6 +277,7 @@ module kmap_bank #(
     // ------------------------------------------------------------------------
     wire [3:0]              continue_taken;
     wire [3:0]              retry_push;
+    wire [39:0]             retry_push_index;
     wire [3:0]              retry_valid;
     wire [4*ENTRY_BITS-1:0] retry_entry;
     wire [39:0]             retry_index;
@@ -288,9 +292,11 @@ module kmap_bank #(
         .rst_n           (rst_n),
         .push_valid      (retry_push),
         .push_entry      (decision_entry),
-        .push_index      (next_index),
+        .push_index      (retry_push_index),
         .push_key        (decision_key),
         .push_start      (decision_start),
+        .push_hold       (decision_stall),
+        .credit_held     (coord_credit_held),
         .candidate_valid (retry_valid),
         .candidate_entry (retry_entry),
         .candidate_index (retry_index),
@@ -306,7 +312,7 @@ module kmap_bank #(
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_lane
-            localparam PREVIOUS = (g + 3) % 4;
+            localparam PREVIOUS  = (g + 3) % 4;
             localparam FOLLOWING = (g + 1) % 4;
 
             wire        sram_enable;
@@ -316,7 +322,10 @@ module kmap_bank #(
             wire [63:0] sram_read_data;
 
             // A continue that its SRAM cannot take waits in the retry queue.
-            assign retry_push[g] = decision_continue[g] & ~continue_taken[FOLLOWING];
+            // A free position found without a coordinate credit is read again
+            // from the retry queue once a credit is held.
+            assign retry_push[g]                = (decision_continue[g] & ~continue_taken[FOLLOWING]) | decision_stall[g];
+            assign retry_push_index[g*10 +: 10] = decision_stall[g] ? decision_index[g*10 +: 10] : next_index[g*10 +: 10];
 
             kmap_probe #(
                 .SRAM_NUMBER      (g),
@@ -356,10 +365,16 @@ module kmap_bank #(
                 .sram_row          (sram_row),
                 .sram_write_data   (sram_write_data),
                 .sram_read_data    (sram_read_data),
+                .compare_active    (compare_active[g]),
+                .compare_hit       (compare_hit[g]),
+                .compare_free      (compare_free[g]),
+                .compare_full      (compare_full[g]),
+                .compare_entry     (compare_entry[g*ENTRY_BITS +: ENTRY_BITS]),
+                .compare_slot      (compare_slot[g*17 +: 17]),
+                .decision_accept   (decision_accept[g]),
                 .decision_hit      (decision_hit[g]),
-                .decision_insert   (decision_insert[g]),
                 .decision_continue (decision_continue[g]),
-                .decision_full     (decision_full[g]),
+                .decision_select   (decision_select[g*ENTRIES +: ENTRIES]),
                 .decision_entry    (decision_entry[g*ENTRY_BITS +: ENTRY_BITS]),
                 .decision_index    (decision_index[g*10 +: 10]),
                 .decision_key      (decision_key[g*30 +: 30]),
@@ -386,7 +401,7 @@ module kmap_bank #(
         if (!rst_n) begin
             sts_idle <= 1'b0;
         end else begin
-            sts_idle <= ~req_valid & input_empty & ~(|entry_valid) & ~sweep_active & ~cfg_sweep;
+            sts_idle <= ~req_valid & input_empty & ~(|entry_valid) & ~sweep_active & ~cfg_sweep & ~refusal_pending;
         end
     end
 

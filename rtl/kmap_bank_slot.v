@@ -3,7 +3,7 @@
 // ============================================================================
 
 module kmap_bank_slot #(
-    parameter INFLIGHT_ENTRIES = 16,
+    parameter INFLIGHT_ENTRIES = 12,
     parameter ENTRY_BITS       = 4
 ) (
     input  wire                           clk,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module kmap_inflight #(
-    parameter INFLIGHT_ENTRIES = 16,
+    parameter INFLIGHT_ENTRIES = 12,
     parameter ENTRY_BITS       = 4
 ) (
     input  wire                             clk,
@@ -24,18 +24,16 @@ module kmap_inflight #(
 
     // Decisions of the four SRAMs
     input  wire [3:0]                       decision_hit,
-    input  wire [3:0]                       decision_insert,
-    input  wire [3:0]                       decision_full,
-    input  wire [4*ENTRY_BITS-1:0]          decision_entry,
+    input  wire [3:0]                       decision_accept,
+    input  wire [3:0]                       decision_refuse,
+    input  wire [4*INFLIGHT_ENTRIES-1:0]    decision_select,
     input  wire [39:0]                      decision_index,
     input  wire [67:0]                      decision_slot,
 
-    // Result departure
+    // Result departure, registered with the result port
     input  wire [INFLIGHT_ENTRIES-1:0]      depart_select,
+    input  wire                             depart_valid,
     input  wire                             depart_new,
-    input  wire                             depart_wake,
-    input  wire                             depart_refuse,
-    input  wire                             depart_reason_load,
     input  wire [16:0]                      depart_slot,
 
     // Slot return and table write
@@ -49,8 +47,6 @@ module kmap_inflight #(
     output wire [INFLIGHT_ENTRIES-1:0]      entry_valid,
     output wire [INFLIGHT_ENTRIES-1:0]      entry_ready_hit,
     output wire [INFLIGHT_ENTRIES-1:0]      entry_ready_new,
-    output wire [INFLIGHT_ENTRIES-1:0]      entry_refused,
-    output wire [INFLIGHT_ENTRIES-1:0]      entry_reason_load,
     output wire [INFLIGHT_ENTRIES-1:0]      entry_claim,
     output wire [INFLIGHT_ENTRIES*17-1:0]   entry_slot,
     output wire [INFLIGHT_ENTRIES*30-1:0]   entry_key,
@@ -82,7 +78,6 @@ module kmap_inflight #(
     reg [2:0]            state       [0:ENTRIES-1];
     reg                  known       [0:ENTRIES-1];
     reg                  denied      [0:ENTRIES-1];
-    reg                  reason_load [0:ENTRIES-1];
 
     // Payload
     reg [29:0]           key         [0:ENTRIES-1];
@@ -92,9 +87,7 @@ module kmap_inflight #(
     reg [16:0]           slot        [0:ENTRIES-1];
     reg [ENTRY_BITS-1:0] owner_entry [0:ENTRIES-1];
 
-    integer i;
-    integer j;
-    integer k;
+    wire [ENTRIES-1:0] departed = depart_select & {ENTRIES{depart_valid}};
 
     // ------------------------------------------------------------------------
     // Same-key check against both FIFO heads
@@ -102,29 +95,29 @@ module kmap_inflight #(
     reg [ENTRIES-1:0] head_match;
     reg [ENTRIES-1:0] second_match;
 
-    always @* begin
+    always @* begin : key_check
+        integer i;
         for (i = 0; i < ENTRIES; i = i + 1) begin
             head_match[i]   = valid[i] & owner[i] & (key[i] == head_key);
             second_match[i] = valid[i] & owner[i] & (key[i] == second_key);
         end
     end
 
-    wire [ENTRIES-1:0] match = dispatch_valid ? (dispatch_second ? second_match : head_match) : {ENTRIES{1'b0}};
+    wire [ENTRIES-1:0] match  = dispatch_valid ? (dispatch_second ? second_match : head_match) : {ENTRIES{1'b0}};
     wire               waiter = |match;
 
     // Owner outcome seen by a new waiter
     reg                  owner_known;
     reg                  owner_denied;
-    reg                  owner_reason_load;
     reg [16:0]           owner_slot;
     reg                  owner_departs;
     reg                  owner_slot_returns;
     reg [ENTRY_BITS-1:0] match_entry;
 
-    always @* begin
+    always @* begin : owner_lookup
+        integer i;
         owner_known        = 1'b0;
         owner_denied       = 1'b0;
-        owner_reason_load  = 1'b0;
         owner_slot         = 17'd0;
         owner_departs      = 1'b0;
         owner_slot_returns = 1'b0;
@@ -132,9 +125,8 @@ module kmap_inflight #(
         for (i = 0; i < ENTRIES; i = i + 1) begin
             owner_known        = owner_known | (match[i] & known[i]);
             owner_denied       = owner_denied | (match[i] & denied[i]);
-            owner_reason_load  = owner_reason_load | (match[i] & reason_load[i]);
             owner_slot         = owner_slot | ({17{match[i]}} & slot[i]);
-            owner_departs      = owner_departs | (match[i] & depart_select[i]);
+            owner_departs      = owner_departs | (match[i] & departed[i]);
             owner_slot_returns = owner_slot_returns | (match[i] & (slot_return_entry == i[ENTRY_BITS-1:0]));
             match_entry        = match_entry | ({ENTRY_BITS{match[i]}} & i[ENTRY_BITS-1:0]);
         end
@@ -144,17 +136,14 @@ module kmap_inflight #(
     // cycle, so the departure and the slot return are bypassed.
     reg [2:0]  start_state;
     reg [16:0] start_slot;
-    reg        start_reason_load;
 
     always @* begin
-        start_slot        = owner_slot;
-        start_reason_load = owner_reason_load;
+        start_slot = owner_slot;
         if (!waiter) begin
             start_state = PROBE;
-        end else if (owner_departs && depart_wake) begin
-            start_state       = depart_refuse ? REFUSE : HIT;
-            start_slot        = depart_slot;
-            start_reason_load = depart_reason_load;
+        end else if (owner_departs && !depart_new) begin
+            start_state = HIT;
+            start_slot  = depart_slot;
         end else if (owner_slot_returns && slot_return_valid) begin
             start_state = HIT;
             start_slot  = slot_return_value;
@@ -174,7 +163,8 @@ module kmap_inflight #(
     reg               free_found;
     reg [4:0]         probing_count;
 
-    always @* begin
+    always @* begin : allocation
+        integer i;
         allocate       = {ENTRIES{1'b0}};
         free_found     = 1'b0;
         dispatch_entry = {ENTRY_BITS{1'b0}};
@@ -198,26 +188,28 @@ module kmap_inflight #(
     // Decisions per entry
     // ------------------------------------------------------------------------
     reg [ENTRIES-1:0]    decided_hit;
-    reg [ENTRIES-1:0]    decided_insert;
-    reg [ENTRIES-1:0]    decided_full;
+    reg [ENTRIES-1:0]    decided_accept;
+    reg [ENTRIES-1:0]    decided_refuse;
     reg [ENTRIES*17-1:0] decided_slot;
     reg [ENTRIES*10-1:0] decided_index;
-    reg                  here;
 
-    always @* begin
+    always @* begin : decision_decode
+        integer i;
+        integer k;
+        reg     here;
         for (i = 0; i < ENTRIES; i = i + 1) begin
             decided_hit[i]            = 1'b0;
-            decided_insert[i]         = 1'b0;
-            decided_full[i]           = 1'b0;
+            decided_accept[i]         = 1'b0;
+            decided_refuse[i]         = 1'b0;
             decided_slot[i*17 +: 17]  = 17'd0;
             decided_index[i*10 +: 10] = 10'd0;
             for (k = 0; k < 4; k = k + 1) begin
-                here                      = (decision_entry[k*ENTRY_BITS +: ENTRY_BITS] == i[ENTRY_BITS-1:0]);
+                here                      = decision_select[k*ENTRIES + i];
                 decided_hit[i]            = decided_hit[i] | (here & decision_hit[k]);
-                decided_insert[i]         = decided_insert[i] | (here & decision_insert[k]);
-                decided_full[i]           = decided_full[i] | (here & decision_full[k]);
-                decided_slot[i*17 +: 17]  = decided_slot[i*17 +: 17] | ({17{here & decision_hit[k]}} & decision_slot[k*17 +: 17]);
-                decided_index[i*10 +: 10] = decided_index[i*10 +: 10] | ({10{here & decision_insert[k]}} & decision_index[k*10 +: 10]);
+                decided_accept[i]         = decided_accept[i] | (here & decision_accept[k]);
+                decided_refuse[i]         = decided_refuse[i] | (here & decision_refuse[k]);
+                decided_slot[i*17 +: 17]  = decided_slot[i*17 +: 17] | ({17{here}} & decision_slot[k*17 +: 17]);
+                decided_index[i*10 +: 10] = decided_index[i*10 +: 10] | ({10{here}} & decision_index[k*10 +: 10]);
             end
         end
     end
@@ -229,25 +221,32 @@ module kmap_inflight #(
     reg [ENTRIES*3-1:0]  state_next;
     reg [ENTRIES-1:0]    known_next;
     reg [ENTRIES-1:0]    denied_next;
-    reg [ENTRIES-1:0]    reason_next;
     reg [ENTRIES-1:0]    finish;
     reg [ENTRIES-1:0]    slot_load;
     reg [ENTRIES*17-1:0] slot_next;
-    reg                  wake_depart;
-    reg                  wake_slot;
 
-    always @* begin
+    always @* begin : next_state
+        integer i;
+        integer m;
+        reg     owner_left;
+        reg     owner_refused;
+        reg     owner_slot_back;
         for (i = 0; i < ENTRIES; i = i + 1) begin
-            valid_next[i]          = valid[i];
-            state_next[i*3 +: 3]   = state[i];
-            known_next[i]          = known[i];
-            denied_next[i]         = denied[i];
-            reason_next[i]         = reason_load[i];
-            finish[i]              = 1'b0;
-            slot_load[i]           = 1'b0;
-            slot_next[i*17 +: 17]  = slot_return_value;
-            wake_depart            = depart_wake & depart_select[owner_entry[i]];
-            wake_slot              = slot_return_valid & (slot_return_entry == owner_entry[i]);
+            valid_next[i]         = valid[i];
+            state_next[i*3 +: 3]  = state[i];
+            known_next[i]         = known[i];
+            denied_next[i]        = denied[i];
+            finish[i]             = 1'b0;
+            slot_load[i]          = 1'b0;
+            slot_next[i*17 +: 17] = slot_return_value;
+
+            owner_left      = 1'b0;
+            owner_refused   = 1'b0;
+            for (m = 0; m < ENTRIES; m = m + 1) begin
+                owner_left    = owner_left | ((owner_entry[i] == m[ENTRY_BITS-1:0]) & departed[m]);
+                owner_refused = owner_refused | ((owner_entry[i] == m[ENTRY_BITS-1:0]) & valid[m] & denied[m]);
+            end
+            owner_slot_back = slot_return_valid & (slot_return_entry == owner_entry[i]);
 
             if (valid[i]) begin
                 case (state[i])
@@ -257,47 +256,35 @@ module kmap_inflight #(
                             known_next[i]         = 1'b1;
                             slot_load[i]          = 1'b1;
                             slot_next[i*17 +: 17] = decided_slot[i*17 +: 17];
-                            finish[i]             = depart_select[i];
-                        end else if (decided_insert[i]) begin
-                            state_next[i*3 +: 3] = (depart_select[i] & depart_new) ? SLOT : NEW;
-                            if (depart_select[i] && depart_refuse) begin
-                                finish[i]      = 1'b1;
-                                denied_next[i] = 1'b1;
-                                reason_next[i] = depart_reason_load;
-                            end
-                        end else if (decided_full[i]) begin
+                            finish[i]             = departed[i];
+                        end else if (decided_accept[i]) begin
+                            state_next[i*3 +: 3] = departed[i] ? SLOT : NEW;
+                        end else if (decided_refuse[i]) begin
                             state_next[i*3 +: 3] = REFUSE;
-                            reason_next[i]       = 1'b1;
-                            if (depart_select[i]) begin
-                                finish[i]      = 1'b1;
-                                denied_next[i] = 1'b1;
-                            end
+                            denied_next[i]       = 1'b1;
                         end
                     end
 
                     WAIT: begin
-                        if (wake_depart) begin
-                            state_next[i*3 +: 3]  = depart_refuse ? REFUSE : HIT;
-                            reason_next[i]        = depart_reason_load;
+                        if (owner_left && !depart_new) begin
+                            state_next[i*3 +: 3]  = HIT;
                             slot_load[i]          = 1'b1;
                             slot_next[i*17 +: 17] = depart_slot;
-                        end else if (wake_slot) begin
+                        end else if (owner_slot_back) begin
                             state_next[i*3 +: 3] = HIT;
                             slot_load[i]         = 1'b1;
+                        end else if (owner_refused) begin
+                            state_next[i*3 +: 3] = REFUSE;
                         end
                     end
 
                     HIT: begin
-                        finish[i] = depart_select[i];
+                        finish[i] = departed[i];
                     end
 
                     NEW: begin
-                        if (depart_select[i] && depart_new) begin
+                        if (departed[i]) begin
                             state_next[i*3 +: 3] = SLOT;
-                        end else if (depart_select[i]) begin
-                            finish[i]      = 1'b1;
-                            denied_next[i] = 1'b1;
-                            reason_next[i] = depart_reason_load;
                         end
                     end
 
@@ -313,13 +300,7 @@ module kmap_inflight #(
                         finish[i] = write_done_valid & (write_done_entry == i[ENTRY_BITS-1:0]);
                     end
 
-                    REFUSE: begin
-                        if (depart_select[i]) begin
-                            finish[i]      = 1'b1;
-                            denied_next[i] = 1'b1;
-                        end
-                    end
-
+                    // A refused entry stays one cycle so that its waiters see it.
                     default: begin
                         finish[i] = 1'b1;
                     end
@@ -340,7 +321,6 @@ module kmap_inflight #(
                 state_next[i*3 +: 3]  = start_state;
                 known_next[i]         = 1'b0;
                 denied_next[i]        = 1'b0;
-                reason_next[i]        = start_reason_load;
                 slot_load[i]          = 1'b1;
                 slot_next[i*17 +: 17] = start_slot;
             end
@@ -350,21 +330,20 @@ module kmap_inflight #(
     // ------------------------------------------------------------------------
     // Entry registers
     // ------------------------------------------------------------------------
-    always @(posedge clk) begin
+    always @(posedge clk) begin : control_registers
+        integer i;
         for (i = 0; i < ENTRIES; i = i + 1) begin
             if (!rst_n) begin
-                valid[i]       <= 1'b0;
-                owner[i]       <= 1'b0;
-                state[i]       <= PROBE;
-                known[i]       <= 1'b0;
-                denied[i]      <= 1'b0;
-                reason_load[i] <= 1'b0;
+                valid[i]  <= 1'b0;
+                owner[i]  <= 1'b0;
+                state[i]  <= PROBE;
+                known[i]  <= 1'b0;
+                denied[i] <= 1'b0;
             end else begin
-                valid[i]       <= valid_next[i];
-                state[i]       <= state_next[i*3 +: 3];
-                known[i]       <= known_next[i];
-                denied[i]      <= denied_next[i];
-                reason_load[i] <= reason_next[i];
+                valid[i]  <= valid_next[i];
+                state[i]  <= state_next[i*3 +: 3];
+                known[i]  <= known_next[i];
+                denied[i] <= denied_next[i];
                 if (allocate_now[i]) begin
                     owner[i] <= ~waiter;
                 end
@@ -372,7 +351,8 @@ module kmap_inflight #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : payload_registers
+        integer i;
         for (i = 0; i < ENTRIES; i = i + 1) begin
             if (allocate_now[i]) begin
                 key[i]         <= dispatch_key;
@@ -380,7 +360,7 @@ module kmap_inflight #(
                 offset[i]      <= dispatch_offset;
                 index[i]       <= dispatch_index;
                 owner_entry[i] <= match_entry;
-            end else if (decided_insert[i]) begin
+            end else if (decided_accept[i]) begin
                 index[i] <= decided_index[i*10 +: 10];
             end
             if (slot_load[i]) begin
@@ -390,7 +370,9 @@ module kmap_inflight #(
     end
 
     // Age order, row i older than column j
-    always @(posedge clk) begin
+    always @(posedge clk) begin : age_order
+        integer i;
+        integer j;
         for (i = 0; i < ENTRIES; i = i + 1) begin
             for (j = 0; j < ENTRIES; j = j + 1) begin
                 if (!rst_n || i == j) begin
@@ -411,17 +393,15 @@ module kmap_inflight #(
 
     generate
         for (g = 0; g < ENTRIES; g = g + 1) begin : g_entry
-            assign entry_valid[g]              = valid[g];
-            assign entry_ready_hit[g]          = valid[g] & (state[g] == HIT);
-            assign entry_ready_new[g]          = valid[g] & (state[g] == NEW);
-            assign entry_refused[g]            = valid[g] & (state[g] == REFUSE);
-            assign entry_reason_load[g]        = reason_load[g];
-            assign entry_claim[g]              = valid[g] & ((state[g] == NEW) | (state[g] == SLOT) | (state[g] == WRITE));
-            assign entry_slot[g*17 +: 17]      = slot[g];
-            assign entry_key[g*30 +: 30]       = key[g];
-            assign entry_in_index[g*17 +: 17]  = in_index[g];
-            assign entry_offset[g*5 +: 5]      = offset[g];
-            assign entry_index[g*10 +: 10]     = index[g];
+            assign entry_valid[g]             = valid[g];
+            assign entry_ready_hit[g]         = valid[g] & (state[g] == HIT);
+            assign entry_ready_new[g]         = valid[g] & (state[g] == NEW);
+            assign entry_claim[g]             = valid[g] & ((state[g] == NEW) | (state[g] == SLOT) | (state[g] == WRITE));
+            assign entry_slot[g*17 +: 17]     = slot[g];
+            assign entry_key[g*30 +: 30]      = key[g];
+            assign entry_in_index[g*17 +: 17] = in_index[g];
+            assign entry_offset[g*5 +: 5]     = offset[g];
+            assign entry_index[g*10 +: 10]    = index[g];
         end
     endgenerate
 

@@ -4,7 +4,7 @@
 
 module kmap_probe #(
     parameter SRAM_NUMBER      = 0,
-    parameter INFLIGHT_ENTRIES = 16,
+    parameter INFLIGHT_ENTRIES = 12,
     parameter ENTRY_BITS       = 4
 ) (
     input  wire                           clk,
@@ -55,11 +55,21 @@ module kmap_probe #(
     output wire [63:0]                    sram_write_data,
     input  wire [63:0]                    sram_read_data,
 
+    // Compare outcome, to the insert check and the result register
+    output wire                           compare_active,
+    output wire                           compare_hit,
+    output wire                           compare_free,
+    output wire                           compare_full,
+    output reg  [ENTRY_BITS-1:0]          compare_entry,
+    output wire [16:0]                    compare_slot,
+
+    // Insert accepted one cycle earlier on this SRAM
+    input  wire                           decision_accept,
+
     // Decision
     output reg                            decision_hit,
-    output reg                            decision_insert,
     output reg                            decision_continue,
-    output reg                            decision_full,
+    output reg  [INFLIGHT_ENTRIES-1:0]    decision_select,
     output reg  [ENTRY_BITS-1:0]          decision_entry,
     output reg  [9:0]                     decision_index,
     output reg  [29:0]                    decision_key,
@@ -69,13 +79,11 @@ module kmap_probe #(
 );
 
     // Word layout
-    localparam VALID_BIT  = 51;
-    localparam EPOCH_LOW  = 47;
-    localparam KEY_LOW    = 17;
+    localparam VALID_BIT = 51;
+    localparam EPOCH_LOW = 47;
+    localparam KEY_LOW   = 17;
 
     localparam [1:0] SRAM_SELECT = SRAM_NUMBER;
-
-    integer i;
 
     // ------------------------------------------------------------------------
     // Scheduler: sweep, write, retry, continue, new request
@@ -110,12 +118,11 @@ module kmap_probe #(
     // ------------------------------------------------------------------------
     // Probe register
     // ------------------------------------------------------------------------
-    reg                  probe_valid;
-    reg                  probe_waiter;
-    reg [ENTRY_BITS-1:0] probe_entry;
-    reg [9:0]            probe_index;
-    reg [29:0]           probe_key;
-    reg [9:0]            probe_start;
+    reg        probe_valid;
+    reg        probe_waiter;
+    reg [9:0]  probe_index;
+    reg [29:0] probe_key;
+    reg [9:0]  probe_start;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -129,20 +136,20 @@ module kmap_probe #(
 
     always @(posedge clk) begin
         if (use_retry) begin
-            probe_entry <= retry_entry;
-            probe_index <= retry_index;
-            probe_key   <= retry_key;
-            probe_start <= retry_start;
+            compare_entry <= retry_entry;
+            probe_index   <= retry_index;
+            probe_key     <= retry_key;
+            probe_start   <= retry_start;
         end else if (use_continue) begin
-            probe_entry <= continue_entry;
-            probe_index <= continue_index;
-            probe_key   <= continue_key;
-            probe_start <= continue_start;
+            compare_entry <= continue_entry;
+            probe_index   <= continue_index;
+            probe_key     <= continue_key;
+            probe_start   <= continue_start;
         end else if (use_new) begin
-            probe_entry <= new_entry;
-            probe_index <= new_index;
-            probe_key   <= new_key;
-            probe_start <= new_index;
+            compare_entry <= new_entry;
+            probe_index   <= new_index;
+            probe_key     <= new_key;
+            probe_start   <= new_index;
         end
     end
 
@@ -151,20 +158,21 @@ module kmap_probe #(
     // ------------------------------------------------------------------------
 
     // Bypasses from registers, settled while the SRAM is read
-    wire row_claimed_last = decision_insert & (decision_index[9:2] == probe_index[9:2]);
+    wire row_claimed_last = decision_accept & (decision_index[9:2] == probe_index[9:2]);
 
-    reg  index_claimed;
+    reg index_claimed;
 
-    always @* begin
+    always @* begin : claim_search
+        integer e;
         index_claimed = 1'b0;
-        for (i = 0; i < INFLIGHT_ENTRIES; i = i + 1) begin
-            index_claimed = index_claimed | (claim_valid[i] & (claim_index[i*10 +: 2] == SRAM_SELECT) & (claim_index[i*10+2 +: 8] == probe_index[9:2]));
+        for (e = 0; e < INFLIGHT_ENTRIES; e = e + 1) begin
+            index_claimed = index_claimed | (claim_valid[e] & (claim_index[e*10 +: 2] == SRAM_SELECT) & (claim_index[e*10+2 +: 8] == probe_index[9:2]));
         end
     end
 
-    wire occupied  = row_claimed_last | index_claimed;
-    wire wrapped   = (probe_index + 10'd1) == probe_start;
-    wire active    = probe_valid & ~probe_waiter;
+    wire occupied = row_claimed_last | index_claimed;
+    wire wrapped  = (probe_index + 10'd1) == probe_start;
+    wire active   = probe_valid & ~probe_waiter;
 
     // Word check
     wire live      = sram_read_data[VALID_BIT] & (sram_read_data[EPOCH_LOW +: 4] == epoch);
@@ -172,23 +180,39 @@ module kmap_probe #(
     wire hit       = live & key_equal;
     wire empty     = ~live & ~occupied;
 
+    assign compare_active = active;
+    assign compare_hit    = active & hit;
+    assign compare_free   = active & ~hit & empty;
+    assign compare_full   = active & ~hit & ~empty & wrapped;
+    assign compare_slot   = sram_read_data[16:0];
+
+    // ------------------------------------------------------------------------
     // Decision register
+    // ------------------------------------------------------------------------
     always @(posedge clk) begin
         if (!rst_n) begin
             decision_hit      <= 1'b0;
-            decision_insert   <= 1'b0;
             decision_continue <= 1'b0;
-            decision_full     <= 1'b0;
         end else begin
-            decision_hit      <= active & hit;
-            decision_insert   <= active & ~hit & empty;
+            decision_hit      <= compare_hit;
             decision_continue <= active & ~hit & ~empty & ~wrapped;
-            decision_full     <= active & ~hit & ~empty & wrapped;
+        end
+    end
+
+    // One-hot entry, so the in-flight table needs no decoder behind it
+    always @(posedge clk) begin : entry_decode
+        integer e;
+        for (e = 0; e < INFLIGHT_ENTRIES; e = e + 1) begin
+            if (!rst_n) begin
+                decision_select[e] <= 1'b0;
+            end else begin
+                decision_select[e] <= active & (compare_entry == e[ENTRY_BITS-1:0]);
+            end
         end
     end
 
     always @(posedge clk) begin
-        decision_entry <= probe_entry;
+        decision_entry <= compare_entry;
         decision_index <= probe_index;
         decision_key   <= probe_key;
         decision_start <= probe_start;

@@ -8,12 +8,16 @@ module kmap_retry #(
     input  wire                    clk,
     input  wire                    rst_n,
 
-    // Continues that found their SRAM busy, one per source SRAM
+    // Continues that found their SRAM busy and probes without a credit
     input  wire [3:0]              push_valid,
     input  wire [4*ENTRY_BITS-1:0] push_entry,
     input  wire [39:0]             push_index,
     input  wire [119:0]            push_key,
     input  wire [39:0]             push_start,
+    input  wire [3:0]              push_hold,
+
+    // Held probes wait for a coordinate credit
+    input  wire                    credit_held,
 
     // Candidate per target SRAM
     output reg  [3:0]              candidate_valid,
@@ -31,17 +35,16 @@ module kmap_retry #(
     reg [9:0]            slot_index [0:DEPTH-1];
     reg [29:0]           slot_key   [0:DEPTH-1];
     reg [9:0]            slot_start [0:DEPTH-1];
-
-    integer s;
-    integer k;
-    integer m;
+    reg                  slot_hold  [0:DEPTH-1];
 
     // ------------------------------------------------------------------------
     // Candidate per SRAM, lowest slot first
     // ------------------------------------------------------------------------
     reg [DEPTH-1:0] pick [0:3];
 
-    always @* begin
+    always @* begin : candidate_choice
+        integer m;
+        integer s;
         for (m = 0; m < 4; m = m + 1) begin
             pick[m]                                   = {DEPTH{1'b0}};
             candidate_valid[m]                        = 1'b0;
@@ -50,7 +53,7 @@ module kmap_retry #(
             candidate_key[m*30 +: 30]                 = 30'd0;
             candidate_start[m*10 +: 10]               = 10'd0;
             for (s = 0; s < DEPTH; s = s + 1) begin
-                if (slot_valid[s] && slot_index[s][1:0] == m[1:0] && !candidate_valid[m]) begin
+                if (slot_valid[s] && (!slot_hold[s] || credit_held) && slot_index[s][1:0] == m[1:0] && !candidate_valid[m]) begin
                     pick[m][s]         = 1'b1;
                     candidate_valid[m] = 1'b1;
                 end
@@ -73,7 +76,9 @@ module kmap_retry #(
     reg [DEPTH-1:0] place [0:3];
     reg             placed;
 
-    always @* begin
+    always @* begin : push_place
+        integer k;
+        integer s;
         for (s = 0; s < DEPTH; s = s + 1) begin
             available[s] = ~slot_valid[s];
         end
@@ -95,14 +100,16 @@ module kmap_retry #(
     // ------------------------------------------------------------------------
     reg [DEPTH-1:0] popped;
 
-    always @* begin
+    always @* begin : pop_mask
+        integer m;
         popped = {DEPTH{1'b0}};
         for (m = 0; m < 4; m = m + 1) begin
             popped = popped | (pick[m] & {DEPTH{taken[m]}});
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : slot_state
+        integer s;
         for (s = 0; s < DEPTH; s = s + 1) begin
             if (!rst_n) begin
                 slot_valid[s] <= 1'b0;
@@ -114,7 +121,9 @@ module kmap_retry #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : slot_payload
+        integer k;
+        integer s;
         for (s = 0; s < DEPTH; s = s + 1) begin
             for (k = 0; k < 4; k = k + 1) begin
                 if (place[k][s]) begin
@@ -122,6 +131,7 @@ module kmap_retry #(
                     slot_index[s] <= push_index[k*10 +: 10];
                     slot_key[s]   <= push_key[k*30 +: 30];
                     slot_start[s] <= push_start[k*10 +: 10];
+                    slot_hold[s]  <= push_hold[k];
                 end
             end
         end

@@ -32,7 +32,7 @@ module kmap_slot_alloc (
     output wire         idle
 );
 
-    localparam INFLIGHT_ENTRIES = 16;
+    localparam INFLIGHT_ENTRIES = 12;
     localparam [16:0] EXHAUSTED_ABOVE = 17'h1FFFF - 8 * INFLIGHT_ENTRIES + 1;
 
     // Columns 0 and 3 sit farthest from the spine centre
