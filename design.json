@@ -12,7 +12,7 @@
     "inc":      ["tb"],
     "data":     ["tests/cases"],
     "plusargs": ["+test=workload", "+test=peak", "+test=latency", "+test=stalls", "+test=tilestart",
-                 "+test=hazards", "+test=limits", "+test=apply", "+test=resets", "+test=ring"]
+                 "+test=hazards", "+test=limits", "+test=slots", "+test=apply", "+test=resets", "+test=ring"]
   },
   "spec":        "doc/spec.rst",
   "model":       "model/kmap_model.py",

@@ -14,10 +14,9 @@ module kmap_tb;
   localparam int          MAX_ERRORS      = 10;
   localparam real         RING_PERIOD_NS  = 20.0;
   localparam int          SLOT_SPACE      = 131072;
-  // Exhaustion threshold with the largest accepted in-flight depth (24)
-  localparam int          SLOT_GUARD_LOW  = 131072 - 8 * 24;
-  // Exhaustion threshold with the smallest accepted in-flight depth (12)
-  localparam int          SLOT_GUARD_HIGH = 131072 - 8 * 12;
+  localparam int          INFLIGHT        = 12;
+  // Slot refusals start above 2^17 - 8 x INFLIGHT_ENTRIES
+  localparam int          SLOT_THRESHOLD  = SLOT_SPACE - 8 * INFLIGHT;
 
   localparam logic [31:0] ID_VALUE        = 32'h4B4D_4150;
   localparam logic [3:0]  EPOCH_RESET     = 4'd0;
@@ -122,7 +121,7 @@ module kmap_tb;
   string   test_name      = "workload";
   real     period_ns      = 1.25;
   longint  cycle          = 0;
-  longint  cycle_limit    = 200000;
+  longint  cycle_limit    = 40000;
   real     last_edge_time = 0.0;
   int      errors         = 0;
   bit      concluded      = 1'b0;
@@ -235,17 +234,17 @@ module kmap_tb;
     ring_model_start();
 
     case (test_name)
-      "workload":  cycle_limit = 120000;
-      "peak":      cycle_limit = 20000;
-      "latency":   cycle_limit = 120000;
-      "stalls":    cycle_limit = 120000;
-      "tilestart": cycle_limit = 80000;
-      "hazards":   cycle_limit = 100000;
-      "limits":    cycle_limit = 80000;
-      "slots":     cycle_limit = 400000;
-      "apply":     cycle_limit = 100000;
-      "resets":    cycle_limit = 100000;
-      "ring":      cycle_limit = 60000;
+      "workload":  cycle_limit = 30000;
+      "peak":      cycle_limit = 15000;
+      "latency":   cycle_limit = 50000;
+      "stalls":    cycle_limit = 40000;
+      "tilestart": cycle_limit = 40000;
+      "hazards":   cycle_limit = 40000;
+      "limits":    cycle_limit = 20000;
+      "slots":     cycle_limit = 250000;
+      "apply":     cycle_limit = 50000;
+      "resets":    cycle_limit = 40000;
+      "ring":      cycle_limit = 40000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         conclude();

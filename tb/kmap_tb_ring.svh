@@ -14,8 +14,8 @@
   bit          snapshot_zero      = 1'b1;
   bit          ring_checking      = 1'b0;
   int          ring_quiet         = 0;
-  longint      ring_cycle         = 0;
   real         last_ring_edge     = 0.0;
+  real         ring_free_time     = -1.0;
 
   // Expected output for the packet taken at the last ring edge
   bit          expect_valid       = 1'b0;
@@ -23,6 +23,13 @@
   logic [11:0] expect_addr        = '0;
   logic [31:0] expect_data        = '0;
   logic [31:0] expect_care        = '0;
+  bit          expect_optional    = 1'b0;
+  bit          expect_lost        = 1'b0;
+
+  // Packets sent on purpose inside the quiet window after a ring reset
+  bit          quiet_probe        = 1'b0;
+  int          quiet_dropped      = 0;
+  int          quiet_served       = 0;
 
   // Counter snapshot as last read
   longint      snap_voxels        = 0;
@@ -32,7 +39,6 @@
   longint      snap_refused_slots = 0;
   longint      snap_slot_count    = 0;
   longint      snap_sticky        = 0;
-  bit          counters_known     = 1'b1;
   longint      refused_load_base  = 0;
   longint      refused_slots_base = 0;
 
@@ -134,6 +140,21 @@
   // Ring monitor
   // ==========================================================================
   function automatic void ring_compare();
+    if (expect_lost) begin
+      if (ring_out_valid)
+        fail($sformatf("packet sampled in the first three ring cycles after release was handled (addr %h)",
+                       ring_out_addr));
+      else
+        quiet_dropped++;
+      return;
+    end
+    if (expect_optional) begin
+      if (!ring_out_valid) begin
+        quiet_dropped++;
+        return;
+      end
+      quiet_served++;
+    end
     if (!expect_valid) begin
       if (ring_out_valid)
         fail($sformatf("ring_out_valid with nothing to forward (addr %h)", ring_out_addr));
@@ -155,17 +176,32 @@
     logic [31:0] value;
     logic [31:0] care;
 
-    expect_valid = 1'b0;
+    expect_valid    = 1'b0;
+    expect_optional = 1'b0;
+    expect_lost     = 1'b0;
     if (!ring_rst_n) begin
       ring_quiet = 4;
       ring_model_reset();
       return;
     end
+    // Packets at R1 to R3 are lost, one at R4 is lost or handled whole
     if (ring_quiet > 0) begin
       ring_quiet--;
-      if (ring_in_valid && ring_checking)
+      if (!ring_in_valid || !ring_checking)
+        return;
+      if (!quiet_probe) begin
         fail("testbench sent a ring packet inside the quiet window");
-      return;
+        return;
+      end
+      if (ring_quiet > 0) begin
+        expect_lost = 1'b1;
+        return;
+      end
+      if (in_window(ring_in_addr) && ring_in_write) begin
+        fail("testbench sent a write at R4");
+        return;
+      end
+      expect_optional = 1'b1;
     end
     if (!ring_in_valid)
       return;
@@ -191,7 +227,6 @@
   endfunction
 
   always @(posedge ring_clk) begin
-    ring_cycle++;
     last_ring_edge = $realtime;
     if (ring_checking && !concluded)
       ring_compare();
@@ -209,8 +244,10 @@
     ring_in_data  = $urandom;
   endtask
 
+  // Packets go back to back when the previous one ended at this negedge
   task automatic ring_packet(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] answer);
-    @(negedge ring_clk);
+    if ($realtime != ring_free_time)
+      @(negedge ring_clk);
     ring_in_valid = 1'b1;
     ring_in_write = write;
     ring_in_addr  = address;
@@ -218,6 +255,7 @@
     @(negedge ring_clk);
     answer = ring_out_data;
     ring_idle();
+    ring_free_time = $realtime;
   endtask
 
   task automatic ring_write(logic [11:0] address, logic [31:0] data);
@@ -241,6 +279,7 @@
   endtask
 
   task automatic request_apply(bit frame_start);
+    ready_low_longest = 0;
     ring_write(ADDR_CONTROL, {30'd0, frame_start, 1'b1});
   endtask
 
@@ -277,6 +316,15 @@
     if (frame_start)
       new_frame();
     core_setting = ring_applied;
+
+    // An epoch used since the last sweep is swept first, with the input closed
+    if (used_epochs[core_setting.epoch]) begin
+      sweep_pending = 1'b1;
+      used_epochs   = 16'd1 << core_setting.epoch;
+    end
+    else begin
+      used_epochs[core_setting.epoch] = 1'b1;
+    end
   endfunction
 
   task automatic read_applied();

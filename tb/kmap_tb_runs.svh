@@ -6,9 +6,10 @@
   // Shared steps
   // ==========================================================================
   task automatic power_on_reset();
+    // Outputs are judged only once the reset has reached them
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
-    repeat (3) @(negedge clk);
+    repeat (8) @(negedge clk);
     reset_edges = 2;
     checking    = 1'b1;
     repeat (3) @(posedge ring_clk);
@@ -16,7 +17,7 @@
     ring_checking = 1'b1;
     release_ring_reset();
     release_core_reset();
-    wait_ready(3000);
+    wait_ready();
   endtask
 
   task automatic wait_accepted(longint target, int timeout);
@@ -31,7 +32,7 @@
       fail($sformatf("only %0d of %0d voxels accepted in %0d cycles", total_voxels, target, timeout));
   endtask
 
-  // Stops offering voxels; the one on the port is accepted first
+  // Stops offering voxels once the one on the port is accepted
   task automatic pause_voxels();
     vox_enable = 1'b0;
     while (vox_valid)
@@ -95,37 +96,27 @@
     workload_window[0] = '0;
     workload_window[1] = '0;
     file = $fopen("tests/cases/workload.hex", "r");
-    if (file != 0) begin
-      $fclose(file);
-      $readmemh("tests/cases/workload.hex", workload_words);
-      $readmemh("tests/cases/workload_window.hex", workload_window);
-      preload = int'(workload_window[0]);
-      count   = int'(workload_window[1]);
-      if (count < 2 || count > WORKLOAD_WORDS || preload > count - 2 || workload_words[count - 1] == '1) begin
-        fail($sformatf("workload window %0d of %0d voxels does not match the workload", preload, count));
-        return;
-      end
-      for (int i = 0; i < count; i++) begin
-        entry.coord = workload_words[i][29:0];
-        entry.index = workload_words[i][46:30];
-        entry.delay = '0;
-        voxel_queue.push_back(entry);
-      end
-      next_index = 17'(count);
-      note($sformatf("workload: %0d voxels from tests/cases/workload.hex, %0d of them preload", count, preload));
+    if (file == 0) begin
+      fail("tests/cases/workload.hex cannot be read");
+      return;
     end
-    else begin
-      // Stand-in scene: ground plane and a wall, scanned row by row
-      for (int row = 0; row < 32; row++) begin
-        for (int column = 0; column < 32; column++)
-          push_voxel(1200 + column, 800 + row, 8);
-        for (int column = 0; column < 8; column++)
-          push_voxel(1232 + column, 800 + row, 9 + column);
-      end
-      count   = voxel_queue.size();
-      preload = 0;
-      note($sformatf("workload: %0d voxels from the stand-in scene", count));
+    $fclose(file);
+    $readmemh("tests/cases/workload.hex", workload_words);
+    $readmemh("tests/cases/workload_window.hex", workload_window);
+    preload = int'(workload_window[0]);
+    count   = int'(workload_window[1]);
+    if (count < 2 || count > WORKLOAD_WORDS || preload > count - 2 || workload_words[count - 1] == '1) begin
+      fail($sformatf("workload window %0d of %0d voxels does not match the workload", preload, count));
+      return;
     end
+    for (int i = 0; i < count; i++) begin
+      entry.coord = workload_words[i][29:0];
+      entry.index = workload_words[i][46:30];
+      entry.delay = '0;
+      voxel_queue.push_back(entry);
+    end
+    next_index = 17'(count);
+    note($sformatf("workload: %0d voxels from tests/cases/workload.hex, %0d of them preload", count, preload));
 
     recording = 1'b1;
     wait_sent(count * 40);
@@ -147,26 +138,42 @@
   // peak: 16-voxel burst into an idle, swept block
   // ==========================================================================
   task automatic run_peak();
+    int    origins [3][3];
     real   peak;
+    real   worst;
     string gaps;
 
-    wait_cycles(16);
-    recording = 1'b1;
-    push_plane(1000, 2000, 30, 4, 4);
-    wait_sent(2000);
-    recording = 1'b0;
-    wait_drain(5000);
-    if (accept_cycles.size() != 16) begin
-      fail($sformatf("peak burst recorded %0d acceptances", accept_cycles.size()));
-      return;
+    // The patch position is free, so the first is the cycle model's and the others differ
+    origins = '{'{1000, 1000, 3}, '{1000, 2000, 30}, '{0, 0, 0}};
+    origins[2] = '{$urandom_range(4000, 1), $urandom_range(4000, 1), $urandom_range(60, 1)};
+    worst = 0.0;
+    for (int p = 0; p < 3; p++) begin
+      // Reapplying the current epoch sweeps the table into an idle block
+      if (p > 0)
+        apply_setting(core_setting, 1'b0);
+      wait_cycles(16);
+      accept_cycles.delete();
+      recording = 1'b1;
+      push_plane(origins[p][0], origins[p][1], origins[p][2], 4, 4);
+      wait_sent(2000);
+      recording = 1'b0;
+      wait_drain(5000);
+      if (accept_cycles.size() != 16) begin
+        fail($sformatf("peak burst recorded %0d acceptances", accept_cycles.size()));
+        return;
+      end
+      peak = real'(accept_cycles[15] - accept_cycles[0]) / 15.0;
+      gaps = "";
+      for (int n = 1; n < 16; n++)
+        gaps = {gaps, $sformatf(" %0d", accept_cycles[n] - accept_cycles[n - 1])};
+      note($sformatf("patch at (%0d,%0d,%0d): %0.3f cycles per voxel, gaps%s",
+                     origins[p][0], origins[p][1], origins[p][2], peak, gaps));
+      if (peak > worst)
+        worst = peak;
     end
-    peak = real'(accept_cycles[15] - accept_cycles[0]) / 15.0;
-    for (int n = 1; n < 16; n++)
-      gaps = {gaps, $sformatf(" %0d", accept_cycles[n] - accept_cycles[n - 1])};
-    note($sformatf("peak burst accepted from cycle %0d, gaps%s", accept_cycles[0], gaps));
-    $display("FIGURE peak_cycles_per_voxel %0.3f", peak);
-    if (peak > 4.0)
-      fail($sformatf("peak rate %0.3f cycles per voxel, above 4.0", peak));
+    $display("FIGURE peak_cycles_per_voxel %0.3f", worst);
+    if (worst > 4.0)
+      fail($sformatf("peak rate %0.3f cycles per voxel, above 4.0", worst));
     check_counters(1'b0);
   endtask
 
@@ -187,6 +194,7 @@
       setting      = next_epoch(setting);
       setting.mask = 27'd1 << o;
       apply_setting(setting, 1'b0);
+      latency_first = 1'b1;
       tries = 0;
       while (latency_lanes[o] != 8'hFF && tries < 128) begin
         push_voxel($urandom_range(4094, 1), $urandom_range(4094, 1), $urandom_range(62, 1));
@@ -209,7 +217,11 @@
           worst_offset = o;
           worst_lane   = l;
         end
-    note($sformatf("worst first-probe latency at offset %0d, bank %0d", worst_offset, worst_lane));
+    // The first voxel after each apply meets an empty table, so it counts as measured
+    note($sformatf("worst first-probe latency %0d at offset %0d, bank %0d; first voxels after an apply %0d; any voxel %0d",
+                   worst, worst_offset, worst_lane, latency_first_worst, latency_sample_worst));
+    if (latency_first_worst > worst)
+      worst = latency_first_worst;
     $display("FIGURE first_probe_latency_cycles %0d", worst);
     if (worst > 16)
       fail($sformatf("first-probe latency %0d cycles, above 16", worst));
@@ -450,7 +462,7 @@
 
     // Each batch is 3,996 new keys in a fresh table, about half load
     batches = 0;
-    while (frame_coords + 4000 <= SLOT_GUARD_LOW) begin
+    while (frame_coords + 4000 <= SLOT_THRESHOLD) begin
       push_isolated(100, 100, 10, 148);
       wait_sent(20000);
       wait_drain(20000);
@@ -466,8 +478,8 @@
     wait_sent(40000);
     check_refused(missing_keys, refused_load, refused_slots);
     note($sformatf("slots given in this frame: %0d", frame_coords));
-    if (frame_coords <= SLOT_GUARD_LOW)
-      fail($sformatf("inserts refused after only %0d slots", frame_coords));
+    if (frame_coords <= SLOT_THRESHOLD)
+      fail($sformatf("inserts refused for slots after only %0d slots", frame_coords));
     if (frame_coords > SLOT_SPACE)
       fail($sformatf("%0d slots given in one frame, more than 2^17", frame_coords));
     if (refused_slots == 0)
@@ -511,7 +523,7 @@
     wait_sent(5000);
     wait_drain(5000);
 
-    // Apply held by pair_ready, a staging write and a second apply inside
+    // Apply held by pair_ready, with a staging write and a second apply inside
     start = total_voxels;
     push_plane(600, 300, 10, 12, 6);
     wait_accepted(start + 30, 5000);
@@ -574,7 +586,7 @@
     ring_read(ADDR_MASK, status);
     ring_read(ADDR_EPOCH, status);
 
-    // The old configuration still holds: old keys hit with their slots
+    // Old configuration kept, old keys hit with their slots
     push_plane(300, 300, 10, 8, 8);
     push_plane(900, 300, 10, 12, 6);
     wait_sent(5000);
@@ -624,10 +636,11 @@
     assert_core_reset();
     pair_mode  = READY_HIGH;
     coord_mode = READY_HIGH;
-    wait_cycles(12);
+    ring_write(ADDR_LIMIT, 32'd777);
+    ring_read(ADDR_LIMIT, value);
     release_core_reset();
     release_cycle = cycle;
-    wait_ready(3000);
+    wait_ready();
     note($sformatf("vox_ready rose %0d cycles after core reset release", cycle - release_cycle));
     if (core_setting != first)
       fail("scoreboard lost the applied configuration");
@@ -647,6 +660,8 @@
     ring_read(ADDR_ID, value);
     repeat (2) @(negedge ring_clk);
     release_ring_reset();
+    ring_write(ADDR_EPOCH, 32'd11);
+    ring_read(ADDR_EPOCH, value);
     ring_read(ADDR_ID, value);
     ring_read(ADDR_MASK, value);
     read_applied();
@@ -656,7 +671,7 @@
     wait_drain(10000);
     check_counters(1'b0);
 
-    // Ring reset, then core reset: the core loads the reset values
+    // Ring reset, then core reset, loads the reset values
     apply_setting(second, 1'b1);
     push_plane(500, 500, 20, 6, 6);
     wait_sent(5000);
@@ -669,7 +684,7 @@
     assert_core_reset();
     wait_cycles(8);
     release_core_reset();
-    wait_ready(3000);
+    wait_ready();
     if (core_setting != SETTING_RESET)
       fail("scoreboard expects other than the reset configuration");
     push_plane(500, 500, 20, 6, 6);
@@ -678,7 +693,7 @@
     read_applied();
     check_counters(1'b0);
 
-    // Core reset while an apply waits for the drain: the core takes it
+    // Core reset while an apply waits for the drain, which the core then takes
     start = total_voxels;
     push_plane(700, 700, 20, 10, 6);
     wait_accepted(start + 20, 5000);
@@ -692,7 +707,7 @@
     pair_mode = READY_HIGH;
     wait_cycles(8);
     release_core_reset();
-    wait_ready(3000);
+    wait_ready();
     wait_not_busy(400);
     read_applied();
     if (core_setting != third)
@@ -701,6 +716,31 @@
     push_plane(700, 700, 20, 10, 6);
     wait_sent(10000);
     wait_drain(10000);
+    check_counters(1'b0);
+
+    // Both resets at once, core released first, so the core waits for the ring
+    apply_setting(second, 1'b1);
+    push_plane(900, 900, 20, 8, 6);
+    wait_accepted(total_voxels + 10, 5000);
+    fork
+      assert_core_reset();
+      assert_ring_reset();
+    join
+    wait_cycles(8);
+    release_core_reset();
+    release_cycle = cycle;
+    while (cycle < release_cycle + 600) begin
+      @(negedge clk);
+      if (vox_ready)
+        fail("vox_ready high while the ring domain is still in reset");
+    end
+    load_setting(SETTING_RESET);
+    release_ring_reset();
+    wait_ready();
+    push_plane(900, 900, 20, 8, 6);
+    wait_sent(10000);
+    wait_drain(10000);
+    read_applied();
     check_counters(1'b0);
     note($sformatf("%0d pairs dropped by core resets", lost_pairs));
   endtask
@@ -787,6 +827,26 @@
     release_ring_reset();
     ring_burst(60);
     for (int a = 0; a < 64; a++)
+      ring_read(12'h100 + 12'(a), value);
+
+    // Packets at R1 to R3 are lost, a read at R4 is lost or handled whole
+    assert_ring_reset();
+    repeat (2) @(negedge ring_clk);
+    ring_rst_n  = 1'b1;
+    quiet_probe = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      ring_in_valid = 1'b1;
+      ring_in_write = (n < 3) ? n[0] : 1'b0;
+      ring_in_addr  = (n == 1) ? ADDR_EPOCH : (n == 2) ? 12'h3C0 : ADDR_ID;
+      ring_in_data  = $urandom;
+      @(negedge ring_clk);
+    end
+    quiet_probe    = 1'b0;
+    ring_free_time = $realtime;
+    ring_write(ADDR_MASK, 32'h123_4567);
+    ring_read(ADDR_MASK, value);
+    note($sformatf("quiet window: %0d packets lost, %0d handled at R4", quiet_dropped, quiet_served));
+    for (int a = 0; a < 8; a++)
       ring_read(12'h100 + 12'(a), value);
 
     // Apply through the ring, counters through the snapshot

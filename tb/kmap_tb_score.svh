@@ -47,8 +47,10 @@
   logic [16:0] held_coord_slot  = '0;
 
   setting_t    core_setting     = SETTING_RESET;
-  int          period           = 0;
-  int          frame            = 0;
+  logic [15:0] used_epochs      = 16'd1;
+  int          ready_low_run    = 0;
+  int          ready_low_longest = 0;
+  bit          sweep_pending    = 1'b0;
 
   // Outstanding pairs by {input index, offset}
   logic [29:0] pending_key   [logic [21:0]];
@@ -73,7 +75,6 @@
   longint      coord_count      = 0;
   longint      lost_pairs       = 0;
   longint      last_transfer    = 0;
-  longint      last_accept      = 0;
 
   // Acceptance record and latency table
   bit          recording        = 1'b0;
@@ -81,6 +82,9 @@
   bit          latency_probe    = 1'b0;
   int          latency_min   [OFFSETS][LANES];
   logic [7:0]  latency_lanes [OFFSETS];
+  int          latency_sample_worst = 0;
+  bit          latency_first    = 1'b0;
+  int          latency_first_worst = 0;
 
   // ==========================================================================
   // Periods and frames
@@ -109,14 +113,12 @@
       lane_keys[l] = 0;
     bound_keys = 0;
     coord_keys = 0;
-    period++;
   endfunction
 
   function automatic void new_frame();
     slot_key.delete();
     frame_coords   = 0;
     frame_max_slot = -1;
-    frame++;
   endfunction
 
   function automatic string key_text(logic [29:0] key);
@@ -141,7 +143,6 @@
     z = int'(coord[29:24]);
     total_voxels++;
     voxel_count++;
-    last_accept = cycle;
     if (recording)
       accept_cycles.push_back(cycle);
 
@@ -229,6 +230,11 @@
 
     if (latency_probe) begin
       latency_lanes[offset][lane] = 1'b1;
+      if (latency > latency_sample_worst)
+        latency_sample_worst = latency;
+      if (latency_first && latency > latency_first_worst)
+        latency_first_worst = latency;
+      latency_first = 1'b0;
       if (latency < latency_min[offset][lane])
         latency_min[offset][lane] = latency;
     end
@@ -258,7 +264,7 @@
   // Core reset as seen by the scoreboard
   // ==========================================================================
   // Traffic in flight is lost by a core reset, so its outstanding pairs are
-  // dropped; a later pair for them is reported as unexpected.
+  // dropped. A later pair for them is reported as unexpected.
   function automatic void core_reset_scoreboard();
     lost_pairs += pending_key.num();
     pending_key.delete();
@@ -268,10 +274,16 @@
     voxel_count = 0;
     pair_count  = 0;
     coord_count = 0;
-    core_setting = ring_busy ? ring_shadow : ring_applied;
-    counters_known = 1'b1;
+    load_setting(ring_busy ? ring_shadow : ring_applied);
+    sweep_pending = 1'b0;
     refused_load_base  = 0;
     refused_slots_base = 0;
+  endfunction
+
+  // A reset loads its configuration after the sweep
+  function automatic void load_setting(setting_t loaded);
+    core_setting = loaded;
+    used_epochs  = 16'd1 << loaded.epoch;
   endfunction
 
   // ==========================================================================
@@ -355,6 +367,15 @@
           check_hold();
         take_transfers();
         hold_capture();
+        ready_low_run = vox_ready ? 0 : ready_low_run + 1;
+        if (ready_low_run > ready_low_longest)
+          ready_low_longest = ready_low_run;
+        if (vox_ready && sweep_pending) begin
+          sweep_pending = 1'b0;
+          if (ready_low_longest < 256)
+            fail($sformatf("apply of used epoch %0d reopened vox_ready after at most %0d low cycles, the sweep takes 256",
+                           core_setting.epoch, ready_low_longest));
+        end
       end
     end
   end
@@ -589,10 +610,13 @@
     rst_n = 1'b1;
   endtask
 
-  task automatic wait_ready(int timeout);
+  // The input opens within 400 clk cycles plus 8 ring cycles of the release
+  task automatic wait_ready();
     int waited;
+    int timeout;
 
-    waited = 0;
+    timeout = 400 + int'($ceil(8.0 * RING_PERIOD_NS / period_ns)) + 1;
+    waited  = 0;
     while (!vox_ready && waited < timeout) begin
       @(negedge clk);
       waited++;
