@@ -101,6 +101,7 @@ set_output_delay {*}$ring_clock -min 0    $ring_outputs
 # Chains 0 to 38 shift on clk and chain 39 on ring_clk. The tester drives and
 # samples them with 40% of the shift period. Outside shift they carry no data
 # and get the whole period, which keeps a bound and a hold check on them.
+# Scan enable is timed with the core chains where no mode holds it.
 
 if {$::sdc_mode eq "shift"} {
     set scan_budget 4000
@@ -108,7 +109,7 @@ if {$::sdc_mode eq "shift"} {
     set scan_budget 0
 }
 
-set core_scan_in  {}
+set core_scan_in  {scan_en}
 set core_scan_out {}
 for {set chain 0} {$chain < 39} {incr chain} {
     lappend core_scan_in  "scan_in\[$chain\]"
@@ -127,6 +128,11 @@ set_output_delay {*}$ring_clock -min 0            [get_ports {scan_out[39]}]
 # ============================================================================
 # Resets
 # ============================================================================
+
+# Each reset port is put in its own domain, which only gives the timer a
+# clock for it. The bound and the missing hold check follow below.
+set_input_delay  {*}$core_clock 0 [get_ports rst_n]
+set_input_delay  {*}$ring_clock 0 [get_ports ring_rst_n]
 
 # Both resets are asserted without a clock and released through their own
 # domain's synchronizer. The path to the synchronizer is bounded by one core

@@ -61,10 +61,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM has a typical view only, so its arcs and checks carry 10%.
+# The SRAM has a typical view only, so its arcs carry 10% and its setup
+# checks 10% more. An early derate on its checks would relax hold, so none is set.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # ============================================================================

@@ -30,7 +30,8 @@ BANK_HOOKS     = $(KMAP_ROOT)/flow/kmap_bank
 BANK_COMMON    = $(KMAP_ROOT)/flow/common
 
 BANK_SYNTH_KEY     := $(call kmap_key,$(BANK_RTL) $(BANK_CONFIG) $(KMAP_ROOT)/constraints/kmap_bank.sdc \
-                        $(BANK_HOOKS)/post_synth.tcl $(BANK_COMMON)/procs.tcl $(BANK_COMMON)/scan.tcl,$(TECH_KEY) $(BANK_SETTINGS))
+                        $(BANK_HOOKS)/post_synth.tcl $(BANK_COMMON)/procs.tcl $(BANK_COMMON)/scan.tcl \
+                        $(TECH_OUTPUTS),$(BANK_SETTINGS))
 BANK_FLOORPLAN_KEY := $(call kmap_key,$(addprefix $(BANK_HOOKS)/, outline.tcl pins.tcl macros.tcl \
                         tapcell.tcl pdn.tcl post_floorplan.tcl) $(BANK_COMMON)/vt.tcl,$(BANK_SYNTH_KEY))
 BANK_PLACE_KEY     := $(call kmap_key,$(addprefix $(BANK_HOOKS)/, post_global_place.tcl \

@@ -12,7 +12,7 @@ TOP_CONFIG      := $(KMAP_ROOT)/flow/kmap/config.mk
 TOP_WORK        ?= $(KMAP_BUILD)/flow_top
 TOP_VARIANT     ?= base
 TOP_CPUS        ?= 8-11
-TOP_BANK_VIEWS  ?= $(KMAP_BUILD)/flow_bank/results/asap7/kmap_bank/$(TOP_VARIANT)
+TOP_BANK_VIEWS  ?= $(KMAP_BUILD)/flow_bank/results/asap7/kmap_bank/base
 TOP_RESULTS      = $(TOP_WORK)/results/asap7/kmap/$(TOP_VARIANT)
 TOP_STAMPS       = $(TOP_RESULTS)/stamps
 TOP_SETTINGS    ?=
@@ -35,9 +35,10 @@ TOP_BANK_FILES   = $(addprefix $(TOP_BANK_VIEWS)/, kmap_bank.lef kmap_bank_slow.
 
 TOP_SYNTH_KEY     := $(call kmap_key,$(TOP_RTL) $(TOP_CONFIG) $(TOP_COMMON) $(TOP_BANK_FILES) \
                        $(KMAP_ROOT)/constraints/kmap.sdc,$(TECH_KEY) $(TOP_SETTINGS))
-TOP_FLOORPLAN_KEY := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, pins.tcl banks.tcl regions.tcl pdn.tcl \
-                       route_layers.tcl post_floorplan.tcl),$(TOP_SYNTH_KEY))
-TOP_PLACE_KEY     := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, post_resize.tcl post_detail_place.tcl),$(TOP_FLOORPLAN_KEY))
+TOP_FLOORPLAN_KEY := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, pins.tcl banks.tcl pdn.tcl route_layers.tcl \
+                       post_floorplan.tcl),$(TOP_SYNTH_KEY))
+TOP_PLACE_KEY     := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, port_registers.tcl post_global_place.tcl \
+                       post_resize.tcl post_detail_place.tcl),$(TOP_FLOORPLAN_KEY))
 TOP_GRT_KEY       := $(call kmap_key,$(TOP_HOOKS)/route_check.tcl,$(TOP_PLACE_KEY))
 
 # ============================================================================
@@ -68,7 +69,10 @@ top-floorplan: $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_KEY)
 top-place:     $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
 top-grt:       $(TOP_STAMPS)/grt-$(TOP_GRT_KEY)
 
-# Pictures of the floorplan and placement, drawn without a display
-top-images: | $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(TOP_WORK)) \
+# Pictures of the floorplan and placement, drawn without a display from the
+# placed database that is there
+top-images:
+	test -f $(TOP_RESULTS)/3_place.odb
+	mkdir -p -m 700 $(TOP_WORK)/xdg
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(TOP_WORK))/xdg \
 	    $(call top_orfs,run RUN_SCRIPT=$(TOP_HOOKS)/images.tcl RUN_LOG_NAME_STEM=3_8_images)

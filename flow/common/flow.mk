@@ -19,7 +19,7 @@ kmap_key = $(shell (cat $(sort $(wildcard $(1))) /dev/null; echo '$(2)') | sha25
 TECH_INPUTS := $(KMAP_ROOT)/flow/tech/settings.tcl $(KMAP_ROOT)/flow/tech/generate.tcl \
                $(addprefix $(FLOW_HOME)/platforms/asap7/, config.mk setRC.tcl rcx_patterns.rules \
                  lef/asap7_tech_1x_201209.lef)
-TECH_KEY   := $(call kmap_key,$(TECH_INPUTS),$(shell ls -l $(FLOW_HOME)/platforms/asap7/lib/NLDM | sha256sum))
+TECH_KEY   := $(call kmap_key,$(TECH_INPUTS),$(shell cd $(FLOW_HOME)/platforms/asap7/lib/NLDM && stat -c '%n %s' * | sha256sum))
 TECH_STAMP := $(TECH_DIR)/stamps/$(TECH_KEY)
 
 $(TECH_STAMP):
@@ -27,12 +27,15 @@ $(TECH_STAMP):
 	mkdir -p $(@D)
 	touch $@ $(TECH_DIR)/asap7.mk
 
-$(TECH_DIR)/asap7.mk: | $(TECH_STAMP)
+# Stages key on the generated files, so a change of the generator that leaves
+# its outputs alone redoes nothing downstream.
+$(TECH_DIR)/asap7.mk: $(TECH_STAMP)
 
 .PHONY: tech
 tech: $(TECH_STAMP)
 
 -include $(TECH_DIR)/asap7.mk
+TECH_OUTPUTS = $(TECH_DIR)/asap7.mk $(wildcard $(TECH_DIR)/layer_rc_*.tcl)
 
 # ============================================================================
 # ORFS call

@@ -20,19 +20,31 @@ proc kmap_report_stage {stage corner paths} {
 }
 
 # Worst endpoints with their logic depth
-# Each line gives the slack, the number of cells between the two registers
-# and the start and end points, so the RTL unit behind a path can be read off.
+# Each line gives the slack, the cells between start and end point (and how
+# many of them are buffers or inverters), and the two points, so the RTL unit
+# behind a path can be read off.
 proc kmap_report_depth {corner count} {
-    utl::info FLW 923 "report: $count worst endpoints at $corner, slack ps / levels / from / to"
+    utl::info FLW 923 "report: $count worst endpoints at $corner: slack ps, cells, buffers, from, to"
     foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count $count -endpoint_path_count 1] {
-        set levels 0
+        set start  [get_property $path startpoint]
+        set first  [expr {[get_property $start is_port] ? "" : [get_full_name [get_cells -of_objects $start]]}]
+        set cells  0
+        set buffers 0
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
-            if {[get_property $pin direction] eq "output" && ![get_property [get_cells -of_objects $pin] is_sequential]} {
-                incr levels
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            if {[get_full_name $cell] eq $first} {
+                continue
+            }
+            incr cells
+            if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+                incr buffers
             }
         }
-        puts [format "  %7.1f %3d  %-50s %s" [get_property $path slack] $levels \
-            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        puts [format "  %7.1f %3d %3d  %-48s %s" [get_property $path slack] $cells $buffers \
+            [get_full_name $start] [get_full_name [get_property $path endpoint]]]
     }
 }

@@ -18,8 +18,9 @@ read_db $results/$stage.odb
 source $::env(LAYER_PARASITICS_FILE)
 
 # Parasitics
-set spef $results/$stage.$corner.spef
-if {[file exists $spef]} {
+# The kit has one set of extraction rules, so a routed stage has one SPEF.
+set spef [lindex [glob -nocomplain $results/$stage.$corner.spef $results/$stage.spef] 0]
+if {$spef ne ""} {
     read_spef $spef
 } else {
     estimate_parasitics -placement

@@ -3,13 +3,10 @@
 # ============================================================================
 
 # Outline
-# Columns start on the M5 track grid, so the partitions' pins land on the
-# top's tracks in both orientations. That leaves 11.976 um channels.
-set bank_height     100.0
-set spine           32.0
-set west_strip      10.032
-set column_pitch    116.976
-set north_row_y     [expr {$bank_height + $spine}]
+set bank_height     [ord::dbu_to_microns [[[ord::get_db] findMaster kmap_bank] getHeight]]
+set west_strip      $::env(KMAP_WEST_STRIP)
+set column_pitch    $::env(KMAP_COLUMN_PITCH)
+set north_row_y     [expr {$bank_height + $::env(KMAP_SPINE_HEIGHT)}]
 
 # Partitions
 # Bank 2c sits in the north row and bank 2c+1 in the south row of column c.
@@ -40,3 +37,15 @@ foreach bank $banks {
         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
+
+# Bottom row
+# The row on the die's south edge has its VSS rail on the edge itself, where
+# the grid can place no via, so that row is left out.
+set removed 0
+foreach row [[ord::get_db_block] getRows] {
+    if {[lindex [$row getOrigin] 1] == 0} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "banks: $removed rows on the south edge removed"

@@ -60,15 +60,19 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # ============================================================================
 # Two rows of four partitions face a 32 um spine. The outline is fixed by
 # the partitions, the spine, an 8 um north strip and a 10 um west strip.
+# Columns start on the M5 track grid (48 nm), so the partitions' pins land on
+# the top's tracks in both orientations, and the channels are 11.976 um.
 
 export DIE_AREA             = 0 0 480 240
 export CORE_AREA            = 0 0 480 240
+export KMAP_WEST_STRIP      = 10.032
+export KMAP_COLUMN_PITCH    = 116.976
+export KMAP_SPINE_HEIGHT    = 32.0
 export KMAP_MACRO_HALO      = 1.0
 export FOOTPRINT_TCL        = $(KMAP_FLOW)/pins.tcl
 export FASTROUTE_TCL        = $(KMAP_FLOW)/route_layers.tcl
 export POST_FLOORPLAN_TCL   = $(KMAP_FLOW)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(KMAP_FLOW)/banks.tcl
-export POST_MACRO_PLACE_TCL = $(KMAP_FLOW)/regions.tcl
 export MACRO_PLACE_HALO     = $(KMAP_MACRO_HALO) $(KMAP_MACRO_HALO)
 export MACRO_ROWS_HALO_X    = $(KMAP_MACRO_HALO)
 export MACRO_ROWS_HALO_Y    = $(KMAP_MACRO_HALO)
@@ -78,12 +82,14 @@ export PDN_TCL              = $(KMAP_FLOW)/pdn.tcl
 # Placement
 # ============================================================================
 
-# The placer diverged (GPL-0307) on the narrow port register regions at the
-# stock step bound, so it takes smaller steps.
 export PLACE_DENSITY            = 0.50
-export MAX_PLACE_STEP_COEF      = 1.00
 export GPL_ROUTABILITY_DRIVEN   = 1
 export GPL_TIMING_DRIVEN        = 1
+
+# The port registers are held under their pins by position. Region fences in
+# the north strip stalled the placer until it diverged (GPL-0307).
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KMAP_FLOW)/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL    = $(KMAP_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL          = $(KMAP_FLOW)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL    = $(KMAP_FLOW)/post_detail_place.tcl
 export SETUP_SLACK_MARGIN      ?= $(KMAP_SETUP_MARGIN_PLACE)

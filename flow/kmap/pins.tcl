@@ -3,11 +3,12 @@
 # ============================================================================
 
 # Outline
-set bank_width      105.0
-set west_strip      10.032
-set column_pitch    116.976
-set spine_bottom    100.0
-set spine           32.0
+set bank          [[ord::get_db] findMaster kmap_bank]
+set bank_width    [ord::dbu_to_microns [$bank getWidth]]
+set spine_bottom  [ord::dbu_to_microns [$bank getHeight]]
+set spine         $::env(KMAP_SPINE_HEIGHT)
+set west_strip    $::env(KMAP_WEST_STRIP)
+set column_pitch  $::env(KMAP_COLUMN_PITCH)
 
 # Tracks
 # The flow sources this file inside a procedure, so the procedures below
@@ -21,12 +22,8 @@ set north_pitch     [expr {12 * $track}]
 set west_pitch      [expr {20 * $track}]
 
 proc port_bits {port} {
-    set bits [get_ports -quiet "$port\\\[*\\\]"]
-    if {![llength $bits]} {
-        set bits [get_ports $port]
-    }
     set names {}
-    foreach bit $bits {
+    foreach bit [get_ports $port] {
         lappend names [get_full_name $bit]
     }
     return [lsort -dictionary $names]

@@ -22,11 +22,12 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 # Spine cuts
 # ============================================================================
 # Horizontal guides that cross a vertical cut through the spine, per layer,
-# against the tracks that the cut offers after the layer adjustment.
+# against the tracks that the cut offers after the layer adjustment. The share
+# counts M4 and M6 only, because M2 guides also hold cell pin access.
 
 set block       [ord::get_db_block]
-set spine_low   100.0
-set spine_high  132.0
+set spine_low   [ord::dbu_to_microns [[[ord::get_db] findMaster kmap_bank] getHeight]]
+set spine_high  [expr {$spine_low + $::env(KMAP_SPINE_HEIGHT)}]
 set cut_step    10.0
 set layers      {M2 M4 M6}
 set adjustment  {M2 0.5 M4 0.25 M6 0.25}
@@ -65,7 +66,7 @@ foreach net [$block getNets] {
 }
 
 set report [open $::env(REPORTS_DIR)/3_7_spine_cuts.rpt w]
-puts $report [format "%-8s %-14s %-14s %-14s %-8s" "x (um)" "M2 used/free" "M4 used/free" "M6 used/free" "share"]
+puts $report [format "%-8s %-14s %-14s %-14s %-8s" "x (um)" "M2 used/free" "M4 used/free" "M6 used/free" "M4+M6"]
 set worst 0.0
 for {set x $cut_step} {$x < 480.0} {set x [expr {$x + $cut_step}]} {
     set line  [format "%-8.0f" $x]
@@ -74,8 +75,10 @@ for {set x $cut_step} {$x < 480.0} {set x [expr {$x + $cut_step}]} {
     foreach layer $layers {
         set count [expr {[dict exists $crossings "$x $layer"] ? [dict get $crossings "$x $layer"] : 0}]
         append line [format " %-14s" "$count/[dict get $tracks $layer]"]
-        incr used  $count
-        incr total [dict get $tracks $layer]
+        if {$layer ne "M2"} {
+            incr used  $count
+            incr total [dict get $tracks $layer]
+        }
     }
     set share [expr {100.0 * $used / $total}]
     set worst [expr {max($worst, $share)}]

@@ -57,7 +57,7 @@ export POST_SYNTH_TCL          = $(KMAP_FLOW)/post_synth.tcl
 # ============================================================================
 # Floorplan
 # ============================================================================
-# The width is the top's column pitch; the height follows from the cell and
+# The width is the top's column pitch, and the height follows from the cell and
 # SRAM area at the starting utilization.
 
 export KMAP_OUTLINE_WIDTH   = 105.0

@@ -42,3 +42,14 @@ foreach {name x orientation} $plan {
         -location [list [expr {double($x) / $dbu}] [expr {double($top) / $dbu}]]
     [$block findInst $name] setPlacementStatus FIRM
 }
+
+# Keep-out around each SRAM
+# The rows are cut around the SRAMs only for legal placement, so the global
+# placer is kept out of the halo by a blockage as well.
+set halo [expr {round($::env(KMAP_MACRO_HALO) * $dbu)}]
+foreach name $srams {
+    set box [[$block findInst $name] getBBox]
+    odb::dbBlockage_create $block \
+        [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}

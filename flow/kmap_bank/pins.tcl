@@ -2,7 +2,8 @@
 # pins.tcl  Ports on M5 along the south edge
 # ============================================================================
 # Ports follow the partition's port order from west to east, each bus LSB
-# first, with clk in the middle of the row.
+# first, with clk in the middle of the row. The pins are made FIRM, because the
+# placement stage runs the pin placer again and would move any that are not.
 
 set port_order {
     rst_n
@@ -49,16 +50,20 @@ set names [linsert $names [expr {[llength $names] / 2}] clk]
 set grid   [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]]
 lassign [$grid getGridPatternX 0] origin lines pitch
 set die    [$block getDieArea]
-set left   [expr {[$die xMin] + round($edge_keep * $dbu)}]
-set right  [expr {[$die xMax] - round($edge_keep * $dbu)}]
-set step   [expr {(($right - $left) / ([llength $names] - 1)) / $pitch * $pitch}]
-set first  [expr {$origin + (($left - $origin + $pitch - 1) / $pitch) * $pitch}]
+set width  [expr {[$die dx] - 2 * round($edge_keep * $dbu)}]
+set step   [expr {($width / ([llength $names] - 1)) / $pitch * $pitch}]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set first  [expr {$middle - ([llength $names] - 1) / 2 * $step}]
+set first  [expr {$origin + (($first - $origin) / $pitch) * $pitch}]
 
 set index 0
 foreach name $names {
     set x [expr {double($first + $index * $step) / $dbu}]
     place_pin -pin_name $name -layer $pin_layer -location [list $x 0] \
-        -pin_size $pin_size -force_to_die_boundary -placed_status
+        -pin_size $pin_size -force_to_die_boundary
+    foreach pin [[$block findBTerm $name] getBPins] {
+        $pin setPlacementStatus FIRM
+    }
     incr index
 }
 utl::info FLW 953 [format "pins: %d ports on %s, %.3f um apart" [llength $names] $pin_layer [expr {double($step) / $dbu}]]

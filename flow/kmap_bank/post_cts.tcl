@@ -26,6 +26,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_dont_use $other_buffers
 
 detailed_placement
+global_connect
 estimate_parasitics -placement
 kmap_slvt_cap $::env(KMAP_SLVT_CAP_PCT) $::env(KMAP_SLVT_SUFFIX)
 kmap_report_stage cts slow 20

@@ -1,5 +1,5 @@
 # ============================================================================
-# post_global_place.tcl  Scan chains stitched by location
+# post_global_place.tcl  Scan chains by location, supplies of new buffers
 # ============================================================================
 
 source $::env(KMAP_COMMON)/procs.tcl
@@ -9,4 +9,5 @@ set chain_limit     1200
 set band_height     10.0
 
 kmap_scan_stitch $scan_chains $chain_limit $band_height
+global_connect
 estimate_parasitics -placement

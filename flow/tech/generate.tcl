@@ -114,6 +114,15 @@ foreach layer [dict keys $geometry] {
 # ============================================================================
 # Each table row holds the spacing to the neighbour (um), the coupling and the
 # ground capacitance of one side (fF/nm) and the resistance (kohm/um).
+#
+# The pre-route figures are those of a minimum-width wire as the extractor
+# sees it. R is the rules' own resistance of the layer. C is the mean of both
+# sides over the neighbour's distance, where each track beside the wire is
+# taken with the occupancy p, so the nearest neighbour lies k tracks away with
+# probability p(1-p)^(k-1), and past the table only the far row counts. The
+# layer above is present with probability p as well: the rules' OVER L-1 UNDER
+# L+1 table then applies, else OVER L-1. The top signal layer of a level has
+# nothing above it, and M1 sits over the substrate.
 
 set tables {}
 set header {}
