@@ -54,14 +54,13 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM has a typical view only, so its arcs and checks carry 10%. The
-# SRAMs sit inside the partitions and are seen here only when the levels are
-# timed flat, hence the quiet query.
+# The SRAM has a typical view only, so its arcs and setup checks carry 10%.
+# The SRAMs sit inside the partitions and are seen here only when their views
+# are loaded with the top's, hence the quiet query.
 set sram [get_lib_cells -quiet */fakeram_256x64]
 if {[llength $sram]} {
     set_timing_derate -early 0.90 -cell_delay $sram
     set_timing_derate -late  1.10 -cell_delay $sram
-    set_timing_derate -early 0.90 -cell_check $sram
     set_timing_derate -late  1.10 -cell_check $sram
 }
 

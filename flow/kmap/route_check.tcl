@@ -7,7 +7,9 @@ load_design 3_place.odb 3_place.sdc
 source $::env(FASTROUTE_TCL)
 
 # Global route
-global_route -allow_congestion -verbose \
+# Ten rounds of rip-up bound the run time. Overflow that is left after them
+# is reported by place in the congestion report.
+global_route -allow_congestion -verbose -congestion_iterations 10 \
     -congestion_report_file $::env(REPORTS_DIR)/3_7_congestion.rpt
 write_db $::env(RESULTS_DIR)/3_7_grt_check.odb
 
