@@ -34,7 +34,9 @@ module kmap (
     output wire [31:0]  ring_out_data,
 
     input  wire         scan_en,
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [39:0]  scan_in,
+    // verilator lint_on UNUSEDSIGNAL
     output wire [39:0]  scan_out
 );
 
@@ -46,12 +48,14 @@ module kmap (
     wire ring_sync_n;
     wire ring_port_n;
 
+    // verilator lint_off PINCONNECTEMPTY
     kmap_reset_sync u_core_reset (
         .clk        (clk),
         .reset_in_n (rst_n),
         .sync_n     (),
         .reset_n    (core_port_n)
     );
+    // verilator lint_on PINCONNECTEMPTY
 
     kmap_reset_sync u_ring_reset (
         .clk        (ring_clk),

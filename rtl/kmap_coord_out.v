@@ -23,8 +23,10 @@ module kmap_coord_out (
     output wire         idle
 );
 
-    localparam COORD_CREDITS = 4;
-    localparam WIDTH         = 30 + 17;
+    localparam       COORD_CREDITS = 4;
+    localparam [2:0] EXTRA_ENTRIES = 3'd4;
+    localparam       DEPTH         = COORD_CREDITS + EXTRA_ENTRIES;
+    localparam       WIDTH         = 30 + 17;
 
     function [7:0] first_one8;
         input [7:0] value;
@@ -60,14 +62,18 @@ module kmap_coord_out (
     wire [7:0]   head_valid;
     wire [375:0] head_data;
     wire [7:0]   pick;
+    wire [7:0]   credit;
 
     genvar b;
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_bank
+            reg  [2:0] owed;
+            reg  [2:0] advanced;
+
             kmap_fifo #(
                 .WIDTH        (WIDTH),
-                .DEPTH        (COORD_CREDITS),
-                .POINTER_BITS (2)
+                .DEPTH        (DEPTH),
+                .POINTER_BITS (3)
             ) u_fifo (
                 .clk        (clk),
                 .rst_n      (rst_n),
@@ -77,6 +83,24 @@ module kmap_coord_out (
                 .head_valid (head_valid[b]),
                 .head_data  (head_data[WIDTH*b +: WIDTH])
             );
+
+            // A credit returns before its entry leaves while the extra
+            // entries can still take every coordinate the bank may send, so
+            // a backed-up stream does not hold the bank's inserts. Owed counts
+            // stored entries whose credit is held here, advanced those whose
+            // credit has already returned.
+            assign credit[b] = ((owed != 3'd0) | in_valid[b]) &
+                               (pick[b] | (advanced != EXTRA_ENTRIES));
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    owed     <= 3'd0;
+                    advanced <= 3'd0;
+                end else begin
+                    owed     <= owed + {2'b00, in_valid[b]} - {2'b00, credit[b]};
+                    advanced <= advanced - {2'b00, pick[b]} + {2'b00, credit[b]};
+                end
+            end
         end
     endgenerate
 
@@ -162,7 +186,7 @@ module kmap_coord_out (
             credit_pulse <= 8'd0;
             sent_pulse   <= 1'b0;
         end else begin
-            credit_pulse <= pick;
+            credit_pulse <= credit;
             sent_pulse   <= main_valid & ready_effective;
         end
     end

@@ -45,6 +45,7 @@ module kmap_counters (
     reg [7:0] slots_seen;
     reg       exhausted_seen;
     reg       clear_seen;
+    reg       reset_seen;
     reg       ack_register;
 
     wire      capture;
@@ -66,6 +67,16 @@ module kmap_counters (
             slots_seen     <= refused_slots_events;
             exhausted_seen <= exhausted;
             clear_seen     <= sticky_clear;
+        end
+    end
+
+    // Reset held in a local flop. The gated clock runs through reset for the
+    // synchronous clear, and the reset tree stays out of the gate's enable.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end else begin
+            reset_seen <= 1'b0;
         end
     end
 
@@ -91,8 +102,7 @@ module kmap_counters (
     wire counter_clk;
     wire counter_enable;
 
-    // The clock runs through reset so that the synchronous clear takes effect
-    assign counter_enable = ~rst_n | voxel_seen | (|pair_seen) | coord_seen |
+    assign counter_enable = reset_seen | voxel_seen | (|pair_seen) | coord_seen |
                             (|load_seen) | (|slots_seen) | exhausted_seen |
                             clear_seen | capture;
 

@@ -65,6 +65,7 @@ module kmap_ctrl (
     reg  [9:0]  load_limit;
 
     wire        drained;
+    wire        sweep_unseen;
     wire        apply_new;
     wire [15:0] shadow_epoch_bit;
     wire [15:0] applied_epoch_bit;
@@ -73,13 +74,18 @@ module kmap_ctrl (
     // Drain detection
     // ------------------------------------------------------------------------
 
+    // The banks report a sweep one cycle after the pulse, and the idle flag
+    // one cycle after that. The count restarts until every bank has been
+    // seen sweeping, so a quiet count from before the pulse cannot end it.
+    assign sweep_unseen = (state == STATE_SWEEP) & ~(&seen_sweeping);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             all_idle <= 1'b0;
             quiet    <= 3'd0;
         end else begin
             all_idle <= pipeline_idle & (&bank_idle) & ~(|bank_sweeping);
-            if (!all_idle) begin
+            if (!all_idle || sweep_unseen) begin
                 quiet <= 3'd0;
             end else if (quiet != QUIET_CYCLES) begin
                 quiet <= quiet + 3'd1;

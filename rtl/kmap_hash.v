@@ -52,7 +52,10 @@ module kmap_hash (
 
     wire [31:0] seeded;
     wire [31:0] round_one;
+    // Only bits 12:0 select the bank and home index
+    // verilator lint_off UNUSEDSIGNAL
     wire [31:0] round_two;
+    // verilator lint_on UNUSEDSIGNAL
 
     assign seeded    = {2'b00, key} ^ seed;
     assign round_one = diffuse(substitute(seeded));

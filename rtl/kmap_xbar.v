@@ -26,7 +26,7 @@ module kmap_xbar (
     output wire         idle
 );
 
-    localparam DEPTH         = 8;
+    localparam DEPTH         = 12;
     localparam WINDOW        = 5;
     localparam PAYLOAD_WIDTH = 62;
     localparam CREDITS       = 4'd8;
