@@ -322,9 +322,11 @@
   endfunction
 
   function automatic void take_transfers();
+    // A voxel whose keys are all refused gives no output, so its acceptance counts as a transfer for the settle wait
     if (vox_valid && vox_ready) begin
       accept_voxel(vox_coord, vox_index);
-      vox_taken = 1'b1;
+      vox_taken     = 1'b1;
+      last_transfer = cycle;
     end
     for (int l = 0; l < LANES; l++) begin
       if (pair_valid[l] && pair_ready)
