@@ -117,7 +117,7 @@ BANK_FLOW_SETTINGS = UTILIZATION=53 MIN_LAYER=M2 MAX_LAYER=M6 HALO_UM=1.0
 TOP_FLOW_SETTINGS  = UTILIZATION=53 MIN_LAYER=M2 MAX_LAYER=M7 HALO_UM=1.0
 
 # Settings as the flow reads them
-flow_value = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) print-$(2) 2>/dev/null | sed -n 's/^$(2) = //p')
+flow_value = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) print-$(2) 2>/dev/null | sed -n -E 's/^$(2)( =|:) //p')
 
 check-floorplan-bank: ci-bank-place
 	LEVEL=kmap_bank ODB=$(CI_BANK_PLACED) STAGE=placed SCAN=required \
