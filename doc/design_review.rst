@@ -56,7 +56,7 @@ testbench runs.
        first, and the far columns' stages. Offset 26 in bank 0 reached cycle 18.
      - serious
      - Expansion and hash moved to the spine centre, empty FIFOs bypassed, table
-       derived for the worst case (13 cycles).
+       derived for the worst case (13 cycles). The RTL measures 15.
      - ``+test=latency``
    * - DR-4
      - A coordinate stream of one per cycle caps the rate when a scene gives more
@@ -69,8 +69,9 @@ testbench runs.
        about 990 signals against about 490 tracks in a 27 um spine.
      - serious
      - Expansion, hash, crossbar, allocator and coordinate FIFOs at the centre. The
-       worst cut is about 560 signals, the spine 32 um, the outline 480 x 240 um.
-     - top-level global route record in runs/
+       worst cut is about 560 signals. The spine is about 40 um, and the outline is
+       2:1 around two rows of partitions.
+     - top-level global route check (``make top-grt``), not yet passing
    * - DR-6
      - With ``pair_ready`` low for 2,000 cycles during an apply, a ring reset makes
        the core apply reset values mid-tile, and a ring write is applied to the
@@ -93,7 +94,7 @@ testbench runs.
      - serious
      - Registered slots-exhausted flag at 2^17 - 8 x ``INFLIGHT_ENTRIES``, refusal
        in every bank, sticky status.
-     - ``+test=limits``
+     - ``+test=slots``
    * - DR-9
      - The platform's dont-use list bars ``SDF*`` and ``ICG*``, and the generated
        setup may only tighten it.
@@ -115,11 +116,12 @@ testbench runs.
      - ``+test=limits``
    * - DR-12
      - ``INFLIGHT_ENTRIES`` moves about 200 instances per entry, so it could be set to
-       reach a count.
+       reach a count. Synthesis later showed about 1,150 cells per entry.
      - raised as serious, answered
      - The requirements make it the sizing parameter within 12 to 24. The setting,
        its count and the rate at it are recorded, and the rate at 16 as well.
-     - synthesis run record in runs/, ``+test=workload``
+     - run record "Partition synthesis: setting INFLIGHT_ENTRIES",
+       ``+test=workload``, ``python3 model/kmap_cycle.py``
    * - DR-13
      - SRAM accesses were given as 0.9 per bank and cycle.
      - minor

@@ -9,10 +9,11 @@ Ilheus-KMAP Integration Notes
 1  Block
 ========
 
-Ilheus-KMAP is delivered as the hardened top ``kmap``, 480 x 240 um, which contains
-eight placements of the hardened partition ``kmap_bank``. The chip instantiates
-``kmap`` once, next to the sparse-convolution engine, with its north edge facing the
-engine. Ports, protocols and registers are given in the Ilheus-KMAP Interface, and
+Ilheus-KMAP is delivered as the hardened top ``kmap``, which contains eight
+placements of the hardened partition ``kmap_bank``. Its outline is 2:1, about
+548 x 274 um, as derived in the Ilheus-KMAP Specification, section 6.1. The chip
+instantiates ``kmap`` once, next to the sparse-convolution engine, with its north
+edge facing the engine. Ports, protocols and registers are given in the Ilheus-KMAP Interface, and
 floorplan, clocking and budgets in the Ilheus-KMAP Specification.
 
 2  Views

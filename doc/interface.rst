@@ -368,11 +368,11 @@ listed below.
        bank never holds more live entries than the load limit. Which keys are
        refused when several decide in one cycle is free. Hits in that bank go on,
        and every key inserted earlier is still found.
-   * - Slot counter above 2^17 - 8 x ``INFLIGHT_ENTRIES`` (130,944)
+   * - Slot counter above 2^17 - 8 x ``INFLIGHT_ENTRIES`` (130,976)
      - Inserts are refused in every bank, as at the load limit, from a few cycles
        later until the counter is cleared. No slot is given twice and no slot
        reaches 2^17. Refusals for slots never happen while the counter is at or
-       below 130,944.
+       below 130,976.
    * - Load limit and slot exhaustion together
      - The refusal counts as a load-limit refusal.
    * - Sweep
@@ -545,6 +545,11 @@ carrying the key for the coordinate stream. A request for a key that another ent
 is probing or inserting gives ``res_new`` = 0 with that entry's slot, once the slot
 is known. A refused request gives no result. Results may leave in any order.
 
+Every ``res_*`` output is driven from a flop. A request that hits or inserts on its
+first probe without contention gives its result 3 cycles after ``req_valid``.
+``res_credit``, ``slot_valid``, ``slot_value``, ``slot_credit``, ``slot_exhausted``
+and ``cfg_epoch`` are registered on entry.
+
 The top returns one ``slot_valid`` with ``slot_value`` for each ``res_new`` result,
 in the order of those results. A slot return can arrive in any cycle from the
 second after its result onward, and the bank must not assume a fixed delay,
@@ -560,8 +565,9 @@ insert decision is refused when the count has reached ``cfg_load_limit`` or whil
 ``slot_exhausted`` is 1. The load limit takes precedence when both hold. Decisions
 made in one cycle are counted in SRAM order, so the count never passes the limit.
 A refused insert claims no position. Each refused insert decision gives exactly one
-pulse on ``sts_refused_load`` or ``sts_refused_slots``. When several are refused in
-one cycle, the pulses follow on consecutive cycles.
+pulse of one cycle on ``sts_refused_load`` or ``sts_refused_slots``. When several
+are refused in one cycle, the pulses follow on consecutive cycles. A request that
+waited on a refused insert is refused with it and gives no pulse.
 
 9.5  Configuration, sweep and status
 ------------------------------------

@@ -75,10 +75,10 @@ instantiation.
 ====================  =========  ==============================================================
 Name                  Value      Meaning
 ====================  =========  ==============================================================
-``INFLIGHT_ENTRIES``  16         in-flight entries per bank (12 to 24 accepted, section 5.7)
+``INFLIGHT_ENTRIES``  12         in-flight entries per bank (12 to 24 accepted, section 5.7)
 ``REQUEST_DEPTH``     8          bank request FIFO entries, and request credits per bank
 ``RESULT_CREDITS``    8          entries of each lane result FIFO, and result credits per bank
-``COORD_CREDITS``     4          entries of each bank's coordinate FIFO, and coordinate credits
+``COORD_CREDITS``     4          coordinate credits per bank (the FIFO has 4 more, section 5.3)
 ``RETRY_DEPTH``       8          retry queue entries per bank
 ``SCAN_CHAINS``       40         top scan chains (section 10)
 ====================  =========  ==============================================================
@@ -100,19 +100,22 @@ Unit                 Function                                            Place
                      drain, apply and sweep
 ``kmap_expand``      eight lane engines with mask and clipping           spine centre
 ``kmap_hash``        one seeded non-linear mixer per lane                spine centre
-``kmap_xbar``        per-lane key FIFOs with a four-entry window, 8x8    spine centre
-                     crossbar with two matching rounds, request credits
+``kmap_xbar``        per-lane key FIFOs of 12 entries with a four-entry  spine centre
+                     window, 8x8 crossbar with two matching rounds,
+                     request credits
 ``kmap_slot_alloc``  slot counter loop, in-order slot returns to banks   spine centre
-``kmap_pair_out``    lane result FIFOs with result credits, two-entry    spine and north strip
-                     output stages
-``kmap_coord_out``   one coordinate FIFO per bank with credits,          spine centre and
-                     round-robin collector, two-entry output stage       north strip
+``kmap_pair_out``    lane result FIFOs of 8 entries with result          spine and north strip
+                     credits, two-entry output stages
+``kmap_coord_out``   one coordinate FIFO of 8 entries per bank with      spine centre and
+                     credits, round-robin collector, two-entry output    north strip
+                     stage
 ``kmap_ctrl``        drain detection, apply, sweep sequencing, reset     spine centre
                      release
 ``kmap_ring``        ring node (``ring_clk``)                            west strip
 ``kmap_regs``        ring registers (``ring_clk``)                       west strip
 ``kmap_cdc``         configuration transfer between the domains          west strip
-``kmap_counters``    event counters and their snapshot transfer          spine, west strip
+``kmap_counters``    event counters behind a clock gate, and their       spine, west strip
+                     snapshot transfer
 ``kmap_sync``        two-flop synchronizer                               where used
 ``kmap_reset_sync``  reset synchronizer with port gating flop            west strip
 ``kmap_clock_gate``  ICG with test enable                                where used
@@ -124,6 +127,11 @@ per cycle. The rotation r starts at 0 after reset and advances by 3 (27 mod 8) f
 every accepted voxel, so the lanes that carry four offsets change from voxel to
 voxel. A voxel occupies the lane engines for exactly 4 cycles, because a masked or
 clipped offset still uses its slot.
+
+The event counters run on a gated clock. The gate's enable is any counter event,
+the snapshot request, or a local flop that holds the core reset. The gated clock
+thus runs through reset for the synchronous clear, and the reset tree stays out of
+the enable.
 
 3.2  Partition units
 --------------------
@@ -141,7 +149,9 @@ Unit                  Function
 ``kmap_probe``        one scheduler per SRAM (write first, then retry, then new request), read,
                       compare with bypass, decision
 ``kmap_retry``        8-entry queue of probes that continue at index + 1
-result select         finished entries hold their result, and the oldest leaves each cycle
+``kmap_bank_result``  insert check with the refusals, credits, live count, result register and
+                      refusal pulses
+``kmap_bank_slot``    slot returns in order, and the table write of each accepted insert
 ``kmap_sweep``        writes an invalid word to all 256 rows of the four SRAMs in parallel
 ``kmap_sram`` x4      SRAM k holds the indices i with i mod 4 = k, at row i / 4
 ====================  ==========================================================================
@@ -166,6 +176,12 @@ a result credit, leaves on the result port as a first insert, receives its slot 
 order, and is then written. A claimed index is never released, because a later
 probe may already have passed it.
 
+Every output of the result port is driven from a flop, and the inputs from the top
+other than the requests are registered on entry (the Ilheus-KMAP Interface,
+section 9.3). A fresh result leaves directly only when it comes from the first
+active SRAM and no result is held. Results of the other SRAMs are held, and held
+results leave oldest first.
+
 The hazard rules of the bank are these:
 
 - The same-key check and the entry allocation are made together at dispatch, so
@@ -173,7 +189,7 @@ The hazard rules of the bank are these:
 - A second request for a key whose probe or insert is in flight takes its own
   entry in the waiting state, holding its input index, offset and the owner's entry
   number. The owner's hit or slot return wakes it with the owner's slot, and a
-  refusal of the owner refuses it too.
+  refusal of the owner refuses it too, without a refusal pulse of its own.
 - A probe of an index that an earlier insert has claimed but not yet written sees
   the claim and continues.
 - An entry never retires in a cycle in which a check matches it.
@@ -189,8 +205,8 @@ The latency of an uncontended first-probe insert is shown below for the worst
 case, the last offset of a voxel (issued 3 cycles after the first) in a bank of a
 far column. Cycle n is the cycle in which the item sits in the register named.
 Empty FIFOs are bypassed. The latency is defined in the Ilheus-KMAP Interface,
-section 5.4, where the limit of 16 cycles is given. The planned 13 cycles leave 3
-cycles of margin against that limit.
+section 5.4, where the limit of 16 cycles is given. The table below is the planned
+derivation of 13 cycles.
 
 =======  ========================================================================
 Cycle    Stage
@@ -206,6 +222,11 @@ Cycle    Stage
 12       slot and result into the lane result FIFO under the column
 13       lane output stage under the pins, ``pair_valid`` high
 =======  ========================================================================
+
+The RTL takes 15 cycles in the worst case, as measured by the testbench run
+``+test=latency`` at commit 7e2a602, which leaves one cycle against the limit. The
+two cycles that the RTL adds to the planned table have not been traced to their
+stages.
 
 4  Single-cycle loops
 =====================
@@ -246,9 +267,9 @@ Margin                                             79
 The dispatch loop compares the dispatched key with the keys of all in-flight
 entries and allocates an entry in the same cycle, with a bypass from the previous
 cycle's allocation. A claim decided in cycle d is seen by the compare bypass in
-cycle d + 1 and by the in-flight match from cycle d + 2. Of the 1.08 ns, the 16
-key compares take 0.5 ns and the free-entry selection with its bypass 0.4 ns,
-which leaves 0.18 ns for wires across the in-flight table.
+cycle d + 1 and by the in-flight match from cycle d + 2. Of the 1.08 ns, the key
+compares, one per in-flight entry, take about 0.5 ns and the free-entry selection
+with its bypass 0.4 ns, which leaves 0.18 ns for wires across the in-flight table.
 
 4.3  Slot counter loop
 ----------------------
@@ -282,9 +303,23 @@ of ``kmap_voxel_in`` gives exactly 4 cycles per voxel until a key FIFO fills. A
 long burst with random banks runs slower than that. The long-burst rate is the
 cycle model's rate for the workload's measured window fed a second time, so every
 key hits at 60% load. It is planned at 4.5 cycles per voxel or better and is
-reported by ``python3 model/kmap_cycle.py``. The sustained rate must be shown at
-4.5 cycles per voxel or better by the same command before the RTL is written, and
-is then measured by the testbench (section 13.3).
+reported by ``python3 model/kmap_cycle.py``, as is the sustained rate, which was
+required at 4.5 cycles per voxel or better before the RTL was written.
+
+The rates obtained are shown below. The model figures come from
+``python3 model/kmap_cycle.py`` on the current models, and the testbench figures
+from the runs ``+test=peak`` and ``+test=workload`` at commit 7e2a602 with
+``INFLIGHT_ENTRIES`` at 12.
+
+=======================================  ===================  ==========================
+Figure                                   Cycles per voxel     Source
+=======================================  ===================  ==========================
+Sustained, ``INFLIGHT_ENTRIES`` 12       4.44                 cycle model
+Sustained, ``INFLIGHT_ENTRIES`` 16       4.38                 cycle model
+Long burst, ``INFLIGHT_ENTRIES`` 16      4.39                 cycle model
+Sustained, RTL                           4.460                ``+test=workload``
+Peak, RTL                                4.000                ``+test=peak``
+=======================================  ===================  ==========================
 
 5.2  Crossbar
 -------------
@@ -298,9 +333,15 @@ entries of each lane's key FIFO and runs two matching rounds per cycle: each ban
 grants one requesting lane, each lane accepts one grant, and the unmatched lanes
 and banks try again. The bank dispatches either of its FIFO's first two entries.
 With these, the design review's throughput model gave about 4.3 cycles per voxel
-at 50% load with 3 of 27 keys new. The key FIFO holds 8 entries, deep enough that a
-16-voxel burst into an idle block does not fill it, which the cycle model reports
-as the largest occupancy.
+at 50% load with 3 of 27 keys new.
+
+The matching is split across registers so that it fits in one cycle. The
+eligibility of each window entry is registered, round two is arbitrated beside
+round one (the lanes drop grants of banks taken in round one), and the request
+credits are updated one cycle after the match. The key FIFO holds 12 entries.
+With 8 entries, banks short of coordinate credits stalled the 16-voxel peak burst.
+Twelve entries, with the coordinate FIFOs of section 5.3, give the peak of 4.000
+cycles per voxel.
 
 5.3  Credits and FIFO depths
 ----------------------------
@@ -316,7 +357,7 @@ Request, per bank        grant and request register, bank input, dispatch frees 
                          entry, ``req_credit`` register, column stage, counter
 Result, per bank         result port, flag register, allocation, lane FIFO, pop to   7       8
                          output stage, ``res_credit`` register, column stage
-Coordinate, per bank     result port, flag register, allocation, coordinate FIFO,    7       4
+Coordinate, per bank     result port, flag register, allocation, coordinate FIFO,    7       4 + 4
                          collector pop, ``slot_credit`` register, column stage
 =======================  ==========================================================  ======  =========
 
@@ -329,6 +370,12 @@ about 7 credits in flight. Four per bank give 32, and one bank alone can still u
 4 in every 7 cycles. A bank decides an insert only while it holds a coordinate
 credit, so a tile start of all-new keys back-pressures the banks instead of
 overflowing a coordinate FIFO.
+
+Each coordinate FIFO holds 8 entries for the bank's 4 credits. A credit is returned
+when its coordinate enters the FIFO, before the entry leaves, as long as the 4 extra
+entries can still take every coordinate that the bank may send with the credits it
+holds. A coordinate stream that is held therefore stops a bank's inserts only when
+eight of its coordinates are waiting.
 
 The output stages hold two entries per lane and for the coordinate stream. Their
 load enables come straight from the ready pins, and a registered copy of each ready
@@ -343,10 +390,11 @@ An entry is held from dispatch until its result leaves and, for an insert, until
 its word is written. A hit holds it about 5 cycles and an insert about 14 (2.5
 probes, the credit wait, the slot round trip and the write). At the sustained rate
 with 3 of 27 keys new, a bank therefore holds about 0.675 x (0.89 x 5 + 0.11 x 14),
-which is about 4 entries on average. Sixteen entries leave room for waiters on
-keys in flight and for inserts held back by coordinate credits at a tile start.
-The setting is final only after the first synthesis (section 5.7). The cycle model
-reports the peak occupancy and the sustained rate at 12, 16 and 24 entries.
+which is about 4 entries on average. The plan took 16 entries, to leave room for
+waiters on keys in flight and for inserts held back by coordinate credits at a
+tile start. Synthesis set 12 (section 5.7). The cycle model
+(``python3 model/kmap_cycle.py``) gives 4.44 cycles per voxel on the workload
+window at 12 entries, 4.38 at 16 and 4.45 at 24.
 
 Continuing probes come at about 0.675 x (0.89 x 0.5 + 0.11 x 1.5), which is about
 0.4 per bank and cycle, and each waits about one cycle, so 8 retry entries are
@@ -407,21 +455,40 @@ for comparison, for a linear hash of the same shape.
 5.7  Instance counts
 --------------------
 
-The size estimates are shown below. The partition's cell area assumes about
+The planned sizes are shown below. The partition's cell area assumes about
 0.12 um2 per instance.
 
-==============  ===============  ===================  ======================  ==================
-Level           Instances        Cell area            SRAM area               Outline
-==============  ===============  ===================  ======================  ==================
-``kmap_bank``   about 22,000     about 2,600 um2      4 x 702.24 um2          105 x 100 um
-``kmap`` own    about 16,000     about 1,900 um2      none                    480 x 240 um
-==============  ===============  ===================  ======================  ==================
+==============  ===============  ===================  ======================
+Level           Instances        Cell area            SRAM area
+==============  ===============  ===================  ======================
+``kmap_bank``   about 22,000     about 2,600 um2      4 x 702.24 um2
+``kmap`` own    about 16,000     about 1,900 um2      none
+==============  ===============  ===================  ======================
 
-The cells are counted at the first synthesis. ``INFLIGHT_ENTRIES`` is then set
-within 12 to 24, where each entry moves about 200 instances, to come nearest
-22,000 instances per partition. The synthesis run record in runs/ states the
-setting and the count that decided it, and the sustained rate is measured at that
-setting. If the setting is below 16, the cycle model also reports the rate at 16.
+``INFLIGHT_ENTRIES`` sets the partition's size within 12 to 24. The partition was
+synthesized by the project flow (``make -f flow/bank.mk bank-synth``) at 12 and 16
+entries on the RTL of commit d37515a, as recorded in the run record "Partition
+synthesis: setting INFLIGHT_ENTRIES". The counts are shown below, before the
+flops are swapped to scan cells and without the SRAMs.
+
+==================  ==========  ================  ==========
+INFLIGHT_ENTRIES    Cells       Cell area (um2)   Flops
+==================  ==========  ================  ==========
+12                  23,900      3,011             3,050
+16                  28,490      3,553             3,538
+==================  ==========  ================  ==========
+
+An entry costs about 1,150 cells, not the 200 of the plan. Twelve entries give the
+count nearest 22,000, about 9% above it, so ``INFLIGHT_ENTRIES`` is 12. The
+cost in rate is small (section 5.4).
+
+The top's own logic is an open item. The top-level synthesis of the project flow
+(``make top-synth``) on the RTL of commit ee06462, which commit 7e2a602 leaves
+unchanged, counted about 96,200 cells besides the eight partitions, about 16,900
+of them flops. That is about six times the planned 16,000 and three times the
+specification's limit of 32,000 cells for the top level. The top's RTL is being
+restructured to reduce it, and the floorplan of section 6 cannot close until it
+is.
 
 6  Floorplan
 ============
@@ -429,30 +496,31 @@ setting. If the setting is below 16, the cycle model also reports the rate at 16
 6.1  Top outline
 ----------------
 
-The top is 480 x 240 um (2:1). The banks sit in two rows of four. Bank 2c is in the
-north row and bank 2c + 1 in the south row of column c (c = 0 to 3, west to east),
-so pair lanes 2c and 2c + 1 sit over their own column. The north row is placed R0
-with its pin edge facing south, and the south row is placed MX with its pin edge
-facing north, so both rows face the spine. The south row abuts the south edge. The
-regions are listed below.
+The banks sit in two rows of four. Bank 2c is in the north row and bank 2c + 1 in
+the south row of column c (c = 0 to 3, west to east), so pair lanes 2c and 2c + 1
+sit over their own column. The north row is placed R0 with its pin edge facing
+south, and the south row is placed MX with its pin edge facing north, so both rows
+face the spine. The south row abuts the south edge. The regions are listed below.
 
-========================  ===================  ================================================
-Region                    Size                 Contents
-========================  ===================  ================================================
-North strip               480 x 8 um           port buffers and output stages for the 419
-                                               north pins
-North row                 4 x 105 x 100 um     banks 0, 2, 4, 6
-Spine                     470 x 32 um          all of the top's core-domain logic
-South row                 4 x 105 x 100 um     banks 1, 3, 5, 7
-Channels between columns  3 x 12 um wide       buffers and routing only
-West strip                10 um wide           ring node, CDC, reset synchronizers, clock
-                                               entry, scan ports
-East end                  14 um wide           buffers on the voxel and coordinate routes
-========================  ===================  ================================================
+========================  ================================================================
+Region                    Contents
+========================  ================================================================
+North strip               port buffers and output stages for the 419 north pins
+North row                 banks 0, 2, 4, 6
+Spine                     all of the top's core-domain logic
+South row                 banks 1, 3, 5, 7
+Channels between columns  buffers and routing only, at most 12 um wide
+West strip                ring node, CDC, reset synchronizers, clock entry, scan ports
+East strip                buffers on the voxel and coordinate routes
+========================  ================================================================
 
-The width is the west strip, four columns and three channels (10 + 4 x 105 +
-3 x 12 = 466 um), rounded up to 480 um. The height is two rows, the spine and the
-north strip (100 + 32 + 100 + 8 = 240 um), which gives 2:1.
+The outline follows from the partition's. Its height is two partition rows, the
+spine (about 40 um) and the north strip (about 8 um), which with partitions of
+105 x 113.1 um gives about 274 um. The width is twice the height, about 548 um, so
+the outline is 2:1. The four columns and three channels take about 456 um of it,
+and the west and east strips share the rest. Columns start on the M5 track grid,
+so the partitions' pins land on the top's tracks in both orientations. The exact
+figures are those of the top's floorplan settings in the flow.
 
 6.2  Spine height
 -----------------
@@ -464,11 +532,15 @@ carries four banks' requests (63 each), credits (3 each), first-insert flags,
 new keys (31 each) and slot returns (18 each), about 460 signals, plus the 98
 stream signals, about 560 in all. The horizontal layers M4 (0.048 um pitch) and M6
 (0.064 um pitch) give about 36 tracks per micrometre, of which half are planned
-for use, so the cut needs about 31 um, and the spine is 32 um. Each column's pair
-data goes straight north from its banks' ports to the lane FIFOs and output
+for use, so the cut needs about 31 um, and the spine is about 40 um. Each column's
+pair data goes straight north from its banks' ports to the lane FIFOs and output
 stages. Stream signals cross the north row on M7, which the partitions leave free.
-A top-level global route with no overflow in the spine confirms the height before
-the floorplan is frozen, and its run record in runs/ shows it.
+
+A top-level global route with no overflow in the spine must confirm the height
+before the floorplan is frozen. This has not been shown. On the earlier
+480 x 240 um outline with a 32 um spine, the top's global route check
+(``make top-grt``) routed the spine without overflow with a stand-in netlist,
+and overflowed with the top's own RTL (49,598 after ten rounds).
 
 6.3  Pins
 ---------
@@ -489,11 +561,13 @@ north of it.
 6.4  Partition
 --------------
 
-The partition outline follows from 53% starting utilization. Four SRAMs of
-16.72 x 42.0 um (702.24 um2 each, 2,809 um2 in all) and about 2,600 um2 of cells
-need 5,409 / 0.53, about 10,200 um2. The outline is 105 x 100 um (10,500 um2), so
-the 105 um pin edge holds the 186 signal pins with room, and cells of up to about
-2,750 um2 still fit at 53%.
+The partition outline follows from 53% starting utilization. The width is fixed at
+105 um by the top's columns, and the flow sets the height so that the synthesized
+cells and the four SRAMs of 16.72 x 42.0 um (702.24 um2 each, 2,809 um2 in all)
+fill 53% of the core. At ``INFLIGHT_ENTRIES`` 12 the floorplan stage of
+``make -f flow/bank.mk`` reported 6,042 um2 of cells and SRAMs, after the swap to
+scan flops, and set the outline to 105 x 113.1 um. The 105 um pin edge holds the
+186 signal pins with room.
 
 The SRAMs sit along the north edge, away from the pins, in two facing pairs. In
 each pair one SRAM is placed MY and the other R0, so that their pin edges face a
@@ -517,10 +591,11 @@ column, the output stages in the north strip above it. The SRAM clock pins insid
 a bank hang on the bank's register tree, not on a separate macro tree.
 
 The partition's insertion delay is fixed early, from the first clock tree run of
-``kmap_bank``. It is planned at about 120 ps at SS, and that run's record in runs/
-states the value. The top's tree is then built so that the port registers of both
-levels see the same mean arrival, and later bank runs must stay within 15 ps of the
-fixed value. A flat timing script measures the skew between the levels on the
+``kmap_bank``. It is planned at about 120 ps at SS. The partition's clock tree
+stage has run (run record "kmap_bank global route, base variant"), but no record
+states its insertion delay yet. The top's tree is then built so that the port
+registers of both levels see the same mean arrival, and later bank runs must stay
+within 15 ps of the fixed value. A flat timing script measures the skew between the levels on the
 routed design.
 
 7.2  Ring clock and shift mode
@@ -565,8 +640,8 @@ level that the ring side answers.
 
 A ring reset returns the ring registers, the apply shadow and the applied copy to
 their reset values. It clears the apply request level at the first ``ring_clk``
-edge after the assertion, and resets the shadow and applied copy two ring cycles later by a stretched
-internal reset. The core therefore sees the cancellation before the data can
+edge after the assertion, and resets the shadow and applied copy two ring cycles
+later by a stretched internal reset. The core therefore sees the cancellation before the data can
 change. The stretched reset is released no later than the ring port opens again.
 
 The outcome of each reset at the ports, including the ring's quiet window and the
@@ -606,6 +681,11 @@ its epoch. An apply with the frame-start bit also clears the slot counter and th
 sticky status bits. The banks see a new epoch and load limit at the drained point,
 and their live counts restart at 0 when the epoch changes.
 
+The banks report a sweep one cycle after the pulse, and their idle flags one cycle
+after that. The controller therefore reopens the input only after it has seen
+every bank sweeping and then every bank idle, so that an idle state from before the
+pulse cannot end the sweep early.
+
 9.3  Load limit and slot exhaustion
 -----------------------------------
 
@@ -616,19 +696,19 @@ one cycle by several SRAMs are counted in SRAM order, so the limit is never pass
 The load limit is at most 1,023, so a probe always finds a position that is neither
 live nor claimed, and it ends.
 
-When the slot counter exceeds 2^17 - 8 x ``INFLIGHT_ENTRIES`` (130,944 at 16), the
+When the slot counter exceeds 2^17 - 8 x ``INFLIGHT_ENTRIES`` (130,976 at 12), the
 allocator raises a registered slots-exhausted flag that stays until the counter is
 cleared, and every bank refuses insert decisions while it is set. A bank decides
 an insert only while it holds a free coordinate credit, and the decision takes that
 credit, so at most 32 accepted inserts wait for a slot at any time. Together with
 up to 8 allocations per cycle during the few cycles that the flag takes to reach
-the far banks, that stays well inside the margin of 128 slots. No slot is given
-twice and the counter never wraps.
+the far banks, that stays inside the margin of 96 slots. No slot is given twice
+and the counter never wraps.
 
 A refused insert claims no position and gives no pair and no coordinate. The
-request that decided it pulses the bank's refusal status, and its waiters are
-refused with it. A load-limit refusal is reported as such even when slots are also
-exhausted.
+request that decided it gives one refusal pulse, and its waiters are refused with
+it without a pulse of their own (the Ilheus-KMAP Interface, section 9.4). A
+load-limit refusal is reported as such even when slots are also exhausted.
 
 10  Scan
 ========
@@ -653,8 +733,10 @@ Bits                Chain                                     Clock
 ==================  ========================================  ==========
 
 The limit of 1,200 flops allows 4,800 flops per bank and 8,400 core-domain flops
-at the top. The synthesis run record in runs/ gives the flop count per level and
-domain. The reset synchronizers and the SRAMs are not on any chain. In the RTL the
+at the top. The partition's 3,050 flops at synthesis (section 5.7) fit its four
+chains. The top's own logic, with about 16,900 flops, does not fit its seven
+core-domain chains, which is part of the open item of section 5.7. The reset
+synchronizers and the SRAMs are not on any chain. In the RTL the
 top's own chain outputs are tied to 0 and the banks' chain outputs pass through,
 because the chains are stitched in the layout.
 
@@ -791,32 +873,37 @@ the testbench run that covers its rule.
 The top-level testbench is self-checking and independent of the hash. Every
 expected pair appears exactly once, every pair's slot belongs to its key, slots are
 dense and unique, and each new key is on the coordinate stream exactly once. Its
-runs are listed below, and all ten together must finish within 40 seconds.
+runs are listed below, and all eleven together must finish within 40 seconds.
 
 =================  ======================================================================
 Run                Content
 =================  ======================================================================
 ``workload``       sustained lidar workload at 50% load, prints
                    ``sustained_cycles_per_voxel`` and gives the activity for power
-``peak``           16-voxel burst into an idle block, prints ``peak_cycles_per_voxel``
+``peak``           16-voxel burst into an idle, swept block, prints
+                   ``peak_cycles_per_voxel``
 ``latency``        one offset at a time over every offset and every bank, prints the
                    worst as ``first_probe_latency_cycles``
 ``stalls``         random ready stalls, single-cycle drops and long holds, with the hold
                    rule asserted
-``tilestart``      a tile start of isolated voxels at peak rate, and ``coord_ready`` held
+``tilestart``      a tile start of all-new keys at peak rate, and ``coord_ready`` held
                    low for 10,000 cycles with ``pair_ready`` high
-``hazards``        a key whose insert is in flight (adjacent voxels 4 and 5 cycles
-                   apart), one key from two lanes behind a stalled bank head, two probes
-                   finishing in one cycle, first inserts in a near and a far bank read
-                   back by hits
-``limits``         masks and clipping at both field ends, load-limit overflow, slot
-                   exhaustion, epoch change with wrap
+``hazards``        masks and clipping at both field ends, a key whose insert is in
+                   flight, one key from two lanes behind a stalled bank head, several
+                   probes finishing in one cycle, first inserts in every bank read back
+                   by hits
+``limits``         load-limit overflow at 8 live keys per bank, the same voxels again,
+                   a limit of 0, and a frame start that clears the sticky bits
+``slots``          slot exhaustion with more than 2^17 new keys in one frame
 ``apply``          an apply held up by ``pair_ready`` with a ring write and a ring reset
-                   during the drain
+                   during the drain, epoch change with wrap
 ``resets``         each reset alone in mid-traffic with an access in the first cycle after
                    it ends, the two resets in sequence, assertion in mid-cycle
-``ring``           ring access, forwarding, the quiet window
+``ring``           every register, writes, forwarding, the quiet window
 =================  ======================================================================
+
+All eleven runs passed at commit 7e2a602, with the figures of sections 3.4 and 5.1
+(first-probe latency 15 cycles, peak 4.000 and sustained 4.460 cycles per voxel).
 
 13.4  Own checks
 ----------------
