@@ -57,7 +57,7 @@ endef
 .PHONY: signoff-bench signoff-bank-early signoff-top-early signoff-bank signoff-top signoff
 
 signoff-bench:
-	@$(call signoff_run,signoff/kmap.toml,$(CI_WORK)/signoff/kmap.bench,--only lock$(,)design$(,)bench)
+	@$(call signoff_run,signoff/kmap.toml,$(CI_WORK)/signoff/kmap.bench,--only lock$(,)design$(,)bench$(,)mutants)
 
 signoff-bank-early: ci-bank-place
 	@$(call signoff_run,signoff/kmap_bank.toml,$(CI_WORK)/signoff/kmap_bank.early,--early $(CI_BANK_PLACED))
