@@ -114,26 +114,53 @@ module kmap (
 
     // Expansion
     wire         lane_room;
+    wire         tag_room;
+    wire [3:0]   free_tag;
     wire [7:0]   key_valid;
     wire [239:0] key;
-    wire [135:0] key_in_index;
+    wire [3:0]   key_tag;
     wire [39:0]  key_offset;
     wire         expand_idle;
 
     kmap_expand u_expand (
-        .clk          (clk),
-        .rst_n        (logic_reset_n),
-        .head_valid   (head_valid),
-        .head_coord   (head_coord),
-        .head_index   (head_index),
-        .head_pop     (head_pop),
-        .cfg_mask     (cfg_mask),
-        .lane_room    (lane_room),
-        .key_valid    (key_valid),
-        .key          (key),
-        .key_in_index (key_in_index),
-        .key_offset   (key_offset),
-        .idle         (expand_idle)
+        .clk        (clk),
+        .rst_n      (logic_reset_n),
+        .head_valid (head_valid),
+        .head_coord (head_coord),
+        .head_pop   (head_pop),
+        .cfg_mask   (cfg_mask),
+        .lane_room  (lane_room),
+        .tag_room   (tag_room),
+        .free_tag   (free_tag),
+        .key_valid  (key_valid),
+        .key        (key),
+        .key_tag    (key_tag),
+        .key_offset (key_offset),
+        .idle       (expand_idle)
+    );
+
+    // Voxel table
+    wire [7:0]   lane_head_valid;
+    wire [31:0]  lane_head_tag;
+    wire [31:0]  read_tag;
+    wire [239:0] read_coord;
+    wire [135:0] read_index;
+
+    kmap_voxel_table u_voxel_table (
+        .clk         (clk),
+        .rst_n       (logic_reset_n),
+        .write       (head_pop),
+        .write_coord (head_coord),
+        .write_index (head_index),
+        .write_tag   (free_tag),
+        .room        (tag_room),
+        .expand_busy (~expand_idle),
+        .expand_tag  (key_tag),
+        .head_valid  (lane_head_valid),
+        .head_tag    (lane_head_tag),
+        .read_tag    (read_tag),
+        .read_coord  (read_coord),
+        .read_index  (read_index)
     );
 
     // Hash, one mixer per lane
@@ -165,12 +192,16 @@ module kmap (
         .clk          (clk),
         .rst_n        (logic_reset_n),
         .in_valid     (key_valid),
-        .in_key       (key),
         .in_index     (key_home),
         .in_bank      (key_bank),
-        .in_in_index  (key_in_index),
+        .in_tag       (key_tag),
         .in_offset    (key_offset),
         .in_room      (lane_room),
+        .head_valid   (lane_head_valid),
+        .head_tag     (lane_head_tag),
+        .read_tag     (read_tag),
+        .read_coord   (read_coord),
+        .read_index   (read_index),
         .req_valid    (req_valid),
         .req_key      (req_key),
         .req_index    (req_index),
@@ -191,14 +222,12 @@ module kmap (
     wire [135:0] slot_value;
     wire         slot_exhausted;
     wire [16:0]  slot_count;
-    wire [7:0]   result_valid;
-    wire [7:0]   result_new;
-    wire [239:0] result_key;
-    wire [135:0] result_in_index;
-    wire [39:0]  result_offset;
-    wire [135:0] result_slot;
+    wire [7:0]   coord_push;
+    wire [239:0] new_key;
+    wire [135:0] new_slot;
     wire         allocator_idle;
 
+    // Only first-insert flags and new keys reach the centre
     kmap_slot_alloc u_slot_alloc (
         .clk            (clk),
         .rst_n          (logic_reset_n),
@@ -206,15 +235,9 @@ module kmap (
         .res_valid      (res_valid),
         .res_new        (res_new),
         .res_key        (res_key),
-        .res_in_index   (res_in_index),
-        .res_offset     (res_offset),
-        .res_slot       (res_slot),
-        .out_valid      (result_valid),
-        .out_new        (result_new),
-        .out_key        (result_key),
-        .out_in_index   (result_in_index),
-        .out_offset     (result_offset),
-        .out_slot       (result_slot),
+        .coord_push     (coord_push),
+        .coord_key      (new_key),
+        .coord_slot     (new_slot),
         .slot_valid     (slot_valid),
         .slot_value     (slot_value),
         .slot_exhausted (slot_exhausted),
@@ -222,7 +245,7 @@ module kmap (
         .idle           (allocator_idle)
     );
 
-    // Pair stream
+    // Pair stream, each lane fed by its own column
     wire [7:0] res_credit;
     wire [7:0] pair_sent;
     wire       pair_idle;
@@ -231,11 +254,14 @@ module kmap (
         .clk           (clk),
         .rst_n         (logic_reset_n),
         .port_enable   (core_port_n),
-        .in_valid      (result_valid),
-        .in_in_index   (result_in_index),
-        .in_slot       (result_slot),
-        .in_offset     (result_offset),
+        .res_valid     (res_valid),
+        .res_new       (res_new),
+        .res_in_index  (res_in_index),
+        .res_offset    (res_offset),
+        .res_slot      (res_slot),
         .res_credit    (res_credit),
+        .slot_valid    (slot_valid),
+        .slot_value    (slot_value),
         .pair_valid    (pair_valid),
         .pair_ready    (pair_ready),
         .pair_in_index (pair_in_index),
@@ -254,9 +280,9 @@ module kmap (
         .clk         (clk),
         .rst_n       (logic_reset_n),
         .port_enable (core_port_n),
-        .in_valid    (result_valid & result_new),
-        .in_key      (result_key),
-        .in_slot     (result_slot),
+        .in_valid    (coord_push),
+        .in_key      (new_key),
+        .in_slot     (new_slot),
         .slot_credit (slot_credit),
         .coord_valid (coord_valid),
         .coord_ready (coord_ready),

@@ -7,7 +7,7 @@ module kmap_coord_out (
     input  wire         rst_n,
     input  wire         port_enable,
 
-    // New keys from the allocator, one per bank
+    // New keys and their slots from the allocator, one per bank
     input  wire [7:0]   in_valid,
     input  wire [239:0] in_key,
     input  wire [135:0] in_slot,
@@ -112,22 +112,27 @@ module kmap_coord_out (
     reg  [WIDTH-1:0] main_data;
     reg              skid_valid;
     reg  [WIDTH-1:0] skid_data;
+    reg              hold_valid;
+    reg  [WIDTH-1:0] hold_data;
     reg  [7:0]       turn;
     reg  [7:0]       credit_pulse;
     reg              sent_pulse;
     reg  [WIDTH-1:0] collected;
 
     wire             room;
+    wire             hold_room;
     wire [7:0]       masked;
     wire [7:0]       choice;
+    wire             collect_valid;
     wire             stage_valid;
     wire             ready_effective;
     wire             take;
 
-    assign room   = ~skid_valid;
-    assign masked = head_valid & turn;
-    assign choice = (masked != 8'd0) ? first_one8(masked) : first_one8(head_valid);
-    assign pick   = choice & {8{room}};
+    assign room      = ~skid_valid;
+    assign hold_room = ~hold_valid | room;
+    assign masked    = head_valid & turn;
+    assign choice    = (masked != 8'd0) ? first_one8(masked) : first_one8(head_valid);
+    assign pick      = choice & {8{hold_room}};
 
     integer k;
     always @(*) begin
@@ -139,15 +144,33 @@ module kmap_coord_out (
         end
     end
 
-    assign stage_valid = |pick;
+    assign collect_valid = |pick;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             turn <= 8'hFF;
-        end else if (stage_valid) begin
+        end else if (collect_valid) begin
             turn <= banks_above(pick);
         end
     end
+
+    // Hold register at the centre. The collector's choice and data select
+    // end here, so only a register drives the run to the coordinate pins.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            hold_valid <= 1'b0;
+        end else if (hold_room) begin
+            hold_valid <= collect_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (hold_room) begin
+            hold_data <= collected;
+        end
+    end
+
+    assign stage_valid = hold_valid & room;
 
     // ------------------------------------------------------------------------
     // Output stage
@@ -170,13 +193,13 @@ module kmap_coord_out (
 
     always @(posedge clk) begin
         if (take) begin
-            main_data <= skid_valid ? skid_data : collected;
+            main_data <= skid_valid ? skid_data : hold_data;
         end
     end
 
     always @(posedge clk) begin
         if (!skid_valid) begin
-            skid_data <= collected;
+            skid_data <= hold_data;
         end
     end
 
@@ -198,6 +221,6 @@ module kmap_coord_out (
     assign coord_key   = main_data[46:17];
     assign coord_slot  = main_data[16:0];
 
-    assign idle = ~(|head_valid) & ~main_valid & ~skid_valid;
+    assign idle = ~(|head_valid) & ~hold_valid & ~main_valid & ~skid_valid;
 
 endmodule

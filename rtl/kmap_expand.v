@@ -9,16 +9,19 @@ module kmap_expand (
     // Voxel from the input register
     input  wire         head_valid,
     input  wire [29:0]  head_coord,
-    input  wire [16:0]  head_index,
     output wire         head_pop,
 
     input  wire [26:0]  cfg_mask,
     input  wire         lane_room,
 
+    // Voxel table entry
+    input  wire         tag_room,
+    input  wire [3:0]   free_tag,
+
     // Shifted keys, one per lane
     output wire [7:0]   key_valid,
     output wire [239:0] key,
-    output wire [135:0] key_in_index,
+    output wire [3:0]   key_tag,
     output wire [39:0]  key_offset,
 
     output wire         idle
@@ -57,7 +60,7 @@ module kmap_expand (
     reg        busy;
     reg [1:0]  phase;
     reg [2:0]  rotation;
-    reg [16:0] in_index;
+    reg [3:0]  tag;
     reg [11:0] x_same;
     reg [11:0] x_minus;
     reg [11:0] x_plus;
@@ -87,7 +90,7 @@ module kmap_expand (
 
     assign advance    = busy & lane_room;
     assign last_phase = (phase == 2'd3);
-    assign load       = head_valid & (~busy | (advance & last_phase));
+    assign load       = head_valid & tag_room & (~busy | (advance & last_phase));
     assign head_pop   = load;
 
     // Sequencing
@@ -109,7 +112,7 @@ module kmap_expand (
     // Neighbour fields, computed once per voxel
     always @(posedge clk) begin
         if (load) begin
-            in_index  <= head_index;
+            tag       <= free_tag;
             x_same    <= head_x;
             x_minus   <= head_x - 12'd1;
             x_plus    <= head_x + 12'd1;
@@ -182,10 +185,11 @@ module kmap_expand (
 
             assign key_valid[l]              = advance & enabled & in_range;
             assign key[30*l +: 30]           = {key_z, key_y, key_x};
-            assign key_in_index[17*l +: 17]  = in_index;
             assign key_offset[5*l +: 5]      = offset;
         end
     endgenerate
+
+    assign key_tag = tag;
 
     assign idle = ~busy;
 

@@ -7,23 +7,17 @@ module kmap_slot_alloc (
     input  wire         rst_n,
     input  wire         clear,
 
-    // Bank result ports
+    // First inserts from the banks
     input  wire [7:0]   res_valid,
     input  wire [7:0]   res_new,
     input  wire [239:0] res_key,
-    input  wire [135:0] res_in_index,
-    input  wire [39:0]  res_offset,
-    input  wire [135:0] res_slot,
 
-    // Allocated results, one per bank
-    output wire [7:0]   out_valid,
-    output wire [7:0]   out_new,
-    output wire [239:0] out_key,
-    output wire [135:0] out_in_index,
-    output wire [39:0]  out_offset,
-    output wire [135:0] out_slot,
+    // New keys to the coordinate FIFOs, one per bank
+    output wire [7:0]   coord_push,
+    output wire [239:0] coord_key,
+    output wire [135:0] coord_slot,
 
-    // Slot return to the banks
+    // Slot return to the banks and their lanes
     output wire [7:0]   slot_valid,
     output wire [135:0] slot_value,
 
@@ -37,8 +31,6 @@ module kmap_slot_alloc (
 
     // Columns 0 and 3 sit farthest from the spine centre
     localparam [7:0] FAR_BANKS = 8'b1100_0011;
-
-    localparam RESULT_WIDTH = 30 + 17 + 5 + 17;
 
     function [3:0] popcount8;
         input [7:0] value;
@@ -55,76 +47,63 @@ module kmap_slot_alloc (
     // First-insert flags at the allocator
     // ------------------------------------------------------------------------
 
-    wire [7:0]   flag_valid;
     wire [7:0]   flag_new;
-    wire [551:0] flag_result;
+    wire [239:0] flag_key;
     wire [7:0]   transfer_busy;
 
     genvar b;
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_flag
-            reg                     valid_register;
-            reg                     new_register;
-            reg  [RESULT_WIDTH-1:0] result_register;
+            reg         new_register;
+            reg  [29:0] key_register;
 
-            wire                    source_valid;
-            wire                    source_new;
-            wire [RESULT_WIDTH-1:0] source_result;
+            wire        source_new;
+            wire [29:0] source_key;
 
             if (FAR_BANKS[b]) begin : g_far
-                reg                    transfer_valid;
-                reg                    transfer_new;
-                reg [RESULT_WIDTH-1:0] transfer_result;
+                reg        transfer_new;
+                reg [29:0] transfer_key;
 
                 // Transfer stage across the outer column
                 always @(posedge clk) begin
                     if (!rst_n) begin
-                        transfer_valid <= 1'b0;
-                        transfer_new   <= 1'b0;
+                        transfer_new <= 1'b0;
                     end else begin
-                        transfer_valid <= res_valid[b];
-                        transfer_new   <= res_valid[b] & res_new[b];
+                        transfer_new <= res_valid[b] & res_new[b];
                     end
                 end
 
                 always @(posedge clk) begin
-                    if (res_valid[b]) begin
-                        transfer_result <= {res_key[30*b +: 30], res_in_index[17*b +: 17],
-                                            res_offset[5*b +: 5], res_slot[17*b +: 17]};
+                    if (res_valid[b] && res_new[b]) begin
+                        transfer_key <= res_key[30*b +: 30];
                     end
                 end
 
-                assign source_valid     = transfer_valid;
                 assign source_new       = transfer_new;
-                assign source_result    = transfer_result;
-                assign transfer_busy[b] = transfer_valid;
+                assign source_key       = transfer_key;
+                assign transfer_busy[b] = transfer_new;
             end else begin : g_near
-                assign source_valid     = res_valid[b];
                 assign source_new       = res_valid[b] & res_new[b];
-                assign source_result    = {res_key[30*b +: 30], res_in_index[17*b +: 17],
-                                           res_offset[5*b +: 5], res_slot[17*b +: 17]};
+                assign source_key       = res_key[30*b +: 30];
                 assign transfer_busy[b] = 1'b0;
             end
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    valid_register <= 1'b0;
-                    new_register   <= 1'b0;
+                    new_register <= 1'b0;
                 end else begin
-                    valid_register <= source_valid;
-                    new_register   <= source_new;
+                    new_register <= source_new;
                 end
             end
 
             always @(posedge clk) begin
-                if (source_valid) begin
-                    result_register <= source_result;
+                if (source_new) begin
+                    key_register <= source_key;
                 end
             end
 
-            assign flag_valid[b]                            = valid_register;
-            assign flag_new[b]                              = new_register;
-            assign flag_result[RESULT_WIDTH*b +: RESULT_WIDTH] = result_register;
+            assign flag_new[b]          = new_register;
+            assign flag_key[30*b +: 30] = key_register;
         end
     endgenerate
 
@@ -152,25 +131,19 @@ module kmap_slot_alloc (
     end
 
     // ------------------------------------------------------------------------
-    // Allocated result and slot return
+    // Slot assignment and return
     // ------------------------------------------------------------------------
 
+    wire [7:0] assigned_busy;
     wire [7:0] return_busy;
 
     generate
-        for (b = 0; b < 8; b = b + 1) begin : g_allocate
-            reg         valid_register;
-            reg         new_register;
-            reg  [29:0] key_register;
-            reg  [16:0] in_index_register;
-            reg  [4:0]  offset_register;
-            reg  [16:0] slot_register;
+        for (b = 0; b < 8; b = b + 1) begin : g_assign
+            reg         assigned_valid;
+            reg  [16:0] assigned_slot;
 
-            wire [RESULT_WIDTH-1:0] result;
-            wire [3:0]              lower;
-            wire [16:0]             given;
-
-            assign result = flag_result[RESULT_WIDTH*b +: RESULT_WIDTH];
+            wire [3:0]  lower;
+            wire [16:0] given;
 
             // Lane order within the cycle
             if (b == 0) begin : g_first
@@ -181,31 +154,27 @@ module kmap_slot_alloc (
 
             assign given = counter + {13'd0, lower};
 
+            // The coordinate FIFO takes the new key in the cycle its slot is
+            // given, one cycle ahead of the pair.
+            assign coord_push[b]          = flag_new[b];
+            assign coord_key[30*b +: 30]  = flag_key[30*b +: 30];
+            assign coord_slot[17*b +: 17] = given;
+
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    valid_register <= 1'b0;
-                    new_register   <= 1'b0;
+                    assigned_valid <= 1'b0;
                 end else begin
-                    valid_register <= flag_valid[b];
-                    new_register   <= flag_new[b];
+                    assigned_valid <= flag_new[b];
                 end
             end
 
             always @(posedge clk) begin
-                if (flag_valid[b]) begin
-                    key_register      <= result[68:39];
-                    in_index_register <= result[38:22];
-                    offset_register   <= result[21:17];
-                    slot_register     <= flag_new[b] ? given : result[16:0];
+                if (flag_new[b]) begin
+                    assigned_slot <= given;
                 end
             end
 
-            assign out_valid[b]             = valid_register;
-            assign out_new[b]               = new_register;
-            assign out_key[30*b +: 30]      = key_register;
-            assign out_in_index[17*b +: 17] = in_index_register;
-            assign out_offset[5*b +: 5]     = offset_register;
-            assign out_slot[17*b +: 17]     = slot_register;
+            assign assigned_busy[b] = assigned_valid;
 
             // Slot return, one more stage to the outer columns
             if (FAR_BANKS[b]) begin : g_far_return
@@ -216,13 +185,13 @@ module kmap_slot_alloc (
                     if (!rst_n) begin
                         return_valid <= 1'b0;
                     end else begin
-                        return_valid <= new_register;
+                        return_valid <= assigned_valid;
                     end
                 end
 
                 always @(posedge clk) begin
-                    if (new_register) begin
-                        return_value <= slot_register;
+                    if (assigned_valid) begin
+                        return_value <= assigned_slot;
                     end
                 end
 
@@ -230,8 +199,8 @@ module kmap_slot_alloc (
                 assign slot_value[17*b +: 17] = return_value;
                 assign return_busy[b]         = return_valid;
             end else begin : g_near_return
-                assign slot_valid[b]          = new_register;
-                assign slot_value[17*b +: 17] = slot_register;
+                assign slot_valid[b]          = assigned_valid;
+                assign slot_value[17*b +: 17] = assigned_slot;
                 assign return_busy[b]         = 1'b0;
             end
         end
@@ -240,6 +209,6 @@ module kmap_slot_alloc (
     assign slot_exhausted = exhausted;
     assign slot_count     = counter;
 
-    assign idle = ~(|transfer_busy) & ~(|flag_valid) & ~(|out_valid) & ~(|return_busy);
+    assign idle = ~(|transfer_busy) & ~(|flag_new) & ~(|assigned_busy) & ~(|return_busy);
 
 endmodule

@@ -8,12 +8,20 @@ module kmap_xbar (
 
     // Hashed keys from the lane engines
     input  wire [7:0]   in_valid,
-    input  wire [239:0] in_key,
     input  wire [79:0]  in_index,
     input  wire [23:0]  in_bank,
-    input  wire [135:0] in_in_index,
+    input  wire [3:0]   in_tag,
     input  wire [39:0]  in_offset,
     output wire         in_room,
+
+    // Oldest entry of each lane
+    output wire [7:0]   head_valid,
+    output wire [31:0]  head_tag,
+
+    // Voxel table read, one port per bank
+    output wire [31:0]  read_tag,
+    input  wire [239:0] read_coord,
+    input  wire [135:0] read_index,
 
     // Bank request ports
     output wire [7:0]   req_valid,
@@ -28,8 +36,47 @@ module kmap_xbar (
 
     localparam DEPTH         = 12;
     localparam WINDOW        = 5;
-    localparam PAYLOAD_WIDTH = 62;
+    localparam PAYLOAD_WIDTH = 22;
+    localparam LAUNCH_WIDTH  = 19;
     localparam CREDITS       = 4'd8;
+
+    // Voxel coordinate shifted by offset number o = dx + 3 dy + 9 dz + 13
+    function [29:0] shifted_key;
+        input [29:0] coord;
+        input [4:0]  offset;
+        reg   [4:0]  third;
+        reg   [4:0]  step_x;
+        reg   [4:0]  step_y;
+        reg   [4:0]  step_z;
+        reg   [11:0] x;
+        reg   [11:0] y;
+        reg   [5:0]  z;
+        begin
+            third  = offset / 5'd3;
+            step_x = offset - 5'd3 * third;
+            step_y = third - 5'd3 * (third / 5'd3);
+            step_z = offset / 5'd9;
+            x      = coord[11:0];
+            y      = coord[23:12];
+            z      = coord[29:24];
+            if (step_x == 5'd0) begin
+                x = x - 12'd1;
+            end else if (step_x == 5'd2) begin
+                x = x + 12'd1;
+            end
+            if (step_y == 5'd0) begin
+                y = y - 12'd1;
+            end else if (step_y == 5'd2) begin
+                y = y + 12'd1;
+            end
+            if (step_z == 5'd0) begin
+                z = z - 6'd1;
+            end else if (step_z == 5'd2) begin
+                z = z + 6'd1;
+            end
+            shifted_key = {z, y, x};
+        end
+    endfunction
 
     // ------------------------------------------------------------------------
     // Matching signals
@@ -50,7 +97,7 @@ module kmap_xbar (
 
     reg  [7:0]   launch_valid;
     reg  [63:0]  launch_bank;
-    wire [495:0] launch_payload;
+    wire [151:0] launch_payload;
     wire [7:0]   lane_room;
     wire [7:0]   lane_empty;
 
@@ -69,7 +116,7 @@ module kmap_xbar (
     generate
         for (l = 0; l < 8; l = l + 1) begin : g_lane
             reg  [PAYLOAD_WIDTH-1:0] payload [0:DEPTH-1];
-            reg  [7:0]               bank_onehot [0:DEPTH-1];
+            reg  [7:0]               bank_onehot [0:WINDOW-1];
             reg  [DEPTH-1:0]         vacant;
             reg  [WINDOW-1:0]        eligible;
 
@@ -91,11 +138,10 @@ module kmap_xbar (
             wire [WINDOW-1:0]        chosen;
             wire [3:0]               launched_next;
             wire [3:0]               launched_after;
-            reg  [PAYLOAD_WIDTH-1:0] launched_payload;
+            reg  [LAUNCH_WIDTH-1:0]  launched_payload;
 
             assign removing      = launch_valid[l];
-            assign incoming      = {in_offset[5*l +: 5], in_in_index[17*l +: 17],
-                                    in_index[10*l +: 10], in_key[30*l +: 30]};
+            assign incoming      = {in_tag, in_offset[5*l +: 5], in_index[10*l +: 10], in_bank[3*l +: 3]};
             assign incoming_bank = 8'd1 << in_bank[3*l +: 3];
 
             // Compaction controls
@@ -110,16 +156,30 @@ module kmap_xbar (
             always @(posedge clk) begin
                 for (i = 0; i < DEPTH - 1; i = i + 1) begin
                     if (write_here[i]) begin
-                        payload[i]     <= incoming;
-                        bank_onehot[i] <= incoming_bank;
+                        payload[i] <= incoming;
                     end else if (removing && removed_below[i]) begin
-                        payload[i]     <= payload[i+1];
-                        bank_onehot[i] <= bank_onehot[i+1];
+                        payload[i] <= payload[i+1];
                     end
                 end
                 if (write_here[DEPTH-1]) begin
-                    payload[DEPTH-1]     <= incoming;
-                    bank_onehot[DEPTH-1] <= incoming_bank;
+                    payload[DEPTH-1] <= incoming;
+                end
+            end
+
+            // Bank one-hot of the window. The entry moving into the last
+            // window position has its bank decoded on the way.
+            always @(posedge clk) begin
+                for (i = 0; i < WINDOW - 1; i = i + 1) begin
+                    if (write_here[i]) begin
+                        bank_onehot[i] <= incoming_bank;
+                    end else if (removing && removed_below[i]) begin
+                        bank_onehot[i] <= bank_onehot[i+1];
+                    end
+                end
+                if (write_here[WINDOW-1]) begin
+                    bank_onehot[WINDOW-1] <= incoming_bank;
+                end else if (removing && removed_below[WINDOW-1]) begin
+                    bank_onehot[WINDOW-1] <= 8'd1 << payload[WINDOW][2:0];
                 end
             end
 
@@ -225,18 +285,21 @@ module kmap_xbar (
             // Payload of the launched entry
             integer k;
             always @(*) begin
-                launched_payload = {PAYLOAD_WIDTH{1'b0}};
+                launched_payload = {LAUNCH_WIDTH{1'b0}};
                 for (k = 0; k < 4; k = k + 1) begin
                     if (launch_select[k]) begin
-                        launched_payload = launched_payload | payload[k];
+                        launched_payload = launched_payload | payload[k][PAYLOAD_WIDTH-1:3];
                     end
                 end
             end
 
-            assign launch_payload[PAYLOAD_WIDTH*l +: PAYLOAD_WIDTH] = launched_payload;
+            assign launch_payload[LAUNCH_WIDTH*l +: LAUNCH_WIDTH] = launched_payload;
 
             assign lane_room[l]  = vacant[DEPTH-1] | removing;
             assign lane_empty[l] = vacant[0];
+
+            assign head_valid[l]      = ~vacant[0];
+            assign head_tag[4*l +: 4] = payload[0][21:18];
         end
     endgenerate
 
@@ -276,10 +339,13 @@ module kmap_xbar (
             reg                      keep_pointer;
             reg  [6:0]               winner;
             reg  [6:0]               last_winner;
-            reg  [PAYLOAD_WIDTH-1:0] selected;
+            reg  [LAUNCH_WIDTH-1:0]  selected;
             reg                      selected_valid;
             reg                      valid_register;
-            reg  [PAYLOAD_WIDTH-1:0] payload_register;
+            reg  [29:0]              key_register;
+            reg  [9:0]               index_register;
+            reg  [16:0]              in_index_register;
+            reg  [4:0]               offset_register;
 
             wire [3:0]               credits_now;
             wire [6:0]               pointer;
@@ -357,11 +423,11 @@ module kmap_xbar (
             // Crossbar from the launched entries
             integer k;
             always @(*) begin
-                selected       = {PAYLOAD_WIDTH{1'b0}};
+                selected       = {LAUNCH_WIDTH{1'b0}};
                 selected_valid = 1'b0;
                 for (k = 0; k < 8; k = k + 1) begin
                     if (launch_valid[k] && launch_bank[8*k + b]) begin
-                        selected       = selected | launch_payload[PAYLOAD_WIDTH*k +: PAYLOAD_WIDTH];
+                        selected       = selected | launch_payload[LAUNCH_WIDTH*k +: LAUNCH_WIDTH];
                         selected_valid = 1'b1;
                     end
                 end
@@ -375,17 +441,23 @@ module kmap_xbar (
                 end
             end
 
+            // Key rebuilt from the voxel table
+            assign read_tag[4*b +: 4] = selected[18:15];
+
             always @(posedge clk) begin
                 if (selected_valid) begin
-                    payload_register <= selected;
+                    key_register      <= shifted_key(read_coord[30*b +: 30], selected[14:10]);
+                    index_register    <= selected[9:0];
+                    in_index_register <= read_index[17*b +: 17];
+                    offset_register   <= selected[14:10];
                 end
             end
 
             assign req_valid[b]             = valid_register;
-            assign req_key[30*b +: 30]      = payload_register[29:0];
-            assign req_index[10*b +: 10]    = payload_register[39:30];
-            assign req_in_index[17*b +: 17] = payload_register[56:40];
-            assign req_offset[5*b +: 5]     = payload_register[61:57];
+            assign req_key[30*b +: 30]      = key_register;
+            assign req_index[10*b +: 10]    = index_register;
+            assign req_in_index[17*b +: 17] = in_index_register;
+            assign req_offset[5*b +: 5]     = offset_register;
         end
     endgenerate
 

@@ -1,0 +1,87 @@
+// ============================================================================
+// kmap_voxel_table.v  Shared voxel coordinates for the lane key FIFOs
+// ============================================================================
+
+module kmap_voxel_table (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    // Voxel taken by the lane engines
+    input  wire         write,
+    input  wire [29:0]  write_coord,
+    input  wire [16:0]  write_index,
+    output wire [3:0]   write_tag,
+    output wire         room,
+
+    // Voxel still under expansion
+    input  wire         expand_busy,
+    input  wire [3:0]   expand_tag,
+
+    // Oldest entry of each lane key FIFO
+    input  wire [7:0]   head_valid,
+    input  wire [31:0]  head_tag,
+
+    // Read ports of the crossbar, one per bank
+    input  wire [31:0]  read_tag,
+    output wire [239:0] read_coord,
+    output wire [135:0] read_index
+);
+
+    localparam ENTRIES = 16;
+
+    reg  [29:0] coord [0:ENTRIES-1];
+    reg  [16:0] index [0:ENTRIES-1];
+    reg  [3:0]  newest;
+    reg  [3:0]  oldest;
+    reg  [4:0]  used;
+
+    wire [7:0]  lane_holds;
+    wire        expand_holds;
+    wire        release_oldest;
+
+    // Storage
+    always @(posedge clk) begin
+        if (write) begin
+            coord[newest] <= write_coord;
+            index[newest] <= write_index;
+        end
+    end
+
+    // Release in order
+    genvar l;
+    generate
+        for (l = 0; l < 8; l = l + 1) begin : g_lane
+            assign lane_holds[l] = head_valid[l] & (head_tag[4*l +: 4] == oldest);
+        end
+    endgenerate
+
+    // Tags are given in order, so the oldest tag still in use sits at the
+    // head of every lane that holds it. A lane head is read at the crossbar
+    // in the cycle before its entry leaves, so a released tag is never read.
+    assign expand_holds   = expand_busy & (expand_tag == oldest);
+    assign release_oldest = (used != 5'd0) & ~expand_holds & ~(|lane_holds);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            newest <= 4'd0;
+            oldest <= 4'd0;
+            used   <= 5'd0;
+        end else begin
+            newest <= newest + {3'd0, write};
+            oldest <= oldest + {3'd0, release_oldest};
+            used   <= used + {4'd0, write} - {4'd0, release_oldest};
+        end
+    end
+
+    assign write_tag = newest;
+    assign room      = (used != ENTRIES[4:0]);
+
+    // Read ports
+    generate
+        for (l = 0; l < 8; l = l + 1) begin : g_read
+            assign read_coord[30*l +: 30] = coord[read_tag[4*l +: 4]];
+            assign read_index[17*l +: 17] = index[read_tag[4*l +: 4]];
+        end
+    endgenerate
+
+endmodule
