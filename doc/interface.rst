@@ -114,8 +114,8 @@ and its pairs.
 The sparse-convolution engine must not let ``coord_ready`` wait on ``pair_valid``
 or on any pair transfer, because the pairs of new keys can wait behind their
 coordinates. It may hold ``pair_ready`` low until the coordinate of a slot has
-arrived, because a slot's coordinate enters its FIFO in the same cycle as the
-slot's first pair enters its lane FIFO. The engine must present ``pair_ready`` and
+arrived, because a slot's coordinate enters its FIFO before the slot's first pair
+can leave its lane FIFO. The engine must present ``pair_ready`` and
 ``coord_ready`` within the input delay of the Ilheus-KMAP Specification,
 section 12.2.
 

@@ -100,11 +100,14 @@ Unit                 Function                                            Place
                      drain, apply and sweep
 ``kmap_expand``      eight lane engines with mask and clipping           spine centre
 ``kmap_hash``        one seeded non-linear mixer per lane                spine centre
-``kmap_xbar``        per-lane key FIFOs of 12 entries with a four-entry  spine centre
-                     window, 8x8 crossbar with two matching rounds,
-                     request credits
+``kmap_voxel_table`` 16 voxels (coordinate and input index) by tag,     spine centre
+                     read back at the crossbar output to rebuild keys
+``kmap_xbar``        per-lane key FIFOs of 12 entries (tag, offset,      spine centre
+                     bank, home index) with a four-entry window, 8x8
+                     crossbar with two matching rounds, request credits
 ``kmap_slot_alloc``  slot counter loop, in-order slot returns to banks   spine centre
-``kmap_pair_out``    lane result FIFOs of 8 entries with result          spine and north strip
+``kmap_pair_out``    lane result FIFOs of 8 entries fed by their own     spine and north strip
+                     bank, slots of new keys filled in order, result
                      credits, two-entry output stages
 ``kmap_coord_out``   one coordinate FIFO of 8 entries per bank with      spine centre and
                      credits, round-robin collector, two-entry output    north strip
@@ -223,10 +226,12 @@ Cycle    Stage
 13       lane output stage under the pins, ``pair_valid`` high
 =======  ========================================================================
 
-The RTL takes 15 cycles in the worst case, as measured by the testbench run
-``+test=latency`` at commit 7e2a602, which leaves one cycle against the limit. The
-two cycles that the RTL adds to the planned table have not been traced to their
-stages.
+The RTL takes 16 cycles in the worst case, in a bank of a far column, as measured
+by the testbench run ``+test=latency`` at commit 8e00278, which meets the limit with
+no cycle to spare. It took 15 before the results were kept in their column,
+because a far column's first insert now waits in its lane FIFO for the slot's
+extra return stage. The other two cycles that the RTL adds to the planned table
+have not been traced to their stages.
 
 4  Single-cycle loops
 =====================
@@ -308,7 +313,7 @@ required at 4.5 cycles per voxel or better before the RTL was written.
 
 The rates obtained are shown below. The model figures come from
 ``python3 model/kmap_cycle.py`` on the current models, and the testbench figures
-from the runs ``+test=peak`` and ``+test=workload`` at commit 7e2a602 with
+from the runs ``+test=peak`` and ``+test=workload`` at commit 8e00278 with
 ``INFLIGHT_ENTRIES`` at 12.
 
 =======================================  ===================  ==========================
@@ -317,7 +322,7 @@ Figure                                   Cycles per voxel     Source
 Sustained, ``INFLIGHT_ENTRIES`` 12       4.44                 cycle model
 Sustained, ``INFLIGHT_ENTRIES`` 16       4.38                 cycle model
 Long burst, ``INFLIGHT_ENTRIES`` 16      4.39                 cycle model
-Sustained, RTL                           4.460                ``+test=workload``
+Sustained, RTL                           4.406                ``+test=workload``
 Peak, RTL                                4.000                ``+test=peak``
 =======================================  ===================  ==========================
 
@@ -486,9 +491,13 @@ The top's own logic is an open item. The top-level synthesis of the project flow
 (``make top-synth``) on the RTL of commit ee06462, which commit 7e2a602 leaves
 unchanged, counted about 96,200 cells besides the eight partitions, about 16,900
 of them flops. That is about six times the planned 16,000 and three times the
-specification's limit of 32,000 cells for the top level. The top's RTL is being
-restructured to reduce it, and the floorplan of section 6 cannot close until it
-is.
+specification's limit of 32,000 cells for the top level. Commit 8e00278 keeps the
+results in their columns and carries voxel tags in the lane key FIFOs, which takes
+the top's flops from 16,907 to 12,435 in a generic Yosys synthesis (58,399 generic
+cells). The remaining flops are mostly the coordinate FIFOs (about 3,000), the lane
+result FIFOs and output stages (about 3,100) and the lane key FIFOs (about 2,400),
+whose depths the peak rate set. The top stays over its limit, and the floorplan of
+section 6 cannot close until it is reduced further.
 
 6  Floorplan
 ============
@@ -902,8 +911,8 @@ Run                Content
 ``ring``           every register, writes, forwarding, the quiet window
 =================  ======================================================================
 
-All eleven runs passed at commit 7e2a602, with the figures of sections 3.4 and 5.1
-(first-probe latency 15 cycles, peak 4.000 and sustained 4.460 cycles per voxel).
+All eleven runs passed at commit 8e00278, with the figures of sections 3.4 and 5.1
+(first-probe latency 16 cycles, peak 4.000 and sustained 4.406 cycles per voxel).
 
 13.4  Own checks
 ----------------
