@@ -92,38 +92,38 @@ Name                  Value      Meaning
 The top's own units are listed below with their place in the floorplan
 (section 6).
 
-===================  ==================================================  =====================
-Unit                 Function                                            Place
-===================  ==================================================  =====================
-``kmap_voxel_in``    input register and skid buffer, paced to one voxel  east spine, then one
-                     per 4 cycles, holding ``vox_ready`` low in reset,   transfer stage
-                     drain, apply and sweep
-``kmap_expand``      eight lane engines with mask and clipping           spine centre
-``kmap_hash``        one seeded non-linear mixer per lane                spine centre
-``kmap_voxel_table`` 16 voxels (coordinate and input index) by tag,     spine centre
-                     read back at the crossbar output to rebuild keys
-``kmap_xbar``        per-lane key FIFOs of 12 entries (tag, offset,      spine centre
-                     bank, home index) with a four-entry window, 8x8
-                     crossbar with two matching rounds, request credits
-``kmap_slot_alloc``  slot counter loop, in-order slot returns to banks   spine centre
-``kmap_pair_out``    lane result FIFOs of 8 entries fed by their own     spine and north strip
-                     bank, slots of new keys filled in order, result
-                     credits, two-entry output stages
-``kmap_coord_out``   one coordinate FIFO of 8 entries per bank with      spine centre and
-                     credits, round-robin collector, two-entry output    north strip
-                     stage
-``kmap_ctrl``        drain detection, apply, sweep sequencing, reset     spine centre
-                     release
-``kmap_ring``        ring node (``ring_clk``)                            west strip
-``kmap_regs``        ring registers (``ring_clk``)                       west strip
-``kmap_cdc``         configuration transfer between the domains          west strip
-``kmap_counters``    event counters behind a clock gate, and their       spine, west strip
-                     snapshot transfer
-``kmap_sync``        two-flop synchronizer                               where used
-``kmap_reset_sync``  reset synchronizer with port gating flop            west strip
-``kmap_clock_gate``  ICG with test enable                                where used
-``kmap_sram``        ``fakeram_256x64`` wrapper                          in the banks
-===================  ==================================================  =====================
+====================  ==================================================  =====================
+Unit                  Function                                            Place
+====================  ==================================================  =====================
+``kmap_voxel_in``     input register and skid buffer, paced to one voxel  east spine, then one
+                      per 4 cycles, holding ``vox_ready`` low in reset,   transfer stage
+                      drain, apply and sweep
+``kmap_expand``       eight lane engines with mask and clipping           spine centre
+``kmap_hash``         one seeded non-linear mixer per lane                spine centre
+``kmap_voxel_table``  16 voxels (coordinate and input index) by tag,      spine centre
+                      read back at the crossbar output to rebuild keys
+``kmap_xbar``         per-lane key FIFOs of 12 entries (tag, offset,      spine centre
+                      bank, home index) with a four-entry window, 8x8
+                      crossbar with two matching rounds, request credits
+``kmap_slot_alloc``   slot counter loop, in-order slot returns to banks   spine centre
+``kmap_pair_out``     lane result FIFOs of 8 entries fed by their own     spine and north strip
+                      bank, slots of new keys filled in order, result
+                      credits, two-entry output stages
+``kmap_coord_out``    one coordinate FIFO of 8 entries per bank with      spine centre and
+                      credits, round-robin collector, two-entry output    north strip
+                      stage
+``kmap_ctrl``         drain detection, apply, sweep sequencing, reset     spine centre
+                      release
+``kmap_ring``         ring node (``ring_clk``)                            west strip
+``kmap_regs``         ring registers (``ring_clk``)                       west strip
+``kmap_cdc``          configuration transfer between the domains          west strip
+``kmap_counters``     event counters behind a clock gate, and their       spine, west strip
+                      snapshot transfer
+``kmap_sync``         two-flop synchronizer                               where used
+``kmap_reset_sync``   reset synchronizer with port gating flop            west strip
+``kmap_clock_gate``   ICG with test enable                                where used
+``kmap_sram``         ``fakeram_256x64`` wrapper                          in the banks
+====================  ==================================================  =====================
 
 Lane engine l takes the offsets o with (o + r) mod 8 = l in increasing order, one
 per cycle. The rotation r starts at 0 after reset and advances by 3 (27 mod 8) for
@@ -922,3 +922,4 @@ simulation through every chain, a four-state simulation in which no control outp
 is unknown after reset, flat timing across the two levels, the RC and margin
 correlation items, the SLVT share, and a check that holds the placed design and the
 flow's settings to the floorplan and scan targets above.
+
