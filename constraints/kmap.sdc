@@ -71,6 +71,7 @@ set ring_clock [at_mean_arrival ring_clk]
 # ============================================================================
 # Stream interfaces, clk
 # ============================================================================
+# The stream and ring budgets are the same in every mode.
 
 # Voxel input and the two readys
 set stream_inputs [get_ports {vox_valid vox_coord[*] vox_index[*] pair_ready coord_ready}]
@@ -98,15 +99,11 @@ set_output_delay {*}$ring_clock -min 0    $ring_outputs
 # Scan ports
 # ============================================================================
 # Chains 0 to 38 shift on clk and chain 39 on ring_clk. The tester drives and
-# samples them with 40% of the shift period. Outside shift they carry no data
-# and get the whole period, which keeps a bound and a hold check on them.
-# Scan enable is timed with the core chains where no mode holds it.
+# samples them with 40% of the core clock's period: 4 ns in shift, and 0.5 ns
+# in function, where the test controller holds them still. Chain 39 takes the
+# same figure on its slower clock. Scan enable is timed with the core chains.
 
-if {$::sdc_mode eq "shift"} {
-    set scan_budget 4000
-} else {
-    set scan_budget 0
-}
+set scan_budget [expr {0.4 * $core_period}]
 
 set core_scan_in  {scan_en}
 set core_scan_out {}

@@ -18,11 +18,38 @@ gds   = "$results/6_final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/kmap.sdc"]
+sdc  = ["constraints/kmap_func.sdc"]
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/kmap_shift.sdc"]
+
+# Port budgets beyond the locked ones
+# Shift mode keeps the functional stream and ring budgets, and the scan ports get
+# 40% of the core period in every mode (4 ns in shift, 0.5 ns in func).
+[[timing.port]]
+name      = ["vox_*", "pair_*", "coord_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name      = ["ring_in_*", "ring_out_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
 # Macros
 [[macro]]

@@ -38,6 +38,33 @@ foreach bank $banks {
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
 
+# Channels: buffers only
+# Soft blockages keep the global placer's logic out of the channels between
+# columns, while repair buffers may still be legalized there. The channels
+# carry only the banks' routes and the nets that cross between rows.
+set block     [ord::get_db_block]
+set channels  0
+foreach row {R0 MX} {
+    set boxes {}
+    foreach bank $banks {
+        set inst [$block findInst [get_full_name $bank]]
+        if {[$inst getOrient] eq $row} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] $box]
+        }
+    }
+    set boxes [lsort -integer -index 0 $boxes]
+    for {set i 1} {$i < [llength $boxes]} {incr i} {
+        set west_box [lindex $boxes [expr {$i - 1}] 1]
+        set east_box [lindex $boxes $i 1]
+        set blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] \
+                          [$east_box xMin] [$east_box yMax]]
+        $blockage setSoft
+        incr channels
+    }
+}
+puts "banks: $channels channels blocked for logic"
+
 # Bottom row
 # The row on the die's south edge has its VSS rail on the edge itself, where
 # the grid can place no via, so that row is left out.

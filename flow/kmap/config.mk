@@ -58,16 +58,22 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Two rows of four partitions face a 32 um spine. The outline is fixed by
-# the partitions, the spine, an 8 um north strip and a 10 um west strip.
+# Two rows of four partitions face the spine. The outline follows from the
+# partition (105 x 113.13 um), the spine and the north strip, and the width
+# is twice the height:
+#   height  2 x 113.13 + 39.96 (spine, 148 rows) + 8.1 (north, 30 rows) = 274.32
+#   width   2 x 274.32                                                  = 548.64
+#   columns 4 x 105 + 3 x 11.976 (channels)                             = 455.928
+#   strips  548.64 - 455.928 = 92.712, west 46.368 and east 46.344
 # Columns start on the M5 track grid (48 nm), so the partitions' pins land on
-# the top's tracks in both orientations, and the channels are 11.976 um.
+# the top's tracks in both orientations. The west strip is therefore a whole
+# number of tracks and the east strip takes the rest.
 
-export DIE_AREA             = 0 0 480 240
-export CORE_AREA            = 0 0 480 240
-export KMAP_WEST_STRIP      = 10.032
+export DIE_AREA             = 0 0 548.64 274.32
+export CORE_AREA            = 0 0 548.64 274.32
+export KMAP_WEST_STRIP      = 46.368
 export KMAP_COLUMN_PITCH    = 116.976
-export KMAP_SPINE_HEIGHT    = 32.0
+export KMAP_SPINE_HEIGHT    = 39.96
 export KMAP_MACRO_HALO      = 1.0
 export FOOTPRINT_TCL        = $(KMAP_FLOW)/pins.tcl
 export FASTROUTE_TCL        = $(KMAP_FLOW)/route_layers.tcl

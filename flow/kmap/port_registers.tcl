@@ -96,8 +96,8 @@ foreach port [concat [bits pair_in_index] [bits pair_out_slot] [bits pair_offset
 hold_registers "output stage" $groups output "" $strip_row
 
 # Voxel input register at the top of the east spine
-# The spine top lies about 108 um under the pins, so the register stays
-# within 110 um of them when it sits straight below.
+# The spine top lies about 123 um under the pins, the nearest that a spine
+# row comes to them, so the register sits straight below its pin.
 set groups {}
 foreach port [concat vox_valid [bits vox_coord] [bits vox_index]] {
     dict set groups $port $port

@@ -28,6 +28,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 # counts M4 and M6 only, because M2 guides also hold cell pin access.
 
 set block       [ord::get_db_block]
+set die_width   [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set spine_low   [ord::dbu_to_microns [[[ord::get_db] findMaster kmap_bank] getHeight]]
 set spine_high  [expr {$spine_low + $::env(KMAP_SPINE_HEIGHT)}]
 set cut_step    10.0
@@ -70,7 +71,7 @@ foreach net [$block getNets] {
 set report [open $::env(REPORTS_DIR)/3_7_spine_cuts.rpt w]
 puts $report [format "%-8s %-14s %-14s %-14s %-8s" "x (um)" "M2 used/free" "M4 used/free" "M6 used/free" "M4+M6"]
 set worst 0.0
-for {set x $cut_step} {$x < 480.0} {set x [expr {$x + $cut_step}]} {
+for {set x $cut_step} {$x < $die_width} {set x [expr {$x + $cut_step}]} {
     set line  [format "%-8.0f" $x]
     set used  0
     set total 0
