@@ -232,6 +232,8 @@
   // stalls: random ready drops and long holds
   // ==========================================================================
   task automatic run_stalls();
+    // Input indices through the top of the range and the wrap
+    next_index      = 17'h1FE80;
     pair_mode       = READY_RANDOM;
     coord_mode      = READY_RANDOM;
     vox_gap_percent = 20;
@@ -281,6 +283,16 @@
     wait_sent(20000);
     wait_drain(20000);
     check_counters(1'b0);
+
+    // Every coordinate FIFO full of new keys, then released into more new keys
+    coord_mode = READY_LOW;
+    push_isolated(1000, 1000, 20, 48);
+    wait_cycles(3000);
+    coord_mode = READY_HIGH;
+    push_isolated(1000, 1100, 20, 48);
+    wait_sent(20000);
+    wait_drain(20000);
+    check_counters(1'b0);
   endtask
 
   // ==========================================================================
@@ -291,6 +303,9 @@
     logic [26:0] masks [5];
     int          ends_xy [5];
     int          ends_z  [5];
+
+    // Input indices across bit 16
+    next_index = 17'h0FF00;
 
     // Masks
     masks[0] = 27'($urandom);
@@ -368,6 +383,30 @@
       push_plane(1500, 1500, 30 + z, 6, 6);
     wait_sent(10000);
     wait_drain(10000);
+
+    // Dense clusters on neighbouring home indices of every bank, then hits
+    setting      = next_epoch(core_setting);
+    setting.mask = 27'd1 << 13;
+    apply_setting(setting, 1'b0);
+    find_clusters(setting.seed, 33, 32);
+    push_clusters(0, 24);
+    wait_sent(10000);
+    wait_drain(10000);
+    push_clusters(0, 24);
+    wait_sent(10000);
+    wait_drain(10000);
+
+    // Each bank full of entries in flight behind pair stalls
+    pair_mode = READY_RANDOM;
+    push_clusters(0, 32);
+    push_clusters(0, 32);
+    wait_sent(20000);
+    pair_mode = READY_HIGH;
+    wait_drain(20000);
+    push_clusters(0, 32);
+    wait_sent(10000);
+    wait_drain(10000);
+    note($sformatf("clusters: %0d keys on four home indices per bank, %0d slots given", 8 * 32, frame_coords));
 
     // First inserts in every bank, read back by hits at once
     apply_setting(next_epoch(core_setting), 1'b0);
@@ -591,6 +630,31 @@
     push_plane(900, 300, 10, 12, 6);
     wait_sent(5000);
     wait_drain(5000);
+    check_counters(1'b0);
+
+    // Applies taken while a burst streams in. With mask 0x1FF every voxel at z = 0
+    // is clipped whole, so a voxel expanded under the next configuration shows up as
+    // unexpected pairs. The live bursts check the reverse, offsets the next mask drops.
+    for (int step = 0; step < 12; step++) begin
+      setting      = next_epoch(core_setting);
+      setting.mask = (step % 2 == 0) ? 27'h1FF : MASK_RESET;
+      apply_setting(setting, 1'b0);
+      setting      = next_epoch(setting);
+      setting.mask = (step % 2 == 0) ? MASK_RESET : 27'd1 << 13;
+      stage_setting(setting);
+      push_plane(2000, 100 + 20 * step, (step % 2 == 0) ? 0 : 12, 16, 4);
+      wait_accepted(total_voxels + 4 + step, 2000);
+      wait_cycles($urandom_range(3));
+      close_on_drain = 1'b1;
+      request_apply(1'b0);
+      wait_not_busy(400);
+      commit_apply(1'b0);
+      close_on_drain = 1'b0;
+      read_applied();
+      vox_enable = 1'b1;
+      wait_sent(5000);
+      wait_drain(5000);
+    end
     check_counters(1'b0);
 
     // Epoch wrap through all 16 values, one epoch applied twice in a row

@@ -20,6 +20,7 @@
   bit          vox_taken        = 1'b0;
   int          vox_gap_percent  = 0;
   int          since_accept     = 0;
+  bit          close_on_drain   = 1'b0;
   logic [16:0] next_index       = '0;
 
   int          pair_mode        = READY_HIGH;
@@ -388,6 +389,12 @@
   always @(negedge clk) begin
     voxel_t head;
 
+    // An apply under traffic withdraws the offered voxel once the drain has closed the input
+    if (close_on_drain && ready_low_run >= 4 && !vox_taken) begin
+      vox_enable = 1'b0;
+      vox_valid  = 1'b0;
+    end
+
     if (vox_taken) begin
       vox_taken    = 1'b0;
       vox_valid    = 1'b0;
@@ -472,6 +479,72 @@
   function automatic void push_isolated(int x0, int y0, int z0, int count);
     for (int n = 0; n < count; n++)
       push_voxel(x0 + 3 * (n % 16), y0 + 3 * (n / 16), z0);
+  endfunction
+
+  // ==========================================================================
+  // Hash of the specification, used only to aim keys
+  // ==========================================================================
+  localparam logic [3:0] SBOX [16] = '{4'hC, 4'h5, 4'h6, 4'hB, 4'h9, 4'h0, 4'hA, 4'hD,
+                                       4'h3, 4'hE, 4'hF, 4'h8, 4'h4, 4'h7, 4'h1, 4'h2};
+
+  logic [29:0] cluster_keys [LANES][$];
+
+  // Bank in [2:0], home index in [12:3]
+  function automatic logic [12:0] key_home(logic [29:0] key, logic [31:0] seed);
+    logic [31:0] x;
+
+    x = {2'b00, key} ^ seed;
+    for (int r = 0; r < 2; r++) begin
+      for (int n = 0; n < 8; n++)
+        x[4*n +: 4] = SBOX[x[4*n +: 4]];
+      x = x ^ {x[24:0], x[31:25]} ^ {x[12:0], x[31:13]};
+    end
+    return x[12:0];
+  endfunction
+
+  // Keys on four neighbouring home indices of each bank
+  function automatic void find_clusters(logic [31:0] seed, int z, int per_bank);
+    logic [9:0]  base [LANES];
+    logic [12:0] home;
+    logic [29:0] key;
+    int          bank;
+    int          found;
+
+    if (key_home(30'h0000_0000, 32'h9E37_79B9) != {10'h08F, 3'd7} ||
+        key_home(30'h3FFF_FFFF, 32'h9E37_79B9) != {10'h0C8, 3'd3} ||
+        key_home(30'h0A0C_8064, 32'h9E37_79B9) != {10'h347, 3'd3} ||
+        key_home(30'h0A0C_9065, 32'h9E37_79B9) != {10'h351, 3'd4} ||
+        key_home(30'h0000_0000, 32'h0000_0000) != {10'h088, 3'd4})
+      fail("testbench hash differs from the vectors of the specification");
+
+    for (int b = 0; b < LANES; b++) begin
+      cluster_keys[b].delete();
+      base[b] = 10'($urandom_range(1019));
+    end
+    found = 0;
+    for (int y = 1; y < 4095 && found < LANES * per_bank; y++) begin
+      for (int x = 1; x < 4095 && found < LANES * per_bank; x++) begin
+        key  = {z[5:0], y[11:0], x[11:0]};
+        home = key_home(key, seed);
+        bank = int'(home[2:0]);
+        if (10'(home[12:3] - base[bank]) < 10'd4 && cluster_keys[bank].size() < per_bank) begin
+          cluster_keys[bank].push_back(key);
+          found++;
+        end
+      end
+    end
+  endfunction
+
+  // One voxel per key, bank by bank, so that each bank sees its cluster back to back
+  function automatic void push_clusters(int first, int count);
+    logic [29:0] key;
+
+    for (int b = 0; b < LANES; b++) begin
+      for (int n = first; n < first + count && n < cluster_keys[b].size(); n++) begin
+        key = cluster_keys[b][n];
+        push_voxel(int'(key[11:0]), int'(key[23:12]), int'(key[29:24]));
+      end
+    end
   endfunction
 
   task automatic wait_cycles(int count);
