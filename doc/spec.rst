@@ -894,18 +894,21 @@ Run                Content
 ``latency``        one offset at a time over every offset and every bank, prints the
                    worst as ``first_probe_latency_cycles``
 ``stalls``         random ready stalls, single-cycle drops and long holds, with the hold
-                   rule asserted
-``tilestart``      a tile start of all-new keys at peak rate, and ``coord_ready`` held
-                   low for 10,000 cycles with ``pair_ready`` high
+                   rule asserted, input indices through 0x1FFFF and back to 0
+``tilestart``      a tile start of all-new keys at peak rate, ``coord_ready`` held
+                   low for 10,000 cycles with ``pair_ready`` high, then a second hold
+                   followed by more new keys and a full drain
 ``hazards``        masks and clipping at both field ends, a key whose insert is in
                    flight, one key from two lanes behind a stalled bank head, several
                    probes finishing in one cycle, first inserts in every bank read back
-                   by hits
+                   by hits, clusters of keys on neighbouring home indices of each bank
+                   (chosen with the hash, checked without it)
 ``limits``         load-limit overflow at 8 live keys per bank, the same voxels again,
                    a limit of 0, and a frame start that clears the sticky bits
 ``slots``          slot exhaustion with more than 2^17 new keys in one frame
 ``apply``          an apply held up by ``pair_ready`` with a ring write and a ring reset
-                   during the drain, epoch change with wrap
+                   during the drain, applies requested while a burst streams in, epoch
+                   change with wrap
 ``resets``         each reset alone in mid-traffic with an access in the first cycle after
                    it ends, the two resets in sequence, assertion in mid-cycle
 ``ring``           every register, writes, forwarding, the quiet window
