@@ -38,8 +38,9 @@ BANK_PLACE_KEY     := $(call kmap_key,$(addprefix $(BANK_HOOKS)/, post_global_pl
                         post_resize.tcl post_detail_place.tcl) $(BANK_COMMON)/report.tcl,$(BANK_FLOORPLAN_KEY))
 BANK_CTS_KEY       := $(call kmap_key,$(addprefix $(BANK_HOOKS)/, pre_cts.tcl post_cts.tcl) \
                         $(BANK_COMMON)/clock.tcl,$(BANK_PLACE_KEY))
-BANK_ROUTE_KEY     := $(call kmap_key,$(BANK_HOOKS)/post_global_route.tcl,$(BANK_CTS_KEY))
-BANK_FINAL_KEY     := $(call kmap_key,,$(BANK_ROUTE_KEY))
+BANK_GRT_KEY       := $(call kmap_key,$(BANK_HOOKS)/post_global_route.tcl,$(BANK_CTS_KEY))
+BANK_ROUTE_KEY     := $(call kmap_key,$(BANK_HOOKS)/pre_detail_route.tcl,$(BANK_GRT_KEY))
+BANK_FINAL_KEY     := $(call kmap_key,$(BANK_HOOKS)/post_final_report.tcl,$(BANK_ROUTE_KEY))
 BANK_ABSTRACT_KEY  := $(call kmap_key,$(BANK_COMMON)/views.tcl,$(BANK_FINAL_KEY))
 BANK_EARLY_KEY     := $(call kmap_key,$(BANK_COMMON)/views.tcl,$(BANK_PLACE_KEY))
 
@@ -64,8 +65,20 @@ $(BANK_STAMPS)/cts-$(BANK_CTS_KEY): | $(BANK_STAMPS)/place-$(BANK_PLACE_KEY)
 	$(call bank_orfs,do-cts)
 	touch $@
 
-$(BANK_STAMPS)/route-$(BANK_ROUTE_KEY): | $(BANK_STAMPS)/cts-$(BANK_CTS_KEY)
-	$(call bank_orfs,do-route SETUP_SLACK_MARGIN=$(KMAP_BANK_SETUP_MARGIN_GRT))
+# Global route is judged before detailed routing starts
+$(BANK_STAMPS)/grt-$(BANK_GRT_KEY): | $(BANK_STAMPS)/cts-$(BANK_CTS_KEY)
+	$(call bank_orfs,do-5_1_grt SETUP_SLACK_MARGIN=$(KMAP_BANK_SETUP_MARGIN_GRT))
+	touch $@
+
+# Fill after routing
+# Decap goes in before detailed routing, and the platform appends its other
+# flavours' decap cells to any FILL_CELLS of the configuration, so the list
+# goes on the command line. Each flavour needs its own fillers, because the
+# filler must match the implant of the cells beside it.
+BANK_FILL_CELLS := $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
+
+$(BANK_STAMPS)/route-$(BANK_ROUTE_KEY): | $(BANK_STAMPS)/grt-$(BANK_GRT_KEY)
+	$(call bank_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc FILL_CELLS='$(BANK_FILL_CELLS)')
 	touch $@
 
 $(BANK_STAMPS)/final-$(BANK_FINAL_KEY): | $(BANK_STAMPS)/route-$(BANK_ROUTE_KEY)
@@ -77,20 +90,23 @@ $(BANK_STAMPS)/final-$(BANK_FINAL_KEY): | $(BANK_STAMPS)/route-$(BANK_ROUTE_KEY)
 # output, which would hide hold misses at the top.
 $(BANK_STAMPS)/abstract-$(BANK_ABSTRACT_KEY): | $(BANK_STAMPS)/final-$(BANK_FINAL_KEY)
 	$(call bank_views,6_final,slow)
+	$(call bank_views,6_final,typ)
 	$(call bank_views,6_final,fast)
 	touch $@
 
 # Early views for the top, from the placed database with ideal clocks
 $(BANK_STAMPS)/early-views-$(BANK_EARLY_KEY): | $(BANK_STAMPS)/place-$(BANK_PLACE_KEY)
 	$(call bank_views,3_place,slow)
+	$(call bank_views,3_place,typ)
 	$(call bank_views,3_place,fast)
 	touch $@
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-early-views
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-abstract bank-early-views
 bank-synth:     $(BANK_STAMPS)/synth-$(BANK_SYNTH_KEY)
 bank-floorplan: $(BANK_STAMPS)/floorplan-$(BANK_FLOORPLAN_KEY)
 bank-place:     $(BANK_STAMPS)/place-$(BANK_PLACE_KEY)
 bank-cts:       $(BANK_STAMPS)/cts-$(BANK_CTS_KEY)
+bank-grt:       $(BANK_STAMPS)/grt-$(BANK_GRT_KEY)
 bank-route:     $(BANK_STAMPS)/route-$(BANK_ROUTE_KEY)
 bank-final:     $(BANK_STAMPS)/final-$(BANK_FINAL_KEY)
 bank-abstract:  $(BANK_STAMPS)/abstract-$(BANK_ABSTRACT_KEY)

@@ -36,6 +36,7 @@ export CORNER           = WC
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT     = $(TECH_VT_LIST)
 export LAYER_PARASITICS_FILE = $(KMAP_BANK_LAYER_RC)
 export KMAP_SLVT_CAP_PCT     = $(TECH_SLVT_CAP_PCT)
@@ -102,5 +103,15 @@ export MIN_ROUTING_LAYER        = $(KMAP_BANK_MIN_LAYER)
 export MAX_ROUTING_LAYER        = $(KMAP_BANK_MAX_LAYER)
 export MIN_CLK_ROUTING_LAYER    = $(KMAP_BANK_MIN_CLK_LAYER)
 export POST_GLOBAL_ROUTE_TCL    = $(KMAP_FLOW)/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL     = $(KMAP_FLOW)/pre_detail_route.tcl
 export SKIP_REPORT_METRICS     ?= 1
 export KMAP_SETUP_MARGIN_CTS    = $(KMAP_BANK_SETUP_MARGIN_CTS)
+
+# ============================================================================
+# Fill and final report
+# ============================================================================
+# Decap goes in before detailed routing, so the filler list after routing
+# holds plain fillers only.
+
+export FILL_CELLS               = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export POST_FINAL_REPORT_TCL    = $(KMAP_FLOW)/post_final_report.tcl
