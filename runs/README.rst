@@ -1,0 +1,33 @@
+.. ============================================================================
+.. README.rst  Table of flow runs of both levels
+.. ============================================================================
+
+Runs
+====
+
+Every flow run that decided something is listed below, newest last, with the
+stage it reached. Slack figures are at the slow corner (SS, 0.63 V, 100 C) for
+setup and at the fast corner for hold, in ps. Overflow is the global router's
+total. A record of each run, with the tool's own lines, stands beside this
+file under the name given. Figures from runs that used the kit's fakeram
+model rest on its typical-only timing view and are estimates where they
+involve SRAM paths.
+
+.. csv-table::
+   :header: "Run", "Stage reached", "RTL", "WNS / TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Area (um2)", "Record"
+
+   "kmap_bank synth", "synthesis", "3e0919f", "n/a", "n/a", "n/a", "n/a", "2,988 cells", "kmap_bank-synth-inflight"
+   "kmap_bank place", "placement", "d37515a", "+1.2 / 0", "-0.2", "n/a", "n/a", "6,042 cells", "commit f107f06"
+   "kmap_bank cts", "clock tree", "d37515a", "+30.2 / 0", "+9.7", "n/a", "n/a", "6,187", "kmap_bank-grt-base"
+   "kmap_bank grt-base", "global route", "d37515a", "+17.9 / 0", "+10.0", "0", "n/a", "6,192", "kmap_bank-grt-base"
+   "kmap_bank final-base", "final", "d37515a", "+14.5 / 0", "-7.6 (FF)", "0", "0", "6,192", "kmap_bank-final-base"
+   "kmap_bank signoff-base", "sign-off, FAIL", "d37515a", "+14.5 / 0", "-7.55 (FF)", "n/a", "0", "3,326 cells", "kmap_bank-signoff-base"
+   "kmap stand-in", "global route", "stand-in logic", "n/a", "n/a", "0", "n/a", "n/a", "commit 186b0f6"
+   "kmap rtl", "global route", "working tree of 16:52", "-81 / -281 placed, -471 routed", "+0.9", "49,598", "n/a", "10,369 cells", "commit 186b0f6"
+   "kmap floorplan-resize", "global route", "ee06462", "-129.8 / -6,873 placed, -426.1 routed", "-30.9", "9,166", "n/a", "108,225", "kmap-floorplan-resize"
+   "kmap col", "global route", "8e00278", "-175.3 / -735.3 placed, -227.5 routed", "-31.6", "0", "n/a", "106,091", "kmap-col-grt"
+
+Area is the standard-cell area where it is marked as cells, and otherwise the
+flow's design area, which at the top counts the eight partitions as placed
+blocks. Runs without a record of their own are described in the commit that
+followed them.
