@@ -79,8 +79,7 @@ proc kmap_scan_port_net {bterm} {
     return $net
 }
 
-# Input of the output port's buffer, freed from the tie that drives it in RTL
-# A port that placement left without a buffer gets one at its pin.
+# Output port or its port buffer, freed from the tie that drives it in RTL
 proc kmap_scan_port_sink {bterm} {
     set block [ord::get_db_block]
     set net   [$bterm getNet]
@@ -93,35 +92,7 @@ proc kmap_scan_port_sink {bterm} {
         }
     }
     $bterm disconnect
-
-    set master [[ord::get_db] findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]]
-    set name   [regsub -all {[][]} [$bterm getName] _]
-    set buffer [odb::dbInst_create $block $master ${name}buffer]
-    set output [odb::dbNet_create $block ${name}port]
-    $bterm connect $output
-    [$buffer findITerm Y] connect $output
-    lassign [$bterm getFirstPinLocation] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-
-    # A tie left alone on the old net keeps the port's name in the netlist,
-    # where it would drive the port beside the chain, so tie and net go.
-    set ties {}
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-            lappend ties [$iterm getInst]
-        } else {
-            incr loads
-        }
-    }
-    if {$loads == 0} {
-        foreach tie $ties {
-            odb::dbInst_destroy $tie
-        }
-        odb::dbNet_destroy $net
-    }
-    return [$buffer findITerm A]
+    return $bterm
 }
 
 # Chains by location
