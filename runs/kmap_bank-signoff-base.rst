@@ -19,10 +19,13 @@ without removing the tie, so the dangling net kept the name ``scan_out[3]``.
 The written netlist then drives the port from the tie beside the chain's last
 flop (``write_data[49]``, whose output is assigned to the port), and the
 simulator merges the two. The layout itself is correct, which is why LVS
-passes. ``kmap_scan_port_sink`` now removes a tie that is left alone on the
-old net and puts a buffer at the pin of a port that has none, which also
-clears the port buffer miss on ``scan_out[3]``. This needs a rebuild from
-synthesis, which was not done in this run.
+passes. The fix is for ``kmap_scan_port_sink`` to remove a tie that is left alone
+on the old net and to put a buffer at the pin of a port that has none, which
+also clears the port buffer miss on ``scan_out[3]``. Its first form read the
+buffer cell from ``MIN_BUF_CELL_AND_PORTS``, which ORFS does not pass to the
+global placement step, so CI's placement of the partition stopped there and
+the change was taken back out (commit d57ade7). The fix and the rebuild from
+synthesis are still to be done.
 
 .. code-block:: text
 
@@ -47,7 +50,7 @@ structure drivers           4 scan_out nets                   tie on the scan po
 slack hold FF (both modes)  -7.55 ps, 7 endpoints, -14.67 ps  SRAM clock 50 ps late
 clocks slew TT              78.7 ps (60)                      one register clock pin
 electrical slew SS          324.7 ps (320), 10 SE pins        scan enable tree
-electrical port_buffers     scan_out[3]                       buffer now added by the stitching
+electrical port_buffers     scan_out[3]                       the same stitching fix
 power, ir                   not run                           workload fails on the netlist
 coverage and 14 others      stale pending rows                the pending list
 record                      no row in runs/signoff.csv        a run with --record

@@ -21,7 +21,7 @@ The picture is the placed top level of run kmap col (RTL of commit 8e00278, reco
 **Status: not signed off.** Neither level has a `SIGNOFF PASS`. The
 partition has been routed at full size to GDS and judged once in full
 (SIGNOFF FAIL, layout and decks clean, final netlist wrong through a scan
-stitching fault that is fixed but not rebuilt). The top has been placed and
+stitching fault whose fix is not yet in the flow). The top has been placed and
 globally routed on the partition's views, not routed in detail. What is
 closed and what is open is listed below, and every miss stands in
 `signoff/pending`.
@@ -42,7 +42,7 @@ run and commit that made it.
 | Partition setup at 800 MHz, SS | slack at least 0 | +14.5 ps (extracted) | partition sign-off run, RTL d37515a, flow as in 7aa6cb9 (runs/kmap_bank-signoff-base.rst) |
 | Partition hold, SS and FF | slack at least 0 | -7.55 ps at FF, 7 SRAM data pins | same run |
 | Partition routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | same run |
-| Partition final netlist simulation | every run passes | 2 of 11 (scan_out tie fault, fixed in c9b699f, not rebuilt) | same run |
+| Partition final netlist simulation | every run passes | 2 of 11 (scan_out tie left by the scan stitching, open) | same run |
 | Partition starting utilization | 53% | 52.5% of the core at placement | `check_floorplan`, CI run on the tree of commit c9b699f |
 | Partition size | about 22,000 instances | 23,900 cells at synthesis, INFLIGHT_ENTRIES 12 | runs/kmap_bank-synth-inflight.rst |
 | Top size | 32,000 cells (48,000 at synthesis) | 89,065 cells besides the partitions | run kmap col, RTL 8e00278 (runs/kmap-col-grt.rst) |
