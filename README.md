@@ -34,7 +34,7 @@ run and commit that made it.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| Sustained rate, workload at 50% load | at most 5.0 cycles per voxel | 4.406 | bench `+test=workload`, CI run on the tree of commit c9b699f |
+| Sustained rate, workload at 50% load | at most 5.0 cycles per voxel | 4.406 | bench `+test=workload`, CI run of commit d57ade7 |
 | Peak rate, 16-voxel burst | at most 4.0 cycles per voxel | 4.000 | bench `+test=peak`, same run |
 | First-probe latency, every offset and bank | at most 16 cycles | 16 | bench `+test=latency`, same run |
 | Bench on RTL | every run passes | 11 of 11 | sign-off `--only lock,design,bench,mutants`, same run |
@@ -43,7 +43,7 @@ run and commit that made it.
 | Partition hold, SS and FF | slack at least 0 | -7.55 ps at FF, 7 SRAM data pins | same run |
 | Partition routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | same run |
 | Partition final netlist simulation | every run passes | 2 of 11 (scan_out tie left by the scan stitching, open) | same run |
-| Partition starting utilization | 53% | 52.5% of the core at placement | `check_floorplan`, CI run on the tree of commit c9b699f |
+| Partition starting utilization | 53% | 52.5% of the core at placement | `check_floorplan`, CI run of commit d57ade7 |
 | Partition size | about 22,000 instances | 23,900 cells at synthesis, INFLIGHT_ENTRIES 12 | runs/kmap_bank-synth-inflight.rst |
 | Top size | 32,000 cells (48,000 at synthesis) | 89,065 cells besides the partitions | run kmap col, RTL 8e00278 (runs/kmap-col-grt.rst) |
 | Top setup at 800 MHz, SS | slack at least 0 | placed +17.6 ps on functional paths, -175.3 ps on `scan_en` to the partitions; -227.5 ps after global route | same run |
@@ -62,7 +62,7 @@ Closed:
 - Full RTL of both levels, and a self-checking bench whose eleven runs pass on it.
 - The partition through synthesis, floorplan, placement, clock tree, global and detailed routing, fill and final, with its views.
 - The top floorplan (548.64 x 274.32 um, 2:1), pin order, power grid and a global route without overflow.
-- CI (`make ci`): sign-off of lock, design, bench and mutants, the partition through placement with its gate checks, early sign-off of both levels, and the floorplan and scan checks. Its last run before landing is described in the closing line of `.ci/run`'s output.
+- CI (`make ci`): sign-off of lock, design, bench and mutants, the partition through placement with its gate checks, early sign-off of both levels, and the floorplan and scan checks. Its run on commit d57ade7, in a fresh clone with an empty HOME, passed all 12 steps in 1,751 s, over the 20 minutes aimed at: the bench with mutants takes 507 s and the partition's placement 482 s.
 
 Open (each in `signoff/pending`):
 - The top's size: 89,065 cells against the specification's 32,000. The FIFO depths that the peak rate needed hold most of its flops.
