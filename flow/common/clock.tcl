@@ -21,6 +21,9 @@ proc kmap_macro_clocks_lift {clock_pin} {
     utl::info FLW 931 "clock: [llength $::kmap_macro_clocks] SRAM clock pins lifted"
 }
 
+# Each SRAM gets a twin of the leaf driver nearest its clock pin, fed from the
+# same net, so the SRAM clock arrives with the registers' and its pin load and
+# wire stay off the registers' leaf net.
 proc kmap_macro_clocks_join {clock_pin} {
     set block [ord::get_db_block]
     set sinks {}
@@ -48,7 +51,38 @@ proc kmap_macro_clocks_join {clock_pin} {
                 set best $net
             }
         }
-        $iterm connect $best
-        utl::info FLW 932 "clock: $name/$clock_pin joins [$best getName]"
+
+        set driver NULL
+        foreach leaf_iterm [$best getITerms] {
+            if {[$leaf_iterm isOutputSignal]} {
+                set driver [$leaf_iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            $iterm connect $best
+            utl::info FLW 932 "clock: $name/$clock_pin joins [$best getName]"
+            continue
+        }
+
+        set twin_name [regsub -all {[^A-Za-z0-9_]+} $name _]_clock
+        set twin      [odb::dbInst_create $block [$driver getMaster] $twin_name]
+        set twin_net  [odb::dbNet_create $block ${twin_name}_net]
+        $twin_net setSigType CLOCK
+        foreach driver_iterm [$driver getITerms] {
+            set net [$driver_iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin [[$driver_iterm getMTerm] getName]
+            if {[$driver_iterm isOutputSignal]} {
+                [$twin findITerm $pin] connect $twin_net
+            } else {
+                [$twin findITerm $pin] connect $net
+            }
+        }
+        $iterm connect $twin_net
+        $twin setLocation [expr {int($x)}] [expr {int($y)}]
+        $twin setPlacementStatus PLACED
+        utl::info FLW 932 "clock: $name/$clock_pin driven by $twin_name, a twin of [$driver getName] on [$best getName]"
     }
 }

@@ -79,26 +79,65 @@ proc kmap_scan_port_net {bterm} {
     return $net
 }
 
-# Output port or its port buffer, freed from the tie that drives it in RTL
-proc kmap_scan_port_sink {bterm} {
+# Input of the output port's buffer, freed from the tie that drives it in RTL
+# A port that placement left without a buffer gets one of buffer_master at its
+# pin. The tie keeps the port's original net, and that net keeps the port's
+# name in the written netlist, where the tie would drive the port beside the
+# chain, so tie and net go once nothing else reads them.
+proc kmap_scan_port_sink {bterm buffer_master} {
     set block [ord::get_db_block]
     set net   [$bterm getNet]
+    set input NULL
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
             set input [$inst findITerm A]
-            $input disconnect
-            return $input
         }
     }
-    $bterm disconnect
-    return $bterm
+
+    if {$input ne "NULL"} {
+        set tie_net [$input getNet]
+        $input disconnect
+    } else {
+        set tie_net $net
+        $bterm disconnect
+        set master [[ord::get_db] findMaster $buffer_master]
+        if {$master eq "NULL"} {
+            utl::error FLW 906 "scan: no buffer master $buffer_master"
+        }
+        set name   [regsub -all {[][]} [$bterm getName] _]
+        set buffer [odb::dbInst_create $block $master ${name}buffer]
+        set output [odb::dbNet_create $block ${name}port]
+        $bterm connect $output
+        [$buffer findITerm Y] connect $output
+        lassign [$bterm getFirstPinLocation] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set input [$buffer findITerm A]
+    }
+
+    set ties  {}
+    set loads 0
+    foreach iterm [$tie_net getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            lappend ties [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0 && [llength [$tie_net getBTerms]] == 0} {
+        foreach tie $ties {
+            odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $tie_net
+    }
+    return $input
 }
 
 # Chains by location
 # The flops are cut into vertical slices of equal count, one chain each, and a
 # chain runs up its slice in bands, turning at every band to keep the wires short.
-proc kmap_scan_stitch {chains max_length band_um {in_port scan_in} {out_port scan_out}} {
+proc kmap_scan_stitch {chains max_length band_um buffer_master {in_port scan_in} {out_port scan_out}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
 
@@ -142,7 +181,7 @@ proc kmap_scan_stitch {chains max_length band_um {in_port scan_in} {out_port sca
                 [$inst findITerm QN] connect $previous
             }
         }
-        [kmap_scan_port_sink [$block findBTerm "${out_port}\[$chain\]"]] connect $previous
+        [kmap_scan_port_sink [$block findBTerm "${out_port}\[$chain\]"] $buffer_master] connect $previous
         utl::info FLW 905 "scan: chain $chain holds [llength $ordered] flops"
     }
 }
