@@ -78,7 +78,7 @@ Name                  Value      Meaning
 ``INFLIGHT_ENTRIES``  12         in-flight entries per bank (12 to 24 accepted, section 5.7)
 ``REQUEST_DEPTH``     8          bank request FIFO entries, and request credits per bank
 ``RESULT_CREDITS``    8          entries of each lane result FIFO, and result credits per bank
-``COORD_CREDITS``     4          coordinate credits per bank (the FIFO has 4 more, section 5.3)
+``COORD_CREDITS``     4          coordinate credits per bank (the FIFO has 2 more, section 5.3)
 ``RETRY_DEPTH``       8          retry queue entries per bank
 ``SCAN_CHAINS``       40         top scan chains (section 10)
 ====================  =========  ==============================================================
@@ -100,7 +100,7 @@ Unit                  Function                                            Place
                       drain, apply and sweep
 ``kmap_expand``       eight lane engines with mask and clipping           spine centre
 ``kmap_hash``         one seeded non-linear mixer per lane                spine centre
-``kmap_voxel_table``  16 voxels (coordinate and input index) by tag,      spine centre
+``kmap_voxel_table``  8 voxels (coordinate and input index) by tag,       spine centre
                       read back at the crossbar output to rebuild keys
 ``kmap_xbar``         per-lane key FIFOs of 12 entries (tag, offset,      spine centre
                       bank, home index) with a four-entry window, 8x8
@@ -109,7 +109,7 @@ Unit                  Function                                            Place
 ``kmap_pair_out``     lane result FIFOs of 8 entries fed by their own     spine and north strip
                       bank, slots of new keys filled in order, result
                       credits, two-entry output stages
-``kmap_coord_out``    one coordinate FIFO of 8 entries per bank with      spine centre and
+``kmap_coord_out``    one coordinate FIFO of 6 entries per bank with      spine centre and
                       credits, round-robin collector, two-entry output    north strip
                       stage
 ``kmap_ctrl``         drain detection, apply, sweep sequencing, reset     spine centre
@@ -313,16 +313,17 @@ required at 4.5 cycles per voxel or better before the RTL was written.
 
 The rates obtained are shown below. The model figures come from
 ``python3 model/kmap_cycle.py`` on the current models, and the testbench figures
-from the runs ``+test=peak`` and ``+test=workload`` at commit 8e00278 with
-``INFLIGHT_ENTRIES`` at 12.
+from the runs ``+test=peak`` and ``+test=workload`` of ``signoff run
+signoff/kmap.toml --only bench`` with ``INFLIGHT_ENTRIES`` at 12, the voxel table
+of 8 entries and coordinate FIFOs of 6 entries.
 
 =======================================  ===================  ==========================
 Figure                                   Cycles per voxel     Source
 =======================================  ===================  ==========================
-Sustained, ``INFLIGHT_ENTRIES`` 12       4.44                 cycle model
-Sustained, ``INFLIGHT_ENTRIES`` 16       4.38                 cycle model
-Long burst, ``INFLIGHT_ENTRIES`` 16      4.39                 cycle model
-Sustained, RTL                           4.406                ``+test=workload``
+Sustained, ``INFLIGHT_ENTRIES`` 12       4.36                 cycle model
+Sustained, ``INFLIGHT_ENTRIES`` 16       4.32                 cycle model
+Long burst, ``INFLIGHT_ENTRIES`` 16      4.32                 cycle model
+Sustained, RTL                           4.450                ``+test=workload``
 Peak, RTL                                4.000                ``+test=peak``
 =======================================  ===================  ==========================
 
@@ -348,6 +349,12 @@ With 8 entries, banks short of coordinate credits stalled the 16-voxel peak burs
 Twelve entries, with the coordinate FIFOs of section 5.3, give the peak of 4.000
 cycles per voxel.
 
+The key FIFOs carry a 3-bit voxel tag in place of the key and input index, and
+the voxel table holds 8 voxels. A lane takes 3 or 4 keys of a voxel, so 12 entries
+hold about four voxels, and 8 tags cover them with the voxel under expansion. With
+16 tags the table's eight read ports cost more cells than its storage, and the
+peak and sustained runs gave the same rates within 0.04 cycles per voxel.
+
 5.3  Credits and FIFO depths
 ----------------------------
 
@@ -362,7 +369,7 @@ Request, per bank        grant and request register, bank input, dispatch frees 
                          entry, ``req_credit`` register, column stage, counter
 Result, per bank         result port, flag register, allocation, lane FIFO, pop to   7       8
                          output stage, ``res_credit`` register, column stage
-Coordinate, per bank     result port, flag register, allocation, coordinate FIFO,    7       4 + 4
+Coordinate, per bank     result port, flag register, allocation, coordinate FIFO,    7       4 + 2
                          collector pop, ``slot_credit`` register, column stage
 =======================  ==========================================================  ======  =========
 
@@ -376,11 +383,14 @@ about 7 credits in flight. Four per bank give 32, and one bank alone can still u
 credit, so a tile start of all-new keys back-pressures the banks instead of
 overflowing a coordinate FIFO.
 
-Each coordinate FIFO holds 8 entries for the bank's 4 credits. A credit is returned
-when its coordinate enters the FIFO, before the entry leaves, as long as the 4 extra
+Each coordinate FIFO holds 6 entries for the bank's 4 credits. A credit is returned
+when its coordinate enters the FIFO, before the entry leaves, as long as the 2 extra
 entries can still take every coordinate that the bank may send with the credits it
 holds. A coordinate stream that is held therefore stops a bank's inserts only when
-eight of its coordinates are waiting.
+six of its coordinates are waiting. The extra entries carry the 16-voxel peak burst,
+whose 108 new keys exceed what the stream drains in 60 cycles. In the testbench
+run ``+test=peak``, no extra entry gave 5.2 cycles per voxel, one gave 4.133 and
+two give 4.000.
 
 The output stages hold two entries per lane and for the coordinate stream. Their
 load enables come straight from the ready pins, and a registered copy of each ready
@@ -398,8 +408,8 @@ with 3 of 27 keys new, a bank therefore holds about 0.675 x (0.89 x 5 + 0.11 x 1
 which is about 4 entries on average. The plan took 16 entries, to leave room for
 waiters on keys in flight and for inserts held back by coordinate credits at a
 tile start. Synthesis set 12 (section 5.7). The cycle model
-(``python3 model/kmap_cycle.py``) gives 4.44 cycles per voxel on the workload
-window at 12 entries, 4.38 at 16 and 4.45 at 24.
+(``python3 model/kmap_cycle.py``) gives 4.36 cycles per voxel on the workload
+window at 12 entries, 4.32 at 16 and 4.36 at 24.
 
 Continuing probes come at about 0.675 x (0.89 x 0.5 + 0.11 x 1.5), which is about
 0.4 per bank and cycle, and each waits about one cycle, so 8 retry entries are
@@ -488,16 +498,29 @@ count nearest 22,000, about 9% above it, so ``INFLIGHT_ENTRIES`` is 12. The
 cost in rate is small (section 5.4).
 
 The top's own logic is an open item. The top-level synthesis of the project flow
-(``make top-synth``) on the RTL of commit ee06462, which commit 7e2a602 leaves
-unchanged, counted about 96,200 cells besides the eight partitions, about 16,900
-of them flops. That is about six times the planned 16,000 and three times the
-specification's limit of 32,000 cells for the top level. Commit 8e00278 keeps the
-results in their columns and carries voxel tags in the lane key FIFOs, which takes
-the top's flops from 16,907 to 12,435 in a generic Yosys synthesis (58,399 generic
-cells). The remaining flops are mostly the coordinate FIFOs (about 3,000), the lane
-result FIFOs and output stages (about 3,100) and the lane key FIFOs (about 2,400),
-whose depths the peak rate set. The top stays over its limit, and the floorplan of
-section 6 cannot close until it is reduced further.
+(``make top-synth``) on the RTL of commit ee06462 counted about 96,200 cells
+besides the eight partitions, about 16,900 of them flops. Commit 8e00278 keeps the
+results in their columns and carries voxel tags in the lane key FIFOs. The counts
+of the same synthesis since then are shown below, besides the partitions.
+
+=====================================================  ==========  ==========
+RTL                                                    Cells       Flops
+=====================================================  ==========  ==========
+commit 8e00278                                         89,073      12,435
+voxel table of 8 entries, registers without enables    79,822      11,959
+the same, and coordinate FIFOs of 6 entries            76,284      11,207
+=====================================================  ==========  ==========
+
+The library has no flip-flop with an enable, so a bit of a register FIFO costs
+about five cells: the flip-flop, its output inverter, the hold multiplexer and its
+share of the read multiplexer. The flops that remain are mostly the lane result
+FIFOs and output stages (3,296), the lane key FIFOs with the bank request
+registers (3,136) and the coordinate FIFOs (2,360). The result credits set the
+first, and the peak rate sets the other two. In the testbench run ``+test=peak``,
+10 key FIFO entries gave 4.133 cycles per voxel, and so did 5 coordinate FIFO
+entries. The top stays over the specification's limit of 32,000 cells (48,000 at
+synthesis), and the floorplan of section 6 cannot close until it is reduced
+further.
 
 6  Floorplan
 ============

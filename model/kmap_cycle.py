@@ -20,13 +20,15 @@ BANKS              = 8
 SRAMS              = 4
 BANK_ENTRIES       = 1024
 OFFSETS            = 27
-LANE_KEY_DEPTH     = 8
+LANE_KEY_DEPTH     = 12
 LANE_WINDOW        = 4
 MATCHING_ROUNDS    = 2
 REQUEST_DEPTH      = 8
 RETRY_DEPTH        = 8
 RESULT_CREDITS     = 8
 COORD_CREDITS      = 4
+COORD_EXTRA        = 2     # coordinate FIFO entries beyond the credits
+VOXEL_TAGS         = 8     # voxel table entries
 OUTPUT_STAGE       = 2
 LOAD_LIMIT         = 896
 
@@ -274,6 +276,8 @@ class Top:
         self.expand_step = 0
         self.rotation = 0
         self.accepted = []
+        self.tags = collections.deque()
+        self.voxel_number = 0
 
         # Crossbar
         self.lane_keys = [[] for _ in range(LANES)]
@@ -287,6 +291,8 @@ class Top:
         self.lane_results = [collections.deque() for _ in range(LANES)]
         self.pair_stages = [0] * LANES
         self.coord_fifos = [collections.deque() for _ in range(BANKS)]
+        self.coord_owed = [0] * BANKS
+        self.coord_advanced = [0] * BANKS
         self.coord_stage = collections.deque()
         self.coord_pointer = 0
         self.pairs = []
@@ -318,6 +324,7 @@ class Top:
                 self.banks[lane].credit_returns.append((cycle + CREDIT_DELAY + far(lane), "result"))
         if self.coord_ready and self.coord_stage:
             self.coord_stage.popleft()
+        picked = None
         if len(self.coord_stage) < OUTPUT_STAGE:
             for turn in range(BANKS):
                 bank = (self.coord_pointer + turn) % BANKS
@@ -326,11 +333,12 @@ class Top:
                     item = fifo.popleft()
                     self.coord_stage.append(item)
                     self.coords.append(item[1:])
-                    self.banks[bank].credit_returns.append((cycle + CREDIT_DELAY + far(bank), "coord"))
+                    picked = bank
                     self.coord_pointer = (bank + 1) % BANKS
                     break
 
         # Slot allocation in lane order
+        pushed = [0] * BANKS
         arrived = [flag for flag in self.flags if flag[0] <= cycle]
         if arrived:
             self.flags = collections.deque(flag for flag in self.flags if flag[0] > cycle)
@@ -340,8 +348,20 @@ class Top:
                     slot = self.slot_counter
                     self.slot_counter += 1
                     self.coord_fifos[bank].append((cycle + PAIR_DELAY, key, slot))
+                    pushed[bank] = 1
                     self.banks[bank].slot_returns.append((cycle + SLOT_DELAY + far(bank), slot))
                 self.lane_results[bank].append((cycle + PAIR_DELAY, in_index, slot, offset, key))
+
+        # Coordinate credits return early while the extra entries can take
+        # every coordinate that the bank may still send
+        for bank in range(BANKS):
+            pick = 1 if picked == bank else 0
+            credit = (self.coord_owed[bank] + pushed[bank] > 0) and \
+                (pick or self.coord_advanced[bank] != COORD_EXTRA)
+            self.coord_owed[bank] += pushed[bank] - int(credit)
+            self.coord_advanced[bank] += int(credit) - pick
+            if credit:
+                self.banks[bank].credit_returns.append((cycle + CREDIT_DELAY + far(bank), "coord"))
 
         # Banks
         for bank in self.banks:
@@ -377,9 +397,14 @@ class Top:
                 self.stats.requests[bank] += 1
                 self.banks[bank].arrivals.append((cycle + REQUEST_DELAY, item[2]))
 
+        # Voxel table, tags released in order
+        if self.tags and (self.expanding is None or self.expanding[2] != self.tags[0]) and \
+                not any(item[3] == self.tags[0] for keys in self.lane_keys for item in keys):
+            self.tags.popleft()
+
         # Expansion, one offset per lane per cycle, all lanes in step
         if self.expanding is not None:
-            coord, in_index = self.expanding
+            coord, in_index, number = self.expanding
             pushes = []
             for lane in range(LANES):
                 offset = (lane - self.rotation) % 8 + 8 * self.expand_step
@@ -391,14 +416,16 @@ class Top:
                     if key is None or not (self.mask >> offset) & 1:
                         continue
                     bank, home = self.hash_function(key, self.seed)
-                    self.lane_keys[lane].append((cycle + 1, bank, (key, home, in_index, offset)))
+                    self.lane_keys[lane].append((cycle + 1, bank, (key, home, in_index, offset), number))
                 self.expand_step += 1
                 if self.expand_step == 4:
                     self.expanding = None
                     self.expand_step = 0
                     self.rotation = (self.rotation + OFFSETS) % 8
-        if self.expanding is None and self.input_register is not None:
-            self.expanding = self.input_register
+        if self.expanding is None and self.input_register is not None and len(self.tags) < VOXEL_TAGS:
+            self.expanding = self.input_register + (self.voxel_number,)
+            self.tags.append(self.voxel_number)
+            self.voxel_number += 1
             self.input_register = None
 
         # Voxel input

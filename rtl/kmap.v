@@ -115,10 +115,10 @@ module kmap (
     // Expansion
     wire         lane_room;
     wire         tag_room;
-    wire [3:0]   free_tag;
+    wire [2:0]   free_tag;
     wire [7:0]   key_valid;
     wire [239:0] key;
-    wire [3:0]   key_tag;
+    wire [2:0]   key_tag;
     wire [39:0]  key_offset;
     wire         expand_idle;
 
@@ -141,8 +141,8 @@ module kmap (
 
     // Voxel table
     wire [7:0]   lane_head_valid;
-    wire [31:0]  lane_head_tag;
-    wire [31:0]  read_tag;
+    wire [23:0]  lane_head_tag;
+    wire [23:0]  read_tag;
     wire [239:0] read_coord;
     wire [135:0] read_index;
 

@@ -24,7 +24,7 @@ module kmap_coord_out (
 );
 
     localparam       COORD_CREDITS = 4;
-    localparam [2:0] EXTRA_ENTRIES = 3'd4;
+    localparam [2:0] EXTRA_ENTRIES = 3'd2;
     localparam       DEPTH         = COORD_CREDITS + EXTRA_ENTRIES;
     localparam       WIDTH         = 30 + 17;
 

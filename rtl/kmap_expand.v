@@ -16,12 +16,12 @@ module kmap_expand (
 
     // Voxel table entry
     input  wire         tag_room,
-    input  wire [3:0]   free_tag,
+    input  wire [2:0]   free_tag,
 
     // Shifted keys, one per lane
     output wire [7:0]   key_valid,
     output wire [239:0] key,
-    output wire [3:0]   key_tag,
+    output wire [2:0]   key_tag,
     output wire [39:0]  key_offset,
 
     output wire         idle
@@ -60,7 +60,7 @@ module kmap_expand (
     reg        busy;
     reg [1:0]  phase;
     reg [2:0]  rotation;
-    reg [3:0]  tag;
+    reg [2:0]  tag;
     reg [11:0] x_same;
     reg [11:0] x_minus;
     reg [11:0] x_plus;

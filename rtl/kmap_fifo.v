@@ -16,6 +16,8 @@ module kmap_fifo #(
     output wire [WIDTH-1:0] head_data
 );
 
+    localparam [POINTER_BITS-1:0] LAST = DEPTH - 1;
+
     reg [WIDTH-1:0]        storage [0:DEPTH-1];
     reg [POINTER_BITS-1:0] write_pointer;
     reg [POINTER_BITS-1:0] read_pointer;
@@ -29,10 +31,10 @@ module kmap_fifo #(
             occupancy     <= {(POINTER_BITS+1){1'b0}};
         end else begin
             if (push) begin
-                write_pointer <= write_pointer + 1'b1;
+                write_pointer <= (write_pointer == LAST) ? {POINTER_BITS{1'b0}} : write_pointer + 1'b1;
             end
             if (pop) begin
-                read_pointer <= read_pointer + 1'b1;
+                read_pointer <= (read_pointer == LAST) ? {POINTER_BITS{1'b0}} : read_pointer + 1'b1;
             end
             if (push && !pop) begin
                 occupancy <= occupancy + 1'b1;

@@ -74,9 +74,7 @@ module kmap_slot_alloc (
                 end
 
                 always @(posedge clk) begin
-                    if (res_valid[b] && res_new[b]) begin
-                        transfer_key <= res_key[30*b +: 30];
-                    end
+                    transfer_key <= res_key[30*b +: 30];
                 end
 
                 assign source_new       = transfer_new;
@@ -96,10 +94,10 @@ module kmap_slot_alloc (
                 end
             end
 
+            // Keys and slots load without an enable, as their valid flags
+            // qualify every use
             always @(posedge clk) begin
-                if (source_new) begin
-                    key_register <= source_key;
-                end
+                key_register <= source_key;
             end
 
             assign flag_new[b]          = new_register;
@@ -169,9 +167,7 @@ module kmap_slot_alloc (
             end
 
             always @(posedge clk) begin
-                if (flag_new[b]) begin
-                    assigned_slot <= given;
-                end
+                assigned_slot <= given;
             end
 
             assign assigned_busy[b] = assigned_valid;
@@ -190,9 +186,7 @@ module kmap_slot_alloc (
                 end
 
                 always @(posedge clk) begin
-                    if (assigned_valid) begin
-                        return_value <= assigned_slot;
-                    end
+                    return_value <= assigned_slot;
                 end
 
                 assign slot_valid[b]          = return_valid;

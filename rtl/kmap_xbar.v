@@ -10,16 +10,16 @@ module kmap_xbar (
     input  wire [7:0]   in_valid,
     input  wire [79:0]  in_index,
     input  wire [23:0]  in_bank,
-    input  wire [3:0]   in_tag,
+    input  wire [2:0]   in_tag,
     input  wire [39:0]  in_offset,
     output wire         in_room,
 
     // Oldest entry of each lane
     output wire [7:0]   head_valid,
-    output wire [31:0]  head_tag,
+    output wire [23:0]  head_tag,
 
     // Voxel table read, one port per bank
-    output wire [31:0]  read_tag,
+    output wire [23:0]  read_tag,
     input  wire [239:0] read_coord,
     input  wire [135:0] read_index,
 
@@ -36,8 +36,8 @@ module kmap_xbar (
 
     localparam DEPTH         = 12;
     localparam WINDOW        = 5;
-    localparam PAYLOAD_WIDTH = 22;
-    localparam LAUNCH_WIDTH  = 19;
+    localparam PAYLOAD_WIDTH = 21;
+    localparam LAUNCH_WIDTH  = 18;
     localparam CREDITS       = 4'd8;
 
     // Voxel coordinate shifted by offset number o = dx + 3 dy + 9 dz + 13
@@ -97,7 +97,7 @@ module kmap_xbar (
 
     reg  [7:0]   launch_valid;
     reg  [63:0]  launch_bank;
-    wire [151:0] launch_payload;
+    wire [143:0] launch_payload;
     wire [7:0]   lane_room;
     wire [7:0]   lane_empty;
 
@@ -299,7 +299,7 @@ module kmap_xbar (
             assign lane_empty[l] = vacant[0];
 
             assign head_valid[l]      = ~vacant[0];
-            assign head_tag[4*l +: 4] = payload[0][21:18];
+            assign head_tag[3*l +: 3] = payload[0][20:18];
         end
     endgenerate
 
@@ -442,15 +442,15 @@ module kmap_xbar (
             end
 
             // Key rebuilt from the voxel table
-            assign read_tag[4*b +: 4] = selected[18:15];
+            assign read_tag[3*b +: 3] = selected[17:15];
 
+            // The fields load in every cycle without an enable, because the
+            // bank reads them only with req_valid.
             always @(posedge clk) begin
-                if (selected_valid) begin
-                    key_register      <= shifted_key(read_coord[30*b +: 30], selected[14:10]);
-                    index_register    <= selected[9:0];
-                    in_index_register <= read_index[17*b +: 17];
-                    offset_register   <= selected[14:10];
-                end
+                key_register      <= shifted_key(read_coord[30*b +: 30], selected[14:10]);
+                index_register    <= selected[9:0];
+                in_index_register <= read_index[17*b +: 17];
+                offset_register   <= selected[14:10];
             end
 
             assign req_valid[b]             = valid_register;
