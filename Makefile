@@ -54,10 +54,14 @@ echo "verdict of $(notdir $(2)): $${verdict:-none}"; \
 [[ "$$verdict" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
 endef
 
-.PHONY: signoff-bench signoff-bank-early signoff-top-early signoff-bank signoff-top signoff
+.PHONY: signoff-bench signoff-bank-bench signoff-bank-early signoff-top-early signoff-bank signoff-top signoff
 
 signoff-bench:
-	@$(call signoff_run,signoff/kmap.toml,$(CI_WORK)/signoff/kmap.bench,--only lock$(,)design$(,)bench$(,)mutants)
+	@$(call signoff_run,signoff/kmap.toml,$(CI_WORK)/signoff/kmap.bench,--only lock$(,)design$(,)bench$(,)coverage$(,)mutants)
+
+# The partition is tested where it stands, by the top's bench
+signoff-bank-bench:
+	@$(call signoff_run,signoff/kmap_bank.toml,$(CI_WORK)/signoff/kmap_bank.bench,--only coverage)
 
 signoff-bank-early: ci-bank-place
 	@$(call signoff_run,signoff/kmap_bank.toml,$(CI_WORK)/signoff/kmap_bank.early,--early $(CI_BANK_PLACED))
@@ -244,27 +248,55 @@ check-faults-placed: ci-bank-place
 # ============================================================================
 # CI
 # ============================================================================
-# Each step runs on, so that one failure does not hide the next.
+# Three lanes run side by side on their own cores: the bench, the flow from
+# the partition to the top's floorplan, and the checks of the placed
+# partition, which wait for that lane's placement. Each step runs on, so that
+# one failure does not hide the next.
 
-CI_STEPS = check-faults signoff-bench ci-bank-place ci-bank-gate signoff-bank-early check-floorplan-bank \
-           check-faults-placed ci-bank-views ci-top-synth signoff-top-early ci-top-floorplan check-floorplan-top
+CI_BENCH_CPUS   ?= 0-4
+CI_FLOW_CPUS    ?= 5-12
+CI_CHECK_CPUS   ?= 13-14
+CI_BENCH_STEPS   = check-faults signoff-bench signoff-bank-bench
+CI_FLOW_STEPS    = ci-bank-place ci-bank-views ci-top-synth signoff-top-early ci-top-floorplan check-floorplan-top
+CI_CHECK_STEPS   = ci-bank-gate signoff-bank-early check-floorplan-bank check-faults-placed
+CI_PLACED_FLAG   = $(CI_WORK)/lanes/placed
+
+cpu_count = $(words $(shell seq $(subst -, ,$(1))))
+
+# ci_lane NAME, CPUS, STEPS: a lane's steps in order, each step's verdict in the lane's log
+define ci_lane
+	for step in $(3); do \
+	    if [[ $(1) == check && $$step == ci-bank-gate ]]; then \
+	        while [[ ! -f $(CI_PLACED_FLAG) ]]; do sleep 10; done; \
+	        if [[ $$(cat $(CI_PLACED_FLAG)) != passed ]]; then echo "==== $$step FAILED, the partition was not placed"; continue; fi; \
+	    fi; \
+	    echo "==== $$step"; start=$$SECONDS; \
+	    if taskset -c $(2) $(MAKE) --no-print-directory $$step THREADS=$(call cpu_count,$(2)) CI_CPUS=$(2); then \
+	        echo "==== $$step passed in $$((SECONDS - start)) s"; result=passed; \
+	    else \
+	        echo "==== $$step FAILED in $$((SECONDS - start)) s"; result=failed; \
+	    fi; \
+	    if [[ $$step == ci-bank-place ]]; then echo $$result >$(CI_PLACED_FLAG); fi; \
+	done >$(CI_WORK)/lanes/$(1).log 2>&1
+endef
 
 .PHONY: ci
 ci:
-	@mkdir -p $(CI_WORK)
-	@passed=0; failed=0; failures=""; begin=$$SECONDS; \
-	for step in $(CI_STEPS); do \
-	    echo "==== $$step"; start=$$SECONDS; \
-	    if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) CI_CPUS=$(CI_CPUS); then \
-	        passed=$$((passed + 1)); echo "==== $$step passed in $$((SECONDS - start)) s"; \
-	    else \
-	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "==== $$step FAILED in $$((SECONDS - start)) s"; \
-	    fi; \
-	done; \
-	echo "failed steps:$${failures:- none}"; \
+	@rm -rf $(CI_WORK)/lanes
+	@mkdir -p $(CI_WORK)/lanes
+	@begin=$$SECONDS; \
+	( $(call ci_lane,bench,$(CI_BENCH_CPUS),$(CI_BENCH_STEPS)) ) & \
+	( $(call ci_lane,flow,$(CI_FLOW_CPUS),$(CI_FLOW_STEPS)) ) & \
+	( $(call ci_lane,check,$(CI_CHECK_CPUS),$(CI_CHECK_STEPS)) ) & \
+	wait; \
+	for lane in bench flow check; do echo "======== lane $$lane"; cat $(CI_WORK)/lanes/$$lane.log; done; \
+	echo "======== summary"; grep -h -E '^==== .* (passed|FAILED)' $(CI_WORK)/lanes/*.log; \
+	passed=$$(cat $(CI_WORK)/lanes/*.log | grep -c -E '^==== .* passed in'); \
+	failed=$$(cat $(CI_WORK)/lanes/*.log | grep -c -E '^==== .* FAILED'); \
+	expected=$$(echo $(CI_BENCH_STEPS) $(CI_FLOW_STEPS) $(CI_CHECK_STEPS) | wc -w); \
 	echo "ci took $$((SECONDS - begin)) s"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "$$passed passed, $$failed failed, of $$expected steps"; \
+	test $$failed -eq 0 && test $$passed -eq $$expected
 
 # ============================================================================
 # Full sign-off, outside CI

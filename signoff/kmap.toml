@@ -103,6 +103,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's own flops are swapped to scan flops and stitched into chains 32 to 39 after synthesis, so their scan_out bits are rewired"
 
+# Coverage exclusions
+[[coverage.exclude]]
+module = "kmap_ctrl"
+text   = ["default: begin"]
+reason = "the 3-bit state register is only ever assigned one of its six named states, so codes 6 and 7 never occur and the default arm, which returns an upset register to STATE_START, cannot be entered"
+
+[[coverage.exclude]]
+module = "kmap_ctrl"
+text   = ["end else if (!reload_ack) begin"]
+reason = "STATE_LOAD is entered only after the 256-cycle sweep that follows a core reset (320 ns), and the reset clears the reload request, whose answer falls within 4 ring cycles (80 ns) at the specified 1.25 ns and 20 ns clocks, so reload_ack is always low there and the arm that waits for it to fall is never taken"
+
 # SRAM power inside the partitions
 [power]
 macro_mw.fakeram_256x64 = 3.0

@@ -427,6 +427,12 @@
     longint   refused_load;
     longint   refused_slots;
     int       full_banks;
+    int       missing_plane;
+    longint   pairs_before;
+    longint   coords_before;
+    logic [29:0] bank_keys[$];
+    int       bank_limits [2];
+    int       taken;
 
     // Load limit of 8 live keys per bank
     setting       = SETTING_RESET;
@@ -459,6 +465,19 @@
     if (missing_again != missing_keys)
       fail($sformatf("second pass refused %0d keys, first pass %0d", missing_again, missing_keys));
 
+    // New keys shared by neighbouring voxels while every bank is full. Requests
+    // that wait on a refused insert are refused with it.
+    pairs_before  = total_pairs;
+    coords_before = total_coords;
+    push_plane(1000, 1000, 20, 8, 4);
+    wait_sent(20000);
+    check_refused(missing_plane, refused_load, refused_slots);
+    if (total_pairs != pairs_before || total_coords != coords_before)
+      fail($sformatf("%0d pairs and %0d coordinates for new keys while every bank was full",
+                     total_pairs - pairs_before, total_coords - coords_before));
+    if (missing_plane != 10 * 6 * 3)
+      fail($sformatf("%0d keys of the plane refused, 180 expected", missing_plane));
+
     // Limit 0 refuses every insert
     setting.epoch = 4'd2;
     setting.limit = 10'd0;
@@ -468,6 +487,34 @@
     check_refused(missing_keys, refused_load, refused_slots);
     if (missing_keys != 4 * 27)
       fail($sformatf("limit 0 refused %0d of 108 keys", missing_keys));
+
+    // New keys of bank 0 held behind the coordinate stream, then released
+    // together, below and across the load limit. Every key is asked twice in a
+    // row, so that a second request can wait on the first.
+    bank_limits = '{1023, 9};
+    find_bank_keys(setting.seed, 0, 40, 16, bank_keys);
+    foreach (bank_limits[p]) begin
+      setting.epoch = 4'd4 + 4'(p);
+      setting.mask  = 27'd1 << 13;
+      setting.limit = 10'(bank_limits[p]);
+      apply_setting(setting, 1'b0);
+      coord_mode = READY_LOW;
+      foreach (bank_keys[n]) begin
+        push_voxel(int'(bank_keys[n][11:0]), int'(bank_keys[n][23:12]), int'(bank_keys[n][29:24]));
+        push_voxel(int'(bank_keys[n][11:0]), int'(bank_keys[n][23:12]), int'(bank_keys[n][29:24]));
+      end
+      wait_cycles(400);
+      coord_mode = READY_HIGH;
+      wait_sent(5000);
+      check_refused(missing_keys, refused_load, refused_slots);
+      taken = (bank_limits[p] < 16) ? bank_limits[p] : 16;
+      if (lane_keys[0] != taken || missing_keys != 16 - taken)
+        fail($sformatf("bank 0 at limit %0d took %0d of 16 new keys and refused %0d, expected %0d",
+                       bank_limits[p], lane_keys[0], missing_keys, taken));
+      if (refused_slots != 0)
+        fail($sformatf("%0d slot refusals below slot exhaustion", refused_slots));
+    end
+    setting.mask = MASK_RESET;
 
     // Frame start clears the sticky bits, full limit refuses nothing
     setting.epoch = 4'd3;

@@ -535,6 +535,23 @@
     end
   endfunction
 
+  // Keys of one bank whose home SRAMs take turns 0, 1, 2, 3
+  function automatic void find_bank_keys(logic [31:0] seed, int bank, int z, int count,
+                                         ref logic [29:0] keys[$]);
+    logic [12:0] home;
+    logic [29:0] key;
+
+    keys.delete();
+    for (int y = 1; y < 4095 && keys.size() < count; y++) begin
+      for (int x = 1; x < 4095 && keys.size() < count; x++) begin
+        key  = {z[5:0], y[11:0], x[11:0]};
+        home = key_home(key, seed);
+        if (int'(home[2:0]) == bank && int'(home[4:3]) == keys.size() % 4)
+          keys.push_back(key);
+      end
+    end
+  endfunction
+
   // One voxel per key, bank by bank, so that each bank sees its cluster back to back
   function automatic void push_clusters(int first, int count);
     logic [29:0] key;
