@@ -18,7 +18,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 # Stop a recipe with a clear message when a rule file or target of the flow is absent
 need = @for file in $(1); do test -f $$file || { echo "make: $$file is missing, so '$@' cannot run" >&2; exit 1; }; done
-need_target = @$(MAKE) -n $(1) >/dev/null 2>&1 || { echo "make: the flow has no target $(1), so '$@' cannot run" >&2; exit 1; }
+# A dry run would still start the flow, whose recipes call make, so the rule files are searched instead.
+need_target = @grep -q -E '^$(1):' flow/*.mk || { echo "make: the flow has no target $(1), so '$@' cannot run" >&2; exit 1; }
 
 # ============================================================================
 # Build locations
@@ -115,7 +116,7 @@ ci-top-floorplan: ci-top-synth
 # ============================================================================
 
 .PHONY: check-floorplan-bank check-floorplan-top check-reset check-scan check-slvt check-flat-timing \
-        check-rc check-margins check-cases check-faults checks
+        check-rc check-margins check-floorplan-final check-cases check-faults checks
 
 BANK_FLOW_SETTINGS = UTILIZATION=53 MIN_LAYER=M2 MAX_LAYER=M6 HALO_UM=1.0
 TOP_FLOW_SETTINGS  = UTILIZATION=53 MIN_LAYER=M2 MAX_LAYER=M7 HALO_UM=1.0
@@ -153,40 +154,102 @@ check-slvt:
 	$(PYTHON) scripts/slvt_share.py $(SIGNOFF_OUT)/kmap_bank/layout/final.v
 	$(PYTHON) scripts/slvt_share.py $(SIGNOFF_OUT)/kmap/layout/final.v
 
+# Own checks on the sign-off runs of both levels write under CHECK_WORK
+CHECK_WORK   ?= build/checks
+CHECK_CPUS   ?= 0-1
+CHECK_PIN     = taskset -c $(CHECK_CPUS)
+BANK_SIGNOFF  = $(SIGNOFF_OUT)/kmap_bank
+TOP_SIGNOFF   = $(SIGNOFF_OUT)/kmap
+
+# Each mode at both corners, every bank read from its own instance path
 check-flat-timing:
-	TOP_OUT=$(SIGNOFF_OUT)/kmap BANK_OUT=$(SIGNOFF_OUT)/kmap_bank SDC=constraints/kmap.sdc CORNER=slow \
-	    LIBS="$(SLOW_LIBS)" sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl
-	TOP_OUT=$(SIGNOFF_OUT)/kmap BANK_OUT=$(SIGNOFF_OUT)/kmap_bank SDC=constraints/kmap.sdc CORNER=fast \
-	    LIBS="$(FAST_LIBS)" sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl
+	@mkdir -p $(CHECK_WORK)/flat
+	@status=0; \
+	for mode in func shift; do \
+	    for entry in slow:SS fast:FF; do \
+	        corner=$${entry%%:*}; extraction=$${entry#*:}; log=$(CHECK_WORK)/flat/kmap_$${mode}_$$corner.log; \
+	        libs="$(SLOW_LIBS)"; [[ $$corner == fast ]] && libs="$(FAST_LIBS)"; \
+	        DESIGN=kmap NETLISTS="$(BANK_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v" \
+	        SPEF=$(TOP_SIGNOFF)/parasitics/$$extraction.spef BLOCK=kmap_bank BLOCK_SPEF=$(BANK_SIGNOFF)/parasitics/$$extraction.spef \
+	        SDC=constraints/kmap_$$mode.sdc MODE=$$mode CORNER=$$corner LIBS="$$libs" \
+	            $(CHECK_PIN) sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl >$$log 2>&1 || status=1; \
+	        grep -h -E '^(flat_timing:|[a-z]+ mode, )' $$log || { echo "flat_timing: FAIL, no verdict in $$log"; status=1; }; \
+	    done; \
+	done; \
+	exit $$status
 
-check-rc:
-	$(PYTHON) scripts/rc_correlation.py --layer-rc build/tech/layer_rc_kmap_bank.tcl \
-	    --def $(BANK_RESULTS)/6_final.def --spef $(lastword $(wildcard $(SIGNOFF_OUT)/kmap_bank/parasitics/*TT*.spef))
-	$(PYTHON) scripts/rc_correlation.py --layer-rc build/tech/layer_rc_kmap.tcl \
-	    --def $(TOP_RESULTS_DIR)/6_final.def --spef $(lastword $(wildcard $(SIGNOFF_OUT)/kmap/parasitics/*TT*.spef))
-
-# Endpoint slacks of each stage against sign-off, per level
-define margin_level
-	@mkdir -p $(CI_WORK)/margins
-	for entry in place:3_place cts:4_cts grt:5_1_grt; do \
-	    stage=$${entry%%:*}; database=$${entry#*:}; \
-	    ODB=$(2)/$$database.odb SDC=$(3) LIBS="$(SLOW_LIBS) $(4)" LAYER_RC=build/tech/layer_rc_$(1).tcl STAGE=$$stage \
-	    OUT=$(CI_WORK)/margins/$(1)_$$stage.tsv openroad -no_init -threads $(THREADS) -exit scripts/endpoint_slacks.tcl || exit 1; \
-	done
-	ODB=$(2)/6_final.odb SDC=$(3) LIBS="$(SLOW_LIBS) $(4)" LAYER_RC=build/tech/layer_rc_$(1).tcl STAGE=signoff \
-	    SPEF=$(lastword $(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/*SS*.spef)) OUT=$(CI_WORK)/margins/$(1)_signoff.tsv \
-	    openroad -no_init -threads $(THREADS) -exit scripts/endpoint_slacks.tcl
-	$(PYTHON) scripts/margin_correlation.py --signoff $(CI_WORK)/margins/$(1)_signoff.tsv \
-	    --stage place=$(CI_WORK)/margins/$(1)_place.tsv:$(5) --stage cts=$(CI_WORK)/margins/$(1)_cts.tsv:$(6) \
-	    --stage grt=$(CI_WORK)/margins/$(1)_grt.tsv:$(7)
+# Routed wires of the database that sign-off extracted, against its typical SPEF
+define rc_level
+	ODB=$(SIGNOFF_OUT)/$(1)/layout/final.odb OUT=$(CHECK_WORK)/rc/$(1)_wires.tsv \
+	    $(CHECK_PIN) openroad -no_init -threads $(THREADS) -exit scripts/routed_wires.tcl >$(CHECK_WORK)/rc/$(1)_wires.log 2>&1 \
+	    || { tail -1 $(CHECK_WORK)/rc/$(1)_wires.log; false; } && \
+	$(PYTHON) scripts/rc_correlation.py --layer-rc $(TECH_DIR)/layer_rc_$(1).tcl --wires $(CHECK_WORK)/rc/$(1)_wires.tsv \
+	    --spef $(SIGNOFF_OUT)/$(1)/parasitics/TT.spef
 endef
 
-check-margins:
-	$(call need,build/tech/asap7.mk)
-	$(call margin_level,kmap_bank,$(BANK_RESULTS),constraints/kmap_bank_func.sdc,,$(shell sed -n 's/^KMAP_BANK_SETUP_MARGIN_PLACE := //p' build/tech/asap7.mk),$(shell sed -n 's/^KMAP_BANK_SETUP_MARGIN_CTS   := //p' build/tech/asap7.mk),$(shell sed -n 's/^KMAP_BANK_SETUP_MARGIN_GRT   := //p' build/tech/asap7.mk))
-	$(call margin_level,kmap,$(TOP_RESULTS_DIR),constraints/kmap.sdc,$(BANK_RESULTS)/kmap_bank_slow.lib,$(shell sed -n 's/^KMAP_SETUP_MARGIN_PLACE := //p' build/tech/asap7.mk),$(shell sed -n 's/^KMAP_SETUP_MARGIN_CTS   := //p' build/tech/asap7.mk),$(shell sed -n 's/^KMAP_SETUP_MARGIN_GRT   := //p' build/tech/asap7.mk))
+check-rc:
+	@mkdir -p $(CHECK_WORK)/rc
+	@status=0; \
+	echo "kmap_bank:"; $(call rc_level,kmap_bank) || status=1; \
+	echo "kmap:"; $(call rc_level,kmap) || status=1; \
+	exit $$status
 
-checks: check-reset check-scan check-slvt check-flat-timing check-rc check-margins
+# Endpoint slacks of each stage against sign-off, per level
+# margin_level LEVEL, RESULTS, SDC, BLOCK LIBERTY, MARGINS AT PLACE CTS GRT
+define margin_level
+	for entry in place:3_place cts:4_cts grt:5_1_grt signoff:6_final; do \
+	    stage=$${entry%%:*}; database=$${entry#*:}; \
+	    ODB=$(2)/$$database.odb SDC=$(3) LIBS="$(SLOW_LIBS) $(4)" LAYER_RC=$(TECH_DIR)/layer_rc_$(1).tcl STAGE=$$stage \
+	    SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/SS.spef OUT=$(CHECK_WORK)/margins/$(1)_$$stage.tsv \
+	        $(CHECK_PIN) openroad -no_init -threads $(THREADS) -exit scripts/endpoint_slacks.tcl \
+	        >$(CHECK_WORK)/margins/$(1)_$$stage.log 2>&1; \
+	    grep -h '^endpoint_slacks:' $(CHECK_WORK)/margins/$(1)_$$stage.log || echo "endpoint_slacks: FAIL, no verdict at $$stage"; \
+	done; \
+	$(PYTHON) scripts/margin_correlation.py --signoff $(CHECK_WORK)/margins/$(1)_signoff.tsv \
+	    --stage place=$(CHECK_WORK)/margins/$(1)_place.tsv:$(5) --stage cts=$(CHECK_WORK)/margins/$(1)_cts.tsv:$(6) \
+	    --stage grt=$(CHECK_WORK)/margins/$(1)_grt.tsv:$(7)
+endef
+
+# A stage whose slacks were not written leaves an old table, so every table goes first.
+check-margins:
+	$(call need,$(TECH_DIR)/asap7.mk)
+	@mkdir -p $(CHECK_WORK)/margins
+	@rm -f $(CHECK_WORK)/margins/*.tsv
+	@status=0; \
+	echo "kmap_bank:"; \
+	$(call margin_level,kmap_bank,$(BANK_RESULTS),constraints/kmap_bank_func.sdc,,$(KMAP_BANK_SETUP_MARGIN_PLACE),$(KMAP_BANK_SETUP_MARGIN_CTS),$(KMAP_BANK_SETUP_MARGIN_GRT)) || status=1; \
+	echo "kmap:"; \
+	$(call margin_level,kmap,$(TOP_RESULTS_DIR),constraints/kmap_func.sdc,$(BANK_RESULTS)/kmap_bank_slow.lib,$(KMAP_SETUP_MARGIN_PLACE),$(KMAP_SETUP_MARGIN_CTS),$(KMAP_SETUP_MARGIN_GRT)) || status=1; \
+	exit $$status
+
+# Starting utilization of the partition and channel width at the top, on the
+# placed databases of the build that is signed off
+check-floorplan-final:
+	@status=0; \
+	LEVEL=kmap_bank ODB=$(BANK_RESULTS)/3_place.odb STAGE=placed SCAN=required \
+	UTILIZATION=$(call flow_value,flow/kmap_bank/config.mk,KMAP_UTILIZATION) \
+	MIN_LAYER=$(call flow_value,flow/kmap_bank/config.mk,MIN_ROUTING_LAYER) \
+	MAX_LAYER=$(call flow_value,flow/kmap_bank/config.mk,MAX_ROUTING_LAYER) \
+	HALO_UM=$(call flow_value,flow/kmap_bank/config.mk,KMAP_MACRO_HALO) \
+	    $(CHECK_PIN) openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl || status=1; \
+	LEVEL=kmap ODB=$(TOP_RESULTS_DIR)/3_place.odb STAGE=placed SCAN=required UTILIZATION=0 \
+	MIN_LAYER=$(call flow_value,flow/kmap/config.mk,MIN_ROUTING_LAYER) \
+	MAX_LAYER=$(call flow_value,flow/kmap/config.mk,MAX_ROUTING_LAYER) \
+	HALO_UM=$(call flow_value,flow/kmap/config.mk,MACRO_ROWS_HALO_X) \
+	    $(CHECK_PIN) openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# Every own check runs, so that one failure does not hide the next
+OWN_CHECKS = check-scan check-reset check-flat-timing check-slvt check-floorplan-final check-rc check-margins
+
+checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    echo "==== $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "own checks failed:$${failed:- none}"; \
+	test -z "$$failed"
 
 check-cases:
 	$(PYTHON) scripts/make_check_cases.py
@@ -199,6 +262,12 @@ check-cases:
 
 FAULTS = $(CI_WORK)/faults
 CASES  = tests/cases/checks
+
+# Two copies of a small block under a small top, timed flat
+FLAT_LIBS = $(KIT_LIBS)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+FLAT_CASE = DESIGN=flat_top NETLISTS="$(CASES)/flat_block.v $(CASES)/flat_top.v" SPEF=$(CASES)/flat_top.spef \
+            BLOCK=flat_block BLOCK_SPEF=$(CASES)/flat_block.spef SDC=$(CASES)/flat_case.sdc MODE=case CORNER=slow \
+            LIBS="$(FLAT_LIBS)"
 
 define expect
 	@mkdir -p $(FAULTS)
@@ -222,10 +291,16 @@ check-faults:
 	$(call expect,margin_good,$(PYTHON) scripts/margin_correlation.py --signoff $(CASES)/margin_signoff_good.tsv --stage place=$(CASES)/margin_stage_good.tsv:50,pass)
 	$(call expect,margin_short,$(PYTHON) scripts/margin_correlation.py --signoff $(CASES)/margin_signoff_short.tsv --stage place=$(CASES)/margin_stage_short.tsv:50,fail)
 	$(call expect,margin_missing,$(PYTHON) scripts/margin_correlation.py --signoff $(FAULTS)/none.tsv --stage place=$(FAULTS)/none.tsv:50,fail)
-	$(call expect,rc_good,$(PYTHON) scripts/rc_correlation.py --layer-rc $(CASES)/rc_layers.tcl --table $(CASES)/rc_nets_good.tsv,pass)
-	$(call expect,rc_off,$(PYTHON) scripts/rc_correlation.py --layer-rc $(CASES)/rc_layers.tcl --table $(CASES)/rc_nets_off.tsv,fail)
-	$(call expect,rc_missing,$(PYTHON) scripts/rc_correlation.py --layer-rc $(CASES)/rc_layers.tcl --def $(FAULTS)/none.def --spef $(FAULTS)/none.spef,fail)
-	$(call expect,flat_missing,TOP_OUT=$(FAULTS)/none BANK_OUT=$(FAULTS)/none SDC=constraints/kmap.sdc CORNER=slow LIBS="$(SLOW_LIBS)" sta -no_init -exit scripts/flat_timing.tcl,fail)
+	$(call expect,rc_good,$(PYTHON) scripts/rc_correlation.py --layer-rc $(CASES)/rc_layers.tcl --wires $(CASES)/rc_wires.tsv --spef $(CASES)/rc_good.spef,pass)
+	$(call expect,rc_off,$(PYTHON) scripts/rc_correlation.py --layer-rc $(CASES)/rc_layers.tcl --wires $(CASES)/rc_wires.tsv --spef $(CASES)/rc_off.spef,fail)
+	$(call expect,rc_missing,$(PYTHON) scripts/rc_correlation.py --layer-rc $(CASES)/rc_layers.tcl --wires $(CASES)/rc_wires.tsv --spef $(FAULTS)/none.spef,fail)
+	$(call expect,flat_good,$(FLAT_CASE) sta -no_init -threads 1 -exit scripts/flat_timing.tcl,pass)
+	$(call expect,flat_no_netlist,$(FLAT_CASE) NETLISTS="$(FAULTS)/none.v $(CASES)/flat_top.v" sta -no_init -threads 1 -exit scripts/flat_timing.tcl,fail)
+	$(call expect,flat_black_box,$(FLAT_CASE) NETLISTS="$(CASES)/flat_top.v" sta -no_init -threads 1 -exit scripts/flat_timing.tcl,fail)
+	$(call expect,flat_no_spef,$(FLAT_CASE) BLOCK_SPEF=$(FAULTS)/none.spef sta -no_init -threads 1 -exit scripts/flat_timing.tcl,fail)
+	$(call expect,flat_unannotated,$(FLAT_CASE) BLOCK_SPEF=$(CASES)/flat_block_partial.spef sta -no_init -threads 1 -exit scripts/flat_timing.tcl,fail)
+	$(call expect,slacks_no_spef,ODB=$(CASES)/none.odb SDC=$(CASES)/flat_case.sdc LIBS="$(FLAT_LIBS)" LAYER_RC=$(CASES)/rc_layers.tcl STAGE=signoff OUT=$(FAULTS)/slacks.tsv openroad -no_init -threads 1 -exit scripts/endpoint_slacks.tcl,fail)
+	$(call expect,wires_no_database,ODB=$(FAULTS)/none.odb OUT=$(FAULTS)/wires.tsv openroad -no_init -threads 1 -exit scripts/routed_wires.tcl,fail)
 
 # Damaged copies of the placed partition
 check-faults-placed: ci-bank-place
@@ -244,6 +319,16 @@ check-faults-placed: ci-bank-place
 	$(call expect,floorplan_chain_cut,LEVEL=kmap_bank STAGE=placed ODB=$(FAULTS)/floorplan_chain_cut.odb SCAN=required $(BANK_FLOW_SETTINGS) openroad -no_init -exit scripts/check_floorplan.tcl,fail)
 	$(call expect,floorplan_layers,LEVEL=kmap_bank STAGE=placed ODB=$(CI_BANK_PLACED) SCAN=optional UTILIZATION=53 MIN_LAYER=M2 MAX_LAYER=M7 HALO_UM=1.0 openroad -no_init -exit scripts/check_floorplan.tcl,fail)
 	$(call expect,floorplan_utilization,LEVEL=kmap_bank STAGE=placed ODB=$(CI_BANK_PLACED) SCAN=optional UTILIZATION=60 MIN_LAYER=M2 MAX_LAYER=M6 HALO_UM=1.0 openroad -no_init -exit scripts/check_floorplan.tcl,fail)
+
+# Bad inputs taken from the routed partition, outside CI
+.PHONY: check-faults-routed
+check-faults-routed:
+	@mkdir -p $(FAULTS)
+	$(call expect,slacks_no_route,ODB=$(BANK_RESULTS)/3_place.odb SDC=constraints/kmap_bank_func.sdc LIBS="$(SLOW_LIBS)" LAYER_RC=$(TECH_DIR)/layer_rc_kmap_bank.tcl STAGE=grt OUT=$(FAULTS)/slacks.tsv $(CHECK_PIN) openroad -no_init -threads $(THREADS) -exit scripts/endpoint_slacks.tcl,fail)
+	$(call expect,slacks_other_spef,ODB=$(BANK_RESULTS)/6_final.odb SDC=constraints/kmap_bank_func.sdc LIBS="$(SLOW_LIBS)" LAYER_RC=$(TECH_DIR)/layer_rc_kmap_bank.tcl STAGE=signoff SPEF=$(CASES)/rc_good.spef OUT=$(FAULTS)/slacks.tsv $(CHECK_PIN) openroad -no_init -threads $(THREADS) -exit scripts/endpoint_slacks.tcl,fail)
+	$(call expect,wires_unrouted,ODB=$(BANK_RESULTS)/3_place.odb OUT=$(FAULTS)/wires_placed.tsv $(CHECK_PIN) openroad -no_init -threads $(THREADS) -exit scripts/routed_wires.tcl,fail)
+	$(call expect,wires_routed,ODB=$(BANK_RESULTS)/6_final.odb OUT=$(FAULTS)/wires_routed.tsv $(CHECK_PIN) openroad -no_init -threads $(THREADS) -exit scripts/routed_wires.tcl,pass)
+	$(call expect,rc_other_spef,$(PYTHON) scripts/rc_correlation.py --layer-rc $(TECH_DIR)/layer_rc_kmap_bank.tcl --wires $(FAULTS)/wires_routed.tsv --spef $(CASES)/rc_good.spef,fail)
 
 # ============================================================================
 # CI
@@ -302,18 +387,77 @@ ci:
 # Full sign-off, outside CI
 # ============================================================================
 
+# Both levels from the checkout to GDS, then sign-off of each and the own
+# checks. The top is built only once the partition's views exist, and every
+# later step runs on after a failure, so that one does not hide the next.
+# The flow's targets are looked up in its rule files, because a dry run of
+# them would start the flow, whose recipes call make.
+
+SIGNOFF_BANK_FLOW = bank-final bank-abstract
+SIGNOFF_TOP_FLOW  = top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views
+
+.PHONY: signoff handoff
 signoff:
 	$(call need,flow/bank.mk flow/top.mk)
-	$(call need_target,top-final)
-	$(MAKE) --no-print-directory bank-final bank-abstract
-	$(MAKE) --no-print-directory signoff-bank
-	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory checks
+	@for target in $(SIGNOFF_BANK_FLOW) $(SIGNOFF_TOP_FLOW); do \
+	    grep -q -E "^$$target:" flow/bank.mk flow/top.mk || { echo "make: the flow has no target $$target, so 'signoff' cannot run" >&2; exit 1; }; \
+	done
+	@failed=""; begin=$$SECONDS; \
+	step() { name=$$1; shift; echo "==== $$name"; start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory "$$@"; then echo "==== $$name passed in $$((SECONDS - start)) s"; \
+	    else echo "==== $$name FAILED in $$((SECONDS - start)) s"; failed="$$failed $$name"; return 1; fi; }; \
+	if step partition $(SIGNOFF_BANK_FLOW); then \
+	    step partition-signoff signoff-bank; \
+	    step top $(SIGNOFF_TOP_FLOW) && step top-signoff signoff-top || true; \
+	else \
+	    echo "==== top not built, because the partition has no views"; failed="$$failed top"; \
+	fi; \
+	step own-checks checks; \
+	echo "signoff took $$((SECONDS - begin)) s, failed:$${failed:- nothing}"; \
+	test -z "$$failed"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# Views of the routed and signed-off levels, under the level's name. SPEF per
+# corner is the sign-off extraction. The mode SDCs go with the shared file that
+# they source.
+
+HANDOFF = build/handoff
+
+# handoff_level LEVEL, FLOW RESULTS
+define handoff_level
+	@rm -rf $(HANDOFF)/$(1)
+	@mkdir -p $(HANDOFF)/$(1)
+	@status=0; \
+	for pair in 6_final.gds:$(1).gds $(1).lef:$(1).lef 6_final.v:$(1).v \
+	            $(1)_slow.lib:$(1)_slow.lib $(1)_typ.lib:$(1)_typ.lib $(1)_fast.lib:$(1)_fast.lib; do \
+	    source=$(2)/$${pair%%:*}; \
+	    if [[ -s $$source ]]; then cp $$source $(HANDOFF)/$(1)/$${pair#*:}; \
+	    else echo "handoff: $$source is missing, so $(1) has no $${pair#*:}" >&2; status=1; fi; \
+	done; \
+	for pair in SS:slow TT:typ FF:fast; do \
+	    source=$(SIGNOFF_OUT)/$(1)/parasitics/$${pair%%:*}.spef; \
+	    if [[ -s $$source ]]; then cp $$source $(HANDOFF)/$(1)/$(1)_$${pair#*:}.spef; \
+	    else echo "handoff: $$source is missing, so $(1) has no $${pair#*:} SPEF (run its sign-off)" >&2; status=1; fi; \
+	done; \
+	for sdc in $(1).sdc $(1)_func.sdc $(1)_shift.sdc; do \
+	    if [[ -s constraints/$$sdc ]]; then cp constraints/$$sdc $(HANDOFF)/$(1)/$$sdc; \
+	    else echo "handoff: constraints/$$sdc is missing" >&2; status=1; fi; \
+	done; \
+	ls $(HANDOFF)/$(1); \
+	exit $$status
+endef
+
+handoff:
+	$(call handoff_level,kmap_bank,$(BANK_RESULTS))
+	$(call handoff_level,kmap,$(TOP_RESULTS_DIR))
 
 .PHONY: help
 help:
 	@echo "make ci                 checks of every landing (about 20 minutes)"
 	@echo "make check-faults       each own check fails on its bad input"
+	@echo "make check-faults-routed  the same on inputs from the routed partition"
 	@echo "make signoff            both levels to GDS, sign-off and own checks"
 	@echo "make checks             own checks on the signed-off levels"
+	@echo "make handoff            views of both levels under build/handoff"

@@ -5,16 +5,30 @@
 # or signoff with SPEF).
 # Run as: openroad -no_init -exit scripts/endpoint_slacks.tcl
 
+proc give_up {text} {
+    puts "endpoint_slacks: FAIL, $text"
+    exit 1
+}
+
 foreach name {ODB SDC LIBS LAYER_RC OUT STAGE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts "endpoint_slacks: FAIL, $name is not set"
-        exit 1
+        give_up "$name is not set"
     }
 }
-foreach path [concat $::env(ODB) $::env(SDC) $::env(LAYER_RC)] {
+set stage $::env(STAGE)
+if {$stage ni {place cts grt signoff}} {
+    give_up "unknown stage $stage"
+}
+set inputs [concat $::env(ODB) $::env(SDC) $::env(LAYER_RC) $::env(LIBS)]
+if {$stage eq "signoff"} {
+    if {![info exists ::env(SPEF)] || $::env(SPEF) eq ""} {
+        give_up "SPEF is not set for the sign-off stage"
+    }
+    lappend inputs $::env(SPEF)
+}
+foreach path $inputs {
     if {![file exists $path]} {
-        puts "endpoint_slacks: FAIL, missing input $path"
-        exit 1
+        give_up "missing input $path"
     }
 }
 
@@ -22,19 +36,62 @@ read_db $::env(ODB)
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
-set ::clock_tree_built 1
+
+# Constraints as the stage reads them
+# Port delays count from the built tree only once the tree exists.
+if {$stage ne "place"} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 source $::env(LAYER_RC)
 
 # Parasitics as the stage sees them
-switch $::env(STAGE) {
-    place   { estimate_parasitics -placement }
-    cts     { estimate_parasitics -placement; set_propagated_clock [all_clocks] }
-    grt     { estimate_parasitics -global_routing; set_propagated_clock [all_clocks] }
-    signoff { read_spef $::env(SPEF); set_propagated_clock [all_clocks] }
-    default {
-        puts "endpoint_slacks: FAIL, unknown stage $::env(STAGE)"
-        exit 1
+switch $stage {
+    place {
+        estimate_parasitics -placement
+    }
+    cts {
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+    }
+    grt {
+        set_propagated_clock [all_clocks]
+        if {![grt::have_routes]} {
+            give_up "$::env(ODB) holds no global route"
+        }
+        estimate_parasitics -global_routing
+    }
+    signoff {
+        set_propagated_clock [all_clocks]
+        if {[catch {read_spef $::env(SPEF)} message]} {
+            give_up "$::env(SPEF) is not read: $message"
+        }
+    }
+}
+
+# Annotation at sign-off
+# Drivers without a load (clock tree load cells, unused SRAM outputs) carry no wire.
+if {$stage eq "signoff"} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set missed 0
+    foreach line [split [sta::redirect_string_end] \n] {
+        if {[regexp {^Found (\d+) partially} $line -> partial]} {
+            incr missed $partial
+            break
+        }
+        if {[regexp {^ (\S+)$} $line -> name]} {
+            # A top-level input port is found by the net of its name.
+            set pin [sta::find_pin $name]
+            set net [expr {$pin eq "NULL" ? [sta::find_net $name] : [get_nets -quiet -of_objects $pin]}]
+            if {$net ni {"" NULL}} {
+                incr missed [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                    + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0}]
+            }
+        }
+    }
+    if {$missed} {
+        give_up "$missed loaded drivers are not fully annotated by $::env(SPEF)"
     }
 }
 
@@ -50,4 +107,7 @@ foreach pin [sta::endpoints] {
     }
 }
 close $channel
-puts "endpoint_slacks: $count endpoints written to $::env(OUT)"
+if {$count == 0} {
+    give_up "no constrained endpoint at stage $stage"
+}
+puts "endpoint_slacks: PASS, $count endpoints at stage $stage written to $::env(OUT)"

@@ -3,6 +3,7 @@
 # margin_correlation.py  Stage setup margins against slack lost at sign-off
 # ============================================================================
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -29,7 +30,7 @@ def slacks(path):
         fields = line.split("\t")
         if line.startswith("#") or fields[0] == "endpoint" or not line.strip():
             continue
-        if len(fields) != 2:
+        if len(fields) != 2 or not re.fullmatch(r"-?\d+(\.\d+)?([eE][-+]?\d+)?", fields[1]):
             fail(f"{path}: unreadable line '{line}'")
         table[fields[0]] = float(fields[1])
     if not table:
@@ -39,12 +40,15 @@ def slacks(path):
 
 final = slacks(Path(arguments.signoff))
 worst = sorted(final, key=final.get)[:arguments.count]
+print(f"{len(worst)} worst sign-off endpoints, slack {1000 * final[worst[0]]:.1f} to {1000 * final[worst[-1]]:.1f} ps")
 print(f"{'stage':<8} {'margin':>9} {'p' + format(arguments.percentile, 'g') + ' loss':>10} {'endpoints':>10}  verdict")
 
 failures = []
 for entry in arguments.stage:
     name, _, rest = entry.partition("=")
     path, _, margin = rest.rpartition(":")
+    if not re.fullmatch(r"\d+(\.\d+)?", margin):
+        fail(f"{name}: no margin in ps in '{entry}' (the technology setup has not been generated)")
     at_stage = slacks(Path(path))
     common = [endpoint for endpoint in worst if endpoint in at_stage]
     if len(common) < min(len(worst), arguments.count) * 0.9:

@@ -11,15 +11,15 @@ import numpy
 
 TOLERANCE_PERCENT = 5.0
 LAYER_SHARE_MIN   = 0.02
-SPEF_SCALE        = {"OHM": 1.0, "KOHM": 1000.0, "FF": 1.0, "PF": 1000.0}
+FIT_RESIDUAL_R    = 0.10
+FIT_RESIDUAL_C    = 0.25
+SPEF_UNITS        = {"OHM": 1.0, "KOHM": 1000.0, "FF": 1.0, "PF": 1000.0, "NF": 1.0e6}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--layer-rc", required=True, help="the flow's set_layer_rc script")
-parser.add_argument("--def", dest="def_file", help="routed DEF")
-parser.add_argument("--spef", help="extracted SPEF of the same layout")
-parser.add_argument("--table", help="per-net table in place of DEF and SPEF (net, LAYER_um..., res_ohm, cap_ff)")
+parser.add_argument("--wires", required=True, help="routed length per layer and cuts per net (scripts/routed_wires.tcl)")
+parser.add_argument("--spef", required=True, help="extracted SPEF of the same layout")
 parser.add_argument("--tolerance", type=float, default=TOLERANCE_PERCENT)
-parser.add_argument("--save", help="write the per-net table here")
 arguments = parser.parse_args()
 
 
@@ -30,111 +30,142 @@ def fail(message):
 
 def need(path, what):
     if not path or not Path(path).is_file():
-        fail(f"no {what} at {path} (the level has not been routed and extracted yet)")
+        fail(f"no {what} at {path}")
     return Path(path)
 
 
-# Pre-route values (kohm/um, fF/um)
-estimates = {}
-for layer, resistance, capacitance in re.findall(r"set_layer_rc\s+-layer\s+(M\d+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)",
-                                                 need(arguments.layer_rc, "layer RC script").read_text()):
-    estimates[layer] = (float(resistance) * 1000.0, float(capacitance))
-if not estimates:
-    fail(f"{arguments.layer_rc} sets no layer RC")
+def plain(name):
+    return name.replace("\\", "")
 
 
-# Routed lengths per layer and vias per cut, from the DEF
-def routed_lengths(path):
-    text = path.read_text()
-    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)[1])
-    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
-    if not section:
-        fail(f"{path} has no NETS section")
-    nets = {}
-    for statement in section[1].split(";"):
-        head = re.match(r"\s*-\s+(\S+)", statement)
-        if not head or "ROUTED" not in statement:
+def number(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        fail(f"{where}: '{text}' is no number")
+
+
+# Pre-route values (ohm/um, fF/um, ohm per cut)
+# set_layer_rc takes the Liberty units of the kit, which are kohm and fF.
+text = need(arguments.layer_rc, "layer RC script").read_text()
+estimates = {layer: (1000.0 * float(r), float(c)) for layer, r, c in
+             re.findall(r"set_layer_rc\s+-layer\s+(M\d+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", text)}
+via_ohms = {cut: 1000.0 * float(r) for cut, r in re.findall(r"set_layer_rc\s+-via\s+(V\d+)\s+-resistance\s+(\S+)", text)}
+if not estimates or not via_ohms:
+    fail(f"{arguments.layer_rc} sets no layer or no via RC")
+
+# Routed wires
+lines = [line for line in need(arguments.wires, "wire table").read_text().splitlines() if line and not line.startswith("#")]
+if not lines:
+    fail(f"{arguments.wires} is empty")
+columns = lines[0].split("\t")
+layers = [column[:-3] for column in columns if column.endswith("_um")]
+cuts = [column[:-5] for column in columns if column.endswith("_cuts")]
+if columns[:2] != ["net", "wide"] or not layers or not cuts:
+    fail(f"{arguments.wires} has no net, wide, LAYER_um and CUT_cuts columns")
+wires = {}
+for line in lines[1:]:
+    fields = line.split("\t")
+    if len(fields) != len(columns):
+        fail(f"{arguments.wires}: unreadable line '{line}'")
+    wires[plain(fields[0])] = fields
+
+# Extracted totals per net
+spef = need(arguments.spef, "extracted SPEF").read_text()
+units = {}
+for kind in ("R", "C"):
+    found = re.search(rf"^\*{kind}_UNIT\s+(\S+)\s+(\w+)", spef, re.M)
+    if not found or found[2].upper() not in SPEF_UNITS:
+        fail(f"{arguments.spef} has no readable *{kind}_UNIT")
+    units[kind] = number(found[1], arguments.spef) * SPEF_UNITS[found[2].upper()]
+header, _, nets_text = spef.partition("*D_NET")
+names = dict(re.findall(r"^(\*\d+)\s+(\S+)", header.partition("*NAME_MAP")[2], re.M))
+extracted = {}
+for block in nets_text.split("*D_NET"):
+    fields = block.split(None, 2)
+    section = re.search(r"^\*RES\s*$(.*?)^\*END", block, re.M | re.S)
+    if len(fields) < 2:
+        fail(f"{arguments.spef}: unreadable net '{block[:60]}'")
+    resistance = 0.0
+    for entry in (section[1].split("\n") if section else []):
+        entry = entry.split()
+        if not entry:
             continue
-        counts = nets.setdefault(head[1].replace("\\", ""), {})
-        for segment in re.split(r"\b(?:ROUTED|NEW)\b", statement)[1:]:
-            tokens = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)[^)]*\)|(\S+)", segment)
-            layer, previous = None, None
-            for x, y, word in tokens:
-                if word and layer is None:
-                    layer = word
-                elif x:
-                    point = (previous[0] if x == "*" else float(x), previous[1] if y == "*" else float(y)) if previous else (float(x), float(y))
-                    if previous:
-                        counts[f"{layer}_um"] = counts.get(f"{layer}_um", 0.0) + (abs(point[0] - previous[0]) + abs(point[1] - previous[1])) / units
-                    previous = point
-                elif word and word not in ("+", "RECT", "MASK", "VIRTUAL", "SHAPE", "STRIPE", "TAPER"):
-                    cut = re.search(r"(\d)", word)
-                    key = f"V{cut[1]}_count" if cut else "V_count"
-                    counts[key] = counts.get(key, 0) + 1
-    return nets
+        if len(entry) != 4:
+            fail(f"{arguments.spef}: unreadable resistor '{' '.join(entry)}'")
+        resistance += number(entry[3], arguments.spef)
+    extracted[plain(names.get(fields[0], fields[0]))] = (resistance * units["R"], number(fields[1], arguments.spef) * units["C"])
 
+# Nets of default width, found in both
+# Via cuts are taken out of the extracted R at the per-cut values that the flow
+# and the extraction share, because a cut (17.2 ohm on V1) outweighs a micron of
+# wire and swamps a fit that leaves them in.
+lengths, wire_ohms, wire_caps = [], [], []
+wide = missing = 0
+for net, fields in wires.items():
+    row = dict(zip(columns, fields))
+    if net not in extracted:
+        missing += 1
+        continue
+    if row["wide"] != "0":
+        wide += 1
+        continue
+    length = [number(row[f"{layer}_um"], arguments.wires) for layer in layers]
+    if sum(length) == 0.0:
+        continue
+    via_resistance = 0.0
+    for cut in cuts:
+        count = number(row[f"{cut}_cuts"], arguments.wires)
+        if count and cut not in via_ohms:
+            fail(f"net {net} has {cut} cuts, but the flow sets no resistance for {cut}")
+        via_resistance += count * via_ohms.get(cut, 0.0)
+    lengths.append(length)
+    wire_ohms.append(extracted[net][0] - via_resistance)
+    wire_caps.append(extracted[net][1])
+if missing > 0.05 * len(wires):
+    fail(f"{missing} of {len(wires)} routed nets are not in {arguments.spef}, so the SPEF is not of this layout")
+if len(lengths) < 10 * len(layers):
+    fail(f"only {len(lengths)} nets to fit")
 
-# Extracted totals per net, from the SPEF
-def extracted(path):
-    text = path.read_text()
-    r_scale = SPEF_SCALE[re.search(r"\*R_UNIT\s+\S+\s+(\w+)", text)[1].upper()]
-    c_scale = SPEF_SCALE[re.search(r"\*C_UNIT\s+\S+\s+(\w+)", text)[1].upper()]
-    names = dict(re.findall(r"^(\*\d+)\s+(\S+)", text.split("*D_NET", 1)[0], re.M))
-    totals = {}
-    for block in text.split("*D_NET")[1:]:
-        name, capacitance = block.split(None, 2)[:2]
-        resistance = 0.0
-        section = re.search(r"\*RES(.*?)\*END", block, re.S)
-        if section:
-            resistance = sum(float(line.split()[3]) for line in section[1].strip().splitlines() if len(line.split()) == 4)
-        totals[names.get(name, name).replace("\\", "")] = (resistance * r_scale, float(capacitance) * c_scale)
-    return totals
-
-
-if arguments.table:
-    lines = [line for line in need(arguments.table, "net table").read_text().splitlines() if line and not line.startswith("#")]
-    columns = lines[0].split("\t")
-    rows = [dict(zip(columns, line.split("\t"))) for line in lines[1:]]
-else:
-    lengths = routed_lengths(need(arguments.def_file, "routed DEF"))
-    totals = extracted(need(arguments.spef, "extracted SPEF"))
-    rows = [{"net": net, **counts, "res_ohm": totals[net][0], "cap_ff": totals[net][1]} for net, counts in lengths.items() if net in totals]
-    if not rows:
-        fail("no routed net of the DEF is in the SPEF")
-    columns = ["net"] + sorted({key for row in rows for key in row if key.endswith(("_um", "_count"))}) + ["res_ohm", "cap_ff"]
-    if arguments.save:
-        Path(arguments.save).write_text("\t".join(columns) + "\n" + "".join(
-            "\t".join(str(row.get(column, 0)) for column in columns) + "\n" for row in rows))
-
-# Least-squares fit of per-layer values over all nets
-layers = [column for column in columns if column.endswith("_um")]
-vias = [column for column in columns if column.endswith("_count")]
-lengths = numpy.array([[float(row.get(column, 0)) for column in layers] for row in rows])
-counts = numpy.array([[float(row.get(column, 0)) for column in vias] for row in rows]).reshape(len(rows), len(vias))
-resistance = numpy.array([float(row["res_ohm"]) for row in rows])
-capacitance = numpy.array([float(row["cap_ff"]) for row in rows])
-fitted_r = numpy.linalg.lstsq(numpy.hstack([lengths, counts]), resistance, rcond=None)[0][:len(layers)]
-fitted_c = numpy.linalg.lstsq(lengths, capacitance, rcond=None)[0]
+# Least-squares fit over the layers that carry wire
+lengths = numpy.array(lengths)
+wire_ohms = numpy.array(wire_ohms)
+wire_caps = numpy.array(wire_caps)
+used = lengths.sum(axis=0) > 0.0
 shares = lengths.sum(axis=0) / lengths.sum()
+fitted_r = numpy.zeros(len(layers))
+fitted_c = numpy.zeros(len(layers))
+fitted_r[used] = numpy.linalg.lstsq(lengths[:, used], wire_ohms, rcond=None)[0]
+fitted_c[used] = numpy.linalg.lstsq(lengths[:, used], wire_caps, rcond=None)[0]
+residual_r = numpy.median(numpy.abs(wire_ohms - lengths @ fitted_r) / numpy.maximum(numpy.abs(wire_ohms), 1.0))
+residual_c = numpy.median(numpy.abs(wire_caps - lengths @ fitted_c) / numpy.maximum(wire_caps, 1e-3))
 
-print(f"{'layer':<6} {'share':>6} {'R est':>9} {'R ext':>9} {'dR':>7} {'C est':>8} {'C ext':>8} {'dC':>7}")
+print("Pre-route R and C of the flow against the per-um values fitted to the extracted nets")
+print(f"{'layer':<6} {'share':>6} {'R est':>8} {'R ext':>8} {'dR':>7} {'C est':>7} {'C ext':>7} {'dC':>7}")
 failures = []
-for index, column in enumerate(layers):
-    layer = column[:-3]
+for index, layer in enumerate(layers):
     if shares[index] < LAYER_SHARE_MIN:
-        print(f"{layer:<6} {100 * shares[index]:>5.1f}%  too little wire to fit")
+        if shares[index] > 0.0:
+            print(f"{layer:<6} {100 * shares[index]:>5.1f}%  too little wire to fit")
         continue
     if layer not in estimates:
         fail(f"{layer} carries wire but the flow sets no RC for it")
+    if fitted_r[index] <= 0.0 or fitted_c[index] <= 0.0:
+        fail(f"the fit gives {layer} R {fitted_r[index]:.2f} ohm/um and C {fitted_c[index]:.4f} fF/um, which is no measurement")
     r_estimate, c_estimate = estimates[layer]
     r_error = 100.0 * (r_estimate - fitted_r[index]) / fitted_r[index]
     c_error = 100.0 * (c_estimate - fitted_c[index]) / fitted_c[index]
-    print(f"{layer:<6} {100 * shares[index]:>5.1f}% {r_estimate:>9.2f} {fitted_r[index]:>9.2f} {r_error:>+6.1f}% "
-          f"{c_estimate:>8.4f} {fitted_c[index]:>8.4f} {c_error:>+6.1f}%")
+    print(f"{layer:<6} {100 * shares[index]:>5.1f}% {r_estimate:>8.2f} {fitted_r[index]:>8.2f} {r_error:>+6.1f}% "
+          f"{c_estimate:>7.4f} {fitted_c[index]:>7.4f} {c_error:>+6.1f}%")
     if abs(r_error) > arguments.tolerance or abs(c_error) > arguments.tolerance:
         failures.append(layer)
 
-print(f"{'nets':<6} {len(rows)}  (R in ohm/um, C in fF/um)")
+print(f"{len(lengths)} nets fitted, {wide} with a non-default rule left out, R in ohm/um, C in fF/um")
+print(f"median fit residual per net: R {100 * residual_r:.1f}%, C {100 * residual_c:.1f}%")
+# C follows each net's own neighbours, so its residual bar is wider than R's.
+if residual_r > FIT_RESIDUAL_R or residual_c > FIT_RESIDUAL_C:
+    fail(f"per-layer values miss the nets by a median {100 * residual_r:.0f}% (R) and {100 * residual_c:.0f}% (C), "
+         "so the fit is no measurement")
 if failures:
     fail(f"pre-route RC is more than {arguments.tolerance:g}% from extraction on {' '.join(failures)}")
 print(f"rc_correlation: PASS, every layer within {arguments.tolerance:g}%")
