@@ -3,9 +3,14 @@
 # ============================================================================
 # Read alone by the flow, which leaves scan_en free so that shift paths are
 # repaired too. The mode files set ::sdc_mode to func or shift first.
+# ::sdc_views drops the port drivers for the timing views, because
+# write_timing_model would count the driver into every arc.
 
 if {![info exists ::sdc_mode]} {
     set ::sdc_mode flow
+}
+if {![info exists ::sdc_views]} {
+    set ::sdc_views 0
 }
 
 # ============================================================================
@@ -41,7 +46,9 @@ if {$::sdc_mode eq "func"} {
 # Port electrical environment
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+if {!$::sdc_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+}
 set_load 5.0 [all_outputs]
 set_load 5.0 [all_inputs -no_clocks]
 
@@ -98,16 +105,16 @@ set_output_delay {*}$ring_clock -min 0    $ring_outputs
 # ============================================================================
 # Scan ports
 # ============================================================================
-# Chains 0 to 38 shift on clk and chain 39 on ring_clk. The tester drives and
+# Chains 0 to 41 shift on clk and chain 42 on ring_clk. The tester drives and
 # samples them with 40% of the core clock's period: 4 ns in shift, and 0.5 ns
-# in function, where the test controller holds them still. Chain 39 takes the
+# in function, where the test controller holds them still. Chain 42 takes the
 # same figure on its slower clock. Scan enable is timed with the core chains.
 
 set scan_budget [expr {0.4 * $core_period}]
 
 set core_scan_in  {scan_en}
 set core_scan_out {}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 42} {incr chain} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -116,10 +123,22 @@ set_input_delay  {*}$core_clock -max $scan_budget [get_ports $core_scan_in]
 set_input_delay  {*}$core_clock -min 0            [get_ports $core_scan_in]
 set_output_delay {*}$core_clock -max $scan_budget [get_ports $core_scan_out]
 set_output_delay {*}$core_clock -min 0            [get_ports $core_scan_out]
-set_input_delay  {*}$ring_clock -max $scan_budget [get_ports {scan_in[39]}]
-set_input_delay  {*}$ring_clock -min 0            [get_ports {scan_in[39]}]
-set_output_delay {*}$ring_clock -max $scan_budget [get_ports {scan_out[39]}]
-set_output_delay {*}$ring_clock -min 0            [get_ports {scan_out[39]}]
+set_input_delay  {*}$ring_clock -max $scan_budget [get_ports {scan_in[42]}]
+set_input_delay  {*}$ring_clock -min 0            [get_ports {scan_in[42]}]
+set_output_delay {*}$ring_clock -max $scan_budget [get_ports {scan_out[42]}]
+set_output_delay {*}$ring_clock -min 0            [get_ports {scan_out[42]}]
+
+# Scan enable in the flow
+# scan_en changes only between shift and capture, when the tester runs both
+# clocks at the shift period of 10 ns, and function holds it at 0. The flow
+# therefore bounds it by the shift period less the tester's 40%, in place of
+# the functional period, and keeps its hold check for repair. Sign-off times
+# it in shift mode at 10 ns and holds it by case analysis in function, and
+# this bound is not read there.
+if {$::sdc_mode eq "flow"} {
+    set shift_period 10000
+    set_max_delay [expr {0.6 * $shift_period}] -from [get_ports scan_en]
+}
 
 # ============================================================================
 # Resets

@@ -13,7 +13,7 @@ The plan was reviewed against the requirements before any design work. The revie
 worked concrete cases through it (area and pins against the floorplan, budgets
 across the boundaries and corners, the clock and power plans, and the design's own
 hazards), recomputed its budgets, and kept only faults that a failing case shows.
-The plan was fixed before the specification was written. Findings DR-19 to DR-21
+The plan was fixed before the specification was written. Findings DR-19 to DR-22
 were found later on the fixed plan. Any later change to the architecture gets the
 same review, and its findings are added here.
 
@@ -21,8 +21,8 @@ same review, and its findings are added here.
 ===========
 
 Each finding is listed below with its failing case, its severity, the fix or the
-reason for none, and the run that covers it. Runs named ``+test=NAME`` are
-testbench runs.
+reason for none, and the run that covers it with its result. Runs named
+``+test=NAME`` are testbench runs.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ testbench runs.
      - Failing case
      - Severity
      - Fix or reason
-     - Covered by
+     - Covered by, result
    * - DR-1
      - With ``pair_ready`` registered before use, ready 1, 0, 1 in three cycles loses
        the pair shown in the second cycle and repeats the one in the third. A safe
@@ -41,7 +41,7 @@ testbench runs.
      - serious
      - Output stages under the pins load straight from the ready pins, and a
        registered copy pops the FIFOs behind.
-     - ``+test=stalls``
+     - ``+test=stalls``: passes (bench on commit 1f00435)
    * - DR-2
      - The peak of 0.84 keys per lane and cycle exceeds the saturation of a two-entry
        window. Modelled end to end, the plan ran at 5.2 to 5.5 cycles per voxel
@@ -50,20 +50,22 @@ testbench runs.
      - Four-entry window, two matching rounds, dispatch from either of the bank
        FIFO's first two entries, eight request credits. Peak is defined at the input
        port over a 16-voxel burst, and the long-burst rate is stated.
-     - ``+test=peak``, ``+test=workload``, ``python3 model/kmap_cycle.py``
+     - ``+test=peak``: 4.000 (limit 4.0), ``+test=workload``: 4.450 (bench on commit
+       1f00435). ``python3 model/kmap_cycle.py``: 4.36
    * - DR-3
      - The latency table left out that the last offset is hashed 3 cycles after the
        first, and the far columns' stages. Offset 26 in bank 0 reached cycle 18.
      - serious
      - Expansion and hash moved to the spine centre, empty FIFOs bypassed, table
        derived for the worst case (13 cycles). The RTL measures 15.
-     - ``+test=latency``
+     - ``+test=latency``: worst 16 cycles, the limit (bench on commit 1f00435)
    * - DR-4
      - A coordinate stream of one per cycle caps the rate when a scene gives more
        than 5 new outputs per voxel (a wall at 45 degrees gives 5).
      - serious
      - The workload's new outputs per voxel are reported and bounded at 4.5.
-     - ``python3 model/workload.py``, ``+test=workload``
+     - ``python3 model/workload.py``: 3.17 in the tile window, under 4.5.
+       ``+test=workload`` passes (bench on commit 1f00435)
    * - DR-5
      - With expansion and hash at the east end, the cut east of the crossbar carries
        about 990 signals against about 490 tracks in a 27 um spine.
@@ -71,7 +73,8 @@ testbench runs.
      - Expansion, hash, crossbar, allocator and coordinate FIFOs at the centre. The
        worst cut is about 560 signals. The spine is about 40 um, and the outline is
        2:1 around two rows of partitions.
-     - top-level global route check (``make top-grt``), not yet passing
+     - top global route: 0 overflow, worst spine cut 94.5% (run kmap-col-grt, RTL
+       8e00278)
    * - DR-6
      - With ``pair_ready`` low for 2,000 cycles during an apply, a ring reset makes
        the core apply reset values mid-tile, and a ring write is applied to the
@@ -79,7 +82,8 @@ testbench runs.
      - serious
      - Staging registers, an apply shadow frozen until acknowledge, an apply request
        level that a ring reset clears, abandon when the level falls first.
-     - ``+test=apply``, Murphi message model
+     - ``+test=apply``: passes (bench on commit 1f00435). Murphi message model:
+       passes, 4,837,096 states (``make model``)
    * - DR-7
      - At a tile start up to 6.75 new keys per cycle enter coordinate FIFOs drained
        at one per cycle. Depth-8 FIFOs overflow within three voxels, and a key gets a
@@ -87,46 +91,49 @@ testbench runs.
      - serious
      - Per-bank coordinate credits, with inserts decided only holding one.
        ``coord_ready`` must not wait on ``pair_valid``.
-     - ``+test=tilestart``, Murphi message model
+     - ``+test=tilestart``: passes (bench on commit 1f00435). Murphi message model:
+       passes
    * - DR-8
      - At about 3 new outputs per voxel the 2^17 slots last about 43,700 voxels, and
        the next new key takes slot 0 again.
      - serious
      - Registered slots-exhausted flag at 2^17 - 8 x ``INFLIGHT_ENTRIES``, refusal
        in every bank, sticky status.
-     - ``+test=slots``
+     - ``+test=slots``: passes (bench on commit 1f00435)
    * - DR-9
      - The platform's dont-use list bars ``SDF*`` and ``ICG*``, and the generated
        setup may only tighten it.
      - raised as serious, answered
      - The list stays. Flops are swapped to ``SDFH`` after synthesis, and the clock
        gate wrapper instantiates an ``ICG`` of fixed drive.
-     - CI chain check on the placed netlist, scan shift simulation
+     - CI chain check on the placed partition: 4 chains, 3,050 flops (CI on commit
+       1f00435). Scan shift simulation: see the README
    * - DR-10
      - The ring has no ready, so a packet sent while the node is still in reset
        after release is neither consumed nor forwarded.
      - minor
      - A quiet window of 4 ring cycles after release is specified.
-     - ``+test=ring``
+     - ``+test=ring``: passes (bench on commit 1f00435)
    * - DR-11
      - Several SRAMs deciding inserts in one cycle against one count pass the load
        limit by up to 3.
      - minor
      - Same-cycle decisions are counted in SRAM order.
-     - ``+test=limits``
+     - ``+test=limits``: passes (bench on commit 1f00435)
    * - DR-12
      - ``INFLIGHT_ENTRIES`` moves about 200 instances per entry, so it could be set to
        reach a count. Synthesis later showed about 1,150 cells per entry.
      - raised as serious, answered
      - The requirements make it the sizing parameter within 12 to 24. The setting,
        its count and the rate at it are recorded, and the rate at 16 as well.
-     - run record "Partition synthesis: setting INFLIGHT_ENTRIES",
-       ``+test=workload``, ``python3 model/kmap_cycle.py``
+     - run record "Partition synthesis: setting INFLIGHT_ENTRIES" (23,900 cells at
+       12). ``+test=workload``: 4.450 (bench on commit 1f00435). ``python3
+       model/kmap_cycle.py``: 4.36 at 12, 4.32 at 16
    * - DR-13
      - SRAM accesses were given as 0.9 per bank and cycle.
      - minor
      - Corrected to about 1.2, 29% of the four available.
-     - ``python3 model/kmap_cycle.py``
+     - ``python3 model/kmap_cycle.py``: 1.2 accesses per bank and cycle
    * - DR-14
      - Voxel (101,200,10) asks for key (101,201,10) 5 cycles after voxel
        (100,200,10) started inserting it. With no waiting state, the second request
@@ -134,7 +141,8 @@ testbench runs.
      - serious
      - The second request takes its own entry in a waiting state and is woken with
        the owner's slot.
-     - ``+test=hazards``, Murphi bank model
+     - ``+test=hazards``: passes (bench on commit 1f00435). Murphi bank model:
+       passes, 224,085 states (``make model``)
    * - DR-15
      - Behind a stalled bank head, one key arrives from two voxels on consecutive
        cycles. A same-key check ahead of the FIFO passes both, and the key is
@@ -142,26 +150,27 @@ testbench runs.
      - serious
      - The check and the allocation happen together at dispatch, a third
        single-cycle loop with a stated visibility rule.
-     - ``+test=hazards``, Murphi bank model
+     - ``+test=hazards``: passes (bench on commit 1f00435). Murphi bank model: passes
    * - DR-16
      - Up to four probes finish in one cycle with one result port, 7.7% of cycles at
        the sustained rate.
      - medium
      - Finished entries hold their result, and the oldest leaves each cycle.
-     - ``+test=hazards``
+     - ``+test=hazards``: passes (bench on commit 1f00435)
    * - DR-17
      - A bank hardened once but placed near and far picks up the wrong slot if it
        counts a fixed return delay.
      - medium
      - Slots return with a valid, in the order of the bank's first inserts.
-     - ``+test=hazards``
+     - ``+test=hazards``: passes (bench on commit 1f00435)
    * - DR-18
      - A 64-beam scan gives 7 to 10 new outputs per voxel over a frame, which caps
        the rate near 8 cycles per voxel.
      - serious, in the requirements
      - The coordinate stream stays as required. The workload is defined by its scan
        model and tile, never tuned to pass, and a ratio above 5 stays a listed miss.
-     - ``python3 model/workload.py``, ``+test=workload``
+     - ``python3 model/workload.py``: 5.75 over a whole frame, a listed miss.
+       ``+test=workload``: 4.450 on the tile window (bench on commit 1f00435)
    * - DR-19
      - A reset asserted in mid-cycle reaches ``vox_ready``, ``pair_valid``,
        ``coord_valid`` and ``ring_out_valid`` at once, so a transfer can be half
@@ -169,14 +178,29 @@ testbench runs.
      - serious
      - The synchronizer output is registered again on the domain clock, and the
        ports are gated by that flop.
-     - ``+test=resets``
+     - ``+test=resets``: passes (bench on commit 1f00435)
+   * - DR-22
+     - The top's own logic synthesised to 89,073 cells, against 32,000 planned and
+       a bar of 48,000 at synthesis. Register FIFOs cost about five cells a bit,
+       because the library has no flop with an enable, and the voxel table's eight
+       read ports cost 10.6k cells at 16 entries.
+     - serious
+     - Voxel table of 8 entries, coordinate FIFOs of 6 (4 credits and 2 more),
+       request and slot registers loaded every cycle: 76,284 cells. Five-entry
+       coordinate FIFOs or ten-entry key FIFOs broke the peak of 4.0, and the lane
+       result FIFOs are held at the 8 result credits. Clock gates per FIFO entry
+       (estimated 10k to 12k cells fewer) and 6 result credits (about 3k) remain
+       proposals. The size stays a listed miss.
+     - top synthesis: 76,284 cells (run kmap-t1). ``+test=peak``: 4.000,
+       ``+test=workload``: 4.450 (bench on commit 1f00435)
    * - DR-20
      - A ring reset changes the apply shadow while the core can still be taking it,
        so the core can apply a mixture.
      - serious
      - The request level is cleared first, and the shadow is reset two ring cycles
        later.
-     - ``+test=apply``, Murphi message model
+     - ``+test=apply``: passes (bench on commit 1f00435). Murphi message model:
+       passes
    * - DR-21
      - After a ring reset and then a core reset, the ring side cannot supply the
        configuration last applied.
@@ -184,4 +208,4 @@ testbench runs.
      - Settled by a separate applied copy, updated only on acknowledge, which a ring
        reset returns to reset values. The core reset then loads the reset values,
        and software must apply again.
-     - ``+test=resets``
+     - ``+test=resets``: passes (bench on commit 1f00435)

@@ -78,9 +78,9 @@ reset to restore it. The ring window is 0x100 to 0x13F.
 6  Scan
 =======
 
-The block has 40 scan chains, each of at most 1,200 flops, shifted with ``scan_en``
+The block has 43 scan chains, each of at most 1,200 flops, shifted with ``scan_en``
 high and both clocks at 10 ns. Chains 0 to 31 are the banks' (bank b, chain k at bit
-4b + k), chains 32 to 38 are the top's core-domain chains, and chain 39 runs on
+4b + k), chains 32 to 41 are the top's core-domain chains, and chain 42 runs on
 ``ring_clk``.
 
 Capture runs in ``func`` with ``scan_en`` low. The reset synchronizers and the SRAMs

@@ -80,7 +80,7 @@ Name                  Value      Meaning
 ``RESULT_CREDITS``    8          entries of each lane result FIFO, and result credits per bank
 ``COORD_CREDITS``     4          coordinate credits per bank (the FIFO has 2 more, section 5.3)
 ``RETRY_DEPTH``       8          retry queue entries per bank
-``SCAN_CHAINS``       40         top scan chains (section 10)
+``SCAN_CHAINS``       43         top scan chains (section 10)
 ====================  =========  ==============================================================
 
 3  Units and pipeline
@@ -227,7 +227,7 @@ Cycle    Stage
 =======  ========================================================================
 
 The RTL takes 16 cycles in the worst case, in a bank of a far column, as measured
-by the testbench run ``+test=latency`` at commit 8e00278, which meets the limit with
+by the testbench run ``+test=latency`` at commit 1f00435, which meets the limit with
 no cycle to spare. It took 15 before the results were kept in their column,
 because a far column's first insert now waits in its lane FIFO for the slot's
 extra return stage. The other two cycles that the RTL adds to the planned table
@@ -752,22 +752,24 @@ instantiates an ``ICG`` cell of a fixed drive with ``scan_en`` on its test enabl
 Chains are stitched after placement in placement order.
 
 Chains stay inside one clock domain and one level, and each holds at most 1,200
-flops. Each bank has four chains, and the top has seven core-domain chains and one
-ring-domain chain. The top's 40 chains map to ``scan_in`` and ``scan_out`` as shown
+flops. Each bank has four chains, and the top has ten core-domain chains and one
+ring-domain chain. The top's 43 chains map to ``scan_in`` and ``scan_out`` as shown
 below.
 
 ==================  ========================================  ==========
 Bits                Chain                                     Clock
 ==================  ========================================  ==========
 4b + k              bank b (0 to 7), bank chain k (0 to 3)    ``clk``
-32 to 38            top core-domain chains                    ``clk``
-39                  top ring-domain chain                     ``ring_clk``
+32 to 41            top core-domain chains                    ``clk``
+42                  top ring-domain chain                     ``ring_clk``
 ==================  ========================================  ==========
 
-The limit of 1,200 flops allows 4,800 flops per bank and 8,400 core-domain flops
+The limit of 1,200 flops allows 4,800 flops per bank and 12,000 core-domain flops
 at the top. The partition's 3,050 flops at synthesis (section 5.7) fit its four
-chains. The top's own logic, with about 16,900 flops, does not fit its seven
-core-domain chains, which is part of the open item of section 5.7. The reset
+chains. The top's own logic has 11,201 scan flops at synthesis, 10,746 of them on
+``clk``, so each core-domain chain holds about 1,075. Seven chains, as first
+planned, would have held only 8,400, and the stitching stopped on that in run
+kmap-t1. The reset
 synchronizers and the SRAMs are not on any chain. In the RTL the
 top's own chain outputs are tied to 0 and the banks' chain outputs pass through,
 because the chains are stitched in the layout.
@@ -830,7 +832,7 @@ its output stages' load enables directly, within the 550 ps input budget.
 
 In ``shift`` every port other than the clocks and ``scan_en`` has 4.0 ns of
 external input or output delay on the 10 ns clock of its domain (``clk``, or
-``ring_clk`` for the ring ports and scan chain 39), which leaves about 5.7 ns inside.
+``ring_clk`` for the ring ports and scan chain 42), which leaves about 5.7 ns inside.
 In ``func`` the scan ports carry no data. ``scan_en`` and ``scan_in`` are held at 0
 by case analysis, and ``scan_out`` is excluded from timing by a false path, with
 that reason written in the SDC. The resets are asynchronous inputs, each bounded by
@@ -937,8 +939,17 @@ Run                Content
 ``ring``           every register, writes, forwarding, the quiet window
 =================  ======================================================================
 
-All eleven runs passed at commit 8e00278, with the figures of sections 3.4 and 5.1
-(first-probe latency 16 cycles, peak 4.000 and sustained 4.406 cycles per voxel).
+All eleven runs passed at commit 1f00435, with the figures of sections 3.4 and 5.1
+(first-probe latency 16 cycles, peak 4.000 and sustained 4.450 cycles per voxel).
+The limits run also fills every bank to its load limit with shared new keys, and
+holds bank 0 behind a stopped coordinate stream before releasing it.
+
+Coverage is measured by the sign-off command on the same bench, and runs in CI.
+At commit 1f00435 the top reaches 99.83% of lines and 99.51% of branches, and the
+partition, tested where it stands as ``u_bank0``, 99.60% and 98.65%. Two arms of
+``kmap_ctrl`` are excluded, each with its reason in the sign-off configuration.
+The partition's one uncovered arm accepts three or four inserts in one bank in
+one cycle, which the design allows and no run reaches.
 
 13.4  Own checks
 ----------------
@@ -949,3 +960,11 @@ is unknown after reset, flat timing across the two levels, the RC and margin
 correlation items, the SLVT share, and a check that holds the placed design and the
 flow's settings to the floorplan and scan targets above.
 
+13.5  RTL freeze
+----------------
+
+The RTL of both levels is frozen at commit fd0c595. A later change to rtl/ needs a
+reason from a report, a review finding or a failing test, and its commit gives
+that reason. One change followed: the scan ports were widened from 40 to 43 bits,
+because the top's stitching found 10,746 core-domain flops against 8,400 in seven
+chains (run kmap-t1).

@@ -35,9 +35,9 @@ module kmap (
 
     input  wire         scan_en,
     // verilator lint_off UNUSEDSIGNAL
-    input  wire [39:0]  scan_in,
+    input  wire [42:0]  scan_in,
     // verilator lint_on UNUSEDSIGNAL
-    output wire [39:0]  scan_out
+    output wire [42:0]  scan_out
 );
 
     // ========================================================================
@@ -726,6 +726,6 @@ module kmap (
     );
 
     // Top chains are stitched after placement
-    assign scan_out[39:32] = 8'd0;
+    assign scan_out[42:32] = 11'd0;
 
 endmodule

@@ -26,6 +26,11 @@ involve SRAM paths.
    "kmap rtl", "global route", "working tree of 16:52", "-81 / -281 placed, -471 routed", "+0.9", "49,598", "n/a", "10,369 cells", "commit 186b0f6"
    "kmap floorplan-resize", "global route", "ee06462", "-129.8 / -6,873 placed, -426.1 routed", "-30.9", "9,166", "n/a", "108,225", "kmap-floorplan-resize"
    "kmap col", "global route", "8e00278", "-175.3 / -735.3 placed, -227.5 routed", "-31.6", "0", "n/a", "106,091", "kmap-col-grt"
+   "kmap_bank s2 place", "placement", "d37515a", "-2.7 / -3", "+0.9", "n/a", "n/a", "6,046", "kmap_bank-signoff-s2"
+   "kmap_bank s2 cts", "clock tree", "d37515a", "+30.3 / 0", "+9.0", "n/a", "n/a", "n/a", "kmap_bank-signoff-s2"
+   "kmap_bank s2 grt", "global route", "d37515a", "+15.6 / 0", "+10.0", "0", "n/a", "n/a", "kmap_bank-signoff-s2"
+   "kmap_bank s2 final", "final", "d37515a", "+14.2 / 0", "+4.3 (FF)", "0", "0", "6,187", "kmap_bank-signoff-s2"
+   "kmap_bank signoff-s2", "sign-off, PASS", "d37515a", "+14.2 / 0", "+6.7 (FF)", "n/a", "0", "3,320 cells", "kmap_bank-signoff-s2"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

@@ -101,7 +101,7 @@ reason = "counter snapshot held until the ring domain sees the synchronised ackn
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's own flops are swapped to scan flops and stitched into chains 32 to 39 after synthesis, so their scan_out bits are rewired"
+reason = "the top's own flops are swapped to scan flops and stitched into chains 32 to 42 after synthesis, so their scan_out bits are rewired"
 
 # Coverage exclusions
 [[coverage.exclude]]
