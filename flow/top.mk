@@ -1,5 +1,5 @@
 # ============================================================================
-# top.mk  kmap top level from RTL to global route
+# top.mk  kmap top level from RTL to its views
 # ============================================================================
 # Each stage restarts from the database that the stage before it saved under
 # build/flow_top, and is redone only when its inputs' content changes.
@@ -24,6 +24,8 @@ TOP_RTL         ?= $(filter-out $(TOP_BANK_RTL),$(wildcard $(KMAP_ROOT)/rtl/*.v)
 
 top_orfs = $(call kmap_orfs,$(TOP_CONFIG),$(abspath $(TOP_WORK)),$(TOP_VARIANT),$(TOP_CPUS),$(KMAP_DONT_USE),\
              $(1) KMAP_BANK_VIEWS=$(abspath $(TOP_BANK_VIEWS)) KMAP_TOP_RTL="$(abspath $(TOP_RTL))" $(TOP_SETTINGS))
+top_views = $(call top_orfs,run RUN_SCRIPT=$(KMAP_ROOT)/flow/common/views.tcl \
+              RUN_LOG_NAME_STEM=7_views_$(1)_$(2) KMAP_VIEW_STAGE=$(1) KMAP_VIEW_CORNER=$(2))
 
 # ============================================================================
 # Stage keys
@@ -31,15 +33,21 @@ top_orfs = $(call kmap_orfs,$(TOP_CONFIG),$(abspath $(TOP_WORK)),$(TOP_VARIANT),
 
 TOP_HOOKS        = $(KMAP_ROOT)/flow/kmap
 TOP_COMMON       = $(wildcard $(KMAP_ROOT)/flow/common/*.tcl)
-TOP_BANK_FILES   = $(addprefix $(TOP_BANK_VIEWS)/, kmap_bank.lef kmap_bank_slow.lib kmap_bank_fast.lib)
+TOP_BANK_FILES   = $(addprefix $(TOP_BANK_VIEWS)/, kmap_bank.lef kmap_bank_slow.lib kmap_bank_fast.lib \
+                     kmap_bank_typ.lib 6_final.gds)
 
 TOP_SYNTH_KEY     := $(call kmap_key,$(TOP_RTL) $(TOP_CONFIG) $(TOP_COMMON) $(TOP_BANK_FILES) \
+                       $(TOP_HOOKS)/post_synth.tcl $(TOP_HOOKS)/scan.tcl \
                        $(KMAP_ROOT)/constraints/kmap.sdc,$(TECH_KEY) $(TOP_SETTINGS))
 TOP_FLOORPLAN_KEY := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, pins.tcl banks.tcl pdn.tcl route_layers.tcl \
                        post_floorplan.tcl),$(TOP_SYNTH_KEY))
 TOP_PLACE_KEY     := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, port_registers.tcl post_global_place.tcl \
                        post_resize.tcl post_detail_place.tcl),$(TOP_FLOORPLAN_KEY))
-TOP_GRT_KEY       := $(call kmap_key,$(TOP_HOOKS)/route_check.tcl,$(TOP_PLACE_KEY))
+TOP_CTS_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, pre_cts.tcl post_cts.tcl clock.tcl),$(TOP_PLACE_KEY))
+TOP_GRT_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, post_global_route.tcl spine_cuts.tcl),$(TOP_CTS_KEY))
+TOP_ROUTE_KEY     := $(call kmap_key,$(TOP_HOOKS)/pre_detail_route.tcl,$(TOP_GRT_KEY))
+TOP_FINAL_KEY     := $(call kmap_key,$(TOP_HOOKS)/post_final_report.tcl,$(TOP_ROUTE_KEY))
+TOP_VIEWS_KEY     := $(call kmap_key,$(KMAP_ROOT)/flow/common/views.tcl,$(TOP_FINAL_KEY))
 
 # ============================================================================
 # Stages
@@ -58,16 +66,51 @@ $(TOP_STAMPS)/place-$(TOP_PLACE_KEY): | $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_
 	$(call top_orfs,do-place)
 	touch $@
 
-# Global route of the placed top, ahead of the clock tree
-$(TOP_STAMPS)/grt-$(TOP_GRT_KEY): | $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
-	$(call top_orfs,run RUN_SCRIPT=$(TOP_HOOKS)/route_check.tcl RUN_LOG_NAME_STEM=3_7_route_check)
+$(TOP_STAMPS)/cts-$(TOP_CTS_KEY): | $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
+	$(call top_orfs,do-cts)
 	touch $@
 
-.PHONY: top-synth top-floorplan top-place top-grt top-images
+# Global route is judged, overflow and slack, before detailed routing starts
+$(TOP_STAMPS)/grt-$(TOP_GRT_KEY): | $(TOP_STAMPS)/cts-$(TOP_CTS_KEY)
+	$(call top_orfs,do-5_1_grt SETUP_SLACK_MARGIN=$(KMAP_SETUP_MARGIN_GRT))
+	touch $@
+
+# Fill after routing
+# The platform appends its other flavours' fillers to any FILL_CELLS of the
+# configuration, so the list goes on the command line. Each flavour needs its
+# own fillers, because the filler must match the implant of the cells beside it.
+TOP_FILL_CELLS := $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
+
+$(TOP_STAMPS)/route-$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/grt-$(TOP_GRT_KEY)
+	$(call top_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc FILL_CELLS='$(TOP_FILL_CELLS)')
+	touch $@
+
+$(TOP_STAMPS)/final-$(TOP_FINAL_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
+	$(call top_orfs,do-finish do-gds)
+	touch $@
+
+# Views, one corner to a session
+# A session with both corners loaded gives the fast view the slow clock to
+# output, which would hide hold misses at the chip level. Netlist, SPEF and
+# SDC come from the final stage and must be there.
+$(TOP_STAMPS)/views-$(TOP_VIEWS_KEY): | $(TOP_STAMPS)/final-$(TOP_FINAL_KEY)
+	$(call top_views,6_final,slow)
+	$(call top_views,6_final,typ)
+	$(call top_views,6_final,fast)
+	for file in kmap.lef kmap_slow.lib kmap_typ.lib kmap_fast.lib 6_final.v 6_final.spef 6_final.sdc 6_final.gds; do \
+	    test -s $(TOP_RESULTS)/$$file || { echo "top-views: $$file is missing" >&2; exit 1; }; \
+	done
+	touch $@
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-images
 top-synth:     $(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY)
 top-floorplan: $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_KEY)
 top-place:     $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
+top-cts:       $(TOP_STAMPS)/cts-$(TOP_CTS_KEY)
 top-grt:       $(TOP_STAMPS)/grt-$(TOP_GRT_KEY)
+top-route:     $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
+top-final:     $(TOP_STAMPS)/final-$(TOP_FINAL_KEY)
+top-views:     $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY)
 
 # Pictures of the floorplan and placement, drawn without a display from the
 # placed database that is there

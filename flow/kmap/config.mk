@@ -38,6 +38,7 @@ export CORNER           = WC
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(KMAP_BANK_VIEWS)/kmap_bank_slow.lib
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(KMAP_BANK_VIEWS)/kmap_bank_fast.lib
+export TYP_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(KMAP_BANK_VIEWS)/kmap_bank_typ.lib
 export ASAP7_USE_VT     = $(TECH_VT_LIST)
 export LAYER_PARASITICS_FILE = $(KMAP_LAYER_RC)
 export KMAP_SLVT_CAP_PCT     = $(TECH_SLVT_CAP_PCT)
@@ -54,6 +55,7 @@ export SYNTH_ARGS              = -noabc
 export ABC_AREA                = 0
 export SYNTH_HIERARCHICAL     ?= 0
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export POST_SYNTH_TCL          = $(KMAP_FLOW)/post_synth.tcl
 
 # ============================================================================
 # Floorplan
@@ -100,6 +102,17 @@ export POST_RESIZE_TCL          = $(KMAP_FLOW)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL    = $(KMAP_FLOW)/post_detail_place.tcl
 export SETUP_SLACK_MARGIN      ?= $(KMAP_SETUP_MARGIN_PLACE)
 export HOLD_SLACK_MARGIN        = $(KMAP_HOLD_MARGIN)
+export KMAP_SCAN_CHAIN_LIMIT   ?= 1200
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export CTS_BUF_LIST             = $(TECH_CTS_BUF_LIST)
+export SKIP_CTS_REPAIR_TIMING   = 1
+export PRE_CTS_TCL              = $(KMAP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL             = $(KMAP_FLOW)/post_cts.tcl
+export KMAP_SETUP_MARGIN_CTS
 
 # ============================================================================
 # Routing
@@ -108,4 +121,17 @@ export HOLD_SLACK_MARGIN        = $(KMAP_HOLD_MARGIN)
 export MIN_ROUTING_LAYER        = $(KMAP_MIN_LAYER)
 export MAX_ROUTING_LAYER        = $(KMAP_MAX_LAYER)
 export MIN_CLK_ROUTING_LAYER    = $(KMAP_MIN_CLK_LAYER)
+export PRE_GLOBAL_ROUTE_TCL     = $(FASTROUTE_TCL)
+export POST_GLOBAL_ROUTE_TCL    = $(KMAP_FLOW)/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL     = $(KMAP_FLOW)/pre_detail_route.tcl
 export SKIP_REPORT_METRICS     ?= 1
+
+# ============================================================================
+# Final report and layout
+# ============================================================================
+# The drop analysis of the final report needs resistance on the bump mesh
+# layers M8 and M9, which the platform leaves out. The generated layer RC file,
+# read by every stage, gives it.
+
+export ADDITIONAL_GDS           = $(KMAP_BANK_VIEWS)/6_final.gds
+export POST_FINAL_REPORT_TCL    = $(KMAP_FLOW)/post_final_report.tcl

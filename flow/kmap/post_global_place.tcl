@@ -1,7 +1,10 @@
 # ============================================================================
-# post_global_place.tcl  Port registers released for legalization
+# post_global_place.tcl  Port registers released, scan chains by location
 # ============================================================================
 
+source [file join [file dirname [info script]] scan.tcl]
+
+# Port registers
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
@@ -10,3 +13,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 utl::info FLW 943 "port registers: $released released"
+
+# Scan chains
+# Chains 0 to 31 belong to the partitions. The core domain takes chains 32 to
+# 41 and the ring domain chain 42.
+set chain_limit     $::env(KMAP_SCAN_CHAIN_LIMIT)
+set band_height     10.0
+set first_stages    {*u_sync_*.meta*}
+set port_buffer     BUFx2_ASAP7_75t_R
+
+kmap_top_first_stages $first_stages
+kmap_top_scan_chains clk      32 10 $chain_limit $band_height $first_stages $port_buffer
+kmap_top_scan_chains ring_clk 42 1 $chain_limit $band_height $first_stages $port_buffer
+global_connect
+estimate_parasitics -placement

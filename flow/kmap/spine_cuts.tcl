@@ -1,27 +1,5 @@
 # ============================================================================
-# route_check.tcl  Global route of the placed top, spine cut usage
-# ============================================================================
-
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-source $::env(FASTROUTE_TCL)
-
-# Global route
-# Ten rounds of rip-up bound the run time. Overflow that is left after them
-# is reported by place in the congestion report.
-global_route -allow_congestion -verbose -congestion_iterations 10 \
-    -congestion_report_file $::env(REPORTS_DIR)/3_7_congestion.rpt
-write_db $::env(RESULTS_DIR)/3_7_grt_check.odb
-
-# Timing on routed estimates
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/3_7_worst_paths.rpt
-
-# ============================================================================
-# Spine cuts
+# spine_cuts.tcl  Horizontal guides across vertical cuts of the spine
 # ============================================================================
 # Horizontal guides that cross a vertical cut through the spine, per layer,
 # against the tracks that the cut offers after the layer adjustment. The share
@@ -68,7 +46,7 @@ foreach net [$block getNets] {
     }
 }
 
-set report [open $::env(REPORTS_DIR)/3_7_spine_cuts.rpt w]
+set report [open $::env(REPORTS_DIR)/5_1_spine_cuts.rpt w]
 puts $report [format "%-8s %-14s %-14s %-14s %-8s" "x (um)" "M2 used/free" "M4 used/free" "M6 used/free" "M4+M6"]
 set worst 0.0
 for {set x $cut_step} {$x < $die_width} {set x [expr {$x + $cut_step}]} {
