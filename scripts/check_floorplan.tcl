@@ -329,6 +329,39 @@ proc is_scan_flop {inst} {
     return [string match "SDF*" [[$inst getMaster] getName]]
 }
 
+# Whether a net reaches a scan input or a scan_out port through buffers
+proc reaches_chain {net depth} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return 1
+        }
+    }
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        set pin  [[$load getMTerm] getName]
+        if {$pin eq "SI" && [is_scan_flop $inst]} {
+            return 1
+        }
+        if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+            return 1
+        }
+    }
+    if {$depth == 0} {
+        return 0
+    }
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [regexp {^(BUF|INV|HB|DLL)} [[[$load getInst] getMaster] getName]]} {
+            if {[reaches_chain [output_net [$load getInst]] [expr {$depth - 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # Next element of a chain on a net: a scan input, a block's scan input, a
 # scan_out port, or a buffer, inverter or lockup latch that the chain passes
 proc next_on {net} {
@@ -344,11 +377,23 @@ proc next_on {net} {
             return [list bterm $bterm]
         }
     }
+    # A chain's last net can also feed repair buffers of the function, so a
+    # buffer that leads, through at most four more, to a scan input or a
+    # scan_out port comes first.
+    set passes {}
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
         if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|DLL)} [$master getName]]} {
+            lappend passes $iterm
+        }
+    }
+    foreach iterm $passes {
+        if {[reaches_chain [output_net [$iterm getInst]] 4]} {
             return [list iterm $iterm]
         }
+    }
+    if {[llength $passes]} {
+        return [list iterm [lindex $passes 0]]
     }
     return {}
 }
