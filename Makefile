@@ -139,10 +139,14 @@ check-floorplan-top: ci-top-floorplan
 	HALO_UM=$(call flow_value,flow/kmap/config.mk,MACRO_ROWS_HALO_X) \
 	    openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Each level's final netlist from its sign-off run
 check-reset:
-	$(PYTHON) scripts/reset_xcheck.py design.json --outputs pair_valid,coord_valid,vox_ready,ring_out_valid
 	$(PYTHON) scripts/reset_xcheck.py designs/kmap_bank.json --cycles 600 \
+	    --netlist $(SIGNOFF_OUT)/kmap_bank/layout/final.v --out $(CHECK_WORK)/reset \
 	    --outputs req_credit,res_valid,sts_idle,sts_sweeping,sts_refused_load,sts_refused_slots
+	$(PYTHON) scripts/reset_xcheck.py design.json --netlist $(SIGNOFF_OUT)/kmap/layout/final.v \
+	    $(SIGNOFF_OUT)/kmap_bank/layout/final.v --out $(CHECK_WORK)/reset \
+	    --outputs pair_valid,coord_valid,vox_ready,ring_out_valid
 
 check-scan:
 	$(PYTHON) scripts/scan_shift_sim.py $(SIGNOFF_OUT)/kmap_bank/layout/final.v --top kmap_bank \

@@ -18,6 +18,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("design", help="design JSON (top, files, clocks, reset, more_resets, macros)")
 parser.add_argument("--outputs", required=True, help="comma-separated control outputs that must never be X")
 parser.add_argument("--cycles", type=int, default=2000, help="main-clock cycles simulated after release")
+parser.add_argument("--netlist", nargs="+", help="netlists that stand in for the design's RTL files")
 parser.add_argument("--out", default="build/ci/reset_xcheck")
 arguments = parser.parse_args()
 
@@ -33,6 +34,8 @@ if not design_path.is_file():
     fail(f"no design file {design_path}")
 design = json.loads(design_path.read_text())
 top = design["top"]
+if arguments.netlist:
+    design["files"] = arguments.netlist
 files = sorted({str(path) for pattern in design["files"] for path in Path(".").glob(pattern)})
 models = [model for macro in design.get("macros") or [] for model in [macro.get("model")] if model]
 missing = [name for name in design["files"] + models if not list(Path(".").glob(name))]
@@ -47,6 +50,17 @@ cell_models = sorted(str(path) for path in (KIT / "verilog/stdcell").glob("asap7
 cell_views = sorted(str(path) for path in (KIT / "lib/NLDM").glob("asap7sc7p5t_*_RVT_TT_nldm_*.lib*"))
 if not cell_models or not cell_views:
     fail(f"no ASAP7 cell models or views under {KIT}")
+
+# The kit models only the RVT cells, and a netlist uses the LVT and SLVT
+# flavours too, whose function is the same, so copies are made under their names.
+flavoured = []
+for model in cell_models:
+    text = Path(model).read_text()
+    for flavour in ("L", "SL"):
+        copy = out / f"{flavour}_{Path(model).name}"
+        copy.write_text(text.replace("_ASAP7_75t_R", f"_ASAP7_75t_{flavour}"))
+        flavoured.append(str(copy))
+cell_models += flavoured
 
 # Ports of the top, elaborated by Yosys
 ports_json = out / "ports.json"
