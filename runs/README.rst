@@ -31,6 +31,8 @@ involve SRAM paths.
    "kmap_bank s2 grt", "global route", "d37515a", "+15.6 / 0", "+10.0", "0", "n/a", "n/a", "kmap_bank-signoff-s2"
    "kmap_bank s2 final", "final", "d37515a", "+14.2 / 0", "+4.3 (FF)", "0", "0", "6,187", "kmap_bank-signoff-s2"
    "kmap_bank signoff-s2", "sign-off, PASS", "d37515a", "+14.2 / 0", "+6.7 (FF)", "n/a", "0", "3,320 cells", "kmap_bank-signoff-s2"
+   "kmap t1 place", "placement", "f4f5dd1", "+3.3 / 0", "-1.1", "n/a", "n/a", "105,602", "kmap-t1"
+   "kmap t1 cts", "clock tree", "f4f5dd1", "+17.3 / 0", "+9.6", "n/a", "n/a", "106,465", "kmap-t1"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

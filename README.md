@@ -16,60 +16,73 @@ bank partition `kmap_bank`, hardened once and placed eight times with four
 
 ![Placed top level](runs/kmap.png)
 
-The picture is the placed top level of run kmap col (RTL of commit 8e00278, record runs/kmap-col-grt.rst): eight partitions in two mirrored rows around the spine that holds the top's logic, with the stream pins along the north edge.
+The picture is the placed top level of run kmap-t1 (RTL of commit f4f5dd1, record runs/kmap-t1.rst): eight partitions in two mirrored rows around the spine that holds the top's logic, with the stream pins along the north edge. The routed partition of run s2 is in runs/kmap_bank.png.
 
-**Status: not signed off.** Neither level has a `SIGNOFF PASS`. The
-partition has been routed at full size to GDS and judged once in full
-(SIGNOFF FAIL, layout and decks clean, final netlist wrong through a scan
-stitching fault whose fix is not yet in the flow). The top has been placed and
-globally routed on the partition's views, not routed in detail. What is
-closed and what is open is listed below, and every miss stands in
-`signoff/pending`.
+**Status.** The partition `kmap_bank` is signed off: `SIGNOFF PASS` on its
+routed full-size GDS (partition run s2, flow of commit 4a4f333, partition RTL
+d37515a, runs/kmap_bank-signoff-s2.rst). The top `kmap` is not signed off: it
+is placed and has a clock tree (run kmap-t1), but it is not routed, its size
+misses the specification, and its clock tree spreads the register arrivals
+over 482 ps. The RTL is frozen at commit fd0c595, with one later change for a
+report (scan ports widened to 43 bits, commit f4f5dd1). Every miss stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
 The targets are the specification's (signoff/kmap.limits.toml,
 signoff/kmap_bank.limits.toml and the requirements). Each figure names the
-run and commit that made it.
+run and commit that made it. "Partition sign-off" is the run
+`signoff run signoff/kmap_bank.toml` on partition run s2 (commit f4f5dd1's
+tree, SIGNOFF PASS, 29 checks).
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| Sustained rate, workload at 50% load | at most 5.0 cycles per voxel | 4.406 | bench `+test=workload`, CI run of commit d57ade7 |
+| Sustained rate, workload at 50% load | at most 5.0 cycles per voxel (4.5 planned) | 4.450 | bench `+test=workload`, partition sign-off |
 | Peak rate, 16-voxel burst | at most 4.0 cycles per voxel | 4.000 | bench `+test=peak`, same run |
 | First-probe latency, every offset and bank | at most 16 cycles | 16 | bench `+test=latency`, same run |
-| Bench on RTL | every run passes | 11 of 11 | sign-off `--only lock,design,bench,mutants`, same run |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | same run |
-| Partition setup at 800 MHz, SS | slack at least 0 | +14.5 ps (extracted) | partition sign-off run, RTL d37515a, flow as in 7aa6cb9 (runs/kmap_bank-signoff-base.rst) |
-| Partition hold, SS and FF | slack at least 0 | -7.55 ps at FF, 7 SRAM data pins | same run |
-| Partition routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | same run |
-| Partition final netlist simulation | every run passes | 2 of 11 (scan_out tie left by the scan stitching, open) | same run |
-| Partition starting utilization | 53% | 52.5% of the core at placement | `check_floorplan`, CI run of commit d57ade7 |
+| Bench on RTL | every run passes | 11 of 11 runs, 15 of 15 items | same run; `--only bench` on commit f4f5dd1 |
+| Coverage, lines and branches | at least 90% | top 99.83% and 99.51%; partition 99.60% and 98.65% | sign-off `--only coverage` on the RTL of fd0c595; partition sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20; partition 28 of 30, 18 of 20 | sign-off `--only mutants`, RTL fd0c595 |
+| Partition setup at 800 MHz | slack at least 0, every mode and corner | +14.2 ps (func, SS), +3,904 ps (shift, SS) | partition sign-off |
+| Partition hold | slack at least 0 | +6.7 ps (FF), +15.9 ps (TT), +29.4 ps (SS) | same run |
+| Partition clock | slew at most 60 ps, port skew at most 62.5 ps | 16.1 ps (TT); port skew 11.3 ps, insertion 170.6 ps (SS) | same run |
+| Partition routing, DRC, LVS | no violation | 0 router violations, 0 DRC violations, LVS clean | same run |
+| Partition static drop | at most 0.5% | 0.19% (1.32 mV, at an SRAM) | same run |
+| Partition power on the workload | reported | 28.9 mW at TT, 21.2 mW of it in the SRAMs (estimate: fakeram power is the configured 3 mW a macro) | same run |
+| Partition final netlist simulation | every run passes | 11 of 11 from three random starts and all ones | same run |
+| Partition starting utilization | 53% | 52.5% at placement (54.2% of the core at the end) | `check_floorplan`; same run |
 | Partition size | about 22,000 instances | 23,900 cells at synthesis, INFLIGHT_ENTRIES 12 | runs/kmap_bank-synth-inflight.rst |
-| Top size | 32,000 cells (48,000 at synthesis) | 89,065 cells besides the partitions | run kmap col, RTL 8e00278 (runs/kmap-col-grt.rst) |
-| Top setup at 800 MHz, SS | slack at least 0 | placed +17.6 ps on functional paths, -175.3 ps on `scan_en` to the partitions; -227.5 ps after global route | same run |
-| Spine global route (DR-5) | no overflow | 0 overflow, worst cut 94.5% of free tracks | same run |
-| Channels between partitions | at most 12 um | 11.976 um | top floorplan, runs/kmap-floorplan-resize.rst |
-| SLVT share | at most 32% per level | partition 8.3% (final netlist), top 9.1% (placed) | `slvt_share` on the partition sign-off netlist; run kmap col |
-| Static IR drop | 0.5% partition, 1.5% top | not judged; the flow's own analysis gives 0.61% on the partition's VDD | partition final run |
-| RC correlation | within 5% per layer | not judged; the script's fit on the routed partition is implausible | signoff/pending |
-| Margin correlation | covers the 95th percentile of slack lost | not run | signoff/pending |
+| Top size | 32,000 cells (48,000 at synthesis) | 76,287 cells besides the partitions | run kmap-t1 (runs/kmap-t1.rst) |
+| Top setup at 800 MHz, SS | slack at least 0 | placed +3.3 ps; +17.3 ps after the clock tree | same run |
+| Top hold | slack at least 0 | -1.1 ps placed; +9.6 ps after 6,383 hold buffers | same run |
+| Top clock tree | port skew at most 62.5 ps | register arrivals 318 to 801 ps at SS (482 ps of skew) | same run |
+| Spine global route (DR-5) | no overflow | 0 overflow, worst cut 94.5% of free tracks | run kmap col, RTL 8e00278 (runs/kmap-col-grt.rst) |
+| Channels between partitions | at most 12 um | 11.98 um | `check_floorplan` on run kmap-t1 |
+| SLVT share | at most 32% per level | partition 8.3% (final netlist); top 8.2% after its clock tree | `slvt_share` on the partition sign-off netlist; run kmap-t1 |
+| Scan | chains of at most 1,200 flops, every chain shifts | partition 4 chains of 762 to 763, `scan_shift_sim` PASS on the final netlist; top 10 chains of 1,074 to 1,075 and 455 on ring_clk, not simulated | partition sign-off netlist; run kmap-t1 |
+| Four-state reset | no control output unknown | partition final netlist PASS; top not run | `reset_xcheck` on the partition sign-off netlist |
+| RC correlation | within 5% per layer | FAIL: C +24.8% on M5, +42.8% on M6, -10.4% on M2; R -5.1% on M2 | `check-rc` on the partition sign-off run |
+| Margin correlation | margin covers the 95th percentile of slack lost | FAIL at the clock tree: 30 ps against 38.2 ps (place 50 against 37.5, global route 15 against 0.9) | `check-margins` on partition run s2 |
+| Flat timing | both levels, both corners and modes | not run: the top is not routed | signoff/pending |
 
 ## Closed and open
 
 Closed:
-- Specification, interface, design review (DR-1 to DR-21) and integration notes in doc/.
-- Reference, cycle and Murphi models (model/); the cycle model gives 4.44 cycles per voxel at 12 in-flight entries (`python3 model/kmap_cycle.py`).
-- Full RTL of both levels, and a self-checking bench whose eleven runs pass on it.
-- The partition through synthesis, floorplan, placement, clock tree, global and detailed routing, fill and final, with its views.
-- The top floorplan (548.64 x 274.32 um, 2:1), pin order, power grid and a global route without overflow.
-- CI (`make ci`): sign-off of lock, design, bench and mutants, the partition through placement with its gate checks, early sign-off of both levels, and the floorplan and scan checks. Its run on commit d57ade7, in a fresh clone with an empty HOME, passed all 12 steps in 1,751 s, over the 20 minutes aimed at: the bench with mutants takes 507 s and the partition's placement 482 s.
+- Specification, interface, design review (DR-1 to DR-22, each with the run that covers it and its result) and integration notes in doc/.
+- Reference, cycle and Murphi models (model/); `make model` passes both Murphi models (224,085 and 4,837,096 states).
+- Full RTL of both levels, frozen at fd0c595, and a self-checking bench whose eleven runs pass on it, with coverage above 90% at both levels in CI.
+- The partition from RTL to GDS and its views, signed off (`SIGNOFF PASS`), with the own checks that apply to it: scan shift, four-state reset, SLVT share and utilization pass; both correlation items fail and are listed.
+- The top's flow from synthesis to views as make targets, with scan swap and stitching, the partitions' clock pins joined by their insertion delay, global and detailed routing, fill, final report and views (flow/top.mk). Run through placement and the clock tree on the current RTL.
+- CI (`make ci`) in three lanes: sign-off of lock, design, bench, coverage and mutants; partition coverage; the partition through placement with its gate checks; early sign-off of both levels; the floorplan and scan checks; each own check failing on a bad input.
 
 Open (each in `signoff/pending`):
-- The top's size: 89,065 cells against the specification's 32,000. The FIFO depths that the peak rate needed hold most of its flops.
-- The partition's rebuild with the scan stitching fix, its SRAM clock buffers for the FF hold misses, and a stronger grid for the drop.
-- The top's clock tree, repair, scan stitching, detailed route and sign-off; flat timing across the levels; both correlation items.
-- Coverage in CI and RTL freeze are not declared yet.
+- The top's size: 76,287 cells against 48,000 at synthesis. FIFO storage held by the result credits and the peak rate remains; clock gates per FIFO entry and 6 result credits are proposed in design review DR-22.
+- The top's clock tree (482 ps of register skew), and with it global and detailed routing, the final report, views and the sign-off run of the top. On the earlier netlist the top's global route had no overflow, and detailed routing was stopped in its first pass.
+- Flat timing across both levels, and the top's scan shift, reset and SLVT checks, which need the top's final netlist.
+- RC correlation (the generated estimate's C on M5 and M6) and margin correlation (the clock tree's 30 ps margin); both need a change of the technology setup and a rebuild of both levels.
 - The workload's whole-frame ratio of new outputs per voxel is 5.75, above 5, so the sustained target is met only on the tile window that the specification defines (design review DR-18).
+- Known weak spots: the partition's hold at FF is +6.7 ps, against the 4 to 6 ps that flat timing may take inside a partition at the top; the SRAM clock twins arrive about 48 ps after the partition's registers at SS; the partition's only uncovered arm accepts three or four inserts in one bank in one cycle.
+- Mutant survivors: `kmap_coord_out.v:93` (a coordinate credit one cycle late), `kmap_inflight.v:173`, `kmap_inflight.v:247`, `kmap_bank_result.v:174`, `kmap_probe.v:93` and `:128`.
 
 ## Use
 
@@ -81,13 +94,15 @@ OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), Yosys with
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of every landing (what `.ci/run` calls): sign-off of lock, design, bench and mutants; the partition through global placement with its gate checks; early sign-off of both levels; the floorplan and scan checks |
+| `make ci` | the test command of every landing (what `.ci/run` calls), in three lanes side by side: sign-off of lock, design, bench, coverage and mutants, and the partition's coverage; the partition through global placement with its gate checks; early sign-off of both levels; the floorplan and scan checks; each own check failing on a bad input |
 | `make check-faults` | shows each of the project's own checks failing on a bad input |
 | `make model` | the Murphi models of the bank pipeline and the message protocol (outside CI) |
 | `make cases` | regenerates tests/cases from the Python models |
-| `make -f flow/bank.mk bank-place` (and `bank-cts`, `bank-route`, `bank-final`, `bank-abstract`) | the partition flow by stage |
-| `make -f flow/top.mk top-place` (and `top-grt`) | the top flow by stage, on the partition's views |
-| `make signoff` | both levels to GDS, the sign-off command and the own checks (hours; outside CI) |
+| `make bank-place` (and `bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-abstract`) | the partition flow by stage |
+| `make top-place` (and `top-cts`, `top-grt`, `top-route`, `top-final`, `top-views`) | the top flow by stage, on the partition's views |
+| `make signoff` | both levels to GDS, the sign-off command on each and the own checks (hours; outside CI) |
+| `make checks` | the own checks on the sign-off runs of both levels |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels into build/handoff |
 
 `build/` holds every result and is never committed; make rebuilds it from
 the committed files. A stage is redone when the content of its inputs
