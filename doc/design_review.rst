@@ -106,8 +106,9 @@ reason for none, and the run that covers it with its result. Runs named
      - raised as serious, answered
      - The list stays. Flops are swapped to ``SDFH`` after synthesis, and the clock
        gate wrapper instantiates an ``ICG`` of fixed drive.
-     - CI chain check on the placed partition: 4 chains, 3,050 flops (CI on commit
-       1f00435). Scan shift simulation: see the README
+     - CI chain check on the placed partition: 4 chains, 3,050 flops. Scan shift
+       simulation: passes on the partition's final netlist (run s2); the top has
+       no final netlist yet
    * - DR-10
      - The ring has no ready, so a packet sent while the node is still in reset
        after release is neither consumed nor forwarded.

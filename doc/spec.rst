@@ -620,15 +620,22 @@ and M1 to M7 at the top, and M8 and M9 carry power only.
 along the spine to four column taps. Each tap feeds the clock pins of its two
 banks, the spine registers of its column and, through the channel beside the
 column, the output stages in the north strip above it. The SRAM clock pins inside
-a bank hang on the bank's register tree, not on a separate macro tree.
+a bank hang on the bank's register tree, not on a separate macro tree: each is
+driven by a twin of the nearest leaf buffer, fed from the same net.
 
-The partition's insertion delay is fixed early, from the first clock tree run of
-``kmap_bank``. It is planned at about 120 ps at SS. The partition's clock tree
-stage has run (run record "kmap_bank global route, base variant"), but no record
-states its insertion delay yet. The top's tree is then built so that the port
-registers of both levels see the same mean arrival, and later bank runs must stay
-within 15 ps of the fixed value. A flat timing script measures the skew between the levels on the
-routed design.
+The flow does not build this trunk yet. Run kmap-t1 built the top's tree with the
+tree builder alone, and its register arrivals spread from 318 ps (behind the
+counters' clock gate) to 801 ps (in the west strip) at SS, against the 62.5 ps
+of skew allowed at the port registers.
+
+The partition's insertion delay is fixed at the mean register arrival of its
+signed-off run s2: 170.6 ps at SS, 125.1 ps at TT and 99.8 ps at FF, with 11.3 ps
+of skew among its port registers at SS (run record "kmap_bank rebuild s2 and
+sign-off"). Later partition runs must stay within 15 ps of these values. The
+top's tree is built so that the port registers of both levels see the same mean
+arrival: each partition's clock pin is driven from a point of the top's tree that
+leads the top registers' mean arrival by the partition's insertion. A flat timing
+script measures the skew between the levels on the routed design.
 
 7.2  Ring clock and shift mode
 ------------------------------
