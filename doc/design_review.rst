@@ -73,8 +73,10 @@ reason for none, and the run that covers it with its result. Runs named
      - Expansion, hash, crossbar, allocator and coordinate FIFOs at the centre. The
        worst cut is about 560 signals. The spine is about 40 um, and the outline is
        2:1 around two rows of partitions.
-     - top global route: 0 overflow, worst spine cut 94.5% (run kmap-col-grt, RTL
-       8e00278)
+     - top global route: 0 overflow, worst spine cut 94.5% on the placed netlist
+       (run kmap-col-grt, RTL 8e00278). After the clock tree of run kmap-t1, 44
+       global cells stay one or two tracks over across the spine at x = 164 to
+       190 um (run stopped): open
    * - DR-6
      - With ``pair_ready`` low for 2,000 cycles during an apply, a ring reset makes
        the core apply reset values mid-tile, and a ring write is applied to the

@@ -33,6 +33,7 @@ involve SRAM paths.
    "kmap_bank signoff-s2", "sign-off, PASS", "d37515a", "+14.2 / 0", "+6.7 (FF)", "n/a", "0", "3,320 cells", "kmap_bank-signoff-s2"
    "kmap t1 place", "placement", "f4f5dd1", "+3.3 / 0", "-1.1", "n/a", "n/a", "105,602", "kmap-t1"
    "kmap t1 cts", "clock tree", "f4f5dd1", "+17.3 / 0", "+9.6", "n/a", "n/a", "106,465", "kmap-t1"
+   "kmap t1 grt", "global route, stopped", "f4f5dd1", "n/a", "n/a", "44 cells over after 30 rounds", "n/a", "n/a", "kmap-t1"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

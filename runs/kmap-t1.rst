@@ -72,3 +72,17 @@ with the clock-gated branch of the counters built on its own.
 
 The run time was 5 minutes for synthesis, 17 minutes for placement (10.7 of
 them in global placement) and 21 minutes for the clock tree with its repair.
+
+Global route was then started on the clock tree's database at 6 threads. Pin
+access took 455 s, and the router's 30 rounds of rip-up left horizontal
+overflow of one or two tracks in 44 global cells, 43 of them in a band at x = 164
+to 190 um across the spine (y = 113 to 155 um), just east of the channel between
+columns 0 and 1. Their nets are crossbar grant signals (``winner_column``),
+requests to the banks, hold buffers and clock leaves. The router then took the
+non-default rules off the clock nets (GRT-0273) and began 30 more rounds, and
+the run was stopped there, after 27 minutes, with no global route saved. The
+spine cut that the earlier netlist passed at 94.5% (run kmap col) is thus just
+over its capacity once the tree and its 6,383 hold buffers are in, and most of
+those buffers come from the tree's skew. A tree with designed trunks, and a
+spine of a few more rows, are the next steps.
+

@@ -56,7 +56,7 @@ tree, SIGNOFF PASS, 29 checks).
 | Top setup at 800 MHz, SS | slack at least 0 | placed +3.3 ps; +17.3 ps after the clock tree | same run |
 | Top hold | slack at least 0 | -1.1 ps placed; +9.6 ps after 6,383 hold buffers | same run |
 | Top clock tree | port skew at most 62.5 ps | register arrivals 318 to 801 ps at SS (482 ps of skew) | same run |
-| Spine global route (DR-5) | no overflow | 0 overflow, worst cut 94.5% of free tracks | run kmap col, RTL 8e00278 (runs/kmap-col-grt.rst) |
+| Spine global route (DR-5) | no overflow | placed netlist: 0 overflow, worst cut 94.5% of free tracks; after the clock tree: 44 global cells one or two tracks over at x = 164 to 190 um, run stopped | run kmap col, RTL 8e00278 (runs/kmap-col-grt.rst); run kmap-t1 |
 | Channels between partitions | at most 12 um | 11.98 um | `check_floorplan` on run kmap-t1 |
 | SLVT share | at most 32% per level | partition 8.3% (final netlist); top 8.2% after its clock tree | `slvt_share` on the partition sign-off netlist; run kmap-t1 |
 | Scan | chains of at most 1,200 flops, every chain shifts | partition 4 chains of 762 to 763, `scan_shift_sim` PASS on the final netlist; top 10 chains of 1,074 to 1,075 and 455 on ring_clk, not simulated | partition sign-off netlist; run kmap-t1 |
@@ -77,7 +77,7 @@ Closed:
 
 Open (each in `signoff/pending`):
 - The top's size: 76,287 cells against 48,000 at synthesis. FIFO storage held by the result credits and the peak rate remains; clock gates per FIFO entry and 6 result credits are proposed in design review DR-22.
-- The top's clock tree (482 ps of register skew), and with it global and detailed routing, the final report, views and the sign-off run of the top. On the earlier netlist the top's global route had no overflow, and detailed routing was stopped in its first pass.
+- The top's clock tree (482 ps of register skew, 6,383 hold buffers), and with it global and detailed routing, the final report, views and the sign-off run of the top. Global route after the tree left 44 global cells over capacity across the spine and was stopped (run kmap-t1); on the earlier netlist it had no overflow, and detailed routing was stopped in its first pass.
 - Flat timing across both levels, and the top's scan shift, reset and SLVT checks, which need the top's final netlist.
 - RC correlation (the generated estimate's C on M5 and M6) and margin correlation (the clock tree's 30 ps margin); both need a change of the technology setup and a rebuild of both levels.
 - The workload's whole-frame ratio of new outputs per voxel is 5.75, above 5, so the sustained target is met only on the tile window that the specification defines (design review DR-18).
