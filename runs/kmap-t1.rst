@@ -80,7 +80,7 @@ to 190 um across the spine (y = 113 to 155 um), just east of the channel between
 columns 0 and 1. Their nets are crossbar grant signals (``winner_column``),
 requests to the banks, hold buffers and clock leaves. The router then took the
 non-default rules off the clock nets (GRT-0273) and began 30 more rounds, and
-the run was stopped there, after 27 minutes, with no global route saved. The
+the run was stopped there, after about 30 minutes, with no global route saved. The
 spine cut that the earlier netlist passed at 94.5% (run kmap col) is thus just
 over its capacity once the tree and its 6,383 hold buffers are in, and most of
 those buffers come from the tree's skew. A tree with designed trunks, and a

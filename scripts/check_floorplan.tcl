@@ -13,7 +13,7 @@ set bank_channel_um     12.0
 set channel_max_um      12.0
 set chain_max_flops     1200
 set layer_top           {kmap_bank M6 kmap M7}
-set chain_count         {kmap_bank 4 kmap 40}
+set chain_count         {kmap_bank 4 kmap 43}
 
 set faults {}
 proc fault {text} {
@@ -440,10 +440,15 @@ foreach inst $cells {
         incr scan_flops
     }
 }
+# Chains that reach one of this level's own scan flops; the partitions'
+# chains pass through the top in the RTL and do not count here.
 set stitched 0
 foreach bterm [$block getBTerms] {
-    if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL" && [llength [next_on [$bterm getNet]]]} {
-        incr stitched
+    if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        set next [next_on [$bterm getNet]]
+        if {[llength $next] && [lindex $next 0] eq "iterm" && ![[[[lindex $next 1] getInst] getMaster] isBlock]} {
+            incr stitched
+        }
     }
 }
 
