@@ -73,7 +73,7 @@ Closed:
 - Full RTL of both levels, frozen at fd0c595, and a self-checking bench whose eleven runs pass on it, with coverage above 90% at both levels in CI.
 - The partition from RTL to GDS and its views, signed off (`SIGNOFF PASS`), with the own checks that apply to it: scan shift, four-state reset, SLVT share and utilization pass; both correlation items fail and are listed.
 - The top's flow from synthesis to views as make targets, with scan swap and stitching, the partitions' clock pins joined by their insertion delay, global and detailed routing, fill, final report and views (flow/top.mk). Run through placement and the clock tree on the current RTL.
-- CI (`make ci`) in three lanes: sign-off of lock, design, bench, coverage and mutants; partition coverage; the partition through placement with its gate checks; early sign-off of both levels; the floorplan and scan checks; each own check failing on a bad input.
+- CI (`make ci`) in three lanes: sign-off of lock, design, bench, coverage and mutants; partition coverage; the partition through placement with its gate checks; early sign-off of both levels; the floorplan and scan checks; each own check failing on a bad input. Its run on commit 3302df2, `.ci/run` in a fresh clone with an empty HOME: 13 of 13 steps passed, `make ci` in 1,125 s (the bench lane 903 s, the flow lane 1,125 s), 18.9 minutes in all with the package install.
 
 Open (each in `signoff/pending`):
 - The top's size: 76,287 cells against 48,000 at synthesis. FIFO storage held by the result credits and the peak rate remains; clock gates per FIFO entry and 6 result credits are proposed in design review DR-22.
