@@ -22,14 +22,14 @@ at bit 42 (commit f4f5dd1), and the run was started again from synthesis.
 
 Figures by stage are given below (SS setup and flow hold, in ps).
 
-================  ===========  =======  ====================================================
-Stage             Setup        Hold     Other
-================  ===========  =======  ====================================================
-synthesis         n/a          n/a      76,287 cells, 11,201 scan flops, 6 plain (resets)
-placement         +3.3 (TNS 0) -1.1     75,260 cells; 70% of the flow's area measure
-scan chains       n/a          n/a      10 on clk of 1,074 to 1,075 flops, 455 on ring_clk
-clock tree        +17.3        +9.6     6,383 hold buffers, 84,170 cells
-================  ===========  =======  ====================================================
+================  ============  =======  ====================================================
+Stage             Setup         Hold     Other
+================  ============  =======  ====================================================
+synthesis         n/a           n/a      76,287 cells, 11,201 scan flops, 6 plain (resets)
+placement         +3.3 (TNS 0)  -1.1     75,260 cells; 70% of the flow's area measure
+scan chains       n/a           n/a      10 on clk of 1,074 to 1,075 flops, 455 on ring_clk
+clock tree        +17.3         +9.6     6,383 hold buffers, 84,170 cells
+================  ============  =======  ====================================================
 
 Placement by zone (cells whose centre lies in the zone) is given below.
 
@@ -85,4 +85,25 @@ spine cut that the earlier netlist passed at 94.5% (run kmap col) is thus just
 over its capacity once the tree and its 6,383 hold buffers are in, and most of
 those buffers come from the tree's skew. A tree with designed trunks, and a
 spine of a few more rows, are the next steps.
+
+Three scratch sessions then built the tree alone on the placed database of the
+run, at SS, with no repair and the partitions' clock pins lifted, to find where
+the spread comes from. These sessions are not part of the flow. The settings and
+the register arrivals of ``clk`` (ps) are given below.
+
+==============================================================  ============  ============  ====
+Tree builder settings                                           min to max    5% to 95%     mean
+==============================================================  ============  ============  ====
+as in the flow                                                  575 to 806    585 to 727    637
+the same with ``-balance_levels``                               575 to 806    585 to 727    637
+``-sink_clustering_size 20 -sink_clustering_max_diameter 40``   549 to 735    558 to 695    614
+==============================================================  ============  ============  ====
+
+With the clustering settings, spine registers arrive at 553 to 576 ps between
+x = 200 and 350 um, and later towards both ends (a mean of 640 ps at x = 50 to
+100 um and 632 ps at x = 450 to 500 um). The west strip averages 662 ps, the
+north strip 650 ps and the east strip 685 ps. The builder centres its tree on
+the middle of the spine, so the strips at the ends and the north edge come 60
+to 120 ps late, and no setting of its own closes that. This supports the
+designed trunks of the specification's section 7.1.
 

@@ -21,15 +21,15 @@ base variant"):
 The flow's figures by stage are given below (SS setup, hold at the flow's
 corner, in ps).
 
-==================  ==============  ======  ==============================================
-Stage               Setup           Hold    Other
-==================  ==============  ======  ==============================================
-placement           -2.7 (TNS -3)   +0.9    22,829 cells, 53% utilization, 4 chains of 762/763
-clock tree          +30.3           +9.0    SRAM clocks on twin leaf buffers
-global route        +15.6           +10.0   0 overflow, flow's drop 0.22% before routing
-detailed route      n/a             n/a     0 violations after 4 iterations (56 minutes)
-final               +14.2 SS        +4.3 FF flow's drop 0.39% (VDD), 0.38% (VSS)
-==================  ==============  ======  ==============================================
+==================  ==============  ========  ==============================================
+Stage               Setup           Hold      Other
+==================  ==============  ========  ==============================================
+placement           -2.7 (TNS -3)   +0.9      22,829 cells, 53% utilization, 4 chains of 762/763
+clock tree          +30.3           +9.0      SRAM clocks on twin leaf buffers
+global route        +15.6           +10.0     0 overflow, flow's drop 0.22% before routing
+detailed route      n/a             n/a       0 violations after 4 iterations (56 minutes)
+final               +14.2 SS        +4.3 FF   flow's drop 0.39% (VDD), 0.38% (VSS)
+==================  ==============  ========  ==============================================
 
 The whole run took about 75 minutes, 56 of them in detailed routing. The run
 was judged with
@@ -42,24 +42,24 @@ which wrote the partition's rows of runs/signoff.csv. Its last line:
 
 The main figures of that run are given below.
 
-=================================  =========================================
-Figure                             Value
-=================================  =========================================
-setup, func, SS / TT / FF          +14.2 / +178.5 / +231.1 ps
-hold, func, SS / TT / FF           +29.4 / +15.9 / +6.7 ps
-setup, shift, SS                   +3,904 ps
-clock arrival (mean), SS / TT / FF 170.6 / 125.1 / 99.8 ps
-skew, registers / port registers   20.6 / 11.3 ps (SS)
-clock slew at TT                   16.1 ps (at most 60)
-worst data slew at SS              284.3 ps on an SE pin (at most 320)
-power on the workload, TT          28.9 mW, 21.2 mW of it in the four SRAMs
-static drop                        0.19% (1.32 mV at an SRAM), at most 0.5%
-DRC                                0 violations, 19,265 stock markers
-routing                            0 violations, 0 opens, 176,720 um of wire
-utilization                        54.2% of the core, 3,320 um2 of cells
-coverage                           99.60% lines, 98.65% branches
-mutants                            93.3% (28 of 30), control 90% (18 of 20)
-=================================  =========================================
+====================================  =========================================
+Figure                                Value
+====================================  =========================================
+setup, func, SS / TT / FF             +14.2 / +178.5 / +231.1 ps
+hold, func, SS / TT / FF              +29.4 / +15.9 / +6.7 ps
+setup, shift, SS                      +3,904 ps
+clock arrival (mean), SS / TT / FF    170.6 / 125.1 / 99.8 ps
+skew, registers / port registers      20.6 / 11.3 ps (SS)
+clock slew at TT                      16.1 ps (at most 60)
+worst data slew at SS                 284.3 ps on an SE pin (at most 320)
+power on the workload, TT             28.9 mW, 21.2 mW of it in the four SRAMs
+static drop                           0.19% (1.32 mV at an SRAM), at most 0.5%
+DRC                                   0 violations, 19,265 stock markers
+routing                               0 violations, 0 opens, 176,720 um of wire
+utilization                           54.2% of the core, 3,320 um2 of cells
+coverage                              99.60% lines, 98.65% branches
+mutants                               93.3% (28 of 30), control 90% (18 of 20)
+====================================  =========================================
 
 The SRAM power uses the configuration's 3.0 mW per macro, and SRAM timing
 rests on the kit's fakeram model, whose timing view is typical only, so the
