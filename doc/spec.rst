@@ -616,25 +616,36 @@ and M1 to M7 at the top, and M8 and M9 carry power only.
 7.1  Core clock
 ---------------
 
-``clk`` enters on the west edge at the spine's height and runs as a balanced trunk
-along the spine to four column taps. Each tap feeds the clock pins of its two
-banks, the spine registers of its column and, through the channel beside the
-column, the output stages in the north strip above it. The SRAM clock pins inside
-a bank hang on the bank's register tree, not on a separate macro tree: each is
-driven by a twin of the nearest leaf buffer, fed from the same net.
+``clk`` enters on the west edge at the spine's height and runs as a balanced,
+buffered trunk to fifteen taps. The registers are grouped into zones, and each
+zone has a tap buffer at its registers' centre:
 
-The flow does not build this trunk yet. Run kmap-t1 built the top's tree with the
-tree builder alone, and its register arrivals spread from 318 ps (behind the
-counters' clock gate) to 801 ps (in the west strip) at SS, against the 62.5 ps
-of skew allowed at the port registers.
+- eight zones of the spine, half a column each;
+- the west strip and the east strip;
+- the north strip above each column (four zones);
+- the counters' clock gate, whose gated registers get their own tree.
+
+The trunk is a binary tree over the taps of the spine and the strips, split by
+position, with a repeater every 60 um. It runs from the port along the spine to
+its root at the middle of the spine. The north taps hang on that root, and their
+wires run up the channel nearest to their tap. The tree builder builds a tree
+under each tap only. Each tap is then padded with buffers ahead of it until the
+zones' mean register arrivals at SS agree. The SRAM clock pins inside a bank
+hang on the bank's register tree, not on a separate macro tree: each is driven
+by a twin of the nearest leaf buffer, fed from the same net.
+
+The tree builder alone (run kmap-t1) spread the register arrivals from 318 ps
+to 801 ps at SS. The trunk of run kmap-t3 brought the zones' means to 662 to
+682 ps, with a mean register arrival of 673 ps at SS and 411 ps at FF.
 
 The partition's insertion delay is fixed at the mean register arrival of its
 signed-off run s2: 170.6 ps at SS, 125.1 ps at TT and 99.8 ps at FF, with 11.3 ps
 of skew among its port registers at SS (run record "kmap_bank rebuild s2 and
 sign-off"). Later partition runs must stay within 15 ps of these values. The
 top's tree is built so that the port registers of both levels see the same mean
-arrival: each partition's clock pin is driven from a point of the top's tree that
-leads the top registers' mean arrival by the partition's insertion. A flat timing
+arrival: each partition's clock pin is driven by a buffer beside a tree driver
+chosen so that the pin leads the top registers' mean arrival by the partition's
+insertion. A flat timing
 script measures the skew between the levels on the routed design.
 
 7.2  Ring clock and shift mode

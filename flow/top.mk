@@ -43,7 +43,7 @@ TOP_FLOORPLAN_KEY := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, pins.tcl banks.t
                        post_floorplan.tcl),$(TOP_SYNTH_KEY))
 TOP_PLACE_KEY     := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, port_registers.tcl post_global_place.tcl \
                        post_resize.tcl post_detail_place.tcl),$(TOP_FLOORPLAN_KEY))
-TOP_CTS_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, pre_cts.tcl post_cts.tcl clock.tcl),$(TOP_PLACE_KEY))
+TOP_CTS_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, pre_cts.tcl post_cts.tcl clock.tcl trunk.tcl),$(TOP_PLACE_KEY))
 TOP_GRT_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, post_global_route.tcl spine_cuts.tcl),$(TOP_CTS_KEY))
 TOP_ROUTE_KEY     := $(call kmap_key,$(TOP_HOOKS)/pre_detail_route.tcl,$(TOP_GRT_KEY))
 TOP_FINAL_KEY     := $(call kmap_key,$(TOP_HOOKS)/post_final_report.tcl,$(TOP_ROUTE_KEY))
@@ -102,7 +102,7 @@ $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY): | $(TOP_STAMPS)/final-$(TOP_FINAL_KEY)
 	done
 	touch $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-images
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-images top-keys
 top-synth:     $(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY)
 top-floorplan: $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_KEY)
 top-place:     $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
@@ -119,3 +119,7 @@ top-images:
 	mkdir -p -m 700 $(TOP_WORK)/xdg
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(TOP_WORK))/xdg \
 	    $(call top_orfs,run RUN_SCRIPT=$(TOP_HOOKS)/images.tcl RUN_LOG_NAME_STEM=3_8_images)
+
+# Stage keys of the top, to tell which stages a change redoes
+top-keys:
+	@echo "synth $(TOP_SYNTH_KEY) floorplan $(TOP_FLOORPLAN_KEY) place $(TOP_PLACE_KEY) cts $(TOP_CTS_KEY) grt $(TOP_GRT_KEY)"

@@ -4,17 +4,23 @@
 
 source $::env(KMAP_COMMON)/procs.tcl
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] trunk.tcl]
 
 # Port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(KMAP_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Taps padded until the zones' mean register arrivals agree at SS within 4 ps
+kmap_trunk_balance clk slow $::kmap_trunk_pad 3 4.0
 
 # Partitions
 set bank_view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *kmap_bank_slow.lib]
-kmap_top_bank_clocks_join clk slow $bank_view clk
+kmap_top_bank_clocks_join clk slow $bank_view clk $::kmap_trunk_master
 detailed_placement
 read_sdc $::env(KMAP_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Setup repair
