@@ -643,9 +643,10 @@ signed-off run s2: 170.6 ps at SS, 125.1 ps at TT and 99.8 ps at FF, with 11.3 p
 of skew among its port registers at SS (run record "kmap_bank rebuild s2 and
 sign-off"). Later partition runs must stay within 15 ps of these values. The
 top's tree is built so that the port registers of both levels see the same mean
-arrival: each partition's clock pin is driven by a buffer beside a tree driver
-chosen so that the pin leads the top registers' mean arrival by the partition's
-insertion. A flat timing
+arrival: each partition's clock pin is driven from a point of the top's tree that
+leads the top registers' mean arrival by the partition's insertion. In run kmap-t3
+the pins arrived 13 to 38 ps after that point at SS, because the twin of the
+chosen driver carries the wire to the pin. A flat timing
 script measures the skew between the levels on the routed design.
 
 7.2  Ring clock and shift mode

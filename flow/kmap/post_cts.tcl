@@ -17,7 +17,7 @@ kmap_trunk_balance clk slow $::kmap_trunk_pad 3 4.0
 
 # Partitions
 set bank_view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *kmap_bank_slow.lib]
-kmap_top_bank_clocks_join clk slow $bank_view clk $::kmap_trunk_master
+kmap_top_bank_clocks_join clk slow $bank_view clk
 detailed_placement
 read_sdc $::env(KMAP_SDC)
 set_propagated_clock [all_clocks]
