@@ -44,7 +44,12 @@ TOP_FLOORPLAN_KEY := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, pins.tcl banks.t
 TOP_PLACE_KEY     := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, port_registers.tcl post_global_place.tcl \
                        post_resize.tcl post_detail_place.tcl),$(TOP_FLOORPLAN_KEY))
 TOP_CTS_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, pre_cts.tcl post_cts.tcl clock.tcl trunk.tcl),$(TOP_PLACE_KEY))
-TOP_GRT_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, post_global_route.tcl spine_cuts.tcl),$(TOP_CTS_KEY))
+# Global route weighs each layer's resistance, so long nets climb to M5 to M7.
+# Without it, nets from the spine to the north strip ran up a channel on M2 and
+# M3, and setup with global-route parasitics was -1,185 ps before repair; with
+# it, -64 ps on the same database (run kmap-t3, runs/kmap-t4.rst).
+TOP_GRT_SETTINGS := ENABLE_RESISTANCE_AWARE=1
+TOP_GRT_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, post_global_route.tcl spine_cuts.tcl),$(TOP_CTS_KEY) $(TOP_GRT_SETTINGS))
 TOP_ROUTE_KEY     := $(call kmap_key,$(TOP_HOOKS)/pre_detail_route.tcl,$(TOP_GRT_KEY))
 TOP_FINAL_KEY     := $(call kmap_key,$(TOP_HOOKS)/post_final_report.tcl,$(TOP_ROUTE_KEY))
 TOP_VIEWS_KEY     := $(call kmap_key,$(KMAP_ROOT)/flow/common/views.tcl,$(TOP_FINAL_KEY))
@@ -72,7 +77,7 @@ $(TOP_STAMPS)/cts-$(TOP_CTS_KEY): | $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
 
 # Global route is judged, overflow and slack, before detailed routing starts
 $(TOP_STAMPS)/grt-$(TOP_GRT_KEY): | $(TOP_STAMPS)/cts-$(TOP_CTS_KEY)
-	$(call top_orfs,do-5_1_grt SETUP_SLACK_MARGIN=$(KMAP_SETUP_MARGIN_GRT))
+	$(call top_orfs,do-5_1_grt SETUP_SLACK_MARGIN=$(KMAP_SETUP_MARGIN_GRT) $(TOP_GRT_SETTINGS))
 	touch $@
 
 # Fill after routing
@@ -123,3 +128,9 @@ top-images:
 # Stage keys of the top, to tell which stages a change redoes
 top-keys:
 	@echo "synth $(TOP_SYNTH_KEY) floorplan $(TOP_FLOORPLAN_KEY) place $(TOP_PLACE_KEY) cts $(TOP_CTS_KEY) grt $(TOP_GRT_KEY)"
+
+# A script of its own in a flow session of the top, for analysis and ECO
+# stages: make top-script TOP_SCRIPT=FILE TOP_SCRIPT_LOG=NAME
+top-script:
+	test -f "$(TOP_SCRIPT)"
+	$(call top_orfs,run RUN_SCRIPT=$(abspath $(TOP_SCRIPT)) RUN_LOG_NAME_STEM=$(TOP_SCRIPT_LOG))

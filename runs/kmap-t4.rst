@@ -71,3 +71,58 @@ where the correction moved u_bank3's buffer beside a driver 115 um away and the
 arrivals were measured before detailed placement and repair. The pins' target is the partition view's
 insertion (156.2 ps at SS), not the partition's mean register arrival of its
 sign-off (170.6 ps).
+
+Global route of run t3
+----------------------
+
+Global route of run t3 (stock reserve, 7 threads) took 451 s of pin access and
+1,345 s of routing, and reached zero overflow after 28 of its 30 extra rounds:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   M2             1030183        271307           26.34%             0 /  0 /  0
+   M4             1554921        388510           24.99%             0 /  0 /  0
+   M6             1059673        182883           17.26%             0 /  0 /  0
+   M7              942403         15827            1.68%             0 /  0 /  0
+   Total          7884974       1367253           17.34%             0 /  0 /  0
+
+Timing with global-route parasitics, however, fell from +30.5 ps after the tree
+to -580.5 ps (2,292 endpoints, after the stage's repair_design had inserted 542
+buffers). The stage's setup repair reached -262.4 ps after 2,030 rounds without
+further progress and was stopped, so no global-route database of the flow was
+saved. A second session routed the tree's database the same way and saved it
+before any repair; there the worst path, to ``u_counters.voxels[31]``, misses
+by 1,185 ps, and the path to ``u_xbar.g_lane[5].payload[1][6]``, +41.6 ps after
+the tree, misses by 504 ps:
+
+.. code-block:: text
+
+     1   56.2   21.4   33.2 1676.1 v place10591/Y (BUFx10_ASAP7_75t_L)
+    12   70.9   47.2  254.3 1930.5 v wire15279/Y (BUFx16f_ASAP7_75t_SL)
+     1    0.9   38.0  455.7 2386.1 v _129413_/Y (AO21x1_ASAP7_75t_R)
+                            -504.0   slack (VIOLATED)
+
+The net of ``wire15279`` runs from the spine (204, 152 um) to eight loads in the
+north strip (188 to 222 um, 268 um): its guides hold 199 um of M2 and 263 um
+of M3, through a channel, and none on M5 or M7, which carry 8% and 2% of their
+capacity. The net before it runs from the west strip (35, 161 um) to the spine.
+The 172 payload registers of crossbar lane 5, with their input logic, were
+placed in the north strip, and other logic in the west strip. The placement
+estimate (a Steiner tree over the partitions, average RC) gave these nets 66 and
+51 ps.
+
+Two more sessions routed the same database with ``global_route
+-resistance_aware`` (the second also with ``-critical_nets_percentage 10``,
+which changed nothing). Each took 30 minutes at 7 threads and ended with zero
+overflow; long nets moved up (M7 3.9% used, M2 25.1%), and with global-route
+parasitics and no repair the worst setup slack is -64.1 ps (TNS -601.4 ps, all
+on crossbar lane 5 and one bank key register) and hold +8.3 ps:
+
+.. code-block:: text
+
+   tns max -601.4
+   worst slack max -64.1
+   worst slack min 8.3
+
+The flow's global route stage therefore sets ENABLE_RESISTANCE_AWARE = 1.
