@@ -20,12 +20,15 @@ The picture is the placed top level of run kmap-t1 (RTL of commit f4f5dd1, recor
 
 **Status.** The partition `kmap_bank` is signed off: `SIGNOFF PASS` on its
 routed full-size GDS (partition run s2, flow of commit 4a4f333, partition RTL
-d37515a, runs/kmap_bank-signoff-s2.rst). The top `kmap` is not signed off: it
-is placed and has a clock tree (run kmap-t1), but it is not routed, its size
-misses the specification, and its clock tree spreads the register arrivals
-over 482 ps. The RTL is frozen at commit fd0c595, with one later change for a
-report (scan ports widened to 43 bits, commit f4f5dd1). Every miss stands in
-`signoff/pending` with its figure.
+d37515a, runs/kmap_bank-signoff-s2.rst). The top `kmap` is not signed off. Its
+clock is now a designed trunk to fifteen zone taps (run kmap-t3: zone means
+661.9 to 682.3 ps at SS, 700 hold buffers against 6,383 with the tree builder
+alone), and its global route reaches zero overflow; routing with layer
+resistance weighed took setup at global route from -1,185 ps to -64.1 ps
+before repair (runs/kmap-t4.rst). Its size misses the specification. The RTL
+is frozen at commit fd0c595, with one later change for a report (scan ports
+widened to 43 bits, commit f4f5dd1). Every miss stands in `signoff/pending`
+with its figure.
 
 ## Targets and results
 
@@ -53,10 +56,10 @@ tree, SIGNOFF PASS, 29 checks).
 | Partition starting utilization | 53% | 52.5% at placement (54.2% of the core at the end) | `check_floorplan`; same run |
 | Partition size | about 22,000 instances | 23,900 cells at synthesis, INFLIGHT_ENTRIES 12 | runs/kmap_bank-synth-inflight.rst |
 | Top size | 32,000 cells (48,000 at synthesis) | 76,287 cells besides the partitions | run kmap-t1 (runs/kmap-t1.rst) |
-| Top setup at 800 MHz, SS | slack at least 0 | placed +3.3 ps; +17.3 ps after the clock tree | same run |
-| Top hold | slack at least 0 | -1.1 ps placed; +9.6 ps after 6,383 hold buffers | same run |
-| Top clock tree | port skew at most 62.5 ps | register arrivals 318 to 801 ps at SS (482 ps of skew) | same run |
-| Spine global route (DR-5) | no overflow | placed netlist: 0 overflow, worst cut 94.5% of free tracks; after the clock tree: 44 global cells one or two tracks over at x = 164 to 190 um, run stopped | run kmap col, RTL 8e00278 (runs/kmap-col-grt.rst); run kmap-t1 |
+| Top setup at 800 MHz, SS | slack at least 0 | placed +3.3 ps; +30.5 ps after the clock tree; -64.1 ps at global route before repair | runs kmap-t1 (placement) and kmap-t3 (runs/kmap-t4.rst) |
+| Top hold | slack at least 0 | -1.1 ps placed; +10.0 ps after 700 hold buffers; +8.3 ps at global route | same runs |
+| Top clock tree | port skew at most 62.5 ps | zone means 661.9 to 682.3 ps at SS after the trunk (tree builder alone: registers 318 to 801 ps) | run kmap-t3; run kmap-t1 |
+| Spine global route (DR-5) | no overflow | 0 overflow after the clock tree, in 28 of 30 extra rounds | run kmap-t3 (runs/kmap-t4.rst) |
 | Channels between partitions | at most 12 um | 11.98 um | `check_floorplan` on run kmap-t1 |
 | SLVT share | at most 32% per level | partition 8.3% (final netlist); top 8.2% after its clock tree | `slvt_share` on the partition sign-off netlist; run kmap-t1 |
 | Scan | chains of at most 1,200 flops, every chain shifts | partition 4 chains of 762 to 763, `scan_shift_sim` PASS on the final netlist; top 10 chains of 1,074 to 1,075 and 455 on ring_clk, not simulated | partition sign-off netlist; run kmap-t1 |
@@ -77,7 +80,7 @@ Closed:
 
 Open (each in `signoff/pending`):
 - The top's size: 76,287 cells against 48,000 at synthesis. FIFO storage held by the result credits and the peak rate remains; clock gates per FIFO entry and 6 result credits are proposed in design review DR-22.
-- The top's clock tree (482 ps of register skew, 6,383 hold buffers), and with it global and detailed routing, the final report, views and the sign-off run of the top. Global route after the tree left 44 global cells over capacity across the spine and was stopped (run kmap-t1); on the earlier netlist it had no overflow, and detailed routing was stopped in its first pass.
+- The top's global route with its repair, detailed routing, the final report, views and the sign-off run of the top. The partitions' clock pins arrive 13 to 38 ps after their target at SS (run kmap-t3), and 172 payload registers of crossbar lane 5 were placed in the north strip, 140 um from their logic.
 - Flat timing across both levels, and the top's scan shift, reset and SLVT checks, which need the top's final netlist.
 - RC correlation (the generated estimate's C on M5 and M6) and margin correlation (the clock tree's 30 ps margin); both need a change of the technology setup and a rebuild of both levels.
 - The workload's whole-frame ratio of new outputs per voxel is 5.75, above 5, so the sustained target is met only on the tile window that the specification defines (design review DR-18).
