@@ -126,3 +126,24 @@ on crossbar lane 5 and one bank key register) and hold +8.3 ps:
    worst slack min 8.3
 
 The flow's global route stage therefore sets ENABLE_RESISTANCE_AWARE = 1.
+
+The flow's global route stage then ran on run t3's tree at 14 threads (flow of
+commit 8e5bcad): 258 s of pin access, 1,896 s of routing with resistance
+weighed (zero overflow after the extra rounds, the same usage as the sessions
+above), repair_design (275 slew violations, 470 buffers in 264 nets), and
+repair_timing at a 15 ps setup margin (195 endpoints, 50 resized cells, 5
+buffers) and a 10 ps hold margin (44 endpoints, 44 hold buffers), 62 minutes in
+all:
+
+.. code-block:: text
+
+   [INFO FLW-0921] report: grt at corner slow
+   tns max 0.0
+   worst slack max 15.3
+   worst slack min 10.0
+   [INFO FLW-0922] report: 79197 logic instances, 8.7% SLVT
+
+The spine-cut count of the stage (``spine_cuts.tcl``, guides on M4 and M6
+against a quarter of those layers held back) reads 124.7% at its worst cut, while
+the router reports no overflow; the count is a rough measure of guides and is
+not a capacity check.
