@@ -107,7 +107,8 @@ $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY): | $(TOP_STAMPS)/final-$(TOP_FINAL_KEY)
 	done
 	touch $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-images top-keys
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-images top-keys \
+        top-picture
 top-synth:     $(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY)
 top-floorplan: $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_KEY)
 top-place:     $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
@@ -134,3 +135,11 @@ top-keys:
 top-script:
 	test -f "$(TOP_SCRIPT)"
 	$(call top_orfs,run RUN_SCRIPT=$(abspath $(TOP_SCRIPT)) RUN_LOG_NAME_STEM=$(TOP_SCRIPT_LOG))
+
+# Picture of the final GDS for the README, drawn by KLayout without a display;
+# PYTHON_EXE is a Python with the klayout module
+TOP_PICTURE ?= $(KMAP_ROOT)/runs/kmap.png
+PYTHON_EXE  ?= python3
+top-picture:
+	test -f $(TOP_RESULTS)/6_final.gds
+	$(PYTHON_EXE) $(KMAP_ROOT)/flow/common/picture.py $(TOP_RESULTS)/6_final.gds $(TOP_PICTURE) 1000

@@ -18,7 +18,8 @@ layers = [("M2",  20,    0x4060ff),
           ("M3",  30,    0x20b040),
           ("M4",  40,    0xe0a000),
           ("M5",  50,    0xe04040),
-          ("M6",  60,    0xa040c0)]
+          ("M6",  60,    0xa040c0),
+          ("M7",  70,    0x20b0b0)]
 
 view = lay.LayoutView()
 view.load_layout(gds, False)
