@@ -25,7 +25,7 @@ clock is now a designed trunk to fifteen zone taps (run kmap-t3: zone means
 661.9 to 682.3 ps at SS, 700 hold buffers against 6,383 with the tree builder
 alone), and its global route reaches zero overflow; routing with layer
 resistance weighed took setup at global route from -1,185 ps to -64.1 ps
-before repair (runs/kmap-t4.rst). Its size misses the specification. The RTL
+before repair, and after the global route stage's repair setup is +15.3 ps and hold +10.0 ps with zero overflow (runs/kmap-t4.rst). Detailed routing of run kmap-t3 is in progress; nothing after global route has been run on the top yet. Its size misses the specification. The RTL
 is frozen at commit fd0c595, with one later change for a report (scan ports
 widened to 43 bits, commit f4f5dd1). Every miss stands in `signoff/pending`
 with its figure.
@@ -76,7 +76,7 @@ Closed:
 - Full RTL of both levels, frozen at fd0c595, and a self-checking bench whose eleven runs pass on it, with coverage above 90% at both levels in CI.
 - The partition from RTL to GDS and its views, signed off (`SIGNOFF PASS`), with the own checks that apply to it: scan shift, four-state reset, SLVT share and utilization pass; both correlation items fail and are listed.
 - The top's flow from synthesis to views as make targets, with scan swap and stitching, the partitions' clock pins joined by their insertion delay, global and detailed routing, fill, final report and views (flow/top.mk). Run through placement and the clock tree on the current RTL.
-- CI (`make ci`) in three lanes: sign-off of lock, design, bench, coverage and mutants; partition coverage; the partition through placement with its gate checks; early sign-off of both levels; the floorplan and scan checks; each own check failing on a bad input. Its run on commit 3302df2, `.ci/run` in a fresh clone with an empty HOME: 13 of 13 steps passed, `make ci` in 1,125 s (the bench lane 903 s, the flow lane 1,125 s), 18.9 minutes in all with the package install.
+- CI (`make ci`) in three lanes: sign-off of lock, design, bench, coverage and mutants; partition coverage; the partition through placement with its gate checks; early sign-off of both levels; the floorplan and scan checks; each own check failing on a bad input. `.ci/run` in a fresh clone with an empty HOME passed 13 of 13 steps on commit db207ea (`make ci` in 1,254 s on an otherwise idle machine) and on commit f305677 (`make ci` in 1,860 s, while the top's detailed route ran beside it on 14 of the 15 cores); on commit 3302df2 it took 18.9 minutes in all with the package install.
 
 Open (each in `signoff/pending`):
 - The top's size: 76,287 cells against 48,000 at synthesis. FIFO storage held by the result credits and the peak rate remains; clock gates per FIFO entry and 6 result credits are proposed in design review DR-22.
