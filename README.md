@@ -56,8 +56,8 @@ tree, SIGNOFF PASS, 29 checks).
 | Partition starting utilization | 53% | 52.5% at placement (54.2% of the core at the end) | `check_floorplan`; same run |
 | Partition size | about 22,000 instances | 23,900 cells at synthesis, INFLIGHT_ENTRIES 12 | runs/kmap_bank-synth-inflight.rst |
 | Top size | 32,000 cells (48,000 at synthesis) | 76,287 cells besides the partitions | run kmap-t1 (runs/kmap-t1.rst) |
-| Top setup at 800 MHz, SS | slack at least 0 | placed +3.3 ps; +30.5 ps after the clock tree; -64.1 ps at global route before repair | runs kmap-t1 (placement) and kmap-t3 (runs/kmap-t4.rst) |
-| Top hold | slack at least 0 | -1.1 ps placed; +10.0 ps after 700 hold buffers; +8.3 ps at global route | same runs |
+| Top setup at 800 MHz, SS | slack at least 0 | placed +3.3 ps; +30.5 ps after the clock tree; at global route -64.1 ps before repair, +15.3 ps after it | runs kmap-t1 (placement) and kmap-t3 (runs/kmap-t4.rst) |
+| Top hold | slack at least 0 | -1.1 ps placed; +10.0 ps after 700 hold buffers; +10.0 ps after global route and its repair (44 more hold buffers) | same runs |
 | Top clock tree | port skew at most 62.5 ps | zone means 661.9 to 682.3 ps at SS after the trunk (tree builder alone: registers 318 to 801 ps) | run kmap-t3; run kmap-t1 |
 | Spine global route (DR-5) | no overflow | 0 overflow after the clock tree, in 28 of 30 extra rounds | run kmap-t3 (runs/kmap-t4.rst) |
 | Channels between partitions | at most 12 um | 11.98 um | `check_floorplan` on run kmap-t1 |
