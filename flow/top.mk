@@ -50,7 +50,11 @@ TOP_CTS_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, pre_cts.tcl post
 # it, -64 ps on the same database (run kmap-t3, runs/kmap-t4.rst).
 TOP_GRT_SETTINGS := ENABLE_RESISTANCE_AWARE=1
 TOP_GRT_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, post_global_route.tcl spine_cuts.tcl),$(TOP_CTS_KEY) $(TOP_GRT_SETTINGS))
-TOP_ROUTE_KEY     := $(call kmap_key,$(TOP_HOOKS)/pre_detail_route.tcl,$(TOP_GRT_KEY))
+# Detailed routing stops after its seventh round (0 to 6). At 14 threads the
+# router's stubborn-tile rounds after it grew from 18 to 49 GB and the kernel
+# killed it with 55 violations left (run kmap-t3); those are left to an ECO.
+TOP_ROUTE_SETTINGS := DETAILED_ROUTE_END_ITERATION=6
+TOP_ROUTE_KEY     := $(call kmap_key,$(TOP_HOOKS)/pre_detail_route.tcl,$(TOP_GRT_KEY) $(TOP_ROUTE_SETTINGS))
 TOP_FINAL_KEY     := $(call kmap_key,$(TOP_HOOKS)/post_final_report.tcl,$(TOP_ROUTE_KEY))
 TOP_VIEWS_KEY     := $(call kmap_key,$(KMAP_ROOT)/flow/common/views.tcl,$(TOP_FINAL_KEY))
 
@@ -87,7 +91,8 @@ $(TOP_STAMPS)/grt-$(TOP_GRT_KEY): | $(TOP_STAMPS)/cts-$(TOP_CTS_KEY)
 TOP_FILL_CELLS := $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 
 $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/grt-$(TOP_GRT_KEY)
-	$(call top_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc FILL_CELLS='$(TOP_FILL_CELLS)')
+	$(call top_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc FILL_CELLS='$(TOP_FILL_CELLS)' \
+	    $(TOP_ROUTE_SETTINGS))
 	touch $@
 
 $(TOP_STAMPS)/final-$(TOP_FINAL_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)

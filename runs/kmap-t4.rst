@@ -147,3 +147,25 @@ The spine-cut count of the stage (``spine_cuts.tcl``, guides on M4 and M6
 against a quarter of those layers held back) reads 124.7% at its worst cut, while
 the router reports no overflow; the count is a rough measure of guides and is
 not a capacity check.
+
+Detailed route of run t3
+------------------------
+
+The route stage started at 14 threads (cores 0 to 13; CI ran beside it for 31
+minutes). Its rounds left 30,549, 4,664, 312, 76, 55 and 55 violations after
+rounds 0, 2, 3, 4, 5 and 6; round 1 took about 40 minutes and round 2 20. In
+round 7, the first on stubborn tiles, the router grew from 18.4 GB to 49 GB
+on this 47 GB machine and the kernel killed it, 106 minutes into the stage, with
+no database written:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 55.
+   [INFO DRT-0195] Start 7th stubborn tiles iteration.
+       Completing 40% with 55 violations.
+       elapsed time = 00:05:38, memory = 39398.29 (MB).
+   Command terminated by signal 9
+
+The route stage now stops after round 6 (DETAILED_ROUTE_END_ITERATION = 6,
+part of the stage's key), so that it writes its database; the violations left
+are for an ECO stage. It was started again at 08:47 on the same global route.
