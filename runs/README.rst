@@ -34,6 +34,12 @@ involve SRAM paths.
    "kmap t1 place", "placement", "f4f5dd1", "+3.3 / 0", "-1.1", "n/a", "n/a", "105,602", "kmap-t1"
    "kmap t1 cts", "clock tree", "f4f5dd1", "+17.3 / 0", "+9.6", "n/a", "n/a", "106,465", "kmap-t1"
    "kmap t1 grt", "global route, stopped", "f4f5dd1", "n/a", "n/a", "44 cells over after 30 rounds", "n/a", "n/a", "kmap-t1"
+   "kmap t2 cts", "clock tree (trunk, north taps low)", "f4f5dd1", "+30.0 / 0", "+7.0", "n/a", "n/a", "n/a", "kmap-t4"
+   "kmap t3 cts", "clock tree (trunk)", "f4f5dd1", "+30.5 / 0", "+10.0", "n/a", "n/a", "n/a", "kmap-t4"
+   "kmap t4 cts", "clock tree (trunk, trial)", "f4f5dd1", "+33.4 / 0", "+10.0", "n/a", "n/a", "n/a", "kmap-t4"
+   "kmap t3 grt, stock", "global route, repair stopped", "f4f5dd1", "-580.5 before repair, -262.4 when stopped", "n/a", "0", "n/a", "n/a", "kmap-t4"
+   "kmap t3 grt", "global route (resistance weighed)", "f4f5dd1", "+15.3 / 0", "+10.0", "0", "n/a", "n/a", "kmap-t4"
+   "kmap t3 route", "detailed route, killed in round 7", "f4f5dd1", "n/a", "n/a", "0", "55 router violations", "n/a", "kmap-t4"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed
