@@ -76,7 +76,11 @@ reason for none, and the run that covers it with its result. Runs named
      - top global route: 0 overflow, worst spine cut 94.5% on the placed netlist
        (run kmap-col-grt, RTL 8e00278). After the clock tree of run kmap-t1, 44
        global cells stay one or two tracks over across the spine at x = 164 to
-       190 um (run stopped): open
+       190 um (run stopped). With the designed clock trunk and its 700 hold
+       buffers (run kmap-t3), global route ends with 0 overflow, with and
+       without layer resistance weighed (runs/kmap-t4.rst); detailed routing
+       then left 55 violations after six rounds: open until the top is routed
+       clean
    * - DR-6
      - With ``pair_ready`` low for 2,000 cycles during an apply, a ring reset makes
        the core apply reset values mid-tile, and a ring write is applied to the
