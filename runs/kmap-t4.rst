@@ -169,3 +169,11 @@ no database written:
 The route stage now stops after round 6 (DETAILED_ROUTE_END_ITERATION = 6,
 part of the stage's key), so that it writes its database; the violations left
 are for an ECO stage. It was started again at 08:47 on the same global route.
+
+The stage then ran again at 14 threads from 08:47 and ended at 10:22 (95
+minutes) with the same rounds (30,549, 5,668, 4,664, 312, 76, 55 and 55
+violations after rounds 0 to 6), no antenna violation (check_antennas: 0 net,
+0 pin violations) and fill. The router's report, 5_route_drc.rpt, lists 55
+violations: 35 shorts, 14 metal spacing, 3 end-of-line keep-out and 3 recheck
+markers (by layer:       1 on Layer M1,       5 on Layer M2,      41 on Layer M3,       8 on Layer M5). They are left
+for an ECO stage on the routed database, which has not been written yet.
