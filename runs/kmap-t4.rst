@@ -175,5 +175,5 @@ minutes) with the same rounds (30,549, 5,668, 4,664, 312, 76, 55 and 55
 violations after rounds 0 to 6), no antenna violation (check_antennas: 0 net,
 0 pin violations) and fill. The router's report, 5_route_drc.rpt, lists 55
 violations: 35 shorts, 14 metal spacing, 3 end-of-line keep-out and 3 recheck
-markers (by layer:       1 on Layer M1,       5 on Layer M2,      41 on Layer M3,       8 on Layer M5). They are left
-for an ECO stage on the routed database, which has not been written yet.
+markers (1 on M1, 5 on M2, 41 on M3 and 8 on M5). They are left for an ECO
+stage on the routed database, which has not been written yet.
