@@ -25,7 +25,7 @@ clock is now a designed trunk to fifteen zone taps (run kmap-t3: zone means
 661.9 to 682.3 ps at SS, 700 hold buffers against 6,383 with the tree builder
 alone), and its global route reaches zero overflow; routing with layer
 resistance weighed took setup at global route from -1,185 ps to -64.1 ps
-before repair, and after the global route stage's repair setup is +15.3 ps and hold +10.0 ps with zero overflow (runs/kmap-t4.rst). Detailed routing of run kmap-t3 is in progress; nothing after global route has been run on the top yet. Its size misses the specification. The RTL
+before repair, and after the global route stage's repair setup is +15.3 ps and hold +10.0 ps with zero overflow (runs/kmap-t4.rst). Detailed routing of run kmap-t3 ended after six rounds with 55 router violations (35 shorts, most on M3) and no antenna violation; the top has no ECO, final stage or sign-off run yet. Its size misses the specification. The RTL
 is frozen at commit fd0c595, with one later change for a report (scan ports
 widened to 43 bits, commit f4f5dd1). Every miss stands in `signoff/pending`
 with its figure.
@@ -80,7 +80,7 @@ Closed:
 
 Open (each in `signoff/pending`):
 - The top's size: 76,287 cells against 48,000 at synthesis. FIFO storage held by the result credits and the peak rate remains; clock gates per FIFO entry and 6 result credits are proposed in design review DR-22.
-- The top's global route with its repair, detailed routing, the final report, views and the sign-off run of the top. The partitions' clock pins arrive 13 to 38 ps after their target at SS (run kmap-t3), and 172 payload registers of crossbar lane 5 were placed in the north strip, 140 um from their logic.
+- The top's 55 router violations after detailed routing (run kmap-t3; the router's rounds on stubborn tiles need more than the machine's 47 GB at 14 threads), an ECO stage for them, the final report, views and the sign-off run of the top. The partitions' clock pins arrive 13 to 38 ps after their target at SS (run kmap-t3), and 172 payload registers of crossbar lane 5 were placed in the north strip, 140 um from their logic.
 - Flat timing across both levels, and the top's scan shift, reset and SLVT checks, which need the top's final netlist.
 - RC correlation (the generated estimate's C on M5 and M6) and margin correlation (the clock tree's 30 ps margin); both need a change of the technology setup and a rebuild of both levels.
 - The workload's whole-frame ratio of new outputs per voxel is 5.75, above 5, so the sustained target is met only on the tile window that the specification defines (design review DR-18).
