@@ -41,6 +41,7 @@ involve SRAM paths.
    "kmap t3 grt", "global route (resistance weighed)", "f4f5dd1", "+15.3 / 0", "+10.0", "0", "n/a", "n/a", "kmap-t4"
    "kmap t3 route", "detailed route, killed in round 7", "f4f5dd1", "n/a", "n/a", "0", "55 router violations", "n/a", "kmap-t4"
    "kmap t3 route", "detailed route, rounds 0 to 6", "f4f5dd1", "n/a", "n/a", "0", "55 router violations", "n/a", "kmap-t4"
+   "kmap t3 final", "final (flow report)", "f4f5dd1", "-106.3 / -3,644.6", "-0.4 (FF)", "0", "55 router violations", "106,230", "kmap-t4"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

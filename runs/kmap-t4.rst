@@ -177,3 +177,33 @@ violations after rounds 0 to 6), no antenna violation (check_antennas: 0 net,
 violations: 35 shorts, 14 metal spacing, 3 end-of-line keep-out and 3 recheck
 markers (1 on M1, 5 on M2, 41 on M3 and 8 on M5). They are left for an ECO
 stage on the routed database, which has not been written yet.
+
+Final stage of run t3
+---------------------
+
+The final stage (extraction, the final report with the SPEF read for each
+corner, fill and the GDS merged with the partition's) ran from 10:22 to 10:38
+(16 minutes) on the routed database with its 55 router violations, and the
+database was then copied to the variant ``base`` that sign-off reads. Its
+report, from the flow's own extraction:
+
+.. code-block:: text
+
+   [INFO FLW-0981] final: worst max slack at corner slow -106.3 ps, endpoint u_xbar.g_lane[5].payload[1][31]$_DFFE_PP_/D
+   [INFO FLW-0981] final: worst min slack at corner slow 12.2 ps, endpoint u_xbar.g_lane[6].payload[0][6]$_DFFE_PP_/SI
+   [INFO FLW-0981] final: worst max slack at corner fast 198.2 ps, endpoint u_pair_out.g_lane[7].main_data[3]$_DFFE_PP_/D
+   [INFO FLW-0981] final: worst min slack at corner fast -0.4 ps, endpoint u_voxel_table.coord[2][3]$_DFFE_PP_/SI
+   tns max -3644.6
+   [INFO FLW-0982] final: mean register arrival of clk at slow 671.8 ps, of ring_clk 143.5 ps
+   [INFO FLW-0982] final: mean register arrival of clk at fast 409.9 ps, of ring_clk 81.2 ps
+   Design area 106230 um^2 71% utilization.
+
+The partitions' clock pins arrive at 535.7 to 555.6 ps at SS. The flow's own
+drop analysis reports 55.15% worst drop on VDD and 49.87% on VSS; the flow's
+drop analysis feeds the grid from its default points, not the bumps that
+sign-off's [power] sources give, and sign-off's drop check has not been run on
+the top, so the figure stands as the flow's only. The worst setup path is
+again a payload register of crossbar lane 5 in the north strip (setup at global
+route was +15.3 ps).
+
+The layout picture runs/kmap.png is this run's final GDS (make top-picture).

@@ -16,7 +16,7 @@ bank partition `kmap_bank`, hardened once and placed eight times with four
 
 ![Placed top level](runs/kmap.png)
 
-The picture is the placed top level of run kmap-t1 (RTL of commit f4f5dd1, record runs/kmap-t1.rst): eight partitions in two mirrored rows around the spine that holds the top's logic, with the stream pins along the north edge. The routed partition of run s2 is in runs/kmap_bank.png.
+The picture is the final GDS of the top level, run kmap-t3 (RTL of commit f4f5dd1, flow of commit 461d1d5, record runs/kmap-t4.rst), routed with 55 router violations left: eight partitions in two mirrored rows around the spine that holds the top's logic, with the stream pins along the north edge. The routed partition of run s2 is in runs/kmap_bank.png.
 
 **Status.** The partition `kmap_bank` is signed off: `SIGNOFF PASS` on its
 routed full-size GDS (partition run s2, flow of commit 4a4f333, partition RTL
@@ -25,7 +25,7 @@ clock is now a designed trunk to fifteen zone taps (run kmap-t3: zone means
 661.9 to 682.3 ps at SS, 700 hold buffers against 6,383 with the tree builder
 alone), and its global route reaches zero overflow; routing with layer
 resistance weighed took setup at global route from -1,185 ps to -64.1 ps
-before repair, and after the global route stage's repair setup is +15.3 ps and hold +10.0 ps with zero overflow (runs/kmap-t4.rst). Detailed routing of run kmap-t3 ended after six rounds with 55 router violations (35 shorts, most on M3) and no antenna violation; the top has no ECO, final stage or sign-off run yet. Its size misses the specification. The RTL
+before repair, and after the global route stage's repair setup is +15.3 ps and hold +10.0 ps with zero overflow (runs/kmap-t4.rst). Detailed routing of run kmap-t3 ended after six rounds with 55 router violations (35 shorts, most on M3) and no antenna violation; the final stage then gave setup -106.3 ps at SS (crossbar lane 5 in the north strip) and hold -0.4 ps at FF from the flow's own extraction. The top has no ECO and no sign-off run yet. Its size misses the specification. The RTL
 is frozen at commit fd0c595, with one later change for a report (scan ports
 widened to 43 bits, commit f4f5dd1). Every miss stands in `signoff/pending`
 with its figure.
