@@ -76,7 +76,7 @@ Closed:
 - Full RTL of both levels, frozen at fd0c595, and a self-checking bench whose eleven runs pass on it, with coverage above 90% at both levels in CI.
 - The partition from RTL to GDS and its views, signed off (`SIGNOFF PASS`), with the own checks that apply to it: scan shift, four-state reset, SLVT share and utilization pass; both correlation items fail and are listed.
 - The top's flow from synthesis to views as make targets, with scan swap and stitching, the partitions' clock pins joined by their insertion delay, global and detailed routing, fill, final report and views (flow/top.mk). Run through placement and the clock tree on the current RTL.
-- CI (`make ci`) in three lanes: sign-off of lock, design, bench, coverage and mutants; partition coverage; the partition through placement with its gate checks; early sign-off of both levels; the floorplan and scan checks; each own check failing on a bad input. `.ci/run` in a fresh clone with an empty HOME passed 13 of 13 steps on commit db207ea (`make ci` in 1,254 s on an otherwise idle machine) and on commit f305677 (`make ci` in 1,860 s, while the top's detailed route ran beside it on 14 of the 15 cores); on commit 3302df2 it took 18.9 minutes in all with the package install.
+- CI (`make ci`) in three lanes: sign-off of lock, design, bench, coverage and mutants; partition coverage; the partition through placement with its gate checks; early sign-off of both levels; the floorplan and scan checks; each own check failing on a bad input. `.ci/run` in a fresh clone with an empty HOME passed 13 of 13 steps on commit db207ea (`make ci` in 1,254 s on an otherwise idle machine) on commit f305677 (`make ci` in 1,860 s, while the top's detailed route ran beside it on 14 of the 15 cores) and on commit ef5915b (`make ci` in 1,105 s, beside the top's final stage; the commits after it change only records, the README, the pending list and the layout picture); on commit 3302df2 it took 18.9 minutes in all with the package install.
 
 Open (each in `signoff/pending`):
 - The top's size: 76,287 cells against 48,000 at synthesis. FIFO storage held by the result credits and the peak rate remains; clock gates per FIFO entry and 6 result credits are proposed in design review DR-22.
