@@ -55,7 +55,13 @@ TOP_GRT_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, post_global_rout
 # killed it with 55 violations left (run kmap-t3); those are left to an ECO.
 TOP_ROUTE_SETTINGS := DETAILED_ROUTE_END_ITERATION=6
 TOP_ROUTE_KEY     := $(call kmap_key,$(TOP_HOOKS)/pre_detail_route.tcl,$(TOP_GRT_KEY) $(TOP_ROUTE_SETTINGS))
-TOP_FINAL_KEY     := $(call kmap_key,$(TOP_HOOKS)/post_final_report.tcl,$(TOP_ROUTE_KEY))
+# Post-route ECO: threshold swaps for hold and setup on extracted parasitics,
+# and the nets of the router's violations routed again (flow/kmap/eco.tcl).
+# A hold swap needs 100 ps of setup slack at the cell; the ECO route runs at
+# most four rounds and is kept only if it leaves fewer violations.
+TOP_ECO_SETTINGS  := KMAP_ECO_PASSES=10 KMAP_ECO_HOLD_SETUP_GUARD=100 KMAP_ECO_ROUTE=1 KMAP_ECO_ROUTE_ITERATIONS=3
+TOP_ECO_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, eco.tcl eco_route.tcl eco_fill.tcl),$(TOP_ROUTE_KEY) $(TOP_ECO_SETTINGS))
+TOP_FINAL_KEY     := $(call kmap_key,$(TOP_HOOKS)/post_final_report.tcl,$(TOP_ECO_KEY))
 TOP_VIEWS_KEY     := $(call kmap_key,$(KMAP_ROOT)/flow/common/views.tcl,$(TOP_FINAL_KEY))
 
 # ============================================================================
@@ -95,7 +101,18 @@ $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/grt-$(TOP_GRT_KEY)
 	    $(TOP_ROUTE_SETTINGS))
 	touch $@
 
-$(TOP_STAMPS)/final-$(TOP_FINAL_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
+# The ECO reads the router's database and writes the filled one in its place
+$(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
+	$(call top_orfs,run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_SETTINGS))
+	$(call top_orfs,run RUN_SCRIPT=$(TOP_HOOKS)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
+	    FILL_CELLS='$(TOP_FILL_CELLS)' $(TOP_ECO_SETTINGS))
+	if test -f $(TOP_RESULTS)/5_4_eco_rejected; then \
+	    $(call top_orfs,run RUN_SCRIPT=$(TOP_HOOKS)/eco_fill.tcl RUN_LOG_NAME_STEM=5_6_eco_fill \
+	        FILL_CELLS='$(TOP_FILL_CELLS)'); \
+	fi
+	touch $@
+
+$(TOP_STAMPS)/final-$(TOP_FINAL_KEY): | $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
 	$(call top_orfs,do-finish do-gds)
 	touch $@
 
@@ -112,7 +129,7 @@ $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY): | $(TOP_STAMPS)/final-$(TOP_FINAL_KEY)
 	done
 	touch $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-images top-keys \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-views top-images top-keys \
         top-picture
 top-synth:     $(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY)
 top-floorplan: $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_KEY)
@@ -120,6 +137,7 @@ top-place:     $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
 top-cts:       $(TOP_STAMPS)/cts-$(TOP_CTS_KEY)
 top-grt:       $(TOP_STAMPS)/grt-$(TOP_GRT_KEY)
 top-route:     $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
+top-eco:       $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
 top-final:     $(TOP_STAMPS)/final-$(TOP_FINAL_KEY)
 top-views:     $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY)
 
@@ -133,7 +151,8 @@ top-images:
 
 # Stage keys of the top, to tell which stages a change redoes
 top-keys:
-	@echo "synth $(TOP_SYNTH_KEY) floorplan $(TOP_FLOORPLAN_KEY) place $(TOP_PLACE_KEY) cts $(TOP_CTS_KEY) grt $(TOP_GRT_KEY)"
+	@echo "synth $(TOP_SYNTH_KEY) floorplan $(TOP_FLOORPLAN_KEY) place $(TOP_PLACE_KEY) cts $(TOP_CTS_KEY) grt $(TOP_GRT_KEY)" \
+	    "route $(TOP_ROUTE_KEY) eco $(TOP_ECO_KEY) final $(TOP_FINAL_KEY)"
 
 # A script of its own in a flow session of the top, for analysis and ECO
 # stages: make top-script TOP_SCRIPT=FILE TOP_SCRIPT_LOG=NAME

@@ -1,0 +1,202 @@
+# ============================================================================
+# eco.tcl  Post-route ECO of the top: threshold swaps on extracted parasitics,
+#          then detailed routing of the nets in the router's violations
+# ============================================================================
+# Reads the router's database (5_2_route.odb), which it leaves as it is, and
+# writes the swaps it chose as a script (5_4_eco_swaps.tcl) that
+# eco_route.tcl applies before it routes. The swaps are chosen in a session
+# of their own because a database written after extraction and repair made
+# the router route every net again over the wires there (DRT-0206 on a trial).
+#
+#   1. Timing on extracted parasitics, each corner read on its own.
+#   2. Hold: on each path that misses hold at the fast corner, one data cell
+#      with setup slack to spare becomes LVT.
+#   3. Setup repair by threshold swap only. The cells of a family share their
+#      layout across LVT, RVT and SLVT, implant aside, so a swap changes no pin
+#      and no wire. Sizing and buffering would move pins, and the router could
+#      then route only a few nets again: it left pins unreached (DRT-0206) on a
+#      trial where placement had moved cells, and rebuffering needs global
+#      routes that a routed database no longer has whole (RSZ-0074).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(KMAP_COMMON)/procs.tcl
+load_design 5_2_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set block  [ord::get_db_block]
+set tech   [ord::get_db_tech]
+set dbu    [$tech getDbUnitsPerMicron]
+
+# The resizer's callbacks need the global routes loaded from the guides
+if {![grt::have_routes]} {
+    utl::error FLW 960 "eco: the routed database has no global-route guides"
+}
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+
+# One corner to a read of the SPEF, as in the final report
+set eco_corners [expr {[env_var_exists_and_non_empty CORNERS] ? $::env(CORNERS) : [list ""]}]
+
+proc eco_extract {tag} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
+    write_spef $spef
+    foreach corner $::eco_corners {
+        read_spef {*}[expr {$corner eq "" ? "" : "-corner $corner"}] $spef
+    }
+}
+
+proc eco_report {tag} {
+    foreach corner $::eco_corners {
+        foreach delay {max min} {
+            set paths [find_timing_paths -path_delay $delay {*}[expr {$corner eq "" ? "" : "-corner $corner"}] -sort_by_slack]
+            set path  [lindex $paths 0]
+            utl::info FLW 961 [format "eco %s: worst %s slack at corner %s %.1f ps, endpoint %s" \
+                $tag $delay $corner [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    utl::info FLW 962 [format "eco %s: tns max %s ps, setup violators %d" $tag [sta::format_time [sta::total_negative_slack_cmd max] 1] \
+        [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]]
+}
+
+# The resizer needs an estimate to start from; the extraction then replaces it
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+eco_extract pre
+eco_report before
+
+# ----------------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------------
+
+proc eco_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient]]
+    }
+    return $boxes
+}
+proc eco_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        lappend masters [[$inst getMaster] getName]
+    }
+    return $masters
+}
+set boxes_before   [eco_boxes]
+set masters_before [eco_masters]
+
+# ----------------------------------------------------------------------------
+# Hold: slower threshold on one data cell of each failing path
+# ----------------------------------------------------------------------------
+
+set hold_swaps 0
+set guard $::env(KMAP_ECO_HOLD_SETUP_GUARD)
+# The fast corner is the last one listed
+set hold_corner [lindex $eco_corners end]
+for {set pass 0} {$pass < $::env(KMAP_ECO_PASSES)} {incr pass} {
+    set paths [find_timing_paths -path_delay min {*}[expr {$hold_corner eq "" ? "" : "-corner $hold_corner"}] -slack_max $::env(HOLD_SLACK_MARGIN) \
+                   -group_path_count 10000 -endpoint_path_count 1]
+    # Every path is read before any slack is asked for or any cell swapped,
+    # since both invalidate the paths found (the timer crashes on them)
+    set outputs {}
+    foreach path $paths {
+        set pins {}
+        foreach point [lreverse [get_property $path points]] {
+            set pin [get_property $point pin]
+            if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+        lappend outputs $pins
+    }
+    array unset picked
+    foreach pins $outputs {
+        foreach name $pins {
+            set pin    [get_pins $name]
+            set cell   [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            # Registers, latches and clock gates keep their threshold
+            if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)} $master]} {
+                continue
+            }
+            if {![regexp {^(.*)_(R|SL)$} $master -> family vt]} {
+                continue
+            }
+            if {[get_property $pin slack_max] < $guard} {
+                continue
+            }
+            set twin [lindex [get_lib_cells -quiet */${family}_L] 0]
+            if {$twin eq ""} {
+                continue
+            }
+            set picked([get_full_name $cell]) $twin
+            break
+        }
+    }
+    set swapped 0
+    foreach name [array names picked] {
+        replace_cell [get_cells $name] $picked($name)
+        incr hold_swaps
+        incr swapped
+    }
+    if {!$swapped} {
+        break
+    }
+}
+utl::info FLW 967 "eco: $hold_swaps cells slowed to LVT for hold"
+
+# ----------------------------------------------------------------------------
+# Setup: threshold swap
+# ----------------------------------------------------------------------------
+# Hold goes first: after the repair command, reading a path's points crashes
+# the timer (PathExpanded), and hold swaps need them.
+
+repair_timing -setup -setup_margin 0 -sequence "vt_swap" -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_size_down -max_passes $::env(KMAP_ECO_PASSES)
+kmap_slvt_cap $::env(KMAP_SLVT_CAP_PCT) $::env(KMAP_SLVT_SUFFIX)
+
+# The resizer estimates the nets of a swapped cell from placement, so the
+# extraction is read again: a swap changes no wire. 
+foreach corner $::eco_corners {
+    read_spef {*}[expr {$corner eq "" ? "" : "-corner $corner"}] $::env(RESULTS_DIR)/5_4_eco_pre.spef
+}
+
+
+# A swap moves nothing and keeps every cell's family
+set moved 0
+foreach before $boxes_before after [eco_boxes] {
+    if {$before ne $after} {
+        incr moved
+    }
+}
+set swaps 0
+foreach before $masters_before after [eco_masters] {
+    if {$before ne $after} {
+        incr swaps
+        if {[regsub {_(L|R|SL)$} $before ""] ne [regsub {_(L|R|SL)$} $after ""]} {
+            utl::error FLW 968 "eco: $before became $after, which is not a threshold swap"
+        }
+    }
+}
+if {$moved} {
+    utl::error FLW 969 "eco: $moved instances moved or changed size"
+}
+utl::info FLW 964 "eco: $swaps threshold swaps, no instance moved"
+
+eco_report swapped
+
+# The swaps as a script
+set stream [open $::env(RESULTS_DIR)/5_4_eco_swaps.tcl w]
+puts $stream "# Threshold swaps of the top's post-route ECO, written by flow/kmap/eco.tcl"
+foreach inst [$block getInsts] before $masters_before {
+    set after [[$inst getMaster] getName]
+    if {$after ne $before} {
+        puts $stream [list kmap_eco_swap [$inst getName] $before $after]
+    }
+}
+close $stream
+

@@ -1,0 +1,145 @@
+# ============================================================================
+# eco_route.tcl  Post-route ECO of the top: the swaps of eco.tcl, the nets of
+#                the router's violations routed again, then fill
+# ============================================================================
+# Reads the router's database (5_2_route.odb), which it leaves as it is, and
+# writes the swapped database (5_4_eco_swapped.odb) and the filled database of
+# the route stage (5_route.odb), which the final stage reads.
+#
+# The nets of the router's violations lose their wires, and the router reads
+# guides only for them, their global-route guides: a net with no guide keeps
+# its wires as they are. The global router's copy of the guides, which the
+# swaps need loaded, is cleared before routing, or the router would take
+# every net's guides from it and route the whole design again over its wires.
+#
+# The ECO route is kept only if the router ends with fewer violations than it
+# started with and every net routed; otherwise the swapped database is filled
+# as it is (eco_fill.tcl), and 5_4_eco_rejected says why. With
+# KMAP_ECO_ROUTE = 0 nothing is routed.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+file delete $::env(RESULTS_DIR)/5_4_eco_rejected
+
+# ----------------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------------
+
+# The resizer's callbacks need the global routes loaded from the guides
+if {![grt::have_routes]} {
+    utl::error FLW 960 "eco: the routed database has no global-route guides"
+}
+set swaps 0
+proc kmap_eco_swap {name before after} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $before} {
+        utl::error FLW 957 "eco: $name is not a $before"
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$after] 0]
+    incr ::swaps
+}
+source $::env(RESULTS_DIR)/5_4_eco_swaps.tcl
+utl::info FLW 956 "eco: $swaps threshold swaps applied"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_swapped.odb
+
+proc eco_reject {reason} {
+    set stream [open $::env(RESULTS_DIR)/5_4_eco_rejected w]
+    puts $stream $reason
+    close $stream
+    utl::warn FLW 958 "eco: $reason; the swapped database is filled without the ECO route"
+    exit
+}
+if {!$::env(KMAP_ECO_ROUTE)} {
+    eco_reject "the ECO route is switched off (KMAP_ECO_ROUTE = 0)"
+}
+
+# ----------------------------------------------------------------------------
+# Nets of the router's violations
+# ----------------------------------------------------------------------------
+
+array set violated {}
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $report]} {
+    utl::error FLW 963 "eco: the router's violation report $report is missing"
+}
+set stream [open $report]
+set markers 0
+while {[gets $stream line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+        incr markers
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                set violated($name) 1
+            }
+        }
+    }
+}
+close $stream
+
+set redo {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[info exists violated([$net getName])]} {
+        set guides {}
+        foreach guide [$net getGuides] {
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox]]
+        }
+        lappend redo [list $net $guides]
+    }
+}
+utl::info FLW 965 "eco: $markers router violations, [llength $redo] signal nets in them to route again"
+if {$redo eq {}} {
+    eco_reject "no signal net to route again"
+}
+
+grt::clear_route_guides
+foreach net [$block getNets] {
+    $net clearGuides
+}
+foreach entry $redo {
+    lassign $entry net guides
+    foreach guide $guides {
+        lassign $guide layer via box
+        odb::dbGuide_create $net $layer $via $box 0
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing of those nets
+# ----------------------------------------------------------------------------
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+                   -droute_end_iter $::env(KMAP_ECO_ROUTE_ITERATIONS)]
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+if {[catch {detailed_route {*}$arguments} message]} {
+    eco_reject "the ECO route failed: $message"
+}
+set left [drt::detailed_route_num_drvs]
+utl::info FLW 955 "eco: $left router violations after the ECO route, $markers before"
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+    eco_reject "nets are unrouted after the ECO route"
+}
+if {$left >= $markers} {
+    eco_reject "the ECO route left $left violations, $markers before"
+}
+
+# ----------------------------------------------------------------------------
+# Fill and write
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
