@@ -9,14 +9,16 @@
 # the router route every net again over the wires there (DRT-0206 on a trial).
 #
 #   1. Timing on extracted parasitics, each corner read on its own.
-#   2. Hold: on each path that misses hold at the fast corner, one data cell
-#      with setup slack to spare becomes LVT.
-#   3. Setup repair by threshold swap only. The cells of a family share their
-#      layout across LVT, RVT and SLVT, implant aside, so a swap changes no pin
-#      and no wire. Sizing and buffering would move pins, and the router could
-#      then route only a few nets again: it left pins unreached (DRT-0206) on a
-#      trial where placement had moved cells, and rebuffering needs global
-#      routes that a routed database no longer has whole (RSZ-0074).
+#   2. Hold: on each path within the margin of a hold miss at any corner, one
+#      data cell with setup slack to spare becomes LVT.
+#   3. Setup: the cells of each failing path become SLVT where hold allows,
+#      and hold is repaired once more after it.
+#      The cells of a family share their layout across LVT, RVT and SLVT,
+#      implant aside, so a swap changes no pin and no wire. Sizing and
+#      buffering would move pins, and the router could then route only a few
+#      nets again: it left pins unreached (DRT-0206) on a trial where placement
+#      had moved cells, and rebuffering needs global routes that a routed
+#      database no longer has whole (RSZ-0074).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(KMAP_COMMON)/procs.tcl
@@ -27,7 +29,8 @@ set block  [ord::get_db_block]
 set tech   [ord::get_db_tech]
 set dbu    [$tech getDbUnitsPerMicron]
 
-# The resizer's callbacks need the global routes loaded from the guides
+# A swap reaches the global router through its database callbacks, which
+# crash unless its routes are loaded from the guides
 if {![grt::have_routes]} {
     utl::error FLW 960 "eco: the routed database has no global-route guides"
 }
@@ -61,8 +64,6 @@ proc eco_report {tag} {
         [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]]
 }
 
-# The resizer needs an estimate to start from; the extraction then replaces it
-estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 eco_extract pre
 eco_report before
@@ -94,76 +95,117 @@ set masters_before [eco_masters]
 # ----------------------------------------------------------------------------
 
 set hold_swaps 0
-set guard $::env(KMAP_ECO_HOLD_SETUP_GUARD)
-# The fast corner is the last one listed
-set hold_corner [lindex $eco_corners end]
-for {set pass 0} {$pass < $::env(KMAP_ECO_PASSES)} {incr pass} {
-    set paths [find_timing_paths -path_delay min {*}[expr {$hold_corner eq "" ? "" : "-corner $hold_corner"}] -slack_max $::env(HOLD_SLACK_MARGIN) \
-                   -group_path_count 10000 -endpoint_path_count 1]
-    # Every path is read before any slack is asked for or any cell swapped,
-    # since both invalidate the paths found (the timer crashes on them)
-    set outputs {}
-    foreach path $paths {
-        set pins {}
-        foreach point [lreverse [get_property $path points]] {
-            set pin [get_property $point pin]
-            if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
-                lappend pins [get_full_name $pin]
+set guard  $::env(KMAP_ECO_HOLD_SETUP_GUARD)
+# The margin covers the sign-off's own reference register for the ports,
+# whose clock can arrive tens of ps from the one this SDC froze after the tree
+set margin $::env(KMAP_ECO_HOLD_MARGIN)
+proc eco_hold {} {
+    for {set pass 0} {$pass < $::env(KMAP_ECO_PASSES)} {incr pass} {
+        # The points of every path are read before the next search, any slack
+        # query or any swap, since each invalidates the paths found (the timer
+        # crashes on them)
+        set outputs {}
+        foreach corner $::eco_corners {
+            set paths [find_timing_paths -path_delay min {*}[expr {$corner eq "" ? "" : "-corner $corner"}] \
+                           -slack_max $::margin -group_path_count 10000 -endpoint_path_count 1]
+            foreach path $paths {
+                set pins {}
+                foreach point [lreverse [get_property $path points]] {
+                    set pin [get_property $point pin]
+                    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+                        lappend pins [get_full_name $pin]
+                    }
+                }
+                lappend outputs $pins
             }
         }
-        lappend outputs $pins
-    }
-    array unset picked
-    foreach pins $outputs {
-        foreach name $pins {
-            set pin    [get_pins $name]
-            set cell   [get_cells -of_objects $pin]
-            set master [get_property $cell ref_name]
-            # Registers, latches and clock gates keep their threshold
-            if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)} $master]} {
-                continue
+        array unset picked
+        foreach pins $outputs {
+            foreach name $pins {
+                set pin    [get_pins $name]
+                set cell   [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                # Registers, latches and clock gates keep their threshold
+                if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)} $master]} {
+                    continue
+                }
+                if {![regexp {^(.*)_(R|SL)$} $master -> family vt]} {
+                    continue
+                }
+                if {[get_property $pin slack_max] < $::guard} {
+                    continue
+                }
+                set twin [lindex [get_lib_cells -quiet */${family}_L] 0]
+                if {$twin eq ""} {
+                    continue
+                }
+                set picked([get_full_name $cell]) $twin
+                break
             }
-            if {![regexp {^(.*)_(R|SL)$} $master -> family vt]} {
-                continue
-            }
-            if {[get_property $pin slack_max] < $guard} {
-                continue
-            }
-            set twin [lindex [get_lib_cells -quiet */${family}_L] 0]
-            if {$twin eq ""} {
-                continue
-            }
-            set picked([get_full_name $cell]) $twin
+        }
+        set swapped 0
+        foreach name [array names picked] {
+            replace_cell [get_cells $name] $picked($name)
+            incr ::hold_swaps
+            incr swapped
+        }
+        if {!$swapped} {
             break
         }
     }
-    set swapped 0
+}
+eco_hold
+
+# ----------------------------------------------------------------------------
+# Setup: faster threshold on the cells of each failing path
+# ----------------------------------------------------------------------------
+# The resizer's own threshold swap stops here on the extracted parasitics read
+# by corner (EST-0104), so the swaps are made directly. A cell becomes SLVT
+# only if its hold slack stays above the hold margin.
+
+set setup_swaps 0
+set setup_corner [lindex $eco_corners 0]
+for {set pass 0} {$pass < $::env(KMAP_ECO_PASSES)} {incr pass} {
+    set outputs {}
+    foreach path [find_timing_paths -path_delay max {*}[expr {$setup_corner eq "" ? "" : "-corner $setup_corner"}] \
+                      -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+                lappend outputs [get_full_name $pin]
+            }
+        }
+    }
+    array unset picked
+    foreach name [lsort -unique $outputs] {
+        set pin    [get_pins $name]
+        set cell   [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[regexp {^ICG} $master] || ![regexp {^(.*)_(L|R)$} $master -> family vt]} {
+            continue
+        }
+        if {[get_property $pin slack_min] < $margin} {
+            continue
+        }
+        set twin [lindex [get_lib_cells -quiet */${family}_$::env(KMAP_SLVT_SUFFIX)] 0]
+        if {$twin ne ""} {
+            set picked([get_full_name $cell]) $twin
+        }
+    }
     foreach name [array names picked] {
         replace_cell [get_cells $name] $picked($name)
-        incr hold_swaps
-        incr swapped
+        incr setup_swaps
     }
-    if {!$swapped} {
+    if {![array size picked]} {
         break
     }
 }
-utl::info FLW 967 "eco: $hold_swaps cells slowed to LVT for hold"
-
-# ----------------------------------------------------------------------------
-# Setup: threshold swap
-# ----------------------------------------------------------------------------
-# Hold goes first: after the repair command, reading a path's points crashes
-# the timer (PathExpanded), and hold swaps need them.
-
-repair_timing -setup -setup_margin 0 -sequence "vt_swap" -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_size_down -max_passes $::env(KMAP_ECO_PASSES)
+utl::info FLW 954 "eco: $setup_swaps cells made SLVT for setup"
 kmap_slvt_cap $::env(KMAP_SLVT_CAP_PCT) $::env(KMAP_SLVT_SUFFIX)
 
-# The resizer estimates the nets of a swapped cell from placement, so the
-# extraction is read again: a swap changes no wire. 
-foreach corner $::eco_corners {
-    read_spef {*}[expr {$corner eq "" ? "" : "-corner $corner"}] $::env(RESULTS_DIR)/5_4_eco_pre.spef
-}
+# Hold again, for the paths that the setup swaps made faster
+eco_hold
+utl::info FLW 967 "eco: $hold_swaps cells slowed to LVT for hold"
 
 
 # A swap moves nothing and keeps every cell's family
