@@ -75,6 +75,11 @@ from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "resets are held inactive during scan shift, and the reset synchronizers are off the chains"
 
+[[crossing]]
+scheme = "reset"
+from   = ["u_ring_reset.sync_n"]
+reason = "the ring reset synchronizer's output closes the apply and reload request levels as soon as the ring reset is asserted, and reaches clk only through the two-flop kmap_sync chains of those levels"
+
 # Configuration apply and counter snapshot
 [[crossing]]
 scheme = "synchroniser"
@@ -83,18 +88,23 @@ reason = "ring-domain request levels of the apply, reload and snapshot handshake
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ctrl.ack_register", "u_ctrl.reload_register", "u_counters.ack_register"]
-reason = "core-domain acknowledge and reload levels, each through a two-flop kmap_sync on ring_clk"
+from   = ["u_ctrl.apply_ack", "u_ctrl.reload_request", "u_counters.snapshot_ack"]
+reason = "core-domain apply acknowledge, reload request and snapshot acknowledge levels, each from one flop through a two-flop kmap_sync on ring_clk"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cdc.shadow_*_register*", "u_cdc.applied_*_register*"]
-reason = "configuration held frozen while the apply or reload request level is up, and taken by the core only after its synchronised copy is seen"
+from   = ["u_cdc.shadow_epoch", "u_cdc.shadow_mask", "u_cdc.shadow_seed", "u_cdc.shadow_load_limit", "u_cdc.shadow_frame_start"]
+reason = "the apply shadow is loaded only while no apply is busy and stays frozen until the ring has seen the acknowledge fall. u_ctrl takes it, and decides the sweep from its epoch, only in a cycle in which its synchronised apply request is high. A ring reset closes that level at once and resets the shadow two ring cycles later"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_counters.hold_register*"]
-reason = "counter snapshot held until the ring domain sees the synchronised acknowledge, then copied"
+from   = ["u_cdc.applied_epoch", "u_cdc.applied_mask", "u_cdc.applied_seed", "u_cdc.applied_load_limit"]
+reason = "the applied copy changes only when the ring sees the core's apply acknowledge. u_ctrl takes it only in the reload after a core reset, in a cycle in which its synchronised reload answer is high, and raises no acknowledge from the reset until then. A ring reset closes the answer at once and resets the copy two ring cycles later"
+
+# The counter snapshot (u_counters.hold to u_cdc.snapshot) has no entry. The core
+# captures its counters again about 8 cycles after a core reset is released, while
+# the ring side can still copy them on the acknowledge from before the reset, so
+# the copy can meet a changing word.
 
 # Scan
 [[inserted]]
@@ -114,6 +124,23 @@ module = "kmap_ctrl"
 text   = ["end else if (!reload_ack) begin"]
 reason = "STATE_LOAD is entered only after the 256-cycle sweep that follows a core reset (320 ns), and the reset clears the reload request, whose answer falls within 4 ring cycles (80 ns) at the specified 1.25 ns and 20 ns clocks, so reload_ack is always low there and the arm that waits for it to fall is never taken"
 
-# SRAM power inside the partitions
+# Power
+# The SRAMs are inside the kmap_bank macros, and each bank counts with the power
+# of its own signed-off run, which holds its four SRAMs at 3.0 mW each.
 [power]
-macro_mw.fakeram_256x64 = 3.0
+mode = "func"
+
+# Bump sites on M9, 60 um apart in both directions, VDD and VSS in alternate columns
+sources.VDD = [
+    ["M9",  39.2,  39.2], ["M9",  39.2,  99.2], ["M9",  39.2, 159.2], ["M9",  39.2, 219.2],
+    ["M9", 159.2,  39.2], ["M9", 159.2,  99.2], ["M9", 159.2, 159.2], ["M9", 159.2, 219.2],
+    ["M9", 279.2,  39.2], ["M9", 279.2,  99.2], ["M9", 279.2, 159.2], ["M9", 279.2, 219.2],
+    ["M9", 399.2,  39.2], ["M9", 399.2,  99.2], ["M9", 399.2, 159.2], ["M9", 399.2, 219.2],
+    ["M9", 519.2,  39.2], ["M9", 519.2,  99.2], ["M9", 519.2, 159.2], ["M9", 519.2, 219.2]
+]
+sources.VSS = [
+    ["M9",  99.2,  39.2], ["M9",  99.2,  99.2], ["M9",  99.2, 159.2], ["M9",  99.2, 219.2],
+    ["M9", 219.2,  39.2], ["M9", 219.2,  99.2], ["M9", 219.2, 159.2], ["M9", 219.2, 219.2],
+    ["M9", 339.2,  39.2], ["M9", 339.2,  99.2], ["M9", 339.2, 159.2], ["M9", 339.2, 219.2],
+    ["M9", 459.2,  39.2], ["M9", 459.2,  99.2], ["M9", 459.2, 159.2], ["M9", 459.2, 219.2]
+]
