@@ -240,7 +240,7 @@ module kmap_tb;
       "stalls":    cycle_limit = 40000;
       "tilestart": cycle_limit = 40000;
       "hazards":   cycle_limit = 40000;
-      "limits":    cycle_limit = 20000;
+      "limits":    cycle_limit = 60000;
       "slots":     cycle_limit = 250000;
       "apply":     cycle_limit = 50000;
       "resets":    cycle_limit = 40000;

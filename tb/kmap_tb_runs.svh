@@ -433,6 +433,12 @@
     logic [29:0] bank_keys[$];
     int       bank_limits [2];
     int       taken;
+    logic [12:0] run_homes[$];
+    logic [12:0] probe_homes[$];
+    logic [29:0] run_keys[$];
+    logic [29:0] probe_keys[$];
+    int       room_left [LANES];
+    int       waiter_banks [2];
 
     // Load limit of 8 live keys per bank
     setting       = SETTING_RESET;
@@ -514,6 +520,85 @@
       if (refused_slots != 0)
         fail($sformatf("%0d slot refusals below slot exhaustion", refused_slots));
     end
+
+    // Four insert decisions in one cycle, with room for 0 to 5 more keys. A
+    // probe moves one position every two cycles and the voxels come four
+    // cycles apart, so probe k walks a run 2k positions shorter than probe 0,
+    // and all four leave their runs in the same cycle. Run k starts on SRAM
+    // 3k mod 4, so that no two walks meet on one SRAM.
+    room_left = '{0, 1, 2, 3, 4, 5, 4, 4};
+    run_homes.delete();
+    probe_homes.delete();
+    for (int b = 0; b < LANES; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        probe_homes.push_back({10'(256 + 24 * k + (3 * k) % 4), 3'(b)});
+        for (int i = 0; i < 8 - 2 * k; i++)
+          run_homes.push_back({10'(256 + 24 * k + (3 * k) % 4 + i), 3'(b)});
+      end
+    end
+    find_homes(setting.seed, 40, run_homes, run_keys);
+    find_homes(setting.seed, 41, probe_homes, probe_keys);
+    for (int b = 0; b < LANES; b++) begin
+      setting.epoch = setting.epoch + 4'd1;
+      setting.mask  = 27'd1 << 13;
+      setting.limit = 10'(20 + room_left[b]);
+      apply_setting(setting, 1'b0);
+      for (int n = 20 * b; n < 20 * b + 20; n++)
+        push_key(run_keys[n]);
+      wait_sent(5000);
+      wait_drain(5000);
+      for (int k = 0; k < 4; k++)
+        push_key(probe_keys[4 * b + k]);
+      wait_sent(5000);
+      check_refused(missing_keys, refused_load, refused_slots);
+      taken = (room_left[b] < 4) ? room_left[b] : 4;
+      if (lane_keys[b] != 20 + taken || missing_keys != 4 - taken || refused_load != 4 - taken)
+        fail($sformatf("bank %0d with room for %0d took %0d of 4 keys deciding together, %0d refused, %0d expected",
+                       b, room_left[b], lane_keys[b] - 20, refused_load, taken));
+      if (refused_slots != 0)
+        fail($sformatf("%0d slot refusals below slot exhaustion", refused_slots));
+    end
+
+    // Keys in flight refused at the limit, with waiters in every entry. Banks
+    // 0 and 7 hold a run of 64 live keys at the limit, and each new key has
+    // its home inside the run, so its probe walks up to 128 cycles before it
+    // is refused. Eight new keys per bank, asked in random order one bank at a
+    // time, put owners and waiters in every pair of entries. Each waiter is
+    // refused with its owner, so the apply that follows finds both banks idle.
+    waiter_banks = '{0, 7};
+    setting.epoch = setting.epoch + 4'd1;
+    setting.limit = 10'd64;
+    apply_setting(setting, 1'b0);
+    run_homes.delete();
+    probe_homes.delete();
+    foreach (waiter_banks[p]) begin
+      for (int i = 0; i < 64; i++)
+        run_homes.push_back({10'(512 + i), 3'(waiter_banks[p])});
+      for (int k = 0; k < 8; k++)
+        probe_homes.push_back({10'(512 + 8 * k), 3'(waiter_banks[p])});
+    end
+    find_homes(setting.seed, 42, run_homes, run_keys);
+    find_homes(setting.seed, 43, probe_homes, probe_keys);
+    foreach (run_keys[n])
+      push_key(run_keys[n]);
+    wait_sent(5000);
+    wait_drain(5000);
+    pairs_before  = total_pairs;
+    coords_before = total_coords;
+    foreach (waiter_banks[p])
+      for (int n = 0; n < 1500; n++)
+        push_key(probe_keys[8 * p + $urandom_range(7)]);
+    wait_sent(20000);
+    check_refused(missing_keys, refused_load, refused_slots);
+    if (total_pairs != pairs_before || total_coords != coords_before)
+      fail($sformatf("%0d pairs and %0d coordinates for new keys at the load limit",
+                     total_pairs - pairs_before, total_coords - coords_before));
+    if (missing_keys != probe_keys.size())
+      fail($sformatf("%0d of %0d new keys refused at the load limit", missing_keys, probe_keys.size()));
+    foreach (waiter_banks[p])
+      if (lane_keys[waiter_banks[p]] != 64)
+        fail($sformatf("bank %0d holds %0d live keys at a limit of 64",
+                       waiter_banks[p], lane_keys[waiter_banks[p]]));
     setting.mask = MASK_RESET;
 
     // Frame start clears the sticky bits, full limit refuses nothing

@@ -552,6 +552,42 @@
     end
   endfunction
 
+  // One key of plane z for each wanted {home index, bank}, in the order asked
+  function automatic void find_homes(logic [31:0] seed, int z, logic [12:0] wanted[$],
+                                     ref logic [29:0] keys[$]);
+    int          place [8192];
+    logic [12:0] home;
+    logic [29:0] key;
+    int          left;
+
+    foreach (place[h])
+      place[h] = -1;
+    keys.delete();
+    foreach (wanted[n]) begin
+      place[wanted[n]] = n;
+      keys.push_back('0);
+    end
+    left = wanted.size();
+    for (int y = 1; y < 4095 && left > 0; y++) begin
+      for (int x = 1; x < 4095 && left > 0; x++) begin
+        key  = {z[5:0], y[11:0], x[11:0]};
+        home = key_home(key, seed);
+        if (place[home] >= 0) begin
+          keys[place[home]] = key;
+          place[home]       = -1;
+          left--;
+        end
+      end
+    end
+    if (left > 0)
+      fail($sformatf("%0d wanted home indices have no key in plane %0d", left, z));
+  endfunction
+
+  // With only offset 13 in the mask, a voxel asks for its own key
+  function automatic void push_key(logic [29:0] key);
+    push_voxel(int'(key[11:0]), int'(key[23:12]), int'(key[29:24]));
+  endfunction
+
   // One voxel per key, bank by bank, so that each bank sees its cluster back to back
   function automatic void push_clusters(int first, int count);
     logic [29:0] key;
