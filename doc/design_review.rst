@@ -13,7 +13,7 @@ The plan was reviewed against the requirements before any design work. The revie
 worked concrete cases through it (area and pins against the floorplan, budgets
 across the boundaries and corners, the clock and power plans, and the design's own
 hazards), recomputed its budgets, and kept only faults that a failing case shows.
-The plan was fixed before the specification was written. Findings DR-19 to DR-22
+The plan was fixed before the specification was written. Findings DR-19 to DR-23
 were found later on the fixed plan. Any later change to the architecture gets the
 same review, and its findings are added here.
 
@@ -215,4 +215,18 @@ reason for none, and the run that covers it with its result. Runs named
      - Settled by a separate applied copy, updated only on acknowledge, which a ring
        reset returns to reset values. The core reset then loads the reset values,
        and software must apply again.
-     - ``+test=resets``: passes (bench on commit 1f00435)
+     - ``+test=resets``: passes (bench on commit 1f00435)   * - DR-23
+     - A core reset during a counter snapshot can give the ring side a mixed set.
+       The ring side copies the core's hold register once it sees the synchronised
+       acknowledge. A core reset clears the acknowledge, and the core captures its
+       counters again about 8 cycles after release, while the ring side can still
+       copy on the acknowledge from before the reset. The copy can then meet a
+       changing word, which breaks the promise of one coherent set.
+     - medium
+     - Open. The fix is an RTL change in kmap_counters and kmap_cdc (the ring side
+       must see the acknowledge fall before it copies after a core reset). The
+       snapshot crossing is not listed as qualified in the sign-off configuration.
+     - Sign-off crossings on the routed top (commit 735d44a configuration): 179
+       crossings from ``u_counters.hold`` to ``u_cdc.snapshot`` unlisted, a miss.
+       A directed simulation of the two modules showed the hold word changing
+       0.625 ns before the ring side's copy edge; it is not part of the bench.
