@@ -28,8 +28,11 @@ $(TECH_STAMP):
 	touch $@ $(TECH_DIR)/asap7.mk
 
 # Stages key on the generated files, so a change of the generator that leaves
-# its outputs alone redoes nothing downstream.
+# its outputs alone redoes nothing downstream. The recipe makes make read the
+# settings again once they are written, since without it a first build in a
+# clean checkout ran with no dont-use cells.
 $(TECH_DIR)/asap7.mk: $(TECH_STAMP)
+	touch $@
 
 .PHONY: tech
 tech: $(TECH_STAMP)
