@@ -1,4 +1,19 @@
 name,figure,value
+kmap,bench_first_probe_latency_cycles,16
+kmap,bench_peak_cycles_per_voxel,4
+kmap,bench_sustained_cycles_per_voxel,4.45
+kmap,cell_area_um2,10866.6
+kmap,core_area_um2,150503
+kmap,die_area_um2,150503
+kmap,excepted_endpoints,1160
+kmap,exceptions,8
+kmap,hold_slack_ns,-0.01187
+kmap,max_delays_ns,1.25
+kmap,period_ns,1.25
+kmap,setup_slack_ns,-0.106337
+kmap,synth_cells,76279
+kmap,timed_endpoints,47402
+kmap,wire_length_um,784876
 kmap_bank,bench_first_probe_latency_cycles,16
 kmap_bank,bench_peak_cycles_per_voxel,4
 kmap_bank,bench_sustained_cycles_per_voxel,4.45

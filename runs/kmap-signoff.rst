@@ -1,0 +1,77 @@
+.. ============================================================================
+.. kmap-signoff.rst  Sign-off runs of the top
+.. ============================================================================
+
+kmap sign-off runs
+==================
+
+Two full runs of ``signoff run signoff/kmap.toml`` were made on the routed top,
+both at ``-j 6`` on this 15-core machine: one on run t3 as the final stage left
+it, and one on the same database after the ECO of run e1. Each ran from a clone
+of the repository at the commit named, with the partition views of partition
+run s2. Neither is signed off.
+
+Run t3 (before the ECO)
+-----------------------
+
+Configuration of commit 273a25e, database of run t3 (variant ``base`` of that
+time), 11:05 to 13:30 (8,701 s). The verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL kmap (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure, placement, macros, grid, antenna, corners, parasitics, clocks, sdc, constrained, exceptions, levels, record; open: size, crossings, routing, power, ir, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, faults
+
+Sixteen of the failed groups failed only on their pending rows, which named
+misses that no longer exist ("nothing fails under the pending row: remove the
+row"); their items passed. The real misses:
+
+.. code-block:: text
+
+   OPEN  size         fail cells: 69724 cells (at most 48000), buffers and ties aside; 32000 planned
+   OPEN  crossings    fail unlisted/func: 503 crossings with no [[crossing]] entry
+   OPEN  routing      rules/Short/M3: 32, rules/Metal_Spacing/M3: 9, rules/Metal_Spacing/M5: 5, rules/Short/M5: 3, rules/Lef58EolKeepOut/M2: 3
+   OPEN  routing      fail shorts: 34 shorts: VSS to _047148_ on M3 at 99.405 134.460 um, ...
+   OPEN  power        error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+   OPEN  drc          fail rule/M5.S.2: 18 of 'Min. vertical spacing between M5 : 40nm' at (229.36, 273.81) in kmap, ...
+   OPEN  drc          note: the deck ran on 308 of the die's 1540 windows; --seed draws others
+   OPEN  lvs          fail shorts: 2 shorts: VSS to _012862_ to _019644_ to _030258_, VDD to _000244_ to _008353_ to _018971_
+   OPEN  slack        fail setup/func/SS: -0.10634 ns (at least 0), u_expand.z_same[0]$_DFFE_PP_/QN to u_xbar.g_lane[5].payload[1][31]$_DFFE_PP_/D; 105 of 23239 endpoints miss, by 3.645 ns in all
+   OPEN  slack        fail hold/func/SS: -0.01187 ns (at least 0), scan_in[34] to u_xbar.g_lane[6].payload[0][6]$_DFFE_PP_/SI; 1 of 23239 endpoints miss
+   OPEN  slack        fail hold/func/FF: -0.001503 ns (at least 0), scan_in[34] to u_xbar.g_lane[6].payload[0][6]$_DFFE_PP_/SI; 2 of 23239 endpoints miss
+   OPEN  electrical   fail slew/func/SS: 94 pins over; worst place10742/A 0.54 ns (at most 0.32), place10743/A 0.5373 ns (at most 0.32)
+   OPEN  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[42]
+
+Passed: lock, design, bench (15 of 15), coverage, mutants and goals. The
+routing, DRC and LVS misses are the 55 router violations of run t3: shorts of
+signal wires to the supply on M3 in the spine, beside the grid's stacked vias
+from M2 to M7, and M5 spacing at the stream pins on the north edge
+(y = 273.8 um). The sign-off's hold miss at SS (-11.9 ps) is one the flow did
+not see (+12.2 ps), because the sign-off measures the port budgets from its own
+reference register, whose clock arrives 110 ps before that of the capturing
+register. The slew misses are on the buffered nets from the spine to crossbar
+lane 5's payload registers in the north strip.
+
+The crossing and power misses were misconfiguration (entries that named no
+register of the final netlist, and an SRAM power for macros that the top does
+not place), corrected in commit 735d44a. Runs of only those groups on the same
+database then gave:
+
+.. code-block:: text
+
+   OPEN  crossings    8 of 9 items passed; 179 crossings with no [[crossing]] entry: u_counters.hold[9] (clk) to u_cdc.snapshot[9] (ring_clk)
+   power              power_mw 262.51 (each kmap_bank counts with the 28.9 mW of its own run)
+   OPEN  ir           drop/VDD: 14.647 % (at most 1.5), 103 mV at u_bank2; drop/VSS: 8.1474 % (at most 1.5), 57 mV at u_bank7
+
+The snapshot crossing is left unlisted because it is not safe (design review
+DR-23). The power is an estimate, as the partitions' SRAMs are counted at the
+configured 3 mW each.
+
+Run e1 (after the ECO)
+----------------------
+
+A second full run, on the database of run e1 with the configuration of commit
+4660fa4 (``-D results=`` naming the variant ``eco``), started at 12:52. It had
+finished its power and drop checks when the build machine was shut down, 3,835 s
+into the run, and it left no verdict. Its build folder went with the machine,
+so its figures are not given here, and the ECO's database has not been judged
+by sign-off.
