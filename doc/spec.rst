@@ -946,9 +946,14 @@ Run                Content
                    flight, one key from two lanes behind a stalled bank head, several
                    probes finishing in one cycle, first inserts in every bank read back
                    by hits, clusters of keys on neighbouring home indices of each bank
-                   (chosen with the hash, checked without it)
+                   (chosen with the hash, checked without it), and hits of one bank
+                   at a time behind a stopped pair stream, where each bank must hold
+                   at least its output stage, result FIFO, in-flight entries and
+                   request FIFO, and banks of one column kind the same number
 ``limits``         load-limit overflow at 8 live keys per bank, the same voxels again,
-                   a limit of 0, and a frame start that clears the sticky bits
+                   a limit of 0, four insert decisions in one bank in one cycle with
+                   room for 0 to 5 keys, keys with waiters refused at a limit of 64,
+                   and a frame start that clears the sticky bits
 ``slots``          slot exhaustion with more than 2^17 new keys in one frame
 ``apply``          an apply held up by ``pair_ready`` with a ring write and a ring reset
                    during the drain, applies requested while a burst streams in, epoch
@@ -964,11 +969,10 @@ The limits run also fills every bank to its load limit with shared new keys, and
 holds bank 0 behind a stopped coordinate stream before releasing it.
 
 Coverage is measured by the sign-off command on the same bench, and runs in CI.
-At commit 1f00435 the top reaches 99.83% of lines and 99.51% of branches, and the
-partition, tested where it stands as ``u_bank0``, 99.60% and 98.65%. Two arms of
+In CI on commit f3ad632, with the limits run's insert decisions, the top reaches
+100% of lines (1,151) and branches (410), and the partition, tested where it
+stands as ``u_bank0``, 100% of lines (503) and branches (148). Two arms of
 ``kmap_ctrl`` are excluded, each with its reason in the sign-off configuration.
-The partition's one uncovered arm accepts three or four inserts in one bank in
-one cycle, which the design allows and no run reaches.
 
 13.4  Own checks
 ----------------

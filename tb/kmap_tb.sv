@@ -15,6 +15,9 @@ module kmap_tb;
   localparam real         RING_PERIOD_NS  = 20.0;
   localparam int          SLOT_SPACE      = 131072;
   localparam int          INFLIGHT        = 12;
+  localparam int          REQUEST_DEPTH   = 8;
+  localparam int          RESULT_CREDITS  = 8;
+  localparam int          OUTPUT_STAGE    = 2;
   // Slot refusals start above 2^17 - 8 x INFLIGHT_ENTRIES
   localparam int          SLOT_THRESHOLD  = SLOT_SPACE - 8 * INFLIGHT;
 

@@ -303,6 +303,13 @@
     logic [26:0] masks [5];
     int          ends_xy [5];
     int          ends_z  [5];
+    logic [29:0] bank_keys[$];
+    longint      start;
+    int          held [LANES];
+    int          settled;
+    int          least [2];
+    int          most  [2];
+    int          kind;
 
     // Input indices across bit 16
     next_index = 17'h0FF00;
@@ -407,6 +414,52 @@
     wait_sent(10000);
     wait_drain(10000);
     note($sformatf("clusters: %0d keys on four home indices per bank, %0d slots given", 8 * 32, frame_coords));
+
+    // Hits of one bank at a time behind a stopped pair stream. The bank side
+    // holds at least its output stage, lane result FIFO, in-flight entries and
+    // request FIFO, and banks of one column kind hold exactly as many.
+    setting      = next_epoch(core_setting);
+    setting.mask = 27'd1 << 13;
+    apply_setting(setting, 1'b0);
+    for (int b = 0; b < LANES; b++) begin
+      find_bank_keys(setting.seed, b, 44, 64, bank_keys);
+      foreach (bank_keys[n])
+        push_key(bank_keys[n]);
+      wait_sent(5000);
+      wait_drain(5000);
+      start     = total_voxels;
+      pair_mode = READY_LOW;
+      foreach (bank_keys[n])
+        push_key(bank_keys[n]);
+      wait_cycles(400);
+      settled = int'(total_voxels - start);
+      wait_cycles(200);
+      held[b] = int'(total_voxels - start);
+      if (held[b] != settled)
+        fail($sformatf("bank %0d: input still taking voxels 400 cycles into a pair stall", b));
+      if (held[b] < OUTPUT_STAGE + RESULT_CREDITS + INFLIGHT + REQUEST_DEPTH)
+        fail($sformatf("bank %0d held %0d hits behind a stopped pair stream, fewer than its %0d buffers",
+                       b, held[b], OUTPUT_STAGE + RESULT_CREDITS + INFLIGHT + REQUEST_DEPTH));
+      pair_mode = READY_HIGH;
+      wait_sent(5000);
+      wait_drain(5000);
+    end
+    note($sformatf("hits held behind a pair stall, banks 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d",
+                   held[0], held[1], held[2], held[3], held[4], held[5], held[6], held[7]));
+
+    // Far columns are banks 0, 1, 6 and 7
+    least = '{1000000, 1000000};
+    most  = '{0, 0};
+    for (int b = 0; b < LANES; b++) begin
+      kind = (b < 2 || b > 5) ? 1 : 0;
+      if (held[b] < least[kind])
+        least[kind] = held[b];
+      if (held[b] > most[kind])
+        most[kind] = held[b];
+    end
+    if (least[0] != most[0] || least[1] != most[1])
+      fail($sformatf("banks of one column kind held different numbers of hits: near %0d to %0d, far %0d to %0d",
+                     least[0], most[0], least[1], most[1]));
 
     // First inserts in every bank, read back by hits at once
     apply_setting(next_epoch(core_setting), 1'b0);
