@@ -113,8 +113,8 @@ reason for none, and the run that covers it with its result. Runs named
      - The list stays. Flops are swapped to ``SDFH`` after synthesis, and the clock
        gate wrapper instantiates an ``ICG`` of fixed drive.
      - CI chain check on the placed partition: 4 chains, 3,050 flops. Scan shift
-       simulation: passes on the partition's final netlist (run s2); the top has
-       no final netlist yet
+       simulation: passes on the final netlists of partition run s3 (4 chains)
+       and top run kmap-t5 (43 chains, 35,601 flops)
    * - DR-10
      - The ring has no ready, so a packet sent while the node is still in reset
        after release is neither consumed nor forwarded.
@@ -126,7 +126,8 @@ reason for none, and the run that covers it with its result. Runs named
        limit by up to 3.
      - minor
      - Same-cycle decisions are counted in SRAM order.
-     - ``+test=limits``: passes (bench on commit 1f00435)
+     - ``+test=limits``, with four insert decisions in one bank in one cycle and
+       room for 0 to 5 keys: passes (CI on commit 0a3dfd5)
    * - DR-12
      - ``INFLIGHT_ENTRIES`` moves about 200 instances per entry, so it could be set to
        reach a count. Synthesis later showed about 1,150 cells per entry.
