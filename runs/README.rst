@@ -47,6 +47,12 @@ involve SRAM paths.
    "kmap e1 signoff", "sign-off, stopped by the machine's shutdown", "f4f5dd1", "n/a", "n/a", "n/a", "n/a", "n/a", "kmap-signoff"
    "kmap_bank s3", "final (clean rebuild)", "d37515a", "+14.2 / 0", "+4.3 (FF)", "0", "0", "6,187", "kmap_bank-rebuild-s3"
    "kmap_bank signoff-s3", "sign-off, PASS", "d37515a", "+14.2 / 0", "+6.7 (FF)", "n/a", "0", "3,320 cells", "kmap_bank-rebuild-s3"
+   "kmap t5 place", "placement (clean rebuild)", "f4f5dd1", "+3.3 / 0", "-1.1", "n/a", "n/a", "105,602", "kmap-t5"
+   "kmap t5 cts", "clock tree", "f4f5dd1", "+30.5 / 0", "+10.0", "n/a", "n/a", "106,078", "kmap-t5"
+   "kmap t5 grt", "global route", "f4f5dd1", "+15.3 / 0", "+10.0", "0", "n/a", "106,230", "kmap-t5"
+   "kmap t5 route", "detailed route, rounds 0 to 6", "f4f5dd1", "n/a", "n/a", "0", "55 router violations", "n/a", "kmap-t5"
+   "kmap t5 final", "ECO and final", "f4f5dd1", "+4.2 / 0", "-1.8 (FF)", "0", "55 router violations", "106,230", "kmap-t5"
+   "kmap t5 flat", "flat timing, FAIL", "f4f5dd1", "-12.1 / n/a", "-4.7 (SS), -1.8 (FF)", "n/a", "n/a", "n/a", "kmap-t5"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed
