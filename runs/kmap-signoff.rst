@@ -5,11 +5,13 @@
 kmap sign-off runs
 ==================
 
-Two full runs of ``signoff run signoff/kmap.toml`` were made on the routed top,
-both at ``-j 6`` on this 15-core machine: one on run t3 as the final stage left
-it, and one on the same database after the ECO of run e1. Each ran from a clone
-of the repository at the commit named, with the partition views of partition
-run s2. Neither is signed off.
+Two full runs of ``signoff run signoff/kmap.toml`` were started on the routed
+top, both at ``-j 6`` on this 15-core machine: one on run t3 as the final stage
+left it, and one on the same database after the ECO of run e1, which the
+machine's shutdown stopped. Each ran from a clone of the repository at the
+commit named, with the partition views of partition run s2. The timing groups
+were then run on the rebuilt top of run kmap-t5, whose database equals that of
+run e1. None is signed off.
 
 Run t3 (before the ECO)
 -----------------------
@@ -75,3 +77,50 @@ finished its power and drop checks when the build machine was shut down, 3,835 s
 into the run, and it left no verdict. Its build folder went with the machine,
 so its figures are not given here, and the ECO's database has not been judged
 by sign-off.
+
+Run kmap-t5 (after the ECO), timing groups
+------------------------------------------
+
+The rebuilt top of run kmap-t5, whose database equals that of run e1, was
+judged by the timing groups alone
+(``signoff run signoff/kmap.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 4``,
+18:05 to 18:43, configuration of commit 64d0639; excerpt in
+runs/excerpts/kmap-signoff-t5-timing.txt). Its verdict and figures:
+
+.. code-block:: text
+
+   figures: period_ns=1.25 setup_slack_ns=0.004159 hold_slack_ns=-0.023741 timed_endpoints=47402 exceptions=8 excepted_endpoints=1160 max_delays_ns=1.25
+   SIGNOFF PARTIAL kmap (not signed off): 6 passed; open: slack, electrical; not run: lock, design, bench, ...
+
+Setup now meets in every mode and corner, and the clocks, constraints,
+exceptions, corners and parasitics pass. The worst slack of each mode and
+corner, in ps:
+
+======  ========================  ====================
+Mode    Setup SS, TT, FF          Hold SS, TT, FF
+======  ========================  ====================
+func    +4.2, +151.5, +215.2      -23.7, -11.3, -5.9
+shift   +285.1, +575.6, +738.9    -23.7, -11.3, -5.9
+======  ========================  ====================
+
+Every hold miss is the one path from scan_in[34] through one buffer to
+u_xbar.g_lane[6].payload[0][6]/SI (6 endpoints miss at FF, by 10.6 ps in
+all). The sign-off launches the port from its reference register
+u_coord_out.g_bank[0].u_fifo.storage[3][39], whose early clock arrives at
+630.0 ps at SS, while the capturing register's arrives at 739.6 ps:
+
+.. code-block:: text
+
+                              0.0000    0.6300 v input external delay
+     1   16.6361    0.0609    0.0357    0.6657 v scan_in[34] (in)
+     1   23.3403    0.0195    0.0371    0.7027 v wire15520/Y (BUFx16f_ASAP7_75t_L)
+                    0.0891    0.0260    0.7287 v u_xbar.g_lane[6].payload[0][6]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+                                       -0.0237   slack (VIOLATED)
+
+The path needs a delay cell, which a threshold swap cannot give, and the
+flow's hold repair did not see the miss because the flow's SDC froze another
+reference register after the tree. The electrical misses are those of run
+kmap-t3: 94 pins over the slew limit at SS (worst place10742/A, 524.7 ps
+against 320 ps) and scan_in[42] without a buffer. The port skew of clk is
+46.9 ps at SS (limit 62.5 ps) over 452 port registers, and the clock slew
+35.0 ps at TT.

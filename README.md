@@ -26,11 +26,14 @@ signed off. Its one full sign-off run, on run kmap-t3 before the ECO, gave
 `SIGNOFF FAIL` (runs/kmap-signoff.rst): setup -106.3 ps at SS, hold -11.9 ps
 at SS and -1.5 ps at FF, 55 router violations that show as 22 DRC markers and
 2 LVS shorts, static drop 14.6% against 1.5%, and 69,724 cells against 48,000.
-The threshold-swap ECO then took setup to +4.2 ps at SS, with hold -1.8 ps at
-FF, on the flow's extraction (run kmap-e1). Run kmap-t5 rebuilt the top in a
-clean build folder from the committed files and gave the figures of runs
-kmap-t3 and kmap-e1 at every stage; its own checks and a sign-off run of its
-timing groups are in runs/kmap-t5.rst. The RTL is frozen at commit fd0c595,
+The threshold-swap ECO then took setup to +4.2 ps at SS (run kmap-e1). Run
+kmap-t5 rebuilt the top in a clean build folder from the committed files and
+gave the figures of runs kmap-t3 and kmap-e1 at every stage. The sign-off's
+timing groups on it pass setup, clocks and constraints in every mode and
+corner, and fail hold by 23.7 ps at SS on one scan-input path and slew on 94
+pins (runs/kmap-signoff.rst). The own checks on its final netlist pass scan
+shift, reset and SLVT share and fail flat timing (scan input ports) and both
+correlation items (runs/kmap-t5.rst). The RTL is frozen at commit fd0c595,
 with one later change for a report (scan ports widened to 43 bits, commit
 f4f5dd1). Every miss stands in `signoff/pending` with its figure.
 
@@ -64,9 +67,9 @@ kmap-e1 at every stage (runs/kmap-t5.rst).
 | Partition starting utilization | 53% | 52.5% at placement (54.2% of the core at the end) | `check_floorplan`; same run |
 | Partition size | about 22,000 instances | 23,900 cells at synthesis, INFLIGHT_ENTRIES 12 | runs/kmap_bank-synth-inflight.rst |
 | Top size | 32,000 cells (48,000 at synthesis) | 69,724 cells besides the partitions, buffers and ties aside (76,287 in all) | top sign-off |
-| Top setup at 800 MHz, SS | slack at least 0 | sign-off -106.3 ps before the ECO (105 endpoints); +4.2 ps after it on the flow's extraction; flat across both levels -12.1 ps (a scan input to a partition's first scan flop) | top sign-off; run kmap-t5 final stage and `flat_timing` |
-| Top hold | slack at least 0 | sign-off -11.9 ps (SS) and -1.5 ps (FF) before the ECO; -1.8 ps (FF) after it on the flow's extraction; flat -4.7 ps (SS) and -1.8 ps (FF), all at scan-input (SI) pins | same runs |
-| Top clock tree | port skew at most 62.5 ps | mean register arrival of clk 671.8 ps (SS) and 409.9 ps (FF); partitions' registers 710.7 to 732.3 ps (SS) in flat timing | run kmap-t5 |
+| Top setup at 800 MHz | slack at least 0, every mode and corner | after the ECO +4.2 ps (func, SS), +151.5 ps (TT), +215.2 ps (FF), +285.1 ps (shift, SS); before it -106.3 ps (105 endpoints); flat across both levels -12.1 ps (a scan input to a partition's first scan flop) | timing groups of run kmap-t5; top sign-off; `flat_timing` on run kmap-t5 |
+| Top hold | slack at least 0 | after the ECO -23.7 ps (SS), -11.3 ps (TT), -5.9 ps (FF) in both modes, all on the path from scan_in[34]; before it -11.9 ps (SS) and -1.5 ps (FF); flat -4.7 ps (SS) and -1.8 ps (FF), all at scan-input (SI) pins | same runs |
+| Top clock tree | slew at most 60 ps, port skew at most 62.5 ps | 35.0 ps (TT); port skew 46.9 ps (SS) over 452 port registers, mean arrival 671.8 ps; partitions' registers 710.7 to 732.3 ps (SS) in flat timing | timing groups of run kmap-t5; `flat_timing` |
 | Top routing, DRC, LVS | no violation | 55 router violations after six rounds (35 shorts, most on M3 beside the supply stacks in the spine); 22 DRC markers of M5 at the north edge; 2 LVS shorts | top sign-off; run kmap-t5 gave the same 55 |
 | Top static drop | at most 1.5% | 14.6% on VDD, 8.1% on VSS | `--only ir` on run kmap-t3 (configuration of commit 735d44a) |
 | Top power on the workload | reported | 262.5 mW (estimate: each partition counts with its own run's 28.9 mW) | `--only power`, same run |
@@ -88,12 +91,12 @@ Closed:
 - The partition from RTL to GDS and its views, signed off (`SIGNOFF PASS`, run s3), with the own checks that apply to it: scan shift, four-state reset, SLVT share and utilization pass; both correlation items fail and are listed.
 - The top from RTL to GDS and its views at full size as make targets (flow/top.mk): scan swap and stitching, a designed clock trunk with the partitions' clock pins joined by their insertion delay, global route with zero overflow, detailed routing, a threshold-swap ECO on the routed database, fill, final report and views. Run kmap-t5 rebuilt it in a clean build folder with the figures of the earlier runs.
 - One full sign-off run of the top (run kmap-t3, `SIGNOFF FAIL`, every failing item in `signoff/pending`), and the own checks on the top's final netlist of run kmap-t5: scan shift and four-state reset pass, SLVT share 9.1% passes, and flat timing, RC and margin correlation fail and are listed.
-- CI (`make ci`) in three lanes: sign-off of lock, design, bench, coverage and mutants; partition coverage; the partition through placement with its gate checks; early sign-off of both levels; the floorplan and scan checks; each own check failing on a bad input. `.ci/run` in a fresh clone with an empty HOME passed 13 of 13 steps on commit 0a3dfd5 (`make ci` in 1,060 s, beside the top's detailed route on 12 of the 15 cores); the commits after it change only records, the README, the pending list and the layout picture.
+- CI (`make ci`) in three lanes: sign-off of lock, design, bench, coverage and mutants; partition coverage; the partition through placement with its gate checks; early sign-off of both levels; the floorplan and scan checks; each own check failing on a bad input. `.ci/run` in a fresh clone with an empty HOME passed 13 of 13 steps on commit 0a3dfd5 (`make ci` in 1,060 s, beside the top's detailed route on 12 of the 15 cores) and on commit 64d0639 (`make ci` in 987 s, beside the top's sign-off timing run on 4 cores); the commits after it change only records, the README and the pending list.
 
 Open (each in `signoff/pending`):
 - The top's size: 69,724 cells against 48,000 at synthesis. FIFO storage held by the result credits and the peak rate remains; clock gates per FIFO entry and 6 result credits are proposed in design review DR-22.
 - The top's 55 router violations (shorts of signal wires to the supply on M3 beside the grid's stacked vias in the spine, and M5 spacing at the north edge pins), which show as 22 DRC markers and 2 LVS shorts. The ECO route of their nets needs about 20 GB and is off.
-- The top's timing: after the ECO, setup +4.2 ps (SS) and hold -1.8 ps (FF) on the flow's extraction, with the sign-off's own port reference not yet applied (before the ECO it found -11.9 ps of hold at SS where the flow found +12.2 ps); flat timing fails on paths from the scan input ports (setup -12.1 ps, hold -4.7 ps); 94 pins over the slew limit on the nets to crossbar lane 5 in the north strip; `scan_in[42]` meets logic with no buffer. The ECO's database has no sign-off run of its own; the one started on it ended with the build machine.
+- The top's timing after the ECO: hold -23.7 ps (SS) on the path from scan_in[34] through one buffer, which the sign-off launches from a reference register 110 ps earlier than the capture and which needs a delay cell; flat timing fails on paths from the scan input ports (setup -12.1 ps, hold -4.7 ps); 94 pins over the slew limit on the nets to crossbar lane 5 in the north strip; `scan_in[42]` meets logic with no buffer. The ECO's database has had the sign-off's timing groups only; the full run started on it ended with the build machine.
 - The top's static drop, 14.6% on VDD against 1.5%: its grid is too sparse for the partitions' current. The flow's grid script assumes bumps at 40 um, the sign-off configuration the specification's 60 um.
 - The snapshot crossing from the core counters to the ring side is not safe against a core reset (design review DR-23), and its 179 crossings are unlisted.
 - RC correlation (the generated estimate's C on the sparse layers) and margin correlation (every stage at the top, the clock tree at the partition); both need a change of the technology setup and a rebuild of both levels.
