@@ -84,7 +84,7 @@ Run kmap-t5 (after the ECO), timing groups
 The rebuilt top of run kmap-t5, whose database equals that of run e1, was
 judged by the timing groups alone
 (``signoff run signoff/kmap.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 4``,
-18:05 to 18:43, configuration of commit 64d0639; excerpt in
+17:56 to 18:34, configuration of commit 0a3dfd5; excerpt in
 runs/excerpts/kmap-signoff-t5-timing.txt). Its verdict and figures:
 
 .. code-block:: text

@@ -49,9 +49,10 @@ Own checks
 
 A sign-off run of the parasitics group alone
 (``signoff run signoff/kmap.toml --only parasitics -j 3``, 17:43 to 18:05)
-wrote the sign-off's netlist and SPEF of the top; the SPEF is the flow's
-6_final.spef byte for byte, the date line aside, as at the partition. The own
-checks then ran on it and on the sign-off outputs of partition run s3, each
+wrote the sign-off's netlist and SPEF of the top by 17:44; the SPEF is the
+flow's 6_final.spef byte for byte, the date line aside, as at the partition.
+The own checks ran on them from 17:56, while that run went on timing its
+annotation, and on the sign-off outputs of partition run s3, each
 on its own core with the commands that the Makefile's check targets give
 (flat timing with its four mode and corner runs side by side):
 
@@ -68,7 +69,7 @@ on its own core with the commands that the Makefile's check targets give
    shift mode, fast corner: setup 583.1 ps, hold -1.8 ps
    flat_timing: FAIL, negative slack across the hierarchy (func mode, slow corner)
 
-The scan shift simulation (Icarus, 17:56 to 18:16) shifted a flush and a
+The scan shift simulation (Icarus, 17:56 to 18:13) shifted a flush and a
 pattern through all 43 chains, 35,601 flops with the partitions' own. The
 four-state reset run covers 2,000 cycles of clk after release. The RC
 correlation of the top puts C of M3 28.7% and of M5 27.8% above the
@@ -104,3 +105,10 @@ u_xbar.g_lane[6].payload[0][6]/SI (-4.70 ps), the endpoint on which the
 sign-off of run kmap-t3 found -11.9 ps. The FF miss ends at
 u_pair_out.g_lane[2].g_entry[5].data[32]/SI (-1.80 ps), the flow's own worst
 hold; its start was not read.
+
+Hand-off views
+--------------
+
+``make handoff`` then copied the GDS, LEF, Liberty per corner, netlist, SPEF
+per corner and SDCs of partition run s3 and top run kmap-t5 into
+build/handoff, twelve files for each level, with no file missing.
