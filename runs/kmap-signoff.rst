@@ -124,3 +124,32 @@ kmap-t3: 94 pins over the slew limit at SS (worst place10742/A, 524.7 ps
 against 320 ps) and scan_in[42] without a buffer. The port skew of clk is
 46.9 ps at SS (limit 62.5 ps) over 452 port registers, and the clock slew
 35.0 ps at TT.
+
+Run kmap-t5 (after the ECO), logic and layout groups
+----------------------------------------------------
+
+The logic and layout groups that need no simulation of the bench or a deck
+then ran on the same database
+(``signoff run signoff/kmap.toml --only equiv,structure,size,crossings,routing,placement,grid,macros,antenna,power,ir -j 10``,
+from 18:39, configuration of commit a4cadfc):
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 52 s
+           fail cells: 69724 cells (at most 48000), buffers and ties aside; 32000 planned
+   PASS  structure    6 of 6 items passed, 75 s
+   PASS  equiv        6 of 6 items passed, 78 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  grid         7 of 7 items passed, 463 s
+   OPEN  crossings    8 of 9 items passed, 560 s
+           fail unlisted/func: 179 crossings with no [[crossing]] entry: u_counters.hold[9] (clk) to u_cdc.snapshot[9] (ring_clk). ...
+   PASS  placement    4 of 4 items passed, 569 s
+   PASS  macros       7 of 7 items passed, 678 s
+   PASS  power        4 of 4 items passed, 824 s
+   OPEN  ir           0 of 2 items passed, 1400 s
+           fail drop/VDD: 14.649 % (at most 1.5), 103 mV at u_bank2 (215.832, 209.067)
+           fail drop/VSS: 8.1474 % (at most 1.5), 57 mV at u_bank7 (449.784, 57.537)
+
+The equivalence check proves the ECO's netlist equal to the synthesised one
+(with scan_en at 0), so the 1,229 threshold swaps changed no function. The
+crossing, size and drop misses are those of run kmap-t3.
