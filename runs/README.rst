@@ -54,6 +54,7 @@ involve SRAM paths.
    "kmap t5 final", "ECO and final", "f4f5dd1", "+4.2 / 0", "-1.8 (FF)", "0", "55 router violations", "106,230", "kmap-t5"
    "kmap t5 flat", "flat timing, FAIL", "f4f5dd1", "-12.1 / n/a", "-4.7 (SS), -1.8 (FF)", "n/a", "n/a", "n/a", "kmap-t5"
    "kmap t5 signoff timing", "sign-off timing groups, PARTIAL (slack and electrical open)", "f4f5dd1", "+4.2 / 0", "-23.7 (SS), -5.9 (FF)", "n/a", "n/a", "n/a", "kmap-signoff"
+   "kmap t5 signoff layout", "sign-off logic and layout groups, PARTIAL (size, crossings, routing, ir open)", "f4f5dd1", "n/a", "n/a", "n/a", "55 router violations", "10,867 cells", "kmap-signoff"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

@@ -149,7 +149,18 @@ from 18:39, configuration of commit a4cadfc):
    OPEN  ir           0 of 2 items passed, 1400 s
            fail drop/VDD: 14.649 % (at most 1.5), 103 mV at u_bank2 (215.832, 209.067)
            fail drop/VSS: 8.1474 % (at most 1.5), 57 mV at u_bank7 (449.784, 57.537)
+   OPEN  routing      4 of 10 items passed, 2445 s
+           fail rules/Short/M3: 32 in .../routing/violations.txt: VDD and _000244_ at 169.749 123.390 um, ...
+           fail shorts: 34 shorts: VSS to _047148_ on M3 at 99.405 134.460 um, ...
+   figures: synth_cells=76279 die_area_um2=1.505e+05 core_area_um2=1.505e+05 cell_area_um2=10867 wire_length_um=7.8488e+05 power_mw=262.54
+   SIGNOFF PARTIAL kmap (not signed off): 6 passed; open: size, crossings, routing, ir; not applicable: antenna; ...
 
 The equivalence check proves the ECO's netlist equal to the synthesised one
 (with scan_en at 0), so the 1,229 threshold swaps changed no function. The
-crossing, size and drop misses are those of run kmap-t3.
+crossing, size, drop and routing misses are those of run kmap-t3 (the
+routing items list the same 32 M3 shorts, 9 M3 and 5 M5 spacing, 3 M5 shorts
+and 3 M2 end-of-line markers), and the power on the workload, 262.54 mW at TT,
+is within 0.1% of its 262.51 mW (an estimate, each partition counting with
+its own run's 28.9 mW). The run ended after 2,445 s. Bench, coverage,
+mutants, gate-level simulation, the RTL match, DRC and LVS were not run on
+the ECO's database.

@@ -71,8 +71,8 @@ kmap-e1 at every stage (runs/kmap-t5.rst).
 | Top hold | slack at least 0 | after the ECO -23.7 ps (SS), -11.3 ps (TT), -5.9 ps (FF) in both modes, all on the path from scan_in[34]; before it -11.9 ps (SS) and -1.5 ps (FF); flat -4.7 ps (SS) and -1.8 ps (FF), all at scan-input (SI) pins | same runs |
 | Top clock tree | slew at most 60 ps, port skew at most 62.5 ps | 35.0 ps (TT); port skew 46.9 ps (SS) over 452 port registers, mean arrival 671.8 ps; partitions' registers 710.7 to 732.3 ps (SS) in flat timing | timing groups of run kmap-t5; `flat_timing` |
 | Top routing, DRC, LVS | no violation | 55 router violations after six rounds (35 shorts, most on M3 beside the supply stacks in the spine); 22 DRC markers of M5 at the north edge; 2 LVS shorts | top sign-off; run kmap-t5 gave the same 55 |
-| Top static drop | at most 1.5% | 14.6% on VDD, 8.1% on VSS | `--only ir` on run kmap-t3 (configuration of commit 735d44a) |
-| Top power on the workload | reported | 262.5 mW (estimate: each partition counts with its own run's 28.9 mW) | `--only power`, same run |
+| Top static drop | at most 1.5% | 14.6% on VDD, 8.1% on VSS | `--only ir` on runs kmap-t3 (configuration of commit 735d44a) and kmap-t5 |
+| Top power on the workload | reported | 262.5 mW at TT (estimate: each partition counts with its own run's 28.9 mW) | `--only power` on runs kmap-t3 and kmap-t5 |
 | Spine global route (DR-5) | no overflow | 0 overflow after the clock tree, in 28 of 30 extra rounds | run kmap-t3 (runs/kmap-t4.rst); run kmap-t5 |
 | Channels between partitions | at most 12 um | 11.98 um | `check_floorplan` on run kmap-t1 |
 | SLVT share | at most 32% per level | partition 8.3%, top 9.1% (final netlists) | `slvt_share` on the sign-off netlists of runs s3 and kmap-t5 |
@@ -96,7 +96,7 @@ Closed:
 Open (each in `signoff/pending`):
 - The top's size: 69,724 cells against 48,000 at synthesis. FIFO storage held by the result credits and the peak rate remains; clock gates per FIFO entry and 6 result credits are proposed in design review DR-22.
 - The top's 55 router violations (shorts of signal wires to the supply on M3 beside the grid's stacked vias in the spine, and M5 spacing at the north edge pins), which show as 22 DRC markers and 2 LVS shorts. The ECO route of their nets needs about 20 GB and is off.
-- The top's timing after the ECO: hold -23.7 ps (SS) on the path from scan_in[34] through one buffer, which the sign-off launches from a reference register 110 ps earlier than the capture and which needs a delay cell; flat timing fails on paths from the scan input ports (setup -12.1 ps, hold -4.7 ps); 94 pins over the slew limit on the nets to crossbar lane 5 in the north strip; `scan_in[42]` meets logic with no buffer. The ECO's database has had the sign-off's timing groups only; the full run started on it ended with the build machine.
+- The top's timing after the ECO: hold -23.7 ps (SS) on the path from scan_in[34] through one buffer, which the sign-off launches from a reference register 110 ps earlier than the capture and which needs a delay cell; flat timing fails on paths from the scan input ports (setup -12.1 ps, hold -4.7 ps); 94 pins over the slew limit on the nets to crossbar lane 5 in the north strip; `scan_in[42]` meets logic with no buffer. On the ECO's database the sign-off's timing, logic and layout groups have run (equivalence passes), but not the bench, coverage, mutants, gate-level simulation, RTL match, DRC or LVS; the full run started on it ended with the build machine.
 - The top's static drop, 14.6% on VDD against 1.5%: its grid is too sparse for the partitions' current. The flow's grid script assumes bumps at 40 um, the sign-off configuration the specification's 60 um.
 - The snapshot crossing from the core counters to the ring side is not safe against a core reset (design review DR-23), and its 179 crossings are unlisted.
 - RC correlation (the generated estimate's C on the sparse layers) and margin correlation (every stage at the top, the clock tree at the partition); both need a change of the technology setup and a rebuild of both levels.
