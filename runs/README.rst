@@ -42,7 +42,7 @@ involve SRAM paths.
    "kmap t3 route", "detailed route, killed in round 7", "f4f5dd1", "n/a", "n/a", "0", "55 router violations", "n/a", "kmap-t4"
    "kmap t3 route", "detailed route, rounds 0 to 6", "f4f5dd1", "n/a", "n/a", "0", "55 router violations", "n/a", "kmap-t4"
    "kmap t3 final", "final (flow report)", "f4f5dd1", "-106.3 / -3,644.6", "-0.4 (FF)", "0", "55 router violations", "106,230", "kmap-t4"
-   "kmap t3 signoff", "sign-off, FAIL", "f4f5dd1", "-106.3 / -3,645", "-11.9 (SS), -1.5 (FF)", "n/a", "22 DRC markers, 2 LVS shorts", "69,724 cells", "kmap-signoff"
+   "kmap t3 signoff", "sign-off, FAIL", "f4f5dd1", "-106.3 / -3,645", "-11.9 (SS), -1.5 (FF)", "n/a", "22 DRC markers, 2 LVS shorts", "10,867 cells", "kmap-signoff"
    "kmap e1 eco", "ECO (threshold swaps)", "f4f5dd1", "+4.2 / 0", "-1.8 (FF)", "0", "55 router violations", "106,230", "kmap-e1"
    "kmap e1 signoff", "sign-off, stopped by the machine's shutdown", "f4f5dd1", "n/a", "n/a", "n/a", "n/a", "n/a", "kmap-signoff"
    "kmap_bank s3", "final (clean rebuild)", "d37515a", "+14.2 / 0", "+4.3 (FF)", "0", "0", "6,187", "kmap_bank-rebuild-s3"
