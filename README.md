@@ -91,7 +91,7 @@ Closed:
 - The partition from RTL to GDS and its views, signed off (`SIGNOFF PASS`, run s3), with the own checks that apply to it: scan shift, four-state reset, SLVT share and utilization pass; both correlation items fail and are listed.
 - The top from RTL to GDS and its views at full size as make targets (flow/top.mk): scan swap and stitching, a designed clock trunk with the partitions' clock pins joined by their insertion delay, global route with zero overflow, detailed routing, a threshold-swap ECO on the routed database, fill, final report and views. Run kmap-t5 rebuilt it in a clean build folder with the figures of the earlier runs.
 - One full sign-off run of the top (run kmap-t3, `SIGNOFF FAIL`, every failing item in `signoff/pending`), and the own checks on the top's final netlist of run kmap-t5: scan shift and four-state reset pass, SLVT share 9.1% passes, and flat timing, RC and margin correlation fail and are listed.
-- CI (`make ci`) in three lanes: sign-off of lock, design, bench, coverage and mutants; partition coverage; the partition through placement with its gate checks; early sign-off of both levels; the floorplan and scan checks; each own check failing on a bad input. `.ci/run` in a fresh clone with an empty HOME passed 13 of 13 steps on commit 0a3dfd5 (`make ci` in 1,060 s, beside the top's detailed route on 12 of the 15 cores) and on commit 64d0639 (`make ci` in 987 s, beside the top's sign-off timing run on 4 cores); the commits after it change only records, the README and the pending list.
+- CI (`make ci`) in three lanes: sign-off of lock, design, bench, coverage and mutants; partition coverage; the partition through placement with its gate checks; early sign-off of both levels; the floorplan and scan checks; each own check failing on a bad input. `.ci/run` in a fresh clone with an empty HOME passed 13 of 13 steps on commit 0a3dfd5 (`make ci` in 1,060 s, beside the top's detailed route on 12 of the 15 cores) on commit 64d0639 (`make ci` in 987 s, beside the top's sign-off timing run on 4 cores) and on commit 4303296 (`make ci` in 899 s on an otherwise idle machine); the commit after it changes only this README.
 
 Open (each in `signoff/pending`):
 - The top's size: 69,724 cells against 48,000 at synthesis. FIFO storage held by the result credits and the peak rate remains; clock gates per FIFO entry and 6 result credits are proposed in design review DR-22.
