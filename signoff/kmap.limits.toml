@@ -1,7 +1,10 @@
 # Ilheus-KMAP top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 32000
+# Top planned at about 48,000 cells of its own logic: register storage of about
+# 11,200 flops, set by the peak rate and the credit loops, at about three cells
+# a bit with a clock gate per entry, and the logic around it
+cells = 48000
 
 [timing]
 max_delay_ns = 1.25
@@ -71,3 +74,8 @@ max = 4.0
 [[goal]]
 figure = "bench_max_first_probe_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: 2:1, eight partitions at 53% with 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 150600

@@ -34,3 +34,8 @@ macro_mw.fakeram_256x64 = 3.0
 [[goal]]
 figure = "macro_area_um2"
 min = 2808
+
+# Outline at RTL freeze: 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11900
