@@ -258,6 +258,14 @@ checks:
 check-cases:
 	$(PYTHON) scripts/make_check_cases.py
 
+# Every reStructuredText document parses without a warning
+# Docutils is the Debian package (.ci/run), so the check runs under Debian's Python.
+RST_PYTHON ?= /usr/bin/python3
+
+.PHONY: check-rst
+check-rst:
+	$(RST_PYTHON) scripts/check_rst.py .
+
 # ============================================================================
 # Each own check fails on a bad input
 # ============================================================================
@@ -304,6 +312,8 @@ check-faults:
 	$(call expect,flat_no_spef,$(FLAT_CASE) BLOCK_SPEF=$(FAULTS)/none.spef sta -no_init -threads 1 -exit scripts/flat_timing.tcl,fail)
 	$(call expect,flat_unannotated,$(FLAT_CASE) BLOCK_SPEF=$(CASES)/flat_block_partial.spef sta -no_init -threads 1 -exit scripts/flat_timing.tcl,fail)
 	$(call expect,slacks_no_spef,ODB=$(CASES)/none.odb SDC=$(CASES)/flat_case.sdc LIBS="$(FLAT_LIBS)" LAYER_RC=$(CASES)/rc_layers.tcl STAGE=signoff OUT=$(FAULTS)/slacks.tsv openroad -no_init -threads 1 -exit scripts/endpoint_slacks.tcl,fail)
+	$(call expect,rst_good,$(RST_PYTHON) scripts/check_rst.py $(CASES)/rst_good.rst,pass)
+	$(call expect,rst_broken,$(RST_PYTHON) scripts/check_rst.py $(CASES)/rst_broken.rst,fail)
 	$(call expect,wires_no_database,ODB=$(FAULTS)/none.odb OUT=$(FAULTS)/wires.tsv openroad -no_init -threads 1 -exit scripts/routed_wires.tcl,fail)
 
 # Damaged copies of the placed partition
@@ -347,7 +357,7 @@ CI_FLOW_CPUS    ?= 5-12
 CI_CHECK_CPUS   ?= 13-14
 CI_BENCH_STEPS   = check-faults signoff-bench signoff-bank-bench
 CI_FLOW_STEPS    = ci-bank-place ci-bank-views ci-top-synth signoff-top-early ci-top-floorplan check-floorplan-top
-CI_CHECK_STEPS   = ci-bank-gate signoff-bank-early check-floorplan-bank check-faults-placed
+CI_CHECK_STEPS   = check-rst ci-bank-gate signoff-bank-early check-floorplan-bank check-faults-placed
 CI_PLACED_FLAG   = $(CI_WORK)/lanes/placed
 
 cpu_count = $(words $(shell seq $(subst -, ,$(1))))

@@ -14,8 +14,10 @@ worked concrete cases through it (area and pins against the floorplan, budgets
 across the boundaries and corners, the clock and power plans, and the design's own
 hazards), recomputed its budgets, and kept only faults that a failing case shows.
 The plan was fixed before the specification was written. Findings DR-19 to DR-23
-were found later on the fixed plan. Any later change to the architecture gets the
-same review, and its findings are added here.
+were found later on the fixed plan. Findings DR-24 to DR-33 were found by a
+review of the same kind on the first full pass of both levels through the flow
+and sign-off (partition run s3, top runs kmap-t3 to kmap-t5). Any later change to
+the architecture gets the same review, and its findings are added here.
 
 2  Findings
 ===========
@@ -78,7 +80,7 @@ reason for none, and the run that covers it with its result. Runs named
        global cells stay one or two tracks over across the spine at x = 164 to
        190 um (run stopped). With the designed clock trunk and its 700 hold
        buffers (run kmap-t3), global route ends with 0 overflow, with and
-       without layer resistance weighed (runs/kmap-t4.rst); detailed routing
+       without layer resistance weighed; detailed routing
        then left 55 violations after six rounds: open until the top is routed
        clean
    * - DR-6
@@ -187,20 +189,6 @@ reason for none, and the run that covers it with its result. Runs named
      - The synchronizer output is registered again on the domain clock, and the
        ports are gated by that flop.
      - ``+test=resets``: passes (bench on commit 1f00435)
-   * - DR-22
-     - The top's own logic synthesised to 89,073 cells, against 32,000 planned and
-       a bar of 48,000 at synthesis. Register FIFOs cost about five cells a bit,
-       because the library has no flop with an enable, and the voxel table's eight
-       read ports cost 10.6k cells at 16 entries.
-     - serious
-     - Voxel table of 8 entries, coordinate FIFOs of 6 (4 credits and 2 more),
-       request and slot registers loaded every cycle: 76,284 cells. Five-entry
-       coordinate FIFOs or ten-entry key FIFOs broke the peak of 4.0, and the lane
-       result FIFOs are held at the 8 result credits. Clock gates per FIFO entry
-       (estimated 10k to 12k cells fewer) and 6 result credits (about 3k) remain
-       proposals. The size stays a listed miss.
-     - top synthesis: 76,284 cells (run kmap-t1). ``+test=peak``: 4.000,
-       ``+test=workload``: 4.450 (bench on commit 1f00435)
    * - DR-20
      - A ring reset changes the apply shadow while the core can still be taking it,
        so the core can apply a mixture.
@@ -216,7 +204,22 @@ reason for none, and the run that covers it with its result. Runs named
      - Settled by a separate applied copy, updated only on acknowledge, which a ring
        reset returns to reset values. The core reset then loads the reset values,
        and software must apply again.
-     - ``+test=resets``: passes (bench on commit 1f00435)   * - DR-23
+     - ``+test=resets``: passes (bench on commit 1f00435)
+   * - DR-22
+     - The top's own logic synthesised to 89,073 cells, against 32,000 planned and
+       a bar of 48,000 at synthesis. Register FIFOs cost about five cells a bit,
+       because the library has no flop with an enable, and the voxel table's eight
+       read ports cost 10.6k cells at 16 entries.
+     - serious
+     - Voxel table of 8 entries, coordinate FIFOs of 6 (4 credits and 2 more),
+       request and slot registers loaded every cycle: 76,284 cells. Five-entry
+       coordinate FIFOs or ten-entry key FIFOs broke the peak of 4.0, and the lane
+       result FIFOs are held at the 8 result credits. Clock gates per FIFO entry
+       (estimated 10k to 12k cells fewer) and 6 result credits (about 3k) remain
+       proposals. The size stays a listed miss.
+     - top synthesis: 76,284 cells (run kmap-t1). ``+test=peak``: 4.000,
+       ``+test=workload``: 4.450 (bench on commit 1f00435)
+   * - DR-23
      - A core reset during a counter snapshot can give the ring side a mixed set.
        The ring side copies the core's hold register once it sees the synchronised
        acknowledge. A core reset clears the acknowledge, and the core captures its
@@ -231,3 +234,122 @@ reason for none, and the run that covers it with its result. Runs named
        crossings from ``u_counters.hold`` to ``u_cdc.snapshot`` unlisted, a miss.
        A directed simulation of the two modules showed the hold word changing
        0.625 ns before the ring side's copy edge; it is not part of the bench.
+   * - DR-24
+     - The top's static drop is 14.6% on VDD (103 mV at ``u_bank2``) and 8.1% on
+       VSS (57 mV at ``u_bank7``) against its 1.5% share. The grid script draws the
+       M8 and M9 straps for bumps on a 40 um grid, while the sign-off configuration
+       feeds the specification's 60 um sites. Half of the sites of each rail
+       therefore sit on an M8 strap of the other rail (VDD at y = 99.2 and
+       219.2 um, VSS at y = 39.2 and 159.2 um), and the M7 straps over the
+       partitions are too sparse for their current.
+     - serious
+     - In progress. One bump plan, the specification's 60 um sites, from which the
+       grid script draws the M8 and M9 straps. M7 straps and M7 to M6 via arrays
+       sized from the partitions' current (8 x about 29 mW, and the spine) for the
+       top's 10.5 mV at 0.70 V.
+     - Sign-off drop check on run kmap-t3 (configuration of commit 735d44a) and
+       on run kmap-t5: 14.65% (VDD) and 8.15% (VSS), a miss. The new grid has
+       not been built or checked.
+   * - DR-25
+     - Detailed routing of the top leaves 55 violations after six rounds: 32 shorts
+       and 9 spacing violations on M3 beside the supply via stacks in the spine,
+       8 on M5 at the north edge pins and 3 end-of-line markers on M2. Sign-off
+       shows them as 22 DRC markers of M5 spacing and 2 LVS shorts of a supply to
+       signal nets. The ECO route of their nets needs about 20 GB and is off.
+     - serious
+     - In progress. The spine's supply grid and the pin plan are changed so that
+       detailed routing ends clean, with no ECO route.
+     - Detailed route of runs kmap-t3 and kmap-t5: 55 violations. Sign-off of
+       run kmap-t3: routing, DRC and LVS fail. Not yet run on the changed grid
+       and pins.
+   * - DR-26
+     - DR-22 continued. The top's own logic is 69,724 cells against 48,000 at
+       sign-off. Every stored bit of a register FIFO and of the voxel table
+       carries a hold multiplexer, because the library has no flop with an
+       enable.
+     - serious
+     - In progress. A clock gate per FIFO entry and per table entry, through the
+       clock-gate wrapper, replaces the hold multiplexers, and the FIFO depths are
+       derived again.
+     - Sign-off size check on runs kmap-t3 and kmap-t5: 69,724 cells, a miss.
+       The gated RTL has not been synthesised or run on the bench.
+   * - DR-27
+     - The peak rate rests on one seed. The bench's peak run gives 4.000 cycles
+       per voxel at its own seed, and 4.07 to 4.67 at seeds 3, 4, 5 and 10 (a
+       bench run outside sign-off on the RTL of commit f4f5dd1, whose log was not
+       kept).
+     - serious
+     - In progress. A fixed set of at least eight bursts, named in the
+       specification, with the worst printed as ``peak_cycles_per_voxel``.
+     - ``+test=peak``: 4.000 at the bench's seed (bench in the sign-off of
+       partition run s3). The fixed set has not been run.
+   * - DR-28
+     - Both correlation items fail. The pre-route C is above extraction on the
+       partition's M5 (+24.8%) and M6 (+42.8%) and on the top's M3 (+28.7%) and
+       M5 (+27.8%). The stage margins do not cover the slack lost to sign-off at
+       the 95th percentile: the top carries 50 ps at placement against 141.0 ps,
+       and the partition 30 ps at the clock tree against 38.2 ps.
+     - serious
+     - In progress. Per-layer R and C are taken from the fit to each level's
+       routed extraction, the slack lost between each stage and sign-off is
+       broken down by cause, and the margins are set after that.
+     - ``make check-rc`` and ``make check-margins`` on partition run s3 and top
+       run kmap-t5: both fail. Not yet run on a build with the fitted RC.
+   * - DR-29
+     - After the ECO, sign-off finds hold -23.7 ps at SS on the path from
+       ``scan_in[34]`` through one buffer. Flat timing of both levels misses on
+       paths from scan inputs into the partitions' first chain flops (setup
+       -12.1 ps, hold -4.7 ps at SS). ``scan_in[42]`` meets logic with no buffer,
+       and 94 pins on the nets to crossbar lane 5 in the north strip are over the
+       slew limit (worst 524.7 ps against 320 ps at SS).
+     - medium
+     - In progress. A buffer on every port that switches, scan paths timed
+       through both levels, and slew repair in the flow.
+     - Timing groups of the sign-off on run kmap-t5: hold and electrical fail.
+       ``flat_timing`` on run kmap-t5: FAIL. Not yet run on the changed flow.
+   * - DR-30
+     - The partition holds only +6.7 ps at FF, while flat timing at the top takes
+       4 to 6 ps more inside a partition. The SRAM clock pins, on twins of the
+       leaf buffers, arrive about 48 ps after the partition's registers at SS.
+     - medium
+     - In progress. A hold margin in the partition's flow, and the SRAM clock pins
+       balanced into the register tree. The partition's timing views are written
+       one corner per session from an SDC without ``set_driving_cell``, as the
+       flow already does.
+     - Sign-off of partition run s3: hold +6.7 ps at FF, a pass with less than
+       the flat loss to spare. Not yet run on a rebuilt partition.
+   * - DR-31
+     - The threshold-swap ECO changes the routed top after its last full sign-off
+       (run kmap-t3). On the ECO's database (run kmap-t5) sign-off has run its
+       timing, logic and layout groups, but not the bench, coverage, mutants,
+       gate-level simulation, RTL match, DRC or LVS.
+     - medium
+     - In progress. The final full sign-off covers the database after every ECO
+       stage.
+     - The full run on run kmap-e1 was stopped by the machine's shutdown with no
+       verdict. Groups run on run kmap-t5: equivalence passes. No full run on an
+       ECO database yet.
+   * - DR-32
+     - Mutants survive the bench: ``kmap_coord_out.v:93`` returns a coordinate
+       credit one cycle late, and ``kmap_probe.v:93`` sends a continuing probe
+       through the retry queue. Both change only timing that the specification
+       does not fix. ``kmap_probe.v:128`` is claimed equivalent without a written
+       reason or a test.
+     - medium
+     - In progress. The loop lengths are stated in the specification and checked
+       at the ports by the bench. For ``kmap_probe.v:128`` the reasoning is
+       written down or a test is added.
+     - Mutants in CI on commit 0a3dfd5 (top, 29 of 30 killed) and in the
+       sign-off of partition run s3 (18 of 20 in control): above their limits,
+       with these survivors. The new checks have not been run.
+   * - DR-33
+     - Row DR-23 of this table started at the end of the last cell of DR-21, so
+       one row held 9 cells against 5 in the header and docutils dropped the
+       whole table with an error. Nothing in CI parsed the documents.
+     - minor
+     - The row is split. ``make check-rst`` parses every reStructuredText document
+       of the repository with docutils and fails on any warning or error, and CI
+       runs it.
+     - ``make check-rst``: fails on a copy with the joined row, passes on the
+       working tree. It also found three malformed tables in run records, now
+       fixed. Not yet run by CI on a landing.

@@ -19,17 +19,17 @@ Clock trunk
 The registers of ``clk`` are grouped into fifteen zones, each with a tap buffer
 at its registers' centre:
 
-=========================================  ======  ==================
-Zone                                       Sinks   Tap at (um)
-=========================================  ======  ==================
-spine0a / spine0b                          1,241 / 1,063   (79.0, 133.1) / (129.3, 132.5)
-spine1a / spine1b                          406 / 1,029     (202.7, 133.4) / (247.9, 132.6)
-spine2a / spine2b                          864 / 1,316     (316.1, 133.6) / (369.0, 133.1)
-spine3a / spine3b                          1,408 / 1,142   (427.1, 132.8) / (478.5, 134.1)
-west / east                                821 / 322       (32.8, 165.3) / (508.5, 158.1)
-north0 / north1 / north2 / north3          82 / 358 / 177 / 179   (98.5, 270.4) / (232.3, 270.8) / (315.9, 270.5) / (435.4, 270.0)
-counters' clock gate                       1 (341 behind it)   (32.7, 209.9)
-=========================================  ======  ==================
+=================================  ====================  ================================================================
+Zone                               Sinks                 Tap at (um)
+=================================  ====================  ================================================================
+spine0a / spine0b                  1,241 / 1,063         (79.0, 133.1) / (129.3, 132.5)
+spine1a / spine1b                  406 / 1,029           (202.7, 133.4) / (247.9, 132.6)
+spine2a / spine2b                  864 / 1,316           (316.1, 133.6) / (369.0, 133.1)
+spine3a / spine3b                  1,408 / 1,142         (427.1, 132.8) / (478.5, 134.1)
+west / east                        821 / 322             (32.8, 165.3) / (508.5, 158.1)
+north0 / north1 / north2 / north3  82 / 358 / 177 / 179  (98.5, 270.4) / (232.3, 270.8) / (315.9, 270.5) / (435.4, 270.0)
+counters' clock gate               1 (341 behind it)     (32.7, 209.9)
+=================================  ====================  ================================================================
 
 The trunk is a binary tree over the eleven taps of the spine and the strips,
 with 46 buffers (BUFx12, one every 60 um), from the west port at y = 132.6 um to
@@ -55,14 +55,14 @@ The three runs differ as follows:
 Figures after the clock tree and its repair (flow hold at the slow and fast
 corners, ``worst slack min``), in ps:
 
-====  ===============  =====================  ======  ======  ============  ====================
-Run   Mean clk, SS/FF  Zone means, SS         Setup   Hold    Hold buffers  Partition clk pins, SS
-====  ===============  =====================  ======  ======  ============  ====================
-t1    598.7 / 397.8    318 to 801 (registers) +17.3   +9.6    6,383         434 to 509
-t2    751.6 / 456.2    739.3 to 762.4         +30.0   +7.0    840           622 to 669 (target 592)
-t3    673.4 / 410.6    661.9 to 682.3         +30.5   +10.0   700           528 to 553 (target 515)
-t4    674.2 / 411.2    661.9 to 682.3         +33.4   +10.0   724           505 to 570 (target 518)
-====  ===============  =====================  ======  ======  ============  ====================
+===  ===============  ======================  =====  =====  ============  =======================
+Run  Mean clk, SS/FF  Zone means, SS          Setup  Hold   Hold buffers  Partition clk pins, SS
+===  ===============  ======================  =====  =====  ============  =======================
+t1   598.7 / 397.8    318 to 801 (registers)  +17.3  +9.6   6,383         434 to 509
+t2   751.6 / 456.2    739.3 to 762.4          +30.0  +7.0   840           622 to 669 (target 592)
+t3   673.4 / 410.6    661.9 to 682.3          +30.5  +10.0  700           528 to 553 (target 515)
+t4   674.2 / 411.2    661.9 to 682.3          +33.4  +10.0  724           505 to 570 (target 518)
+===  ===============  ======================  =====  =====  ============  =======================
 
 The trunk cut the hold buffers from 6,383 to 700. The partitions' clock pins
 arrive 13 to 38 ps after their target in run t3, because the twin of the chosen

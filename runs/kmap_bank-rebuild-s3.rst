@@ -25,15 +25,15 @@ The second try ran from 14:32 to 15:08 (36 minutes, 19 of them in detailed
 routing). Every stage gave the figures of run s2, which ran at 6 threads
 (SS setup and hold at the flow's corner, in ps):
 
-=============  ==================  ==================  =========================================
-Stage          Run s2              Run s3              Other (run s3)
-=============  ==================  ==================  =========================================
-placement      -2.7 (TNS -3), +0.9 -2.7 (TNS -3), +0.9 22,829 cells, 8.5% SLVT, 4 chains of 762/763
-clock tree     +30.3, +9.0         +30.3, +9.0         4 SRAM clock pins on twin leaf buffers
-global route   +15.6, +10.0        +15.6, +10.0        8.3% SLVT
-detailed route 0 violations        0 violations        18 min 51 s at 14 threads
-final          +14.2, +4.3 (FF)    +14.2, +4.3 (FF)    6,187 um2, 54% utilization
-=============  ==================  ==================  =========================================
+==============  ===================  ===================  ============================================
+Stage           Run s2               Run s3               Other (run s3)
+==============  ===================  ===================  ============================================
+placement       -2.7 (TNS -3), +0.9  -2.7 (TNS -3), +0.9  22,829 cells, 8.5% SLVT, 4 chains of 762/763
+clock tree      +30.3, +9.0          +30.3, +9.0          4 SRAM clock pins on twin leaf buffers
+global route    +15.6, +10.0         +15.6, +10.0         8.3% SLVT
+detailed route  0 violations         0 violations         18 min 51 s at 14 threads
+final           +14.2, +4.3 (FF)     +14.2, +4.3 (FF)     6,187 um2, 54% utilization
+==============  ===================  ===================  ============================================
 
 Sign-off
 --------
