@@ -14,12 +14,26 @@ set column_pitch  $::env(KMAP_COLUMN_PITCH)
 # The flow sources this file inside a procedure, so the procedures below
 # reach these values as globals.
 global m5_offset m4_offset track north_pitch west_pitch die_height
+global strap_offsets strap_step strap_clearance
 set die_height      [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
 set m5_offset       0.012
 set m4_offset       0.012
 set track           0.048
 set north_pitch     [expr {12 * $track}]
 set west_pitch      [expr {20 * $track}]
+
+# M7 strap columns
+# Every rail under an M7 strap carries a stack from M2 to M7, and its M5 pad
+# (0.492 x 0.054 um) is wide metal that needs 0.072 um to any M5 wire. North
+# pins keep their M5 track 0.246 + 0.072 + 0.012 um from a strap centre, so
+# a pin and the wire that leaves it never meet a pad. The grid is drawn after
+# the pins, so the straps are found as pdn.tcl draws them: pairs 0.672 um
+# apart, ten to a column pitch, one pair centred on each partition.
+set bank_width      [ord::dbu_to_microns [[[ord::get_db] findMaster kmap_bank] getWidth]]
+set strap_step      [expr {$column_pitch / 10}]
+set strap_first     [expr {$::env(KMAP_WEST_STRIP) + $bank_width / 2 - 0.336}]
+set strap_offsets   [list $strap_first [expr {$strap_first + 0.672}]]
+set strap_clearance 0.330
 
 proc port_bits {port} {
     set names {}
@@ -44,10 +58,29 @@ proc snap {value offset} {
     return [expr {$offset + $track * round(($value - $offset) / $track)}]
 }
 
+proc strap_distance {x} {
+    global strap_offsets strap_step
+    set nearest 1e9
+    foreach offset $strap_offsets {
+        set centre  [expr {$offset + $strap_step * round(($x - $offset) / $strap_step)}]
+        set nearest [expr {min($nearest, abs($x - $centre))}]
+    }
+    return $nearest
+}
+
+proc clear_of_straps {x} {
+    global track strap_clearance
+    while {[strap_distance $x] < $strap_clearance - 0.001} {
+        set x [expr {$x + $track}]
+    }
+    return $x
+}
+
 proc place_north {names x_start} {
     global north_pitch m5_offset die_height
     set x [snap $x_start $m5_offset]
     foreach name $names {
+        set x [clear_of_straps $x]
         place_pin -pin_name $name -layer M5 -location [list $x $die_height] \
             -pin_size {0.024 0.480} -force_to_die_boundary
         set x [expr {$x + $north_pitch}]

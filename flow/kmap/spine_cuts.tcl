@@ -13,11 +13,73 @@ set cut_step    10.0
 set layers      {M2 M4 M6}
 set adjustment  {M2 0.5 M4 0.25 M6 0.25}
 
+# Tracks left by the supply
+# A track is lost across the whole spine when a supply shape on its layer
+# (the pads of the rail stacks) lies within spacing of it, because every long
+# wire crosses stacks of both rails. Wide pads take the wide spacing.
+set supply_rows {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[ord::dbu_to_microns [$box yMax]] <= $spine_low || [ord::dbu_to_microns [$box yMin]] >= $spine_high} {
+                continue
+            }
+            set shapes {}
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$box getTechVia]
+                }
+                set via_boxes [$via getBoxes]
+                set dy [expr {[$box yMin] - [tcl::mathfunc::min {*}[lmap part $via_boxes {$part yMin}]]}]
+                foreach part $via_boxes {
+                    set layer [$part getTechLayer]
+                    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+                        lappend shapes $layer [expr {[$part yMin] + $dy}] [expr {[$part yMax] + $dy}] \
+                            [expr {[$part xMax] - [$part xMin]}]
+                    }
+                }
+            } else {
+                lappend shapes [$box getTechLayer] [$box yMin] [$box yMax] [expr {[$box xMax] - [$box xMin]}]
+            }
+            foreach {layer y0 y1 width} $shapes {
+                if {[$layer getName] ni $layers} {
+                    continue
+                }
+                set spacing [$layer getSpacing [expr {min($y1 - $y0, $width)}]]
+                dict lappend supply_rows [$layer getName] [expr {$y0 - $spacing}] [expr {$y1 + $spacing}]
+            }
+        }
+    }
+}
+
 set tracks {}
 foreach layer $layers {
-    set pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getPitchY]]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set half  [expr {[$tech_layer getWidth] / 2}]
     set free  [expr {1.0 - [dict get $adjustment $layer]}]
-    dict set tracks $layer [expr {int(($spine_high - $spine_low) / $pitch * $free)}]
+    set rows  [expr {[dict exists $supply_rows $layer] ? [dict get $supply_rows $layer] : {}}]
+    set open  0
+    set grid  [$block findTrackGrid $tech_layer]
+    foreach y [$grid getGridY] {
+        if {[ord::dbu_to_microns $y] <= $spine_low || [ord::dbu_to_microns $y] >= $spine_high} {
+            continue
+        }
+        set blocked 0
+        foreach {low high} $rows {
+            if {$y + $half > $low && $y - $half < $high} {
+                set blocked 1
+                break
+            }
+        }
+        if {!$blocked} {
+            incr open
+        }
+    }
+    dict set tracks $layer [expr {int($open * $free)}]
 }
 
 set crossings {}
