@@ -582,8 +582,10 @@ order from west to east: pair lanes 0 to 7 (each lane in_index, out_slot, offset
 valid), ``pair_ready``, the coordinate stream, then the voxel input. Each field is
 placed LSB first. Lanes 2c and 2c + 1 are centred over column c. Lanes 6 and 7,
 ``pair_ready``, the coordinate stream and the voxel input run together from the
-west edge of column 3. Pins are 12 M5 tracks (0.576 um) apart, and the 419 pins
-fit within the columns.
+west edge of column 3. Pins are 12 M5 tracks (0.576 um) apart, and a pin whose
+track lies within 0.33 um of an M7 strap centre moves east to the next clear
+track, so that no pin meets the M5 pad of a supply via stack. The last pin then
+lies at x = 511.3 um, 9.0 um east of column 3, over the east strip.
 
 Ring, clocks, resets and scan ports are on the west edge, on M4, 20 tracks
 (0.96 um) apart. The scan ports sit south of the spine, ``rst_n``, ``clk``,
@@ -809,9 +811,14 @@ M5 straps cross each SRAM's M4 supply pins, and the supply pins of the partition
 are its M6 straps. The top's grid has the same rails and straps in the spine and
 strips, M7 straps over the partitions and the spine that land on the partitions'
 M6 pins, and M8 and M9 meshes. The top is fed at bump sites on M9 spaced 60 um in
-both directions, with VDD and VSS alternating, and the top's sign-off
-configuration lists them as the sources of the IR analysis. M7 straps leave the
-tracks over the north row that the stream signals need (section 6.2).
+both directions from (10.7, 39.2) um, with VDD in the even columns and VSS in the
+odd ones, so that the centre line of every partition lies about 30 um from a
+column of each rail. Each bump is a 20 um square pad over the M9 straps of its
+own rail, which are 1.5 um wide on a 2.5 um pitch, and every bump sits on a
+crossing of its rail's M8 and M9 straps. The top's sign-off configuration feeds
+each pad at the seven straps under it, at its centre and 6 um to either side
+(``make bump-sources``). M7 straps leave the tracks over the north row that the
+stream signals need (section 6.2).
 
 12  Timing budgets
 ==================
@@ -991,3 +998,309 @@ reason from a report, a review finding or a failing test, and its commit gives
 that reason. One change followed: the scan ports were widened from 40 to 43 bits,
 because the top's stitching found 10,746 core-domain flops against 8,400 in seven
 chains (run kmap-t1).
+
+14  Flow hand-over
+==================
+
+14.1  Technology setup
+----------------------
+
+The technology setup of the flow is generated from the installed kit at build
+time and is never committed. ``flow/tech/generate.tcl`` reads the kit's NLDM
+libraries, its technology LEF, its extraction rules and the platform's
+``setRC.tcl``, applies the choices in ``flow/tech/settings.tcl`` and writes the
+files below to build/tech. ``make tech`` runs it, and so does the first stage
+that needs it. It runs again when either script, the platform's ``config.mk``,
+``setRC.tcl``, extraction rules or technology LEF, or the names and sizes of the
+kit's libraries change. The make settings and the layer RC files say that they
+are generated and by which script.
+
+The generated files are listed below, where LEVEL is ``kmap_bank`` or ``kmap``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - File
+     - Content
+     - Read by
+   * - ``asap7.mk``
+     - dont-use list, layer limits, clock-tree and hold buffers, threshold
+       flavours, SLVT cap, path of the layer RC, setup margins per stage and
+       hold margin of each level
+     - both levels' flow configurations, ``make check-margins``
+   * - ``dont_use_LEVEL.txt``
+     - the level's dont-use cells, one to a line
+     - no stage, a record
+   * - ``layer_rc_LEVEL.tcl``
+     - R and C per layer and R per via for estimates before extraction, and the
+       R and C of unrouted wires
+     - every stage of the level, ``make check-rc``, ``make check-margins``
+   * - ``rc_LEVEL.txt``
+     - the values written per layer beside the occupancy model's and the
+       platform's own, with the source of each
+     - no stage, a record
+
+The setup only removes or tightens. The dont-use list adds to the platform's,
+the buffer lists and layer limits narrow what the flow may use, the SLVT cap and
+the margins add to what repair must reach, and the RC values replace only the
+estimates made before extraction. The kit's libraries, LEF and extraction rules
+are read and never changed. The generator stops when a dont-use pattern matches
+no cell of the kit or when a listed clock-tree or hold buffer is missing from
+it, so a change of kit cannot drop an entry unseen.
+
+14.2  Cells, layers and limits
+------------------------------
+
+The settings that remove cells or set limits are shown below, with the run
+records that set or confirmed them. The cell counts are those of the installed
+kit, which has 633 cells over its three threshold flavours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 17 17 32 18
+
+   * - Setting
+     - ``kmap_bank``
+     - ``kmap``
+     - How the flow applies it
+     - Run records
+   * - Dont-use cells
+     - 252
+     - 249
+     - on the flow's command line, since the platform sets its own list
+     - "kmap_bank rebuild s3 and sign-off"
+   * - Clock-tree buffers
+     - ``BUFx4``, ``BUFx8``, ``BUFx12`` (LVT)
+     - the same
+     - the tree builder's buffers. The top's trunk uses the largest and is
+       padded with the smallest
+     - "kmap runs t2, t3 and t4"
+   * - Clock root buffer
+     - ``BUFx12`` (LVT)
+     - unused
+     - drives each SRAM clock pin beside the leaf buffer nearest it
+     - "kmap_bank rebuild s3 and sign-off"
+   * - Hold buffers
+     - ``BUFx2`` (RVT, LVT)
+     - the same
+     - the only buffers that hold repair after the clock tree may insert
+     - "kmap runs t2, t3 and t4", "kmap_bank global route, base variant"
+   * - Threshold flavours
+     - LVT, RVT, SLVT
+     - the same
+     - the kit's libraries that the level reads
+     - none
+   * - SLVT cap
+     - 32%
+     - 32%
+     - after every stage that repairs, the SLVT cells with the most setup slack
+       return to LVT until the share is within the cap, and the flow stops if it
+       is not
+     - "kmap_bank rebuild s3 and sign-off" (8.3%), "kmap post-route ECO,
+       run e1" and "kmap rebuild t5" (9.1%)
+   * - Signal layers
+     - M2 to M6
+     - M2 to M7
+     - routing layers of every stage
+     - none (the requirements)
+   * - Clock layers
+     - M4 to M6
+     - M4 to M7
+     - lowest clock routing layer
+     - none
+   * - Supply layers
+     - up to M6
+     - up to M9
+     - layers above the signal stack carry supply only and get an R for the drop
+       analysis
+     - none (the requirements)
+   * - Hold margin
+     - 16 ps
+     - 10 ps
+     - margin of the hold repair after the clock tree and after global route
+     - "kmap_bank global route, base variant", "kmap_bank detailed route and
+       final, base variant", "kmap_bank rebuild s3 and sign-off"
+
+The dont-use list holds the platform's own patterns (``*x1p*_ASAP7*``,
+``*xp*_ASAP7*``, ``SDF*`` and ``ICG*``), which stay in force, and ``DFFHQx4`` and
+``DFFLQx4``, because they have no scan twin. The partition also bars
+``DFFASRHQNx1``, because it has no asynchronous reset and such a flop there is an
+RTL fault. Scan flops and clock gates enter as section 10 describes. The
+partition's hold margin is 6 ps above the top's, because flat timing can take 4
+to 6 ps more hold inside a partition than the partition's own timing shows.
+
+14.3  Pre-route RC
+------------------
+
+The per-layer R and C are used wherever no extraction exists yet: at placement,
+the clock tree and global route, and in the views of a placed database. The
+generator has two sources for them. The occupancy model takes R from the
+extraction rules' own resistance of the layer, and C as the mean over both sides
+of a minimum-width wire whose neighbouring tracks, and the layer above, are
+taken with an occupancy of 0.5. Where the settings list a fit for a layer of a
+level, the R and C fitted to that level's routed nets against their extraction
+(section 14.5) replace the model. Vias keep the platform's resistance, because
+the rules hold none. Unrouted signal wires take the model's mean of M2 to M5,
+and clock wires the model's values of M5, which placement and the clock tree
+estimate with. The fit is not used there, because the estimate's trees are
+shorter than the routed nets, and the fitted C made both stages lose more slack
+to sign-off (run record "Slack lost between stages, by cause").
+
+The values written for the present settings are shown below, in ohm/um and
+fF/um. Partition run s3 and top run kmap-t5 were built with the model's values,
+and the fits to their extraction (run records "kmap_bank rebuild s3 and
+sign-off" and "kmap rebuild t5") set the layers marked fit. No run has yet been
+built with the fitted values, so their correlation is still to be shown.
+
+=======  ============  ============  ============  ============  ===============  ======
+Layer    kmap_bank R   kmap_bank C   kmap R        kmap C        Model C          Source
+=======  ============  ============  ============  ============  ===============  ======
+M1       31.29         0.1748        31.29         0.1748        0.1748, 0.1748   model
+M2       31.31         0.1950        30.59         0.1637        0.1748, 0.1748   fit
+M3       32.03         0.1751        31.88         0.1432        0.1844, 0.1844   fit
+M4       18.47         0.2006        18.18         0.2014        0.2066, 0.2066   fit
+M5       19.15         0.1624        19.03         0.1585        0.2026, 0.2026   fit
+M6       11.90         0.1510        12.07         0.2130        0.2156, 0.2083   fit
+M7                                   12.63         0.2030        0.2041 (kmap)    fit
+=======  ============  ============  ============  ============  ===============  ======
+
+The model column gives the partition's value first. The model puts too much C on
+the sparse upper layers of each level, because they see fewer neighbours than an
+occupancy of 0.5 gives them. M6 of the partition and M7 of the top have nothing
+above them, so their model C differs between the levels.
+
+14.4  Setup margins
+-------------------
+
+Each stage repairs setup to a margin above zero, to cover the slack that later
+stages lose. The placement margin applies to the setup repair of the floorplan
+stage, which is the last before placement is judged, the clock-tree margin to
+the repair after the tree, and the global-route margin to the repair after
+global route. The slack that the 1,000 worst sign-off endpoints lost between
+each stage and sign-off was broken down by cause on partition run s3 and top
+run kmap-t5 (run record "Slack lost between stages, by cause"). At the top,
+placement loses mostly to the clock, 105 ps at the 95th percentile: the skew of
+high-fanout control registers against the registers they feed, and the 5%
+derate on the tree below the trunk, neither of which placement can see. Clock
+latencies from the trunk on the partitions' clock pins did not help, because the
+partitions' views already carry their insertion delay. After the tree, both
+levels lose mostly to wire. The margins below are the 95th percentiles rounded
+up to 5 ps, in ps, and the top's global-route margin allows for the fitted layer
+RC, with which that loss re-timed to 48.1 ps.
+
+==============  ===================  ====================  ==============  ====================
+Stage           kmap_bank margin     Lost, kmap_bank       kmap margin     Lost, kmap
+==============  ===================  ====================  ==============  ====================
+placement       50                   37.6                  145             141.0
+clock tree      40                   38.2                  90              87.9
+global route    15                   0.9                   50              31.1 (48.1 fitted)
+==============  ===================  ====================  ==============  ====================
+
+14.5  Recalibration by a later block
+------------------------------------
+
+A block that inherits the flow recalibrates the RC and margin tables from its
+own routed runs, as follows:
+
+1. Build the level to its final stage and run its sign-off, at least the
+   parasitics group, so that the sign-off's database and SPEF per corner exist
+   under build/signoff.
+2. Run ``make check-rc``. ``scripts/routed_wires.tcl`` walks every routed signal
+   and clock net of the sign-off's database for its length per layer and its via
+   cuts, and keeps nets with a non-default rule apart. ``scripts/rc_correlation.py``
+   takes each net's R and C from the typical SPEF, removes the via cuts at the
+   flow's resistance per cut, and fits R and C per micrometre of each layer by
+   least squares over the nets of default width. It prints the fitted values of
+   every layer that carries at least 2% of the wire, and it fails when a layer's
+   pre-route R or C is more than 5% from the fit.
+3. Enter the fitted R and C of each layer in the level's entry of ``layer_fit``
+   in the settings. The setup is generated again and every stage of the level
+   is redone, because each stage keys on the setup.
+4. Run ``make check-margins``. ``scripts/endpoint_slacks.tcl`` writes the setup
+   slack of every endpoint at placement and the clock tree with the placement
+   estimate, at global route with the global route's parasitics, and at
+   sign-off with the sign-off's SS SPEF. ``scripts/margin_correlation.py`` takes
+   the 1,000 worst sign-off endpoints, needs 90% of them at each stage, and
+   compares each stage's margin with the 95th percentile of the slack lost
+   between that stage and sign-off.
+5. Enter each stage's margin at or above that loss in ``setup_margin`` in the
+   settings, then build and check the level again, because a new margin changes
+   the repair and therefore the loss.
+
+The RC check also fails when more than 5% of the routed nets are missing from
+the SPEF, or when the per-layer values miss the nets by a median of more than
+10% (R) or 25% (C), since the fit is then no measurement. Both checks fail when
+an input is missing, and ``make check-faults`` shows each failing on a bad
+input.
+
+14.6  Stages and databases
+--------------------------
+
+Each level runs the stages below, each a make target that calls
+OpenROAD-flow-scripts with the level's configuration and hooks. A stage restarts
+from the database that the stage before it saved, and it is redone only when the
+content of its inputs changes. The databases are in
+build/flow_bank/results/asap7/kmap_bank/base and
+build/flow_top/results/asap7/kmap/base, and the run records "kmap_bank rebuild
+s3 and sign-off" and "kmap rebuild t5" give each stage's figures for the present
+flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 38 28
+
+   * - Stage
+     - Targets
+     - Work
+     - Databases
+   * - synthesis
+     - ``bank-synth``, ``top-synth``
+     - Yosys with ``read_slang``, then every flop swapped to its ``SDFH`` twin
+     - ``1_2_yosys.v``, ``1_synth.odb``
+   * - floorplan
+     - ``bank-floorplan``, ``top-floorplan``
+     - outline, pins, partitions or SRAMs, taps and supply grid, setup repair at
+       the placement margin, SLVT cap
+     - ``2_1_floorplan.odb`` to ``2_4_floorplan_pdn.odb``, ``2_floorplan.odb``
+   * - placement
+     - ``bank-place``, ``top-place``
+     - global placement (at the top with the port registers held under their
+       pins), chains stitched in placement order, resizing, SLVT cap, detailed
+       placement
+     - ``3_1_place_gp_skip_io.odb`` to ``3_5_place_dp.odb``, ``3_place.odb``
+   * - clock tree
+     - ``bank-cts``, ``top-cts``
+     - clock tree (at the top the designed trunk, its taps balanced and the
+       partitions' clock pins joined), setup repair at the clock-tree margin,
+       hold repair with the hold buffers, SLVT cap
+     - ``4_1_cts.odb``, ``4_cts.odb``
+   * - global route
+     - ``bank-grt``, ``top-grt``
+     - global route (at the top with layer resistance weighed), repair at the
+       global-route margin, SLVT cap
+     - ``5_1_grt.odb``
+   * - detailed route
+     - ``bank-route``, ``top-route``
+     - detailed route (at the top stopped after round 6), fill
+     - ``5_2_route.odb``, ``5_3_fillcell.odb``, ``5_route.odb``
+   * - ECO, top only
+     - ``top-eco``
+     - threshold swaps for hold and setup on extracted parasitics, SLVT cap,
+       route of the violations' nets (off), fill
+     - ``5_4_eco_swapped.odb``, then ``5_route.odb`` in place
+   * - final
+     - ``bank-final``, ``top-final``
+     - final report per corner, GDS with the macros merged
+     - ``6_final.odb``, ``6_final.v``, ``6_final.spef``, ``6_final.sdc``,
+       ``6_final.gds``
+   * - views
+     - ``bank-abstract``, ``top-views``
+     - abstract LEF and Liberty per corner, one corner to a session, from the
+       SDC without port drivers
+     - ``LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+   * - early views, partition only
+     - ``bank-early-views``
+     - the same views from ``3_place.odb``, for the top's synthesis and
+       floorplan in CI
+     - the same names

@@ -23,8 +23,10 @@ proc kmap_macro_clocks_lift {clock_pin} {
 
 # Each SRAM gets a twin of the leaf driver nearest its clock pin, fed from the
 # same net, so the SRAM clock arrives with the registers' and its pin load and
-# wire stay off the registers' leaf net.
-proc kmap_macro_clocks_join {clock_pin} {
+# wire stay off the registers' leaf net. The twin is of twin_master, because a
+# copy of the leaf driver brought the SRAM clock 21 ps after the registers' mean
+# at SS (partition run s3: 204 ps against 183 ps), and BUFx12 takes 4.6 ps of it.
+proc kmap_macro_clocks_join {clock_pin twin_master} {
     set block [ord::get_db_block]
     set sinks {}
     foreach inst [$block getInsts] {
@@ -65,7 +67,7 @@ proc kmap_macro_clocks_join {clock_pin} {
         }
 
         set twin_name [regsub -all {[^A-Za-z0-9_]+} $name _]_clock
-        set twin      [odb::dbInst_create $block [$driver getMaster] $twin_name]
+        set twin      [odb::dbInst_create $block [[ord::get_db] findMaster $twin_master] $twin_name]
         set twin_net  [odb::dbNet_create $block ${twin_name}_net]
         $twin_net setSigType CLOCK
         foreach driver_iterm [$driver getITerms] {

@@ -63,20 +63,44 @@ proc kmap_scan_swap {scan_enable {exclude {}}} {
     utl::info FLW 903 "scan: $swapped flops swapped to SDFH, $kept kept plain"
 }
 
-# Net inside a port, past any port buffer
-proc kmap_scan_port_net {bterm} {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] eq "INPUT"} {
-        set loads [$net getITerms]
-        if {[llength $loads] == 1} {
-            set load [lindex $loads 0]
-            set inst [$load getInst]
-            if {[string match BUF* [[$inst getMaster] getName]] && [[$load getMTerm] getName] eq "A"} {
-                return [[$inst findITerm Y] getNet]
-            }
+# Net inside a port, past its port buffer
+# A scan input is unread until the chains are stitched, so port buffering left
+# it bare (scan_in[42] met logic at sign-off). Such a port gets one of
+# buffer_master at its pin, and any load moves behind it.
+proc kmap_scan_port_net {bterm buffer_master} {
+    set block [ord::get_db_block]
+    set net   [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$bterm getName]]
+        $bterm connect $net
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set load [lindex $loads 0]
+        set inst [$load getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [[$load getMTerm] getName] eq "A"} {
+            return [[$inst findITerm Y] getNet]
         }
     }
-    return $net
+
+    set master [[ord::get_db] findMaster $buffer_master]
+    if {$master eq "NULL"} {
+        utl::error FLW 906 "scan: no buffer master $buffer_master"
+    }
+    set name   [regsub -all {[][]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $master ${name}buffer]
+    set inner  [odb::dbNet_create $block ${name}inner]
+    foreach load $loads {
+        $load disconnect
+        $load connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 907 "scan: [$bterm getName] gets port buffer ${name}buffer"
+    return $inner
 }
 
 # Input of the output port's buffer, freed from the tie that drives it in RTL
@@ -171,7 +195,7 @@ proc kmap_scan_stitch {chains max_length band_um buffer_master {in_port scan_in}
         set ordered [lsort -integer -index 2 $ordered]
         set ordered [lsort -integer -index 1 $ordered]
 
-        set previous [kmap_scan_port_net [$block findBTerm "${in_port}\[$chain\]"]]
+        set previous [kmap_scan_port_net [$block findBTerm "${in_port}\[$chain\]"] $buffer_master]
         foreach flop $ordered {
             set inst [lindex $flop 0]
             [$inst findITerm SI] connect $previous

@@ -95,6 +95,7 @@ export SLEW_MARGIN                = 10
 # ============================================================================
 
 export CTS_BUF_LIST             = $(TECH_CTS_BUF_LIST)
+export KMAP_CLOCK_ROOT_BUFFER   = $(TECH_CTS_ROOT_BUF)
 export SKIP_CTS_REPAIR_TIMING   = 1
 export PRE_CTS_TCL              = $(KMAP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL             = $(KMAP_FLOW)/post_cts.tcl

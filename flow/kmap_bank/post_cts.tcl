@@ -4,7 +4,7 @@
 
 source $::env(KMAP_COMMON)/procs.tcl
 
-kmap_macro_clocks_join clk
+kmap_macro_clocks_join clk $::env(KMAP_CLOCK_ROOT_BUFFER)
 
 # Port budgets against the built tree
 set ::clock_tree_built 1

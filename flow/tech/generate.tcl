@@ -236,22 +236,38 @@ foreach {level bottom top clock_bottom supply_top} $layers {
 
     # Layer RC
     set tcl [banner # layer_rc_$level.tcl "Pre-route wire RC of $level"]
-    set record "layer  R (kohm/um)  C (fF/um)  stock R     stock C     dC\n"
+    set record "layer  R (kohm/um)  C (fF/um)  model R     model C     stock C     source\n"
+    set fit {}
+    foreach {name ohms cap} [dict get $layer_fit $level] {
+        dict set fit $name [list $ohms $cap]
+    }
     set clock_rc {}
     set signal_r 0.0
     set signal_c 0.0
     for {set number 1} {$number <= $top_number} {incr number} {
-        lassign [layer_rc $number $top_number $track_occupancy] r c
+        lassign [layer_rc $number $top_number $track_occupancy] model_r model_c
+        set source model
+        set r $model_r
+        set c $model_c
+        if {[dict exists $fit M$number]} {
+            lassign [dict get $fit M$number] fit_ohms c
+            set r [expr {$fit_ohms / 1000.0}]
+            set source fit
+        }
         append tcl [format "set_layer_rc -layer %-3s -resistance %.5e -capacitance %.5e\n" M$number $r $c]
         lassign [dict get $stock M$number] stock_r stock_c
-        append record [format "%-6s %-12.5f %-10.4f %-11.5f %-11.4f %+.1f%%\n" M$number $r $c $stock_r $stock_c \
-            [expr {$stock_c > 0.001 ? 100.0 * ($c - $stock_c) / $stock_c : 0.0}]]
+        append record [format "%-6s %-12.5f %-10.4f %-11.5f %-11.4f %-11.4f %s\n" M$number $r $c $model_r $model_c \
+            $stock_c $source]
+        # Unrouted wires keep the occupancy model, because the estimate's trees
+        # are shorter than the routed nets and the fitted C made placement and
+        # the clock tree lose more slack to sign-off (run kmap-t5 re-timed:
+        # 141.0 to 202.2 ps at placement at the 95th percentile).
         if {"M$number" eq $clock_layer} {
-            set clock_rc [list $r $c]
+            set clock_rc [list $model_r $model_c]
         }
         if {$number >= 2 && $number <= 5} {
-            set signal_r [expr {$signal_r + $r / 4.0}]
-            set signal_c [expr {$signal_c + $c / 4.0}]
+            set signal_r [expr {$signal_r + $model_r / 4.0}]
+            set signal_c [expr {$signal_c + $model_c / 4.0}]
         }
     }
 

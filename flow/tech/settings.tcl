@@ -53,13 +53,49 @@ set layers {
 set track_occupancy 0.5
 set clock_layer     M5
 
+# Wire RC fitted to extraction (R ohm/um, C fF/um)
+# One occupancy cannot fit every layer, since the sparse upper layers of each
+# level see fewer neighbours than the model gives them. Each listed layer takes
+# the per-um fit of its level's routed nets against their extracted parasitics
+# (make check-rc): the partition from run s3, the top from run kmap-t5. Layers
+# not listed keep the occupancy model, and so do the unrouted wires that
+# placement and the clock tree estimate.
+set layer_fit {
+    kmap_bank {
+        M2  31.31  0.1950
+        M3  32.03  0.1751
+        M4  18.47  0.2006
+        M5  19.15  0.1624
+        M6  11.90  0.1510
+    }
+    kmap {
+        M2  30.59  0.1637
+        M3  31.88  0.1432
+        M4  18.18  0.2014
+        M5  19.03  0.1585
+        M6  12.07  0.2130
+        M7  12.63  0.2030
+    }
+}
+
 # Setup and hold margins (ps)
+# Each stage's setup margin covers the 95th percentile of the slack that the
+# 1,000 worst endpoints lose between that stage and sign-off (make
+# check-margins), rounded up to 5 ps: partition run s3 lost 37.6, 38.2 and
+# 0.9 ps, top run kmap-t5 141.0, 87.9 and 31.1 ps, and the fitted layer RC
+# raises the top's loss after global route to 48.1 ps. At the top, placement
+# loses mostly to the clock (105 ps at the 95th percentile: skew of
+# high-fanout control registers and the derate on the tree below the trunk),
+# which placement cannot see, and the clock tree and global route mostly to
+# wire. The partition's hold margin carries 6 ps more than the top's, because
+# hold inside a partition can come out 4 to 6 ps worse in flat timing than
+# alone.
 #                   place    cts    grt
 set setup_margin {
-    kmap_bank       50       30     15
-    kmap            50       30     15
+    kmap_bank       50       40     15
+    kmap            145      90     50
 }
 set hold_margin {
-    kmap_bank       10
+    kmap_bank       16
     kmap            10
 }
