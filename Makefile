@@ -175,7 +175,7 @@ check-flat-timing:
 	        libs="$(SLOW_LIBS)"; [[ $$corner == fast ]] && libs="$(FAST_LIBS)"; \
 	        DESIGN=kmap NETLISTS="$(BANK_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v" \
 	        SPEF=$(TOP_SIGNOFF)/parasitics/$$extraction.spef BLOCK=kmap_bank BLOCK_SPEF=$(BANK_SIGNOFF)/parasitics/$$extraction.spef \
-	        SDC=constraints/kmap_$$mode.sdc MODE=$$mode CORNER=$$corner LIBS="$$libs" \
+	        SDC=constraints/kmap_$$mode.sdc MODE=$$mode CORNER=$$corner LIBS="$$libs" REFERENCE_CLOCKS=clk \
 	            $(CHECK_PIN) sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl >$$log 2>&1 || status=1; \
 	        grep -h -E '^(flat_timing:|[a-z]+ mode, )' $$log || { echo "flat_timing: FAIL, no verdict in $$log"; status=1; }; \
 	    done; \
@@ -258,6 +258,14 @@ checks:
 check-cases:
 	$(PYTHON) scripts/make_check_cases.py
 
+# Feed points of the top's IR analysis, from the bump plan of the grid script
+# (flow/kmap/pdn.tcl): 60 um sites from (10.7, 39.2) with 20 um pads over M9
+# straps 1.5 um wide on a 2.5 um pitch.
+.PHONY: bump-sources
+bump-sources:
+	$(PYTHON) scripts/bump_sources.py --die 548.64 274.32 --origin 10.7 39.2 --pitch 60 --pad 20 \
+	    --strap-pitch 2.5 --strap-width 1.5 --rows -6 0 6 --out signoff/kmap_bumps.toml
+
 # Every reStructuredText document parses without a warning
 # Docutils is the Debian package (.ci/run), so the check runs under Debian's Python.
 RST_PYTHON ?= /usr/bin/python3
@@ -307,11 +315,15 @@ check-faults:
 	$(call expect,rc_off,$(PYTHON) scripts/rc_correlation.py --layer-rc $(CASES)/rc_layers.tcl --wires $(CASES)/rc_wires.tsv --spef $(CASES)/rc_off.spef,fail)
 	$(call expect,rc_missing,$(PYTHON) scripts/rc_correlation.py --layer-rc $(CASES)/rc_layers.tcl --wires $(CASES)/rc_wires.tsv --spef $(FAULTS)/none.spef,fail)
 	$(call expect,flat_good,$(FLAT_CASE) sta -no_init -threads 1 -exit scripts/flat_timing.tcl,pass)
+	$(call expect,flat_reference,$(FLAT_CASE) REFERENCE_CLOCKS=clk sta -no_init -threads 1 -exit scripts/flat_timing.tcl,pass)
+	$(call expect,flat_reference_none,$(FLAT_CASE) REFERENCE_CLOCKS=ring_clk sta -no_init -threads 1 -exit scripts/flat_timing.tcl,fail)
 	$(call expect,flat_no_netlist,$(FLAT_CASE) NETLISTS="$(FAULTS)/none.v $(CASES)/flat_top.v" sta -no_init -threads 1 -exit scripts/flat_timing.tcl,fail)
 	$(call expect,flat_black_box,$(FLAT_CASE) NETLISTS="$(CASES)/flat_top.v" sta -no_init -threads 1 -exit scripts/flat_timing.tcl,fail)
 	$(call expect,flat_no_spef,$(FLAT_CASE) BLOCK_SPEF=$(FAULTS)/none.spef sta -no_init -threads 1 -exit scripts/flat_timing.tcl,fail)
 	$(call expect,flat_unannotated,$(FLAT_CASE) BLOCK_SPEF=$(CASES)/flat_block_partial.spef sta -no_init -threads 1 -exit scripts/flat_timing.tcl,fail)
 	$(call expect,slacks_no_spef,ODB=$(CASES)/none.odb SDC=$(CASES)/flat_case.sdc LIBS="$(FLAT_LIBS)" LAYER_RC=$(CASES)/rc_layers.tcl STAGE=signoff OUT=$(FAULTS)/slacks.tsv openroad -no_init -threads 1 -exit scripts/endpoint_slacks.tcl,fail)
+	$(call expect,bumps_good,$(PYTHON) scripts/bump_sources.py --die 120 120 --origin 30 30 --pitch 60 --pad 20 --strap-pitch 2.5 --strap-width 1.5 --rows 0 --out $(FAULTS)/bumps.toml,pass)
+	$(call expect,bumps_off_die,$(PYTHON) scripts/bump_sources.py --die 120 120 --origin 5 30 --pitch 60 --pad 20 --strap-pitch 2.5 --strap-width 1.5 --rows 0 --out $(FAULTS)/bumps.toml,fail)
 	$(call expect,rst_good,$(RST_PYTHON) scripts/check_rst.py $(CASES)/rst_good.rst,pass)
 	$(call expect,rst_broken,$(RST_PYTHON) scripts/check_rst.py $(CASES)/rst_broken.rst,fail)
 	$(call expect,wires_no_database,ODB=$(FAULTS)/none.odb OUT=$(FAULTS)/wires.tsv openroad -no_init -threads 1 -exit scripts/routed_wires.tcl,fail)

@@ -72,7 +72,14 @@ if {[llength $sram]} {
 }
 
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
+
+# Flat timing across the hierarchy names the top's own reference register,
+# because the partitions' registers, later on the clock, would move the mean.
+if {[info exists ::sdc_top_reference(clk)]} {
+    set core_clock [list -clock clk -reference_pin [get_pins $::sdc_top_reference(clk)]]
+} else {
+    set core_clock [at_mean_arrival clk]
+}
 set ring_clock [at_mean_arrival ring_clk]
 
 # ============================================================================
@@ -119,14 +126,23 @@ for {set chain 0} {$chain < 42} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
 }
 
-set_input_delay  {*}$core_clock -max $scan_budget [get_ports $core_scan_in]
-set_input_delay  {*}$core_clock -min 0            [get_ports $core_scan_in]
-set_output_delay {*}$core_clock -max $scan_budget [get_ports $core_scan_out]
-set_output_delay {*}$core_clock -min 0            [get_ports $core_scan_out]
-set_input_delay  {*}$ring_clock -max $scan_budget [get_ports {scan_in[42]}]
-set_input_delay  {*}$ring_clock -min 0            [get_ports {scan_in[42]}]
-set_output_delay {*}$ring_clock -max $scan_budget [get_ports {scan_out[42]}]
-set_output_delay {*}$ring_clock -min 0            [get_ports {scan_out[42]}]
+# The flow's port reference can differ from sign-off's, which gave a scan input
+# 24 ps less hold at sign-off than in the flow (scan_in[34] in run kmap-t5), so
+# the flow repairs the scan inputs against 30 ps more.
+if {$::sdc_mode eq "flow"} {
+    set scan_hold_extra -30
+} else {
+    set scan_hold_extra 0
+}
+
+set_input_delay  {*}$core_clock -max $scan_budget     [get_ports $core_scan_in]
+set_input_delay  {*}$core_clock -min $scan_hold_extra [get_ports $core_scan_in]
+set_output_delay {*}$core_clock -max $scan_budget     [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -min 0                [get_ports $core_scan_out]
+set_input_delay  {*}$ring_clock -max $scan_budget     [get_ports {scan_in[42]}]
+set_input_delay  {*}$ring_clock -min $scan_hold_extra [get_ports {scan_in[42]}]
+set_output_delay {*}$ring_clock -max $scan_budget     [get_ports {scan_out[42]}]
+set_output_delay {*}$ring_clock -min 0                [get_ports {scan_out[42]}]
 
 # Scan enable in the flow
 # scan_en changes only between shift and capture, when the tester runs both

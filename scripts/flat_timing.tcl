@@ -4,7 +4,8 @@
 # Environment: DESIGN (top module), NETLISTS (final netlists, blocks first),
 # SPEF (parasitics of the top's own nets), BLOCK and BLOCK_SPEF (hardened
 # block and its parasitics, read once per instance; optional), SDC, MODE,
-# CORNER, LIBS.
+# CORNER, LIBS, and REFERENCE_CLOCKS (clocks whose port reference is the
+# top's own register; optional).
 # Run as: sta -no_init -exit scripts/flat_timing.tcl
 
 proc give_up {text} {
@@ -84,13 +85,63 @@ if {[catch {read_sdc $::env(SDC)} message]} {
 set_propagated_clock [all_clocks]
 
 # Parasitics, each block instance under its own path
-if {[catch {read_spef $::env(SPEF)} message]} {
-    give_up "$::env(SPEF) is not read: $message"
-}
-foreach instance $instances {
-    if {[catch {read_spef -path [get_full_name $instance] $block_spef} message]} {
-        give_up "$block_spef is not read for [get_full_name $instance]: $message"
+proc read_parasitics {instances block_spef} {
+    if {[catch {read_spef $::env(SPEF)} message]} {
+        give_up "$::env(SPEF) is not read: $message"
     }
+    foreach instance $instances {
+        if {[catch {read_spef -path [get_full_name $instance] $block_spef} message]} {
+            give_up "$block_spef is not read for [get_full_name $instance]: $message"
+        }
+    }
+}
+read_parasitics $instances $block_spef
+
+# Port reference of the top alone
+# The SDC counts port budgets from the register at the mean clock arrival, and
+# the flat view adds the blocks' registers, whose later clock moved that mean
+# by 46 ps (run kmap-t5). Each clock in REFERENCE_CLOCKS is therefore referred
+# to the top's own register nearest the mean of the top's registers, passed to
+# the SDC as ::sdc_top_reference(CLOCK), and the constraints and parasitics are
+# read again, since a load set after the parasitics is timed wrongly.
+# Arrivals are read once timing has been updated.
+set reference_clocks [expr {[info exists ::env(REFERENCE_CLOCKS)] ? $::env(REFERENCE_CLOCKS) : ""}]
+if {[llength $reference_clocks]} {
+    sta::worst_slack_cmd max
+}
+foreach clock $reference_clocks {
+    set top_pins {}
+    foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
+        set name [get_full_name $pin]
+        set inside 0
+        foreach instance $instances {
+            if {[string first "[get_full_name $instance]/" $name] == 0} {
+                set inside 1
+                break
+            }
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        set clocks  [get_property $pin clocks]
+        if {$inside || $arrival eq "" || abs($arrival) > 1e6 || [lsearch -exact [get_name $clocks] $clock] < 0} {
+            continue
+        }
+        lappend top_pins [list $name $arrival]
+    }
+    if {![llength $top_pins]} {
+        give_up "no register of the top on clock $clock"
+    }
+    set mean [expr {[tcl::mathop::+ 0.0 {*}[lmap entry $top_pins {lindex $entry 1}]] / [llength $top_pins]}]
+    set best [lindex [lsort -real -index 1 [lmap entry $top_pins {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]}]] 0]
+    set ::sdc_top_reference($clock) [lindex $best 0]
+    puts [format "reference of %s: %s, the top's mean arrival %.1f ps over %d registers" \
+        $clock [lindex $best 0] $mean [llength $top_pins]]
+}
+if {[llength $reference_clocks]} {
+    if {[catch {read_sdc $::env(SDC)} message]} {
+        give_up "$::env(SDC) is not read again: $message"
+    }
+    set_propagated_clock [all_clocks]
+    read_parasitics $instances $block_spef
 }
 
 # ============================================================================

@@ -1,7 +1,7 @@
 # ============================================================================
 # kmap.toml  Sign-off configuration of the KMAP top level
 # ============================================================================
-include  = "signoff/kmap.limits.toml"
+include  = ["signoff/kmap.limits.toml", "signoff/kmap_bumps.toml"]
 design   = "design.json"
 patience = 4
 
@@ -130,17 +130,4 @@ reason = "STATE_LOAD is entered only after the 256-cycle sweep that follows a co
 [power]
 mode = "func"
 
-# Bump sites on M9, 60 um apart in both directions, VDD and VSS in alternate columns
-sources.VDD = [
-    ["M9",  39.2,  39.2], ["M9",  39.2,  99.2], ["M9",  39.2, 159.2], ["M9",  39.2, 219.2],
-    ["M9", 159.2,  39.2], ["M9", 159.2,  99.2], ["M9", 159.2, 159.2], ["M9", 159.2, 219.2],
-    ["M9", 279.2,  39.2], ["M9", 279.2,  99.2], ["M9", 279.2, 159.2], ["M9", 279.2, 219.2],
-    ["M9", 399.2,  39.2], ["M9", 399.2,  99.2], ["M9", 399.2, 159.2], ["M9", 399.2, 219.2],
-    ["M9", 519.2,  39.2], ["M9", 519.2,  99.2], ["M9", 519.2, 159.2], ["M9", 519.2, 219.2]
-]
-sources.VSS = [
-    ["M9",  99.2,  39.2], ["M9",  99.2,  99.2], ["M9",  99.2, 159.2], ["M9",  99.2, 219.2],
-    ["M9", 219.2,  39.2], ["M9", 219.2,  99.2], ["M9", 219.2, 159.2], ["M9", 219.2, 219.2],
-    ["M9", 339.2,  39.2], ["M9", 339.2,  99.2], ["M9", 339.2, 159.2], ["M9", 339.2, 219.2],
-    ["M9", 459.2,  39.2], ["M9", 459.2,  99.2], ["M9", 459.2, 159.2], ["M9", 459.2, 219.2]
-]
+# Bump feed points are in signoff/kmap_bumps.toml (make bump-sources).

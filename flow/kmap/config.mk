@@ -102,6 +102,10 @@ export POST_RESIZE_TCL          = $(KMAP_FLOW)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL    = $(KMAP_FLOW)/post_detail_place.tcl
 export SETUP_SLACK_MARGIN      ?= $(KMAP_SETUP_MARGIN_PLACE)
 export HOLD_SLACK_MARGIN        = $(KMAP_HOLD_MARGIN)
+
+# Repair aims 20% under the slew limit, because the long nets from the spine to
+# the north strip came out over it after extraction (run kmap-t5).
+export SLEW_MARGIN              = 20
 export KMAP_SCAN_CHAIN_LIMIT   ?= 1200
 
 # ============================================================================

@@ -9,21 +9,24 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bump plan
-# Bump sites stand 60 um apart in both directions from (39.2, 39.2), VDD in
-# the even columns and VSS in the odd ones. Each column owns a band of M9
-# 60 um wide, and both meshes keep a 2.5 um track pitch, so every site is the
-# centre of an M9 strap and of an M8 track.
+# Bump sites stand 60 um apart in both directions from (10.7, 39.2), VDD in
+# the even columns and VSS in the odd ones, so that every partition's centre
+# line lies about 30 um from a column of each rail. Each column owns a band of
+# M9 60 um wide, and both meshes keep a 2.5 um track pitch, so every site is
+# the centre of an M9 strap and of an M8 track.
 set block        [ord::get_db_block]
 set tech         [ord::get_db_tech]
 set dbu          [$block getDbUnitsPerMicron]
 set die_width    [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set die_height   [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set bump_origin  39.2
+set bump_origin_x 10.7
 set bump_pitch   60.0
 set track_pitch  2.5
 set mesh_width   1.5
 set band_tracks  [expr {int($bump_pitch / $track_pitch)}]
 set first_track  [expr {-int($bump_origin / $track_pitch)}]
+set first_track_x [expr {-int($bump_origin_x / $track_pitch)}]
 
 # Core grid
 # The rails reach M7 through via stacks, so the spine keeps M4 to M6 free of
@@ -34,13 +37,14 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 
 # M7 straps over the partitions and the spine
 # The analysis draws each partition's current from the middle of its M6 pins,
-# so the straps run in VDD and VSS pairs, ten to a column, with one pair over
-# the centre line of every column.
+# so the straps run in VDD and VSS pairs, twenty to a column, with one pair
+# over the centre line of every column. Twenty took the estimated VDD drop
+# 0.5 mV under ten.
 set bank_master [[ord::get_db] findMaster kmap_bank]
 set bank        [lindex [lsort -dictionary [get_cells -filter "ref_name == kmap_bank" *]] 0]
 set bank_west   [ord::dbu_to_microns [[[$block findInst [get_full_name $bank]] getBBox] xMin]]
 set bank_centre [expr {$bank_west + [ord::dbu_to_microns [$bank_master getWidth]] / 2}]
-set m7_pitch    [expr {$::env(KMAP_COLUMN_PITCH) / 10}]
+set m7_pitch    [expr {$::env(KMAP_COLUMN_PITCH) / 20}]
 set m7_first    [expr {$bank_centre - 0.336}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_pitch \
     -offset [expr {$m7_first - $m7_pitch * int($m7_first / $m7_pitch)}]
@@ -50,12 +54,12 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_pitch 
 # every 60 um and the pattern repeats every two columns.
 set m9_nets {}
 for {set n 0} {$n < 2 * $band_tracks} {incr n} {
-    set band [expr {int(floor(($first_track + $n + $band_tracks / 2 - 1) / double($band_tracks)))}]
+    set band [expr {int(floor(($first_track_x + $n + $band_tracks / 2 - 1) / double($band_tracks)))}]
     lappend m9_nets [expr {$band % 2 == 0 ? "VDD" : "VSS"}]
 }
 add_pdn_stripe -grid top -layer M9 -nets $m9_nets -width $mesh_width \
     -spacing [expr {$track_pitch - $mesh_width}] -pitch [expr {2 * $bump_pitch}] \
-    -offset [expr {$bump_origin + $first_track * $track_pitch}]
+    -offset [expr {$bump_origin_x + $first_track_x * $track_pitch}]
 
 # Vias
 # Default V6 and V8 arrays break the deck's cut spacing, hence the cut pitches.
@@ -68,10 +72,14 @@ add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2 -ongri
 
 # M8 mesh and bump landings
 # pdngen draws no strap that stops part way, so M8 is drawn here and joined
-# by an existing-shape grid. The analysis draws each partition's current from
-# the middle of its pins, which lies in a VSS band, so VDD takes two tracks in
-# three to carry it across. Around each bump the nearest tracks are given to
-# the bump's rail over the width of a bump, so that the M8 under it is its own.
+# by an existing-shape grid. Over the partitions VDD takes three tracks in
+# five, and in the spine VSS takes two in three, since the spine's east end
+# lies 118 um from the last VSS column. These shares gave the lowest
+# estimated drop of both rails together. Around each bump the nearest tracks
+# are given to the bump's rail over the width of a bump, so that the M8 under
+# it is its own.
+set spine_south    [ord::dbu_to_microns [$bank_master getHeight]]
+set spine_north    [expr {$spine_south + $::env(KMAP_SPINE_HEIGHT)}]
 set landing_tracks 4
 set landing_half   12.5
 set m8_layer [$tech findLayer M8]
@@ -83,15 +91,19 @@ for {set track $first_track} {$bump_origin + $track * $track_pitch + $mesh_width
     set y      [expr {$bump_origin + $track * $track_pitch}]
     set bottom [expr {round(($y - $mesh_width / 2) * $dbu)}]
     set top    [expr {round(($y + $mesh_width / 2) * $dbu)}]
-    set net    [expr {$track % 3 == 2 ? "VSS" : "VDD"}]
+    if {$y > $spine_south && $y < $spine_north} {
+        set net [expr {$track % 3 == 0 ? "VDD" : "VSS"}]
+    } else {
+        set net [expr {$track % 5 == 1 || $track % 5 == 3 ? "VSS" : "VDD"}]
+    }
     set row    [expr {$track % $band_tracks}]
     set pieces {}
     set west   0.0
     if {$row <= $landing_tracks || $row >= $band_tracks - $landing_tracks} {
-        for {set column 0} {$bump_origin + $column * $bump_pitch < $die_width} {incr column} {
+        for {set column 0} {$bump_origin_x + $column * $bump_pitch < $die_width} {incr column} {
             set rail [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
             if {$rail eq $net} { continue }
-            set centre [expr {$bump_origin + $column * $bump_pitch}]
+            set centre [expr {$bump_origin_x + $column * $bump_pitch}]
             lappend pieces $net $west [expr {$centre - $landing_half - $gap}]
             lappend pieces $rail [expr {$centre - $landing_half}] [expr {min($die_width, $centre + $landing_half)}]
             set west [expr {$centre + $landing_half + $gap}]

@@ -22,5 +22,21 @@ set_wire_rc -clock -layer M5
 # clock only; the trunk above the taps is built here.
 set roots [kmap_trunk_build clk $::kmap_trunk_master $::kmap_trunk_step]
 lappend roots [[[[ord::get_db_block] findBTerm ring_clk] getNet] getName]
+
+# A net behind a clock gate gets a tree only if it is listed, so every gate's
+# output is, the ring clock's gates too.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set name [kmap_trunk_root_name [$iterm getNet]]
+            if {$name ni $roots} {
+                lappend roots $name
+            }
+        }
+    }
+}
 set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) -clk_nets $roots]
 utl::info FLW 966 "trunk: tree builder roots $roots"

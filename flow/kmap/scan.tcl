@@ -99,7 +99,7 @@ proc kmap_top_scan_chains {clock first_chain chains max_length band_um first_sta
             lappend ordered $moved
         }
 
-        set previous [kmap_scan_port_net [$block findBTerm "scan_in\[$chain\]"]]
+        set previous [kmap_scan_port_net [$block findBTerm "scan_in\[$chain\]"] $port_buffer]
         foreach flop $ordered {
             set inst [lindex $flop 0]
             [$inst findITerm SI] connect $previous

@@ -4,8 +4,11 @@
 # The tree builder centres one tree on the middle of the spine, which left
 # the strips at the ends and the north edge 60 to 120 ps late (run kmap-t1).
 # Here the registers are grouped into zones: eight half columns of the spine,
-# the north strip above each column, the west and east strips, and each clock
-# gate on its own. Each zone gets a tap buffer at its registers' centre. A
+# the north strip above each column, and the west and east strips. The clock
+# gates of each zone form a zone of their own, so that the balance below pads
+# the plain registers to the later arrival behind the gates, where one tap for
+# both left the gated storage a gate's delay late. Each zone gets a tap buffer
+# at its registers' centre. A
 # binary trunk joins the taps, split by position and buffered every
 # KMAP_TRUNK_STEP um, entering on the west edge at the port; wires into the
 # north strip run up the channel nearest to their tap. The tree builder then
@@ -138,6 +141,24 @@ proc kmap_trunk_join {nodes master step} {
     return [list $name $x $y 0 [$inst findITerm A] $height]
 }
 
+# Name of a net that the tree builder is to build
+# The tree builder finds no net whose name holds an escaped bracket
+# (CTS-0056), as the nets behind the storage gates do, so such a net is
+# renamed with plain characters.
+proc kmap_trunk_root_name {net} {
+    set name [$net getName]
+    if {[regexp {[][\\]} $name]} {
+        set plain [regsub -all {[^A-Za-z0-9_]+} $name _]
+        set name  $plain
+        set index 0
+        while {[[ord::get_db_block] findNet $name] ne "NULL"} {
+            set name ${plain}_[incr index]
+        }
+        $net rename $name
+    }
+    return $name
+}
+
 # Taps and trunk of a clock; returns the nets that the tree builder is to
 # build, the taps' nets and the gated nets behind the gates.
 proc kmap_trunk_build {clock_port master step} {
@@ -155,10 +176,9 @@ proc kmap_trunk_build {clock_port master step} {
         lassign [$iterm getAvgXY] found x y
         set x [ord::dbu_to_microns $x]
         set y [ord::dbu_to_microns $y]
+        set zone [kmap_trunk_zone $x $y]
         if {[string match ICG* [[$inst getMaster] getName]]} {
-            set zone gate_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-        } else {
-            set zone [kmap_trunk_zone $x $y]
+            set zone ${zone}_gates
         }
         dict lappend sinks $zone [list $iterm $x $y]
     }
@@ -186,12 +206,13 @@ proc kmap_trunk_build {clock_port master step} {
             $iterm connect $net
         }
         lappend roots [$net getName]
-        # A gate's registers get their tree under the gate
-        if {[string match gate_* $zone]} {
-            set gate [[lindex $members 0 0] getInst]
-            foreach iterm [$gate getITerms] {
-                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                    lappend roots [[$iterm getNet] getName]
+        # Each gate's registers get their tree under the gate
+        if {[string match *_gates $zone]} {
+            foreach member $members {
+                foreach iterm [[[lindex $member 0] getInst] getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                        lappend roots [kmap_trunk_root_name [$iterm getNet]]
+                    }
                 }
             }
         }
