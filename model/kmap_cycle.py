@@ -20,14 +20,14 @@ BANKS              = 8
 SRAMS              = 4
 BANK_ENTRIES       = 1024
 OFFSETS            = 27
-LANE_KEY_DEPTH     = 12
+LANE_KEY_DEPTH     = 18
 LANE_WINDOW        = 4
 MATCHING_ROUNDS    = 2
 REQUEST_DEPTH      = 8
 RETRY_DEPTH        = 8
 RESULT_CREDITS     = 8
 COORD_CREDITS      = 4
-COORD_EXTRA        = 2     # coordinate FIFO entries beyond the credits
+COORD_EXTRA        = 4     # coordinate FIFO entries beyond the credits
 VOXEL_TAGS         = 8     # voxel table entries
 OUTPUT_STAGE       = 2
 LOAD_LIMIT         = 896
@@ -36,13 +36,16 @@ LOAD_LIMIT         = 896
 # Latencies in cycles
 # ============================================================================
 
-# Columns 0 and 3 are far from the centre and take one more stage each way
+# Columns 0 and 3 are far from the centre, and their first-insert flags and
+# slot returns take one more stage
 FAR_BANKS          = (0, 1, 6, 7)
-REQUEST_DELAY      = 1     # grant to the bank request FIFO
-CREDIT_DELAY       = 2     # bank pulse to a usable credit at the top
+REQUEST_DELAY      = 3     # match to a request the bank can dispatch
+REQUEST_CREDIT     = 3     # dispatch to a credit the crossbar can match with
+RESULT_CREDIT      = 4     # pair into the output stage to a result the bank can load
+COORD_CREDIT       = 3     # coordinate FIFO credit to an insert decision
 FLAG_DELAY         = 1     # result port to the allocator's flag register
 SLOT_DELAY         = 2     # allocation to slot_valid at the bank
-PAIR_DELAY         = 1     # allocation to the lane result FIFO
+PAIR_DELAY         = 1     # allocation to the coordinate FIFO, and to the slot of a waiting pair
 
 
 def far(bank):
@@ -58,7 +61,7 @@ PROBING, AWAIT_RESULT, AWAIT_SLOT, AWAIT_WRITE, WAITING, RESULT_READY = range(6)
 
 class Entry:
     __slots__ = ("key", "home", "in_index", "offset", "age", "state", "slot", "owner", "index", "probes",
-                 "ready", "dispatched")
+                 "ready", "dispatched", "hold")
 
     def __init__(self, request, age):
         self.key, self.home, self.in_index, self.offset = request
@@ -70,6 +73,7 @@ class Entry:
         self.probes = 0
         self.ready = 0
         self.dispatched = 0
+        self.hold = False
 
 
 class Bank:
@@ -88,6 +92,7 @@ class Bank:
         self.fifo = collections.deque()
         self.arrivals = collections.deque()
         self.entries = []
+        self.retiring = []
         self.retry = []
         self.reads = [None] * SRAMS
         self.writes = [None] * SRAMS
@@ -129,6 +134,11 @@ class Bank:
             else:
                 self.coord_credits += 1
 
+        # An entry whose word was written last cycle is free from this one
+        for entry in self.retiring:
+            self.entries.remove(entry)
+        self.retiring = []
+
         # SRAM accesses, decided in SRAM order
         for sram in range(SRAMS):
             entry = self.writes[sram]
@@ -138,7 +148,7 @@ class Bank:
                 self.word_key[index] = entry.key
                 self.word_slot[index] = entry.slot
                 del self.claimed[index]
-                self.entries.remove(entry)
+                self.retiring.append(entry)
                 stats.access(cycle, self.number * SRAMS + sram)
                 continue
             entry = self.reads[sram]
@@ -157,10 +167,16 @@ class Bank:
             elif self.live_count >= LOAD_LIMIT:
                 stats.refused += 1
                 self.entries = [other for other in self.entries if other is not entry and other.owner is not entry]
+            elif self.coord_credits == 0:
+                # No coordinate credit, so the probe reads this index again once one is held
+                entry.probes -= 1
+                entry.hold = True
+                self.retry.append((cycle + 1, entry))
             else:
                 stats.probe_lengths.append((entry.dispatched, entry.probes, False))
                 self.claimed[index] = entry
                 self.live_count += 1
+                self.coord_credits -= 1
                 entry.state = AWAIT_RESULT
                 entry.ready = cycle + 1
 
@@ -176,14 +192,11 @@ class Bank:
             if (entry.state == RESULT_READY or entry.state == AWAIT_RESULT) and entry.ready <= cycle:
                 if self.result_credits == 0:
                     break
-                if entry.state == AWAIT_RESULT and self.coord_credits == 0:
-                    continue
                 if chosen is None or entry.age < chosen.age:
                     chosen = entry
         if chosen is not None:
             self.result_credits -= 1
             if chosen.state == AWAIT_RESULT:
-                self.coord_credits -= 1
                 chosen.state = AWAIT_SLOT
                 self.slot_order.append(chosen)
                 top.result(cycle, self.number, chosen, True)
@@ -203,24 +216,25 @@ class Bank:
         remaining = []
         for ready, entry in self.retry:
             sram = entry.index % SRAMS
-            if ready <= cycle and not busy[sram]:
+            if ready <= cycle and not busy[sram] and (not entry.hold or self.coord_credits > 0):
                 busy[sram] = True
+                entry.hold = False
                 self.reads[sram] = entry
             else:
                 remaining.append((ready, entry))
         self.retry = remaining
         stats.retry_peak = max(stats.retry_peak, len(self.retry))
 
-        # Dispatch from either of the first two entries, with room for every probe that may continue
-        probes_next = sum(1 for entry in self.reads if entry is not None)
-        if len(self.entries) < self.inflight_entries and len(self.retry) + probes_next < RETRY_DEPTH:
+        # Dispatch from either of the first two entries, while fewer entries probe than the retry queue holds
+        probing = sum(1 for entry in self.entries if entry.state == PROBING)
+        if len(self.entries) < self.inflight_entries and probing < RETRY_DEPTH:
             for position in range(min(2, len(self.fifo))):
                 request = self.fifo[position]
                 sram = request[1] % SRAMS
                 if busy[sram]:
                     continue
                 del self.fifo[position]
-                top.request_credit(cycle + CREDIT_DELAY + far(self.number), self.number)
+                top.request_credit(cycle + REQUEST_CREDIT, self.number)
                 entry = Entry(request, self.age)
                 entry.dispatched = cycle
                 self.age += 1
@@ -272,11 +286,14 @@ class Top:
 
         # Input and expansion
         self.input_register = None
+        self.input_ready = False
+        self.pace = 0
         self.expanding = None
         self.expand_step = 0
         self.rotation = 0
         self.accepted = []
         self.tags = collections.deque()
+        self.matched_tags = set()
         self.voxel_number = 0
 
         # Crossbar
@@ -289,23 +306,30 @@ class Top:
         self.flags = collections.deque()
         self.slot_counter = 0
         self.lane_results = [collections.deque() for _ in range(LANES)]
+        self.lane_pending = [collections.deque() for _ in range(LANES)]
         self.pair_stages = [0] * LANES
         self.coord_fifos = [collections.deque() for _ in range(BANKS)]
         self.coord_owed = [0] * BANKS
         self.coord_advanced = [0] * BANKS
         self.coord_stage = collections.deque()
+        self.coord_hold = None
         self.coord_pointer = 0
         self.pairs = []
         self.coords = []
+        self.coord_transfers = []
         self.pair_ready = True
         self.coord_ready = True
 
     def request_credit(self, cycle, bank):
         heapq.heappush(self.credit_returns, (cycle, bank))
 
+    # Results enter their lane FIFO at once, and a first insert waits there for its slot
     def result(self, cycle, bank, entry, new):
-        self.flags.append((cycle + FLAG_DELAY + far(bank), bank, entry.key, entry.in_index, entry.offset,
-                           entry.slot, new))
+        item = [None if new else cycle, entry.in_index, entry.slot, entry.offset, entry.key]
+        self.lane_results[bank].append(item)
+        if new:
+            self.lane_pending[bank].append(item)
+            self.flags.append((cycle + FLAG_DELAY + far(bank), bank, entry.key))
 
     # ------------------------------------------------------------------
     # One clock cycle
@@ -314,24 +338,32 @@ class Top:
     def step(self, cycle, source):
         # Outputs, ready high
         for lane in range(LANES):
+            room = self.pair_stages[lane] < OUTPUT_STAGE
             if self.pair_ready and self.pair_stages[lane]:
                 self.pair_stages[lane] -= 1
-            if self.pair_stages[lane] < OUTPUT_STAGE and self.lane_results[lane] and \
-                    self.lane_results[lane][0][0] <= cycle:
+            head = self.lane_results[lane][0] if self.lane_results[lane] else None
+            if room and head is not None and head[0] is not None and head[0] <= cycle:
                 item = self.lane_results[lane].popleft()
                 self.pair_stages[lane] += 1
-                self.pairs.append(item[1:] + (cycle + 1,))
-                self.banks[lane].credit_returns.append((cycle + CREDIT_DELAY + far(lane), "result"))
+                self.pairs.append(tuple(item[1:]) + (cycle + 1,))
+                self.banks[lane].credit_returns.append((cycle + RESULT_CREDIT, "result"))
+        # The collector fills a hold register at the centre, which moves into the
+        # output stage while the stage's second entry is free
+        room = len(self.coord_stage) < OUTPUT_STAGE
         if self.coord_ready and self.coord_stage:
             self.coord_stage.popleft()
+            self.coord_transfers.append(cycle)
+        if room and self.coord_hold is not None:
+            self.coord_stage.append(self.coord_hold)
+            self.coord_hold = None
         picked = None
-        if len(self.coord_stage) < OUTPUT_STAGE:
+        if self.coord_hold is None:
             for turn in range(BANKS):
                 bank = (self.coord_pointer + turn) % BANKS
                 fifo = self.coord_fifos[bank]
                 if fifo and fifo[0][0] <= cycle:
                     item = fifo.popleft()
-                    self.coord_stage.append(item)
+                    self.coord_hold = item
                     self.coords.append(item[1:])
                     picked = bank
                     self.coord_pointer = (bank + 1) % BANKS
@@ -343,14 +375,15 @@ class Top:
         if arrived:
             self.flags = collections.deque(flag for flag in self.flags if flag[0] > cycle)
             arrived.sort(key=lambda flag: flag[1])
-            for _, bank, key, in_index, offset, slot, new in arrived:
-                if new:
-                    slot = self.slot_counter
-                    self.slot_counter += 1
-                    self.coord_fifos[bank].append((cycle + PAIR_DELAY, key, slot))
-                    pushed[bank] = 1
-                    self.banks[bank].slot_returns.append((cycle + SLOT_DELAY + far(bank), slot))
-                self.lane_results[bank].append((cycle + PAIR_DELAY, in_index, slot, offset, key))
+            for _, bank, key in arrived:
+                slot = self.slot_counter
+                self.slot_counter += 1
+                self.coord_fifos[bank].append((cycle + PAIR_DELAY, key, slot))
+                pushed[bank] = 1
+                self.banks[bank].slot_returns.append((cycle + SLOT_DELAY + far(bank), slot))
+                waiting = self.lane_pending[bank].popleft()
+                waiting[0] = cycle + PAIR_DELAY + far(bank)
+                waiting[2] = slot
 
         # Coordinate credits return early while the extra entries can take
         # every coordinate that the bank may still send
@@ -361,7 +394,7 @@ class Top:
             self.coord_owed[bank] += pushed[bank] - int(credit)
             self.coord_advanced[bank] += int(credit) - pick
             if credit:
-                self.banks[bank].credit_returns.append((cycle + CREDIT_DELAY + far(bank), "coord"))
+                self.banks[bank].credit_returns.append((cycle + COORD_CREDIT, "coord"))
 
         # Banks
         for bank in self.banks:
@@ -372,6 +405,8 @@ class Top:
             self.request_credits[heapq.heappop(self.credit_returns)[1]] += 1
         lane_matched = [False] * LANES
         bank_matched = [False] * BANKS
+        matched_tags = set()
+        self.lane_matched = lane_matched
         for _ in range(MATCHING_ROUNDS):
             grants = collections.defaultdict(list)
             for bank in range(BANKS):
@@ -389,6 +424,7 @@ class Top:
                 position = min(position for position, item in enumerate(window)
                                if item[1] in banks and item[0] <= cycle)
                 item = self.lane_keys[lane].pop(position)
+                matched_tags.add(item[3])
                 bank = item[1]
                 lane_matched[lane] = True
                 bank_matched[bank] = True
@@ -397,10 +433,12 @@ class Top:
                 self.stats.requests[bank] += 1
                 self.banks[bank].arrivals.append((cycle + REQUEST_DELAY, item[2]))
 
-        # Voxel table, tags released in order
-        if self.tags and (self.expanding is None or self.expanding[2] != self.tags[0]) and \
-                not any(item[3] == self.tags[0] for keys in self.lane_keys for item in keys):
-            self.tags.popleft()
+        # Voxel table, tags released in order. A key stays in its FIFO for the
+        # cycle after its match, and the release takes effect at the next cycle.
+        release = bool(self.tags) and (self.expanding is None or self.expanding[2] != self.tags[0]) and \
+            self.tags[0] not in matched_tags and self.tags[0] not in self.matched_tags and \
+            not any(item[3] == self.tags[0] for keys in self.lane_keys for item in keys)
+        self.matched_tags = matched_tags
 
         # Expansion, one offset per lane per cycle, all lanes in step
         if self.expanding is not None:
@@ -410,7 +448,9 @@ class Top:
                 offset = (lane - self.rotation) % 8 + 8 * self.expand_step
                 if offset < OFFSETS:
                     pushes.append((lane, offset))
-            if all(len(self.lane_keys[lane]) < LANE_KEY_DEPTH for lane, _ in pushes):
+            # A key matched this cycle leaves its FIFO at the next edge, so it still
+            # takes room, and every lane must have room
+            if all(len(keys) + matched < LANE_KEY_DEPTH for keys, matched in zip(self.lane_keys, self.lane_matched)):
                 for lane, offset in pushes:
                     key = shifted_key(coord, offset)
                     if key is None or not (self.mask >> offset) & 1:
@@ -427,18 +467,25 @@ class Top:
             self.tags.append(self.voxel_number)
             self.voxel_number += 1
             self.input_register = None
+        if release:
+            self.tags.popleft()
 
-        # Voxel input
-        if self.input_register is None:
+        # Voxel input. Ready leaves a flop and stays low for 3 cycles after
+        # each acceptance and while a voxel waits for the lane engines.
+        accept = False
+        if self.input_ready:
             voxel = source(cycle)
             if voxel is not None:
                 self.input_register = voxel
                 self.accepted.append(cycle)
+                accept = True
+        self.pace = 3 if accept else max(self.pace - 1, 0)
+        self.input_ready = self.pace == 0 and self.input_register is None
 
     def idle(self):
         return (self.input_register is None and self.expanding is None and not any(self.lane_keys)
                 and not self.flags and not any(self.lane_results) and not any(self.pair_stages)
-                and not any(self.coord_fifos) and not self.coord_stage
+                and not any(self.coord_fifos) and not self.coord_stage and self.coord_hold is None
                 and all(not bank.fifo and not bank.arrivals and not bank.entries for bank in self.banks))
 
 
@@ -497,6 +544,74 @@ def workload_run(voxels, preload, inflight_entries=16, hash_function=bank_index,
     accepted = run(top, voxels)
     measured = accepted[preload:]
     return top, accepted, rate(measured), measured
+
+
+# Peak bursts P0 to P11, 4 x 4 patches of plane z0 at origin (x0, y0)
+PEAK_BURSTS = ((1000, 1000, 3), (1000, 2000, 30), (3598, 2578, 14), (3610, 1600, 23),
+               (3040, 904, 43), (1366, 162, 24), (2144, 1952, 3), (2172, 1980, 3),
+               (2048, 2048, 3), (100, 3900, 50), (3900, 100, 8), (2500, 2500, 60))
+
+
+def peak_bursts(inflight_entries=12):
+    """Rate and acceptance gaps of each burst, each from the reset state."""
+    figures = []
+    for x0, y0, z0 in PEAK_BURSTS:
+        patch = [(pack(x0 + i % 4, y0 + i // 4, z0), i) for i in range(16)]
+        accepted = run(Top(inflight_entries), patch)
+        figures.append((rate(accepted), [later - earlier for earlier, later in zip(accepted, accepted[1:])]))
+    return figures
+
+
+def keys_at_homes(wanted, z, seed=SEED_RESET):
+    """One key of plane z for each (bank, home index) wanted."""
+    left = {home: number for number, home in enumerate(wanted)}
+    keys = [None] * len(wanted)
+    for y in range(1, 4095):
+        for x in range(1, 4095):
+            key = pack(x, y, z)
+            number = left.pop(bank_index(key, seed), None)
+            if number is not None:
+                keys[number] = key
+                if not left:
+                    return keys
+    raise ValueError(f"plane {z} has no key for {len(left)} homes")
+
+
+def coordinate_credit_loops(keys_per_bank=12):
+    """Cycles from the first coordinate transfer after a hold to the first pair of a waiting insert."""
+    loops = []
+    for bank in range(BANKS):
+        top = Top(12, mask=1 << 13)
+        wanted = [(bank, 4 * n + n % 4) for n in range(keys_per_bank)]
+        keys = keys_at_homes(wanted, 50 + bank)
+        source = stream([(key, number) for number, key in enumerate(keys)])
+        top.coord_ready = False
+        for cycle in range(600):
+            top.step(cycle, source)
+        inserted = len(top.pairs)
+        top.coord_ready = True
+        for cycle in range(600, 1200):
+            top.step(cycle, source)
+        first_coordinate = min(cycle for cycle in top.coord_transfers if cycle >= 600)
+        first_pair = min(pair[-1] for pair in top.pairs[inserted:])
+        loops.append(first_pair - first_coordinate)
+    return loops
+
+
+def continue_cycles(run_length=8):
+    """Latency that run_length continuing probes add to a hit, per bank."""
+    added = []
+    for bank in range(BANKS):
+        top = Top(12, mask=1 << 13)
+        run_keys = keys_at_homes([(bank, 512 + i) for i in range(run_length)], 46)
+        probe_key, = keys_at_homes([(bank, 512)], 47)
+        latency = []
+        for voxels in ([(key, i) for i, key in enumerate(run_keys)], [(probe_key, 100)],
+                       [(run_keys[0], 101)], [(probe_key, 102)]):
+            accepted = run(top, voxels, start=getattr(top, "cycle", 0))
+            latency.append(top.pairs[-1][-1] - accepted[-1])
+        added.append(latency[3] - latency[2])
+    return added
 
 
 def first_probe_latency(positions=48):
@@ -571,10 +686,17 @@ def main():
           f"max/mean {max(linear_requests) / (sum(linear_requests) / BANKS):.3f}, "
           f"mean probes {sum(linear_probes) / len(linear_probes):.2f}, sustained {linear_rate:.2f} cycles per voxel")
 
-    # Peak burst, 16 voxels of a 4 x 4 ground patch into an idle block
-    patch = [(pack(1000 + i % 4, 1000 + i // 4, 3), i) for i in range(16)]
-    burst = run(Top(), patch)
-    print(f"figure       peak_cycles_per_voxel {rate(burst):.2f}  (16 voxels, 4 x 4 ground patch, idle block)")
+    # Peak bursts into a block in its reset state, INFLIGHT_ENTRIES 12
+    bursts = peak_bursts()
+    for number, (figure, gaps) in enumerate(bursts):
+        print(f"peak         burst P{number} at {PEAK_BURSTS[number]}: {figure:.3f} cycles per voxel, "
+              f"gaps {' '.join(str(gap) for gap in gaps)}")
+    worst = max(range(len(bursts)), key=lambda number: bursts[number][0])
+    print(f"figure       peak_cycles_per_voxel {bursts[worst][0]:.3f}  (worst of P0 to P{len(bursts) - 1}, P{worst})")
+    loops = coordinate_credit_loops()
+    print(f"loops        coordinate credit, banks 0 to 7: {' '.join(str(loop) for loop in loops)} cycles")
+    added = continue_cycles()
+    print(f"loops        8 continues added to a hit, banks 0 to 7: {' '.join(str(cycles) for cycles in added)} cycles")
     line = [(pack(1000 + i, 1000, 3), i) for i in range(16)]
     burst_line = run(Top(), line)
     print(f"peak         16 voxels on one row (9 new outputs each): {rate(burst_line):.2f} cycles per voxel")

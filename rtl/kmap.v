@@ -149,6 +149,7 @@ module kmap (
     kmap_voxel_table u_voxel_table (
         .clk         (clk),
         .rst_n       (logic_reset_n),
+        .scan_en     (scan_en),
         .write       (head_pop),
         .write_coord (head_coord),
         .write_index (head_index),
@@ -191,6 +192,7 @@ module kmap (
     kmap_xbar u_xbar (
         .clk          (clk),
         .rst_n        (logic_reset_n),
+        .scan_en      (scan_en),
         .in_valid     (key_valid),
         .in_index     (key_home),
         .in_bank      (key_bank),
@@ -253,6 +255,7 @@ module kmap (
     kmap_pair_out u_pair_out (
         .clk           (clk),
         .rst_n         (logic_reset_n),
+        .scan_en       (scan_en),
         .port_enable   (core_port_n),
         .res_valid     (res_valid),
         .res_new       (res_new),
@@ -279,6 +282,7 @@ module kmap (
     kmap_coord_out u_coord_out (
         .clk         (clk),
         .rst_n       (logic_reset_n),
+        .scan_en     (scan_en),
         .port_enable (core_port_n),
         .in_valid    (coord_push),
         .in_key      (new_key),

@@ -221,9 +221,11 @@ module kmap_cdc (
         .level_out (core_reload_ack)
     );
 
+    // The snapshot request has no core reset, so that a core reset leaves
+    // the handshake and the frozen hold word alone.
     kmap_sync u_sync_snapshot_request (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (1'b1),
         .level_in  (snapshot_pending),
         .level_out (core_snapshot_request)
     );

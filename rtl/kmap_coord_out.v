@@ -5,6 +5,7 @@
 module kmap_coord_out (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         port_enable,
 
     // New keys and their slots from the allocator, one per bank
@@ -24,7 +25,7 @@ module kmap_coord_out (
 );
 
     localparam       COORD_CREDITS = 4;
-    localparam [2:0] EXTRA_ENTRIES = 3'd2;
+    localparam [2:0] EXTRA_ENTRIES = 3'd4;
     localparam       DEPTH         = COORD_CREDITS + EXTRA_ENTRIES;
     localparam       WIDTH         = 30 + 17;
 
@@ -77,6 +78,7 @@ module kmap_coord_out (
             ) u_fifo (
                 .clk        (clk),
                 .rst_n      (rst_n),
+                .scan_en    (scan_en),
                 .push       (in_valid[b]),
                 .push_data  ({in_key[30*b +: 30], in_slot[17*b +: 17]}),
                 .pop        (pick[b]),
@@ -127,6 +129,9 @@ module kmap_coord_out (
     wire             stage_valid;
     wire             ready_effective;
     wire             take;
+    wire             hold_clk;
+    wire             main_clk;
+    wire             skid_clk;
 
     assign room      = ~skid_valid;
     assign hold_room = ~hold_valid | room;
@@ -164,10 +169,15 @@ module kmap_coord_out (
         end
     end
 
-    always @(posedge clk) begin
-        if (hold_room) begin
-            hold_data <= collected;
-        end
+    kmap_clock_gate u_hold_gate (
+        .clk       (clk),
+        .enable    (hold_room),
+        .scan_en   (scan_en),
+        .gated_clk (hold_clk)
+    );
+
+    always @(posedge hold_clk) begin
+        hold_data <= collected;
     end
 
     assign stage_valid = hold_valid & room;
@@ -191,16 +201,26 @@ module kmap_coord_out (
         end
     end
 
-    always @(posedge clk) begin
-        if (take) begin
-            main_data <= skid_valid ? skid_data : hold_data;
-        end
+    kmap_clock_gate u_main_gate (
+        .clk       (clk),
+        .enable    (take),
+        .scan_en   (scan_en),
+        .gated_clk (main_clk)
+    );
+
+    kmap_clock_gate u_skid_gate (
+        .clk       (clk),
+        .enable    (~skid_valid),
+        .scan_en   (scan_en),
+        .gated_clk (skid_clk)
+    );
+
+    always @(posedge main_clk) begin
+        main_data <= skid_valid ? skid_data : hold_data;
     end
 
-    always @(posedge clk) begin
-        if (!skid_valid) begin
-            skid_data <= hold_data;
-        end
+    always @(posedge skid_clk) begin
+        skid_data <= hold_data;
     end
 
     // Credit and sent pulses

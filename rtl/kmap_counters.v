@@ -80,13 +80,13 @@ module kmap_counters (
         end
     end
 
-    // Snapshot acknowledge
-    assign capture = snapshot_request & ~ack_register;
+    // Snapshot acknowledge. It and the request's synchronizer have no core
+    // reset, so a core reset never lowers it under the ring side's copy. It
+    // settles once the ring's reset has cleared the request.
+    assign capture = snapshot_request & ~ack_register & ~reset_seen;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            ack_register <= 1'b0;
-        end else if (capture) begin
+        if (capture) begin
             ack_register <= 1'b1;
         end else if (!snapshot_request) begin
             ack_register <= 1'b0;
@@ -104,7 +104,7 @@ module kmap_counters (
 
     assign counter_enable = reset_seen | voxel_seen | (|pair_seen) | coord_seen |
                             (|load_seen) | (|slots_seen) | exhausted_seen |
-                            clear_seen | capture;
+                            clear_seen;
 
     kmap_clock_gate u_clock_gate (
         .clk       (clk),
@@ -147,11 +147,18 @@ module kmap_counters (
         end
     end
 
-    // Hold registers stay still while the acknowledge is high
-    always @(posedge counter_clk) begin
-        if (capture) begin
-            hold_register <= {sticky, slot_count, refused_slots, refused_load, coords, pairs, voxels};
-        end
+    // Hold registers, still while the acknowledge is high
+    wire hold_clk;
+
+    kmap_clock_gate u_hold_gate (
+        .clk       (clk),
+        .enable    (capture),
+        .scan_en   (scan_en),
+        .gated_clk (hold_clk)
+    );
+
+    always @(posedge hold_clk) begin
+        hold_register <= {sticky, slot_count, refused_slots, refused_load, coords, pairs, voxels};
     end
 
     assign hold = hold_register;

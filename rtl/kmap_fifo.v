@@ -9,6 +9,7 @@ module kmap_fifo #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             scan_en,
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
     input  wire             pop,
@@ -18,10 +19,11 @@ module kmap_fifo #(
 
     localparam [POINTER_BITS-1:0] LAST = DEPTH - 1;
 
-    reg [WIDTH-1:0]        storage [0:DEPTH-1];
-    reg [POINTER_BITS-1:0] write_pointer;
-    reg [POINTER_BITS-1:0] read_pointer;
-    reg [POINTER_BITS:0]   occupancy;
+    reg  [POINTER_BITS-1:0] write_pointer;
+    reg  [POINTER_BITS-1:0] read_pointer;
+    reg  [POINTER_BITS:0]   occupancy;
+
+    wire [WIDTH-1:0]        storage [0:DEPTH-1];
 
     // Pointers and count
     always @(posedge clk) begin
@@ -44,12 +46,31 @@ module kmap_fifo #(
         end
     end
 
-    // Storage
-    always @(posedge clk) begin
-        if (push) begin
-            storage[write_pointer] <= push_data;
+    // Storage. Each entry has its own clock gate, because the library has no
+    // flop with an enable and a hold multiplexer per bit costs more.
+    genvar e;
+    generate
+        for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
+            localparam [POINTER_BITS-1:0] INDEX = e;
+
+            reg  [WIDTH-1:0] data;
+
+            wire             entry_clk;
+
+            kmap_clock_gate u_clock_gate (
+                .clk       (clk),
+                .enable    (push & (write_pointer == INDEX)),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                data <= push_data;
+            end
+
+            assign storage[e] = data;
         end
-    end
+    endgenerate
 
     assign head_valid = (occupancy != {(POINTER_BITS+1){1'b0}});
     assign head_data  = storage[read_pointer];

@@ -5,6 +5,7 @@
 module kmap_pair_out (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         port_enable,
 
     // Bank result ports, lane b carries bank b
@@ -77,6 +78,8 @@ module kmap_pair_out (
             wire                        stage_valid;
             wire [WIDTH-1:0]            stage_data;
             wire                        take;
+            wire                        main_clk;
+            wire                        skid_clk;
 
             assign arriving_slot = slot_value[17*l +: 17];
             assign in_data       = {res_in_index[17*l +: 17], res_slot[17*l +: 17], res_offset[5*l +: 5]};
@@ -116,12 +119,17 @@ module kmap_pair_out (
                 end
             end
 
-            // Entries, a push wins over a slot fill
+            // Entries, a push wins over a slot fill. The slot field has a
+            // clock gate of its own, as a fill loads only that field.
             for (e = 0; e < RESULT_CREDITS; e = e + 1) begin : g_entry
-                reg  [WIDTH-1:0] data;
+                reg  [16:0]      in_index_field;
+                reg  [16:0]      slot_field;
+                reg  [4:0]       offset_field;
 
                 wire             write_entry;
                 wire             fill_entry;
+                wire             entry_clk;
+                wire             slot_clk;
 
                 assign write_entry = push & (write_pointer == e);
                 assign fill_entry  = slot_valid[l] & fill_select[e];
@@ -136,15 +144,30 @@ module kmap_pair_out (
                     end
                 end
 
-                always @(posedge clk) begin
-                    if (write_entry) begin
-                        data <= in_data;
-                    end else if (fill_entry) begin
-                        data[21:5] <= arriving_slot;
-                    end
+                kmap_clock_gate u_entry_gate (
+                    .clk       (clk),
+                    .enable    (write_entry),
+                    .scan_en   (scan_en),
+                    .gated_clk (entry_clk)
+                );
+
+                kmap_clock_gate u_slot_gate (
+                    .clk       (clk),
+                    .enable    (write_entry | fill_entry),
+                    .scan_en   (scan_en),
+                    .gated_clk (slot_clk)
+                );
+
+                always @(posedge entry_clk) begin
+                    in_index_field <= in_data[38:22];
+                    offset_field   <= in_data[4:0];
                 end
 
-                assign entry_data[e] = data;
+                always @(posedge slot_clk) begin
+                    slot_field <= write_entry ? in_data[21:5] : arriving_slot;
+                end
+
+                assign entry_data[e] = {in_index_field, slot_field, offset_field};
             end
 
             assign stage_valid = pop | bypass;
@@ -165,16 +188,26 @@ module kmap_pair_out (
                 end
             end
 
-            always @(posedge clk) begin
-                if (take) begin
-                    main_data <= skid_valid ? skid_data : stage_data;
-                end
+            kmap_clock_gate u_main_gate (
+                .clk       (clk),
+                .enable    (take),
+                .scan_en   (scan_en),
+                .gated_clk (main_clk)
+            );
+
+            kmap_clock_gate u_skid_gate (
+                .clk       (clk),
+                .enable    (~skid_valid),
+                .scan_en   (scan_en),
+                .gated_clk (skid_clk)
+            );
+
+            always @(posedge main_clk) begin
+                main_data <= skid_valid ? skid_data : stage_data;
             end
 
-            always @(posedge clk) begin
-                if (!skid_valid) begin
-                    skid_data <= stage_data;
-                end
+            always @(posedge skid_clk) begin
+                skid_data <= stage_data;
             end
 
             // Credit and sent pulses

@@ -5,6 +5,7 @@
 module kmap_voxel_table (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // Voxel taken by the lane engines
     input  wire         write,
@@ -29,8 +30,6 @@ module kmap_voxel_table (
 
     localparam ENTRIES = 8;
 
-    reg  [29:0] coord [0:ENTRIES-1];
-    reg  [16:0] index [0:ENTRIES-1];
     reg  [2:0]  newest;
     reg  [2:0]  oldest;
     reg  [3:0]  used;
@@ -38,14 +37,36 @@ module kmap_voxel_table (
     wire [7:0]  lane_holds;
     wire        expand_holds;
     wire        release_oldest;
+    wire [29:0] coord [0:ENTRIES-1];
+    wire [16:0] index [0:ENTRIES-1];
 
-    // Storage
-    always @(posedge clk) begin
-        if (write) begin
-            coord[newest] <= write_coord;
-            index[newest] <= write_index;
+    // Entries, each behind its own clock gate
+    genvar e;
+    generate
+        for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
+            localparam [2:0] TAG = e;
+
+            reg  [29:0] coord_register;
+            reg  [16:0] index_register;
+
+            wire        entry_clk;
+
+            kmap_clock_gate u_clock_gate (
+                .clk       (clk),
+                .enable    (write & (newest == TAG)),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                coord_register <= write_coord;
+                index_register <= write_index;
+            end
+
+            assign coord[e] = coord_register;
+            assign index[e] = index_register;
         end
-    end
+    endgenerate
 
     // Release in order
     genvar l;

@@ -5,6 +5,7 @@
 module kmap_xbar (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // Hashed keys from the lane engines
     input  wire [7:0]   in_valid,
@@ -34,7 +35,7 @@ module kmap_xbar (
     output wire         idle
 );
 
-    localparam DEPTH         = 12;
+    localparam DEPTH         = 18;
     localparam WINDOW        = 5;
     localparam PAYLOAD_WIDTH = 21;
     localparam LAUNCH_WIDTH  = 18;
@@ -113,10 +114,9 @@ module kmap_xbar (
     genvar p;
     genvar b;
     genvar c;
+    genvar e;
     generate
         for (l = 0; l < 8; l = l + 1) begin : g_lane
-            reg  [PAYLOAD_WIDTH-1:0] payload [0:DEPTH-1];
-            reg  [7:0]               bank_onehot [0:WINDOW-1];
             reg  [DEPTH-1:0]         vacant;
             reg  [WINDOW-1:0]        eligible;
 
@@ -124,12 +124,14 @@ module kmap_xbar (
 
             wire                     removing;
             wire [DEPTH-1:0]         filled;
-            wire [DEPTH-1:0]         removed_below;
+            wire [DEPTH-2:0]         removed_below;
             wire [DEPTH-1:0]         remaining;
             wire [DEPTH-1:0]         write_here;
             wire [DEPTH-1:0]         occupied_next;
             wire [PAYLOAD_WIDTH-1:0] incoming;
             wire [7:0]               incoming_bank;
+            wire [PAYLOAD_WIDTH-1:0] payload [0:DEPTH-1];
+            wire [7:0]               bank_onehot [0:WINDOW-1];
 
             wire [8*WINDOW-1:0]      entry_bank;
             wire [8*WINDOW-1:0]      seen_before;
@@ -145,41 +147,59 @@ module kmap_xbar (
             assign incoming_bank = 8'd1 << in_bank[3*l +: 3];
 
             // Compaction controls
-            assign removed_below = {{(DEPTH-4){|launch_select}}, |launch_select[3:0],
+            assign removed_below = {{(DEPTH-5){|launch_select}}, |launch_select[3:0],
                                     |launch_select[2:0], |launch_select[1:0], launch_select[0]};
             assign filled        = ~vacant;
             assign remaining     = removing ? {1'b0, filled[DEPTH-1:1]} : filled;
             assign write_here    = {DEPTH{in_valid[l]}} & ~remaining & {remaining[DEPTH-2:0], 1'b1};
 
-            // Storage with compaction
-            integer i;
-            always @(posedge clk) begin
-                for (i = 0; i < DEPTH - 1; i = i + 1) begin
-                    if (write_here[i]) begin
-                        payload[i] <= incoming;
-                    end else if (removing && removed_below[i]) begin
-                        payload[i] <= payload[i+1];
-                    end
-                end
-                if (write_here[DEPTH-1]) begin
-                    payload[DEPTH-1] <= incoming;
-                end
-            end
+            // Entries with compaction, each behind its own clock gate. The
+            // entry moving into the last window position has its bank decoded
+            // on the way.
+            for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
+                reg  [PAYLOAD_WIDTH-1:0] payload_register;
 
-            // Bank one-hot of the window. The entry moving into the last
-            // window position has its bank decoded on the way.
-            always @(posedge clk) begin
-                for (i = 0; i < WINDOW - 1; i = i + 1) begin
-                    if (write_here[i]) begin
-                        bank_onehot[i] <= incoming_bank;
-                    end else if (removing && removed_below[i]) begin
-                        bank_onehot[i] <= bank_onehot[i+1];
-                    end
+                wire                     load;
+                wire                     entry_clk;
+                wire [PAYLOAD_WIDTH-1:0] next_payload;
+
+                if (e == DEPTH - 1) begin : g_last
+                    assign load         = write_here[e];
+                    assign next_payload = incoming;
+                end else begin : g_shift
+                    assign load         = write_here[e] | (removing & removed_below[e]);
+                    assign next_payload = write_here[e] ? incoming : payload[e+1];
                 end
-                if (write_here[WINDOW-1]) begin
-                    bank_onehot[WINDOW-1] <= incoming_bank;
-                end else if (removing && removed_below[WINDOW-1]) begin
-                    bank_onehot[WINDOW-1] <= 8'd1 << payload[WINDOW][2:0];
+
+                kmap_clock_gate u_clock_gate (
+                    .clk       (clk),
+                    .enable    (load),
+                    .scan_en   (scan_en),
+                    .gated_clk (entry_clk)
+                );
+
+                always @(posedge entry_clk) begin
+                    payload_register <= next_payload;
+                end
+
+                assign payload[e] = payload_register;
+
+                if (e < WINDOW) begin : g_window
+                    reg  [7:0] bank_register;
+
+                    wire [7:0] next_bank;
+
+                    if (e == WINDOW - 1) begin : g_edge
+                        assign next_bank = write_here[e] ? incoming_bank : 8'd1 << payload[WINDOW][2:0];
+                    end else begin : g_inner
+                        assign next_bank = write_here[e] ? incoming_bank : bank_onehot[e+1];
+                    end
+
+                    always @(posedge entry_clk) begin
+                        bank_register <= next_bank;
+                    end
+
+                    assign bank_onehot[e] = bank_register;
                 end
             end
 

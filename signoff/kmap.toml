@@ -101,10 +101,10 @@ scheme = "qualified"
 from   = ["u_cdc.applied_epoch", "u_cdc.applied_mask", "u_cdc.applied_seed", "u_cdc.applied_load_limit"]
 reason = "the applied copy changes only when the ring sees the core's apply acknowledge. u_ctrl takes it only in the reload after a core reset, in a cycle in which its synchronised reload answer is high, and raises no acknowledge from the reset until then. A ring reset closes the answer at once and resets the copy two ring cycles later"
 
-# The counter snapshot (u_counters.hold to u_cdc.snapshot) has no entry. The core
-# captures its counters again about 8 cycles after a core reset is released, while
-# the ring side can still copy them on the acknowledge from before the reset, so
-# the copy can meet a changing word.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counters.hold_register"]
+reason = "the hold word is loaded only in the cycle in which the synchronised snapshot request is high, the core's acknowledge is low and no core reset is seen, and the acknowledge then stays high until the request falls. The ring side copies the word only while its synchronised acknowledge is high, so the word is still then. The acknowledge and the request's synchroniser have no core reset, so a core reset cannot lower the acknowledge under the copy (design review DR-23). A ring reset closes the request at once and clears the copy"
 
 # Scan
 [[inserted]]

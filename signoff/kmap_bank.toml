@@ -42,3 +42,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan flops and stitched into four chains after synthesis, so scan_out is rewired"
+
+# Mutants
+[[mutants.keep]]
+module = "kmap_probe"
+reason = "with the reset of probe_valid removed, the register still loads use_retry | use_continue | use_new, which are 0 from the first clock edge in reset on, because the retry queue, the decision registers that give continue_valid and the bank input are reset. The partition's rst_n comes from the top's reset synchronizer, which holds it low for at least two rising edges, so probe_valid is 0 at the second edge and the decision registers, reset at that edge too, never see the stale value"

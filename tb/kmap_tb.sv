@@ -18,6 +18,12 @@ module kmap_tb;
   localparam int          REQUEST_DEPTH   = 8;
   localparam int          RESULT_CREDITS  = 8;
   localparam int          OUTPUT_STAGE    = 2;
+  localparam int          COORD_LOOP_NEAR = 9;
+  localparam int          COORD_LOOP_FAR  = 11;
+  localparam int          CONTINUE_RUN    = 8;
+  localparam int          CONTINUE_CYCLES = 2;
+  localparam int          RELEASE_FIRST   = 40;
+  localparam int          RELEASE_LAST    = 70;
   // Slot refusals start above 2^17 - 8 x INFLIGHT_ENTRIES
   localparam int          SLOT_THRESHOLD  = SLOT_SPACE - 8 * INFLIGHT;
 
@@ -238,15 +244,15 @@ module kmap_tb;
 
     case (test_name)
       "workload":  cycle_limit = 30000;
-      "peak":      cycle_limit = 15000;
+      "peak":      cycle_limit = 20000;
       "latency":   cycle_limit = 50000;
       "stalls":    cycle_limit = 40000;
-      "tilestart": cycle_limit = 40000;
-      "hazards":   cycle_limit = 40000;
+      "tilestart": cycle_limit = 50000;
+      "hazards":   cycle_limit = 50000;
       "limits":    cycle_limit = 60000;
       "slots":     cycle_limit = 250000;
       "apply":     cycle_limit = 50000;
-      "resets":    cycle_limit = 40000;
+      "resets":    cycle_limit = 80000;
       "ring":      cycle_limit = 40000;
       default: begin
         fail($sformatf("unknown test %s", test_name));

@@ -12,6 +12,7 @@
   bit          ring_busy          = 1'b0;
   bit          snapshot_busy      = 1'b0;
   bit          snapshot_zero      = 1'b1;
+  longint      snapshot_cycle     = -1;
   bit          ring_checking      = 1'b0;
   int          ring_quiet         = 0;
   real         last_ring_edge     = 0.0;
@@ -124,8 +125,9 @@
           ring_busy         = 1'b1;
         end
         if (data[2] && !snapshot_busy) begin
-          snapshot_busy = 1'b1;
-          snapshot_zero = 1'b0;
+          snapshot_busy  = 1'b1;
+          snapshot_zero  = 1'b0;
+          snapshot_cycle = cycle;
         end
       end
       ADDR_EPOCH: ring_staging.epoch = data[3:0];
@@ -354,10 +356,15 @@
   // Counter snapshot
   // ==========================================================================
   task automatic take_snapshot();
+    ring_write(ADDR_CONTROL, 32'd4);
+    read_snapshot();
+  endtask
+
+  // Waits for STATUS bit 1 to fall, then reads the whole set
+  task automatic read_snapshot();
     logic [31:0] value;
     int          reads;
 
-    ring_write(ADDR_CONTROL, 32'd4);
     value = 32'd2;
     reads = 0;
     while (value[1] && reads < 100) begin

@@ -135,46 +135,64 @@
   endtask
 
   // ==========================================================================
-  // peak: 16-voxel burst into an idle, swept block
+  // peak: 16-voxel bursts, each into a freshly reset block
   // ==========================================================================
+  localparam int PEAK_BURSTS = 12;
+
+  // Patch origins {x0, y0, z0} of bursts P0 to P11
+  localparam int PEAK_ORIGINS [PEAK_BURSTS][3] = '{
+    '{1000, 1000,  3}, '{1000, 2000, 30}, '{3598, 2578, 14}, '{3610, 1600, 23},
+    '{3040,  904, 43}, '{1366,  162, 24}, '{2144, 1952,  3}, '{2172, 1980,  3},
+    '{2048, 2048,  3}, '{ 100, 3900, 50}, '{3900,  100,  8}, '{2500, 2500, 60}
+  };
+
   task automatic run_peak();
-    int    origins [3][3];
     real   peak;
     real   worst;
+    int    worst_burst;
     string gaps;
+    string summary;
 
-    // The patch position is free, so the first is the cycle model's and the others differ
-    origins = '{'{1000, 1000, 3}, '{1000, 2000, 30}, '{0, 0, 0}};
-    origins[2] = '{$urandom_range(4000, 1), $urandom_range(4000, 1), $urandom_range(60, 1)};
-    worst = 0.0;
-    for (int p = 0; p < 3; p++) begin
-      // Reapplying the current epoch sweeps the table into an idle block
-      if (p > 0)
-        apply_setting(core_setting, 1'b0);
+    worst       = 0.0;
+    worst_burst = 0;
+    summary     = "";
+    for (int p = 0; p < PEAK_BURSTS; p++) begin
+      // A core reset sweeps the table and restarts the lane rotation and pointers
+      assert_core_reset();
+      wait_cycles(8);
+      release_core_reset();
+      wait_ready();
       wait_cycles(16);
+
       accept_cycles.delete();
       recording = 1'b1;
-      push_plane(origins[p][0], origins[p][1], origins[p][2], 4, 4);
+      push_plane(PEAK_ORIGINS[p][0], PEAK_ORIGINS[p][1], PEAK_ORIGINS[p][2], 4, 4);
       wait_sent(2000);
       recording = 1'b0;
       wait_drain(5000);
       if (accept_cycles.size() != 16) begin
-        fail($sformatf("peak burst recorded %0d acceptances", accept_cycles.size()));
+        fail($sformatf("burst P%0d recorded %0d acceptances", p, accept_cycles.size()));
         return;
       end
+
       peak = real'(accept_cycles[15] - accept_cycles[0]) / 15.0;
       gaps = "";
       for (int n = 1; n < 16; n++)
         gaps = {gaps, $sformatf(" %0d", accept_cycles[n] - accept_cycles[n - 1])};
-      note($sformatf("patch at (%0d,%0d,%0d): %0.3f cycles per voxel, gaps%s",
-                     origins[p][0], origins[p][1], origins[p][2], peak, gaps));
-      if (peak > worst)
-        worst = peak;
+      note($sformatf("burst P%0d at (%0d,%0d,%0d): %0.3f cycles per voxel, gaps%s", p,
+                     PEAK_ORIGINS[p][0], PEAK_ORIGINS[p][1], PEAK_ORIGINS[p][2], peak, gaps));
+      summary = {summary, $sformatf(" %0.3f", peak)};
+      if (peak > worst) begin
+        worst       = peak;
+        worst_burst = p;
+      end
+      check_counters(1'b0);
     end
+
+    note($sformatf("bursts P0 to P%0d:%s", PEAK_BURSTS - 1, summary));
     $display("FIGURE peak_cycles_per_voxel %0.3f", worst);
     if (worst > 4.0)
-      fail($sformatf("peak rate %0.3f cycles per voxel, above 4.0", worst));
-    check_counters(1'b0);
+      fail($sformatf("peak rate %0.3f cycles per voxel in burst P%0d, above 4.0", worst, worst_burst));
   endtask
 
   // ==========================================================================
@@ -257,7 +275,12 @@
   // tilestart: all-new keys at the peak rate, coordinate stream held
   // ==========================================================================
   task automatic run_tilestart();
-    longint pairs_before;
+    setting_t    setting;
+    logic [29:0] bank_keys[$];
+    longint      pairs_before;
+    int          inserted;
+    int          loop;
+    int          expected;
 
     apply_setting(next_epoch(core_setting), 1'b1);
 
@@ -293,6 +316,40 @@
     wait_sent(20000);
     wait_drain(20000);
     check_counters(1'b0);
+
+    // Coordinate credit loop of each bank. Twelve new keys of one bank meet a
+    // held coordinate stream, so the last inserts wait for a credit. The first
+    // of them gives the first pair after the first coordinate transfer.
+    setting      = next_epoch(core_setting);
+    setting.mask = 27'd1 << 13;
+    apply_setting(setting, 1'b0);
+    for (int b = 0; b < LANES; b++) begin
+      find_bank_keys(setting.seed, b, 50 + b, 12, bank_keys);
+      coord_mode   = READY_LOW;
+      pairs_before = total_pairs;
+      foreach (bank_keys[n])
+        push_key(bank_keys[n]);
+      wait_sent(5000);
+      wait_cycles(300);
+      inserted = int'(total_pairs - pairs_before);
+      watch_start();
+      coord_mode = READY_HIGH;
+      wait_drain(5000);
+      watch_from = -1;
+
+      loop     = int'(watch_pair[b] - watch_coord);
+      expected = (b < 2 || b > 5) ? COORD_LOOP_FAR : COORD_LOOP_NEAR;
+      note($sformatf("bank %0d: %0d of 12 new keys inserted behind the held stream, credit loop %0d cycles",
+                     b, inserted, loop));
+      if (inserted >= 12)
+        fail($sformatf("bank %0d inserted all 12 new keys behind a held coordinate stream", b));
+      else if (watch_coord < 0 || watch_pair[b] < 0)
+        fail($sformatf("bank %0d: no coordinate or pair after the coordinate stream was released", b));
+      else if (loop != expected)
+        fail($sformatf("bank %0d: first pair %0d cycles after the first coordinate transfer, %0d specified",
+                       b, loop, expected));
+    end
+    check_counters(1'b0);
   endtask
 
   // ==========================================================================
@@ -310,6 +367,11 @@
     int          least [2];
     int          most  [2];
     int          kind;
+    logic [12:0] run_homes[$];
+    logic [12:0] probe_homes[$];
+    logic [29:0] run_keys[$];
+    logic [29:0] probe_keys[$];
+    int          first_hit;
 
     // Input indices across bit 16
     next_index = 17'h0FF00;
@@ -467,6 +529,46 @@
     push_isolated(2500, 2500, 40, 32);
     wait_sent(20000);
     wait_drain(20000);
+    check_counters(1'b0);
+
+    // Continue loop of each bank. A run of live keys on home indices 512 to
+    // 519 pushes a key with home 512 to index 520, so its hit reads all four
+    // SRAMs twice over before it finds the key on the SRAM of its home.
+    setting      = next_epoch(core_setting);
+    setting.mask = 27'd1 << 13;
+    apply_setting(setting, 1'b0);
+    run_homes.delete();
+    probe_homes.delete();
+    for (int b = 0; b < LANES; b++) begin
+      for (int i = 0; i < CONTINUE_RUN; i++)
+        run_homes.push_back({10'(512 + i), 3'(b)});
+      probe_homes.push_back({10'd512, 3'(b)});
+    end
+    find_homes(setting.seed, 46, run_homes, run_keys);
+    find_homes(setting.seed, 47, probe_homes, probe_keys);
+    for (int b = 0; b < LANES; b++) begin
+      for (int i = 0; i < CONTINUE_RUN; i++)
+        push_key(run_keys[CONTINUE_RUN * b + i]);
+      wait_sent(5000);
+      wait_drain(5000);
+      push_key(probe_keys[b]);
+      wait_sent(5000);
+      wait_drain(5000);
+
+      // Hit on the first probe, then the same SRAM after eight continues
+      push_key(run_keys[CONTINUE_RUN * b]);
+      wait_sent(5000);
+      wait_drain(5000);
+      first_hit = last_latency;
+      push_key(probe_keys[b]);
+      wait_sent(5000);
+      wait_drain(5000);
+      note($sformatf("bank %0d: hit latency %0d cycles at the home index, %0d after %0d continues",
+                     b, first_hit, last_latency, CONTINUE_RUN));
+      if (last_latency - first_hit != CONTINUE_CYCLES * CONTINUE_RUN)
+        fail($sformatf("bank %0d: %0d continues added %0d cycles to a hit, %0d specified",
+                       b, CONTINUE_RUN, last_latency - first_hit, CONTINUE_CYCLES * CONTINUE_RUN));
+    end
     check_counters(1'b0);
   endtask
 
@@ -869,6 +971,17 @@
     logic [31:0] value;
     longint      start;
     longint      release_cycle;
+    int          snapshot_asserts [3];
+    longint      counts_before [7];
+    longint      counts_after [7];
+    bit          zero;
+    bit          stale;
+    int          taken;
+    int          previous;
+    int          changes;
+    string       summary;
+
+    snapshot_asserts = '{12, 30, 44};
 
     first  = '{4'd6, MASK_RESET & ~(27'd1 << 4), 32'hCAFE_F00D, 10'd800};
     second = '{4'd9, MASK_RESET & ~(27'd1 << 22), 32'h5EED_0001, 10'd600};
@@ -990,6 +1103,69 @@
     wait_sent(10000);
     wait_drain(10000);
     read_applied();
+    check_counters(1'b0);
+
+    // Core reset during a counter snapshot. For each assertion time the
+    // release moves one cycle at a time across the window in which the core
+    // may capture its counters again. Every set read must come from one
+    // capture, before the reset or after the release (all 0 with the input
+    // closed), and the same one for every release: a change between two
+    // neighbouring releases shows a copy within a clk cycle of a capture.
+    foreach (snapshot_asserts[a]) begin
+      previous = -1;
+      changes  = 0;
+      summary  = "";
+      for (int r = RELEASE_FIRST; r <= RELEASE_LAST; r++) begin
+        push_isolated(1500 + 60 * a, 1500 + 12 * r, 20, 4);
+        wait_sent(5000);
+        wait_drain(5000);
+        counts_before = '{voxel_count, pair_count, coord_count, 0, 0, frame_coords, 0};
+        vox_enable    = 1'b0;
+
+        snapshot_cycle = -1;
+        fork
+          ring_write(ADDR_CONTROL, 32'd4);
+          begin
+            wait (snapshot_cycle >= 0);
+            while (cycle < snapshot_cycle + snapshot_asserts[a])
+              @(negedge clk);
+            assert_core_reset();
+            while (cycle < snapshot_cycle + r)
+              @(negedge clk);
+            release_core_reset();
+          end
+        join
+        wait_ready();
+        read_snapshot();
+
+        counts_after = '{snap_voxels, snap_pairs, snap_coords, snap_refused_load, snap_refused_slots,
+                         snap_slot_count, snap_sticky};
+        zero  = 1'b1;
+        stale = 1'b1;
+        for (int n = 0; n < 7; n++) begin
+          if (counts_after[n] != 0)
+            zero = 1'b0;
+          if (counts_after[n] != (counts_before[n] & 64'hFFFF_FFFF))
+            stale = 1'b0;
+        end
+        if (!zero && !stale)
+          fail($sformatf("snapshot across a core reset (%0d to %0d cycles after the command) holds a mixed set: %0d %0d %0d %0d %0d %0d %0d",
+                         snapshot_asserts[a], r, counts_after[0], counts_after[1], counts_after[2],
+                         counts_after[3], counts_after[4], counts_after[5], counts_after[6]));
+        taken = zero ? 1 : 0;
+        if (previous >= 0 && taken != previous)
+          changes++;
+        if (taken != previous)
+          summary = {summary, $sformatf(" %0d:%s", r, zero ? "after" : "before")};
+        previous   = taken;
+        vox_enable = 1'b1;
+      end
+      note($sformatf("snapshot with a core reset from cycle %0d after the command, set by release cycle:%s",
+                     snapshot_asserts[a], summary));
+      if (changes > 0)
+        fail($sformatf("snapshot with a core reset from cycle %0d after the command changes capture %0d times as the release moves",
+                       snapshot_asserts[a], changes));
+    end
     check_counters(1'b0);
     note($sformatf("%0d pairs dropped by core resets", lost_pairs));
   endtask

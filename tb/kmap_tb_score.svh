@@ -76,6 +76,7 @@
   longint      coord_count      = 0;
   longint      lost_pairs       = 0;
   longint      last_transfer    = 0;
+  longint      last_accept      = -1000;
 
   // Acceptance record and latency table
   bit          recording        = 1'b0;
@@ -86,6 +87,12 @@
   int          latency_sample_worst = 0;
   bit          latency_first    = 1'b0;
   int          latency_first_worst = 0;
+  int          last_latency     = 0;
+
+  // First transfers from a marked cycle on, for the loop checks
+  longint      watch_from       = -1;
+  longint      watch_pair [LANES];
+  longint      watch_coord      = -1;
 
   // ==========================================================================
   // Periods and frames
@@ -228,6 +235,9 @@
     latency = int'(cycle - pending_cycle[tag]);
     pending_key.delete(tag);
     pending_cycle.delete(tag);
+    last_latency = latency;
+    if (watch_from >= 0 && cycle >= watch_from && watch_pair[lane] < 0)
+      watch_pair[lane] = cycle;
 
     if (latency_probe) begin
       latency_lanes[offset][lane] = 1'b1;
@@ -247,6 +257,8 @@
     total_coords++;
     coord_count++;
     last_transfer = cycle;
+    if (watch_from >= 0 && cycle >= watch_from && watch_coord < 0)
+      watch_coord = cycle;
     if (!key_request.exists(key))
       fail($sformatf("coordinate %s slot %0d for a key that no voxel of this table period asked for",
                      key_text(key), slot));
@@ -328,6 +340,7 @@
       accept_voxel(vox_coord, vox_index);
       vox_taken     = 1'b1;
       last_transfer = cycle;
+      last_accept   = cycle;
     end
     for (int l = 0; l < LANES; l++) begin
       if (pair_valid[l] && pair_ready)
@@ -368,6 +381,8 @@
           fail($sformatf("vox_ready high %0d cycles after core reset release, inside the sweep", release_edges));
         if (hold_armed)
           check_hold();
+        if (vox_ready && cycle - last_accept <= 3)
+          fail($sformatf("vox_ready high %0d cycles after a voxel transfer", cycle - last_accept));
         take_transfers();
         hold_capture();
         ready_low_run = vox_ready ? 0 : ready_low_run + 1;
@@ -598,6 +613,13 @@
         push_voxel(int'(key[11:0]), int'(key[23:12]), int'(key[29:24]));
       end
     end
+  endfunction
+
+  function automatic void watch_start();
+    watch_from  = cycle + 1;
+    watch_coord = -1;
+    for (int l = 0; l < LANES; l++)
+      watch_pair[l] = -1;
   endfunction
 
   task automatic wait_cycles(int count);
