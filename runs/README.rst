@@ -55,6 +55,12 @@ involve SRAM paths.
    "kmap t5 flat", "flat timing, FAIL", "f4f5dd1", "-12.1 / n/a", "-4.7 (SS), -1.8 (FF)", "n/a", "n/a", "n/a", "kmap-t5"
    "kmap t5 signoff timing", "sign-off timing groups, PARTIAL (slack and electrical open)", "f4f5dd1", "+4.2 / 0", "-23.7 (SS), -5.9 (FF)", "n/a", "n/a", "n/a", "kmap-signoff"
    "kmap t5 signoff layout", "sign-off logic and layout groups, PARTIAL (size, crossings, routing, ir open)", "f4f5dd1", "n/a", "n/a", "n/a", "55 router violations", "10,867 cells", "kmap-signoff"
+   "kmap_bank s4", "detailed route, stopped", "d37515a", "+17.9 / 0 (grt)", "+16.0 (grt)", "0", "n/a", "n/a", "kmap_bank-s5"
+   "kmap_bank s5", "final", "d37515a", "+16.8 / 0", "+0.2 (FF)", "0", "0", "n/a", "kmap_bank-s5"
+   "kmap_bank signoff-s5", "sign-off, FAIL (electrical; bench at the earlier top depths)", "d37515a", "+16.8 / 0", "+4.0 (FF)", "n/a", "0", "3,364.1 um2 of cells", "kmap_bank-s5"
+   "kmap grid estimates", "drop analysis of grid variants on a copy of run t5", "f4f5dd1", "n/a", "n/a", "n/a", "n/a", "n/a", "kmap-grid"
+   "kmap probe", "clock tree, stopped at CTS-0056", "working tree", "n/a", "n/a", "n/a", "n/a", "n/a", "commit d7017c7"
+   "kmap t6", "clock tree, stopped by the machine's shutdown in hold repair", "gated RTL at the earlier depths", "-75.7 placed, +87.3 after the tree", "-66.95 before repair", "n/a", "n/a", "60,239 cells", "kmap-t6"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

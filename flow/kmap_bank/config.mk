@@ -86,9 +86,10 @@ export POST_DETAIL_PLACE_TCL      = $(KMAP_FLOW)/post_detail_place.tcl
 export SETUP_SLACK_MARGIN        ?= $(KMAP_BANK_SETUP_MARGIN_PLACE)
 export HOLD_SLACK_MARGIN          = $(KMAP_BANK_HOLD_MARGIN)
 
-# Repair aims 10% under the slew limit, because the scan enable tree came out
-# at 324.7 ps against 320 at sign-off after extraction.
-export SLEW_MARGIN                = 10
+# Repair aims 20% under the slew limit, because the scan enable tree came out
+# at 324.7 ps against 320 at sign-off after extraction with 10% (run s2), and
+# at 342.1 ps with 10% once the partition carried more hold buffers (run s5).
+export SLEW_MARGIN                = 20
 
 # ============================================================================
 # Clock tree

@@ -57,16 +57,17 @@ set clock_layer     M5
 # One occupancy cannot fit every layer, since the sparse upper layers of each
 # level see fewer neighbours than the model gives them. Each listed layer takes
 # the per-um fit of its level's routed nets against their extracted parasitics
-# (make check-rc): the partition from run s3, the top from run kmap-t5. Layers
-# not listed keep the occupancy model, and so do the unrouted wires that
-# placement and the clock tree estimate.
+# (make check-rc): the partition as the mean of runs s3 and s5, whose M6 C
+# alone differed by 9%, the top from run kmap-t5. Layers not listed keep the
+# occupancy model, and so do the unrouted wires that placement and the clock
+# tree estimate.
 set layer_fit {
     kmap_bank {
-        M2  31.31  0.1950
-        M3  32.03  0.1751
-        M4  18.47  0.2006
-        M5  19.15  0.1624
-        M6  11.90  0.1510
+        M2  31.26  0.1924
+        M3  32.07  0.1757
+        M4  18.46  0.2028
+        M5  19.17  0.1623
+        M6  11.91  0.1446
     }
     kmap {
         M2  30.59  0.1637
@@ -81,8 +82,8 @@ set layer_fit {
 # Setup and hold margins (ps)
 # Each stage's setup margin covers the 95th percentile of the slack that the
 # 1,000 worst endpoints lose between that stage and sign-off (make
-# check-margins), rounded up to 5 ps: partition run s3 lost 37.6, 38.2 and
-# 0.9 ps, top run kmap-t5 141.0, 87.9 and 31.1 ps, and the fitted layer RC
+# check-margins), rounded up to 5 ps: partition run s5 lost 50.4, 46.7 and
+# 3.6 ps, top run kmap-t5 141.0, 87.9 and 31.1 ps, and the fitted layer RC
 # raises the top's loss after global route to 48.1 ps. At the top, placement
 # loses mostly to the clock (105 ps at the 95th percentile: skew of
 # high-fanout control registers and the derate on the tree below the trunk),
@@ -92,7 +93,7 @@ set layer_fit {
 # alone.
 #                   place    cts    grt
 set setup_margin {
-    kmap_bank       50       40     15
+    kmap_bank       55       50     15
     kmap            145      90     50
 }
 set hold_margin {
