@@ -227,13 +227,16 @@ reason for none, and the run that covers it with its result. Runs named
        copy on the acknowledge from before the reset. The copy can then meet a
        changing word, which breaks the promise of one coherent set.
      - medium
-     - Open. The fix is an RTL change in kmap_counters and kmap_cdc (the ring side
-       must see the acknowledge fall before it copies after a core reset). The
-       snapshot crossing is not listed as qualified in the sign-off configuration.
-     - Sign-off crossings on the routed top (commit 735d44a configuration): 179
-       crossings from ``u_counters.hold`` to ``u_cdc.snapshot`` unlisted, a miss.
-       A directed simulation of the two modules showed the hold word changing
-       0.625 ns before the ring side's copy edge; it is not part of the bench.
+     - Fixed in the RTL. The core's acknowledge and its synchroniser of the
+       ring's request have no core reset, and the hold register is loaded behind
+       its own clock gate only while the request is high, the acknowledge low and
+       no core reset is seen, so the word is still whenever the ring side may copy
+       it. The crossing is listed as qualified in the sign-off configuration, with
+       that reason.
+     - The snapshot step of ``+test=resets`` (core reset 12, 30 or 44 cycles into
+       a snapshot, release moved over 31 cycles): passes on the frozen RTL and
+       failed on the RTL of commit 8bc6948 (bench of ``signoff run --only
+       bench``). Sign-off crossings have not run on a routed top with the fix.
    * - DR-24
      - The top's static drop is 14.6% on VDD (103 mV at ``u_bank2``) and 8.1% on
        VSS (57 mV at ``u_bank7``) against its 1.5% share. The grid script draws the
@@ -279,10 +282,14 @@ reason for none, and the run that covers it with its result. Runs named
        bench run outside sign-off on the RTL of commit f4f5dd1, whose log was not
        kept).
      - serious
-     - In progress. A fixed set of at least eight bursts, named in the
-       specification, with the worst printed as ``peak_cycles_per_voxel``.
-     - ``+test=peak``: 4.000 at the bench's seed (bench in the sign-off of
-       partition run s3). The fixed set has not been run.
+     - Twelve bursts P0 to P11 are named in the Ilheus-KMAP Specification,
+       section 5.1, and ``+test=peak`` runs them all, each after a core reset,
+       and prints the worst. At the earlier depths six of them ran slower than
+       4.0 (worst P9 at 4.733). Lane key FIFOs of 18 entries and coordinate FIFOs
+       of 8 give 4.000 on every burst, and the cycle model agrees burst by burst.
+     - ``+test=peak`` on the frozen RTL: 4.000 in each of P0 to P11 (bench of
+       ``signoff run --only bench``). ``python3 model/kmap_cycle.py``: 4.000 in
+       each.
    * - DR-28
      - Both correlation items fail. The pre-route C is above extraction on the
        partition's M5 (+24.8%) and M6 (+42.8%) and on the top's M3 (+28.7%) and
@@ -336,12 +343,18 @@ reason for none, and the run that covers it with its result. Runs named
        does not fix. ``kmap_probe.v:128`` is claimed equivalent without a written
        reason or a test.
      - medium
-     - In progress. The loop lengths are stated in the specification and checked
-       at the ports by the bench. For ``kmap_probe.v:128`` the reasoning is
-       written down or a test is added.
-     - Mutants in CI on commit 0a3dfd5 (top, 29 of 30 killed) and in the
-       sign-off of partition run s3 (18 of 20 in control): above their limits,
-       with these survivors. The new checks have not been run.
+     - The coordinate credit loop (9 cycles near, 11 far) and the continue loop
+       (2 cycles a continue) are stated in the Ilheus-KMAP Specification, section
+       5.3, and ``+test=tilestart`` and ``+test=hazards`` check them at the ports
+       of every bank. For ``kmap_probe.v:128`` the reasoning, that the register's
+       inputs are 0 from the first edge in reset and the reset lasts at least two
+       edges, stands under ``[[mutants.keep]]`` in the partition's sign-off
+       configuration.
+     - Mutants of ``signoff run --only bench,coverage,mutants`` on the frozen
+       RTL: top 30 of 30 and 20 of 20 in control; partition 30 of 30 and 19 of
+       20, the survivor ``kmap_probe.v:128``. ``kmap_probe.v:93`` was drawn and
+       caught by ``+test=hazards``. ``kmap_coord_out.v:93`` was not drawn in this
+       run, so its check by ``+test=tilestart`` is not shown on a mutant.
    * - DR-33
      - Row DR-23 of this table started at the end of the last cell of DR-21, so
        one row held 9 cells against 5 in the header and docutils dropped the

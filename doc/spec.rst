@@ -102,14 +102,14 @@ Unit                  Function                                            Place
 ``kmap_hash``         one seeded non-linear mixer per lane                spine centre
 ``kmap_voxel_table``  8 voxels (coordinate and input index) by tag,       spine centre
                       read back at the crossbar output to rebuild keys
-``kmap_xbar``         per-lane key FIFOs of 12 entries (tag, offset,      spine centre
+``kmap_xbar``         per-lane key FIFOs of 18 entries (tag, offset,      spine centre
                       bank, home index) with a four-entry window, 8x8
                       crossbar with two matching rounds, request credits
 ``kmap_slot_alloc``   slot counter loop, in-order slot returns to banks   spine centre
 ``kmap_pair_out``     lane result FIFOs of 8 entries fed by their own     spine and north strip
                       bank, slots of new keys filled in order, result
                       credits, two-entry output stages
-``kmap_coord_out``    one coordinate FIFO of 6 entries per bank with      spine centre and
+``kmap_coord_out``    one coordinate FIFO of 8 entries per bank with      spine centre and
                       credits, round-robin collector, two-entry output    north strip
                       stage
 ``kmap_ctrl``         drain detection, apply, sweep sequencing, reset     spine centre
@@ -131,10 +131,27 @@ every accepted voxel, so the lanes that carry four offsets change from voxel to
 voxel. A voxel occupies the lane engines for exactly 4 cycles, because a masked or
 clipped offset still uses its slot.
 
-The event counters run on a gated clock. The gate's enable is any counter event,
-the snapshot request, or a local flop that holds the core reset. The gated clock
-thus runs through reset for the synchronous clear, and the reset tree stays out of
-the enable.
+Every entry of the top's register storage is loaded through its own
+``kmap_clock_gate``, whose enable is the entry's load condition, because the
+library has no flip-flop with an enable. This covers the lane key FIFOs, the voxel
+table, the lane result FIFOs, the coordinate FIFOs, the collector's hold register,
+the output stages and the snapshot hold register. The test enable of every gate is
+``scan_en``, so the chains shift through the gated flops.
+
+The event counters run on a gated clock. The gate's enable is any counter event or
+a local flop that holds the core reset. The gated clock thus runs through reset for
+the synchronous clear, and the reset tree stays out of the enable.
+
+A core reset leaves the counter snapshot handshake alone. The core's acknowledge
+and its synchronizer of the ring's request have no core reset, and the hold register
+is loaded only while the request is high, the acknowledge is low and the core is out
+of reset. The acknowledge then stays high until the request falls, so the hold word
+never changes while the ring side may copy it. After a core reset in the middle of
+a snapshot, the ring side therefore copies one of two coherent sets: the set
+captured before the reset, or, if the reset came first, a set captured in the first
+cycle after the reset ends. ``snapshot_busy`` stays high until the copy is made.
+Both resets are asserted together at power-up, because the acknowledge leaves its
+unknown start only once the ring reset has cleared the request.
 
 3.2  Partition units
 --------------------
@@ -311,21 +328,89 @@ key hits at 60% load. It is planned at 4.5 cycles per voxel or better and is
 reported by ``python3 model/kmap_cycle.py``, as is the sustained rate, which was
 required at 4.5 cycles per voxel or better before the RTL was written.
 
+The peak is measured on the twelve bursts listed below, each a 4 x 4 patch of
+plane z0 at origin (x0, y0), sent in the order that the Ilheus-KMAP Interface,
+section 5.1, gives, with the reset configuration and both readys high. Every
+burst follows its own core reset, so it meets a swept table and the reset state of
+the lane rotation and of every round-robin pointer. All patches lie inside the
+coordinate space, so no offset is clipped. Bursts P2 to P5 are the patches that
+the earlier random origin of ``+test=peak`` drew with seeds 3, 4, 5 and 10, which
+ran above 4 cycles per voxel. The testbench run ``+test=peak`` and
+``python3 model/kmap_cycle.py`` run the same set, print each burst's rate, and give
+the worst as ``peak_cycles_per_voxel``.
+
+=======  ====================  ===========================================
+Burst    Origin (x0, y0, z0)   Choice
+=======  ====================  ===========================================
+P0       (1000, 1000, 3)       the cycle model's first patch
+P1       (1000, 2000, 30)      a second plane
+P2       (3598, 2578, 14)      earlier random origin, seed 3
+P3       (3610, 1600, 23)      earlier random origin, seed 4
+P4       (3040, 904, 43)       earlier random origin, seed 5
+P5       (1366, 162, 24)       earlier random origin, seed 10
+P6       (2144, 1952, 3)       ground of the workload tile, first corner
+P7       (2172, 1980, 3)       ground of the workload tile, far corner
+P8       (2048, 2048, 3)       ground under the sensor
+P9       (100, 3900, 50)       near the x = 0 edge
+P10      (3900, 100, 8)        near the y = 0 edge
+P11      (2500, 2500, 60)      near the top of the z range
+=======  ====================  ===========================================
+
 The rates obtained are shown below. The model figures come from
 ``python3 model/kmap_cycle.py`` on the current models, and the testbench figures
 from the runs ``+test=peak`` and ``+test=workload`` of ``signoff run
-signoff/kmap.toml --only bench`` with ``INFLIGHT_ENTRIES`` at 12, the voxel table
-of 8 entries and coordinate FIFOs of 6 entries.
+signoff/kmap.toml --only bench`` on the RTL frozen in section 13.5, with
+``INFLIGHT_ENTRIES`` at 12, lane key FIFOs of 18 entries, the voxel table of 8
+entries and coordinate FIFOs of 8 entries.
 
 =======================================  ===================  ==========================
 Figure                                   Cycles per voxel     Source
 =======================================  ===================  ==========================
-Sustained, ``INFLIGHT_ENTRIES`` 12       4.36                 cycle model
-Sustained, ``INFLIGHT_ENTRIES`` 16       4.32                 cycle model
-Long burst, ``INFLIGHT_ENTRIES`` 16      4.32                 cycle model
-Sustained, RTL                           4.450                ``+test=workload``
-Peak, RTL                                4.000                ``+test=peak``
+Sustained, ``INFLIGHT_ENTRIES`` 12       4.40                 cycle model
+Sustained, ``INFLIGHT_ENTRIES`` 16       4.46                 cycle model
+Long burst, ``INFLIGHT_ENTRIES`` 16      4.38                 cycle model
+Peak, worst of P0 to P11                 4.000                cycle model
+Sustained, RTL                           4.400                ``+test=workload``
+Peak, RTL, worst of P0 to P11            4.000                ``+test=peak``
 =======================================  ===================  ==========================
+
+Every burst of the set runs at 4.000 cycles per voxel, with a gap of exactly 4
+cycles between voxels, in the RTL and in the cycle model. The depths that give this
+were found on the same set, and the rate of each burst is shown below for the
+earlier depths and for the frozen ones.
+
+=======  ========================  ========================  =========================
+Burst    Key FIFO 12, coordinate   Key FIFO 18, coordinate   Key FIFO 18, coordinate
+         FIFO 6, RTL (model)       FIFO 7, RTL               FIFO 8, RTL and model
+=======  ========================  ========================  =========================
+P0       4.000 (4.000)             4.000                     4.000
+P1       4.000 (4.000)             4.000                     4.000
+P2       4.133 (4.200)             4.000                     4.000
+P3       4.133 (4.200)             4.000                     4.000
+P4       4.267 (4.600)             4.000                     4.000
+P5       4.400 (4.400)             4.000                     4.000
+P6       4.000 (4.000)             4.000                     4.000
+P7       4.000 (4.000)             4.000                     4.000
+P8       4.067 (4.200)             4.000                     4.000
+P9       4.733 (4.800)             4.067                     4.000
+P10      4.000 (4.000)             4.133                     4.000
+P11      4.400 (4.267)             4.000                     4.000
+=======  ========================  ========================  =========================
+
+With the earlier depths, only the last one to four voxels of a slow burst waited.
+In the cycle model the cause is banks that run out of coordinate credits while the
+burst's 108 new keys drain at one per cycle, so that a lane key FIFO behind such a
+bank fills and stops the lane engines. Deeper key FIFOs hold the keys of such a
+bank for longer, and the extra coordinate entries return its credits sooner
+(section 5.3). The cycle model follows the RTL's input pacing, the room check over
+all eight key FIFOs, the coordinate path with its hold register and early credits,
+the credit and request delays and the re-read of an insert that waits for a credit.
+It does not follow the crossbar's window and grant order, the order in which a
+bank's held results leave or the probe scheduler's priorities cycle by cycle. For
+that reason it ran slower than the RTL on five bursts at the earlier depths, and
+faster on P11. At the frozen depths both give 4.000 on every burst, the loops of
+section 5.3, a first-probe latency of 16 cycles and sustained rates within 0.06
+cycles per voxel of each other.
 
 5.2  Crossbar
 -------------
@@ -344,14 +429,15 @@ at 50% load with 3 of 27 keys new.
 The matching is split across registers so that it fits in one cycle. The
 eligibility of each window entry is registered, round two is arbitrated beside
 round one (the lanes drop grants of banks taken in round one), and the request
-credits are updated one cycle after the match. The key FIFO holds 12 entries.
-With 8 entries, banks short of coordinate credits stalled the 16-voxel peak burst.
-Twelve entries, with the coordinate FIFOs of section 5.3, give the peak of 4.000
-cycles per voxel.
+credits are updated one cycle after the match. The key FIFO holds 18 entries.
+With 12 entries, banks short of coordinate credits stalled six of the twelve peak
+bursts of section 5.1, and with 17 entries P9 still ran at 4.133 cycles per voxel. Eighteen entries, with the coordinate FIFOs of section 5.3, give 4.000 on
+every burst.
 
 The key FIFOs carry a 3-bit voxel tag in place of the key and input index, and
-the voxel table holds 8 voxels. A lane takes 3 or 4 keys of a voxel, so 12 entries
-hold about four voxels, and 8 tags cover them with the voxel under expansion. With
+the voxel table holds 8 voxels. A lane takes 3 or 4 keys of a voxel, so 18 entries
+hold about five voxels, and 8 tags cover them with the voxel under expansion. No
+burst of section 5.1 waits for a tag, since every one keeps a gap of 4 cycles. With
 16 tags the table's eight read ports cost more cells than its storage, and the
 peak and sustained runs gave the same rates within 0.04 cycles per voxel.
 
@@ -369,7 +455,7 @@ Request, per bank        grant and request register, bank input, dispatch frees 
                          entry, ``req_credit`` register, column stage, counter
 Result, per bank         result port, flag register, allocation, lane FIFO, pop to   7       8
                          output stage, ``res_credit`` register, column stage
-Coordinate, per bank     result port, flag register, allocation, coordinate FIFO,    7       4 + 2
+Coordinate, per bank     result port, flag register, allocation, coordinate FIFO,    7       4 + 4
                          collector pop, ``slot_credit`` register, column stage
 =======================  ==========================================================  ======  =========
 
@@ -383,14 +469,47 @@ about 7 credits in flight. Four per bank give 32, and one bank alone can still u
 credit, so a tile start of all-new keys back-pressures the banks instead of
 overflowing a coordinate FIFO.
 
-Each coordinate FIFO holds 6 entries for the bank's 4 credits. A credit is returned
-when its coordinate enters the FIFO, before the entry leaves, as long as the 2 extra
+Each coordinate FIFO holds 8 entries for the bank's 4 credits. A credit is returned
+when its coordinate enters the FIFO, before the entry leaves, as long as the 4 extra
 entries can still take every coordinate that the bank may send with the credits it
 holds. A coordinate stream that is held therefore stops a bank's inserts only when
-six of its coordinates are waiting. The extra entries carry the 16-voxel peak burst,
-whose 108 new keys exceed what the stream drains in 60 cycles. In the testbench
-run ``+test=peak``, no extra entry gave 5.2 cycles per voxel, one gave 4.133 and
-two give 4.000.
+11 of its coordinates are waiting: 8 in its FIFO and 3 in the hold register and
+the output stage. The extra entries carry the 16-voxel peak
+bursts. A burst into an idle block brings 108 new keys in about 64 cycles, and the
+stream drains one per cycle, so about 44 coordinates are still stored when the last
+voxel is taken. Spread evenly that is under 6 per bank, but the hash gives some banks
+more than their share. In the twelve bursts of the testbench run ``+test=peak``
+(lane key FIFOs of 18 entries), 3 extra entries gave 4.067 cycles per voxel in
+burst P9 and 4.133 in P10, and 4 give 4.000 in every burst.
+
+Two loops that the depths rest on are checked at the ports. Their lengths are
+shown below, measured on the frozen RTL by the testbench runs named, and the cycle
+model gives the same.
+
+==================  ===========================================================  ======  ======  =====================
+Loop                From and to, at the ports                                    Near    Far     Run
+==================  ===========================================================  ======  ======  =====================
+Coordinate credit   first coordinate transfer after ``coord_ready`` rises, to    9       11      ``+test=tilestart``
+                    the first pair of an insert that waited for a coordinate
+                    credit of that bank
+Continue            cycles that n continuing probes add to the latency of a      2n      2n      ``+test=hazards``
+                    hit, against a hit at the home index on the same SRAM
+==================  ===========================================================  ======  ======  =====================
+
+The coordinate loop is measured with twelve new keys of one bank behind a held
+coordinate stream. Eleven are inserted (eight in the FIFO, three in the hold
+register and the output stage) and one waits. After the first transfer the collector pops
+the bank's FIFO and returns the credit in the next cycle (1 cycle). The credit
+pulse, the bank's input register and its credit counter follow (3), the waiting
+probe reads its index again and decides the insert (1), the result and flag
+registers follow (2), and the slot return fills the pair in the lane FIFO and loads
+the output stage (2). A far column adds its flag stage and its slot-return stage.
+
+A probe that continues reads the next SRAM two cycles after its own read, because
+the decision register feeds the next SRAM's scheduler, which takes it ahead of a
+new request. It enters the retry queue only when that SRAM has a write or an older
+retry, which costs at least one more cycle, so the retry queue fills only under
+contention.
 
 The output stages hold two entries per lane and for the coordinate stream. Their
 load enables come straight from the ready pins, and a registered copy of each ready
@@ -900,9 +1019,9 @@ before its load limit. It also runs the scenarios of the limits, epochs and rese
 The cycle model (``python3 model/kmap_cycle.py``) follows the pipeline of
 section 3.4 with every FIFO, credit and window of section 5. It checks its output
 against the reference model, and it reports the sustained rate at 12, 16 and 24
-in-flight entries, the peak and long-burst rates, the uncontended latency, bank
-balance, probes, SRAM accesses and the peak occupancy of in-flight entries and the
-retry queue.
+in-flight entries, the rate of each peak burst of section 5.1, the long-burst rate,
+the two loops of section 5.3, the uncontended latency, bank balance, probes, SRAM
+accesses and the peak occupancy of in-flight entries and the retry queue.
 
 13.2  Protocol models
 ---------------------
@@ -932,15 +1051,17 @@ the testbench run that covers its rule.
 
 The top-level testbench is self-checking and independent of the hash. Every
 expected pair appears exactly once, every pair's slot belongs to its key, slots are
-dense and unique, and each new key is on the coordinate stream exactly once. Its
-runs are listed below, and all eleven together must finish within 40 seconds.
+dense and unique, and each new key is on the coordinate stream exactly once. In
+every run ``vox_ready`` must stay low for the 3 cycles after each voxel transfer.
+Its runs are listed below, and all eleven together must finish within 40 seconds.
 
 =================  ======================================================================
 Run                Content
 =================  ======================================================================
 ``workload``       sustained lidar workload at 50% load, prints
                    ``sustained_cycles_per_voxel`` and gives the activity for power
-``peak``           16-voxel burst into an idle, swept block, prints
+``peak``           the twelve 16-voxel bursts of section 5.1, each after its own core
+                   reset, prints each burst's rate and the worst as
                    ``peak_cycles_per_voxel``
 ``latency``        one offset at a time over every offset and every bank, prints the
                    worst as ``first_probe_latency_cycles``
@@ -948,7 +1069,8 @@ Run                Content
                    rule asserted, input indices through 0x1FFFF and back to 0
 ``tilestart``      a tile start of all-new keys at peak rate, ``coord_ready`` held
                    low for 10,000 cycles with ``pair_ready`` high, then a second hold
-                   followed by more new keys and a full drain
+                   followed by more new keys and a full drain, and the coordinate
+                   credit loop of every bank (section 5.3)
 ``hazards``        masks and clipping at both field ends, a key whose insert is in
                    flight, one key from two lanes behind a stalled bank head, several
                    probes finishing in one cycle, first inserts in every bank read back
@@ -956,7 +1078,8 @@ Run                Content
                    (chosen with the hash, checked without it), and hits of one bank
                    at a time behind a stopped pair stream, where each bank must hold
                    at least its output stage, result FIFO, in-flight entries and
-                   request FIFO, and banks of one column kind the same number
+                   request FIFO, and banks of one column kind the same number, and the
+                   continue loop of every bank over 8 positions (section 5.3)
 ``limits``         load-limit overflow at 8 live keys per bank, the same voxels again,
                    a limit of 0, four insert decisions in one bank in one cycle with
                    room for 0 to 5 keys, keys with waiters refused at a limit of 64,
@@ -966,19 +1089,37 @@ Run                Content
                    during the drain, applies requested while a burst streams in, epoch
                    change with wrap
 ``resets``         each reset alone in mid-traffic with an access in the first cycle after
-                   it ends, the two resets in sequence, assertion in mid-cycle
+                   it ends, the two resets in sequence, assertion in mid-cycle, and a
+                   core reset during a counter snapshot (below)
 ``ring``           every register, writes, forwarding, the quiet window
 =================  ======================================================================
 
-All eleven runs passed at commit 1f00435, with the figures of sections 3.4 and 5.1
-(first-probe latency 16 cycles, peak 4.000 and sustained 4.450 cycles per voxel).
 The limits run also fills every bank to its load limit with shared new keys, and
 holds bank 0 behind a stopped coordinate stream before releasing it.
 
+The snapshot step of ``+test=resets`` covers design review finding DR-23. A
+snapshot command is followed by a core reset asserted 12, 30 or 44 cycles after the
+ring edge that samples the command. For each assertion the release moves one cycle
+at a time from 40 to 70 cycles after that edge, with the voxel input closed. Every
+set read over the ring must equal the counts before the reset or the counts after
+it (all 0), and it must be the same for every release. A simulation without delays
+cannot show a torn set, so the step looks for its cause. When the set changes
+between two neighbouring releases, the ring side's copy has fallen within one
+``clk`` cycle of a capture by the core, which is the crossing that DR-23 shows
+tearing.
+
+On the frozen RTL of section 13.5 all eleven runs pass. The figures are a
+first-probe latency of 16 cycles, a peak of 4.000 cycles per voxel in every burst
+and a sustained rate of 4.400 cycles per voxel. On the RTL of commit 8bc6948 the
+same testbench failed two runs: ``+test=peak`` gave 4.733 cycles per voxel in
+burst P9, and in ``+test=resets`` the snapshot step gave, with the reset from
+cycle 30 or 44, the counts after the reset for releases 40 to 55 and the counts
+before it for releases 56 to 70.
+
 Coverage is measured by the sign-off command on the same bench, and runs in CI.
-In CI on commit f3ad632, with the limits run's insert decisions, the top reaches
-100% of lines (1,151) and branches (410), and the partition, tested where it
-stands as ``u_bank0``, 100% of lines (503) and branches (148). Two arms of
+On the frozen RTL (``signoff run --only bench,coverage,mutants`` at both levels)
+the top reaches 100% of lines (1,131) and branches (387), and the partition,
+tested where it stands as ``u_bank0``, 100% of lines (503) and branches (148). Two arms of
 ``kmap_ctrl`` are excluded, each with its reason in the sign-off configuration.
 
 13.4  Own checks
@@ -993,11 +1134,18 @@ flow's settings to the floorplan and scan targets above.
 13.5  RTL freeze
 ----------------
 
-The RTL of both levels is frozen at commit fd0c595. A later change to rtl/ needs a
-reason from a report, a review finding or a failing test, and its commit gives
-that reason. One change followed: the scan ports were widened from 40 to 43 bits,
-because the top's stitching found 10,746 core-domain flops against 8,400 in seven
-chains (run kmap-t1).
+The RTL of both levels was frozen at commit fd0c595. A later change to rtl/ needs
+a reason from a report, a review finding or a failing test, and its commit gives
+that reason. Two changes followed, and the RTL now stands frozen at commit 52d50e7.
+
+* Commit f4f5dd1 widened the scan ports from 40 to 43 bits, because the top's
+  stitching found 10,746 core-domain flops against 8,400 in seven chains (run
+  kmap-t1).
+* Commit 52d50e7 changed the top only. It loads every storage entry through its
+  own clock gate (design review DR-22 and DR-26), sizes the lane key FIFOs to 18
+  entries and the coordinate FIFOs to 8 for the peak bursts of section 5.1
+  (DR-27), and keeps the counter snapshot handshake out of the core reset
+  (DR-23). The partition's RTL is unchanged.
 
 14  Flow hand-over
 ==================
