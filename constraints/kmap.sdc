@@ -112,16 +112,16 @@ set_output_delay {*}$ring_clock -min 0    $ring_outputs
 # ============================================================================
 # Scan ports
 # ============================================================================
-# Chains 0 to 41 shift on clk and chain 42 on ring_clk. The tester drives and
+# Chains 0 to 42 shift on clk and chain 43 on ring_clk. The tester drives and
 # samples them with 40% of the core clock's period: 4 ns in shift, and 0.5 ns
-# in function, where the test controller holds them still. Chain 42 takes the
+# in function, where the test controller holds them still. Chain 43 takes the
 # same figure on its slower clock. Scan enable is timed with the core chains.
 
 set scan_budget [expr {0.4 * $core_period}]
 
 set core_scan_in  {scan_en}
 set core_scan_out {}
-for {set chain 0} {$chain < 42} {incr chain} {
+for {set chain 0} {$chain < 43} {incr chain} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -139,10 +139,10 @@ set_input_delay  {*}$core_clock -max $scan_budget     [get_ports $core_scan_in]
 set_input_delay  {*}$core_clock -min $scan_hold_extra [get_ports $core_scan_in]
 set_output_delay {*}$core_clock -max $scan_budget     [get_ports $core_scan_out]
 set_output_delay {*}$core_clock -min 0                [get_ports $core_scan_out]
-set_input_delay  {*}$ring_clock -max $scan_budget     [get_ports {scan_in[42]}]
-set_input_delay  {*}$ring_clock -min $scan_hold_extra [get_ports {scan_in[42]}]
-set_output_delay {*}$ring_clock -max $scan_budget     [get_ports {scan_out[42]}]
-set_output_delay {*}$ring_clock -min 0                [get_ports {scan_out[42]}]
+set_input_delay  {*}$ring_clock -max $scan_budget     [get_ports {scan_in[43]}]
+set_input_delay  {*}$ring_clock -min $scan_hold_extra [get_ports {scan_in[43]}]
+set_output_delay {*}$ring_clock -max $scan_budget     [get_ports {scan_out[43]}]
+set_output_delay {*}$ring_clock -min 0                [get_ports {scan_out[43]}]
 
 # Scan enable in the flow
 # scan_en changes only between shift and capture, when the tester runs both

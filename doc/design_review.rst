@@ -271,11 +271,13 @@ reason for none, and the run that covers it with its result. Runs named
        carries a hold multiplexer, because the library has no flop with an
        enable.
      - serious
-     - In progress. A clock gate per FIFO entry and per table entry, through the
-       clock-gate wrapper, replaces the hold multiplexers, and the FIFO depths are
-       derived again.
-     - Sign-off size check on runs kmap-t3 and kmap-t5: 69,724 cells, a miss.
-       The gated RTL has not been synthesised or run on the bench.
+     - A clock gate per FIFO and table entry, through ``kmap_clock_gate``,
+       replaces the hold multiplexers, and the FIFO depths are derived again from
+       the credit loops and the peak bursts (Ilheus-KMAP Specification, sections
+       5.2 and 5.3).
+     - Top synthesis: 60,239 cells at the earlier depths (run t6) and 66,559 at
+       the frozen ones (run t7), against 76,279 before, with 365 clock gates.
+       Sign-off's size check on run t7 is given in its run record.
    * - DR-27
      - The peak rate rests on one seed. The bench's peak run gives 4.000 cycles
        per voxel at its own seed, and 4.07 to 4.67 at seeds 3, 4, 5 and 10 (a

@@ -53,12 +53,12 @@ Port                  Dir    Width  Clock         Meaning
 ``ring_out_addr``     out    12     ``ring_clk``  as received
 ``ring_out_data``     out    32     ``ring_clk``  as received, or read data
 ``scan_en``           in     1      static        1 in ``shift``, 0 in ``func``
-``scan_in``           in     43     see below     chain inputs
-``scan_out``          out    43     see below     chain outputs
+``scan_in``           in     44     see below     chain inputs
+``scan_out``          out    44     see below     chain outputs
 ====================  =====  =====  ============  ===================================================
 
-Scan bit 4b + k is chain k of bank b, bits 32 to 41 are the top's core-domain
-chains, and bit 42 is the ring-domain chain. Chains are used only in ``shift``.
+Scan bit 4b + k is chain k of bank b, bits 32 to 42 are the top's core-domain
+chains, and bit 43 is the ring-domain chain. Chains are used only in ``shift``.
 
 3  Streams
 ==========

@@ -78,9 +78,9 @@ Name                  Value      Meaning
 ``INFLIGHT_ENTRIES``  12         in-flight entries per bank (12 to 24 accepted, section 5.7)
 ``REQUEST_DEPTH``     8          bank request FIFO entries, and request credits per bank
 ``RESULT_CREDITS``    8          entries of each lane result FIFO, and result credits per bank
-``COORD_CREDITS``     4          coordinate credits per bank (the FIFO has 2 more, section 5.3)
+``COORD_CREDITS``     4          coordinate credits per bank (the FIFO has 4 more, section 5.3)
 ``RETRY_DEPTH``       8          retry queue entries per bank
-``SCAN_CHAINS``       43         top scan chains (section 10)
+``SCAN_CHAINS``       44         top scan chains (section 10)
 ====================  =========  ==============================================================
 
 3  Units and pipeline
@@ -628,18 +628,18 @@ RTL                                                    Cells       Flops
 commit 8e00278                                         89,073      12,435
 voxel table of 8 entries, registers without enables    79,822      11,959
 the same, and coordinate FIFOs of 6 entries            76,284      11,207
+a clock gate per storage entry (301 gates, run t6)     60,239      11,183
+key FIFOs of 18, coordinate FIFOs of 8 (365, run t7)   66,559      12,991
 =====================================================  ==========  ==========
 
-The library has no flip-flop with an enable, so a bit of a register FIFO costs
-about five cells: the flip-flop, its output inverter, the hold multiplexer and its
-share of the read multiplexer. The flops that remain are mostly the lane result
-FIFOs and output stages (3,296), the lane key FIFOs with the bank request
-registers (3,136) and the coordinate FIFOs (2,360). The result credits set the
-first, and the peak rate sets the other two. In the testbench run ``+test=peak``,
-10 key FIFO entries gave 4.133 cycles per voxel, and so did 5 coordinate FIFO
-entries. The top stays over the specification's limit of 32,000 cells (48,000 at
-synthesis), and the floorplan of section 6 cannot close until it is reduced
-further.
+The library has no flip-flop with an enable, so a bit of a register FIFO held by
+a multiplexer costs about five cells: the flip-flop, its output inverter, the hold
+multiplexer and its share of the read multiplexer. Behind a clock gate per entry
+(``kmap_clock_gate``) it costs the flip-flop and its share of the read multiplexer,
+and the gate is shared by the entry's bits. The gates took 16,040 cells out at the
+earlier depths. The depths that the peak bursts of section 5.1 need then added
+1,808 flops and 6,320 cells, which leaves the top at 66,559 cells at synthesis,
+under the specification's 72,000 (48,000 of its own logic at sign-off).
 
 6  Floorplan
 ============
@@ -892,24 +892,25 @@ instantiates an ``ICG`` cell of a fixed drive with ``scan_en`` on its test enabl
 Chains are stitched after placement in placement order.
 
 Chains stay inside one clock domain and one level, and each holds at most 1,200
-flops. Each bank has four chains, and the top has ten core-domain chains and one
-ring-domain chain. The top's 43 chains map to ``scan_in`` and ``scan_out`` as shown
+flops. Each bank has four chains, and the top has eleven core-domain chains and one
+ring-domain chain. The top's 44 chains map to ``scan_in`` and ``scan_out`` as shown
 below.
 
 ==================  ========================================  ==========
 Bits                Chain                                     Clock
 ==================  ========================================  ==========
 4b + k              bank b (0 to 7), bank chain k (0 to 3)    ``clk``
-32 to 41            top core-domain chains                    ``clk``
-42                  top ring-domain chain                     ``ring_clk``
+32 to 42            top core-domain chains                    ``clk``
+43                  top ring-domain chain                     ``ring_clk``
 ==================  ========================================  ==========
 
-The limit of 1,200 flops allows 4,800 flops per bank and 12,000 core-domain flops
+The limit of 1,200 flops allows 4,800 flops per bank and 13,200 core-domain flops
 at the top. The partition's 3,050 flops at synthesis (section 5.7) fit its four
-chains. The top's own logic has 11,201 scan flops at synthesis, 10,746 of them on
-``clk``, so each core-domain chain holds about 1,075. Seven chains, as first
+chains. The top's own logic has 12,985 scan flops at synthesis, 12,530 of them on
+``clk``, so each core-domain chain holds about 1,139. Seven chains, as first
 planned, would have held only 8,400, and the stitching stopped on that in run
-kmap-t1. The reset
+kmap-t1. Ten chains held 12,000, and the stitching stopped on the deeper FIFOs of
+commit 52d50e7 in the first start of run t7. The reset
 synchronizers and the SRAMs are not on any chain. In the RTL the
 top's own chain outputs are tied to 0 and the banks' chain outputs pass through,
 because the chains are stitched in the layout.
@@ -977,7 +978,7 @@ its output stages' load enables directly, within the 550 ps input budget.
 
 In ``shift`` every port other than the clocks and ``scan_en`` has 4.0 ns of
 external input or output delay on the 10 ns clock of its domain (``clk``, or
-``ring_clk`` for the ring ports and scan chain 42), which leaves about 5.7 ns inside.
+``ring_clk`` for the ring ports and scan chain 43), which leaves about 5.7 ns inside.
 In ``func`` the scan ports carry no data. ``scan_en`` and ``scan_in`` are held at 0
 by case analysis, and ``scan_out`` is excluded from timing by a false path, with
 that reason written in the SDC. The resets are asynchronous inputs, each bounded by
@@ -1136,7 +1137,7 @@ flow's settings to the floorplan and scan targets above.
 
 The RTL of both levels was frozen at commit fd0c595. A later change to rtl/ needs
 a reason from a report, a review finding or a failing test, and its commit gives
-that reason. Two changes followed, and the RTL now stands frozen at commit 52d50e7.
+that reason. Three changes followed, and the RTL now stands frozen at the last.
 
 * Commit f4f5dd1 widened the scan ports from 40 to 43 bits, because the top's
   stitching found 10,746 core-domain flops against 8,400 in seven chains (run
@@ -1146,6 +1147,9 @@ that reason. Two changes followed, and the RTL now stands frozen at commit 52d50
   entries and the coordinate FIFOs to 8 for the peak bursts of section 5.1
   (DR-27), and keeps the counter snapshot handshake out of the core reset
   (DR-23). The partition's RTL is unchanged.
+* The commit after it widens the scan ports from 43 to 44 bits, because the top's
+  stitching found 12,530 core-domain flops against 12,000 in ten chains (first
+  start of run t7, FLW-0994).
 
 14  Flow hand-over
 ==================

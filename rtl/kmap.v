@@ -35,9 +35,9 @@ module kmap (
 
     input  wire         scan_en,
     // verilator lint_off UNUSEDSIGNAL
-    input  wire [42:0]  scan_in,
+    input  wire [43:0]  scan_in,
     // verilator lint_on UNUSEDSIGNAL
-    output wire [42:0]  scan_out
+    output wire [43:0]  scan_out
 );
 
     // ========================================================================
@@ -730,6 +730,6 @@ module kmap (
     );
 
     // Top chains are stitched after placement
-    assign scan_out[42:32] = 11'd0;
+    assign scan_out[43:32] = 12'd0;
 
 endmodule

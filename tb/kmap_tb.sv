@@ -87,8 +87,8 @@ module kmap_tb;
   wire  [11:0]  ring_out_addr;
   wire  [31:0]  ring_out_data;
   logic         scan_en;
-  logic [42:0]  scan_in;
-  wire  [42:0]  scan_out;
+  logic [43:0]  scan_in;
+  wire  [43:0]  scan_out;
 
   // ==========================================================================
   // Design
