@@ -61,6 +61,8 @@ involve SRAM paths.
    "kmap grid estimates", "drop analysis of grid variants on a copy of run t5", "f4f5dd1", "n/a", "n/a", "n/a", "n/a", "n/a", "kmap-grid"
    "kmap probe", "clock tree, stopped at CTS-0056", "working tree", "n/a", "n/a", "n/a", "n/a", "n/a", "commit d7017c7"
    "kmap t6", "clock tree, stopped by the machine's shutdown in hold repair", "gated RTL at the earlier depths", "-75.7 placed, +87.3 after the tree", "-66.95 before repair", "n/a", "n/a", "60,239 cells", "kmap-t6"
+   "kmap_bank s6", "final", "d37515a", "+2.3 / 0", "+10.0 (FF)", "0", "0", "n/a", "kmap_bank-s6"
+   "kmap_bank signoff-s6", "sign-off, FAIL (electrical: slew on 10 scan-enable pins)", "d37515a", "+2.3 / 0", "+10.0 (FF)", "n/a", "0", "21,393 cells", "kmap_bank-s6"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed
