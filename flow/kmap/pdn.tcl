@@ -105,7 +105,7 @@ for {set track $first_track} {$bump_origin + $track * $track_pitch + $mesh_width
             if {$rail eq $net} { continue }
             set centre [expr {$bump_origin_x + $column * $bump_pitch}]
             lappend pieces $net $west [expr {$centre - $landing_half - $gap}]
-            lappend pieces $rail [expr {$centre - $landing_half}] [expr {min($die_width, $centre + $landing_half)}]
+            lappend pieces $rail [expr {max(0.0, $centre - $landing_half)}] [expr {min($die_width, $centre + $landing_half)}]
             set west [expr {$centre + $landing_half + $gap}]
         }
     }

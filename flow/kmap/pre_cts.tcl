@@ -38,5 +38,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) -clk_nets $roots]
+# No root gets the tree builder's double-spacing rule. With 380 roots, most of
+# them a clock gate's few registers, the rule's wires crowded the spine, and
+# global route dropped it again net by net (GRT-0273, run t7).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) -clk_nets $roots                          -apply_ndr none]
 utl::info FLW 966 "trunk: tree builder roots $roots"

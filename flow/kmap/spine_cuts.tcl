@@ -11,7 +11,7 @@ set spine_low   [ord::dbu_to_microns [[[ord::get_db] findMaster kmap_bank] getHe
 set spine_high  [expr {$spine_low + $::env(KMAP_SPINE_HEIGHT)}]
 set cut_step    10.0
 set layers      {M2 M4 M6}
-set adjustment  {M2 0.5 M4 0.25 M6 0.25}
+set adjustment  {M2 0.5 M4 0.15 M6 0.15}
 
 # Tracks left by the supply
 # A track is lost across the whole spine when a supply shape on its layer
