@@ -49,6 +49,11 @@ TOP_CTS_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, pre_cts.tcl post
 # M3, and setup with global-route parasitics was -1,185 ps before repair; with
 # it, -64 ps on the same database (run kmap-t3, runs/kmap-t4.rst).
 TOP_GRT_SETTINGS := ENABLE_RESISTANCE_AWARE=1
+# The flow's repair after global route is skipped. Its incremental route
+# stopped with GRT-0183 (heap underflow in 3D maze routing) on a net of the
+# repair's new buffers (run t7), and setup and slew are repaired at the tree
+# and by the post-route ECO.
+TOP_GRT_SETTINGS += SKIP_INCREMENTAL_REPAIR=1
 TOP_GRT_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, post_global_route.tcl spine_cuts.tcl),$(TOP_CTS_KEY) $(TOP_GRT_SETTINGS))
 # Detailed routing stops after its seventh round (0 to 6). At 14 threads the
 # router's stubborn-tile rounds after it grew from 18 to 49 GB and the kernel
