@@ -482,9 +482,10 @@ more than their share. In the twelve bursts of the testbench run ``+test=peak``
 (lane key FIFOs of 18 entries), 3 extra entries gave 4.067 cycles per voxel in
 burst P9 and 4.133 in P10, and 4 give 4.000 in every burst.
 
-Two loops that the depths rest on are checked at the ports. Their lengths are
-shown below, measured on the frozen RTL by the testbench runs named, and the cycle
-model gives the same.
+Two loops that the depths rest on are checked at the ports, the coordinate credit
+loop both behind a held stream and with the stream ready. Their lengths are shown
+below, measured on the frozen RTL by the testbench runs named. The cycle model
+gives the same for the held stream and for the continue loop.
 
 ==================  ===========================================================  ======  ======  =====================
 Loop                From and to, at the ports                                    Near    Far     Run
@@ -492,6 +493,9 @@ Loop                From and to, at the ports                                   
 Coordinate credit   first coordinate transfer after ``coord_ready`` rises, to    9       11      ``+test=tilestart``
                     the first pair of an insert that waited for a coordinate
                     credit of that bank
+Coordinate rate     fewest cycles from a coordinate to the fourth after it,      5       6       ``+test=tilestart``
+                    from one bank alone with more new keys than credits and
+                    ``coord_ready`` high
 Continue            cycles that n continuing probes add to the latency of a      2n      2n      ``+test=hazards``
                     hit, against a hit at the home index on the same SRAM
 ==================  ===========================================================  ======  ======  =====================
@@ -504,6 +508,16 @@ pulse, the bank's input register and its credit counter follow (3), the waiting
 probe reads its index again and decides the insert (1), the result and flag
 registers follow (2), and the slot return fills the pair in the lane FIFO and loads
 the output stage (2). A far column adds its flag stage and its slot-return stage.
+
+With the stream ready, a credit is returned as its coordinate enters the FIFO, so
+the coordinate FIFO and the collector pop drop out of the 7-cycle loop in the first
+table of this section. A near bank can use each credit again 5 cycles after the
+insert decision that spent it, and a far bank 6 cycles after, because its flags
+take one more stage. One bank alone thus sends at most 4 coordinates in any 5
+cycles (6 for a far bank), which is better than the 4 in every 7 cycles that the
+depths assume. The run gives each bank in turn 24 voxels whose four keys (offsets
+13, 14, 16 and 17) are all new and all its own, which is one key per cycle at the
+peak input rate.
 
 A probe that continues reads the next SRAM two cycles after its own read, because
 the decision register feeds the next SRAM's scheduler, which takes it ahead of a
@@ -1071,7 +1085,7 @@ Run                Content
 ``tilestart``      a tile start of all-new keys at peak rate, ``coord_ready`` held
                    low for 10,000 cycles with ``pair_ready`` high, then a second hold
                    followed by more new keys and a full drain, and the coordinate
-                   credit loop of every bank (section 5.3)
+                   credit loop and rate of every bank (section 5.3)
 ``hazards``        masks and clipping at both field ends, a key whose insert is in
                    flight, one key from two lanes behind a stalled bank head, several
                    probes finishing in one cycle, first inserts in every bank read back

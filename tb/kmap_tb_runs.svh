@@ -281,6 +281,10 @@
     int          inserted;
     int          loop;
     int          expected;
+    int          span;
+    int          shortest;
+    int          closest;
+    real         mean;
 
     apply_setting(next_epoch(core_setting), 1'b1);
 
@@ -348,6 +352,59 @@
       else if (loop != expected)
         fail($sformatf("bank %0d: first pair %0d cycles after the first coordinate transfer, %0d specified",
                        b, loop, expected));
+    end
+    check_counters(1'b0);
+
+    // Insert rate of one bank alone. Four new keys of the bank with every voxel
+    // give it one key per cycle at the peak input rate, more than its coordinate
+    // credits carry, so with the stream ready its coordinates show the credit loop.
+    setting      = next_epoch(core_setting);
+    setting.mask = (27'd1 << 13) | (27'd1 << 14) | (27'd1 << 16) | (27'd1 << 17);
+    apply_setting(setting, 1'b0);
+    for (int b = 0; b < LANES; b++) begin
+      find_bank_squares(setting.seed, b, 1, RATE_VOXELS, bank_keys);
+      coord_cycles.delete();
+      coord_record_keys.delete();
+      coord_recording = 1'b1;
+      foreach (bank_keys[n])
+        push_key(bank_keys[n]);
+      wait_sent(5000);
+      wait_drain(5000);
+      coord_recording = 1'b0;
+
+      if (coord_cycles.size() != 4 * RATE_VOXELS) begin
+        fail($sformatf("bank %0d alone: %0d coordinates for %0d new keys",
+                       b, coord_cycles.size(), 4 * RATE_VOXELS));
+        continue;
+      end
+      foreach (coord_record_keys[n])
+        if (!key_lane.exists(coord_record_keys[n]) || int'(key_lane[coord_record_keys[n]]) != b) begin
+          fail($sformatf("bank %0d alone: coordinate %s has no pair on lane %0d",
+                         b, key_text(coord_record_keys[n]), b));
+          break;
+        end
+
+      // Span from each coordinate to the fourth after it
+      shortest = 1 << 30;
+      closest  = 0;
+      for (int n = COORD_CREDITS; n < coord_cycles.size(); n++) begin
+        span = int'(coord_cycles[n] - coord_cycles[n - COORD_CREDITS]);
+        if (span < shortest) begin
+          shortest = span;
+          closest  = 0;
+        end
+        if (span == shortest)
+          closest++;
+      end
+      mean     = real'(coord_cycles[coord_cycles.size() - 1] - coord_cycles[0]) *
+                 real'(COORD_CREDITS) / real'(coord_cycles.size() - 1);
+      expected = (b < 2 || b > 5) ? COORD_SPAN_FAR : COORD_SPAN_NEAR;
+      note($sformatf("bank %0d alone: %0d new keys, %0d coordinates in %0d cycles at the closest (%0d of %0d spans), %0.3f on average",
+                     b, coord_cycles.size(), COORD_CREDITS, shortest, closest,
+                     coord_cycles.size() - COORD_CREDITS, mean));
+      if (shortest != expected)
+        fail($sformatf("bank %0d alone: %0d coordinates in %0d cycles at the closest, %0d specified",
+                       b, COORD_CREDITS, shortest, expected));
     end
     check_counters(1'b0);
   endtask

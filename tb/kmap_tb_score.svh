@@ -94,6 +94,11 @@
   longint      watch_pair [LANES];
   longint      watch_coord      = -1;
 
+  // Coordinate transfers of a marked stretch, for the rate check
+  bit          coord_recording  = 1'b0;
+  longint      coord_cycles[$];
+  logic [29:0] coord_record_keys[$];
+
   // ==========================================================================
   // Periods and frames
   // ==========================================================================
@@ -259,6 +264,10 @@
     last_transfer = cycle;
     if (watch_from >= 0 && cycle >= watch_from && watch_coord < 0)
       watch_coord = cycle;
+    if (coord_recording) begin
+      coord_cycles.push_back(cycle);
+      coord_record_keys.push_back(key);
+    end
     if (!key_request.exists(key))
       fail($sformatf("coordinate %s slot %0d for a key that no voxel of this table period asked for",
                      key_text(key), slot));
@@ -563,6 +572,35 @@
         home = key_home(key, seed);
         if (int'(home[2:0]) == bank && int'(home[4:3]) == keys.size() % 4)
           keys.push_back(key);
+      end
+    end
+  endfunction
+
+  // Voxels whose keys at (x, y), (x + 1, y), (x, y + 1) and (x + 1, y + 1) all
+  // belong to one bank. Near keys share much of their hash, so some planes have
+  // no such square for a bank, and each plane from z up is searched over 64 rows.
+  function automatic void find_bank_squares(logic [31:0] seed, int bank, int z, int count,
+                                            ref logic [29:0] voxels[$]);
+    bit          used [logic [29:0]];
+    logic [29:0] key;
+    bit          fits;
+
+    voxels.delete();
+    for (int p = z; p < 64 && voxels.size() < count; p++) begin
+      for (int y = 1; y < 65 && voxels.size() < count; y++) begin
+        for (int x = 1; x < 4094 && voxels.size() < count; x++) begin
+          fits = 1'b1;
+          for (int d = 0; d < 4 && fits; d++) begin
+            key = {p[5:0], 12'(y + d / 2), 12'(x + d % 2)};
+            if (int'(key_home(key, seed) & 13'h7) != bank || used.exists(key))
+              fits = 1'b0;
+          end
+          if (fits) begin
+            for (int d = 0; d < 4; d++)
+              used[{p[5:0], 12'(y + d / 2), 12'(x + d % 2)}] = 1'b1;
+            voxels.push_back({p[5:0], y[11:0], x[11:0]});
+          end
+        end
       end
     end
   endfunction
