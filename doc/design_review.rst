@@ -299,11 +299,13 @@ reason for none, and the run that covers it with its result. Runs named
        the 95th percentile: the top carries 50 ps at placement against 141.0 ps,
        and the partition 30 ps at the clock tree against 38.2 ps.
      - serious
-     - In progress. Per-layer R and C are taken from the fit to each level's
-       routed extraction, the slack lost between each stage and sign-off is
-       broken down by cause, and the margins are set after that.
-     - ``make check-rc`` and ``make check-margins`` on partition run s3 and top
-       run kmap-t5: both fail. Not yet run on a build with the fitted RC.
+     - Per-layer R and C are taken from the fit to each level's routed
+       extraction (the partition's as the mean of runs s3 and s5), the slack lost
+       between each stage and sign-off is broken down by cause, and the margins
+       are set after that (partition 55, 50 and 15 ps; top 145, 90 and 50 ps).
+     - Partition run s6: RC within 1.5% on every layer and every stage margin
+       covered (41.3, 41.5 and 8.1 ps lost), both pass. The top's figures are in
+       its run record.
    * - DR-29
      - After the ECO, sign-off finds hold -23.7 ps at SS on the path from
        ``scan_in[34]`` through one buffer. Flat timing of both levels misses on
@@ -325,8 +327,10 @@ reason for none, and the run that covers it with its result. Runs named
        balanced into the register tree. The partition's timing views are written
        one corner per session from an SDC without ``set_driving_cell``, as the
        flow already does.
-     - Sign-off of partition run s3: hold +6.7 ps at FF, a pass with less than
-       the flat loss to spare. Not yet run on a rebuilt partition.
+     - Sign-off of partition run s6 (16 ps hold margin in the flow): hold
+       +10.0 ps at FF, +20.4 ps at TT, +29.9 ps at SS, and port skew 11.3 ps. The
+       SRAM clock pins hang on the root buffer's twin (run s5 on). Flat timing
+       with the top is given in the top's run record.
    * - DR-31
      - The threshold-swap ECO changes the routed top after its last full sign-off
        (run kmap-t3). On the ECO's database (run kmap-t5) sign-off has run its
@@ -355,8 +359,10 @@ reason for none, and the run that covers it with its result. Runs named
      - Mutants of ``signoff run --only bench,coverage,mutants`` on the frozen
        RTL: top 30 of 30 and 20 of 20 in control; partition 30 of 30 and 19 of
        20, the survivor ``kmap_probe.v:128``. ``kmap_probe.v:93`` was drawn and
-       caught by ``+test=hazards``. ``kmap_coord_out.v:93`` was not drawn in this
-       run, so its check by ``+test=tilestart`` is not shown on a mutant.
+       caught by ``+test=hazards``. ``kmap_coord_out.v:93`` was not drawn in that
+       run. Made by hand (``in_valid[b]`` at 0 in the credit), it passed every
+       run until ``+test=tilestart`` checked each bank's coordinate rate at the
+       ports (4 in 5 cycles near, 6 far), which it now fails in every bank.
    * - DR-33
      - Row DR-23 of this table started at the end of the last cell of DR-21, so
        one row held 9 cells against 5 in the header and docutils dropped the
