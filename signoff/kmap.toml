@@ -103,7 +103,7 @@ reason = "the applied copy changes only when the ring sees the core's apply ackn
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_counters.hold_register"]
+from   = ["u_counters.hold"]
 reason = "the hold word is loaded only in the cycle in which the synchronised snapshot request is high, the core's acknowledge is low and no core reset is seen, and the acknowledge then stays high until the request falls. The ring side copies the word only while its synchronised acknowledge is high, so the word is still then. The acknowledge and the request's synchroniser have no core reset, so a core reset cannot lower the acknowledge under the copy (design review DR-23). A ring reset closes the request at once and clears the copy"
 
 # Scan
