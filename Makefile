@@ -115,7 +115,7 @@ ci-top-floorplan: ci-top-synth
 # Own checks
 # ============================================================================
 
-.PHONY: check-floorplan-bank check-floorplan-top check-reset check-scan check-slvt check-flat-timing \
+.PHONY: drop-maps check-floorplan-bank check-floorplan-top check-reset check-scan check-slvt check-flat-timing \
         check-rc check-margins check-floorplan-final check-cases check-faults checks
 
 BANK_FLOW_SETTINGS = UTILIZATION=53 MIN_LAYER=M2 MAX_LAYER=M6 HALO_UM=1.0
@@ -138,6 +138,11 @@ check-floorplan-top: ci-top-floorplan
 	MAX_LAYER=$(call flow_value,flow/kmap/config.mk,MAX_ROUTING_LAYER) \
 	HALO_UM=$(call flow_value,flow/kmap/config.mk,MACRO_ROWS_HALO_X) \
 	    openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Drop maps of the top's rails for runs/, from its sign-off's drop analysis
+drop-maps:
+	$(PYTHON) scripts/drop_map.py $(TOP_SIGNOFF)/ir VDD 0.7 runs/kmap-drop-vdd.png
+	$(PYTHON) scripts/drop_map.py $(TOP_SIGNOFF)/ir VSS 0.7 runs/kmap-drop-vss.png
 
 # Each level's final netlist from its sign-off run
 check-reset:

@@ -13,7 +13,7 @@ set bank_channel_um     12.0
 set channel_max_um      12.0
 set chain_max_flops     1200
 set layer_top           {kmap_bank M6 kmap M7}
-set chain_count         {kmap_bank 4 kmap 43}
+set chain_count         {kmap_bank 4 kmap 44}
 
 set faults {}
 proc fault {text} {
