@@ -246,13 +246,14 @@ reason for none, and the run that covers it with its result. Runs named
        219.2 um, VSS at y = 39.2 and 159.2 um), and the M7 straps over the
        partitions are too sparse for their current.
      - serious
-     - In progress. One bump plan, the specification's 60 um sites, from which the
-       grid script draws the M8 and M9 straps. M7 straps and M7 to M6 via arrays
-       sized from the partitions' current (8 x about 29 mW, and the spine) for the
-       top's 10.5 mV at 0.70 V.
-     - Sign-off drop check on run kmap-t3 (configuration of commit 735d44a) and
-       on run kmap-t5: 14.65% (VDD) and 8.15% (VSS), a miss. The new grid has
-       not been built or checked.
+     - One bump plan, the specification's 60 um sites, from which the grid
+       script draws the M8 and M9 straps, with every bump a 20 um pad on its own
+       rail's straps and the feed points generated from it (``make
+       bump-sources``). M7 straps run in pairs, twenty to a column, and M8 is
+       shared by region.
+     - Sign-off drop check on run t7: VDD 1.41% (9.88 mV), VSS 1.27% (8.87 mV),
+       a pass, against 14.65% and 8.15% on run kmap-t5 (run record "kmap run
+       t7", drop maps in runs/). Estimates, since each SRAM is taken at 3 mW.
    * - DR-25
      - Detailed routing of the top leaves 55 violations after six rounds: 32 shorts
        and 9 spacing violations on M3 beside the supply via stacks in the spine,
@@ -260,11 +261,13 @@ reason for none, and the run that covers it with its result. Runs named
        shows them as 22 DRC markers of M5 spacing and 2 LVS shorts of a supply to
        signal nets. The ECO route of their nets needs about 20 GB and is off.
      - serious
-     - In progress. The spine's supply grid and the pin plan are changed so that
-       detailed routing ends clean, with no ECO route.
-     - Detailed route of runs kmap-t3 and kmap-t5: 55 violations. Sign-off of
-       run kmap-t3: routing, DRC and LVS fail. Not yet run on the changed grid
-       and pins.
+     - The rail stacks keep two cut columns on track, north pins stay off the
+       stacks' pads, global route keeps 15% of M4 and M6, and the clock tree has
+       no double-spacing rule.
+     - Detailed route of run t7: 0 violations after seven rounds, no ECO route.
+       Sign-off of run t7: routing and LVS pass; DRC as given in the run record.
+       The spine still needs 1.3 to 1.6 times the M4 and M6 tracks that the
+       stacks leave between x = 170 and 280 um (spine-cut report).
    * - DR-26
      - DR-22 continued. The top's own logic is 69,724 cells against 48,000 at
        sign-off. Every stored bit of a register FIFO and of the voxel table
@@ -314,10 +317,13 @@ reason for none, and the run that covers it with its result. Runs named
        and 94 pins on the nets to crossbar lane 5 in the north strip are over the
        slew limit (worst 524.7 ps against 320 ps at SS).
      - medium
-     - In progress. A buffer on every port that switches, scan paths timed
-       through both levels, and slew repair in the flow.
-     - Timing groups of the sign-off on run kmap-t5: hold and electrical fail.
-       ``flat_timing`` on run kmap-t5: FAIL. Not yet run on the changed flow.
+     - A buffer on every scan port (FLW-0907), scan paths timed from the top's
+       own port register in flat timing, 30 ps more hold on scan inputs in the
+       flow, and 150 um repeaters with a 20% slew margin at placement.
+     - Sign-off of run t7: every port has a buffer, and no scan port misses. The
+       flow's repair after global route was skipped (GRT-0183), and slew misses
+       on 280 pins at SS (worst 542.9 ps), a miss. Flat timing is given in the
+       run record.
    * - DR-30
      - The partition holds only +6.7 ps at FF, while flat timing at the top takes
        4 to 6 ps more inside a partition. The SRAM clock pins, on twins of the
@@ -339,9 +345,10 @@ reason for none, and the run that covers it with its result. Runs named
      - medium
      - In progress. The final full sign-off covers the database after every ECO
        stage.
-     - The full run on run kmap-e1 was stopped by the machine's shutdown with no
-       verdict. Groups run on run kmap-t5: equivalence passes. No full run on an
-       ECO database yet.
+     - Run t7's sign-off read the database after its ECO (6,459 swaps), in three
+       runs: equivalence, structure, routing, LVS and timing ran on it. The
+       bench, coverage and mutants ran in CI on the RTL, and gate-level
+       simulation and the RTL match of that netlist were not run.
    * - DR-32
      - Mutants survive the bench: ``kmap_coord_out.v:93`` returns a coordinate
        credit one cycle late, and ``kmap_probe.v:93`` sends a continuing probe
