@@ -63,6 +63,13 @@ involve SRAM paths.
    "kmap t6", "clock tree, stopped by the machine's shutdown in hold repair", "gated RTL at the earlier depths", "-75.7 placed, +87.3 after the tree", "-66.95 before repair", "n/a", "n/a", "60,239 cells", "kmap-t6"
    "kmap_bank s6", "final", "d37515a", "+2.3 / 0", "+10.0 (FF)", "0", "0", "n/a", "kmap_bank-s6"
    "kmap_bank signoff-s6", "sign-off, FAIL (electrical: slew on 10 scan-enable pins)", "d37515a", "+2.3 / 0", "+10.0 (FF)", "n/a", "0", "21,393 cells", "kmap_bank-s6"
+   "kmap t7a", "placement, stopped (FLW-0994, 12,530 flops for ten chains)", "52d50e7", "n/a", "n/a", "n/a", "n/a", "66,559 cells", "kmap-t7"
+   "kmap t7b", "global route, stopped after three rounds of 30", "e81cf63", "-95.1 placed, +76.3 after the tree", "+9.6", "179", "n/a", "n/a", "kmap-t7"
+   "kmap t7c", "global route, stopped (GRT-0183 after repair)", "e81cf63", "-94.0 placed, +54.0 after the tree", "+9.9", "0 before repair", "n/a", "n/a", "kmap-t7"
+   "kmap t7 grt", "global route, repair after it skipped", "e81cf63", "+8.5 / 0", "+1.9", "0", "n/a", "n/a", "kmap-t7"
+   "kmap t7 route", "detailed route, rounds 0 to 6", "e81cf63", "n/a", "n/a", "0", "0 router violations", "n/a", "kmap-t7"
+   "kmap t7 final", "ECO (6,459 swaps) and final", "e81cf63", "+0.6 / 0", "-14.7 (FF)", "0", "0 router violations", "10,986 um2 of cells", "kmap-t7"
+   "kmap t7 signoff", "sign-off in three group runs, FAIL (slack, electrical, levels)", "e81cf63", "-10.5 / n/a", "-14.0 (FF), -7.8 (TT)", "n/a", "LVS clean; DRC as in the record", "61,716 cells", "kmap-t7"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed
