@@ -1414,9 +1414,8 @@ OpenROAD-flow-scripts with the level's configuration and hooks. A stage restarts
 from the database that the stage before it saved, and it is redone only when the
 content of its inputs changes. The databases are in
 build/flow_bank/results/asap7/kmap_bank/base and
-build/flow_top/results/asap7/kmap/base, and the run records "kmap_bank rebuild
-s3 and sign-off" and "kmap rebuild t5" give each stage's figures for the present
-flow.
+build/flow_top/results/asap7/kmap/base, and the run records "kmap_bank run s6"
+and "kmap run t7" give each stage's figures for the present flow.
 
 .. list-table::
    :header-rows: 1
@@ -1449,8 +1448,10 @@ flow.
      - ``4_1_cts.odb``, ``4_cts.odb``
    * - global route
      - ``bank-grt``, ``top-grt``
-     - global route (at the top with layer resistance weighed), repair at the
-       global-route margin, SLVT cap
+     - global route (at the top with layer resistance weighed and 15% of M4 and
+       M6 kept), repair at the global-route margin, SLVT cap. The top skips the
+       repair, because its incremental route stopped with GRT-0183 in run t7,
+       so a later block should try it again before it copies the skip
      - ``5_1_grt.odb``
    * - detailed route
      - ``bank-route``, ``top-route``
