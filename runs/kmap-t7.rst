@@ -56,8 +56,8 @@ Stage           Start b             Start c             Start d
 placement       -95.1, hold -4.0    -94.0, hold -4.0    as start c
 clock tree      +76.3, hold +9.6,   +54.0, hold +9.9,   as start c
                 7,663 hold buffers  7,711 hold buffers
-global route    overflow 179 after  0 overflow after    +8.5, hold +1.9,
-                90 rounds           14 rounds           no repair
+global route    overflow 179 late   0 overflow after    +8.5, hold +1.9,
+                in the second 30    14 rounds           no repair
 ==============  ==================  ==================  ==================
 
 Without the double-spacing rule the tree's setup after repair fell from +76.3 to

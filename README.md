@@ -134,6 +134,7 @@ OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), Yosys with
 | `make signoff` | both levels to GDS, the sign-off command on each and the own checks (hours; outside CI) |
 | `make checks` | the own checks on the sign-off runs of both levels |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels into build/handoff |
+| `make drop-maps` | pictures of the top's drop per rail, from its sign-off's drop analysis, into runs/ |
 
 `build/` holds every result and is never committed; make rebuilds it from
 the committed files. A stage is redone when the content of its inputs
