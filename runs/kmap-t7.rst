@@ -185,9 +185,15 @@ partition's Liberty view.
 What is next
 ------------
 
-* Repair after global route without its incremental route (GRT-0183), or with
-  the route's resistance weighting off for it, to bring the slew and the port
-  path back into the flow.
+* Repair after global route, to bring the slew and the port path back into
+  the flow. A trial on run t7's clock-tree database (global route as in start
+  d, then ``repair_design -slew_margin 20`` and an incremental route without
+  resistance weighting, in a session of its own outside make) stopped with
+  the same GRT-0183 on a net of a new buffer (``net22044``), so the weighting
+  is not the cause. Before the repair, the estimate at global route showed 27
+  pins over the limit, worst 400.4 ps, against the 280 that sign-off finds
+  after extraction. A full global route after the repair, in place of the
+  incremental one, is the next trial.
 * A hold margin for scan hops into gated registers at the tree, or delay cells
   in the post-route ECO with its route on.
 * The top's layer fit and margins again from run t7, as the partition's were
