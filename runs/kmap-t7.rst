@@ -192,8 +192,15 @@ What is next
   the same GRT-0183 on a net of a new buffer (``net22044``), so the weighting
   is not the cause. Before the repair, the estimate at global route showed 27
   pins over the limit, worst 400.4 ps, against the 280 that sign-off finds
-  after extraction. A full global route after the repair, in place of the
-  incremental one, is the next trial.
+  after extraction. Two more trials of the same kind followed. With a full
+  global route after the repair, ``repair_design`` itself stopped with
+  GRT-0183 on the same net, because the resizer routes each new buffer's net
+  to estimate it. With the repair on placement parasitics and a full route
+  after it, nothing stopped, but the repair saw 19 misses, inserted 2
+  buffers, and the route then left 33 pins over (worst 461.9 ps) and setup at
+  -14.7 ps. None of the three trial scripts is in the flow. Repair on the
+  global-route estimate that steps round the net that the router cannot
+  route is what remains to try.
 * A hold margin for scan hops into gated registers at the tree, or delay cells
   in the post-route ECO with its route on.
 * The top's layer fit and margins again from run t7, as the partition's were
