@@ -70,6 +70,8 @@ involve SRAM paths.
    "kmap t7 route", "detailed route, rounds 0 to 6", "e81cf63", "n/a", "n/a", "0", "0 router violations", "n/a", "kmap-t7"
    "kmap t7 final", "ECO (6,459 swaps) and final", "e81cf63", "+0.6 / 0", "-14.7 (FF)", "0", "0 router violations", "10,986 um2 of cells", "kmap-t7"
    "kmap t7 signoff", "sign-off in three group runs, FAIL (slack, electrical, levels)", "e81cf63", "-10.5 / n/a", "-14.0 (FF), -7.8 (TT)", "n/a", "LVS clean; DRC as in the record", "61,716 cells", "kmap-t7"
+   "kmap_bank release-s6", "sign-off --release, FAIL (electrical)", "d37515a", "+2.3 / 0", "+10.0 (FF)", "n/a", "0", "21,393 cells", "kmap_bank-s6"
+   "kmap grt trials 1 to 3", "global route on the tree database of t7, outside make; 1 and 2 stopped (GRT-0183), 3 left 33 slew misses", "e81cf63", "-14.7 (trial 3)", "+2.2 (trial 3)", "n/a", "n/a", "n/a", "kmap-t7"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

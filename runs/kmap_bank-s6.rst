@@ -54,6 +54,10 @@ Port skew SS (ps)                      10.3              11.3
 Cells (buffers and ties aside)         n/a               21,393
 =====================================  ================  ================
 
+``signoff run signoff/kmap_bank.toml --release -j 3`` on the same run gave the
+same verdict, SIGNOFF FAIL with 28 passed and electrical failed
+(runs/excerpts/kmap_bank-signoff-s6.txt).
+
 Power and drop are estimates, since each SRAM is taken at 3 mW on its
 typical-only model. The bench, coverage, mutants and gate-level simulation now
 pass on the frozen RTL, and mutants keep one survivor, ``kmap_probe.v:128``,

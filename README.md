@@ -54,7 +54,7 @@ checks ran on the sign-off netlists and SPEF of those runs.
 | Peak rate, twelve 16-voxel bursts P0 to P11 | at most 4.0 cycles per voxel in each | 4.000 in every burst | bench `+test=peak`, same run |
 | First-probe latency, every offset and bank | at most 16 cycles | 16 | bench `+test=latency`, same run |
 | Bench on RTL | every run passes | 11 of 11 runs, 14 of 14 items | partition sign-off; CI on commit 54d3f57 |
-| Coverage, lines and branches | at least 90% | top 100% (1,131 lines) and 100% (387 branches); partition 100% and 100% | `signoff --only bench,coverage,mutants` on the frozen RTL; partition sign-off |
+| Coverage, lines and branches | at least 90% | top 100% (1,131 lines) and 100% (387 branches); partition 100% and 100% | `signoff --only bench,coverage,mutants` on the RTL of commit 52d50e7 (the scan ports widened after it); partition sign-off; CI on commit eca58d3 |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; partition 30 of 30, 19 of 20 (one kept as equivalent, with its reason) | same runs |
 | Partition setup at 800 MHz | slack at least 0, every mode and corner | +2.3 ps (func, SS), +174.1 ps (TT), +226.8 ps (FF), +3,907 ps (shift, SS) | partition sign-off |
 | Partition hold | slack at least 0 | +29.9 ps (SS), +20.4 ps (TT), +10.0 ps (FF) | same run |
@@ -74,9 +74,9 @@ checks ran on the sign-off netlists and SPEF of those runs.
 | Top routing, DRC, LVS | no violation | 0 router violations, 0 opens, 0 shorts; LVS clean; DRC not finished (64 of 308 windows run in 42 minutes) | top sign-off |
 | Top static drop | at most 1.5% | 1.41% VDD (9.88 mV), 1.27% VSS (8.87 mV) (estimate: SRAMs at 3 mW) | top sign-off |
 | Top power on the workload | reported | 252.9 mW at TT (estimate: each partition counts with its own run's 28.95 mW) | top sign-off |
-| Spine global route (DR-5) | no overflow | 0 overflow after 14 rounds | run t7 |
+| Spine global route (DR-5) | no overflow | 0 overflow after 14 rounds | run t7 (flow of commit c75e13a) |
 | Channels between partitions | at most 12 um | 11.98 um | `check_floorplan` on run t7 |
-| SLVT share | at most 32% per level | partition 8.2%, top 10.2% | `slvt_share` on the sign-off netlists |
+| SLVT share | at most 32% per level | partition 8.2%, top 10.2% | `slvt_share` on the sign-off netlists of runs s6 and t7 |
 | Scan | chains of at most 1,200 flops, every chain shifts | partition 4 chains of 762 to 763, `scan_shift_sim` PASS; top 44 chains, 11 of them the top's of 1,139 or 1,140 and one of 455 flops, `scan_shift_sim` PASS through all 44 chains (37,385 flops) | sign-off netlists of runs s6 and t7 |
 | Four-state reset | no control output unknown | PASS at both levels | `reset_xcheck` on the sign-off netlists of runs s6 and t7 |
 | RC correlation | within 5% per layer | partition PASS, every layer within 1.5%; top FAIL, C of M3 -10.2% and M5 -13.8% | `rc_correlation` on runs s6 and t7 |
