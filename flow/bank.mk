@@ -34,7 +34,7 @@ BANK_SYNTH_KEY     := $(call kmap_key,$(BANK_RTL) $(BANK_CONFIG) $(KMAP_ROOT)/co
                         $(TECH_OUTPUTS),$(BANK_SETTINGS))
 BANK_FLOORPLAN_KEY := $(call kmap_key,$(addprefix $(BANK_HOOKS)/, outline.tcl pins.tcl macros.tcl \
                         tapcell.tcl pdn.tcl post_floorplan.tcl) $(BANK_COMMON)/vt.tcl,$(BANK_SYNTH_KEY))
-BANK_PLACE_KEY     := $(call kmap_key,$(addprefix $(BANK_HOOKS)/, post_global_place.tcl \
+BANK_PLACE_KEY     := $(call kmap_key,$(addprefix $(BANK_HOOKS)/, post_global_place.tcl pre_resize.tcl \
                         post_resize.tcl post_detail_place.tcl) $(BANK_COMMON)/report.tcl,$(BANK_FLOORPLAN_KEY))
 BANK_CTS_KEY       := $(call kmap_key,$(addprefix $(BANK_HOOKS)/, pre_cts.tcl post_cts.tcl) \
                         $(BANK_COMMON)/clock.tcl,$(BANK_PLACE_KEY))

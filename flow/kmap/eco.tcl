@@ -10,9 +10,13 @@
 #
 #   1. Timing on extracted parasitics, each corner read on its own.
 #   2. Hold: on each path within the margin of a hold miss at any corner, one
-#      data cell with setup slack to spare becomes LVT.
-#   3. Setup: the cells of each failing path become SLVT where hold allows,
-#      and hold is repaired once more after it.
+#      LVT or SLVT data cell with setup slack to spare becomes RVT, the kit's
+#      slowest threshold (BUFx2 at FF: 12.8 ps RVT, 11.0 LVT, 9.9 SLVT at the
+#      smallest load and slew). Run kmap-t7 swapped to LVT, which is faster
+#      than RVT, and its 6,277 hold swaps took the worst hold at FF from -9.1
+#      to -14.7 ps.
+#   3. Setup: the cells of each path within the setup margin of a miss become
+#      SLVT where hold allows, and hold is repaired once more after it.
 #      The cells of a family share their layout across LVT, RVT and SLVT,
 #      implant aside, so a swap changes no pin and no wire. Sizing and
 #      buffering would move pins, and the router could then route only a few
@@ -129,13 +133,13 @@ proc eco_hold {} {
                 if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)} $master]} {
                     continue
                 }
-                if {![regexp {^(.*)_(R|SL)$} $master -> family vt]} {
+                if {![regexp {^(.*)_(L|SL)$} $master -> family vt]} {
                     continue
                 }
                 if {[get_property $pin slack_max] < $::guard} {
                     continue
                 }
-                set twin [lindex [get_lib_cells -quiet */${family}_L] 0]
+                set twin [lindex [get_lib_cells -quiet */${family}_R] 0]
                 if {$twin eq ""} {
                     continue
                 }
@@ -161,14 +165,18 @@ eco_hold
 # ----------------------------------------------------------------------------
 # The resizer's own threshold swap stops here on the extracted parasitics read
 # by corner (EST-0104), so the swaps are made directly. A cell becomes SLVT
-# only if its hold slack stays above the hold margin.
+# only if its hold slack stays above the hold margin. The setup margin covers
+# the sign-off's own reference register for the ports, which run kmap-t7 found
+# about 11 ps earlier than this SDC's: a port path at +0.6 ps here was -10.5 ps
+# there.
 
 set setup_swaps 0
+set setup_margin $::env(KMAP_ECO_SETUP_MARGIN)
 set setup_corner [lindex $eco_corners 0]
 for {set pass 0} {$pass < $::env(KMAP_ECO_PASSES)} {incr pass} {
     set outputs {}
     foreach path [find_timing_paths -path_delay max {*}[expr {$setup_corner eq "" ? "" : "-corner $setup_corner"}] \
-                      -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+                      -slack_max $setup_margin -group_path_count 10000 -endpoint_path_count 1] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
@@ -205,7 +213,7 @@ kmap_slvt_cap $::env(KMAP_SLVT_CAP_PCT) $::env(KMAP_SLVT_SUFFIX)
 
 # Hold again, for the paths that the setup swaps made faster
 eco_hold
-utl::info FLW 967 "eco: $hold_swaps cells slowed to LVT for hold"
+utl::info FLW 967 "eco: $hold_swaps cells slowed to RVT for hold"
 
 
 # A swap moves nothing and keeps every cell's family

@@ -81,6 +81,7 @@ export PDN_TCL              = $(KMAP_FLOW)/pdn.tcl
 
 export PLACE_DENSITY              = 0.62
 export POST_GLOBAL_PLACE_TCL      = $(KMAP_FLOW)/post_global_place.tcl
+export PRE_RESIZE_TCL             = $(KMAP_FLOW)/pre_resize.tcl
 export POST_RESIZE_TCL            = $(KMAP_FLOW)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL      = $(KMAP_FLOW)/post_detail_place.tcl
 export SETUP_SLACK_MARGIN        ?= $(KMAP_BANK_SETUP_MARGIN_PLACE)
@@ -90,6 +91,10 @@ export HOLD_SLACK_MARGIN          = $(KMAP_BANK_HOLD_MARGIN)
 # at 324.7 ps against 320 at sign-off after extraction with 10% (run s2), and
 # at 342.1 ps with 10% once the partition carried more hold buffers (run s5).
 export SLEW_MARGIN                = 20
+
+# Placement's repair splits nets of more than 32 loads (pre_resize.tcl), because
+# the scan enable's far pins broke the slew limit on a net of 59 (run s6).
+export KMAP_MAX_FANOUT            = 32
 
 # ============================================================================
 # Clock tree

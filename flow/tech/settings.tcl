@@ -58,7 +58,11 @@ set clock_layer     M5
 # level see fewer neighbours than the model gives them. Each listed layer takes
 # the per-um fit of its level's routed nets against their extracted parasitics
 # (make check-rc): the partition as the mean of runs s3 and s5, whose M6 C
-# alone differed by 9%, the top from run kmap-t5. Layers not listed keep the
+# alone differed by 9%, the top from run kmap-t7 (M7 from run kmap-t5, since
+# run t7 routed too little on it to fit). Run t7 is the first top run whose
+# global route keeps 15% of M4 and M6 in place of 25%, which moved wire
+# between layers: against the fit of run t5, C of M3 came out 10.2% and of M5
+# 13.8% over the estimate. Layers not listed keep the
 # occupancy model, and so do the unrouted wires that placement and the clock
 # tree estimate.
 set layer_fit {
@@ -70,11 +74,11 @@ set layer_fit {
         M6  11.91  0.1446
     }
     kmap {
-        M2  30.59  0.1637
-        M3  31.88  0.1432
-        M4  18.18  0.2014
-        M5  19.03  0.1585
-        M6  12.07  0.2130
+        M2  30.67  0.1574
+        M3  31.54  0.1595
+        M4  18.22  0.2062
+        M5  19.03  0.1838
+        M6  12.11  0.2051
         M7  12.63  0.2030
     }
 }
@@ -83,20 +87,24 @@ set layer_fit {
 # Each stage's setup margin covers the 95th percentile of the slack that the
 # 1,000 worst endpoints lose between that stage and sign-off (make
 # check-margins), rounded up to 5 ps: partition run s5 lost 50.4, 46.7 and
-# 3.6 ps, top run kmap-t5 141.0, 87.9 and 31.1 ps, and the fitted layer RC
-# raises the top's loss after global route to 48.1 ps. At the top, placement
+# 3.6 ps, top run kmap-t7 179.0, 108.8 and 79.1 ps (run kmap-t5 had lost
+# 141.0, 87.9 and 31.1 ps with the repair after global route in place, which
+# run t7 skipped; no repair reads the top's global-route margin while that
+# repair stays skipped, and the post-route ECO works to its own). At the top, placement
 # loses mostly to the clock (105 ps at the 95th percentile: skew of
 # high-fanout control registers and the derate on the tree below the trunk),
 # which placement cannot see, and the clock tree and global route mostly to
-# wire. The partition's hold margin carries 6 ps more than the top's, because
-# hold inside a partition can come out 4 to 6 ps worse in flat timing than
-# alone.
+# wire. The partition's hold margin is 16 ps, because hold inside a partition
+# can come out 4 to 6 ps worse in flat timing than alone. The top's hold margin
+# covers what run kmap-t7 lost between the tree's repair and sign-off at FF,
+# 23.9 ps (+9.9 after the tree, -14.0 at sign-off), on scan hops from a plain
+# register into a gated one, rounded up to 5 ps and 5 ps over it.
 #                   place    cts    grt
 set setup_margin {
     kmap_bank       55       50     15
-    kmap            145      90     50
+    kmap            180      110    80
 }
 set hold_margin {
     kmap_bank       16
-    kmap            10
+    kmap            30
 }
