@@ -115,7 +115,7 @@ ci-top-floorplan: ci-top-synth
 # Own checks
 # ============================================================================
 
-.PHONY: drop-maps check-floorplan-bank check-floorplan-top check-reset check-scan check-slvt check-flat-timing \
+.PHONY: drop-maps check-floorplan-bank check-floorplan-top check-reset check-scan check-slvt check-flat-timing check-liberty liberty-cases \
         check-rc check-margins check-floorplan-final check-cases check-faults checks
 
 BANK_FLOW_SETTINGS = UTILIZATION=53 MIN_LAYER=M2 MAX_LAYER=M6 HALO_UM=1.0
@@ -187,6 +187,26 @@ check-flat-timing:
 	done; \
 	exit $$status
 
+TYP_LIBS = $(wildcard $(KIT_LIBS)/asap7sc7p5t_*_[LRS]*VT_TT_nldm_*.lib*) $(KIT_LIBS)/fakeram_256x64.lib
+
+# Each corner's Liberty view of the partition against its routed netlist and SPEF
+check-liberty:
+	@mkdir -p $(CHECK_WORK)/liberty
+	@status=0; \
+	for entry in slow:SS typ:TT fast:FF; do \
+	    corner=$${entry%%:*}; extraction=$${entry#*:}; log=$(CHECK_WORK)/liberty/kmap_bank_$$corner.log; \
+	    libs="$(SLOW_LIBS)"; [[ $$corner == typ ]] && libs="$(TYP_LIBS)"; [[ $$corner == fast ]] && libs="$(FAST_LIBS)"; \
+	    DESIGN=kmap_bank NETLIST=$(SIGNOFF_OUT)/kmap_bank/layout/final.v \
+	    SPEF=$(SIGNOFF_OUT)/kmap_bank/parasitics/$$extraction.spef VIEW=$(BANK_RESULTS)/kmap_bank_$$corner.lib \
+	    SDC=constraints/kmap_bank.sdc CORNER=$$corner LIBS="$$libs" \
+	        $(CHECK_PIN) sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl >$$log 2>&1 || status=1; \
+	    grep -h '^liberty_vs_flat:' $$log || { echo "liberty_vs_flat: FAIL, no verdict in $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+liberty-cases:
+	sta -no_init -threads 1 -exit $(CASES)/make_liberty_case.tcl
+
 # Routed wires of the database that sign-off extracted, against its typical SPEF
 define rc_level
 	ODB=$(SIGNOFF_OUT)/$(1)/layout/final.odb OUT=$(CHECK_WORK)/rc/$(1)_wires.tsv \
@@ -249,7 +269,7 @@ check-floorplan-final:
 	exit $$status
 
 # Every own check runs, so that one failure does not hide the next
-OWN_CHECKS = check-scan check-reset check-flat-timing check-slvt check-floorplan-final check-rc check-margins
+OWN_CHECKS = check-scan check-reset check-flat-timing check-liberty check-slvt check-floorplan-final check-rc check-margins
 
 checks:
 	@failed=""; \
@@ -294,6 +314,12 @@ FLAT_CASE = DESIGN=flat_top NETLISTS="$(CASES)/flat_block.v $(CASES)/flat_top.v"
             BLOCK=flat_block BLOCK_SPEF=$(CASES)/flat_block.spef SDC=$(CASES)/flat_case.sdc MODE=case CORNER=slow \
             LIBS="$(FLAT_LIBS)"
 
+# The flat block against its own Liberty views, slow and fast
+FLAT_FAST_LIBS    = $(KIT_LIBS)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib $(KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+LIBERTY_CASE      = DESIGN=flat_block NETLIST=$(CASES)/flat_block.v SPEF=$(CASES)/liberty_block.spef SDC=$(CASES)/flat_case.sdc \
+                    CORNER=slow LIBS="$(FLAT_LIBS)" VIEW=$(CASES)/liberty_good.lib
+LIBERTY_FAST_CASE = $(LIBERTY_CASE) CORNER=fast LIBS="$(FLAT_FAST_LIBS)" VIEW=$(CASES)/liberty_fast.lib
+
 define expect
 	@mkdir -p $(FAULTS)
 	@$(2) >$(FAULTS)/$(1).log 2>&1; status=$$?; verdict=$$(grep -E '^[a-z_]+: (PASS|FAIL)' $(FAULTS)/$(1).log | tail -1); \
@@ -332,6 +358,28 @@ check-faults:
 	$(call expect,rst_good,$(RST_PYTHON) scripts/check_rst.py $(CASES)/rst_good.rst,pass)
 	$(call expect,rst_broken,$(RST_PYTHON) scripts/check_rst.py $(CASES)/rst_broken.rst,fail)
 	$(call expect,wires_no_database,ODB=$(FAULTS)/none.odb OUT=$(FAULTS)/wires.tsv openroad -no_init -threads 1 -exit scripts/routed_wires.tcl,fail)
+	$(call expect,liberty_good,$(LIBERTY_CASE) sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,pass)
+	$(call expect,liberty_off,$(LIBERTY_CASE) VIEW=$(CASES)/liberty_off.lib sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,fail)
+	$(call expect,liberty_fast,$(LIBERTY_FAST_CASE) sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,pass)
+	$(call expect,liberty_fast_slow_clock,$(LIBERTY_FAST_CASE) VIEW=$(CASES)/liberty_fast_slow_clock.lib sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,fail)
+	$(call expect,liberty_other_corner,$(LIBERTY_CASE) VIEW=$(CASES)/liberty_fast.lib sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,fail)
+	$(call expect,liberty_phantom,$(LIBERTY_CASE) VIEW=$(CASES)/liberty_phantom.lib sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,fail)
+	$(call expect,liberty_no_hold,$(LIBERTY_CASE) VIEW=$(CASES)/liberty_no_hold.lib sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,fail)
+	$(call expect,liberty_no_arcs,$(LIBERTY_CASE) VIEW=$(CASES)/liberty_no_arcs.lib sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,fail)
+	$(call expect,liberty_no_view,$(LIBERTY_CASE) VIEW=$(FAULTS)/none.lib sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,fail)
+	$(call expect,liberty_unannotated,$(LIBERTY_CASE) SPEF=$(CASES)/flat_block_partial.spef sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,fail)
+	$(call expect,pins_good,$(PYTHON_EXE) scripts/check_pins.py --lef $(CASES)/pins_good.lef --gds $(CASES)/pins_good.gds --top pins_case --order $(CASES)/pins_order.rst,pass)
+	$(call expect,pins_moved,$(PYTHON_EXE) scripts/check_pins.py --lef $(CASES)/pins_moved.lef --gds $(CASES)/pins_good.gds --top pins_case,fail)
+	$(call expect,pins_unlabelled,$(PYTHON_EXE) scripts/check_pins.py --lef $(CASES)/pins_good.lef --gds $(CASES)/pins_unlabelled.gds --top pins_case,fail)
+	$(call expect,pins_layer,$(PYTHON_EXE) scripts/check_pins.py --lef $(CASES)/pins_layer.lef --gds $(CASES)/pins_good.gds --top pins_case,fail)
+	$(call expect,pins_swapped_unordered,$(PYTHON_EXE) scripts/check_pins.py --lef $(CASES)/pins_swapped.lef --gds $(CASES)/pins_swapped.gds --top pins_case,pass)
+	$(call expect,pins_swapped,$(PYTHON_EXE) scripts/check_pins.py --lef $(CASES)/pins_swapped.lef --gds $(CASES)/pins_swapped.gds --top pins_case --order $(CASES)/pins_order.rst,fail)
+	$(call expect,pins_table_swapped,$(PYTHON_EXE) scripts/check_pins.py --lef $(CASES)/pins_swapped.lef --gds $(CASES)/pins_swapped.gds --top pins_case --order $(CASES)/pins_order_swapped.rst,fail)
+	$(call expect,pins_unparsed,$(PYTHON_EXE) scripts/check_pins.py --lef $(CASES)/pins_unparsed.lef --gds $(CASES)/pins_good.gds --top pins_case,fail)
+	$(call expect,pins_no_gds,$(PYTHON_EXE) scripts/check_pins.py --lef $(CASES)/pins_good.lef --gds $(FAULTS)/none.gds --top pins_case,fail)
+	$(call expect,pins_no_order,$(PYTHON_EXE) scripts/check_pins.py --lef $(CASES)/pins_good.lef --gds $(CASES)/pins_good.gds --top pins_case --order $(FAULTS)/none.rst,fail)
+	$(call expect,pins_absent_top,$(PYTHON_EXE) scripts/check_pins.py --lef $(CASES)/pins_good.lef --gds $(CASES)/pins_good.gds --top pins_absent,fail)
+	$(call expect,pins_no_pins,$(PYTHON_EXE) scripts/check_pins.py --lef $(CASES)/pins_good.lef --gds $(CASES)/pins_good.gds --top pins_spare,fail)
 
 # Damaged copies of the placed partition
 check-faults-placed: ci-bank-place
@@ -444,6 +492,7 @@ signoff:
 	    echo "==== top not built, because the partition has no views"; failed="$$failed top"; \
 	fi; \
 	step own-checks checks; \
+	step handoff handoff && step pins check-pins || true; \
 	echo "signoff took $$((SECONDS - begin)) s, failed:$${failed:- nothing}"; \
 	test -z "$$failed"
 
@@ -483,6 +532,25 @@ endef
 handoff:
 	$(call handoff_level,kmap_bank,$(BANK_RESULTS))
 	$(call handoff_level,kmap,$(TOP_RESULTS_DIR))
+
+# Pins of each level's abstract against its GDS, and the top's north edge
+# against the generated pin table and the engine's order. The check reads GDS
+# through KLayout's Python module.
+.PHONY: check-pins
+check-pins:
+	$(call need,$(HANDOFF)/kmap_bank/kmap_bank.lef $(HANDOFF)/kmap_bank/kmap_bank.gds $(HANDOFF)/kmap/kmap.lef $(HANDOFF)/kmap/kmap.gds)
+	@status=0; \
+	echo "kmap_bank:"; \
+	$(CHECK_PIN) $(PYTHON_EXE) scripts/check_pins.py --lef $(HANDOFF)/kmap_bank/kmap_bank.lef \
+	    --gds $(HANDOFF)/kmap_bank/kmap_bank.gds --top kmap_bank || status=1; \
+	echo "kmap:"; \
+	$(CHECK_PIN) $(PYTHON_EXE) scripts/check_pins.py --lef $(HANDOFF)/kmap/kmap.lef \
+	    --gds $(HANDOFF)/kmap/kmap.gds --top kmap --order doc/integration_pins.rst || status=1; \
+	exit $$status
+
+.PHONY: pin-cases
+pin-cases:
+	$(PYTHON_EXE) tests/cases/checks/make_pin_cases.py
 
 .PHONY: help
 help:
