@@ -31,7 +31,7 @@ BANK_COMMON    = $(KMAP_ROOT)/flow/common
 
 BANK_SYNTH_KEY     := $(call kmap_key,$(BANK_RTL) $(BANK_CONFIG) $(KMAP_ROOT)/constraints/kmap_bank.sdc \
                         $(BANK_HOOKS)/post_synth.tcl $(BANK_COMMON)/procs.tcl $(BANK_COMMON)/scan.tcl \
-                        $(TECH_OUTPUTS),$(BANK_SETTINGS))
+                        $(TECH_BANK_OUTPUTS),$(TECH_BANK_VALUES) $(BANK_SETTINGS))
 BANK_FLOORPLAN_KEY := $(call kmap_key,$(addprefix $(BANK_HOOKS)/, outline.tcl pins.tcl macros.tcl \
                         tapcell.tcl pdn.tcl post_floorplan.tcl) $(BANK_COMMON)/vt.tcl,$(BANK_SYNTH_KEY))
 BANK_PLACE_KEY     := $(call kmap_key,$(addprefix $(BANK_HOOKS)/, post_global_place.tcl pre_resize.tcl \
@@ -40,7 +40,7 @@ BANK_CTS_KEY       := $(call kmap_key,$(addprefix $(BANK_HOOKS)/, pre_cts.tcl po
                         $(BANK_COMMON)/clock.tcl,$(BANK_PLACE_KEY))
 BANK_GRT_KEY       := $(call kmap_key,$(BANK_HOOKS)/post_global_route.tcl,$(BANK_CTS_KEY))
 BANK_ROUTE_KEY     := $(call kmap_key,$(BANK_HOOKS)/pre_detail_route.tcl,$(BANK_GRT_KEY))
-BANK_FINAL_KEY     := $(call kmap_key,$(BANK_HOOKS)/post_final_report.tcl,$(BANK_ROUTE_KEY))
+BANK_FINAL_KEY     := $(call kmap_key,$(BANK_HOOKS)/post_final_report.tcl $(BANK_COMMON)/pin_metal.py,$(BANK_ROUTE_KEY))
 BANK_ABSTRACT_KEY  := $(call kmap_key,$(BANK_COMMON)/views.tcl,$(BANK_FINAL_KEY))
 BANK_EARLY_KEY     := $(call kmap_key,$(BANK_COMMON)/views.tcl,$(BANK_PLACE_KEY))
 
@@ -81,8 +81,10 @@ $(BANK_STAMPS)/route-$(BANK_ROUTE_KEY): | $(BANK_STAMPS)/grt-$(BANK_GRT_KEY)
 	$(call bank_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc FILL_CELLS='$(BANK_FILL_CELLS)')
 	touch $@
 
+# The GDS gets drawn metal under its pin shapes (pin_metal.py)
 $(BANK_STAMPS)/final-$(BANK_FINAL_KEY): | $(BANK_STAMPS)/route-$(BANK_ROUTE_KEY)
 	$(call bank_orfs,do-finish do-gds)
+	$(PYTHON_EXE) $(BANK_COMMON)/pin_metal.py $(BANK_WORK)/results/asap7/kmap_bank/$(BANK_VARIANT)/6_final.gds kmap_bank
 	touch $@
 
 # Views, one corner to a session

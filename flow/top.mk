@@ -43,7 +43,7 @@ TOP_FLOORPLAN_KEY := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, pins.tcl banks.t
                        post_floorplan.tcl),$(TOP_SYNTH_KEY))
 TOP_PLACE_KEY     := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, port_registers.tcl post_global_place.tcl \
                        post_resize.tcl post_detail_place.tcl),$(TOP_FLOORPLAN_KEY))
-TOP_CTS_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, pre_cts.tcl post_cts.tcl clock.tcl trunk.tcl),$(TOP_PLACE_KEY))
+TOP_CTS_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, pre_cts.tcl post_cts.tcl clock.tcl trunk.tcl scan_hops.tcl),$(TOP_PLACE_KEY))
 # Global route weighs each layer's resistance, so long nets climb to M5 to M7.
 # Without it, nets from the spine to the north strip ran up a channel on M2 and
 # M3, and setup with global-route parasitics was -1,185 ps before repair; with
@@ -71,7 +71,7 @@ TOP_ROUTE_KEY     := $(call kmap_key,$(TOP_HOOKS)/pre_detail_route.tcl,$(TOP_GRT
 TOP_ECO_SETTINGS  := KMAP_ECO_PASSES=10 KMAP_ECO_HOLD_MARGIN=25 KMAP_ECO_HOLD_SETUP_GUARD=100 \
                      KMAP_ECO_SETUP_MARGIN=15 KMAP_ECO_ROUTE=0 KMAP_ECO_ROUTE_ITERATIONS=3
 TOP_ECO_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, eco.tcl eco_route.tcl eco_fill.tcl),$(TOP_ROUTE_KEY) $(TOP_ECO_SETTINGS))
-TOP_FINAL_KEY     := $(call kmap_key,$(TOP_HOOKS)/post_final_report.tcl,$(TOP_ECO_KEY))
+TOP_FINAL_KEY     := $(call kmap_key,$(TOP_HOOKS)/post_final_report.tcl $(KMAP_ROOT)/flow/common/pin_metal.py,$(TOP_ECO_KEY))
 TOP_VIEWS_KEY     := $(call kmap_key,$(KMAP_ROOT)/flow/common/views.tcl,$(TOP_FINAL_KEY))
 
 # ============================================================================
@@ -122,8 +122,10 @@ $(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 	fi
 	touch $@
 
+# The GDS gets drawn metal under its pin shapes (pin_metal.py)
 $(TOP_STAMPS)/final-$(TOP_FINAL_KEY): | $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
 	$(call top_orfs,do-finish do-gds)
+	$(PYTHON_EXE) $(KMAP_ROOT)/flow/common/pin_metal.py $(TOP_RESULTS)/6_final.gds kmap
 	touch $@
 
 # Views, one corner to a session
@@ -170,10 +172,8 @@ top-script:
 	test -f "$(TOP_SCRIPT)"
 	$(call top_orfs,run RUN_SCRIPT=$(abspath $(TOP_SCRIPT)) RUN_LOG_NAME_STEM=$(TOP_SCRIPT_LOG))
 
-# Picture of the final GDS for the README, drawn by KLayout without a display;
-# PYTHON_EXE is a Python with the klayout module
+# Picture of the final GDS for the README, drawn by KLayout without a display
 TOP_PICTURE ?= $(KMAP_ROOT)/runs/kmap.png
-PYTHON_EXE  ?= python3
 top-picture:
 	test -f $(TOP_RESULTS)/6_final.gds
 	$(PYTHON_EXE) $(KMAP_ROOT)/flow/common/picture.py $(TOP_RESULTS)/6_final.gds $(TOP_PICTURE) 1000

@@ -9,6 +9,9 @@ KMAP_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 KMAP_BUILD := $(KMAP_ROOT)/build
 TECH_DIR   := $(KMAP_BUILD)/tech
 
+# A Python with the klayout module, for the GDS steps and pictures
+PYTHON_EXE ?= python3
+
 # Content key of files and settings
 kmap_key = $(shell (cat $(sort $(wildcard $(1))) /dev/null; echo '$(2)') | sha256sum | cut -c1-16)
 
@@ -39,6 +42,22 @@ tech: $(TECH_STAMP)
 
 -include $(TECH_DIR)/asap7.mk
 TECH_OUTPUTS = $(TECH_DIR)/asap7.mk $(wildcard $(TECH_DIR)/layer_rc_*.tcl)
+
+# The partition keys on its own share of the setup, so that a change of the
+# top's margins or layer RC leaves the partition and its views alone
+TECH_BANK_NAMES   = TECH_SLVT_CAP_PCT TECH_SLVT_SUFFIX TECH_CTS_BUF_LIST TECH_CTS_ROOT_BUF TECH_HOLD_BUF_LIST \
+                    TECH_VT_LIST KMAP_BANK_DONT_USE KMAP_BANK_MIN_LAYER KMAP_BANK_MAX_LAYER KMAP_BANK_MIN_CLK_LAYER \
+                    KMAP_BANK_SUPPLY_LAYER KMAP_BANK_LAYER_RC KMAP_BANK_SETUP_MARGIN_PLACE KMAP_BANK_SETUP_MARGIN_CTS \
+                    KMAP_BANK_SETUP_MARGIN_GRT KMAP_BANK_HOLD_MARGIN
+# The layer RC enters by its content, not by its path
+TECH_BANK_VALUES  = $(foreach name,$(filter-out KMAP_BANK_LAYER_RC,$(TECH_BANK_NAMES)),$(name)=$($(name)))
+TECH_BANK_OUTPUTS = $(TECH_DIR)/layer_rc_kmap_bank.tcl
+ifneq ($(wildcard $(TECH_DIR)/asap7.mk),)
+tech_unkeyed := $(filter-out $(TECH_BANK_NAMES),$(shell grep -o -E '^(TECH|KMAP_BANK)_[A-Z_]+' $(TECH_DIR)/asap7.mk))
+ifneq ($(tech_unkeyed),)
+$(error the setup defines $(tech_unkeyed), which the partition's stage keys leave out (flow/common/flow.mk))
+endif
+endif
 
 # ============================================================================
 # ORFS call

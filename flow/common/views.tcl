@@ -17,6 +17,18 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $results/$stage.odb
 source $::env(LAYER_PARASITICS_FILE)
 
+# Constraints
+# They go ahead of the parasitics: port loads set after a SPEF is read were
+# timed wrongly, and a view written so gave clock to output 12 to 17 ps late
+# at SS (make check-liberty on run s6).
+set ::sdc_views        1
+set ::clock_tree_built [expr {$stage ni {3_place 3_3_place_gp}}]
+read_sdc $::env(KMAP_SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
 # Parasitics
 # The kit has one set of extraction rules, so a routed stage has one SPEF.
 set spef [lindex [glob -nocomplain $results/$stage.$corner.spef $results/$stage.spef] 0]
@@ -25,15 +37,6 @@ if {$spef ne ""} {
 } else {
     estimate_parasitics -placement
 }
-
-# Constraints
-set ::sdc_views        1
-set ::clock_tree_built [expr {$stage ni {3_place 3_3_place_gp}}]
-read_sdc $::env(KMAP_SDC)
-if {$::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-}
-set_clock_latency -source 0 [all_clocks]
 
 # Views
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib

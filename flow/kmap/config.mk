@@ -118,6 +118,12 @@ export PRE_CTS_TCL              = $(KMAP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL             = $(KMAP_FLOW)/post_cts.tcl
 export KMAP_SETUP_MARGIN_CTS
 
+# Scan hops into another clock gate are padded to 35 ps of hold after the tree,
+# 10 ps over what run t7 lost on them after it, where their setup slack is
+# 300 ps or more (post_cts.tcl)
+export KMAP_SCAN_HOP_MARGIN       = 35
+export KMAP_SCAN_HOP_SETUP_GUARD  = 300
+
 # ============================================================================
 # Routing
 # ============================================================================

@@ -5,6 +5,7 @@
 source $::env(KMAP_COMMON)/procs.tcl
 source [file join [file dirname [info script]] clock.tcl]
 source [file join [file dirname [info script]] trunk.tcl]
+source [file join [file dirname [info script]] scan_hops.tcl]
 
 # Port budgets against the built tree
 set ::clock_tree_built 1
@@ -26,6 +27,14 @@ estimate_parasitics -placement
 # Setup repair
 repair_timing -setup -setup_margin $::env(KMAP_SETUP_MARGIN_CTS) -repair_tns 100 -verbose
 
+# Early clock to output of the partitions
+# A view's clock-to-output table comes from the partition's late path, and the
+# early path was up to 21 ps (8.6%) shorter at FF and 43 ps at SS (make
+# check-liberty on run s6), so the top's hold from the partitions' outputs
+# reads too well. The flow takes their delays 10% early for its hold repair;
+# the derate stays in the SDC that later stages and the ECO read.
+set_timing_derate -early -cell_delay 0.90 [get_cells -filter "ref_name == kmap_bank"]
+
 # Hold repair with the hold buffers only
 set other_buffers {}
 foreach cell [get_lib_cells */BUF*] {
@@ -36,6 +45,16 @@ foreach cell [get_lib_cells */BUF*] {
 set_dont_use $other_buffers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_dont_use $other_buffers
+
+# Scan hops into another clock gate
+# Such a hop's capture clock runs through the gate zone's tap and the clock
+# gate, and came out up to 80 ps after its launch at FF after routing: run
+# kmap-t7 lost 23.9 ps of hold on these hops between here and sign-off, while
+# a hold margin of 30 ps on every endpoint stalled the repair (run kmap-t8a).
+# Each such hop short of its own margin gets one of the kit's hold buffers
+# (HB1 to HB4, 11 to 33 ps at FF), which the platform keeps out of repair.
+kmap_pad_scan_hops $::env(KMAP_SCAN_HOP_MARGIN) $::env(KMAP_SCAN_HOP_SETUP_GUARD) \
+    {{HB1xp67_ASAP7_75t_R 11} {HB2xp67_ASAP7_75t_R 18} {HB3xp67_ASAP7_75t_R 25} {HB4xp67_ASAP7_75t_R 33}}
 
 detailed_placement
 global_connect

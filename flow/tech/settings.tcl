@@ -95,10 +95,12 @@ set layer_fit {
 # high-fanout control registers and the derate on the tree below the trunk),
 # which placement cannot see, and the clock tree and global route mostly to
 # wire. The partition's hold margin is 16 ps, because hold inside a partition
-# can come out 4 to 6 ps worse in flat timing than alone. The top's hold margin
-# covers what run kmap-t7 lost between the tree's repair and sign-off at FF,
-# 23.9 ps (+9.9 after the tree, -14.0 at sign-off), on scan hops from a plain
-# register into a gated one, rounded up to 5 ps and 5 ps over it.
+# can come out 4 to 6 ps worse in flat timing than alone. The top's hold misses
+# of run kmap-t7 were on scan hops into registers behind another clock gate,
+# which lost 23.9 ps between the tree's repair and sign-off at FF, and those
+# hops get a margin of their own at the tree (flow/kmap/post_cts.tcl). A hold
+# margin of 30 ps on every endpoint did not converge: repair stalled at -35 ps
+# after 10,000 buffers (run kmap-t8a, stopped).
 #                   place    cts    grt
 set setup_margin {
     kmap_bank       55       50     15
@@ -106,5 +108,5 @@ set setup_margin {
 }
 set hold_margin {
     kmap_bank       16
-    kmap            30
+    kmap            10
 }
