@@ -43,7 +43,11 @@ foreach cell [get_lib_cells */BUF*] {
     }
 }
 set_dont_use $other_buffers
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Runs t8a and t8b stalled here after about 2,300 buffers, the total negative
+# slack flat at -1.9 ns and the worst on a scan hop into another clock gate,
+# and added buffers without effect until stopped at 10,000. The repair stops
+# at 4,000 rounds, and the hops that it leaves are padded below.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 4000 -verbose
 unset_dont_use $other_buffers
 
 # Scan hops into another clock gate
@@ -53,7 +57,7 @@ unset_dont_use $other_buffers
 # a hold margin of 30 ps on every endpoint stalled the repair (run kmap-t8a).
 # Each such hop short of its own margin gets one of the kit's hold buffers
 # (HB1 to HB4, 11 to 33 ps at FF), which the platform keeps out of repair.
-kmap_pad_scan_hops $::env(KMAP_SCAN_HOP_MARGIN) $::env(KMAP_SCAN_HOP_SETUP_GUARD) \
+kmap_pad_scan_hops $::env(HOLD_SLACK_MARGIN) $::env(KMAP_SCAN_HOP_MARGIN) $::env(KMAP_SCAN_HOP_SETUP_GUARD) \
     {{HB1xp67_ASAP7_75t_R 11} {HB2xp67_ASAP7_75t_R 18} {HB3xp67_ASAP7_75t_R 25} {HB4xp67_ASAP7_75t_R 33}}
 
 detailed_placement

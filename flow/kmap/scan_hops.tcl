@@ -42,42 +42,50 @@ proc kmap_scan_launch_clock {scan_pin} {
 }
 
 # Pads each hop into a register behind another clock gate whose hold slack is
-# under the margin, with the smallest cell of the list (name and delay in ps)
-# that covers the shortfall. Hops with less setup slack than the guard are left.
-proc kmap_pad_scan_hops {margin guard cells} {
+# under the hop margin, and every other hop under the base margin, with the
+# smallest cell of the list (name and delay in ps) that covers the shortfall,
+# or with up to three of the largest where none does. Hops with less setup
+# slack than the guard are left.
+proc kmap_pad_scan_hops {base_margin margin guard cells} {
     set hops {}
     foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"] {
         set slack [get_property $pin slack_min]
         if {$slack >= $margin || [get_property $pin slack_max] < $guard} {
             continue
         }
+        set target $base_margin
         set launch [kmap_scan_launch_clock $pin]
-        if {[llength $launch] != 1} {
-            continue
+        if {[llength $launch] == 1} {
+            set capture [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+            set gate [kmap_clock_gate_of $capture]
+            if {$gate ni {tree ""} && $gate ne [kmap_clock_gate_of $launch]} {
+                set target $margin
+            }
         }
-        set capture [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
-        set gate [kmap_clock_gate_of $capture]
-        if {$gate in {tree ""} || $gate eq [kmap_clock_gate_of $launch]} {
-            continue
+        if {$slack < $target} {
+            lappend hops [list [get_full_name $pin] [expr {$target - $slack}]]
         }
-        lappend hops [list [get_full_name $pin] $slack]
     }
 
     set padded 0
+    set inserted 0
     foreach hop $hops {
-        lassign $hop name slack
-        set shortfall [expr {$margin - $slack}]
-        set choice [lindex $cells end 0]
-        foreach {cell delay} [concat {*}$cells] {
-            if {$delay >= $shortfall} {
-                set choice $cell
-                break
+        lassign $hop name shortfall
+        for {set count 0} {$shortfall > 0 && $count < 3} {incr count} {
+            lassign [lindex $cells end] choice delay
+            foreach entry $cells {
+                if {[lindex $entry 1] >= $shortfall} {
+                    lassign $entry choice delay
+                    break
+                }
             }
+            insert_buffer -buffer_cell [lindex [get_lib_cells */$choice] 0] -load_pins [get_pins $name] \
+                -buffer_name scan_hold -net_name scan_hold_net
+            set shortfall [expr {$shortfall - $delay}]
+            incr inserted
         }
-        insert_buffer -buffer_cell [lindex [get_lib_cells */$choice] 0] -load_pins [get_pins $name] \
-            -buffer_name scan_hold -net_name scan_hold_net
         incr padded
     }
-    utl::info FLW 958 "scan hops: $padded hops into another clock gate padded to a hold margin of $margin ps"
+    utl::info FLW 958 "scan hops: $padded hops padded with $inserted cells, to $margin ps into another clock gate and $base_margin ps elsewhere"
     return $padded
 }
