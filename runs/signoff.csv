@@ -17,7 +17,7 @@ kmap,wire_length_um,784876
 kmap_bank,bench_first_probe_latency_cycles,16
 kmap_bank,bench_peak_cycles_per_voxel,4
 kmap_bank,bench_sustained_cycles_per_voxel,4.45
-kmap_bank,cell_area_um2,3320.49
+kmap_bank,cell_area_um2,3421.11
 kmap_bank,core_area_um2,11409.5
 kmap_bank,die_area_um2,11878.6
 kmap_bank,excepted_endpoints,0
@@ -28,4 +28,4 @@ kmap_bank,power_mw,28.9002
 kmap_bank,setup_slack_ns,0.014234
 kmap_bank,synth_cells,23900
 kmap_bank,timed_endpoints,12856
-kmap_bank,wire_length_um,176720
+kmap_bank,wire_length_um,181025
