@@ -381,3 +381,69 @@ reason for none, and the run that covers it with its result. Runs named
      - ``make check-rst``: fails on a copy with the joined row, passes on the
        working tree. It also found three malformed tables in run records, now
        fixed. Not yet run by CI on a landing.
+   * - DR-34
+     - The post-route ECO's hold swaps made cells faster. They swapped RVT and
+       SLVT cells to LVT as the slower flavour, but LVT is faster than RVT in
+       the kit (BUFx2 at FF: 12.8 ps RVT, 11.0 ps LVT, 9.9 ps SLVT). On run
+       kmap-t7 the 6,277 hold swaps took the worst hold at FF from -9.1 to
+       -14.7 ps.
+     - serious
+     - Hold swaps now take LVT and SLVT cells to RVT, the slowest flavour.
+     - Top run t8 (run record "kmap run t8").
+   * - DR-35
+     - In both levels' GDS the drawn metal covers only the router's access point
+       of each signal pin (0.03 to 0.05 um of a pin 0.38 to 0.48 um deep), and
+       the full pin shape is on the pin purpose alone. Inside the top's GDS the
+       top's wire and the partition's wire met only through those shapes.
+     - serious
+     - ``flow/common/pin_metal.py`` draws the metal under each pin shape of the
+       level's own cell after the GDS is written, in the final stage of both
+       levels. ``make check-pins`` compares each level's LEF pins with its GDS
+       and the top's north edge with its pin table and the engine's order.
+     - ``check_pins.py`` failed on the GDS of runs s6 and t7 (186 and 604 pins
+       without drawn metal) and passes on partition run s7 (188 pins). Its
+       bad-input cases run in ``make check-faults``.
+   * - DR-36
+     - The partition's views were written with the SPEF read ahead of the
+       constraints, so the port loads were timed wrongly and clock to output
+       read 12 to 17 ps late at SS. The view writer also leaves out the
+       on-chip variation derates of the input constraints (10 to 27 ps
+       optimistic), writes clock to output from the late path alone (the early
+       path up to 31.5 ps shorter at SS) and gives the output transition
+       without the partition's own wire.
+     - medium
+     - The views read the constraints first. The top's flow takes the
+       partitions' delays 10% early for its hold repair. The other three
+       figures stay as the view writer gives them, and flat timing through both
+       levels is the check of record for paths across the partition's edge.
+     - ``make check-liberty`` on partition run s7: late clock to output within
+       the bar at every output; FAIL on the constraints, early clock to output
+       and output transition, a listed miss.
+   * - DR-37
+     - The partition's scan enable broke the slew limit on the far pins of one
+       net of 59 loads, 328.0 ps against 320 ps (run s6), after a slew margin of
+       10% and then 20%.
+     - medium
+     - Placement's repair splits nets of more than 32 loads (flow only).
+     - Partition run s7: worst slew 306.5 ps at SS, electrical 13 of 13 items.
+   * - DR-38
+     - At the top, hold repair after the tree stalled with a margin of 30 ps
+       (run kmap-t8a) and with 10 ps once the layer RC and setup margins of run
+       t7 were in (run kmap-t8b): the total negative slack stayed at -1.9 ns
+       after about 2,300 buffers, the worst on a scan hop into another clock
+       gate. Those hops lost 23.9 ps of hold between the tree and sign-off in
+       run t7.
+     - serious
+     - Hold repair stops at 4,000 rounds. Every scan hop that it leaves under
+       its margin gets up to three of the kit's HB hold cells, to 35 ps on
+       hops into another clock gate and 10 ps on the others.
+     - Top run t8 (run record "kmap run t8").
+   * - DR-39
+     - The top's slew broke the limit on 280 pins at SS (run t7, worst
+       542.9 ps), on 83 nets, 81 of them 100 to 150 um long and driven by
+       repeaters that placement had sized for its estimate, because the repair
+       after global route was skipped for GRT-0183.
+     - serious
+     - Placement's repair puts repeaters at most 80 um apart in place of
+       150 um.
+     - Top run t8 (run record "kmap run t8").

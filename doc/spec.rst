@@ -1144,7 +1144,10 @@ Short scripts of the project cover what the sign-off command does not: a scan sh
 simulation through every chain, a four-state simulation in which no control output
 is unknown after reset, flat timing across the two levels, the RC and margin
 correlation items, the SLVT share, and a check that holds the placed design and the
-flow's settings to the floorplan and scan targets above.
+flow's settings to the floorplan and scan targets above. Two more cover the hand-off
+views: each level's LEF pins against its GDS, with the top's north edge against its
+pin table and the order of section 6.3, and the partition's Liberty view of each
+corner against its routed netlist and SPEF, within 5% or 1 ps.
 
 13.5  RTL freeze
 ----------------
@@ -1249,9 +1252,12 @@ kit, which has 633 cells over its three threshold flavours.
      - "kmap_bank rebuild s3 and sign-off"
    * - Hold buffers
      - ``BUFx2`` (RVT, LVT)
-     - the same
-     - the only buffers that hold repair after the clock tree may insert
-     - "kmap runs t2, t3 and t4", "kmap_bank global route, base variant"
+     - the same, and ``HB1xp67`` to ``HB4xp67`` (RVT) on scan hops
+     - the only buffers that hold repair after the clock tree may insert. At
+       the top, the scan hops that repair leaves under their margin get up to
+       three HB cells, which the platform's dont-use list keeps out of repair
+     - "kmap runs t2, t3 and t4", "kmap_bank global route, base variant",
+       "kmap run t8"
    * - Threshold flavours
      - LVT, RVT, SLVT
      - the same
@@ -1283,10 +1289,13 @@ kit, which has 633 cells over its three threshold flavours.
      - none (the requirements)
    * - Hold margin
      - 16 ps
-     - 10 ps
-     - margin of the hold repair after the clock tree and after global route
+     - 10 ps, and 35 ps on scan hops into another clock gate
+     - margin of the hold repair after the clock tree and after global route.
+       At the top, repair stops at 4,000 rounds and the scan hops are padded
+       after it
      - "kmap_bank global route, base variant", "kmap_bank detailed route and
-       final, base variant", "kmap_bank rebuild s3 and sign-off"
+       final, base variant", "kmap_bank rebuild s3 and sign-off", "kmap run t7",
+       "kmap run t8"
 
 The dont-use list holds the platform's own patterns (``*x1p*_ASAP7*``,
 ``*xp*_ASAP7*``, ``SDF*`` and ``ICG*``), which stay in force, and ``DFFHQx4`` and
@@ -1294,7 +1303,11 @@ The dont-use list holds the platform's own patterns (``*x1p*_ASAP7*``,
 ``DFFASRHQNx1``, because it has no asynchronous reset and such a flop there is an
 RTL fault. Scan flops and clock gates enter as section 10 describes. The
 partition's hold margin is 6 ps above the top's, because flat timing can take 4
-to 6 ps more hold inside a partition than the partition's own timing shows.
+to 6 ps more hold inside a partition than the partition's own timing shows. A
+scan hop from a register into one behind another clock gate lost 23.9 ps of hold
+between the tree and sign-off at FF in run kmap-t7, because its capture clock
+runs through the gate zone's tap and the clock gate, so those hops carry 35 ps. A
+margin of 30 ps on every endpoint stalled the repair (run kmap-t8a).
 
 14.3  Pre-route RC
 ------------------
@@ -1316,7 +1329,11 @@ to sign-off (run record "Slack lost between stages, by cause").
 The values written for the present settings are shown below, in ohm/um and
 fF/um. Partition run s3 and top run kmap-t5 were built with the model's values,
 and the fits to their extraction (run records "kmap_bank rebuild s3 and
-sign-off" and "kmap rebuild t5") set the layers marked fit. The partition's
+sign-off" and "kmap rebuild t5") set the layers marked fit. The top's layers now
+take the fit of run kmap-t7 (M7 that of run t5, since run t7 routed too little on
+it), the first run whose global route keeps 15% of M4 and M6 in place of 25%:
+against the fit of run t5, its C of M3 was 10.2% and of M5 13.8% above the
+estimate (run record "kmap run t7"). The partition's
 values are the mean of the fits of runs s3 and s5, because M6 C alone moved by
 9% between them (run record "kmap_bank runs s4 and s5 with the calibrated
 setup"). Partition run s6, built with these values, holds every layer within
@@ -1326,11 +1343,11 @@ setup"). Partition run s6, built with these values, holds every layer within
 Layer    kmap_bank R   kmap_bank C   kmap R        kmap C        Model C          Source
 =======  ============  ============  ============  ============  ===============  ======
 M1       31.29         0.1748        31.29         0.1748        0.1748, 0.1748   model
-M2       31.26         0.1924        30.59         0.1637        0.1748, 0.1748   fit
-M3       32.07         0.1757        31.88         0.1432        0.1844, 0.1844   fit
-M4       18.46         0.2028        18.18         0.2014        0.2066, 0.2066   fit
-M5       19.17         0.1623        19.03         0.1585        0.2026, 0.2026   fit
-M6       11.91         0.1446        12.07         0.2130        0.2156, 0.2083   fit
+M2       31.26         0.1924        30.67         0.1574        0.1748, 0.1748   fit
+M3       32.07         0.1757        31.54         0.1595        0.1844, 0.1844   fit
+M4       18.46         0.2028        18.22         0.2062        0.2066, 0.2066   fit
+M5       19.17         0.1623        19.03         0.1838        0.2026, 0.2026   fit
+M6       11.91         0.1446        12.11         0.2051        0.2156, 0.2083   fit
 M7                                   12.63         0.2030        0.2041 (kmap)    fit
 =======  ============  ============  ============  ============  ===============  ======
 
@@ -1356,17 +1373,20 @@ derate on the tree below the trunk, neither of which placement can see. Clock
 latencies from the trunk on the partitions' clock pins did not help, because the
 partitions' views already carry their insertion delay. After the tree, both
 levels lose mostly to wire. The margins below are the 95th percentiles rounded
-up to 5 ps, in ps, and the top's global-route margin allows for the fitted layer
-RC, with which that loss re-timed to 48.1 ps. The partition's margins come from
-run s5, which lost more than run s3 once the fitted RC and the 16 ps hold margin
-were in, and run s6 lost less than each (run record "kmap_bank run s6").
+up to 5 ps, in ps. The top's margins come from run kmap-t7, the first with the
+repair after global route skipped, which raised the loss after that stage from
+31.1 ps (run t5) to 79.1 ps. While that repair stays skipped, no repair reads the
+top's global-route margin, and the post-route ECO works to its own margins. The
+partition's margins come from run s5, which lost more than run s3 once the fitted
+RC and the 16 ps hold margin were in, and run s6 lost less than each (run record
+"kmap_bank run s6").
 
 ==============  ===================  ====================  ==============  ====================
 Stage           kmap_bank margin     Lost, kmap_bank       kmap margin     Lost, kmap
 ==============  ===================  ====================  ==============  ====================
-placement       55                   50.4 (s5), 41.3 (s6)  145             141.0
-clock tree      50                   46.7 (s5), 41.5 (s6)  90              87.9
-global route    15                   3.6 (s5), 8.1 (s6)    50              31.1 (48.1 fitted)
+placement       55                   50.4 (s5), 41.3 (s6)  180             179.0 (t7)
+clock tree      50                   46.7 (s5), 41.5 (s6)  110             108.8 (t7)
+global route    15                   3.6 (s5), 8.1 (s6)    80              79.1 (t7)
 ==============  ===================  ====================  ==============  ====================
 
 14.5  Recalibration by a later block
@@ -1414,8 +1434,11 @@ OpenROAD-flow-scripts with the level's configuration and hooks. A stage restarts
 from the database that the stage before it saved, and it is redone only when the
 content of its inputs changes. The databases are in
 build/flow_bank/results/asap7/kmap_bank/base and
-build/flow_top/results/asap7/kmap/base, and the run records "kmap_bank run s6"
-and "kmap run t7" give each stage's figures for the present flow.
+build/flow_top/results/asap7/kmap/base, and the run records "kmap_bank run s7"
+and "kmap run t8" give each stage's figures for the present flow. The
+partition's stages key on its own share of the generated setup, so that a
+change of the top's margins or layer RC leaves the partition and its views
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -1437,14 +1460,17 @@ and "kmap run t7" give each stage's figures for the present flow.
    * - placement
      - ``bank-place``, ``top-place``
      - global placement (at the top with the port registers held under their
-       pins), chains stitched in placement order, resizing, SLVT cap, detailed
-       placement
+       pins), chains stitched in placement order, resizing (in the partition
+       with a fanout limit of 32, at the top with repeaters at most 80 um apart),
+       SLVT cap, detailed placement
      - ``3_1_place_gp_skip_io.odb`` to ``3_5_place_dp.odb``, ``3_place.odb``
    * - clock tree
      - ``bank-cts``, ``top-cts``
      - clock tree (at the top the designed trunk, its taps balanced and the
        partitions' clock pins joined), setup repair at the clock-tree margin,
-       hold repair with the hold buffers, SLVT cap
+       hold repair with the hold buffers (at the top with the partitions'
+       delays taken 10% early, at most 4,000 rounds, then the scan hops padded
+       with HB cells), SLVT cap
      - ``4_1_cts.odb``, ``4_cts.odb``
    * - global route
      - ``bank-grt``, ``top-grt``
@@ -1459,18 +1485,20 @@ and "kmap run t7" give each stage's figures for the present flow.
      - ``5_2_route.odb``, ``5_3_fillcell.odb``, ``5_route.odb``
    * - ECO, top only
      - ``top-eco``
-     - threshold swaps for hold and setup on extracted parasitics, SLVT cap,
-       route of the violations' nets (off), fill
+     - threshold swaps on extracted parasitics, to RVT for hold within 25 ps
+       of a miss and to SLVT for setup within 15 ps, SLVT cap, route of the
+       violations' nets (off), fill
      - ``5_4_eco_swapped.odb``, then ``5_route.odb`` in place
    * - final
      - ``bank-final``, ``top-final``
-     - final report per corner, GDS with the macros merged
+     - final report per corner, GDS with the macros merged, drawn metal under
+       the level's own pin shapes
      - ``6_final.odb``, ``6_final.v``, ``6_final.spef``, ``6_final.sdc``,
        ``6_final.gds``
    * - views
      - ``bank-abstract``, ``top-views``
      - abstract LEF and Liberty per corner, one corner to a session, from the
-       SDC without port drivers
+       SDC without port drivers, read ahead of the SPEF
      - ``LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
    * - early views, partition only
      - ``bank-early-views``
