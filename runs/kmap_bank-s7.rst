@@ -52,8 +52,10 @@ whose figures were those of run s6::
     SIGNOFF FAIL kmap_bank (not signed off): 28 passed; failed: record
 
 ``signoff run signoff/kmap_bank.toml --only placement,routing --record`` then
-wrote the two figures to runs/signoff.csv. The figures against run s6 are shown
-below.
+wrote the two figures to runs/signoff.csv, and ``signoff run
+signoff/kmap_bank.toml --release -j 3`` on the same run gave ``SIGNOFF PASS
+kmap_bank: 29 passed`` (excerpts in runs/excerpts/kmap_bank-signoff-s7.txt). The
+figures against run s6 are shown below.
 
 =====================================  ================  ================
 Figure                                 Run s6            Run s7
