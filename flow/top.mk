@@ -65,11 +65,12 @@ TOP_ROUTE_KEY     := $(call kmap_key,$(TOP_HOOKS)/pre_detail_route.tcl,$(TOP_GRT
 # Hold swaps go to paths within 25 ps of a miss at any corner, at cells with
 # 100 ps of setup slack to spare; setup swaps to paths within 15 ps of a miss
 # at SS (see eco.tcl). The ECO route runs at most four rounds and
-# is kept only if it leaves fewer violations. It is off: at 8 threads its
-# first round grew from 3 to 20 GB within a tenth of the die and was killed
-# beside a sign-off run (run kmap-e1).
+# is kept only if it leaves fewer violations. Run t8's detailed route ended
+# with 3 violations on M3 beside the supply stacks, so the ECO route is on.
+# At 8 threads its first round had grown from 3 to 20 GB within a tenth of the
+# die beside a sign-off run (run kmap-e1), so it must run alone.
 TOP_ECO_SETTINGS  := KMAP_ECO_PASSES=10 KMAP_ECO_HOLD_MARGIN=25 KMAP_ECO_HOLD_SETUP_GUARD=100 \
-                     KMAP_ECO_SETUP_MARGIN=15 KMAP_ECO_ROUTE=0 KMAP_ECO_ROUTE_ITERATIONS=3
+                     KMAP_ECO_SETUP_MARGIN=15 KMAP_ECO_ROUTE=1 KMAP_ECO_ROUTE_ITERATIONS=3
 TOP_ECO_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, eco.tcl eco_route.tcl eco_fill.tcl),$(TOP_ROUTE_KEY) $(TOP_ECO_SETTINGS))
 TOP_FINAL_KEY     := $(call kmap_key,$(TOP_HOOKS)/post_final_report.tcl $(KMAP_ROOT)/flow/common/pin_metal.py,$(TOP_ECO_KEY))
 TOP_VIEWS_KEY     := $(call kmap_key,$(KMAP_ROOT)/flow/common/views.tcl,$(TOP_FINAL_KEY))
