@@ -469,11 +469,19 @@ ci:
 # Both levels from the checkout to GDS, then sign-off of each and the own
 # checks. The top is built only once the partition's views exist, and every
 # later step runs on after a failure, so that one does not hide the next.
+# The partition's sign-off runs beside the top's flow, on cores of its own,
+# since neither reads what the other writes; the top's sign-off, the own
+# checks and the hand-off then take the whole machine. The top's flow keeps
+# the thread count of its recorded runs (10), since runs repeat exactly only
+# at a fixed count.
 # The flow's targets are looked up in its rule files, because a dry run of
 # them would start the flow, whose recipes call make.
 
 SIGNOFF_BANK_FLOW = bank-final bank-abstract
-SIGNOFF_TOP_FLOW  = top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views
+SIGNOFF_TOP_FLOW  = top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-views
+SIGNOFF_TOP_CPUS  ?= 0-9
+SIGNOFF_SIDE_CPUS ?= 10-14
+SIGNOFF_ALL_CPUS  ?= 0-14
 
 .PHONY: signoff handoff
 signoff:
@@ -481,18 +489,25 @@ signoff:
 	@for target in $(SIGNOFF_BANK_FLOW) $(SIGNOFF_TOP_FLOW); do \
 	    grep -q -E "^$$target:" flow/bank.mk flow/top.mk || { echo "make: the flow has no target $$target, so 'signoff' cannot run" >&2; exit 1; }; \
 	done
+	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; begin=$$SECONDS; \
 	step() { name=$$1; shift; echo "==== $$name"; start=$$SECONDS; \
 	    if $(MAKE) --no-print-directory "$$@"; then echo "==== $$name passed in $$((SECONDS - start)) s"; \
 	    else echo "==== $$name FAILED in $$((SECONDS - start)) s"; failed="$$failed $$name"; return 1; fi; }; \
 	if step partition $(SIGNOFF_BANK_FLOW); then \
-	    step partition-signoff signoff-bank; \
-	    step top $(SIGNOFF_TOP_FLOW) && step top-signoff signoff-top || true; \
+	    echo "==== partition-signoff started beside the top's flow, on cores $(SIGNOFF_SIDE_CPUS)"; side_start=$$SECONDS; \
+	    taskset -c $(SIGNOFF_SIDE_CPUS) $(MAKE) --no-print-directory signoff-bank \
+	        THREADS=$(call cpu_count,$(SIGNOFF_SIDE_CPUS)) >$(SIGNOFF_OUT)/partition-signoff.out 2>&1 & side=$$!; \
+	    step top $(SIGNOFF_TOP_FLOW) TOP_CPUS=$(SIGNOFF_TOP_CPUS); top=$$?; \
+	    if wait $$side; then echo "==== partition-signoff passed in $$((SECONDS - side_start)) s"; \
+	    else echo "==== partition-signoff FAILED"; failed="$$failed partition-signoff"; fi; \
+	    tail -5 $(SIGNOFF_OUT)/partition-signoff.out; \
+	    if [[ $$top == 0 ]]; then step top-signoff signoff-top THREADS=$(call cpu_count,$(SIGNOFF_ALL_CPUS)) || true; fi; \
 	else \
 	    echo "==== top not built, because the partition has no views"; failed="$$failed top"; \
 	fi; \
-	step own-checks checks; \
-	step handoff handoff && step pins check-pins || true; \
+	step own-checks checks THREADS=$(call cpu_count,$(SIGNOFF_ALL_CPUS)) CHECK_CPUS=$(SIGNOFF_ALL_CPUS); \
+	step handoff handoff && step pins check-pins CHECK_CPUS=$(SIGNOFF_ALL_CPUS) || true; \
 	echo "signoff took $$((SECONDS - begin)) s, failed:$${failed:- nothing}"; \
 	test -z "$$failed"
 
