@@ -23,19 +23,17 @@ stream pins along the north edge. The routed partition of run s6 is in
 runs/kmap_bank.png, and the drop maps of the top's rails in
 runs/kmap-drop-vdd.png and runs/kmap-drop-vss.png.
 
-**Status.** Neither level is signed off. The partition `kmap_bank` gives
-`SIGNOFF FAIL` on one item: slew on 10 scan-enable pins at FF, worst
-328.0 ps against 320 ps (run s6, runs/kmap_bank-s6.rst); its other 28 checks
-pass, and both correlation items hold on it. The top `kmap` of run t7 routes
-with 0 violations, passes LVS, crossings and the static drop (1.41% VDD,
-1.27% VSS against 1.5%), and fails hold on scan hops into gated registers
-(-14.0 ps at FF), setup on one port path (-10.5 ps at SS), slew on 280 pins
-and the check that its partition has signed off (runs/kmap-t7.rst). Its
-sign-off ran as three runs by group, not as one run, and its DRC had not
-finished when these results were written. No
-`make signoff` from a clean checkout has been run on this state. The RTL is
-frozen at commit e81cf63. Every miss stands in `signoff/pending` with its
-figure.
+**Status.** The partition `kmap_bank` is signed off: `make signoff` from a
+clean clone of commit 49195f9 rebuilt it from RTL (run s8, the same database
+as run s7, runs/kmap_bank-s7.rst) and its sign-off gave `SIGNOFF PASS
+kmap_bank: 28 passed` (runs/excerpts/kmap_bank-signoff-s8.txt). The top `kmap`
+is not signed off. The same `make signoff` rebuilt it as run t9 (the flow of
+run t8, runs/kmap-t8.rst): its ECO took the router's 3 violations to 1 (a short
+of net `_017982_` to VSS on M3 at (221.36, 147.40) um, beside a supply stack in
+the spine), setup at SS to +3.0 ps and hold at FF to -6.9 ps in the flow's own
+timing. The top's sign-off and the own checks of that run had not ended when
+this state landed. The RTL is frozen at commit e81cf63. Every known miss stands
+in `signoff/pending` with its figure.
 
 ## Targets and results
 
