@@ -72,6 +72,12 @@ involve SRAM paths.
    "kmap t7 signoff", "sign-off in three group runs, FAIL (slack, electrical, levels)", "e81cf63", "-10.5 / n/a", "-14.0 (FF), -7.8 (TT)", "n/a", "LVS clean; DRC as in the record", "61,716 cells", "kmap-t7"
    "kmap_bank release-s6", "sign-off --release, FAIL (electrical)", "d37515a", "+2.3 / 0", "+10.0 (FF)", "n/a", "0", "21,393 cells", "kmap_bank-s6"
    "kmap grt trials 1 to 3", "global route on the tree database of t7, outside make; 1 and 2 stopped (GRT-0183), 3 left 33 slew misses", "e81cf63", "-14.7 (trial 3)", "+2.2 (trial 3)", "n/a", "n/a", "n/a", "kmap-t7"
+   "kmap_bank s7", "final, views written again", "d37515a", "+16.4 / 0", "+7.5 (FF)", "0", "0", "21,393 cells", "kmap_bank-s7"
+   "kmap_bank release-s7", "sign-off --release, PASS (29 checks)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "3,421.1 um2 of cells", "kmap_bank-s7"
+   "kmap t8", "ECO route, lost with the machine", "e81cf63", "+2.0 / n/a (grt)", "-3.7 (grt)", "0", "3 router violations", "n/a", "kmap-t8"
+   "kmap_bank s8", "make signoff: rebuild of s7 and sign-off, PASS (28 checks)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t8"
+   "kmap t9", "make signoff: ECO (678 swaps, route 3 to 1 violation) and final", "e81cf63", "+3.0 / 0", "-6.9 (FF)", "0", "1 router violation", "107,268", "kmap-t8"
+   "kmap t9 signoff", "sign-off, not ended when recorded (LVS FAIL on the router's short; DRC PASS)", "e81cf63", "n/a", "n/a", "n/a", "DRC PASS, 1 LVS short", "n/a", "kmap-t8"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

@@ -72,3 +72,61 @@ The mean register arrival of ``clk`` after the tree is 697.2 ps at SS and
 424.3 ps at FF, and the partitions' clock pins arrive at 556.3 to 575.8 ps at
 SS. Global route used 16.0% of the routing resource, and the spine's worst cut
 still asks for 160.8% of its free horizontal tracks.
+
+Run t9: the same flow through ECO and final, in make signoff
+------------------------------------------------------------
+
+The machine was replaced while run t8's ECO route ran, and its results were
+lost. ``make signoff`` in a clean clone of commit 49195f9 then rebuilt both
+levels: partition run s8 from 08:15 to 09:40 (its databases and views equal
+those of run s7: the same slack at every corner), and the top as run t9 on ten
+threads from 11:17 to 14:19 (10,941 s), with the partition's sign-off beside
+it. Run t9 has the flow of run t8, so its stages up to the ECO repeat those
+above. Detailed routing took 47 minutes and 12.7 GB and left 3 violations after
+its seven rounds. The ECO read the router's database on extracted parasitics::
+
+    [INFO FLW-0961] eco before: worst max slack at corner slow -52.2 ps
+    [INFO FLW-0961] eco before: worst min slack at corner fast -6.9 ps
+    [INFO FLW-0954] eco: 205 cells made SLVT for setup
+    [INFO FLW-0967] eco: 473 cells slowed to RVT for hold
+    [INFO FLW-0961] eco swapped: worst max slack at corner slow 3.0 ps
+    [INFO FLW-0961] eco swapped: worst min slack at corner fast -6.9 ps
+    [INFO FLW-0965] eco: 3 router violations, 3 signal nets in them to route again
+    [INFO FLW-0955] eco: 1 router violations after the ECO route, 3 before
+
+The violation left is a short of net ``_017982_`` to VSS on M3 at (221.36,
+147.40) um, beside a supply via stack in the spine. The hold miss at FF is at
+``u_xbar.g_lane[5].g_entry[12].payload_register[4]/D``, which no hold swap
+reached. The final report gave setup +3.0 ps at SS and +188.6 ps at FF, hold
++15.2 ps at SS and -6.9 ps at FF, a design area of 107,268 um2 (71%), mean
+register arrival of ``clk`` 694.8 ps at SS and 420.8 ps at FF, and partition
+clock pins at 556.2 to 589.3 ps at SS.
+
+Sign-off of run t9
+------------------
+
+``signoff run signoff/kmap.toml -j 15`` started at 14:19. The groups that had
+ended at 15:20 are shown below (build/signoff/kmap.log of that run); the rest
+had not ended when this record was written.
+
+==============  =======  ==============================================
+Group           Verdict  Figures
+==============  =======  ==============================================
+size            PASS
+design          PASS
+structure       PASS
+bench           PASS     15 of 15 items
+equiv           PASS
+coverage        PASS
+gatesim         PASS     22 of 22 items, on the ECO's netlist
+mutants         PASS
+placement       PASS
+rtl             PASS     the ECO's netlist against the RTL
+crossings       PASS     10 of 10 items
+lvs             FAIL     1 short: VSS to ``_017982_`` (the router's)
+grid            PASS
+drc             PASS     3 of 3 items
+==============  =======  ==============================================
+
+The run's pending list was that of commit 49195f9, which did not yet name the
+short, so LVS counts as failed rather than open.
