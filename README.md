@@ -16,12 +16,12 @@ bank partition `kmap_bank`, hardened once and placed eight times with four
 
 ![Routed top level](runs/kmap.png)
 
-The picture is the final GDS of the top level of run t7 (RTL of commit
-e81cf63, flow of commit c75e13a, record runs/kmap-t7.rst): eight partitions
-in two mirrored rows around the spine that holds the top's logic, with the
-stream pins along the north edge. The routed partition of run s6 is in
-runs/kmap_bank.png, and the drop maps of the top's rails in
-runs/kmap-drop-vdd.png and runs/kmap-drop-vss.png.
+The picture is the final GDS of the top level of run t9 (RTL of commit
+e81cf63, `make signoff` of commit 49195f9, record runs/kmap-t8.rst): eight
+partitions in two mirrored rows around the spine that holds the top's logic,
+with the stream pins along the north edge. The routed partition of run s7 (the
+same database as run s8) is in runs/kmap_bank.png, and the drop maps of run
+t7's rails in runs/kmap-drop-vdd.png and runs/kmap-drop-vss.png.
 
 **Status.** The partition `kmap_bank` is signed off: `make signoff` from a
 clean clone of commit 49195f9 rebuilt it from RTL (run s8, the same database
