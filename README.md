@@ -39,12 +39,13 @@ in `signoff/pending` with its figure.
 
 The targets are the specification's (signoff/kmap.limits.toml,
 signoff/kmap_bank.limits.toml and the requirements). "Partition sign-off" is
-`make signoff-bank` on partition run s6 (flow of commit 0810b4d, SIGNOFF
-FAIL, 28 checks passed, runs/kmap_bank-s6.rst). "Top sign-off" is the three
-group runs of `signoff run signoff/kmap.toml --only ...` on top run t7 (RTL
-e81cf63, flow c75e13a, configuration of commit dea7c50 for crossings,
-runs/kmap-t7.rst, excerpts in runs/excerpts/kmap-signoff-t7.txt). The own
-checks ran on the sign-off netlists and SPEF of those runs.
+the partition's sign-off in `make signoff` of commit 49195f9 on run s8 (SIGNOFF
+PASS, 28 checks, runs/excerpts/kmap_bank-signoff-s8.txt); run s8 is the same
+database as run s7, whose figures runs/kmap_bank-s7.rst gives. "Top sign-off"
+is the top's sign-off in the same `make signoff`, on run t9
+(runs/kmap-t8.rst), where it had ended; rows marked t7 are from the group runs
+on run t7 (runs/kmap-t7.rst) and have not been measured again on run t9. The
+own checks have not run on runs s8 and t9; their rows are from runs s6 and t7.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -54,13 +55,13 @@ checks ran on the sign-off netlists and SPEF of those runs.
 | Bench on RTL | every run passes | 11 of 11 runs, 14 of 14 items | partition sign-off; CI on commit 54d3f57 |
 | Coverage, lines and branches | at least 90% | top 100% (1,131 lines) and 100% (387 branches); partition 100% and 100% | `signoff --only bench,coverage,mutants` on the RTL of commit 52d50e7 (the scan ports widened after it); partition sign-off; CI on commit eca58d3 |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; partition 30 of 30, 19 of 20 (one kept as equivalent, with its reason) | same runs |
-| Partition setup at 800 MHz | slack at least 0, every mode and corner | +2.3 ps (func, SS), +174.1 ps (TT), +226.8 ps (FF), +3,907 ps (shift, SS) | partition sign-off |
-| Partition hold | slack at least 0 | +29.9 ps (SS), +20.4 ps (TT), +10.0 ps (FF) | same run |
-| Partition clock | slew at most 60 ps, port skew at most 62.5 ps | 15.8 ps (TT); port skew 11.3 ps (SS), mean port register arrival 173.6 ps | same run |
-| Partition slew | at most 320 ps | 328.0 ps at FF on 10 scan-enable pins, a miss | same run |
+| Partition setup at 800 MHz | slack at least 0, every mode and corner | +16.4 ps (func, SS), +170.7 ps (TT), +238.8 ps (FF), +3,883 ps (shift, SS) | partition sign-off (figures of run s7) |
+| Partition hold | slack at least 0 | +28.1 ps (SS), +17.9 ps (TT), +7.5 ps (FF) | same run |
+| Partition clock | slew at most 60 ps, port skew at most 62.5 ps | 14.7 ps; port skew 15.5 ps (SS) | same run |
+| Partition slew | at most 320 ps | 306.5 ps (SS) | same run |
 | Partition routing, DRC, LVS | no violation | 0 router violations, 0 DRC violations, LVS clean | same run |
-| Partition static drop | at most 0.5% | 0.189% VDD, 0.186% VSS | same run |
-| Partition power on the workload | reported | 28.95 mW at TT (estimate: each SRAM is the configured 3 mW) | same run |
+| Partition static drop | at most 0.5% | 0.237% | same run |
+| Partition power on the workload | reported | 29.06 mW at TT (estimate: each SRAM is the configured 3 mW) | same run |
 | Partition final netlist simulation | every run passes | 11 of 11 from three random starts and all ones | same run |
 | Partition starting utilization | 53% | 52.5% | `check_floorplan` on run s6 |
 | Partition size | about 22,000 instances | 23,900 cells at synthesis, 21,393 at sign-off | partition sign-off |
@@ -69,7 +70,7 @@ checks ran on the sign-off netlists and SPEF of those runs.
 | Top hold | slack at least 0 | -14.0 ps (FF, 74 endpoints), -7.8 ps (TT, 13 endpoints), +1.9 ps (SS), the same in both modes; flat +1.9 ps (SS), -14.0 ps (FF) | same runs |
 | Top clock tree | slew at most 60 ps, port skew at most 62.5 ps | 30.9 ps (TT); port skew 41.4 ps (SS) over 454 port registers, mean arrival 700.5 ps (SS) | top sign-off |
 | Top slew | at most 320 ps | 542.9 ps at SS, 280 pins over, a miss | top sign-off |
-| Top routing, DRC, LVS | no violation | 0 router violations, 0 opens, 0 shorts; LVS clean; DRC not finished (64 of 308 windows run in 42 minutes) | top sign-off |
+| Top routing, DRC, LVS | no violation | 1 router violation (short to VSS on M3); DRC PASS; LVS FAIL on that short | run t9's ECO route; top sign-off |
 | Top static drop | at most 1.5% | 1.41% VDD (9.88 mV), 1.27% VSS (8.87 mV) (estimate: SRAMs at 3 mW) | top sign-off |
 | Top power on the workload | reported | 252.9 mW at TT (estimate: each partition counts with its own run's 28.95 mW) | top sign-off |
 | Spine global route (DR-5) | no overflow | 0 overflow after 14 rounds | run t7 (flow of commit c75e13a) |
