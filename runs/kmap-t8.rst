@@ -106,7 +106,7 @@ Sign-off of run t9
 ------------------
 
 ``signoff run signoff/kmap.toml -j 15`` started at 14:19. The groups that had
-ended at 15:20 are shown below (build/signoff/kmap.log of that run); the rest
+ended at 15:45 are shown below (build/signoff/kmap.log of that run); the rest
 had not ended when this record was written.
 
 ==============  =======  ==============================================
@@ -126,6 +126,14 @@ crossings       PASS     10 of 10 items
 lvs             FAIL     1 short: VSS to ``_017982_`` (the router's)
 grid            PASS
 drc             PASS     3 of 3 items
+power           PASS
+electrical      FAIL     slew on 95 pins at SS, 61 at TT, 76 at FF, worst
+                         373.0 ps at FF on ``_066872_/A1`` (at most 320)
+parasitics      PASS
+slack           FAIL     hold at FF -6.9 ps on 24 of 27,170 endpoints, both
+                         modes; setup passes at every corner and mode
+corners         PASS
+macros          PASS
 ==============  =======  ==============================================
 
 The run's pending list was that of commit 49195f9, which did not yet name the

@@ -31,8 +31,11 @@ is not signed off. The same `make signoff` rebuilt it as run t9 (the flow of
 run t8, runs/kmap-t8.rst): its ECO took the router's 3 violations to 1 (a short
 of net `_017982_` to VSS on M3 at (221.36, 147.40) um, beside a supply stack in
 the spine), setup at SS to +3.0 ps and hold at FF to -6.9 ps in the flow's own
-timing. The top's sign-off and the own checks of that run had not ended when
-this state landed. The RTL is frozen at commit e81cf63. Every known miss stands
+timing. The top's sign-off of that run, where it had ended, passes setup at
+every corner, DRC, gate-level simulation of the ECO's netlist and the RTL
+match, and fails LVS on that short, hold at FF (-6.9 ps on 24 endpoints) and
+slew (95 pins at SS, worst 373.0 ps at FF); its remaining groups and the own
+checks had not ended when this state landed. The RTL is frozen at commit e81cf63. Every known miss stands
 in `signoff/pending` with its figure.
 
 ## Targets and results
