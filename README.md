@@ -93,7 +93,7 @@ Closed:
 - Full RTL of both levels, frozen at e81cf63: a clock gate per storage entry (365 gates), key FIFOs of 18 and coordinate FIFOs of 8 entries, the snapshot handshake out of the core reset, and 44 scan ports. The self-checking bench passes its eleven runs on it, with 100% of lines and branches covered at both levels.
 - The partition from RTL to GDS and views (run s6), with every check but one slew item passing, and RC and margin correlation holding.
 - The top from RTL to GDS and views at full size (run t7): a grid drawn from the specification's bump plan that meets the drop limit, detailed routing with 0 violations and no ECO route, LVS clean, the snapshot crossing listed and passing, and the size within its limit.
-- CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commit 54d3f57 (1,392 s on 5 cores beside the top's detailed route) on commit eca58d3 (749 s, beside a global-route trial at low priority) and on commit 07f2e9a (750 s, idle machine); the commit after it changes only this README.
+- CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commit 54d3f57 (1,392 s on 5 cores beside the top's detailed route) on commit eca58d3 (749 s, beside a global-route trial at low priority) and on commit 07f2e9a (750 s, idle machine) and on commit b153c09 (1,260 s beside the partition's flow). The commits after b153c09 change the `signoff` target, the records and this README, and CI has not run on them.
 
 Open (each in `signoff/pending`):
 - The partition's slew on 10 scan-enable pins (328.0 ps against 320 ps): two attempts with a slew margin of 10% and 20% narrowed it; a split of the scan-enable nets by fanout is next, and it changes the views on which the top is built.
