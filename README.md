@@ -91,31 +91,27 @@ Closed:
 - Specification, interface, design review (DR-1 to DR-33, each with the run that covers it and its result) and integration notes in doc/.
 - Reference, cycle and Murphi models (model/); the cycle model gives the RTL's 4.000 on every peak burst.
 - Full RTL of both levels, frozen at e81cf63: a clock gate per storage entry (365 gates), key FIFOs of 18 and coordinate FIFOs of 8 entries, the snapshot handshake out of the core reset, and 44 scan ports. The self-checking bench passes its eleven runs on it, with 100% of lines and branches covered at both levels.
-- The partition from RTL to GDS and views (run s6), with every check but one slew item passing, and RC and margin correlation holding.
-- The top from RTL to GDS and views at full size (run t7): a grid drawn from the specification's bump plan that meets the drop limit, detailed routing with 0 violations and no ECO route, LVS clean, the snapshot crossing listed and passing, and the size within its limit.
+- The partition from RTL to GDS and views, signed off: `SIGNOFF PASS` in `make signoff` of commit 49195f9 (run s8) and with `--release` on run s7.
+- The top from RTL to GDS and views at full size (run t9, by `make signoff` from a clean clone): setup met at every corner and mode, DRC passing, gate-level simulation and RTL match of the ECO's netlist passing, crossings, grid, power and size passing at its sign-off; run t7's drop (1.41% VDD, 1.27% VSS) met the limit.
 - CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commit 54d3f57 (1,392 s on 5 cores beside the top's detailed route) on commit eca58d3 (749 s, beside a global-route trial at low priority) and on commit 07f2e9a (750 s, idle machine) and on commit b153c09 (1,260 s beside the partition's flow). The commits after b153c09 change the `signoff` target, the records and this README, and CI has not run on them.
 
 Open (each in `signoff/pending`):
-- The partition's slew on 10 scan-enable pins (328.0 ps against 320 ps): two attempts with a slew margin of 10% and 20% narrowed it; a split of the scan-enable nets by fanout is next, and it changes the views on which the top is built.
-- The top's hold on scan hops into gated registers (-14.0 ps at FF): the gate zone's tap and the clock gate put the capturing clock about 80 ps after the launching one, and the ECO's threshold swaps cannot delay a hop with no data cell. A hold margin for those hops at the tree, or delay cells in an ECO with its route on, is next.
-- The top's slew on 280 pins and setup on one port path (-10.5 ps): the flow's repair after global route was skipped, because its incremental route stopped with GRT-0183 in run t7.
-- RC and margin correlation at the top: the top's fit comes from run kmap-t5, and global route of run t7 kept 15% of M4 and M6 in place of 25%, which moved C on M3 and M5; the margins did not cover run t7's loss with its repair after global route skipped.
-- The spine needs 1.3 to 1.6 times the M4 and M6 tracks that the rail stacks leave between x = 170 and 280 um; routing closed with 15% reserve, but the stacks are the cause.
-- The top's gate-level simulation and RTL match were not run on run t7's netlist, and its DRC run had not finished when this state landed; the bench, coverage and mutants of the frozen RTL ran in CI and in the partition's sign-off.
+- The top's router leaves 1 violation after the ECO route of run t9: a short of net `_017982_` to VSS on M3 beside a supply via stack in the spine, which LVS reports as its one short. The spine asks for up to 1.6 times the M4 and M6 tracks that the rail stacks leave; the stacks are the cause.
+- The top's hold at FF: -6.9 ps on 24 of 27,170 endpoints in both modes (run t9 sign-off), scan hops within crossbar lane 5 that have no data cell for the ECO's swaps to slow.
+- The top's slew: 95 pins over at SS, 61 at TT, 76 at FF, worst 373.0 ps at FF against 320 ps (run t9 sign-off); the flow's repair after global route stays skipped because its incremental route stopped with GRT-0183 in run t7.
+- The top's sign-off of run t9 had not ended when this state landed (routing, ir, record and other groups), so the top has no verdict of that run.
+- The own checks (flat timing, RC and margin correlation, scan, reset, SLVT, floorplan, liberty, pins) have not run on runs s8 and t9; their last figures are those of runs s6 and t7 in the table above. The liberty check fails on partition run s7's views (see `signoff/pending`).
 - The testbench's eleven runs took 41 to 43 s of simulation on a loaded machine, over the specification's 40 s.
 - The output stage of two entries stands twice in the RTL (kmap_coord_out and kmap_pair_out) rather than as one module; the RTL is frozen.
 - The workload's whole-frame ratio of new outputs per voxel is 5.75, above 5, so the sustained target is met only on the tile window that the specification defines (design review DR-18).
 
 ## Release 1.0
 
-Release 1.0 is not tagged. It would contain the RTL, bench, flow, sign-off
-configuration and documents of the commit that its `make signoff` run cites,
-and the views that `make handoff` collects from that run. `signoff run
---release` on partition run s6 gave `SIGNOFF FAIL` (28 passed; failed:
-electrical, runs/excerpts/kmap_bank-signoff-s6.txt); on the top it was not run,
-since its group runs already fail. The open items above are those that the
-release would carry. To rebuild this state, run `make signoff` from a clean
-checkout, then `make handoff`.
+Release 1.0 is not tagged, since the top is not signed off. `signoff run
+--release` on partition run s7 gave `SIGNOFF PASS kmap_bank: 29 passed`
+(runs/excerpts/kmap_bank-signoff-s7.txt), and the partition's sign-off in
+`make signoff` of commit 49195f9 gave `SIGNOFF PASS` (run s8). To rebuild this
+state, run `make signoff` from a clean checkout.
 
 ## Use
 
