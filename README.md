@@ -88,7 +88,7 @@ own checks have not run on runs s8 and t9; their rows are from runs s6 and t7.
 ## Closed and open
 
 Closed:
-- Specification, interface, design review (DR-1 to DR-33, each with the run that covers it and its result) and integration notes in doc/.
+- Specification, interface, design review (DR-1 to DR-39, each with the run that covers it and its result) and integration notes in doc/.
 - Reference, cycle and Murphi models (model/); the cycle model gives the RTL's 4.000 on every peak burst.
 - Full RTL of both levels, frozen at e81cf63: a clock gate per storage entry (365 gates), key FIFOs of 18 and coordinate FIFOs of 8 entries, the snapshot handshake out of the core reset, and 44 scan ports. The self-checking bench passes its eleven runs on it, with 100% of lines and branches covered at both levels.
 - The partition from RTL to GDS and views, signed off: `SIGNOFF PASS` in `make signoff` of commit 49195f9 (run s8) and with `--release` on run s7.
