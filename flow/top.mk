@@ -64,13 +64,17 @@ TOP_ROUTE_KEY     := $(call kmap_key,$(TOP_HOOKS)/pre_detail_route.tcl,$(TOP_GRT
 # and the nets of the router's violations routed again (flow/kmap/eco.tcl).
 # Hold swaps go to paths within 25 ps of a miss at any corner, at cells with
 # 100 ps of setup slack to spare; setup swaps to paths within 15 ps of a miss
-# at SS (see eco.tcl). The ECO route runs at most four rounds and
+# at SS (see eco.tcl). The ECO route runs at most five rounds and
 # is kept only if it leaves fewer violations. Run t8's detailed route ended
 # with 3 violations on M3 beside the supply stacks, so the ECO route is on.
 # At 8 threads its first round had grown from 3 to 20 GB within a tenth of the
-# die beside a sign-off run (run kmap-e1), so it must run alone.
+# die beside a sign-off run (run kmap-e1), so it must run alone. Run t9's ECO
+# route, on the three violating nets alone, left one short in three rounds; the
+# nets whose guides pass within 2 um of a marker are now routed with them, in
+# up to five rounds. Drivers of nets over the slew limit become SLVT where
+# hold allows (eco.tcl).
 TOP_ECO_SETTINGS  := KMAP_ECO_PASSES=10 KMAP_ECO_HOLD_MARGIN=25 KMAP_ECO_HOLD_SETUP_GUARD=100 \
-                     KMAP_ECO_SETUP_MARGIN=15 KMAP_ECO_ROUTE=1 KMAP_ECO_ROUTE_ITERATIONS=3
+                     KMAP_ECO_SETUP_MARGIN=15 KMAP_ECO_ROUTE=1 KMAP_ECO_ROUTE_ITERATIONS=5 KMAP_ECO_ROUTE_REACH=2
 TOP_ECO_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, eco.tcl eco_route.tcl eco_fill.tcl),$(TOP_ROUTE_KEY) $(TOP_ECO_SETTINGS))
 TOP_FINAL_KEY     := $(call kmap_key,$(TOP_HOOKS)/post_final_report.tcl $(KMAP_ROOT)/flow/common/pin_metal.py,$(TOP_ECO_KEY))
 TOP_VIEWS_KEY     := $(call kmap_key,$(KMAP_ROOT)/flow/common/views.tcl,$(TOP_FINAL_KEY))

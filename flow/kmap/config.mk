@@ -103,9 +103,12 @@ export POST_DETAIL_PLACE_TCL    = $(KMAP_FLOW)/post_detail_place.tcl
 export SETUP_SLACK_MARGIN      ?= $(KMAP_SETUP_MARGIN_PLACE)
 export HOLD_SLACK_MARGIN        = $(KMAP_HOLD_MARGIN)
 
-# Repair aims 20% under the slew limit, because the long nets from the spine to
-# the north strip came out over it after extraction (run kmap-t5).
-export SLEW_MARGIN              = 20
+# Repair aims 35% under the slew limit, because the long nets from the spine to
+# the north strip came out over it after extraction (run kmap-t5). At 20% under
+# it (256 ps), run t9 still ended with 95 pins over at SS, the worst at 373 ps,
+# at least 1.46 times the estimate that placement met; 35% under (208 ps) at
+# that ratio ends at 303 ps.
+export SLEW_MARGIN              = 35
 export KMAP_SCAN_CHAIN_LIMIT   ?= 1200
 
 # ============================================================================

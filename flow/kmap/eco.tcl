@@ -99,6 +99,7 @@ set masters_before [eco_masters]
 # ----------------------------------------------------------------------------
 
 set hold_swaps 0
+array set slew_cells {}
 set guard  $::env(KMAP_ECO_HOLD_SETUP_GUARD)
 # The margin covers the sign-off's own reference register for the ports,
 # whose clock can arrive tens of ps from the one this SDC froze after the tree
@@ -134,6 +135,10 @@ proc eco_hold {} {
                     continue
                 }
                 if {![regexp {^(.*)_(L|SL)$} $master -> family vt]} {
+                    continue
+                }
+                # A driver made SLVT for slew keeps it
+                if {[info exists ::slew_cells([get_full_name $cell])]} {
                     continue
                 }
                 if {[get_property $pin slack_max] < $::guard} {
@@ -209,6 +214,74 @@ for {set pass 0} {$pass < $::env(KMAP_ECO_PASSES)} {incr pass} {
     }
 }
 utl::info FLW 954 "eco: $setup_swaps cells made SLVT for setup"
+
+# ----------------------------------------------------------------------------
+# Slew: faster threshold on the driver of each net over the limit
+# ----------------------------------------------------------------------------
+# Run t9 ended with slew over the limit on 95 pins at SS and 76 at FF, up to
+# 373 ps against 320 ps, where placement had repaired to 20% under the limit on
+# its estimates. The cells of a family keep their layout across thresholds, so
+# a driver made SLVT drives its routed net harder and changes no wire. A
+# driver becomes SLVT only if its hold slack stays above the hold margin; its
+# slew is reported after the swaps, and what no swap reached is left to the
+# sign-off's report.
+
+# Pins over the limit at any corner, from the timer's own check
+proc eco_slew_pins {} {
+    set pins {}
+    set file $::env(REPORTS_DIR)/5_4_eco_slew.rpt
+    # Every scene is checked, each pin at its worst
+    report_check_types -max_slew -violators > $file
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match *VIOLATED* $line]} {
+            utl::error FLW 950 "eco: unparsed slew report line: $line"
+        }
+    }
+    close $stream
+    return [lsort -unique $pins]
+}
+
+set slew_swaps 0
+array set slew_cells {}
+set slew_over [eco_slew_pins]
+utl::info FLW 951 "eco: [llength $slew_over] pins over the slew limit before the slew swaps"
+for {set pass 0} {$pass < $::env(KMAP_ECO_PASSES)} {incr pass} {
+    array unset picked
+    foreach name $slew_over {
+        # Brackets in a flat name are literal, not a pattern's
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cell   [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {[regexp {^(ICG|DFF|SDF|DHL|DLL|ASYNC_DFF)} $master] || ![regexp {^(.*)_(L|R)$} $master -> family vt]} {
+                continue
+            }
+            if {[get_property $driver slack_min] < $margin} {
+                continue
+            }
+            set twin [lindex [get_lib_cells -quiet */${family}_$::env(KMAP_SLVT_SUFFIX)] 0]
+            if {$twin ne ""} {
+                set picked([get_full_name $cell]) $twin
+            }
+        }
+    }
+    foreach name [array names picked] {
+        replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $picked($name)
+        set slew_cells($name) 1
+        incr slew_swaps
+    }
+    if {![array size picked]} {
+        break
+    }
+    set slew_over [eco_slew_pins]
+}
+utl::info FLW 952 "eco: $slew_swaps drivers made SLVT for slew, [llength [eco_slew_pins]] pins left over the limit"
 kmap_slvt_cap $::env(KMAP_SLVT_CAP_PCT) $::env(KMAP_SLVT_SUFFIX)
 
 # Hold again, for the paths that the setup swaps made faster

@@ -66,6 +66,7 @@ if {![file exists $report]} {
 }
 set stream [open $report]
 set markers 0
+set boxes {}
 while {[gets $stream line] >= 0} {
     if {[string match "violation type:*" $line]} {
         incr markers
@@ -75,9 +76,59 @@ while {[gets $stream line] >= 0} {
                 set violated($name) 1
             }
         }
+    } elseif {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+        lappend boxes [list $x0 $y0 $x1 $y1 $layer]
     }
 }
 close $stream
+if {[llength $boxes] != $markers} {
+    utl::error FLW 966 "eco: [llength $boxes] marker boxes read for $markers router violations in $report"
+}
+
+# Neighbours of each marker
+# A net rerouted alone must find its way between wires that stay where they
+# are: run t9's ECO route took its 3 violations to 40 and back to 1, a short to
+# a supply via stack in the spine that its three rounds could not clear. The
+# signal nets whose global-route guides cross a marker, widened by
+# KMAP_ECO_ROUTE_REACH um, on its layer or the layers next to it, are routed
+# again with it, so the router can move them aside.
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach [expr {round($::env(KMAP_ECO_ROUTE_REACH) * $dbu)}]
+set windows {}
+foreach box $boxes {
+    lassign $box x0 y0 x1 y1 name
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} {
+        utl::error FLW 967 "eco: marker layer $name is not a routing layer"
+    }
+    lappend windows [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+                         [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}] [$layer getRoutingLevel]]
+}
+set neighbours 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [info exists violated([$net getName])]} {
+        continue
+    }
+    foreach guide [$net getGuides] {
+        set level [[$guide getLayer] getRoutingLevel]
+        set box [$guide getBox]
+        set hit 0
+        foreach window $windows {
+            lassign $window wx0 wy0 wx1 wy1 wlevel
+            if {abs($level - $wlevel) <= 1 && [$box xMin] < $wx1 && [$box xMax] > $wx0 \
+                    && [$box yMin] < $wy1 && [$box yMax] > $wy0} {
+                set hit 1
+                break
+            }
+        }
+        if {$hit} {
+            set violated([$net getName]) 1
+            incr neighbours
+            break
+        }
+    }
+}
+utl::info FLW 968 "eco: $neighbours neighbouring nets within $::env(KMAP_ECO_ROUTE_REACH) um of the $markers markers"
 
 set redo {}
 foreach net [$block getNets] {

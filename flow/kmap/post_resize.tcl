@@ -12,8 +12,9 @@ source $::env(KMAP_COMMON)/procs.tcl
 # worst 542.9 ps), on 83 nets: 81 of them spanned 100 to 150 um, and 50 were
 # driven by a BUFx3 that placement had sized for the estimate. Of the nets under
 # 100 um, one was over. Repeaters at most 80 um apart keep every net in the
-# span that met the limit, with 20 um for detours at routing.
+# span that met the limit, with 20 um for detours at routing. The slew margin
+# is the flow's (config.mk): 20% left 95 pins over at SS in run t9.
 estimate_parasitics -placement
-repair_design -max_wire_length 80 -slew_margin 20 -verbose
+repair_design -max_wire_length 80 -slew_margin $::env(SLEW_MARGIN) -verbose
 
 kmap_slvt_cap $::env(KMAP_SLVT_CAP_PCT) $::env(KMAP_SLVT_SUFFIX)

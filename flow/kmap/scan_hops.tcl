@@ -89,3 +89,54 @@ proc kmap_pad_scan_hops {base_margin margin guard cells} {
     utl::info FLW 958 "scan hops: $padded hops padded with $inserted cells, to $margin ps into another clock gate and $base_margin ps elsewhere"
     return $padded
 }
+
+# Pads each direct register hop into another clock gate whose hold slack is
+# under the margin: a register's D pin driven by another register's output
+# through no cell but buffers, whose capture register sits behind a clock gate
+# that does not clock the launching one. Such a hop has the scan hop's clock
+# skew and no data cell that a later threshold swap could slow, so run t9 left
+# 24 of them at -6.9 ps of hold at FF after routing (crossbar lane 5, payload
+# entry 13 to entry 12), where the tree's hold repair had met its margin.
+# Same cells, guard and shortfall rule as kmap_pad_scan_hops.
+proc kmap_pad_register_hops {margin guard cells} {
+    set registers [concat [get_cells -quiet -filter "ref_name =~ DFF*"] [get_cells -quiet -filter "ref_name =~ SDF*"]]
+    set hops {}
+    set direct 0
+    foreach pin [get_pins -quiet -of_objects $registers -filter "lib_pin_name == D"] {
+        set launch [kmap_scan_launch_clock $pin]
+        if {[llength $launch] != 1} {
+            continue
+        }
+        set capture [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+        set gate [kmap_clock_gate_of $capture]
+        if {$gate in {tree ""} || $gate eq [kmap_clock_gate_of $launch]} {
+            continue
+        }
+        incr direct
+        set slack [get_property $pin slack_min]
+        if {$slack >= $margin || [get_property $pin slack_max] < $guard} {
+            continue
+        }
+        lappend hops [list [get_full_name $pin] [expr {$margin - $slack}]]
+    }
+
+    set inserted 0
+    foreach hop $hops {
+        lassign $hop name shortfall
+        for {set count 0} {$shortfall > 0 && $count < 3} {incr count} {
+            lassign [lindex $cells end] choice delay
+            foreach entry $cells {
+                if {[lindex $entry 1] >= $shortfall} {
+                    lassign $entry choice delay
+                    break
+                }
+            }
+            insert_buffer -buffer_cell [lindex [get_lib_cells */$choice] 0] -load_pins [get_pins $name] \
+                -buffer_name data_hold -net_name data_hold_net
+            set shortfall [expr {$shortfall - $delay}]
+            incr inserted
+        }
+    }
+    utl::info FLW 959 "register hops: $direct direct hops into another clock gate, [llength $hops] padded with $inserted cells to $margin ps"
+    return [llength $hops]
+}
