@@ -70,11 +70,15 @@ signoff-bank-early: ci-bank-place
 signoff-top-early: ci-top-synth
 	@$(call signoff_run,signoff/kmap.toml,$(CI_WORK)/signoff/kmap.early,--early $(CI_TOP_SYNTH) -D bank=$(CI_BANK_RESULTS))
 
+# SIGNOFF_ARGS passes options to both levels' full runs, such as --record after
+# a change that moves the recorded figures (runs/signoff.csv)
+SIGNOFF_ARGS ?=
+
 signoff-bank:
-	@$(call signoff_run,signoff/kmap_bank.toml,$(SIGNOFF_OUT)/kmap_bank)
+	@$(call signoff_run,signoff/kmap_bank.toml,$(SIGNOFF_OUT)/kmap_bank,$(SIGNOFF_ARGS))
 
 signoff-top:
-	@$(call signoff_run,signoff/kmap.toml,$(SIGNOFF_OUT)/kmap)
+	@$(call signoff_run,signoff/kmap.toml,$(SIGNOFF_OUT)/kmap,$(SIGNOFF_ARGS))
 
 # ============================================================================
 # Flow through global placement, under build/ci

@@ -91,7 +91,8 @@ if {[llength $boxes] != $markers} {
 # a supply via stack in the spine that its three rounds could not clear. The
 # signal nets whose global-route guides cross a marker, widened by
 # KMAP_ECO_ROUTE_REACH um, on its layer or the layers next to it, are routed
-# again with it, so the router can move them aside.
+# again with it, so the router can move them aside. A negative reach routes
+# the violating nets alone.
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set reach [expr {round($::env(KMAP_ECO_ROUTE_REACH) * $dbu)}]
 set windows {}
@@ -105,8 +106,11 @@ foreach box $boxes {
                          [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}] [$layer getRoutingLevel]]
 }
 set neighbours 0
+if {$::env(KMAP_ECO_ROUTE_REACH) < 0} {
+    set windows {}
+}
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [info exists violated([$net getName])]} {
+    if {$windows eq {} || [$net getSigType] in {POWER GROUND CLOCK} || [info exists violated([$net getName])]} {
         continue
     }
     foreach guide [$net getGuides] {
