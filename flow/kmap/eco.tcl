@@ -104,6 +104,51 @@ set guard  $::env(KMAP_ECO_HOLD_SETUP_GUARD)
 # The margin covers the sign-off's own reference register for the ports,
 # whose clock can arrive tens of ps from the one this SDC froze after the tree
 set margin $::env(KMAP_ECO_HOLD_MARGIN)
+# A path whose data cells are all RVT already, or have no setup to spare,
+# slows at its registers: the launching register, else the capturing one,
+# becomes RVT. On run t10's tree, the hop from payload entry 13 to entry 12 of
+# crossbar lane 5 (through a NAND2 and an OA21, both RVT), which run t9 left at
+# -6.9 ps of hold at FF, gained 5.6 ps at FF from an RVT launching register and
+# 4.0 ps more from an RVT capturing one. A register is swapped only if every
+# pin of it has the guard's setup slack.
+proc eco_register_twin {cell} {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(DFF|SDF)} $master] || ![regexp {^(.*)_(L|SL)$} $master -> family vt]} {
+        return ""
+    }
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] in {input output} && [get_property $pin slack_max] < $::guard
+                && ![string match CLK [get_property $pin lib_pin_name]]} {
+            return ""
+        }
+    }
+    return [lindex [get_lib_cells -quiet */${family}_R] 0]
+}
+proc eco_hold_registers {pins endpoint picked_name} {
+    upvar $picked_name picked
+    set candidates {}
+    # The launching register drives the path's last output pin
+    if {[llength $pins]} {
+        lappend candidates [get_cells -of_objects [get_pins [lindex $pins end]]]
+    }
+    if {$endpoint ne ""} {
+        lappend candidates [get_cells -of_objects [get_pins $endpoint]]
+    }
+    foreach cell $candidates {
+        set name [get_full_name $cell]
+        if {[info exists picked($name)]} {
+            return
+        }
+        set twin [eco_register_twin $cell]
+        if {$twin ne ""} {
+            set picked($name) $twin
+            incr ::register_swaps
+            return
+        }
+    }
+}
+set register_swaps 0
+
 proc eco_hold {} {
     for {set pass 0} {$pass < $::env(KMAP_ECO_PASSES)} {incr pass} {
         # The points of every path are read before the next search, any slack
@@ -121,11 +166,14 @@ proc eco_hold {} {
                         lappend pins [get_full_name $pin]
                     }
                 }
-                lappend outputs $pins
+                set endpoint [get_property $path endpoint]
+                lappend outputs [list $pins [expr {[get_property $endpoint is_port] ? "" : [get_full_name $endpoint]}]]
             }
         }
         array unset picked
-        foreach pins $outputs {
+        foreach entry $outputs {
+            lassign $entry pins endpoint
+            set found 0
             foreach name $pins {
                 set pin    [get_pins $name]
                 set cell   [get_cells -of_objects $pin]
@@ -149,7 +197,11 @@ proc eco_hold {} {
                     continue
                 }
                 set picked([get_full_name $cell]) $twin
+                set found 1
                 break
+            }
+            if {!$found} {
+                eco_hold_registers $pins $endpoint picked
             }
         }
         set swapped 0
@@ -286,7 +338,7 @@ kmap_slvt_cap $::env(KMAP_SLVT_CAP_PCT) $::env(KMAP_SLVT_SUFFIX)
 
 # Hold again, for the paths that the setup swaps made faster
 eco_hold
-utl::info FLW 967 "eco: $hold_swaps cells slowed to RVT for hold"
+utl::info FLW 967 "eco: $hold_swaps cells slowed to RVT for hold, $register_swaps of them registers"
 
 
 # A swap moves nothing and keeps every cell's family
