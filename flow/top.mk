@@ -41,8 +41,11 @@ TOP_SYNTH_KEY     := $(call kmap_key,$(TOP_RTL) $(TOP_CONFIG) $(TOP_COMMON) $(TO
                        $(KMAP_ROOT)/constraints/kmap.sdc,$(TECH_KEY) $(TOP_SETTINGS))
 TOP_FLOORPLAN_KEY := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, pins.tcl banks.tcl pdn.tcl route_layers.tcl \
                        post_floorplan.tcl),$(TOP_SYNTH_KEY))
+# Placement's repair splits nets of more than 32 loads (pre_resize.tcl), because
+# all 64 pins over the slew limit in run t10 were on one net of 74 loads.
+TOP_PLACE_SETTINGS := PRE_RESIZE_TCL=$(TOP_HOOKS)/pre_resize.tcl KMAP_MAX_FANOUT=32
 TOP_PLACE_KEY     := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, port_registers.tcl post_global_place.tcl \
-                       post_resize.tcl post_detail_place.tcl),$(TOP_FLOORPLAN_KEY))
+                       pre_resize.tcl post_resize.tcl post_detail_place.tcl),$(TOP_FLOORPLAN_KEY) $(TOP_PLACE_SETTINGS))
 TOP_CTS_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, pre_cts.tcl post_cts.tcl clock.tcl trunk.tcl scan_hops.tcl),$(TOP_PLACE_KEY))
 # Global route weighs each layer's resistance, so long nets climb to M5 to M7.
 # Without it, nets from the spine to the north strip ran up a channel on M2 and
@@ -93,7 +96,7 @@ $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_KEY): | $(TOP_STAMPS)/synth-$(TOP_SYNTH_
 	touch $@
 
 $(TOP_STAMPS)/place-$(TOP_PLACE_KEY): | $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_KEY)
-	$(call top_orfs,do-place)
+	$(call top_orfs,do-place $(TOP_PLACE_SETTINGS))
 	touch $@
 
 $(TOP_STAMPS)/cts-$(TOP_CTS_KEY): | $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)

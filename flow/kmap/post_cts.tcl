@@ -60,14 +60,6 @@ unset_dont_use $other_buffers
 set hold_cells {{HB1xp67_ASAP7_75t_R 11} {HB2xp67_ASAP7_75t_R 18} {HB3xp67_ASAP7_75t_R 25} {HB4xp67_ASAP7_75t_R 33}}
 kmap_pad_scan_hops $::env(HOLD_SLACK_MARGIN) $::env(KMAP_SCAN_HOP_MARGIN) $::env(KMAP_SCAN_HOP_SETUP_GUARD) $hold_cells
 
-# Direct register hops into another clock gate
-# The same clock skew as a scan hop, on the data pin: register to register
-# with no cell between, so the post-route ECO has nothing to slow. Run t9 left
-# 24 such hops at -6.9 ps of hold at FF after routing. They get the scan hops'
-# margin and cells.
-estimate_parasitics -placement
-kmap_pad_register_hops $::env(KMAP_SCAN_HOP_MARGIN) $::env(KMAP_SCAN_HOP_SETUP_GUARD) $hold_cells
-
 detailed_placement
 global_connect
 estimate_parasitics -placement
