@@ -72,12 +72,15 @@ TOP_ROUTE_KEY     := $(call kmap_key,$(TOP_HOOKS)/pre_detail_route.tcl,$(TOP_GRT
 # with 3 violations on M3 beside the supply stacks, so the ECO route is on.
 # At 8 threads its first round had grown from 3 to 20 GB within a tenth of the
 # die beside a sign-off run (run kmap-e1), so it must run alone. Run t9's ECO
-# route, on the three violating nets alone, left one short in three rounds; the
-# nets whose guides pass within 2 um of a marker are now routed with them, in
-# up to five rounds. Drivers of nets over the slew limit become SLVT where
-# hold allows (eco.tcl).
+# route, on the three violating nets alone, left one short in three rounds. On
+# run t10's router database (3 violations, all on M3 beside the spine's supply
+# stacks), the violating nets alone took five rounds to 0 (54, 8, 2, 1, 0),
+# while the 663 nets whose guides pass within 2 um of a marker, routed with
+# them, ended with 8 (trials beside run t10). The ECO route therefore takes
+# the violating nets alone (reach -1) for up to five rounds. Drivers of nets
+# over the slew limit become SLVT where hold allows (eco.tcl).
 TOP_ECO_SETTINGS  := KMAP_ECO_PASSES=10 KMAP_ECO_HOLD_MARGIN=25 KMAP_ECO_HOLD_SETUP_GUARD=100 \
-                     KMAP_ECO_SETUP_MARGIN=15 KMAP_ECO_ROUTE=1 KMAP_ECO_ROUTE_ITERATIONS=5 KMAP_ECO_ROUTE_REACH=2
+                     KMAP_ECO_SETUP_MARGIN=15 KMAP_ECO_ROUTE=1 KMAP_ECO_ROUTE_ITERATIONS=5 KMAP_ECO_ROUTE_REACH=-1
 TOP_ECO_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, eco.tcl eco_route.tcl eco_fill.tcl),$(TOP_ROUTE_KEY) $(TOP_ECO_SETTINGS))
 TOP_FINAL_KEY     := $(call kmap_key,$(TOP_HOOKS)/post_final_report.tcl $(KMAP_ROOT)/flow/common/pin_metal.py,$(TOP_ECO_KEY))
 TOP_VIEWS_KEY     := $(call kmap_key,$(KMAP_ROOT)/flow/common/views.tcl,$(TOP_FINAL_KEY))
