@@ -78,6 +78,13 @@ involve SRAM paths.
    "kmap_bank s8", "make signoff: rebuild of s7 and sign-off, PASS (28 checks)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t8"
    "kmap t9", "make signoff: ECO (678 swaps, route 3 to 1 violation) and final", "e81cf63", "+3.0 / 0", "-6.9 (FF)", "0", "1 router violation", "107,268", "kmap-t8"
    "kmap t9 signoff", "sign-off, not ended when recorded (LVS FAIL on the router's short; DRC PASS)", "e81cf63", "n/a", "n/a", "n/a", "DRC PASS, 1 LVS short", "n/a", "kmap-t8"
+   "kmap_bank s10", "rebuild of s7 from RTL and sign-off, PASS (28 checks)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "0", "0", "21,393 cells", "kmap-t10"
+   "kmap t10 place", "placement (slew margin 35%)", "e81cf63", "-132.4 / -434.6", "-8.8", "n/a", "n/a", "69,614 instances", "kmap-t10"
+   "kmap t10 cts", "clock tree", "e81cf63", "+28.2 / 0", "+8.5", "n/a", "n/a", "86,899 instances", "kmap-t10"
+   "kmap t10 grt", "global route", "e81cf63", "+13.9 / 0", "+3.9", "0", "n/a", "n/a", "kmap-t10"
+   "kmap t10 route", "detailed route, rounds 0 to 6", "e81cf63", "n/a", "n/a", "0", "3 router violations", "n/a", "kmap-t10"
+   "kmap t10 eco", "ECO (7,007 swaps; route of 666 nets rejected, 3 to 8)", "e81cf63", "+24.4 / 0", "+0.4 (FF)", "0", "3 router violations", "n/a", "kmap-t10"
+   "kmap t10 trial", "ECO route of the 3 violating nets alone, five rounds", "e81cf63", "n/a", "n/a", "0", "0 router violations", "n/a", "kmap-t10"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

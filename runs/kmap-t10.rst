@@ -1,0 +1,109 @@
+.. ============================================================================
+.. kmap-t10.rst  Partition run s10, top runs t10 and t11, and their trials
+.. ============================================================================
+
+kmap runs s10, t10 and t11
+==========================
+
+The machine was replaced again, and the build cache was empty. Both levels were
+rebuilt from RTL in a clean clone (``/var/cache/kmap-clean``, with ``build``
+linked to the cache) on the RTL frozen at commit e81cf63. The partition ran on
+4 threads, the top on 10 (``TOP_CPUS=0-9``), as in ``make signoff``.
+
+Partition run s10
+-----------------
+
+``make bank-final bank-abstract`` at commit 6934da1 ran from 16:34 to 17:52. Its
+figures are those of runs s7 and s8 (the same slack at every corner, wire
+length 181,025 um, drop 0.237%, power 29.06 mW at TT, an estimate on the
+typical-only SRAM model). ``make signoff-bank`` on cores 10 to 14 gave
+``SIGNOFF PASS kmap_bank: 28 passed`` in 936 s
+(runs/excerpts/kmap_bank-signoff-s10.txt).
+
+Top run t10
+-----------
+
+Run t10 had the flow of commit 3739be5 up to its route (stages from synthesis to
+detailed route, 17:53 to 18:56) and the ECO of commit 19b18e7. Against run t9 it
+changed:
+
+* the slew margin of placement's repair from 20% to 35% (run t9's worst pin
+  ended at 373 ps, at least 1.46 times the 256 ps target);
+* a padding of direct register hops into another clock gate after the tree,
+  on the belief that run t9's hold miss had no data cell;
+* the ECO: drivers of nets over the slew limit become SLVT where hold allows;
+  a hold path whose data cells are all RVT makes its launching, else its
+  capturing, register RVT; the ECO route also takes the nets whose guides
+  pass within 2 um of a marker.
+
+The flow's own figures at the slow corner (setup) and over all corners (hold),
+in ps:
+
+=============  ==========  ========  ==========  ==========================================
+Stage          Setup WNS   Hold      Instances   Note
+=============  ==========  ========  ==========  ==========================================
+placement      -132.4      -8.8      69,614      2,493 repeaters in 2,205 long nets
+clock tree     +28.2       +8.5      86,899      6,540 hold buffers; 7,762 HB cells on 7,646
+                                                 scan hops; 0 direct register hops found
+global route   +13.9       +3.9      86,899      0 overflow, 16.0% of the resource used;
+                                                 the spine's worst cut 157.4% of its tracks
+detailed       n/a         n/a       86,899      3 violations after seven rounds (24:42,
+route                                            12.5 GB): two shorts to a rail and one
+                                                 spacing marker, on M3 beside supply stacks
+=============  ==========  ========  ==========  ==========================================
+
+The padding found no direct register hop. On the clock tree's database, the
+path that run t9 left at -6.9 ps (``u_xbar.g_lane[5].g_entry[13]`` to
+``g_entry[12].payload_register[4]``) runs from the launching register's QN
+through a NAND2x1 and an OA21x2, both RVT already, so no threshold swap of a
+data cell could slow it. Its hold slack there was +13.0 ps at FF; the launching
+register made RVT gave +18.6 ps, and the capturing one as well +22.6 ps (the
+script of ``make top-script`` on ``4_cts.odb``). The launch and capture clocks
+come through different taps of the trunk (``spine0a`` and ``spine0b``), 49 ps
+apart at FF.
+
+The ECO (``make top-eco``, 19:00 to 19:30) on extracted parasitics::
+
+    [INFO FLW-0961] eco before: worst max slack at corner slow -37.6 ps
+    [INFO FLW-0961] eco before: worst min slack at corner fast -0.8 ps
+    [INFO FLW-0954] eco: 259 cells made SLVT for setup
+    [INFO FLW-0951] eco: 66 pins over the slew limit before the slew swaps
+    [INFO FLW-0952] eco: 1 drivers made SLVT for slew, 64 pins left over the limit
+    [INFO FLW-0967] eco: 6748 cells slowed to RVT for hold, 6441 of them registers
+    [INFO FLW-0961] eco swapped: worst max slack at corner slow 24.4 ps
+    [INFO FLW-0961] eco swapped: worst min slack at corner fast 0.4 ps
+    [INFO FLW-0968] eco: 663 neighbouring nets within 2 um of the 3 markers
+    [INFO FLW-0955] eco: 8 router violations after the ECO route, 3 before
+
+The ECO route with the neighbours was rejected, so the stage kept the router's
+3 violations. Every one of the 64 pins left over the slew limit (up to 354 ps
+against 320 ps) sits on one net, ``net10285``: a BUFx10 from placement's repair
+driving 74 loads and 21.9 fF of wire, already SLVT. The partition had the same
+fault on a net of 59 loads and cured it with a fanout limit of 32 (design
+review DR-37). Run t10 was not taken further.
+
+ECO route trials on run t10's router database
+---------------------------------------------
+
+Two trials read run t10's ``5_2_route.odb`` in copies under
+``/var/cache/kmap-helper``, with no swaps (a threshold swap changes no wire),
+and ran ``eco_route.tcl`` for up to five rounds:
+
+=======================  ======  ===========  =====================================
+Trial                    Nets    Threads      Violations per round
+=======================  ======  ===========  =====================================
+reach -1 (nets alone)    3       3            54, 8, 2, 1, 0: kept, 0 left
+reach 2 (run t10's ECO)  666     10           4,954, 265, 130, 10, 8: rejected
+reach 1                  293     2            2,882 after round 0; stopped in round 1
+=======================  ======  ===========  =====================================
+
+One of the three markers is the short of run t9, at (221.36, 147.40) um on M3:
+pin B1 of an AOI22x1 (``_062371_``) under a VSS stack at the row's edge. Run t9's
+ECO route of the nets alone, in three rounds, had left it.
+
+Top run t11
+-----------
+
+Run t11 restarts from placement at commit f19b0e2 with the fanout limit of 32
+for placement's repair (``flow/kmap/pre_resize.tcl``), without the register-hop
+padding, and with the ECO route of the violating nets alone (commit ce24d30).
