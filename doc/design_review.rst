@@ -447,3 +447,41 @@ reason for none, and the run that covers it with its result. Runs named
      - Placement's repair puts repeaters at most 80 um apart in place of
        150 um.
      - Top run t8 (run record "kmap run t8").
+   * - DR-40
+     - At the top, hold at FF missed by 6.9 ps after routing on 24 endpoints
+       in crossbar lane 5 (run t9), paths from one payload entry to the next
+       through two cells that were RVT already, so the ECO's swaps, which
+       slow data cells only, could not reach them. The launch and capture
+       clocks come through different taps of the trunk, 49 ps apart at FF.
+     - serious
+     - A hold path whose data cells cannot be slowed makes its launching
+       register, else its capturing one, RVT where every pin of it keeps the
+       setup guard. On the clock tree's database of run t10, the two swaps
+       took the hop from +13.0 to +22.6 ps at FF.
+     - Top run t10's ECO: worst hold at FF from -0.8 to +0.4 ps in the
+       flow's timing (run record "kmap runs s10, t10 and t11"); run t11's
+       sign-off as that record gives it.
+   * - DR-41
+     - At the top, the slew limit broke on pins of one net of 74 loads (run
+       t10: 64 pins up to 354 ps against 320 ps), a BUFx10 from placement's
+       repair with 21.9 fF of wire, which the estimates had kept inside the
+       repair's target. Run t9's 95 pins over at SS were of the same kind. The
+       top had no fanout limit; the partition had cured the same fault with
+       one (DR-37).
+     - serious
+     - Placement's repair splits nets of more than 32 loads at the top too
+       (flow only), and aims 35% under the slew limit in place of 20%.
+     - Run t11's sign-off as its run record gives it.
+   * - DR-42
+     - The top's router left 1 to 3 violations on M3 beside the spine's
+       supply stacks (runs t8 to t10), one of them a short at the same place
+       in runs t9 and t10: a pin of an AOI22x1 under a VSS stack at a row's
+       edge. Run t9's ECO route of the violating nets alone, in three rounds,
+       left that short.
+     - serious
+     - The ECO route takes the violating nets alone for up to five rounds.
+       A trial on run t10's router database took its 3 violations to 0 in
+       five rounds, where rerouting the 663 nets within 2 um of the markers
+       with them ended with 8. The stacks themselves are unchanged.
+     - Run t10's trial (run record "kmap runs s10, t10 and t11"); run t11's
+       ECO and sign-off as that record gives it.
