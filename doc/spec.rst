@@ -1460,9 +1460,9 @@ alone.
    * - placement
      - ``bank-place``, ``top-place``
      - global placement (at the top with the port registers held under their
-       pins), chains stitched in placement order, resizing (in the partition
-       with a fanout limit of 32, at the top with repeaters at most 80 um apart),
-       SLVT cap, detailed placement
+       pins), chains stitched in placement order, resizing with a fanout limit
+       of 32 (at the top also with repeaters at most 80 um apart and 35% under
+       the slew limit), SLVT cap, detailed placement
      - ``3_1_place_gp_skip_io.odb`` to ``3_5_place_dp.odb``, ``3_place.odb``
    * - clock tree
      - ``bank-cts``, ``top-cts``
@@ -1485,9 +1485,11 @@ alone.
      - ``5_2_route.odb``, ``5_3_fillcell.odb``, ``5_route.odb``
    * - ECO, top only
      - ``top-eco``
-     - threshold swaps on extracted parasitics, to RVT for hold within 25 ps
-       of a miss and to SLVT for setup within 15 ps, SLVT cap, route of the
-       violations' nets (off), fill
+     - threshold swaps on extracted parasitics: to RVT for hold within 25 ps
+       of a miss (a data cell, else the launching or capturing register), to
+       SLVT for setup within 15 ps and for the drivers of nets over the slew
+       limit; SLVT cap; the violations' nets routed again alone for up to five
+       rounds, kept only if fewer violations remain; fill
      - ``5_4_eco_swapped.odb``, then ``5_route.odb`` in place
    * - final
      - ``bank-final``, ``top-final``
