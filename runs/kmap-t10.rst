@@ -107,3 +107,24 @@ Top run t11
 Run t11 restarts from placement at commit f19b0e2 with the fanout limit of 32
 for placement's repair (``flow/kmap/pre_resize.tcl``), without the register-hop
 padding, and with the ECO route of the violating nets alone (commit ce24d30).
+It ran as ``make top-place top-cts top-grt top-route TOP_CPUS=0-9`` from 19:42
+to 21:12; its ECO, final stage and views run in ``make signoff
+SIGNOFF_ARGS=--record`` of commit fc4e2a0, started at 21:13 in the clean clone.
+
+=============  ==========  ========  ==========  ==========================================
+Stage          Setup WNS   Hold      Instances   Note
+=============  ==========  ========  ==========  ==========================================
+placement      -184.3      -8.8      70,673      fanout limit 32: 1,646 buffers in 807
+                                                 nets; 2,492 repeaters in 2,208 long nets
+clock tree     +22.8       +5.6      87,927      6,510 hold buffers; 7,784 HB cells on 7,652
+                                                 scan hops
+global route   -5.8        +5.2      87,927      0 overflow, 16.2% of the resource used;
+                                                 the spine's worst cut 166.2% of its tracks
+detailed       n/a         n/a       87,927      5 violations after seven rounds (25:03,
+route                                            12.5 GB): a short to VSS on M3 at (391.03,
+                                                 147.40) um beside a supply stack, and
+                                                 four spacing markers of one net to VDD on
+                                                 M5 and M6 at (105.00, 139.63) um
+=============  ==========  ========  ==========  ==========================================
+
+The short lies on the same row edge (y = 147.40 um) as run t9's and run t10's.
