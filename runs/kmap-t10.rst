@@ -128,3 +128,26 @@ route                                            12.5 GB): a short to VSS on M3 
 =============  ==========  ========  ==========  ==========================================
 
 The short lies on the same row edge (y = 147.40 um) as run t9's and run t10's.
+
+The ECO of run t11, in that ``make signoff`` (21:13 to 21:28)::
+
+    [INFO FLW-0961] eco before: worst max slack at corner slow -64.9 ps
+    [INFO FLW-0961] eco before: worst min slack at corner fast 0.7 ps
+    [INFO FLW-0954] eco: 219 cells made SLVT for setup
+    [INFO FLW-0951] eco: 9 pins over the slew limit before the slew swaps
+    [INFO FLW-0952] eco: 1 drivers made SLVT for slew, 9 pins left over the limit
+    [INFO FLW-0967] eco: 6715 cells slowed to RVT for hold, 6243 of them registers
+    [INFO FLW-0961] eco swapped: worst max slack at corner slow 11.2 ps
+    [INFO FLW-0961] eco swapped: worst min slack at corner fast 2.7 ps
+    [INFO FLW-0965] eco: 5 router violations, 2 signal nets in them to route again
+    [INFO FLW-0955] eco: 0 router violations after the ECO route, 5 before
+
+The ECO route took 39, 1 and 0 violations in its rounds. The fanout limit took
+the pins over the slew limit from 64 (run t10) to 9. Those 9 lie on five nets
+(``make top-script`` on ``5_4_eco_swapped.odb`` with the ECO's extraction):
+four are driven straight by the QN of an SDFHx1 register through 19 to 24 fF of
+routed wire (``u_slot_alloc.g_flag[0].key_register[10]`` and ``[29]``,
+``g_flag[4].key_register[28]``, ``u_xbar.g_bank[0].offset_register[0]``), two
+of them made RVT by the ECO's hold swaps; the fifth is driven by a BUFx2 that
+is SLVT already. The ECO's slew swaps leave registers alone, so none of them
+was reached.

@@ -20,31 +20,33 @@ The picture is the final GDS of the top level of run t9 (RTL of commit
 e81cf63, `make signoff` of commit 49195f9, record runs/kmap-t8.rst): eight
 partitions in two mirrored rows around the spine that holds the top's logic,
 with the stream pins along the north edge. The routed partition of run s7 (the
-same database as run s8) is in runs/kmap_bank.png, and the drop maps of run
-t7's rails in runs/kmap-drop-vdd.png and runs/kmap-drop-vss.png.
+same database as runs s8 and s10) is in runs/kmap_bank.png, and the drop maps
+of run t7's rails in runs/kmap-drop-vdd.png and runs/kmap-drop-vss.png.
 
-**Status.** The partition `kmap_bank` is signed off: `make signoff` from a
-clean clone of commit 49195f9 rebuilt it from RTL (run s8, the same database
-as run s7, runs/kmap_bank-s7.rst) and its sign-off gave `SIGNOFF PASS
-kmap_bank: 28 passed` (runs/excerpts/kmap_bank-signoff-s8.txt). The top `kmap`
-is not signed off. The same `make signoff` rebuilt it as run t9 (the flow of
-run t8, runs/kmap-t8.rst): its ECO took the router's 3 violations to 1 (a short
-of net `_017982_` to VSS on M3 at (221.36, 147.40) um, beside a supply stack in
-the spine), setup at SS to +3.0 ps and hold at FF to -6.9 ps in the flow's own
-timing. The top's sign-off of that run, where it had ended, passes setup at
-every corner, DRC, gate-level simulation of the ECO's netlist and the RTL
-match, and fails LVS on that short, hold at FF (-6.9 ps on 24 endpoints) and
-slew (95 pins at SS, worst 373.0 ps at FF); its remaining groups and the own
-checks had not ended when this state landed. The RTL is frozen at commit e81cf63. Every known miss stands
-in `signoff/pending` with its figure.
+**Status.** The partition `kmap_bank` is signed off: rebuilt from RTL on a
+replaced machine as run s10 (the same database as runs s7 and s8), its
+sign-off gave `SIGNOFF PASS kmap_bank: 28 passed`
+(runs/excerpts/kmap_bank-signoff-s10.txt). The top `kmap` is not signed off.
+Run t10 (runs/kmap-t10.rst) found the causes of run t9's misses: every slew
+miss on one net of 74 loads, the hold miss on paths whose data cells were RVT
+already, and the router's shorts left by an ECO route of too few rounds. Run
+t11 carries a fix for each (fanout limit of 32 at placement, register swaps
+for hold in the ECO, an ECO route of the violating nets alone for five
+rounds). Its ECO took the router's 5 violations to 0 and gave setup +11.2 ps
+at SS and hold +2.7 ps at FF in the flow's own timing, with 9 pins still over
+the slew limit (worst 398.4 ps, listed in `signoff/pending`). Its `make
+signoff` (commit fc4e2a0, pending of commit 266dee1) was running when this
+state landed; the top's sign-off verdict and the own checks of that run are
+not in this README yet. The RTL is frozen at commit e81cf63.
 
 ## Targets and results
 
 The targets are the specification's (signoff/kmap.limits.toml,
 signoff/kmap_bank.limits.toml and the requirements). "Partition sign-off" is
 the partition's sign-off in `make signoff` of commit 49195f9 on run s8 (SIGNOFF
-PASS, 28 checks, runs/excerpts/kmap_bank-signoff-s8.txt); run s8 is the same
-database as run s7, whose figures runs/kmap_bank-s7.rst gives. "Top sign-off"
+PASS, 28 checks, runs/excerpts/kmap_bank-signoff-s8.txt); runs s8 and s10 are
+the same database as run s7, whose figures runs/kmap_bank-s7.rst gives, and run
+s10's sign-off gave the same figures. "Top sign-off"
 is the top's sign-off in the same `make signoff`, on run t9
 (runs/kmap-t8.rst), where it had ended; rows marked t7 are from the group runs
 on run t7 (runs/kmap-t7.rst) and have not been measured again on run t9. The
@@ -88,19 +90,18 @@ own checks have not run on runs s8 and t9; their rows are from runs s6 and t7.
 ## Closed and open
 
 Closed:
-- Specification, interface, design review (DR-1 to DR-39, each with the run that covers it and its result) and integration notes in doc/.
+- Specification, interface, design review (DR-1 to DR-42, each with the run that covers it and its result) and integration notes in doc/.
 - Reference, cycle and Murphi models (model/); the cycle model gives the RTL's 4.000 on every peak burst.
 - Full RTL of both levels, frozen at e81cf63: a clock gate per storage entry (365 gates), key FIFOs of 18 and coordinate FIFOs of 8 entries, the snapshot handshake out of the core reset, and 44 scan ports. The self-checking bench passes its eleven runs on it, with 100% of lines and branches covered at both levels.
-- The partition from RTL to GDS and views, signed off: `SIGNOFF PASS` in `make signoff` of commit 49195f9 (run s8) and with `--release` on run s7.
+- The partition from RTL to GDS and views, signed off: `SIGNOFF PASS` in `make signoff` of commit 49195f9 (run s8), on run s10 (rebuilt from RTL on a replaced machine) and with `--release` on run s7.
 - The top from RTL to GDS and views at full size (run t9, by `make signoff` from a clean clone): setup met at every corner and mode, DRC passing, gate-level simulation and RTL match of the ECO's netlist passing, crossings, grid, power and size passing at its sign-off; run t7's drop (1.41% VDD, 1.27% VSS) met the limit.
-- CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commit 54d3f57 (1,392 s on 5 cores beside the top's detailed route) on commit eca58d3 (749 s, beside a global-route trial at low priority) and on commit 07f2e9a (750 s, idle machine) and on commit b153c09 (1,260 s beside the partition's flow). The commits after b153c09 change the `signoff` target, the records and this README, and CI has not run on them.
+- CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commit 54d3f57 (1,392 s on 5 cores beside the top's detailed route) on commit eca58d3 (749 s, beside a global-route trial at low priority) and on commit 07f2e9a (750 s, idle machine) and on commit b153c09 (1,260 s beside the partition's flow). CI passed 14 of 14 on commit 6934da1 (762 s) and on commit 5f64fe7 (1,363 s on 5 cores beside the top's flow); the later commits change the records, the pending list, the specification and this README.
 
-Open (each in `signoff/pending`):
-- The top's router leaves 1 violation after the ECO route of run t9: a short of net `_017982_` to VSS on M3 beside a supply via stack in the spine, which LVS reports as its one short. The spine asks for up to 1.6 times the M4 and M6 tracks that the rail stacks leave; the stacks are the cause.
-- The top's hold at FF: -6.9 ps on 24 of 27,170 endpoints in both modes (run t9 sign-off), scan hops within crossbar lane 5 that have no data cell for the ECO's swaps to slow.
-- The top's slew: 95 pins over at SS, 61 at TT, 76 at FF, worst 373.0 ps at FF against 320 ps (run t9 sign-off); the flow's repair after global route stays skipped because its incremental route stopped with GRT-0183 in run t7.
-- The top's sign-off of run t9 had not ended when this state landed (routing, ir, record and other groups), so the top has no verdict of that run.
-- The own checks (flat timing, RC and margin correlation, scan, reset, SLVT, floorplan, liberty, pins) have not run on runs s8 and t9; their last figures are those of runs s6 and t7 in the table above. The liberty check fails on partition run s7's views (see `signoff/pending`).
+Open (the misses of a sign-off stand in `signoff/pending` with their figures):
+- The top's sign-off of run t11 had not ended when this state landed, so the top has no verdict of that run. Its flow fixed the misses of run t9 in the flow's own figures: 0 router violations after the ECO route (5 before), setup +11.2 ps at SS and hold +2.7 ps at FF (runs/kmap-t10.rst).
+- The top's slew: 9 pins over the limit in run t11's ECO report, worst 398.4 ps against 320 ps, on nets driven straight by SDFHx1 registers through long routed wire; the ECO's slew swaps leave registers alone, and its hold swaps made two of them RVT.
+- The router's violations beside the spine's supply stacks recur at the same row edge (y = 147.40 um) in runs t9 to t11; the ECO route clears them, the stacks themselves are unchanged.
+- The own checks (flat timing, RC and margin correlation, scan, reset, SLVT, floorplan, liberty, pins) last ran on runs s6 and t7; their figures are those of the table above. The liberty check fails on partition run s7's views (see `signoff/pending`).
 - The testbench's eleven runs took 41 to 43 s of simulation on a loaded machine, over the specification's 40 s.
 - The output stage of two entries stands twice in the RTL (kmap_coord_out and kmap_pair_out) rather than as one module; the RTL is frozen.
 - The workload's whole-frame ratio of new outputs per voxel is 5.75, above 5, so the sustained target is met only on the tile window that the specification defines (design review DR-18).
