@@ -16,8 +16,8 @@ bank partition `kmap_bank`, hardened once and placed eight times with four
 
 ![Routed top level](runs/kmap.png)
 
-The picture is the final GDS of the top level of run t9 (RTL of commit
-e81cf63, `make signoff` of commit 49195f9, record runs/kmap-t8.rst): eight
+The picture is the final GDS of the top level of run t11 (RTL of commit
+e81cf63, `make signoff` of commit fc4e2a0, record runs/kmap-t10.rst): eight
 partitions in two mirrored rows around the spine that holds the top's logic,
 with the stream pins along the north edge. The routed partition of run s7 (the
 same database as runs s8 and s10) is in runs/kmap_bank.png, and the drop maps
