@@ -85,6 +85,11 @@ involve SRAM paths.
    "kmap t10 route", "detailed route, rounds 0 to 6", "e81cf63", "n/a", "n/a", "0", "3 router violations", "n/a", "kmap-t10"
    "kmap t10 eco", "ECO (7,007 swaps; route of 666 nets rejected, 3 to 8)", "e81cf63", "+24.4 / 0", "+0.4 (FF)", "0", "3 router violations", "n/a", "kmap-t10"
    "kmap t10 trial", "ECO route of the 3 violating nets alone, five rounds", "e81cf63", "n/a", "n/a", "0", "0 router violations", "n/a", "kmap-t10"
+   "kmap t11 place", "placement (fanout limit 32)", "e81cf63", "-184.3 / -11,054.8", "-8.8", "n/a", "n/a", "70,673 instances", "kmap-t10"
+   "kmap t11 cts", "clock tree", "e81cf63", "+22.8 / 0", "+5.6", "n/a", "n/a", "87,927 instances", "kmap-t10"
+   "kmap t11 grt", "global route", "e81cf63", "-5.8 / -17.1", "+5.2", "0", "n/a", "n/a", "kmap-t10"
+   "kmap t11 route", "detailed route, rounds 0 to 6", "e81cf63", "n/a", "n/a", "0", "5 router violations", "n/a", "kmap-t10"
+   "kmap t11 final", "make signoff: ECO (6,927 swaps, route 5 to 0) and final", "e81cf63", "+10.7 / 0", "+2.7 (FF)", "0", "0 router violations", "107,414", "kmap-t10"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

@@ -151,3 +151,11 @@ routed wire (``u_slot_alloc.g_flag[0].key_register[10]`` and ``[29]``,
 of them made RVT by the ECO's hold swaps; the fifth is driven by a BUFx2 that
 is SLVT already. The ECO's slew swaps leave registers alone, so none of them
 was reached.
+
+The final report of run t11 gave setup +10.7 ps at SS and +196.6 ps at FF,
+hold +27.9 ps at SS and +2.7 ps at FF, a design area of 107,414 um2 (71%), mean
+register arrival of ``clk`` 684.9 ps at SS and 413.3 ps at FF, and partition
+clock pins at 540.7 to 575.4 ps at SS. The stage ``top`` of ``make signoff``
+(ECO, final and views) took 1,786 s, and the partition's sign-off beside it
+passed (``SIGNOFF PASS kmap_bank: 27 passed``, with ``record`` not applicable
+because the run recorded its figures). The top's sign-off started at 21:43.
