@@ -32,12 +32,15 @@ miss on one net of 74 loads, the hold miss on paths whose data cells were RVT
 already, and the router's shorts left by an ECO route of too few rounds. Run
 t11 carries a fix for each (fanout limit of 32 at placement, register swaps
 for hold in the ECO, an ECO route of the violating nets alone for five
-rounds). Its ECO took the router's 5 violations to 0 and gave setup +11.2 ps
-at SS and hold +2.7 ps at FF in the flow's own timing, with 9 pins still over
-the slew limit (worst 398.4 ps, listed in `signoff/pending`). Its `make
-signoff` (commit fc4e2a0, pending of commit 266dee1) was running when this
-state landed; the top's sign-off verdict and the own checks of that run are
-not in this README yet. The RTL is frozen at commit e81cf63.
+rounds). Its ECO took the router's 5 violations to 0. Its `make signoff`
+(commit fc4e2a0, pending of commit 266dee1) was running when this state
+landed; the top's sign-off groups that had ended by 22:25 pass size, design,
+structure, bench, equiv, coverage, rtl, gatesim (the ECO's netlist),
+placement, mutants, LVS, crossings, power, DRC, parasitics, corners and slack
+(36 of 36 items: setup and hold met in both modes at SS, TT and FF), and leave
+electrical open on slew at SS, 9 pins over, worst 398.4 ps against 320 ps
+(`signoff/pending`); slew at TT and FF passes. The remaining groups, the
+verdict and the own checks of that run are not in this README yet. The RTL is frozen at commit e81cf63.
 
 ## Targets and results
 
@@ -98,8 +101,8 @@ Closed:
 - CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commit 54d3f57 (1,392 s on 5 cores beside the top's detailed route) on commit eca58d3 (749 s, beside a global-route trial at low priority) and on commit 07f2e9a (750 s, idle machine) and on commit b153c09 (1,260 s beside the partition's flow). CI passed 14 of 14 on commit 6934da1 (762 s) and on commit 5f64fe7 (1,363 s on 5 cores beside the top's flow); the later commits change the records, the pending list, the specification and this README.
 
 Open (the misses of a sign-off stand in `signoff/pending` with their figures):
-- The top's sign-off of run t11 had not ended when this state landed, so the top has no verdict of that run. Its flow fixed the misses of run t9 in the flow's own figures: 0 router violations after the ECO route (5 before), setup +11.2 ps at SS and hold +2.7 ps at FF (runs/kmap-t10.rst).
-- The top's slew: 9 pins over the limit in run t11's ECO report, worst 398.4 ps against 320 ps, on nets driven straight by SDFHx1 registers through long routed wire; the ECO's slew swaps leave registers alone, and its hold swaps made two of them RVT.
+- The top's sign-off of run t11 had not ended when this state landed, so the top has no verdict of that run. Of its groups ended by 22:25, slack (setup and hold at every corner and mode), LVS and DRC pass, where run t9 failed slack and LVS (runs/kmap-t10.rst).
+- The top's slew: 9 pins over the limit at SS in run t11's sign-off (TT and FF pass), worst 398.4 ps against 320 ps, on nets driven straight by SDFHx1 registers through long routed wire; the ECO's slew swaps leave registers alone, and its hold swaps made two of them RVT.
 - The router's violations beside the spine's supply stacks recur at the same row edge (y = 147.40 um) in runs t9 to t11; the ECO route clears them, the stacks themselves are unchanged.
 - The own checks (flat timing, RC and margin correlation, scan, reset, SLVT, floorplan, liberty, pins) last ran on runs s6 and t7; their figures are those of the table above. The liberty check fails on partition run s7's views (see `signoff/pending`).
 - The testbench's eleven runs took 41 to 43 s of simulation on a loaded machine, over the specification's 40 s.
