@@ -32,15 +32,15 @@ miss on one net of 74 loads, the hold miss on paths whose data cells were RVT
 already, and the router's shorts left by an ECO route of too few rounds. Run
 t11 carries a fix for each (fanout limit of 32 at placement, register swaps
 for hold in the ECO, an ECO route of the violating nets alone for five
-rounds). Its ECO took the router's 5 violations to 0. Its `make signoff`
-(commit fc4e2a0, pending of commit 266dee1) was running when this state
-landed; the top's sign-off groups that had ended by 22:25 pass size, design,
-structure, bench, equiv, coverage, rtl, gatesim (the ECO's netlist),
-placement, mutants, LVS, crossings, power, DRC, parasitics, corners and slack
-(36 of 36 items: setup and hold met in both modes at SS, TT and FF), and leave
-electrical open on slew at SS, 9 pins over, worst 398.4 ps against 320 ps
-(`signoff/pending`); slew at TT and FF passes. The remaining groups, the
-verdict and the own checks of that run are not in this README yet. The RTL is frozen at commit e81cf63.
+rounds). Its ECO took the router's 5 violations to 0. The top's sign-off in
+`make signoff SIGNOFF_ARGS=--record` of commit fc4e2a0 (pending of commit
+266dee1) gave `SIGNOFF OPEN kmap (not signed off): 27 passed; open:
+electrical` (runs/excerpts/kmap-signoff-t11.txt): setup and hold are met in
+both modes at every corner (worst setup +18.3 ps at SS, worst hold +2.7 ps at
+FF), routing, DRC and LVS are clean, the drop is 1.42%, and the one open item
+is slew at SS on 9 pins, worst 398.4 ps against 320 ps, on nets that
+registers drive straight through long wire (`signoff/pending`). The run wrote
+its figures to runs/signoff.csv. The RTL is frozen at commit e81cf63.
 
 ## Targets and results
 
@@ -50,10 +50,12 @@ the partition's sign-off in `make signoff` of commit 49195f9 on run s8 (SIGNOFF
 PASS, 28 checks, runs/excerpts/kmap_bank-signoff-s8.txt); runs s8 and s10 are
 the same database as run s7, whose figures runs/kmap_bank-s7.rst gives, and run
 s10's sign-off gave the same figures. "Top sign-off"
-is the top's sign-off in the same `make signoff`, on run t9
-(runs/kmap-t8.rst), where it had ended; rows marked t7 are from the group runs
-on run t7 (runs/kmap-t7.rst) and have not been measured again on run t9. The
-own checks have not run on runs s8 and t9; their rows are from runs s6 and t7.
+is the top's sign-off in `make signoff SIGNOFF_ARGS=--record` of commit
+fc4e2a0 (pending of commit 266dee1) on run t11 (runs/kmap-t10.rst,
+runs/excerpts/kmap-signoff-t11.txt): `SIGNOFF OPEN kmap: 27 passed; open:
+electrical`. Rows marked t7 are from run t7 (runs/kmap-t7.rst) and have not
+been measured again. The own checks' rows are from runs s6 and t7 unless a
+row names run t11.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -73,14 +75,14 @@ own checks have not run on runs s8 and t9; their rows are from runs s6 and t7.
 | Partition final netlist simulation | every run passes | 11 of 11 from three random starts and all ones | same run |
 | Partition starting utilization | 53% | 52.5% | `check_floorplan` on run s6 |
 | Partition size | about 22,000 instances | 23,900 cells at synthesis, 21,393 at sign-off | partition sign-off |
-| Top size | 48,000 cells planned, at most 72,000 | 61,716 cells besides the partitions, buffers and ties aside (66,559 at synthesis) | top sign-off |
-| Top setup at 800 MHz | slack at least 0, every mode and corner | -10.5 ps (func, SS) on one port path, +132.5 ps (TT), +204.6 ps (FF), +257.8 ps (shift, SS); flat across both levels -9.6 ps (SS), +205.2 ps (FF) | top sign-off; `flat_timing` |
-| Top hold | slack at least 0 | -14.0 ps (FF, 74 endpoints), -7.8 ps (TT, 13 endpoints), +1.9 ps (SS), the same in both modes; flat +1.9 ps (SS), -14.0 ps (FF) | same runs |
-| Top clock tree | slew at most 60 ps, port skew at most 62.5 ps | 30.9 ps (TT); port skew 41.4 ps (SS) over 454 port registers, mean arrival 700.5 ps (SS) | top sign-off |
-| Top slew | at most 320 ps | 542.9 ps at SS, 280 pins over, a miss | top sign-off |
-| Top routing, DRC, LVS | no violation | 1 router violation (short to VSS on M3); DRC PASS; LVS FAIL on that short | run t9's ECO route; top sign-off |
-| Top static drop | at most 1.5% | 1.41% VDD (9.88 mV), 1.27% VSS (8.87 mV) (estimate: SRAMs at 3 mW) | top sign-off |
-| Top power on the workload | reported | 252.9 mW at TT (estimate: each partition counts with its own run's 28.95 mW) | top sign-off |
+| Top size | 48,000 cells planned, at most 72,000 | 61,716 cells besides the partitions, buffers and ties aside (66,552 at synthesis) | top sign-off (run t11) |
+| Top setup at 800 MHz | slack at least 0, every mode and corner | +18.3 ps (func, SS), +148.0 ps (TT), +210.0 ps (FF); shift +171.3, +419.5, +563.0 ps; flat across both levels last measured on run t7, -9.6 ps (SS) | top sign-off (run t11); `flat_timing` (run t7) |
+| Top hold | slack at least 0 | +29.1 ps (SS), +14.7 ps (TT), +2.7 ps (FF), the same in both modes; flat last measured on run t7, -14.0 ps (FF) | same runs |
+| Top clock tree | slew at most 60 ps, port skew at most 62.5 ps | 32.0 ps; port skew 34.1 ps; mean register arrival 684.9 ps (SS) in the final report | top sign-off (run t11) |
+| Top slew | at most 320 ps | 398.4 ps at SS, 9 pins over, a miss (open in `signoff/pending`); TT and FF within the limit | top sign-off (run t11) |
+| Top routing, DRC, LVS | no violation | 0 router violations after the ECO route (5 before), 0 DRC violations, LVS clean | top sign-off (run t11) |
+| Top static drop | at most 1.5% | 1.42% (9.93 mV), the ir group's figure (estimate: SRAMs at 3 mW) | top sign-off (run t11) |
+| Top power on the workload | reported | 254.5 mW at TT (estimate: each partition counts with its own run's 29.06 mW) | top sign-off (run t11) |
 | Spine global route (DR-5) | no overflow | 0 overflow after 14 rounds | run t7 (flow of commit c75e13a) |
 | Channels between partitions | at most 12 um | 11.98 um | `check_floorplan` on run t7 |
 | SLVT share | at most 32% per level | partition 8.2%, top 10.2% | `slvt_share` on the sign-off netlists of runs s6 and t7 |
@@ -101,7 +103,7 @@ Closed:
 - CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commit 54d3f57 (1,392 s on 5 cores beside the top's detailed route) on commit eca58d3 (749 s, beside a global-route trial at low priority) and on commit 07f2e9a (750 s, idle machine) and on commit b153c09 (1,260 s beside the partition's flow). CI passed 14 of 14 on commit 6934da1 (762 s) and on commit 5f64fe7 (1,363 s on 5 cores beside the top's flow); the later commits change the records, the pending list, the specification and this README.
 
 Open (the misses of a sign-off stand in `signoff/pending` with their figures):
-- The top's sign-off of run t11 had not ended when this state landed, so the top has no verdict of that run. Of its groups ended by 22:25, slack (setup and hold at every corner and mode), LVS and DRC pass, where run t9 failed slack and LVS (runs/kmap-t10.rst).
+- The top is not signed off: its sign-off of run t11 is OPEN on slew alone (next item); every other group passes, where run t9 failed slack, LVS and routing.
 - The top's slew: 9 pins over the limit at SS in run t11's sign-off (TT and FF pass), worst 398.4 ps against 320 ps, on nets driven straight by SDFHx1 registers through long routed wire; the ECO's slew swaps leave registers alone, and its hold swaps made two of them RVT.
 - The router's violations beside the spine's supply stacks recur at the same row edge (y = 147.40 um) in runs t9 to t11; the ECO route clears them, the stacks themselves are unchanged.
 - The own checks (flat timing, RC and margin correlation, scan, reset, SLVT, floorplan, liberty, pins) last ran on runs s6 and t7; their figures are those of the table above. The liberty check fails on partition run s7's views (see `signoff/pending`).
