@@ -459,8 +459,9 @@ reason for none, and the run that covers it with its result. Runs named
        setup guard. On the clock tree's database of run t10, the two swaps
        took the hop from +13.0 to +22.6 ps at FF.
      - Top run t10's ECO: worst hold at FF from -0.8 to +0.4 ps in the
-       flow's timing (run record "kmap runs s10, t10 and t11"); run t11's
-       sign-off as that record gives it.
+       flow's timing. Run t11's sign-off: hold +2.7 ps at FF, +14.7 ps at TT
+       and +29.1 ps at SS in both modes, slack 36 of 36 items (run record
+       "kmap runs s10, t10 and t11").
    * - DR-41
      - At the top, the slew limit broke on pins of one net of 74 loads (run
        t10: 64 pins up to 354 ps against 320 ps), a BUFx10 from placement's
@@ -471,7 +472,10 @@ reason for none, and the run that covers it with its result. Runs named
      - serious
      - Placement's repair splits nets of more than 32 loads at the top too
        (flow only), and aims 35% under the slew limit in place of 20%.
-     - Run t11's sign-off as its run record gives it.
+     - Run t11's sign-off: slew within the limit at TT and FF; at SS 9 pins
+       over, worst 398.4 ps, on five nets, four driven straight by an SDFHx1
+       register through 19 to 24 fF of wire. Open: the ECO's slew swaps
+       leave registers alone, and its hold swaps made two of them RVT.
    * - DR-42
      - The top's router left 1 to 3 violations on M3 beside the spine's
        supply stacks (runs t8 to t10), one of them a short at the same place
@@ -483,5 +487,8 @@ reason for none, and the run that covers it with its result. Runs named
        A trial on run t10's router database took its 3 violations to 0 in
        five rounds, where rerouting the 663 nets within 2 um of the markers
        with them ended with 8. The stacks themselves are unchanged.
-     - Run t10's trial (run record "kmap runs s10, t10 and t11"); run t11's
-       ECO and sign-off as that record gives it.
+     - Run t10's trial (run record "kmap runs s10, t10 and t11"). Run t11:
+       the ECO route took the router's 5 violations to 0 in three rounds;
+       sign-off routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 items pass. The
+       short recurs at the same row edge (y = 147.40 um) in runs t9 to t11,
+       so the stacks stay the cause.

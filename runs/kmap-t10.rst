@@ -159,3 +159,31 @@ clock pins at 540.7 to 575.4 ps at SS. The stage ``top`` of ``make signoff``
 (ECO, final and views) took 1,786 s, and the partition's sign-off beside it
 passed (``SIGNOFF PASS kmap_bank: 27 passed``, with ``record`` not applicable
 because the run recorded its figures). The top's sign-off started at 21:43.
+
+Sign-off of run t11
+-------------------
+
+``signoff run signoff/kmap.toml -j 15 --record`` in that ``make signoff`` ran
+from 21:43 to 22:48 (3,864 s) and gave ``SIGNOFF OPEN kmap (not signed off):
+27 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt,
+faults, record`` (runs/excerpts/kmap-signoff-t11.txt, figures from
+build/signoff/kmap/report.json):
+
+==================  ==============================================================
+Item                Figure
+==================  ==============================================================
+setup, func         +18.3 ps SS, +148.0 ps TT, +210.0 ps FF
+setup, shift        +171.3 ps SS, +419.5 ps TT, +563.0 ps FF
+hold, both modes    +29.1 ps SS, +14.7 ps TT, +2.7 ps FF
+routing             0 router violations; 6 of 6 items
+DRC, LVS            0 violations (3 of 3 items); LVS 7 of 7 items
+drop                1.42% (9.93 mV)
+power               254.5 mW at TT (an estimate: each partition counts with
+                    its own run's 29.06 mW, each SRAM with the configured 3 mW)
+size                66,552 cells at synthesis, 61,716 logic cells besides the
+                    partitions; 87,927 placed
+clock               slew 32.0 ps, port skew 34.1 ps
+electrical          OPEN: slew at SS on 9 pins, worst 398.4 ps at
+                    ``place12140/A`` (320 ps); TT and FF within the limit
+record              16 figures written to runs/signoff.csv, not compared
+==================  ==============================================================
