@@ -40,7 +40,11 @@ both modes at every corner (worst setup +18.3 ps at SS, worst hold +2.7 ps at
 FF), routing, DRC and LVS are clean, the drop is 1.42%, and the one open item
 is slew at SS on 9 pins, worst 398.4 ps against 320 ps, on nets that
 registers drive straight through long wire (`signoff/pending`). The run wrote
-its figures to runs/signoff.csv. The RTL is frozen at commit e81cf63.
+its figures to runs/signoff.csv. Its own checks (runs/excerpts/kmap-own-checks-t11.txt)
+pass flat timing through both levels in both modes and corners, scan shift,
+four-state reset, SLVT share, floorplan and margin correlation at both
+levels, and fail RC correlation at the top (C of M5 +14.1%) and the liberty
+check on the partition's views; the hand-off and the pin check pass. The RTL is frozen at commit e81cf63.
 
 ## Targets and results
 
@@ -54,8 +58,7 @@ is the top's sign-off in `make signoff SIGNOFF_ARGS=--record` of commit
 fc4e2a0 (pending of commit 266dee1) on run t11 (runs/kmap-t10.rst,
 runs/excerpts/kmap-signoff-t11.txt): `SIGNOFF OPEN kmap: 27 passed; open:
 electrical`. Rows marked t7 are from run t7 (runs/kmap-t7.rst) and have not
-been measured again. The own checks' rows are from runs s6 and t7 unless a
-row names run t11.
+been measured again. The own checks' rows are from that run unless they name another.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -76,8 +79,8 @@ row names run t11.
 | Partition starting utilization | 53% | 52.5% | `check_floorplan` on run s6 |
 | Partition size | about 22,000 instances | 23,900 cells at synthesis, 21,393 at sign-off | partition sign-off |
 | Top size | 48,000 cells planned, at most 72,000 | 61,716 cells besides the partitions, buffers and ties aside (66,552 at synthesis) | top sign-off (run t11) |
-| Top setup at 800 MHz | slack at least 0, every mode and corner | +18.3 ps (func, SS), +148.0 ps (TT), +210.0 ps (FF); shift +171.3, +419.5, +563.0 ps; flat across both levels last measured on run t7, -9.6 ps (SS) | top sign-off (run t11); `flat_timing` (run t7) |
-| Top hold | slack at least 0 | +29.1 ps (SS), +14.7 ps (TT), +2.7 ps (FF), the same in both modes; flat last measured on run t7, -14.0 ps (FF) | same runs |
+| Top setup at 800 MHz | slack at least 0, every mode and corner | +18.3 ps (func, SS), +148.0 ps (TT), +210.0 ps (FF); shift +171.3, +419.5, +563.0 ps; flat across both levels +16.4 ps (SS), +209.4 ps (FF) | top sign-off (run t11); `flat_timing` (run t11) |
+| Top hold | slack at least 0 | +29.1 ps (SS), +14.7 ps (TT), +2.7 ps (FF), the same in both modes; flat +29.1 ps (SS), +2.7 ps (FF) | same runs |
 | Top clock tree | slew at most 60 ps, port skew at most 62.5 ps | 32.0 ps; port skew 34.1 ps; mean register arrival 684.9 ps (SS) in the final report | top sign-off (run t11) |
 | Top slew | at most 320 ps | 398.4 ps at SS, 9 pins over, a miss (open in `signoff/pending`); TT and FF within the limit | top sign-off (run t11) |
 | Top routing, DRC, LVS | no violation | 0 router violations after the ECO route (5 before), 0 DRC violations, LVS clean | top sign-off (run t11) |
@@ -85,12 +88,12 @@ row names run t11.
 | Top power on the workload | reported | 254.5 mW at TT (estimate: each partition counts with its own run's 29.06 mW) | top sign-off (run t11) |
 | Spine global route (DR-5) | no overflow | 0 overflow after 14 rounds | run t7 (flow of commit c75e13a) |
 | Channels between partitions | at most 12 um | 11.98 um | `check_floorplan` on run t7 |
-| SLVT share | at most 32% per level | partition 8.2%, top 10.2% | `slvt_share` on the sign-off netlists of runs s6 and t7 |
-| Scan | chains of at most 1,200 flops, every chain shifts | partition 4 chains of 762 to 763, `scan_shift_sim` PASS; top 44 chains, 11 of them the top's of 1,139 or 1,140 and one of 455 flops, `scan_shift_sim` PASS through all 44 chains (37,385 flops) | sign-off netlists of runs s6 and t7 |
-| Four-state reset | no control output unknown | PASS at both levels | `reset_xcheck` on the sign-off netlists of runs s6 and t7 |
-| RC correlation | within 5% per layer | partition PASS, every layer within 1.5%; top FAIL, C of M3 -10.2% and M5 -13.8% | `rc_correlation` on runs s6 and t7 |
-| Margin correlation | margin covers the 95th percentile of slack lost | partition PASS (55, 50, 15 ps against 41.3, 41.5, 8.1); top FAIL (145, 90, 50 against 179.0, 108.8, 79.1) | `margin_correlation` on runs s6 and t7 |
-| Flat timing | both levels, both corners and modes | FAIL: func SS setup -9.6 ps and hold +1.9 ps; func FF setup +205.2 ps and hold -14.0 ps; shift SS PASS (+257.8 ps, +11.6 ps); shift FF setup +568.0 ps and hold -3.1 ps | `flat_timing` on run t7 with partition run s6 |
+| SLVT share | at most 32% per level | partition 8.6%, top 10.0% | `slvt_share` on the sign-off netlists of runs s10 and t11 (make signoff of commit fc4e2a0) |
+| Scan | chains of at most 1,200 flops, every chain shifts | partition 4 chains of 762 to 763, top 44 chains of 455 to 1,140 flops, `scan_shift_sim` PASS at both levels | sign-off netlists of runs s10 and t11 |
+| Four-state reset | no control output unknown | PASS at both levels | `reset_xcheck` on the sign-off netlists of runs s10 and t11 |
+| RC correlation | within 5% per layer | partition PASS, every layer within 1.7%; top FAIL, C of M5 +14.1% (6.5% of the wire), every other layer within 3.3% | `rc_correlation` on runs s10 and t11 |
+| Margin correlation | margin covers the 95th percentile of slack lost | partition PASS (55, 50, 15 ps against 33.4, 28.7, 3.8); top PASS (180, 110, 80 ps against 127.3, 100.6, 51.8) | `margin_correlation` on runs s10 and t11 |
+| Flat timing | both levels, both corners and modes | PASS: func SS setup +16.4 ps and hold +29.1 ps; func FF setup +209.4 ps and hold +2.7 ps; shift SS +171.3 ps and +29.1 ps; shift FF +563.0 ps and +3.9 ps | `flat_timing` on run t11 with partition run s10 |
 
 ## Closed and open
 
@@ -99,14 +102,14 @@ Closed:
 - Reference, cycle and Murphi models (model/); the cycle model gives the RTL's 4.000 on every peak burst.
 - Full RTL of both levels, frozen at e81cf63: a clock gate per storage entry (365 gates), key FIFOs of 18 and coordinate FIFOs of 8 entries, the snapshot handshake out of the core reset, and 44 scan ports. The self-checking bench passes its eleven runs on it, with 100% of lines and branches covered at both levels.
 - The partition from RTL to GDS and views, signed off: `SIGNOFF PASS` in `make signoff` of commit 49195f9 (run s8), on run s10 (rebuilt from RTL on a replaced machine) and with `--release` on run s7.
-- The top from RTL to GDS and views at full size (run t9, by `make signoff` from a clean clone): setup met at every corner and mode, DRC passing, gate-level simulation and RTL match of the ECO's netlist passing, crossings, grid, power and size passing at its sign-off; run t7's drop (1.41% VDD, 1.27% VSS) met the limit.
+- The top from RTL to GDS and views at full size (run t11, by `make signoff` of commit fc4e2a0 from a clean clone): setup and hold met in both modes at every corner, 0 router violations, DRC and LVS clean, drop 1.42%, gate-level simulation and RTL match of the ECO's netlist passing, flat timing through both levels passing; 27 of its 28 sign-off groups pass, slew at SS stays open.
 - CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commit 54d3f57 (1,392 s on 5 cores beside the top's detailed route) on commit eca58d3 (749 s, beside a global-route trial at low priority) and on commit 07f2e9a (750 s, idle machine) and on commit b153c09 (1,260 s beside the partition's flow). CI passed 14 of 14 on commit 6934da1 (762 s) and on commit 5f64fe7 (1,363 s on 5 cores beside the top's flow); the later commits change the records, the pending list, the specification and this README.
 
 Open (the misses of a sign-off stand in `signoff/pending` with their figures):
 - The top is not signed off: its sign-off of run t11 is OPEN on slew alone (next item); every other group passes, where run t9 failed slack, LVS and routing.
 - The top's slew: 9 pins over the limit at SS in run t11's sign-off (TT and FF pass), worst 398.4 ps against 320 ps, on nets driven straight by SDFHx1 registers through long routed wire; the ECO's slew swaps leave registers alone, and its hold swaps made two of them RVT.
 - The router's violations beside the spine's supply stacks recur at the same row edge (y = 147.40 um) in runs t9 to t11; the ECO route clears them, the stacks themselves are unchanged.
-- The own checks (flat timing, RC and margin correlation, scan, reset, SLVT, floorplan, liberty, pins) last ran on runs s6 and t7; their figures are those of the table above. The liberty check fails on partition run s7's views (see `signoff/pending`).
+- RC correlation at the top fails on M5 (C +14.1% against run t7's fit, 6.5% of the wire), and the liberty check fails on the partition's views (see `signoff/pending`); flat timing is the check of record across the partition's edge and passes.
 - The testbench's eleven runs took 41 to 43 s of simulation on a loaded machine, over the specification's 40 s.
 - The output stage of two entries stands twice in the RTL (kmap_coord_out and kmap_pair_out) rather than as one module; the RTL is frozen.
 - The workload's whole-frame ratio of new outputs per voxel is 5.75, above 5, so the sustained target is met only on the tile window that the specification defines (design review DR-18).
