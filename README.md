@@ -119,8 +119,10 @@ Open (the misses of a sign-off stand in `signoff/pending` with their figures):
 Release 1.0 is not tagged, since the top is not signed off. `signoff run
 --release` on partition run s7 gave `SIGNOFF PASS kmap_bank: 29 passed`
 (runs/excerpts/kmap_bank-signoff-s7.txt), and the partition's sign-off in
-`make signoff` of commit 49195f9 gave `SIGNOFF PASS` (run s8). To rebuild this
-state, run `make signoff` from a clean checkout.
+`make signoff` of commits 49195f9 (run s8) and fc4e2a0 (run s10) gave `SIGNOFF
+PASS`; the top's gave `SIGNOFF OPEN` on slew alone (run t11). To rebuild this
+state, run `make signoff` from a clean checkout; `make signoff
+SIGNOFF_ARGS=--record` also writes runs/signoff.csv.
 
 ## Use
 
