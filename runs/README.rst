@@ -90,6 +90,8 @@ involve SRAM paths.
    "kmap t11 grt", "global route", "e81cf63", "-5.8 / -17.1", "+5.2", "0", "n/a", "n/a", "kmap-t10"
    "kmap t11 route", "detailed route, rounds 0 to 6", "e81cf63", "n/a", "n/a", "0", "5 router violations", "n/a", "kmap-t10"
    "kmap t11 final", "make signoff: ECO (6,927 swaps, route 5 to 0) and final", "e81cf63", "+10.7 / 0", "+2.7 (FF)", "0", "0 router violations", "107,414", "kmap-t10"
+   "kmap t11 signoff", "make signoff of fc4e2a0: sign-off OPEN (27 passed, slew at SS on 9 pins); own checks: RC correlation (top M5) and liberty FAIL, the rest PASS", "e81cf63", "+18.3 / 0", "+2.7 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t10"
+   "kmap_bank s10 signoff", "partition sign-off inside that make signoff, PASS (27 passed, record not applicable)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t10"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

@@ -187,3 +187,16 @@ electrical          OPEN: slew at SS on 9 pins, worst 398.4 ps at
                     ``place12140/A`` (320 ps); TT and FF within the limit
 record              16 figures written to runs/signoff.csv, not compared
 ==================  ==============================================================
+
+Own checks of run t11
+---------------------
+
+The step ``own-checks`` of that ``make signoff`` (2,564 s,
+runs/excerpts/kmap-own-checks-t11.txt) passed scan shift, four-state reset,
+flat timing (func SS setup +16.4 ps and hold +29.1 ps, func FF +209.4 ps and
++2.7 ps, shift SS +171.3 ps and +29.1 ps, shift FF +563.0 ps and +3.9 ps), SLVT
+share (8.6% and 10.0%), the final floorplan and margin correlation at both
+levels (top: 180, 110 and 80 ps against 127.3, 100.6 and 51.8 ps lost). It
+failed RC correlation at the top on M5 (C +14.1% against the estimate, on 6.5%
+of the wire) and the liberty check on the partition's views. The hand-off and
+the pin check passed. The whole ``make signoff`` took 8,231 s.
