@@ -103,7 +103,7 @@ Closed:
 - Full RTL of both levels, frozen at e81cf63: a clock gate per storage entry (365 gates), key FIFOs of 18 and coordinate FIFOs of 8 entries, the snapshot handshake out of the core reset, and 44 scan ports. The self-checking bench passes its eleven runs on it, with 100% of lines and branches covered at both levels.
 - The partition from RTL to GDS and views, signed off: `SIGNOFF PASS` in `make signoff` of commit 49195f9 (run s8), on run s10 (rebuilt from RTL on a replaced machine) and with `--release` on run s7.
 - The top from RTL to GDS and views at full size (run t11, by `make signoff` of commit fc4e2a0 from a clean clone): setup and hold met in both modes at every corner, 0 router violations, DRC and LVS clean, drop 1.42%, gate-level simulation and RTL match of the ECO's netlist passing, flat timing through both levels passing; 27 of its 28 sign-off groups pass, slew at SS stays open.
-- CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commit 54d3f57 (1,392 s on 5 cores beside the top's detailed route) on commit eca58d3 (749 s, beside a global-route trial at low priority) and on commit 07f2e9a (750 s, idle machine) and on commit b153c09 (1,260 s beside the partition's flow). CI passed 14 of 14 on commit 6934da1 (762 s), on commit 5f64fe7 (1,363 s on 5 cores beside the top's flow), on commit b6c8121 (2,099 s at low priority beside the top's sign-off) and on commit 43650bb (686 s, idle machine); the commits after it change only the integration notes and this README, and `make check-rst` passes on them.
+- CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commit 54d3f57 (1,392 s on 5 cores beside the top's detailed route) on commit eca58d3 (749 s, beside a global-route trial at low priority) and on commit 07f2e9a (750 s, idle machine) and on commit b153c09 (1,260 s beside the partition's flow). CI passed 14 of 14 on commit 6934da1 (762 s), on commit 5f64fe7 (1,363 s on 5 cores beside the top's flow), on commit b6c8121 (2,099 s at low priority beside the top's sign-off) and on commit 43650bb (686 s, idle machine); the commits after it change only the integration notes, the run records, the pending list and this README, and `make check-rst` and `signoff validate` pass on them.
 
 Open (the misses of a sign-off stand in `signoff/pending` with their figures):
 - The top is not signed off: its sign-off of run t11 is OPEN on slew alone (next item); every other group passes, where run t9 failed slack, LVS and routing.
