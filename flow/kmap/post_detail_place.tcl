@@ -8,6 +8,23 @@ source $::env(KMAP_COMMON)/procs.tcl
 
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
+
+# Nets that legalization stretched
+# Legalization moves cells out of full rows, up to 55.5 um on run t11, and
+# stretches their nets after the placement repair (post_resize.tcl) has
+# buffered them: a BUFx2 and the BUFx4f it drove moved from 44 um to 108 um
+# apart, and the net's slew was over the limit at SS after routing (326 ps
+# against 320 ps, runs/kmap-t11 slew report). The same repair runs again on the
+# legalized cells, and the buffers it adds are legalized with the rest in place.
+repair_design -max_wire_length 80 -slew_margin $::env(SLEW_MARGIN) -verbose
+detailed_placement
+optimize_mirroring
+set violations [check_placement -verbose]
+if {$violations} {
+    utl::error FLW 945 "post_detail_place: $violations placement violations after the repair of stretched nets"
+}
+kmap_slvt_cap $::env(KMAP_SLVT_CAP_PCT) $::env(KMAP_SLVT_SUFFIX)
+estimate_parasitics -placement
 kmap_report_stage placed slow 20
 kmap_report_depth slow 30
 

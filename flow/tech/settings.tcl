@@ -59,7 +59,9 @@ set clock_layer     M5
 # the per-um fit of its level's routed nets against their extracted parasitics
 # (make check-rc): the partition as the mean of runs s3 and s5, whose M6 C
 # alone differed by 9%, the top from run kmap-t7 (M7 from run kmap-t5, since
-# run t7 routed too little on it to fit). Run t7 is the first top run whose
+# run t7 routed too little on it to fit) with M5 from run kmap-t11, where the
+# fit of run t7 was 14.1% over the extraction (0.1838 against 0.1611 fF/um on
+# 6.5% of the wire; every other layer within 3.3%). Run t7 is the first top run whose
 # global route keeps 15% of M4 and M6 in place of 25%, which moved wire
 # between layers: against the fit of run t5, C of M3 came out 10.2% and of M5
 # 13.8% over the estimate. Layers not listed keep the
@@ -77,7 +79,7 @@ set layer_fit {
         M2  30.67  0.1574
         M3  31.54  0.1595
         M4  18.22  0.2062
-        M5  19.03  0.1838
+        M5  19.07  0.1611
         M6  12.11  0.2051
         M7  12.63  0.2030
     }
