@@ -1333,7 +1333,10 @@ sign-off" and "kmap rebuild t5") set the layers marked fit. The top's layers now
 take the fit of run kmap-t7 (M7 that of run t5, since run t7 routed too little on
 it), the first run whose global route keeps 15% of M4 and M6 in place of 25%:
 against the fit of run t5, its C of M3 was 10.2% and of M5 13.8% above the
-estimate (run record "kmap run t7"). The partition's
+estimate (run record "kmap run t7"). M5 of the top takes the fit of run
+kmap-t11, whose extraction read 0.1611 fF/um against run t7's 0.1838, 14.1%
+apart, with every other layer within 3.3% (run record "kmap runs s10, t10 and t11",
+RC correlation). The partition's
 values are the mean of the fits of runs s3 and s5, because M6 C alone moved by
 9% between them (run record "kmap_bank runs s4 and s5 with the calibrated
 setup"). Partition run s6, built with these values, holds every layer within
@@ -1346,7 +1349,7 @@ M1       31.29         0.1748        31.29         0.1748        0.1748, 0.1748 
 M2       31.26         0.1924        30.67         0.1574        0.1748, 0.1748   fit
 M3       32.07         0.1757        31.54         0.1595        0.1844, 0.1844   fit
 M4       18.46         0.2028        18.22         0.2062        0.2066, 0.2066   fit
-M5       19.17         0.1623        19.03         0.1838        0.2026, 0.2026   fit
+M5       19.17         0.1623        19.07         0.1611        0.2026, 0.2026   fit
 M6       11.91         0.1446        12.11         0.2051        0.2156, 0.2083   fit
 M7                                   12.63         0.2030        0.2041 (kmap)    fit
 =======  ============  ============  ============  ============  ===============  ======

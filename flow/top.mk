@@ -78,9 +78,12 @@ TOP_ROUTE_KEY     := $(call kmap_key,$(TOP_HOOKS)/pre_detail_route.tcl,$(TOP_GRT
 # while the 663 nets whose guides pass within 2 um of a marker, routed with
 # them, ended with 8 (trials beside run t10). The ECO route therefore takes
 # the violating nets alone (reach -1) for up to five rounds. Drivers of nets
-# over the slew limit become SLVT where hold allows (eco.tcl).
+# over the slew limit, registers too, become SLVT where hold allows, and the
+# drivers of nets above 80% of the limit keep their threshold in the hold
+# swaps (eco.tcl): an LVT register made RVT drives its net about a fifth slower.
 TOP_ECO_SETTINGS  := KMAP_ECO_PASSES=10 KMAP_ECO_HOLD_MARGIN=25 KMAP_ECO_HOLD_SETUP_GUARD=100 \
-                     KMAP_ECO_SETUP_MARGIN=15 KMAP_ECO_ROUTE=1 KMAP_ECO_ROUTE_ITERATIONS=5 KMAP_ECO_ROUTE_REACH=-1
+                     KMAP_ECO_SETUP_MARGIN=15 KMAP_ECO_SLEW_NEAR=0.8 \
+                     KMAP_ECO_ROUTE=1 KMAP_ECO_ROUTE_ITERATIONS=5 KMAP_ECO_ROUTE_REACH=-1
 TOP_ECO_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, eco.tcl eco_route.tcl eco_fill.tcl),$(TOP_ROUTE_KEY) $(TOP_ECO_SETTINGS))
 TOP_FINAL_KEY     := $(call kmap_key,$(TOP_HOOKS)/post_final_report.tcl $(KMAP_ROOT)/flow/common/pin_metal.py,$(TOP_ECO_KEY))
 TOP_VIEWS_KEY     := $(call kmap_key,$(KMAP_ROOT)/flow/common/views.tcl,$(TOP_FINAL_KEY))

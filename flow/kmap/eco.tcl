@@ -94,6 +94,62 @@ proc eco_masters {} {
 set boxes_before   [eco_boxes]
 set masters_before [eco_masters]
 
+# The same cell at another threshold, or "" if the kit has none
+proc eco_twin {master suffix} {
+    if {![regexp {^(.*)_(L|R|SL)$} $master -> family vt] || $vt eq $suffix} {
+        return ""
+    }
+    return [lindex [get_lib_cells -quiet */${family}_$suffix] 0]
+}
+
+# Pins over a share of the slew limit at any corner, from the timer's own
+# check run against that share of the limit. The limit is the library's
+# default (320 ps) and the SDC sets none, so the share is set on the design
+# for the query, and the library's limit after it (the timer checks each pin
+# against the tightest limit that applies).
+proc eco_slew_pins {{share 1.0}} {
+    set pins {}
+    set file $::env(REPORTS_DIR)/5_4_eco_slew[expr {$share < 1.0 ? "_near" : ""}].rpt
+    if {$share < 1.0} {
+        set_max_transition [expr {$share * $::slew_limit}] [current_design]
+    }
+    # Every scene is checked, each pin at its worst
+    report_check_types -max_slew -violators > $file
+    if {$share < 1.0} {
+        set_max_transition $::slew_limit [current_design]
+    }
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match *VIOLATED* $line]} {
+            utl::error FLW 950 "eco: unparsed slew report line: $line"
+        }
+    }
+    close $stream
+    return [lsort -unique $pins]
+}
+
+# Drivers of the nets that come near the slew limit keep their threshold in
+# the hold swaps. Run t11's hold swaps made two SDFHx1 key registers of
+# u_slot_alloc RVT, each driving 19 to 24 fF of routed wire, and their nets
+# ended 55 and 78 ps over the limit at SS (9 pins over in all), since the
+# slew swaps then found them short of hold slack.
+# The limit is read at the worst slew check, in the SDC's unit (ps)
+set slew_limit [sta::max_slew_check_limit]
+if {$slew_limit >= 1e30 || $slew_limit <= 0} {
+    utl::error FLW 949 "eco: the timer finds no slew limit"
+}
+set slew_near_share $::env(KMAP_ECO_SLEW_NEAR)
+array set slew_near_cells {}
+foreach name [eco_slew_pins $slew_near_share] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        set slew_near_cells([get_full_name [get_cells -of_objects $driver]]) 1
+    }
+}
+utl::info FLW 948 "eco: [array size slew_near_cells] drivers of nets above [expr {round(100 * $slew_near_share)}]% of the slew limit keep their threshold for hold"
+
 # ----------------------------------------------------------------------------
 # Hold: slower threshold on one data cell of each failing path
 # ----------------------------------------------------------------------------
@@ -113,7 +169,7 @@ set margin $::env(KMAP_ECO_HOLD_MARGIN)
 # pin of it has the guard's setup slack.
 proc eco_register_twin {cell} {
     set master [get_property $cell ref_name]
-    if {![regexp {^(DFF|SDF)} $master] || ![regexp {^(.*)_(L|SL)$} $master -> family vt]} {
+    if {![regexp {^(DFF|SDF)} $master] || [info exists ::slew_near_cells([get_full_name $cell])]} {
         return ""
     }
     foreach pin [get_pins -of_objects $cell] {
@@ -122,7 +178,7 @@ proc eco_register_twin {cell} {
             return ""
         }
     }
-    return [lindex [get_lib_cells -quiet */${family}_R] 0]
+    return [eco_twin $master R]
 }
 proc eco_hold_registers {pins endpoint picked_name} {
     upvar $picked_name picked
@@ -182,17 +238,16 @@ proc eco_hold {} {
                 if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)} $master]} {
                     continue
                 }
-                if {![regexp {^(.*)_(L|SL)$} $master -> family vt]} {
-                    continue
-                }
-                # A driver made SLVT for slew keeps it
-                if {[info exists ::slew_cells([get_full_name $cell])]} {
+                # A driver made SLVT for slew keeps it, and so does a driver of
+                # a net near the slew limit
+                set cell_name [get_full_name $cell]
+                if {[info exists ::slew_cells($cell_name)] || [info exists ::slew_near_cells($cell_name)]} {
                     continue
                 }
                 if {[get_property $pin slack_max] < $::guard} {
                     continue
                 }
-                set twin [lindex [get_lib_cells -quiet */${family}_R] 0]
+                set twin [eco_twin $master R]
                 if {$twin eq ""} {
                     continue
                 }
@@ -246,13 +301,10 @@ for {set pass 0} {$pass < $::env(KMAP_ECO_PASSES)} {incr pass} {
         set pin    [get_pins $name]
         set cell   [get_cells -of_objects $pin]
         set master [get_property $cell ref_name]
-        if {[regexp {^ICG} $master] || ![regexp {^(.*)_(L|R)$} $master -> family vt]} {
+        if {[regexp {^ICG} $master] || [get_property $pin slack_min] < $margin} {
             continue
         }
-        if {[get_property $pin slack_min] < $margin} {
-            continue
-        }
-        set twin [lindex [get_lib_cells -quiet */${family}_$::env(KMAP_SLVT_SUFFIX)] 0]
+        set twin [eco_twin $master $::env(KMAP_SLVT_SUFFIX)]
         if {$twin ne ""} {
             set picked([get_full_name $cell]) $twin
         }
@@ -278,24 +330,6 @@ utl::info FLW 954 "eco: $setup_swaps cells made SLVT for setup"
 # slew is reported after the swaps, and what no swap reached is left to the
 # sign-off's report.
 
-# Pins over the limit at any corner, from the timer's own check
-proc eco_slew_pins {} {
-    set pins {}
-    set file $::env(REPORTS_DIR)/5_4_eco_slew.rpt
-    # Every scene is checked, each pin at its worst
-    report_check_types -max_slew -violators > $file
-    set stream [open $file]
-    while {[gets $stream line] >= 0} {
-        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
-        } elseif {[string match *VIOLATED* $line]} {
-            utl::error FLW 950 "eco: unparsed slew report line: $line"
-        }
-    }
-    close $stream
-    return [lsort -unique $pins]
-}
-
 set slew_swaps 0
 array set slew_cells {}
 set slew_over [eco_slew_pins]
@@ -311,13 +345,12 @@ for {set pass 0} {$pass < $::env(KMAP_ECO_PASSES)} {incr pass} {
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
             set cell   [get_cells -of_objects $driver]
             set master [get_property $cell ref_name]
-            if {[regexp {^(ICG|DFF|SDF|DHL|DLL|ASYNC_DFF)} $master] || ![regexp {^(.*)_(L|R)$} $master -> family vt]} {
+            # Registers are swapped too: four of run t11's five nets over the
+            # limit were driven straight by an SDFHx1's QN
+            if {[regexp {^(ICG|DHL|DLL|ASYNC_DFF)} $master] || [get_property $driver slack_min] < $margin} {
                 continue
             }
-            if {[get_property $driver slack_min] < $margin} {
-                continue
-            }
-            set twin [lindex [get_lib_cells -quiet */${family}_$::env(KMAP_SLVT_SUFFIX)] 0]
+            set twin [eco_twin $master $::env(KMAP_SLVT_SUFFIX)]
             if {$twin ne ""} {
                 set picked([get_full_name $cell]) $twin
             }

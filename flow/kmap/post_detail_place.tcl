@@ -19,10 +19,8 @@ estimate_parasitics -placement
 repair_design -max_wire_length 80 -slew_margin $::env(SLEW_MARGIN) -verbose
 detailed_placement
 optimize_mirroring
-set violations [check_placement -verbose]
-if {$violations} {
-    utl::error FLW 945 "post_detail_place: $violations placement violations after the repair of stretched nets"
-}
+# Stops the stage on any placement violation
+check_placement -verbose
 kmap_slvt_cap $::env(KMAP_SLVT_CAP_PCT) $::env(KMAP_SLVT_SUFFIX)
 estimate_parasitics -placement
 kmap_report_stage placed slow 20
