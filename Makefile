@@ -80,6 +80,25 @@ signoff-bank:
 signoff-top:
 	@$(call signoff_run,signoff/kmap.toml,$(SIGNOFF_OUT)/kmap,$(SIGNOFF_ARGS))
 
+# Release bars of both levels on the databases that make signoff built, each
+# in a folder of its own (a run empties its folder); nothing may be open. The
+# partition's run goes beside the top's, on cores of its own.
+RELEASE_OUT ?= $(SIGNOFF_OUT)/release
+.PHONY: release
+release:
+	@mkdir -p $(RELEASE_OUT)
+	@status=0; \
+	( taskset -c $(SIGNOFF_SIDE_CPUS) $(MAKE) --no-print-directory release-level RELEASE_LEVEL=kmap_bank \
+	    THREADS=$(call cpu_count,$(SIGNOFF_SIDE_CPUS)) >$(RELEASE_OUT)/kmap_bank.out 2>&1 ) & side=$$!; \
+	taskset -c $(SIGNOFF_TOP_CPUS) $(MAKE) --no-print-directory release-level RELEASE_LEVEL=kmap \
+	    THREADS=$(call cpu_count,$(SIGNOFF_TOP_CPUS)) || status=1; \
+	wait $$side || status=1; \
+	tail -3 $(RELEASE_OUT)/kmap_bank.out; \
+	exit $$status
+
+release-level:
+	@$(call signoff_run,signoff/$(RELEASE_LEVEL).toml,$(RELEASE_OUT)/$(RELEASE_LEVEL),--release)
+
 # ============================================================================
 # Flow through global placement, under build/ci
 # ============================================================================

@@ -1465,7 +1465,9 @@ alone.
      - global placement (at the top with the port registers held under their
        pins), chains stitched in placement order, resizing with a fanout limit
        of 32 (at the top also with repeaters at most 80 um apart and 35% under
-       the slew limit), SLVT cap, detailed placement
+       the slew limit), SLVT cap, detailed placement (at the top followed by
+       the same repair of the nets that legalization stretched, and detailed
+       placement of its buffers)
      - ``3_1_place_gp_skip_io.odb`` to ``3_5_place_dp.odb``, ``3_place.odb``
    * - clock tree
      - ``bank-cts``, ``top-cts``
@@ -1489,9 +1491,10 @@ alone.
    * - ECO, top only
      - ``top-eco``
      - threshold swaps on extracted parasitics: to RVT for hold within 25 ps
-       of a miss (a data cell, else the launching or capturing register), to
-       SLVT for setup within 15 ps and for the drivers of nets over the slew
-       limit; SLVT cap; the violations' nets routed again alone for up to five
+       of a miss (a data cell, else the launching or capturing register; the
+       drivers of nets above 80% of the slew limit are kept), to SLVT for
+       setup within 15 ps and for the drivers of nets over the slew limit,
+       registers too; SLVT cap; the violations' nets routed again alone for up to five
        rounds, kept only if fewer violations remain; fill
      - ``5_4_eco_swapped.odb``, then ``5_route.odb`` in place
    * - final
