@@ -492,3 +492,21 @@ reason for none, and the run that covers it with its result. Runs named
        sign-off routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 items pass. The
        short recurs at the same row edge (y = 147.40 um) in runs t9 to t11,
        so the stacks stay the cause.
+   * - DR-43
+     - At the top, slew stayed over the limit at SS on 9 pins after the ECO
+       (run t11, worst 398.4 ps against 320 ps), on five nets: four driven
+       straight by an SDFHx1 register's QN through 19 to 24 fF of routed wire
+       along the spine's rows, two of those registers made RVT by the ECO's
+       hold swaps, and one BUFx2, already SLVT, whose net detailed placement
+       had stretched from 44 to 108 um after the placement's repair.
+     - serious
+     - Placement's repair runs again after detailed placement, on the nets
+       that legalization stretched. The ECO's slew swaps make registers SLVT
+       too where hold allows, and its hold swaps keep the drivers of nets
+       above 80% of the slew limit.
+     - ECO trial on run t11's router database: 1 pin left over the limit
+       where run t11 left 9, hold and setup unchanged (run record "kmap run
+       t12"). Run t12's sign-off: slew and capacitance within their limits
+       at every corner (worst slew 314.5 ps at SS), no pin over the limit
+       after routing, and ``SIGNOFF PASS kmap: 28 passed`` in ``make
+       signoff`` of commit f68ce78 (run record "kmap run t12").
