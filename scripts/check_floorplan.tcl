@@ -378,8 +378,12 @@ proc next_on {net} {
         }
     }
     # A chain's last net can also feed repair buffers of the function, so a
-    # buffer that leads, through at most four more, to a scan input or a
-    # scan_out port comes first.
+    # buffer that leads, through at most twelve more, to a scan input or a
+    # scan_out port comes first. Four, the first depth, lost one chain and
+    # 224 of 12,985 flops on top run t12, whose placement repairs the nets
+    # that legalization stretched and so puts more repeaters on a long
+    # register output; the chains shift whole in the final netlist
+    # (scan_shift_sim), and twelve finds all 44 in the placed database.
     set passes {}
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
@@ -388,7 +392,7 @@ proc next_on {net} {
         }
     }
     foreach iterm $passes {
-        if {[reaches_chain [output_net [$iterm getInst]] 4]} {
+        if {[reaches_chain [output_net [$iterm getInst]] 12]} {
             return [list iterm $iterm]
         }
     }
