@@ -474,8 +474,9 @@ reason for none, and the run that covers it with its result. Runs named
        (flow only), and aims 35% under the slew limit in place of 20%.
      - Run t11's sign-off: slew within the limit at TT and FF; at SS 9 pins
        over, worst 398.4 ps, on five nets, four driven straight by an SDFHx1
-       register through 19 to 24 fF of wire. Open: the ECO's slew swaps
-       leave registers alone, and its hold swaps made two of them RVT.
+       register through 19 to 24 fF of wire. The ECO's slew swaps left
+       registers alone, and its hold swaps made two of them RVT: answered by
+       DR-43, and run t12's sign-off has no pin over the limit.
    * - DR-42
      - The top's router left 1 to 3 violations on M3 beside the spine's
        supply stacks (runs t8 to t10), one of them a short at the same place

@@ -167,3 +167,44 @@ The worst slew at SS, 314.5 ps, is on the net of run t11 from
 not swap because it was under the limit; it holds 1.7% of margin. Setup at SS
 holds 9.2 ps on a port path, against 2.5 ps in the flow's final report, whose
 SDC freezes the port budgets' reference register after the tree.
+
+Own checks of run t12
+---------------------
+
+The step ``own-checks`` of that ``make signoff`` (2,433 s,
+runs/excerpts/kmap-own-checks-t12.txt) passed scan shift (4 chains of 762 to
+763 flops; 44 chains of 455 to 1,140), four-state reset, flat timing (func SS
+setup +3.2 ps and hold +31.0 ps, func FF +201.5 ps and +7.5 ps, shift SS
++173.4 ps and +31.0 ps, shift FF +564.4 ps and +7.5 ps), SLVT share (8.6% and
+10.1%), RC correlation at both levels (the top's layers within 4.4%: C of M2
+-4.4%, of M5 -2.3% with run t11's fit) and margin correlation at both levels
+(top: 180, 110 and 80 ps against 134.2, 98.4 and 54.9 ps lost). It failed the
+liberty check on the partition's views, as in run t11 (``signoff/pending``),
+and the final floorplan check on the top::
+
+    check_floorplan: chain from scan_in[36] does not reach a scan_out port
+    scan           44 chains, 12761 of 12985 scan flops on them
+    check_floorplan: 224 scan flops are on no chain
+
+The chain tracer of ``scripts/check_floorplan.tcl`` picks, among the buffers
+on a chain's net, the one that reaches a scan input through at most four more
+buffers. The repair after legalization put more repeaters on long register
+outputs, so the next scan input lay deeper and the tracer followed a buffer of
+the function. The chains themselves are whole: the final netlist shifts all 44
+(``scan_shift_sim``). With a depth of twelve (commit 19ebfa0),
+``make check-floorplan-final`` on the same databases found all 12,985 flops on
+44 chains and passed, and ``make check-faults-placed`` still failed the cut
+chain (``floorplan_chain_cut: as expected, fail``) with every other bad input.
+No whole ``make signoff`` has run with the new depth yet.
+
+The hand-off (``make handoff``) and the pin check passed. The whole
+``make signoff`` took 6,998 s.
+
+Release bars
+------------
+
+``make release`` in the clean clone at commit 19ebfa0, on the databases of
+that ``make signoff``, from 03:28: partition ``SIGNOFF PASS kmap_bank: 28
+passed`` at 03:45 (runs/excerpts/kmap_bank-release-t12.txt); top ``SIGNOFF PASS kmap: 29 passed`` at 04:37
+(runs/excerpts/kmap-release-t12.txt), with ``record`` comparing 18 figures
+against runs/signoff.csv.
