@@ -24,9 +24,12 @@ same database as runs s8 and s10) is in runs/kmap_bank.png, and the drop maps
 of run t7's rails in runs/kmap-drop-vdd.png and runs/kmap-drop-vss.png.
 
 **Status.** Both levels are signed off. `make signoff SIGNOFF_ARGS=--record`
-of commit f68ce78, run from a clean clone with an empty build cache for the
-top (the pending list of commit 0de6f5a, which only drops the top's slew row,
-was pulled before the top's sign-off started), gave
+of commit f68ce78, run in a clean clone, gave the verdicts below. The top was
+rebuilt from synthesis: `make top-route` at commit 648dd7f, whose stage keys
+are the same, built it up to detailed routing in that clone just before. The
+partition's flow was cached from run s10. The pending list of commit 0de6f5a,
+which only drops the top's slew row, was pulled in before the top's sign-off
+started. The verdicts were
 `SIGNOFF PASS kmap_bank: 27 passed` on partition run s10 (`record` not
 applicable, since the run recorded its figures;
 runs/excerpts/kmap_bank-signoff-t12.txt) and `SIGNOFF PASS kmap: 28 passed` on
@@ -40,10 +43,10 @@ flat timing through both levels in both modes and corners, scan shift,
 four-state reset, SLVT share, RC correlation and margin correlation at both
 levels; the liberty check fails on the partition's views (`signoff/pending`),
 and the final floorplan check failed in that step on the top's scan chains,
-because its chain tracer looked through at most four buffers; with twelve
-(commit 19ebfa0) it passes on the same databases, which still lacks a whole
-`make signoff` with that fix. The hand-off and the pin check pass. The RTL is frozen at commit
-e81cf63.
+because its chain tracer looked through at most four buffers. With twelve
+(commit 19ebfa0) it passes on the same databases; no whole `make signoff` has
+run with that fix yet. The hand-off and the pin check pass. The RTL is frozen
+at commit e81cf63.
 
 ## Targets and results
 
@@ -101,8 +104,8 @@ Closed:
 - Specification, interface, design review (DR-1 to DR-43, each with the run that covers it and its result) and integration notes in doc/.
 - Reference, cycle and Murphi models (model/); the cycle model gives the RTL's 4.000 on every peak burst.
 - Full RTL of both levels, frozen at e81cf63: a clock gate per storage entry (365 gates), key FIFOs of 18 and coordinate FIFOs of 8 entries, the snapshot handshake out of the core reset, and 44 scan ports. The self-checking bench passes its eleven runs on it, with 100% of lines and branches covered at both levels.
-- The partition from RTL to GDS and views, signed off: `SIGNOFF PASS` in `make signoff` of commits 49195f9 (run s8), fc4e2a0 and f68ce78 (run s10, rebuilt from RTL on a replaced machine) and with `--release` on run s7.
-- The top from RTL to GDS and views at full size, signed off: `SIGNOFF PASS kmap: 28 passed` on run t12 in `make signoff` of commit f68ce78 from a clean clone. Setup and hold are met in both modes at every corner, slew and capacitance within their limits, 0 router violations with no ECO route, DRC and LVS clean, drop 1.42%, and gate-level simulation and the RTL match of the ECO's netlist pass.
+- The partition from RTL to GDS and views, signed off: `SIGNOFF PASS` in `make signoff` of commits 49195f9 (run s8), fc4e2a0 and f68ce78 (run s10, rebuilt from RTL on a replaced machine) and with `--release` on runs s7 and s10 (`make release`, 28 passed).
+- The top from RTL to GDS and views at full size, signed off: `SIGNOFF PASS kmap: 28 passed` on run t12 in `make signoff` of commit f68ce78 from a clean clone. Setup and hold are met in both modes at every corner, slew and capacitance within their limits, 0 router violations with no ECO route, DRC and LVS clean, drop 1.42%, and gate-level simulation and the RTL match of the ECO's netlist pass. `make release` gave `SIGNOFF PASS kmap: 29 passed` on the same database.
 - CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commits 54d3f57, eca58d3, 07f2e9a and b153c09, on commits 6934da1 (762 s), 5f64fe7, b6c8121 and 43650bb (686 s, idle machine), and on commit 648dd7f (1,382 s on 5 cores beside the top's flow of run t12).
 
 Open (the misses of a sign-off stand in `signoff/pending` with their figures):
@@ -111,7 +114,7 @@ Open (the misses of a sign-off stand in `signoff/pending` with their figures):
 - The testbench's eleven runs took 41 to 43 s of simulation on a loaded machine, over the specification's 40 s.
 - The output stage of two entries stands twice in the RTL (kmap_coord_out and kmap_pair_out) rather than as one module; the RTL is frozen.
 - The workload's whole-frame ratio of new outputs per voxel is 5.75, above 5, so the sustained target is met only on the tile window that the specification defines (design review DR-18).
-- Thin margins on run t12: setup +9.2 ps at SS (the port path from `pair_ready` to pair lane 1's skid register), hold +8.3 ps at FF, and the worst slew 314.5 ps against 320 ps at SS on a net that a register drives along the spine's rows. A later change of the top's placement or tree can break them.
+- Thin margins on run t12: setup +9.2 ps at SS (the port path from `pair_ready` to pair lane 1's skid register; +3.2 ps in flat timing), hold +8.3 ps at FF, and the worst slew 314.5 ps against 320 ps at SS on a net that a register drives along the spine's rows. A later change of the top's placement or tree can break them.
 - The router's shorts beside the spine's supply stacks (runs t8 to t11, at the row edge y = 147.40 um) did not occur in run t12, but the stacks are unchanged, so they can return; the ECO route is kept for them.
 
 ## Release 1.0
