@@ -123,8 +123,9 @@ Release 1.0 is the annotated tag `v1.0`. It holds the RTL frozen at commit
 e81cf63 and the flow, constraints and sign-off configuration of commit
 f68ce78, whose `make signoff SIGNOFF_ARGS=--record` (run t12, on partition run
 s10) gave `SIGNOFF PASS` at both levels. The commits from f68ce78 to the tag
-change the pending list, the run table and records, the documents, this
-README, the layout picture and the floorplan check's chain tracer; no RTL,
+change the pending list, runs/signoff.csv (as run t12 recorded it), the run
+table and records, the documents, this README, the layout picture and the
+floorplan check's chain tracer; no RTL,
 constraint, flow or sign-off configuration file. `make release` (`signoff run
 --release` on both levels) on the databases of that run, in the clean clone at
 commit 19ebfa0, gave `SIGNOFF PASS kmap_bank: 28 passed`
