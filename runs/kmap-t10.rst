@@ -85,8 +85,8 @@ review DR-37). Run t10 was not taken further.
 ECO route trials on run t10's router database
 ---------------------------------------------
 
-Two trials read run t10's ``5_2_route.odb`` in copies under
-``/var/cache/kmap-helper``, with no swaps (a threshold swap changes no wire),
+Two trials read run t10's ``5_2_route.odb`` in copies in a scratch
+folder under ``/var/cache``, with no swaps (a threshold swap changes no wire),
 and ran ``eco_route.tcl`` for up to five rounds:
 
 =======================  ======  ===========  =====================================

@@ -17,7 +17,7 @@ Causes read on run t11
 The positions of the cells on run t11's nets over the limit were read from
 its databases after resizing (``3_4_place_resized.odb``), after detailed
 placement (``3_place.odb``), after the tree and after routing (an ``openroad``
-script under ``/var/cache/kmap-helper``):
+script in a scratch folder under ``/var/cache``):
 
 * ``net12242``, a BUFx2 (``place12243``) driving a BUFx4f (``wire16411``):
   44 um apart after the repair of placement, 108 um after detailed placement,
