@@ -106,7 +106,7 @@ Closed:
 - Full RTL of both levels, frozen at e81cf63: a clock gate per storage entry (365 gates), key FIFOs of 18 and coordinate FIFOs of 8 entries, the snapshot handshake out of the core reset, and 44 scan ports. The self-checking bench passes its eleven runs on it, with 100% of lines and branches covered at both levels.
 - The partition from RTL to GDS and views, signed off: `SIGNOFF PASS` in `make signoff` of commits 49195f9 (run s8), fc4e2a0 and f68ce78 (run s10, rebuilt from RTL on a replaced machine) and with `--release` on runs s7 and s10 (`make release`, 28 passed).
 - The top from RTL to GDS and views at full size, signed off: `SIGNOFF PASS kmap: 28 passed` on run t12 in `make signoff` of commit f68ce78 from a clean clone. Setup and hold are met in both modes at every corner, slew and capacitance within their limits, 0 router violations with no ECO route, DRC and LVS clean, drop 1.42%, and gate-level simulation and the RTL match of the ECO's netlist pass. `make release` gave `SIGNOFF PASS kmap: 29 passed` on the same database.
-- CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commits 54d3f57, eca58d3, 07f2e9a and b153c09, on commits 6934da1 (762 s), 5f64fe7, b6c8121 and 43650bb (686 s, idle machine), on commit 648dd7f (1,382 s on 5 cores beside the top's flow of run t12), and on commit bed685a (700 s, idle machine); the commits after bed685a change only this README.
+- CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commits 54d3f57, eca58d3, 07f2e9a and b153c09, on commits 6934da1 (762 s), 5f64fe7, b6c8121 and 43650bb (686 s, idle machine), on commit 648dd7f (1,382 s on 5 cores beside the top's flow of run t12), and on commit bed685a (700 s, idle machine); the commits after bed685a change only this README and the wording of two run records.
 
 Open (the misses of a sign-off stand in `signoff/pending` with their figures):
 - The liberty check fails on the partition's views (738, 655 and 635 of 1,384 figures off at SS, TT and FF, in `signoff/pending`): the view writer leaves the on-chip variation derates out of the input constraints, writes clock to output from the late path alone and leaves the partition's own wire out of output transitions. Flat timing through both levels is the check of record across the partition's edge and passes.
