@@ -92,7 +92,9 @@ involve SRAM paths.
    "kmap t11 final", "make signoff: ECO (6,927 swaps, route 5 to 0) and final", "e81cf63", "+10.7 / 0", "+2.7 (FF)", "0", "0 router violations", "107,414", "kmap-t10"
    "kmap t11 signoff", "make signoff of fc4e2a0: sign-off OPEN (27 passed, slew at SS on 9 pins); own checks: RC correlation (top M5) and liberty FAIL, the rest PASS", "e81cf63", "+18.3 / 0", "+2.7 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t10"
    "kmap_bank s10 signoff", "partition sign-off inside that make signoff, PASS (27 passed, record not applicable)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t10"
-   "kmap t12 eco trial", "ECO of 648dd7f on run t11's router database: 1 pin over the slew limit left, 9 before", "e81cf63", "+11.2 / 0", "+2.7 (FF)", "n/a", "n/a", "n/a", "kmap-t12"
+   "kmap t12 eco trial 1", "working-tree draft of the ECO of 648dd7f on run t11's router database: its near-limit query scaled the limit wrongly; 1 pin over left", "e81cf63", "+11.2 / 0", "+2.7 (FF)", "n/a", "n/a", "n/a", "kmap-t12"
+   "kmap t12 place (first start)", "placement at e2f8d18, stopped at the end of detailed placement (check_placement returns nothing to test)", "e81cf63", "n/a", "n/a", "n/a", "n/a", "n/a", "kmap-t12"
+   "kmap t12 eco trial 2", "ECO of 648dd7f on run t11's router database: 1 pin over the slew limit left, 9 before", "e81cf63", "+11.2 / 0", "+2.7 (FF)", "n/a", "n/a", "n/a", "kmap-t12"
    "kmap t12 place", "placement, repair again after legalization (749 buffers in 724 nets)", "e81cf63", "-238.6 / -12,814.9", "-8.8", "n/a", "n/a", "71,422 instances", "kmap-t12"
    "kmap t12 cts", "clock tree", "e81cf63", "+16.1 / 0", "+8.7", "n/a", "n/a", "88,711 instances", "kmap-t12"
    "kmap t12 grt", "global route", "e81cf63", "+1.2 / 0", "+2.9", "0", "n/a", "n/a", "kmap-t12"
@@ -100,6 +102,8 @@ involve SRAM paths.
    "kmap t12 final", "make signoff: ECO (6,754 swaps, no ECO route needed) and final", "e81cf63", "+2.5 / 0", "+5.4 (FF)", "0", "0 router violations", "107,491", "kmap-t12"
    "kmap t12 signoff", "make signoff of f68ce78: sign-off PASS (28 passed); own checks: liberty and final floorplan (chain tracer) FAIL, the rest PASS; floorplan PASS after the tracer's fix", "e81cf63", "+9.2 / 0", "+8.3 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t12"
    "kmap_bank s10 signoff", "partition sign-off inside that make signoff, PASS (27 passed, record not applicable)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t12"
+   "kmap t12 release", "make release at 19ebfa0: signoff --release, PASS (29 passed)", "e81cf63", "+9.2 / 0", "+8.3 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t12"
+   "kmap_bank s10 release", "make release at 19ebfa0: signoff --release, PASS (28 passed)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t12"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed
