@@ -90,7 +90,7 @@ unless they name another run.
 | Top static drop | at most 1.5% | 1.42% on VDD (9.93 mV), 1.27% on VSS (8.91 mV) (estimate: SRAMs at 3 mW) | top sign-off (run t12) |
 | Top power on the workload | reported | 254.5 mW at TT (estimate: each partition counts with its own run's 29.06 mW) | top sign-off (run t12) |
 | Spine global route (DR-5) | no overflow | 0 overflow (16.2% of the resource used) | run t12's global route |
-| Channels between partitions | at most 12 um | 11.98 um | `check_floorplan` on run t7 |
+| Channels between partitions | at most 12 um | 11.98 um | `check_floorplan` on run t12 (as on run t7) |
 | SLVT share | at most 32% per level | partition 8.6%, top 10.1% | `slvt_share` on the sign-off netlists of runs s10 and t12 |
 | Scan | chains of at most 1,200 flops, every chain shifts | partition 4 chains of 762 to 763, top 44 chains of 455 to 1,140 flops, `scan_shift_sim` PASS at both levels; `check_floorplan` finds every scan flop of the top on its 44 chains (after the tracer's fix, on the same database) | sign-off netlists of runs s10 and t12 |
 | Four-state reset | no control output unknown | PASS at both levels | `reset_xcheck` on the sign-off netlists of runs s10 and t12 |
@@ -106,7 +106,7 @@ Closed:
 - Full RTL of both levels, frozen at e81cf63: a clock gate per storage entry (365 gates), key FIFOs of 18 and coordinate FIFOs of 8 entries, the snapshot handshake out of the core reset, and 44 scan ports. The self-checking bench passes its eleven runs on it, with 100% of lines and branches covered at both levels.
 - The partition from RTL to GDS and views, signed off: `SIGNOFF PASS` in `make signoff` of commits 49195f9 (run s8), fc4e2a0 and f68ce78 (run s10, rebuilt from RTL on a replaced machine) and with `--release` on runs s7 and s10 (`make release`, 28 passed).
 - The top from RTL to GDS and views at full size, signed off: `SIGNOFF PASS kmap: 28 passed` on run t12 in `make signoff` of commit f68ce78 from a clean clone. Setup and hold are met in both modes at every corner, slew and capacitance within their limits, 0 router violations with no ECO route, DRC and LVS clean, drop 1.42%, and gate-level simulation and the RTL match of the ECO's netlist pass. `make release` gave `SIGNOFF PASS kmap: 29 passed` on the same database.
-- CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commits 54d3f57, eca58d3, 07f2e9a and b153c09, on commits 6934da1 (762 s), 5f64fe7, b6c8121 and 43650bb (686 s, idle machine), on commit 648dd7f (1,382 s on 5 cores beside the top's flow of run t12), and on commit bed685a (700 s, idle machine); the commits after bed685a change only this README and the wording of two run records.
+- CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commits 54d3f57, eca58d3, 07f2e9a and b153c09, on commits 6934da1 (762 s), 5f64fe7, b6c8121 and 43650bb (686 s, idle machine), on commit 648dd7f (1,382 s on 5 cores beside the top's flow of run t12), on commit bed685a (700 s, idle machine) and on commit 59dcf35 (711 s, idle machine); the commits after 59dcf35 change only this README.
 
 Open (the misses of a sign-off stand in `signoff/pending` with their figures):
 - The liberty check fails on the partition's views (738, 655 and 635 of 1,384 figures off at SS, TT and FF, in `signoff/pending`): the view writer leaves the on-chip variation derates out of the input constraints, writes clock to output from the late path alone and leaves the partition's own wire out of output transitions. Flat timing through both levels is the check of record across the partition's edge and passes.
