@@ -17,7 +17,8 @@ BANK_SETTINGS ?=
 
 bank_orfs = $(call kmap_orfs,$(BANK_CONFIG),$(BANK_WORK),$(BANK_VARIANT),$(BANK_CPUS),$(KMAP_BANK_DONT_USE),$(1) $(BANK_SETTINGS))
 bank_views = $(call bank_orfs,run RUN_SCRIPT=$(KMAP_ROOT)/flow/common/views.tcl \
-               RUN_LOG_NAME_STEM=7_views_$(1)_$(2) KMAP_VIEW_STAGE=$(1) KMAP_VIEW_CORNER=$(2))
+               RUN_LOG_NAME_STEM=7_views_$(1)_$(2) KMAP_VIEW_STAGE=$(1) KMAP_VIEW_CORNER=$(2) \
+               KMAP_VIEW_TABLES=$(3))
 
 # ============================================================================
 # Stage keys
@@ -41,7 +42,7 @@ BANK_CTS_KEY       := $(call kmap_key,$(addprefix $(BANK_HOOKS)/, pre_cts.tcl po
 BANK_GRT_KEY       := $(call kmap_key,$(BANK_HOOKS)/post_global_route.tcl,$(BANK_CTS_KEY))
 BANK_ROUTE_KEY     := $(call kmap_key,$(BANK_HOOKS)/pre_detail_route.tcl,$(BANK_GRT_KEY))
 BANK_FINAL_KEY     := $(call kmap_key,$(BANK_HOOKS)/post_final_report.tcl $(BANK_COMMON)/pin_metal.py,$(BANK_ROUTE_KEY))
-BANK_ABSTRACT_KEY  := $(call kmap_key,$(BANK_COMMON)/views.tcl,$(BANK_FINAL_KEY))
+BANK_ABSTRACT_KEY  := $(call kmap_key,$(BANK_COMMON)/views.tcl $(BANK_COMMON)/view_tables.tcl,$(BANK_FINAL_KEY) TABLES=1)
 BANK_EARLY_KEY     := $(call kmap_key,$(BANK_COMMON)/views.tcl,$(BANK_PLACE_KEY))
 
 # ============================================================================
@@ -91,16 +92,16 @@ $(BANK_STAMPS)/final-$(BANK_FINAL_KEY): | $(BANK_STAMPS)/route-$(BANK_ROUTE_KEY)
 # A session with both corners loaded gives the fast view the slow clock to
 # output, which would hide hold misses at the top.
 $(BANK_STAMPS)/abstract-$(BANK_ABSTRACT_KEY): | $(BANK_STAMPS)/final-$(BANK_FINAL_KEY)
-	$(call bank_views,6_final,slow)
-	$(call bank_views,6_final,typ)
-	$(call bank_views,6_final,fast)
+	$(call bank_views,6_final,slow,1)
+	$(call bank_views,6_final,typ,1)
+	$(call bank_views,6_final,fast,1)
 	touch $@
 
 # Early views for the top, from the placed database with ideal clocks
 $(BANK_STAMPS)/early-views-$(BANK_EARLY_KEY): | $(BANK_STAMPS)/place-$(BANK_PLACE_KEY)
-	$(call bank_views,3_place,slow)
-	$(call bank_views,3_place,typ)
-	$(call bank_views,3_place,fast)
+	$(call bank_views,3_place,slow,0)
+	$(call bank_views,3_place,typ,0)
+	$(call bank_views,3_place,fast,0)
 	touch $@
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-abstract bank-early-views

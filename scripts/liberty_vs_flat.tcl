@@ -305,7 +305,7 @@ foreach arc $arcs {
                 set uses check
             }
             rising_edge - falling_edge - combinational* {
-                set uses [expr {[string match *_transition $kind] ? "slew" : "late early"}]
+                set uses [expr {[string match *_transition $kind] ? "slew early_slew" : "late early"}]
             }
             max_clock_tree_path { set uses late }
             min_clock_tree_path { set uses early }
@@ -323,6 +323,27 @@ foreach arc $arcs {
 if {![llength $comparisons]} {
     give_up "no table in the view's arcs"
 }
+
+# Parallel arcs between the same pins, such as a late and an early clock to
+# output arc under complementary conditions, are read by a top as one: the
+# largest figure counts late and in checks, the smallest early.
+set merged {}
+foreach comparison $comparisons {
+    set key [list [dict get $comparison pin] [dict get $comparison related] [dict get $comparison type] \
+        [dict get $comparison kind] [dict get $comparison use] [dict get $comparison settings]]
+    if {[dict exists $merged $key]} {
+        set held [dict get $merged $key]
+        set view [dict get $comparison view]
+        set kept [dict get $held view]
+        if {[dict get $comparison use] in {early early_slew} ? $view < $kept : $view > $kept} {
+            dict set held view $view
+        }
+        dict set merged $key $held
+    } else {
+        dict set merged $key $comparison
+    }
+}
+set comparisons [dict values $merged]
 
 # Passes of one slew or load per port. Derates are removed once, so the
 # derated comparisons take the first passes, with the SDC's port loads.
@@ -396,7 +417,8 @@ proc delay_figure {comparison} {
     set edge [expr {[string match *rise* $kind] ? "rise" : "fall"}]
     set port [get_ports [dict get $comparison pin]]
     if {[string match *_transition $kind]} {
-        return [get_property $port slew_max_$edge]
+        set side [expr {[dict get $comparison use] eq "early_slew" ? "min" : "max"}]
+        return [get_property $port slew_${side}_$edge]
     }
     set delay [expr {[dict get $comparison use] eq "late" ? "max" : "min"}]
     set type  [dict get $comparison type]
@@ -617,8 +639,11 @@ foreach result $results {
                           : "slew [format %.1f [dict get $settings "slew $pin"]]"}]
     switch -glob -- $type {
         setup_* - hold_* - recovery_* - removal_* { set group "[lindex [split $type _] 0] constraint" }
-        rising_edge - falling_edge { set group [expr {$use eq "slew" ? "output transition" : "clock to output, $use"}] }
-        combinational*             { set group [expr {$use eq "slew" ? "output transition" : "combinational, $use"}] }
+        rising_edge - falling_edge - combinational* {
+            set path  [expr {[string match combinational* $type] ? "combinational" : "clock to output"}]
+            set group [dict get [dict create slew "output transition, late" early_slew "output transition, early" \
+                late "$path, late" early "$path, early"] $use]
+        }
         default                    { set group "clock tree, $use" }
     }
     lappend rows [list $ratio $pin $type $kind $use $point $view $flat $difference $bar]

@@ -6,6 +6,7 @@
 # misses at the top. The SDC is read without port drivers, which
 # write_timing_model would otherwise count into every arc.
 
+set view_dir [file dirname [file normalize [info script]]]
 set corner  $::env(KMAP_VIEW_CORNER)
 set stage   $::env(KMAP_VIEW_STAGE)
 set design  $::env(DESIGN_NAME)
@@ -40,6 +41,12 @@ if {$spef ne ""} {
 
 # Views
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
+if {[info exists ::env(KMAP_VIEW_TABLES)] && $::env(KMAP_VIEW_TABLES) eq "1"} {
+    if {$spef eq ""} {
+        error "views: KMAP_VIEW_TABLES needs the routed block's SPEF"
+    }
+    source [file join $view_dir view_tables.tcl]
+}
 if {$corner eq [lindex $::env(CORNERS) 0]} {
     write_abstract_lef -bloat_occupied_layers $results/$design.lef
 }
