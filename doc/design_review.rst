@@ -511,3 +511,24 @@ reason for none, and the run that covers it with its result. Runs named
        at every corner (worst slew 314.5 ps at SS), no pin over the limit
        after routing, and ``SIGNOFF PASS kmap: 28 passed`` in ``make
        signoff`` of commit f68ce78 (run record "kmap run t12").
+   * - DR-44
+     - The partition's Liberty views disagreed with its routed netlist at
+       every corner (``make check-liberty`` on run s10: 738, 655 and 635 of
+       1,384 figures off at SS, TT and FF). The input constraints lacked the
+       derates (setup up to 27.0 ps and hold up to 14.8 ps optimistic at SS),
+       clock to output was the late path alone (the early path of
+       ``res_slot[16]`` 31.5 ps shorter at SS), and output transitions lacked
+       the partition's wire (44.8 ps low at SS). A top timed with these views
+       reads hold at the partition's edge too well.
+     - serious
+     - The views' tables are measured again on the routed block after the
+       writer, in the same one-corner session (``view_tables.tcl``):
+       constraints with the SDC's derates, clock to output and transitions
+       without them, and an early arc beside each clocked output's late arc,
+       under complementary conditions on ``clk``. The liberty check reads
+       parallel arcs as a top does and compares early transitions too.
+     - ``make check-liberty`` on run s10's database with the new views: PASS
+       at SS, TT and FF, 1,704 figures of 372 arcs, worst +0.32 ps; the
+       writer's views fail the same check. Cases ``liberty_measured``,
+       ``liberty_writer_wire`` and ``liberty_early_late`` in ``make
+       check-faults``.

@@ -1506,7 +1506,9 @@ alone.
    * - views
      - ``bank-abstract``, ``top-views``
      - abstract LEF and Liberty per corner, one corner to a session, from the
-       SDC without port drivers, read ahead of the SPEF
+       SDC without port drivers, read ahead of the SPEF; the partition's
+       tables measured again on the routed block, with an early arc beside
+       each clocked output's late arc (``view_tables.tcl``)
      - ``LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
    * - early views, partition only
      - ``bank-early-views``
