@@ -104,6 +104,14 @@ involve SRAM paths.
    "kmap_bank s10 signoff", "partition sign-off inside that make signoff, PASS (27 passed, record not applicable)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t12"
    "kmap t12 release", "make release at 19ebfa0: signoff --release, PASS (29 passed)", "e81cf63", "+9.2 / 0", "+8.3 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t12"
    "kmap_bank s10 release", "make release at 19ebfa0: signoff --release, PASS (28 passed)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t12"
+   "kmap_bank s11 views", "views of run s10's database with tables measured on the routed block (commit 3359a83); check-liberty PASS at SS, TT and FF", "d37515a", "n/a", "n/a", "n/a", "n/a", "n/a", "kmap-t13"
+   "kmap t13 place", "placement on the measured partition views", "e81cf63", "-204.9 / n/a", "-14.8", "n/a", "n/a", "71,406 instances", "kmap-t13"
+   "kmap t13 cts", "clock tree, 6,754 hold buffers", "e81cf63", "+40.4 / 0", "+3.9", "n/a", "n/a", "88,884 instances", "kmap-t13"
+   "kmap t13 grt", "global route", "e81cf63", "+13.7 / 0", "-1.7", "0", "n/a", "n/a", "kmap-t13"
+   "kmap t13 route", "detailed route, rounds 0 to 6", "e81cf63", "n/a", "n/a", "0", "0 router violations", "n/a", "kmap-t13"
+   "kmap t13 final", "make signoff: ECO (7,622 swaps, no ECO route needed) and final", "e81cf63", "+14.6 / 0", "-4.2 (FF, flow SDC)", "0", "0 router violations", "107,496", "kmap-t13"
+   "kmap t13 signoff", "make signoff of 3359a83: sign-off PASS (28 passed)", "e81cf63", "+10.6 / 0", "+3.0 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t13"
+   "kmap_bank s11 signoff", "partition sign-off inside that make signoff, PASS (27 passed, record not applicable)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t13"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed
