@@ -110,7 +110,7 @@ involve SRAM paths.
    "kmap t13 grt", "global route", "e81cf63", "+13.7 / 0", "-1.7", "0", "n/a", "n/a", "kmap-t13"
    "kmap t13 route", "detailed route, rounds 0 to 6", "e81cf63", "n/a", "n/a", "0", "0 router violations", "n/a", "kmap-t13"
    "kmap t13 final", "make signoff: ECO (7,622 swaps, no ECO route needed) and final", "e81cf63", "+14.6 / 0", "-4.2 (FF, flow SDC)", "0", "0 router violations", "107,496", "kmap-t13"
-   "kmap t13 signoff", "make signoff of 3359a83: sign-off PASS (28 passed)", "e81cf63", "+10.6 / 0", "+3.0 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t13"
+   "kmap t13 signoff", "make signoff of 3359a83: sign-off PASS (28 passed); own checks: margin correlation FAIL at the top's tree stage, the rest PASS, liberty included", "e81cf63", "+10.6 / 0", "+3.0 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t13"
    "kmap_bank s11 signoff", "partition sign-off inside that make signoff, PASS (27 passed, record not applicable)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t13"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the

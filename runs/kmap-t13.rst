@@ -135,3 +135,48 @@ corner is the path of the flow's last miss, from ``u_bank1/res_key[29]`` to
 late path alone, the top's worst hold at FF was +8.3 ps, and flat timing of
 run t12 gave +7.5 ps. The worst slew at TT and FF is reported at the same pin with
 the same figure (237.1 ps), as the sign-off gives it.
+
+Own checks of run t13
+---------------------
+
+The step ``own-checks`` of that ``make signoff`` (2,448 s,
+runs/excerpts/kmap-own-checks-t13.txt) passed scan shift (4 chains of 762 to
+763 flops; 44 chains of 455 to 1,140), four-state reset, flat timing, the
+liberty check, SLVT share (8.6% and 10.2%), the final floorplan check at both
+levels (all 12,985 scan flops of the top on its 44 chains, channels 11.98 um)
+and RC correlation at both levels (the top's layers within 3.5%). Flat timing
+through both levels, in ps:
+
+==============  ==============  ==============
+Mode, corner    Setup           Hold
+==============  ==============  ==============
+func, SS        +8.8            +27.3
+func, FF        +244.4          +4.9
+shift, SS       +178.7          +28.9
+shift, FF       +568.2          +4.9
+==============  ==============  ==============
+
+The liberty check passed on the partition's views at every corner::
+
+    liberty_vs_flat: PASS, 1704 figures of 372 arcs within 5% or 1 ps, worst +0.32 ps on rise_transition of rising_edge at req_credit (slew, view 74.98, netlist 74.66) (slow corner)
+    liberty_vs_flat: PASS, 1704 figures of 372 arcs within 5% or 1 ps, worst +0.07 ps on rise_transition of rising_edge at sts_idle (slew, view 66.66, netlist 66.59) (typ corner)
+    liberty_vs_flat: PASS, 1704 figures of 372 arcs within 5% or 1 ps, worst -0.01 ps on rise_transition of rising_edge at res_in_index[14] (early_slew, view 35.18, netlist 35.20) (fast corner)
+
+Flat hold at FF, +4.9 ps, is 1.9 ps better than the top's sign-off on the
+views (+3.0 ps), so the views now err on the safe side at the partition's
+edge; on run t12 they read 0.8 ps better than flat timing.
+
+Margin correlation failed at the top's clock-tree stage, a listed miss in
+``signoff/pending``::
+
+    stage       margin   p95 loss  endpoints  verdict
+    place     180.0 ps   111.4 ps       1000  covered
+    cts       110.0 ps   113.5 ps       1000  short
+    grt        80.0 ps    50.4 ps       1000  covered
+    margin_correlation: FAIL, the margin carried at cts does not cover the slack lost to sign-off
+
+On run t12 the tree stage lost 98.4 ps. A larger margin at the tree changes
+the top from the tree on, and no run has been made with one. The partition's
+stages are covered as before (55, 50 and 15 ps against 33.4, 28.7 and
+3.8 ps). The hand-off (``make handoff``) and the pin check passed. The whole
+``make signoff`` took 12,131 s and ended with ``failed: own-checks``.
