@@ -112,6 +112,8 @@ involve SRAM paths.
    "kmap t13 final", "make signoff: ECO (7,622 swaps, no ECO route needed) and final", "e81cf63", "+14.6 / 0", "-4.2 (FF, flow SDC)", "0", "0 router violations", "107,496", "kmap-t13"
    "kmap t13 signoff", "make signoff of 3359a83: sign-off PASS (28 passed); own checks: margin correlation FAIL at the top's tree stage, the rest PASS, liberty included", "e81cf63", "+10.6 / 0", "+3.0 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t13"
    "kmap_bank s11 signoff", "partition sign-off inside that make signoff, PASS (27 passed, record not applicable)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t13"
+   "kmap t13 release", "signoff --release in the clean clone at 3359a83, PASS (29 passed)", "e81cf63", "+10.6 / 0", "+3.0 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t13"
+   "kmap_bank s11 release", "signoff --release in the clean clone at 3359a83, beside the top's flow, PASS (28 passed)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t13"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

@@ -180,3 +180,23 @@ the top from the tree on, and no run has been made with one. The partition's
 stages are covered as before (55, 50 and 15 ps against 33.4, 28.7 and
 3.8 ps). The hand-off (``make handoff``) and the pin check passed. The whole
 ``make signoff`` took 12,131 s and ended with ``failed: own-checks``.
+
+Release runs
+------------
+
+``signoff run --release`` ran on each level's databases as that ``make
+signoff`` left them, in the clean clone at commit 3359a83 (``make
+release-level``): the partition's on cores 10 to 14 beside the top's flow
+(06:27 to 06:45), and the top's on cores 0 to 9 beside the own checks (08:35 to
+09:35). They gave ``SIGNOFF PASS kmap_bank: 28 passed``
+(runs/excerpts/kmap_bank-release-t13.txt) and ``SIGNOFF PASS kmap: 29 passed``
+(runs/excerpts/kmap-release-t13.txt), with ``record`` comparing both levels'
+figures with runs/signoff.csv as this run recorded it.
+
+Not checked
+-----------
+
+The top's own Liberty views were written by the view writer alone and were
+not compared with the top's routed netlist. The ECO's hold swaps could not
+reach the flow's last hold misses, whose hold buffer was already RVT; the
+sign-off and flat timing pass them at +3.0 and +4.9 ps.
