@@ -107,7 +107,7 @@ Closed:
 Open (the misses of a sign-off stand in `signoff/pending` with their figures):
 - Margin correlation fails at the top's clock-tree stage on run t13: 113.5 ps of setup slack lost to sign-off at the 95th percentile, against the 110 ps that the stage carries (98.4 ps lost on run t12). A larger margin changes the top from the tree on, and no run has been made with one.
 - Thin margins on run t13: hold +3.0 ps at FF (+4.9 ps in flat timing) from the partition output `u_bank1/res_key[29]` through one hold buffer to `u_slot_alloc.g_flag[1].g_far.transfer_key[29]`, a path that the partition's early arcs brought out; setup +10.6 ps at SS (+8.8 ps flat) from `scan_in[27]` into a partition's scan input; and the worst slew 307.7 ps against 320 ps at SS. A later change of the top's placement or tree can break them.
-- The top's own Liberty views (`kmap_slow.lib` and the others) are the view writer's, without measured tables: their input constraints leave out the derates, their clock to output is the late path alone and their output transitions leave out the top's wire. Timing across `kmap`'s edge should be signed off flat.
+- The top's own Liberty views (`kmap_slow.lib` and the others) are the view writer's, without measured tables: their input constraints leave out the derates, their clock to output is the late path alone and their output transitions leave out the top's wire. Timing across `kmap`'s edge should be signed off flat. A probe of `view_tables.tcl` on run t13's top (slow corner, in a scratch variant) stopped at `ring_rst_n`, whose setup arc the writer takes from a recovery check, which the script does not look for.
 - The top's tree still takes the partitions' delays 10% early for its hold repair (`flow/kmap/post_cts.tcl`), a margin set when each partition output had only its late arc. With the early arcs it now adds to them, and its comment still describes the old views.
 - The testbench's eleven runs took 41 to 43 s of simulation on a loaded machine, over the specification's 40 s.
 - The output stage of two entries stands twice in the RTL (kmap_coord_out and kmap_pair_out) rather than as one module; the RTL is frozen.
