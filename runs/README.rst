@@ -104,6 +104,7 @@ involve SRAM paths.
    "kmap_bank s10 signoff", "partition sign-off inside that make signoff, PASS (27 passed, record not applicable)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t12"
    "kmap t12 release", "make release at 19ebfa0: signoff --release, PASS (29 passed)", "e81cf63", "+9.2 / 0", "+8.3 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t12"
    "kmap_bank s10 release", "make release at 19ebfa0: signoff --release, PASS (28 passed)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t12"
+   "kmap_bank s11 views trial", "views of run s10's database with the working tree of view_tables.tcl before commit 3359a83, in the main checkout; check-liberty PASS at SS, TT and FF (1,704 figures, worst +0.32 ps); the writer's views FAIL the new check (945 of 1,704 at SS)", "d37515a", "n/a", "n/a", "n/a", "n/a", "n/a", "kmap-t13"
    "kmap_bank s11 views", "views of run s10's database with tables measured on the routed block (commit 3359a83); check-liberty PASS at SS, TT and FF", "d37515a", "n/a", "n/a", "n/a", "n/a", "n/a", "kmap-t13"
    "kmap t13 place", "placement on the measured partition views", "e81cf63", "-204.9 / n/a", "-14.8", "n/a", "n/a", "71,406 instances", "kmap-t13"
    "kmap t13 cts", "clock tree, 6,754 hold buffers", "e81cf63", "+40.4 / 0", "+3.9", "n/a", "n/a", "88,884 instances", "kmap-t13"
@@ -114,6 +115,7 @@ involve SRAM paths.
    "kmap_bank s11 signoff", "partition sign-off inside that make signoff, PASS (27 passed, record not applicable)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t13"
    "kmap t13 release", "signoff --release in the clean clone at 3359a83, PASS (29 passed)", "e81cf63", "+10.6 / 0", "+3.0 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t13"
    "kmap_bank s11 release", "signoff --release in the clean clone at 3359a83, beside the top's flow, PASS (28 passed)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t13"
+   "kmap t13 views probe", "view_tables.tcl on run t13's top, slow corner, scratch variant after the release: stopped at ring_rst_n (no setup path, the writer's arc comes from a recovery check); not committed", "e81cf63", "n/a", "n/a", "n/a", "n/a", "n/a", "kmap-t13"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

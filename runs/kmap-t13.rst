@@ -200,3 +200,28 @@ The top's own Liberty views were written by the view writer alone and were
 not compared with the top's routed netlist. The ECO's hold swaps could not
 reach the flow's last hold misses, whose hold buffer was already RVT; the
 sign-off and flat timing pass them at +3.0 and +4.9 ps.
+
+Trials beside run t13
+---------------------
+
+Before commit 3359a83, the partition's views of run s10's database were
+written with the working tree of ``view_tables.tcl`` in the main checkout
+(``make bank-abstract``, 4 min 45 s for three corners), and ``make
+check-liberty`` passed on them at every corner (1,704 figures of 372 arcs,
+worst +0.32 ps). The committed script differs only in how ``views.tcl`` tests
+the switch, and run t13's views gave the same check result.
+
+The flow's last hold miss was read on run t13's filled database with
+``make top-script`` (extraction, both corners), which gave the path above
+through ``hold19344``.
+
+After the release runs, ``view_tables.tcl`` was tried on run t13's top at
+the slow corner, in a scratch variant of the top's results (``make top-script``
+on cores 0 to 3). It stopped after about seven minutes::
+
+    Error: views.tcl, 49 view_tables: no setup path from ring_rst_n (rise)
+
+The writer gives ``ring_rst_n`` a setup arc taken from its recovery check, and
+the script looks only for setup and hold checks; the liberty check has the
+same gap. The top's views therefore remain the writer's, and the variant was
+deleted.

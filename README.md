@@ -62,10 +62,10 @@ unless they name another run.
 | Sustained rate, workload at 50% load | at most 5.0 cycles per voxel (4.5 planned) | 4.400 | bench `+test=workload`, top sign-off |
 | Peak rate, twelve 16-voxel bursts P0 to P11 | at most 4.0 cycles per voxel in each | 4.000 in every burst | bench `+test=peak`, same run |
 | First-probe latency, every offset and bank | at most 16 cycles | 16 | bench `+test=latency`, same run |
-| Bench on RTL | every run passes | 11 of 11 runs, 15 of 15 items | top sign-off; CI on commit 648dd7f |
+| Bench on RTL | every run passes | 11 of 11 runs, 15 of 15 items | top sign-off; CI on commit 862ed96 |
 | Coverage, lines and branches | at least 90% | top 100% (1,131 lines) and 100% (387 branches); partition 100% and 100% | `signoff --only bench,coverage,mutants` on the RTL of commit 52d50e7 (the scan ports widened after it); top and partition sign-off; CI on commit 648dd7f |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; partition 30 of 30, 19 of 20 (one kept as equivalent, with its reason) | same runs |
-| Partition setup at 800 MHz | slack at least 0, every mode and corner | +16.4 ps (func, SS), +170.7 ps (TT), +238.8 ps (FF), +3,883 ps (shift, SS) | partition sign-off (figures of run s7) |
+| Partition setup at 800 MHz | slack at least 0, every mode and corner | +16.4 ps (func, SS), +170.7 ps (TT), +238.8 ps (FF), +3,883 ps (shift, SS) | partition sign-off (run s11, commit 3359a83; the same figures as run s7) |
 | Partition hold | slack at least 0 | +28.1 ps (SS), +17.9 ps (TT), +7.5 ps (FF) | same run |
 | Partition clock | slew at most 60 ps, port skew at most 62.5 ps | 14.7 ps; port skew 15.5 ps (SS) | same run |
 | Partition slew | at most 320 ps | 306.5 ps (SS) | same run |
