@@ -102,7 +102,7 @@ Closed:
 - The partition from RTL to GDS and views, signed off: `SIGNOFF PASS` in `make signoff` of commits 49195f9 (run s8), fc4e2a0 and f68ce78 (run s10, rebuilt from RTL on a replaced machine) and 3359a83 (run s11, the same database with measured views), and with `--release` on runs s7, s10 and s11 (28 passed).
 - The partition's Liberty views agree with its routed netlist at SS, TT and FF (`make check-liberty`, worst +0.32 ps), because their tables are measured on the routed block after the view writer, with early clock-to-output arcs (DR-44).
 - The top from RTL to GDS and views at full size, signed off on those views: `SIGNOFF PASS kmap: 28 passed` on run t13 in `make signoff` of commit 3359a83 from a clean clone. Setup and hold are met in both modes at every corner, slew and capacitance within their limits, 0 router violations with no ECO route, DRC and LVS clean, drop 1.42%, and gate-level simulation and the RTL match of the ECO's netlist pass. `signoff run --release` gave `SIGNOFF PASS kmap: 29 passed` on the same database.
-- CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commits 54d3f57, eca58d3, 07f2e9a and b153c09, on commits 6934da1 (762 s), 5f64fe7, b6c8121 and 43650bb (686 s, idle machine), on commit 648dd7f (1,382 s on 5 cores beside the top's flow of run t12), on commits bed685a (700 s) and 59dcf35 (711 s, idle machine), and on commit a270ace (662 s on 5 cores beside the top's release run) and on commit 862ed96, the tag v1.1 (748 s, idle machine); the commits after 862ed96 change only this README.
+- CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commits 54d3f57, eca58d3, 07f2e9a and b153c09, on commits 6934da1 (762 s), 5f64fe7, b6c8121 and 43650bb (686 s, idle machine), on commit 648dd7f (1,382 s on 5 cores beside the top's flow of run t12), on commits bed685a (700 s) and 59dcf35 (711 s, idle machine), and on commit a270ace (662 s on 5 cores beside the top's release run) on commit 862ed96, the tag v1.1 (748 s, idle machine), and on commit 1bcc384 (718 s, idle machine); the commits after 862ed96 change only this README and the run table and record of run t13, and the commit after 1bcc384 only this README.
 
 Open (the misses of a sign-off stand in `signoff/pending` with their figures):
 - Margin correlation fails at the top's clock-tree stage on run t13: 113.5 ps of setup slack lost to sign-off at the 95th percentile, against the 110 ps that the stage carries (98.4 ps lost on run t12). A larger margin changes the top from the tree on, and no run has been made with one.
