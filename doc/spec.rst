@@ -1382,13 +1382,17 @@ repair after global route skipped, which raised the loss after that stage from
 top's global-route margin, and the post-route ECO works to its own margins. The
 partition's margins come from run s5, which lost more than run s3 once the fitted
 RC and the 16 ps hold margin were in, and run s6 lost less than each (run record
-"kmap_bank run s6").
+"kmap_bank run s6"). The top's clock-tree margin was 110 ps from run t7 (108.8
+ps lost) until run t13 lost 113.5 ps there (run t12: 98.4 ps; run record "kmap
+run t13"). It is now 125 ps: 113.5 rounded up to 5 ps, and 10 ps more for the
+15.1 ps by which the loss moved between runs t12 and t13, which differ only in
+the partition's timing views.
 
 ==============  ===================  ====================  ==============  ====================
 Stage           kmap_bank margin     Lost, kmap_bank       kmap margin     Lost, kmap
 ==============  ===================  ====================  ==============  ====================
 placement       55                   50.4 (s5), 41.3 (s6)  180             179.0 (t7)
-clock tree      50                   46.7 (s5), 41.5 (s6)  110             108.8 (t7)
+clock tree      50                   46.7 (s5), 41.5 (s6)  125             113.5 (t13)
 global route    15                   3.6 (s5), 8.1 (s6)    80              79.1 (t7)
 ==============  ===================  ====================  ==============  ====================
 

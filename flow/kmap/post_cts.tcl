@@ -27,12 +27,17 @@ estimate_parasitics -placement
 # Setup repair
 repair_timing -setup -setup_margin $::env(KMAP_SETUP_MARGIN_CTS) -repair_tns 100 -verbose
 
-# Early clock to output of the partitions
-# A view's clock-to-output table comes from the partition's late path, and the
-# early path was up to 21 ps (8.6%) shorter at FF and 43 ps at SS (make
-# check-liberty on run s6), so the top's hold from the partitions' outputs
-# reads too well. The flow takes their delays 10% early for its hold repair;
-# the derate stays in the SDC that later stages and the ECO read.
+# Early clock to output of the partitions, as hold margin
+# The writer's clock-to-output tables came from the partition's late path, and
+# the early path was up to 21 ps (8.6%) shorter at FF and 43 ps at SS (make
+# check-liberty on run s6). The views now carry measured early arcs
+# (flow/common/view_tables.tcl), which agree with the partition's flat timing
+# (make check-liberty on run s11); on run t13 the top's worst hold through
+# them read 1.9 ps worse than flat timing. The flow still takes the
+# partitions' delays 10% early for its hold repair, now as margin on top of
+# the early arcs: run t13 signed off with hold of +3.0 ps at FF, which leaves
+# no room to drop it untried. The derate stays in the SDC that later stages
+# and the ECO read; sign-off does not carry it.
 set_timing_derate -early -cell_delay 0.90 [get_cells -filter "ref_name == kmap_bank"]
 
 # Hold repair with the hold buffers only

@@ -102,11 +102,15 @@ set layer_fit {
 # which lost 23.9 ps between the tree's repair and sign-off at FF, and those
 # hops get a margin of their own at the tree (flow/kmap/post_cts.tcl). A hold
 # margin of 30 ps on every endpoint did not converge: repair stalled at -35 ps
-# after 10,000 buffers (run kmap-t8a, stopped).
+# after 10,000 buffers (run kmap-t8a, stopped). The top's clock-tree margin
+# was 110 ps until run kmap-t13 lost 113.5 ps at the 95th percentile from the
+# tree to sign-off (run kmap-t12: 98.4 ps). It is now 125 ps: 113.5 rounded up
+# to 5 ps, and 10 ps more for the 15.1 ps by which the loss moved between runs
+# t12 and t13, which differ only in the partition's timing views.
 #                   place    cts    grt
 set setup_margin {
     kmap_bank       55       50     15
-    kmap            180      110    80
+    kmap            180      125    80
 }
 set hold_margin {
     kmap_bank       16
