@@ -373,6 +373,105 @@ kmap_slvt_cap $::env(KMAP_SLVT_CAP_PCT) $::env(KMAP_SLVT_SUFFIX)
 eco_hold
 utl::info FLW 967 "eco: $hold_swaps cells slowed to RVT for hold, $register_swaps of them registers"
 
+# ----------------------------------------------------------------------------
+# Hold from a partition's outputs: slower threshold on its own clock feed
+# ----------------------------------------------------------------------------
+# A hold miss launched by a partition, whose hold buffer and capturing register
+# are RVT already, has no data cell left to slow. Run kmap-t14 signed off at
+# -0.24 ps of hold at FF from u_bank1/res_key[29] through an RVT BUFx2 into
+# the RVT register u_slot_alloc.g_flag[1].g_far.transfer_key[29], whose clock
+# arrives 161 ps after the partition's clock pin there. The buffers that drive
+# only the partition's clock pin (its feed back to the first buffer with
+# another load) then become RVT: the partition's clock, and so every output,
+# comes later, while its inputs lose hold and its outputs setup by as much.
+# On run t14's routed top, the three LVT BUFx4 of u_bank1's feed made RVT took
+# that path from -0.24 to +7.6 ps at FF on the sign-off's parasitics and
+# derates, its inputs' worst hold at FF from 53.7 to 44.8 ps, and its
+# outputs' worst setup at SS from 243.5 to 215.1 ps (its inputs' setup gained,
+# from 114.8 to 140.1 ps). A feed is kept only if the partition's inputs keep
+# the hold margin at every corner and its outputs the guard's setup slack at
+# the setup corner; otherwise it goes back to its threshold.
+proc eco_feed_cells {partition} {
+    set cells {}
+    set pin [get_pins [get_full_name $partition]/clk]
+    while {1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            break
+        }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        set loads   [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $drivers] != 1 || [llength $loads] != 1} {
+            break
+        }
+        set cell [get_cells -of_objects $drivers]
+        if {![regexp {^BUFx} [get_property $cell ref_name]]} {
+            break
+        }
+        lappend cells $cell
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    return $cells
+}
+proc eco_partition_slack {partition} {
+    set inputs  [get_pins -of_objects $partition -filter "direction == input"]
+    set outputs [get_pins -of_objects $partition -filter "direction == output"]
+    set hold 1e9
+    foreach corner $::eco_corners {
+        set path [lindex [find_timing_paths -path_delay min {*}[expr {$corner eq "" ? "" : "-corner $corner"}] \
+                              -to $inputs -group_path_count 1] 0]
+        if {$path ne ""} {
+            set hold [expr {min($hold, [get_property $path slack])}]
+        }
+    }
+    set path [lindex [find_timing_paths -path_delay max {*}[expr {$::setup_corner eq "" ? "" : "-corner $::setup_corner"}] \
+                          -through $outputs -group_path_count 1] 0]
+    set setup [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+    return [list $hold $setup]
+}
+# The partitions are read from every path before any swap, since a swap
+# invalidates the paths found
+set feed_partitions {}
+foreach corner $eco_corners {
+    foreach path [find_timing_paths -path_delay min {*}[expr {$corner eq "" ? "" : "-corner $corner"}] \
+                      -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        if {![get_property $start is_port]} {
+            set cell [get_cells -of_objects $start]
+            if {[get_property $cell ref_name] eq "kmap_bank"} {
+                lappend feed_partitions [get_full_name $cell]
+            }
+        }
+    }
+}
+set feed_swaps 0
+foreach name [lsort -unique $feed_partitions] {
+    set partition [get_cells $name]
+    set changed {}
+    foreach cell [eco_feed_cells $partition] {
+        set master [get_property $cell ref_name]
+        set twin [eco_twin $master R]
+        if {$twin ne ""} {
+            lappend changed [list $cell $master]
+            replace_cell $cell $twin
+        }
+    }
+    lassign [eco_partition_slack $partition] hold setup
+    if {$changed ne {} && ($hold < $margin || $setup < $guard)} {
+        foreach entry $changed {
+            lassign $entry cell master
+            replace_cell $cell $master
+        }
+        utl::info FLW 974 [format "eco: %s's clock feed keeps its threshold: inputs' hold %.1f ps, outputs' setup %.1f ps" \
+                               $name $hold $setup]
+        continue
+    }
+    incr feed_swaps [llength $changed]
+    utl::info FLW 975 [format "eco: %d buffers of %s's clock feed made RVT for hold; inputs' hold %.1f ps, outputs' setup %.1f ps" \
+                           [llength $changed] $name $hold $setup]
+}
+utl::info FLW 976 "eco: $feed_swaps clock-feed buffers of partitions made RVT for hold from their outputs"
+
 
 # A swap moves nothing and keeps every cell's family
 set moved 0
