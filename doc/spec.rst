@@ -1498,7 +1498,9 @@ alone.
        of a miss (a data cell, else the launching or capturing register; the
        drivers of nets above 80% of the slew limit are kept), to SLVT for
        setup within 15 ps and for the drivers of nets over the slew limit,
-       registers too; SLVT cap; the violations' nets routed again alone for up to five
+       registers too; SLVT cap; for a hold miss still launched by a
+       partition, its own clock feed to RVT if its inputs keep 25 ps of hold
+       and its outputs 100 ps of setup; the violations' nets routed again alone for up to five
        rounds, kept only if fewer violations remain; fill
      - ``5_4_eco_swapped.odb``, then ``5_route.odb`` in place
    * - final

@@ -116,6 +116,15 @@ involve SRAM paths.
    "kmap t13 release", "signoff --release in the clean clone at 3359a83, PASS (29 passed)", "e81cf63", "+10.6 / 0", "+3.0 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t13"
    "kmap_bank s11 release", "signoff --release in the clean clone at 3359a83, beside the top's flow, PASS (28 passed)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t13"
    "kmap t13 views probe", "view_tables.tcl on run t13's top, slow corner, scratch variant after the release: stopped at ring_rst_n (no setup path, the writer's arc comes from a recovery check); not committed", "e81cf63", "n/a", "n/a", "n/a", "n/a", "n/a", "kmap-t13"
+   "kmap t14 place", "placement (make signoff of abbda06, the tree's margin 125 ps; the same inputs as run t13 up to here)", "e81cf63", "-204.9 / n/a", "-14.8", "n/a", "n/a", "71,406 instances", "kmap-t15"
+   "kmap t14 cts", "clock tree, 6,752 hold buffers", "e81cf63", "+40.4 / 0", "+3.9", "n/a", "n/a", "88,894 instances", "kmap-t15"
+   "kmap t14 grt", "global route", "e81cf63", "+5.6 / 0", "-1.7", "0", "n/a", "n/a", "kmap-t15"
+   "kmap t14 route", "detailed route, rounds 0 to 6", "e81cf63", "n/a", "n/a", "0", "0 router violations", "n/a", "kmap-t15"
+   "kmap t14 final", "ECO (7,481 swaps, no ECO route needed) and final", "e81cf63", "+16.0 / 0", "-7.3 (FF, flow SDC)", "0", "0 router violations", "107,499", "kmap-t15"
+   "kmap t14 signoff", "make signoff of abbda06: sign-off FAIL on hold at FF (27 passed, slack failed: -0.24 ps, one endpoint); own checks PASS, margin correlation included", "e81cf63", "+14.4 / 0", "-0.24 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t15"
+   "kmap_bank s12 signoff", "partition sign-off inside that make signoff, PASS (27 passed, record not applicable)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t15"
+   "kmap_bank s12 release", "signoff --release in the clean clone at abbda06, beside the top's flow, PASS (28 passed)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t15"
+   "kmap t14 feed probe", "make top-script on run t14's filled database with the sign-off's SPEF: u_bank1's three LVT feed buffers made RVT took the miss from -0.24 to +7.6 ps (FF); not committed, the ECO makes only the one buffer that drives the partition alone RVT", "e81cf63", "n/a", "+7.6 (FF)", "n/a", "n/a", "n/a", "kmap-t15"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

@@ -42,6 +42,18 @@ every corner. Margin correlation fails at the top's clock-tree stage, where
 113.5 ps of setup slack was lost to sign-off against a margin of 110 ps
 (`signoff/pending`). The hand-off and the pin check pass. The RTL is frozen at commit e81cf63.
 
+**Since run t13.** Commit abbda06 raises the top's setup margin at the
+clock tree from 110 to 125 ps, for the margin miss above. Its `make signoff`
+(run t14, runs/kmap-t15.rst) passed every own check, margin correlation
+included (125 ps carried against 105.1 ps lost at the tree), but the top's
+sign-off failed: `SIGNOFF FAIL kmap (not signed off): 27 passed; failed:
+slack`, hold -0.24 ps at FF on one endpoint, from `u_bank1/res_key[29]`
+(runs/excerpts/kmap-signoff-t14.txt). Commit 91ee784 lets the post-route ECO
+make a partition's own clock feed RVT for such a miss. Run t15, its `make
+signoff` from run t14's routed database, had not finished when this was
+committed; until it has, the figures below are those of run t13 and commit
+3359a83.
+
 ## Targets and results
 
 The targets are the specification's (signoff/kmap.limits.toml,
