@@ -126,4 +126,4 @@ its outputs the ECO's setup guard (100 ps) at the slow corner.
 Run t15
 -------
 
-@@T15@@
+``make signoff SIGNOFF_ARGS=--record`` of commit 91ee784 started at 14:58 in the clean clone; its figures are not in this record yet.
