@@ -1,9 +1,9 @@
 .. ============================================================================
-.. kmap-t15.rst  Top runs t14 and t15: the tree's margin and a hold ECO
+.. kmap-t15.rst  Top runs t14, t15 and t16: the tree's margin and a hold ECO
 .. ============================================================================
 
-kmap runs t14 and t15
-=====================
+kmap runs t14, t15 and t16
+==========================
 
 Run t14 rebuilds the top from synthesis with a larger setup margin at the
 clock tree, in ``make signoff SIGNOFF_ARGS=--record`` of commit abbda06, run in
@@ -126,4 +126,25 @@ its outputs the ECO's setup guard (100 ps) at the slow corner.
 Run t15
 -------
 
-``make signoff SIGNOFF_ARGS=--record`` of commit 91ee784 started at 14:58 in the clean clone; its figures are not in this record yet.
+``make signoff SIGNOFF_ARGS=--record`` of commit 91ee784 started at 14:58 on
+2026-12-20 in the clean clone. Its stages up to the router were those of run
+t14 and came from the cache. The ECO's new stage gave::
+
+    1 buffers of u_bank1's clock feed made RVT; inputs' hold 49.9, outputs' setup 231.6
+
+and the flow's final figures were setup +16.0 ps at SS and hold -4.0 ps at FF
+on the flow's SDC (run t14: -7.3 ps). The partition's sign-off (run s13) gave
+``SIGNOFF PASS kmap_bank: 27 passed`` at 15:13, and its ``--release`` run had
+started beside it when the machine was shut down, at about 15:36, during the
+top's sign-off. Neither the top's verdict nor the own checks were written,
+and the run's logs were lost with the machine's build cache. The lines above
+were read from the run's log before the stop.
+
+Run t16
+-------
+
+Run t16 is ``make signoff SIGNOFF_ARGS=--record`` of commit 3db0624 (the flow,
+constraints and sign-off configuration of commit 91ee784) on the replaced
+machine, from an empty build cache, in the clean clone. It started at 15:30 on
+2026-12-23 and rebuilt the partition from RTL (run s14) and the top from
+synthesis on its views. Its figures are not in this record yet.
