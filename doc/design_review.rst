@@ -532,3 +532,23 @@ reason for none, and the run that covers it with its result. Runs named
        writer's views fail the same check. Cases ``liberty_measured``,
        ``liberty_writer_wire`` and ``liberty_early_late`` in ``make
        check-faults``.
+   * - DR-45
+     - At the top, the clock-tree stage's setup margin of 110 ps fell short
+       of the 113.5 ps of slack lost from the tree to sign-off at the 95th
+       percentile (run t13). With 125 ps (run t14), the sign-off then failed
+       on one hold endpoint by 0.24 ps at FF: ``u_bank1/res_key[29]`` through
+       one RVT hold buffer into an RVT register in ``u_slot_alloc``. The
+       path is launched inside the partition, so the ECO's threshold swaps of
+       data cells and registers had nothing left to slow.
+     - serious
+     - The top's tree margin is 125 ps. For a hold miss left after its other
+       swaps and launched by a partition, the post-route ECO makes the
+       buffers that drive only that partition's clock pin RVT, and keeps the
+       change only if the partition's inputs keep 25 ps of hold at every
+       corner and its outputs 100 ps of setup at SS.
+     - Run t14 (``make signoff`` of commit abbda06): the margin check
+       covers every stage (125 ps carried against 105.1 ps lost at the
+       tree). Run t16 (``make signoff`` of commit 3db0624, the ECO of commit
+       91ee784, rebuilt from RTL): one feed buffer of ``u_bank1`` made RVT,
+       hold +3.1 ps at FF on the path that failed, and ``SIGNOFF PASS kmap:
+       28 passed`` (run record "kmap runs t14, t15 and t16").
