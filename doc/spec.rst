@@ -1386,13 +1386,14 @@ RC and the 16 ps hold margin were in, and run s6 lost less than each (run record
 ps lost) until run t13 lost 113.5 ps there (run t12: 98.4 ps; run record "kmap
 run t13"). It is now 125 ps: 113.5 rounded up to 5 ps, and 10 ps more for the
 15.1 ps by which the loss moved between runs t12 and t13, which differ only in
-the partition's timing views.
+the partition's timing views. Runs t14 and t16, built with it, lost 105.1 ps
+there (run record "kmap runs t14, t15 and t16").
 
 ==============  ===================  ====================  ==============  ====================
 Stage           kmap_bank margin     Lost, kmap_bank       kmap margin     Lost, kmap
 ==============  ===================  ====================  ==============  ====================
 placement       55                   50.4 (s5), 41.3 (s6)  180             179.0 (t7)
-clock tree      50                   46.7 (s5), 41.5 (s6)  125             113.5 (t13)
+clock tree      50                   46.7 (s5), 41.5 (s6)  125             113.5 (t13), 105.1 (t16)
 global route    15                   3.6 (s5), 8.1 (s6)    80              79.1 (t7)
 ==============  ===================  ====================  ==============  ====================
 

@@ -125,6 +125,17 @@ involve SRAM paths.
    "kmap_bank s12 signoff", "partition sign-off inside that make signoff, PASS (27 passed, record not applicable)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t15"
    "kmap_bank s12 release", "signoff --release in the clean clone at abbda06, beside the top's flow, PASS (28 passed)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t15"
    "kmap t14 feed probe", "make top-script on run t14's filled database with the sign-off's SPEF: u_bank1's three LVT feed buffers made RVT took the miss from -0.24 to +7.6 ps (FF); not committed, the ECO makes only the one buffer that drives the partition alone RVT", "e81cf63", "n/a", "+7.6 (FF)", "n/a", "n/a", "n/a", "kmap-t15"
+   "kmap t15 final", "ECO on run t14's router database (make signoff of 91ee784): u_bank1's clock feed buffer made RVT; the machine stopped during the top's sign-off, and no verdict was written", "e81cf63", "+16.0 / 0", "-4.0 (FF, flow SDC)", "0", "0 router violations", "88,894 instances", "kmap-t15"
+   "kmap_bank s13 signoff", "partition sign-off inside that make signoff, PASS (27 passed, record not applicable)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t15"
+   "kmap_bank s14", "make signoff of 3db0624 from an empty cache on a replaced machine: the partition rebuilt from RTL, final and views (3,451 s on 4 threads); wire length 181,025 um as run s7", "d37515a", "+16.4 / 0", "+7.5 (FF)", "0", "0", "21,393 cells", "kmap-t15"
+   "kmap_bank s14 signoff", "partition sign-off inside that make signoff, PASS (27 passed, record not applicable)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t15"
+   "kmap_bank s14 release", "signoff --release in the clean clone at 3db0624, beside the top's flow, PASS (28 passed)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t15"
+   "kmap t16 place", "placement in that make signoff, on run s14's views; run t14's figures", "e81cf63", "-204.9 / n/a", "-14.8", "n/a", "n/a", "71,406 instances", "kmap-t15"
+   "kmap t16 cts", "clock tree, 6,752 hold buffers", "e81cf63", "+40.4 / 0", "+3.9", "n/a", "n/a", "88,894 instances", "kmap-t15"
+   "kmap t16 grt", "global route", "e81cf63", "+5.6 / 0", "-1.7", "0", "n/a", "n/a", "kmap-t15"
+   "kmap t16 route", "detailed route, rounds 0 to 6 (17,062 to 0 violations, other rounds than run t14's)", "e81cf63", "n/a", "n/a", "0", "0 router violations", "n/a", "kmap-t15"
+   "kmap t16 final", "ECO (7,482 swaps, one of them u_bank1's clock feed buffer; no ECO route needed) and final", "e81cf63", "+16.0 / 0", "-4.0 (FF, flow SDC)", "0", "0 router violations", "88,894 instances", "kmap-t15"
+   "kmap t16 signoff", "make signoff of 3db0624: SIGNOFF PASS (28 passed, record not applicable); own checks PASS, margin correlation included; hand-off and pin check PASS", "e81cf63", "+14.4 / 0", "+3.1 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t15"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

@@ -147,4 +147,93 @@ Run t16 is ``make signoff SIGNOFF_ARGS=--record`` of commit 3db0624 (the flow,
 constraints and sign-off configuration of commit 91ee784) on the replaced
 machine, from an empty build cache, in the clean clone. It started at 15:30 on
 2026-12-23 and rebuilt the partition from RTL (run s14) and the top from
-synthesis on its views. Its figures are not in this record yet.
+synthesis on its views.
+
+The partition's flow (``bank-final bank-abstract`` on 4 threads) took 3,451
+s, views included, and gave run s7's figures again: wire length 181,025 um,
+setup +16.4 ps and hold +7.5 ps at sign-off. Its sign-off beside the top's
+flow on cores 10 to 14 gave ``SIGNOFF PASS kmap_bank: 27 passed``
+(runs/excerpts/kmap_bank-signoff-t16.txt), and its ``--release`` run after it
+on the same cores (16:56 to 17:11) ``SIGNOFF PASS kmap_bank: 28 passed``
+(runs/excerpts/kmap_bank-release-t16.txt).
+
+The top's flow took 5,513 s on 10 threads. Placement, the clock tree and
+global route gave run t14's figures. The detailed router's rounds differed
+from run t14's (17,062, 3,279, 2,397, 46, 11, 11 and 0 violations; 21:24,
+13.5 GB at peak) but ended at 0 violations, and the ECO's figures after its swaps are
+those that run t15 printed, in ps:
+
+=============  ==========  =========  ==========  ==========================================
+Stage          Setup WNS   Hold       Instances   Note
+=============  ==========  =========  ==========  ==========================================
+placement      -204.9      -14.8      71,406
+clock tree     +40.4       +3.9       88,894      6,752 hold buffers
+global route   +5.6        -1.7       88,894      0 overflow, 16.19% of the resource used
+detailed       n/a         n/a        88,894      0 violations after seven rounds
+route
+ECO            +16.0       -4.0 (FF)  88,894      292 cells made SLVT for setup, 7,188 made
+                                                  RVT for hold, 1 clock-feed buffer made RVT;
+                                                  0 pins over the slew limit
+=============  ==========  =========  ==========  ==========================================
+
+The ECO's lines for the partition's clock feed and its result::
+
+    [INFO FLW-0975] eco: 1 buffers of u_bank1's clock feed made RVT for hold; inputs' hold 49.9 ps, outputs' setup 231.6 ps
+    [INFO FLW-0961] eco swapped: worst max slack at corner slow 16.0 ps, endpoint scan_out[42]
+    [INFO FLW-0961] eco swapped: worst min slack at corner fast -4.0 ps, endpoint u_slot_alloc.g_flag[1].g_far.transfer_key[29]$_DFF_P_/D
+
+The flow's -4.0 ps is read on the flow's SDC with the partitions' early
+derate of 10%; the sign-off reads the partition's measured early arcs.
+
+``signoff run signoff/kmap.toml -j 15 --record`` ran from 17:59 to 19:14
+(4,497 s) and gave ``SIGNOFF PASS kmap: 28 passed``
+(runs/excerpts/kmap-signoff-t16.txt). Its figures, in ps unless named:
+
+======================  ================================================================
+Check                   Result
+======================  ================================================================
+setup, func             +14.4 (SS, ``scan_in[25]`` to ``u_bank6/scan_in[1]``), +171.0
+                        (TT), +250.5 (FF); output setup +18.7, +158.7, +237.1
+                        (``scan_out[42]``)
+setup, shift            +298.6 (SS), +767.7 (FF); output setup +169.9 (SS)
+hold, both modes        +27.5 (SS), +12.8 (TT), +3.1 (FF, ``u_bank1/res_key[29]`` to
+                        ``u_slot_alloc.g_flag[1].g_far.transfer_key[29]``, the path
+                        that failed in run t14); output hold +31.6 (FF)
+clock                   slew 30.3 (TT); port skew of ``clk`` 32.7 at SS over 452
+                        registers, mean arrival 690.3 (SS), 415.8 (FF)
+slew and capacitance    0 pins over; worst slew 315.4 at SS, capacitance 19.3 fF
+routing, DRC, LVS       0 violations, 0 opens, 0 shorts; DRC 258 rules, clean; LVS 7
+                        of 7 (metal traced to the cells' pins, as the kit has no LVS
+                        deck); wire length 778,319 um
+drop                    1.42% (9.94 mV) on VDD, 1.27% (8.90 mV) on VSS (estimate)
+power                   254.4 mW at TT on the workload (estimate)
+size                    61,716 cells, buffers and ties aside; 88,894 placed
+======================  ================================================================
+
+The own checks (3,221 s, beside the top's ``--release`` run on cores 0 to 9;
+runs/excerpts/kmap-own-checks-t16.txt) all passed: scan shift at both levels
+(4 chains of 762 to 763 flops, 44 chains of 455 to 1,140 flops), four-state
+reset at both levels, the liberty check at SS, TT and FF (1,704 figures of
+372 arcs, worst +0.32 ps), SLVT share 8.6% and 9.9%, the final floorplan
+check, RC correlation (the top's layers within 2.7%, C of M2) and margin
+correlation at both levels::
+
+    stage       margin   p95 loss  endpoints  verdict
+    place     180.0 ps   111.3 ps       1000  covered
+    cts       125.0 ps   105.1 ps       1000  covered
+    grt        80.0 ps    58.9 ps       1000  covered
+    margin_correlation: PASS, every stage margin covers the slack lost to sign-off
+
+Flat timing through both levels read func SS setup +9.9 ps and hold +28.5 ps,
+func FF setup +238.1 ps and hold +7.5 ps, shift SS +169.9 ps and +28.5 ps,
+shift FF +569.2 ps and +7.5 ps. The margin check's own list of the 1,000
+worst endpoints at the top starts at -0.7 ps of setup, below the sign-off's
++14.4 ps, as in run t14; it times the sign-off stage in its own OpenROAD
+session at the slow corner, and the difference has not been traced. The hand-off wrote every
+view of both levels, and the pin check passed (606 pins of ``kmap`` and 419
+north pins in 41 fields in the engine's order). ``make signoff`` took 16,700
+s from an empty cache: 3,451 s for the partition, 5,513 s for the top's
+flow, 4,497 s for the top's sign-off and 3,221 s for the own checks, with
+``failed: nothing``.
+
+TOP_RELEASE_RECORD

@@ -2,19 +2,19 @@ name,figure,value
 kmap,bench_first_probe_latency_cycles,16
 kmap,bench_peak_cycles_per_voxel,4
 kmap,bench_sustained_cycles_per_voxel,4.4
-kmap,cell_area_um2,12132.6
+kmap,cell_area_um2,12135.4
 kmap,core_area_um2,150503
 kmap,die_area_um2,150503
 kmap,excepted_endpoints,1160
 kmap,exceptions,8
-kmap,hold_slack_ns,0.002955
+kmap,hold_slack_ns,0.003141
 kmap,max_delays_ns,1.25
 kmap,period_ns,1.25
-kmap,power_mw,254.362
-kmap,setup_slack_ns,0.010554
+kmap,power_mw,254.351
+kmap,setup_slack_ns,0.014439
 kmap,synth_cells,66552
 kmap,timed_endpoints,55268
-kmap,wire_length_um,778545
+kmap,wire_length_um,778319
 kmap_bank,bench_first_probe_latency_cycles,16
 kmap_bank,bench_peak_cycles_per_voxel,4
 kmap_bank,bench_sustained_cycles_per_voxel,4.4
