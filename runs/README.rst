@@ -136,6 +136,7 @@ involve SRAM paths.
    "kmap t16 route", "detailed route, rounds 0 to 6 (17,062 to 0 violations, other rounds than run t14's)", "e81cf63", "n/a", "n/a", "0", "0 router violations", "n/a", "kmap-t15"
    "kmap t16 final", "ECO (7,482 swaps, one of them u_bank1's clock feed buffer; no ECO route needed) and final", "e81cf63", "+16.0 / 0", "-4.0 (FF, flow SDC)", "0", "0 router violations", "88,894 instances", "kmap-t15"
    "kmap t16 signoff", "make signoff of 3db0624: SIGNOFF PASS (28 passed, record not applicable); own checks PASS, margin correlation included; hand-off and pin check PASS", "e81cf63", "+14.4 / 0", "+3.1 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t15"
+   "kmap t16 release", "signoff --release in the clean clone at 3db0624, beside that run's own checks, PASS (29 passed)", "e81cf63", "+14.4 / 0", "+3.1 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t15"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

@@ -236,4 +236,8 @@ s from an empty cache: 3,451 s for the partition, 5,513 s for the top's
 flow, 4,497 s for the top's sign-off and 3,221 s for the own checks, with
 ``failed: nothing``.
 
-TOP_RELEASE_RECORD
+``make release-level RELEASE_LEVEL=kmap THREADS=10`` in the clean clone at
+commit 3db0624, on cores 0 to 9 beside the own checks (19:15 to 20:27), gave
+``SIGNOFF PASS kmap: 29 passed`` on run t16's database, its ``record`` check
+comparing the 18 figures that the run had recorded
+(runs/excerpts/kmap-release-t16.txt).
