@@ -13,7 +13,10 @@ database from the router on, with a post-route ECO that also slows a
 partition's own clock feed (commit 91ee784), in ``make signoff
 SIGNOFF_ARGS=--record`` of that commit. The RTL is frozen at commit e81cf63,
 and the partition's database and views are those of runs s10 and s11 in
-both runs; its sign-offs in them are named s12 and s13.
+both runs; its sign-offs in them are named s12 and s13. The machine stopped
+during run t15's sign-off. Run t16 is the same flow from an empty cache on
+the replaced machine, with the partition rebuilt from RTL as run s14; both
+levels signed off.
 
 Cause
 -----
