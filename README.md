@@ -107,7 +107,7 @@ Closed:
 - The partition from RTL to GDS and views, signed off: `SIGNOFF PASS` in `make signoff` of commits 49195f9 (run s8), fc4e2a0 and f68ce78 (run s10, rebuilt from RTL on a replaced machine), 3359a83 (run s11, the same database with measured views) and 3db0624 (run s14, rebuilt from RTL on a replaced machine with the same figures), and with `--release` on runs s7, s10, s11 and s14 (28 passed).
 - The partition's Liberty views agree with its routed netlist at SS, TT and FF (`make check-liberty`, worst +0.32 ps), because their tables are measured on the routed block after the view writer, with early clock-to-output arcs (DR-44).
 - The top from RTL to GDS and views at full size, signed off on those views: `SIGNOFF PASS kmap: 28 passed` on run t16 in `make signoff` of commit 3db0624 from a clean clone and an empty cache (as on run t13 at commit 3359a83). Setup and hold are met in both modes at every corner, slew and capacitance within their limits, 0 router violations with no ECO route, DRC and LVS clean, drop 1.42%, and gate-level simulation and the RTL match of the ECO's netlist pass. `signoff run --release` gave `SIGNOFF PASS kmap: 29 passed` on the same database (runs/excerpts/kmap-release-t16.txt).
-- CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commits 54d3f57, eca58d3, 07f2e9a and b153c09, on commits 6934da1 (762 s), 5f64fe7, b6c8121 and 43650bb (686 s, idle machine), on commit 648dd7f (1,382 s on 5 cores beside the top's flow of run t12), on commits bed685a (700 s) and 59dcf35 (711 s, idle machine), and on commit a270ace (662 s on 5 cores beside the top's release run) on commit 862ed96, the tag v1.1 (748 s, idle machine), on commit 1bcc384 (718 s, idle machine), and on commit 3db0624, whose `make signoff` this README cites (979 s, beside the partition's flow on 4 cores).
+- CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commits 54d3f57, eca58d3, 07f2e9a and b153c09, on commits 6934da1 (762 s), 5f64fe7, b6c8121 and 43650bb (686 s, idle machine), on commit 648dd7f (1,382 s on 5 cores beside the top's flow of run t12), on commits bed685a (700 s) and 59dcf35 (711 s, idle machine), and on commit a270ace (662 s on 5 cores beside the top's release run) on commit 862ed96, the tag v1.1 (748 s, idle machine), on commit 1bcc384 (718 s, idle machine), on commit 3db0624, whose `make signoff` this README cites (979 s, beside the partition's flow on 4 cores), and on commit e5edc8d (771 s, idle machine); the commits after e5edc8d change only this README and the opening of the run record of runs t14 to t16.
 
 Open (`signoff/pending` holds no sign-off miss; these are the other open items and known weaknesses):
 - Thin margins on run t16: hold +3.1 ps at FF (+7.5 ps in flat timing) from the partition output `u_bank1/res_key[29]` through one hold buffer to `u_slot_alloc.g_flag[1].g_far.transfer_key[29]`, the path that failed run t14 by 0.24 ps and that the ECO now holds by slowing `u_bank1`'s own clock feed buffer; setup +14.4 ps at SS (+9.9 ps flat, on another path) from `scan_in[25]` into `u_bank6`'s scan input; and the worst slew 315.4 ps against 320 ps at SS. A later change of the top's placement or tree can break them, and run t16's detailed router took other rounds than run t14's on the same inputs, so the router is not bound to repeat across machines.
