@@ -212,18 +212,28 @@ check-flat-timing:
 
 TYP_LIBS = $(wildcard $(KIT_LIBS)/asap7sc7p5t_*_[LRS]*VT_TT_nldm_*.lib*) $(KIT_LIBS)/fakeram_256x64.lib
 
-# Each corner's Liberty view of the partition against its routed netlist and SPEF
+# Each corner's Liberty view of the partition against its routed netlist and
+# SPEF, then the top's against its own and the partitions' netlists and SPEF,
+# each partition read under its instance, all from the sign-off runs
 check-liberty:
 	@mkdir -p $(CHECK_WORK)/liberty
 	@status=0; \
-	for entry in slow:SS typ:TT fast:FF; do \
-	    corner=$${entry%%:*}; extraction=$${entry#*:}; log=$(CHECK_WORK)/liberty/kmap_bank_$$corner.log; \
-	    libs="$(SLOW_LIBS)"; [[ $$corner == typ ]] && libs="$(TYP_LIBS)"; [[ $$corner == fast ]] && libs="$(FAST_LIBS)"; \
-	    DESIGN=kmap_bank NETLIST=$(SIGNOFF_OUT)/kmap_bank/layout/final.v \
-	    SPEF=$(SIGNOFF_OUT)/kmap_bank/parasitics/$$extraction.spef VIEW=$(BANK_RESULTS)/kmap_bank_$$corner.lib \
-	    SDC=constraints/kmap_bank.sdc CORNER=$$corner LIBS="$$libs" \
-	        $(CHECK_PIN) sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl >$$log 2>&1 || status=1; \
-	    grep -h '^liberty_vs_flat:' $$log || { echo "liberty_vs_flat: FAIL, no verdict in $$log"; status=1; }; \
+	for level in kmap_bank kmap; do \
+	    echo "$$level:"; \
+	    for entry in slow:SS typ:TT fast:FF; do \
+	        corner=$${entry%%:*}; extraction=$${entry#*:}; log=$(CHECK_WORK)/liberty/$${level}_$$corner.log; \
+	        libs="$(SLOW_LIBS)"; [[ $$corner == typ ]] && libs="$(TYP_LIBS)"; [[ $$corner == fast ]] && libs="$(FAST_LIBS)"; \
+	        if [[ $$level == kmap_bank ]]; then \
+	            netlists=$(BANK_SIGNOFF)/layout/final.v; view=$(BANK_RESULTS)/kmap_bank_$$corner.lib; block=""; block_spef=""; \
+	        else \
+	            netlists="$(BANK_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v"; view=$(TOP_RESULTS_DIR)/kmap_$$corner.lib; \
+	            block=kmap_bank; block_spef=$(BANK_SIGNOFF)/parasitics/$$extraction.spef; \
+	        fi; \
+	        DESIGN=$$level NETLIST="$$netlists" SPEF=$(SIGNOFF_OUT)/$$level/parasitics/$$extraction.spef VIEW=$$view \
+	        BLOCK=$$block BLOCK_SPEF=$$block_spef SDC=constraints/$$level.sdc CORNER=$$corner LIBS="$$libs" \
+	            $(CHECK_PIN) sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl >$$log 2>&1 || status=1; \
+	        grep -h '^liberty_vs_flat:' $$log || { echo "liberty_vs_flat: FAIL, no verdict in $$log"; status=1; }; \
+	    done; \
 	done; \
 	exit $$status
 
@@ -343,6 +353,15 @@ LIBERTY_CASE      = DESIGN=flat_block NETLIST=$(CASES)/flat_block.v SPEF=$(CASES
                     CORNER=slow LIBS="$(FLAT_LIBS)" VIEW=$(CASES)/liberty_good.lib
 LIBERTY_FAST_CASE = $(LIBERTY_CASE) CORNER=fast LIBS="$(FLAT_FAST_LIBS)" VIEW=$(CASES)/liberty_fast.lib
 
+# Two flat blocks under a top with a reset bound and a second clock, and the
+# top's views of it: the writer's, and the one flow/kmap/view_tables.tcl
+# measures (tests/cases/checks/make_liberty_case.tcl)
+LIBERTY_TOP_CASE  = DESIGN=liberty_top NETLIST="$(CASES)/flat_block.v $(CASES)/liberty_top.v" SPEF=$(CASES)/liberty_top.spef \
+                    BLOCK=flat_block BLOCK_SPEF=$(CASES)/flat_block.spef SDC=$(CASES)/liberty_top.sdc CORNER=slow LIBS="$(FLAT_LIBS)"
+TABLES_TOP_CASE   = DESIGN=liberty_top NETLISTS="$(CASES)/flat_block.v $(CASES)/liberty_top.v" SPEF=$(CASES)/liberty_top.spef \
+                    BLOCK=flat_block BLOCK_SPEF=$(CASES)/flat_block.spef SDC=$(CASES)/liberty_top.sdc CORNER=slow LIBS="$(FLAT_LIBS)" \
+                    SOURCE=$(CASES)/liberty_top_writer.lib OUT=$(FAULTS)/liberty_top_slow.lib
+
 define expect
 	@mkdir -p $(FAULTS)
 	@$(2) >$(FAULTS)/$(1).log 2>&1; status=$$?; verdict=$$(grep -E '^[a-z_]+: (PASS|FAIL)' $(FAULTS)/$(1).log | tail -1); \
@@ -394,6 +413,11 @@ check-faults:
 	$(call expect,liberty_early_late,$(LIBERTY_CASE) SPEF=$(CASES)/flat_block.spef VIEW=$(CASES)/liberty_early_late.lib sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,fail)
 	$(call expect,liberty_no_view,$(LIBERTY_CASE) VIEW=$(FAULTS)/none.lib sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,fail)
 	$(call expect,liberty_unannotated,$(LIBERTY_CASE) SPEF=$(CASES)/flat_block_partial.spef sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,fail)
+	$(call expect,liberty_top_measured,$(LIBERTY_TOP_CASE) VIEW=$(CASES)/liberty_top_measured.lib sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,pass)
+	$(call expect,liberty_top_writer,$(LIBERTY_TOP_CASE) VIEW=$(CASES)/liberty_top_writer.lib sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,fail)
+	$(call expect,liberty_top_unlinked,$(LIBERTY_TOP_CASE) VIEW=$(CASES)/liberty_top_measured.lib BLOCK= sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,fail)
+	$(call expect,tables_top_partial,$(TABLES_TOP_CASE) BLOCK_SPEF=$(CASES)/flat_block_partial.spef sta -no_init -threads 1 -exit flow/kmap/view_tables.tcl,fail)
+	$(call expect,tables_top_no_block,$(TABLES_TOP_CASE) BLOCK=liberty_top sta -no_init -threads 1 -exit flow/kmap/view_tables.tcl,fail)
 	$(call expect,pins_good,$(PYTHON_EXE) scripts/check_pins.py --lef $(CASES)/pins_good.lef --gds $(CASES)/pins_good.gds --top pins_case --order $(CASES)/pins_order.rst,pass)
 	$(call expect,pins_moved,$(PYTHON_EXE) scripts/check_pins.py --lef $(CASES)/pins_moved.lef --gds $(CASES)/pins_good.gds --top pins_case,fail)
 	$(call expect,pins_unlabelled,$(PYTHON_EXE) scripts/check_pins.py --lef $(CASES)/pins_good.lef --gds $(CASES)/pins_unlabelled.gds --top pins_case,fail)
@@ -496,10 +520,11 @@ ci:
 # checks. The top is built only once the partition's views exist, and every
 # later step runs on after a failure, so that one does not hide the next.
 # The partition's sign-off runs beside the top's flow, on cores of its own,
-# since neither reads what the other writes; the top's sign-off, the own
-# checks and the hand-off then take the whole machine. The top's flow keeps
-# the thread count of its recorded runs (10), since runs repeat exactly only
-# at a fixed count.
+# since neither reads what the other writes, and the top's measured Liberty
+# views are made beside the top's sign-off, which does not read them, on one
+# core. The top's sign-off, the own checks and the hand-off take the whole
+# machine. The top's flow keeps the thread count of its recorded runs (10),
+# since runs repeat exactly only at a fixed count.
 # The flow's targets are looked up in its rule files, because a dry run of
 # them would start the flow, whose recipes call make.
 
@@ -508,6 +533,8 @@ SIGNOFF_TOP_FLOW  = top-synth top-floorplan top-place top-cts top-grt top-route 
 SIGNOFF_TOP_CPUS  ?= 0-9
 SIGNOFF_SIDE_CPUS ?= 10-14
 SIGNOFF_ALL_CPUS  ?= 0-14
+# The top's measured Liberty views, one corner at a time, beside its sign-off
+SIGNOFF_TABLES_CPUS ?= 14
 
 .PHONY: signoff handoff
 signoff:
@@ -528,7 +555,14 @@ signoff:
 	    if wait $$side; then echo "==== partition-signoff passed in $$((SECONDS - side_start)) s"; \
 	    else echo "==== partition-signoff FAILED"; failed="$$failed partition-signoff"; fi; \
 	    tail -5 $(SIGNOFF_OUT)/partition-signoff.out; \
-	    if [[ $$top == 0 ]]; then step top-signoff signoff-top THREADS=$(call cpu_count,$(SIGNOFF_ALL_CPUS)) || true; fi; \
+	    if [[ $$top == 0 ]]; then \
+	        echo "==== top-tables started beside the top's sign-off, on cores $(SIGNOFF_TABLES_CPUS)"; tables_start=$$SECONDS; \
+	        $(MAKE) --no-print-directory top-tables TOP_CPUS=$(SIGNOFF_TABLES_CPUS) >$(SIGNOFF_OUT)/top-tables.out 2>&1 & tables=$$!; \
+	        step top-signoff signoff-top THREADS=$(call cpu_count,$(SIGNOFF_ALL_CPUS)) || true; \
+	        if wait $$tables; then echo "==== top-tables passed in $$((SECONDS - tables_start)) s"; \
+	        else echo "==== top-tables FAILED"; failed="$$failed top-tables"; fi; \
+	        grep -h -E '^(view_tables|top-tables):' $(SIGNOFF_OUT)/top-tables.out; \
+	    fi; \
 	else \
 	    echo "==== top not built, because the partition has no views"; failed="$$failed top"; \
 	fi; \

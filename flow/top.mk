@@ -25,7 +25,8 @@ TOP_RTL         ?= $(filter-out $(TOP_BANK_RTL),$(wildcard $(KMAP_ROOT)/rtl/*.v)
 top_orfs = $(call kmap_orfs,$(TOP_CONFIG),$(abspath $(TOP_WORK)),$(TOP_VARIANT),$(TOP_CPUS),$(KMAP_DONT_USE),\
              $(1) KMAP_BANK_VIEWS=$(abspath $(TOP_BANK_VIEWS)) KMAP_TOP_RTL="$(abspath $(TOP_RTL))" $(TOP_SETTINGS))
 top_views = $(call top_orfs,run RUN_SCRIPT=$(KMAP_ROOT)/flow/common/views.tcl \
-              RUN_LOG_NAME_STEM=7_views_$(1)_$(2) KMAP_VIEW_STAGE=$(1) KMAP_VIEW_CORNER=$(2))
+              RUN_LOG_NAME_STEM=7_views_$(1)_$(2) KMAP_VIEW_STAGE=$(1) KMAP_VIEW_CORNER=$(2) \
+              KMAP_VIEW_FILE=kmap_$(2)_writer.lib)
 
 # ============================================================================
 # Stage keys
@@ -86,7 +87,9 @@ TOP_ECO_SETTINGS  := KMAP_ECO_PASSES=10 KMAP_ECO_HOLD_MARGIN=25 KMAP_ECO_HOLD_SE
                      KMAP_ECO_ROUTE=1 KMAP_ECO_ROUTE_ITERATIONS=5 KMAP_ECO_ROUTE_REACH=-1
 TOP_ECO_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, eco.tcl eco_route.tcl eco_fill.tcl),$(TOP_ROUTE_KEY) $(TOP_ECO_SETTINGS))
 TOP_FINAL_KEY     := $(call kmap_key,$(TOP_HOOKS)/post_final_report.tcl $(KMAP_ROOT)/flow/common/pin_metal.py,$(TOP_ECO_KEY))
-TOP_VIEWS_KEY     := $(call kmap_key,$(KMAP_ROOT)/flow/common/views.tcl,$(TOP_FINAL_KEY))
+TOP_VIEWS_KEY     := $(call kmap_key,$(KMAP_ROOT)/flow/common/views.tcl,$(TOP_FINAL_KEY) WRITER=1)
+TOP_TABLES_KEY    := $(call kmap_key,$(KMAP_ROOT)/flow/common/view_tables.tcl $(TOP_HOOKS)/view_tables.tcl \
+                       $(KMAP_ROOT)/constraints/kmap.sdc $(addprefix $(TOP_BANK_VIEWS)/, 6_final.v 6_final.spef),$(TOP_VIEWS_KEY))
 
 # ============================================================================
 # Stages
@@ -150,12 +153,43 @@ $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY): | $(TOP_STAMPS)/final-$(TOP_FINAL_KEY)
 	$(call top_views,6_final,slow)
 	$(call top_views,6_final,typ)
 	$(call top_views,6_final,fast)
-	for file in kmap.lef kmap_slow.lib kmap_typ.lib kmap_fast.lib 6_final.v 6_final.spef 6_final.sdc 6_final.gds; do \
+	for file in kmap.lef kmap_slow_writer.lib kmap_typ_writer.lib kmap_fast_writer.lib 6_final.v 6_final.spef 6_final.sdc 6_final.gds; do \
 	    test -s $(TOP_RESULTS)/$$file || { echo "top-views: $$file is missing" >&2; exit 1; }; \
 	done
 	touch $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-views top-images top-keys \
+# The top's Liberty views, measured on the routed top with the partitions'
+# routed netlists and parasitics linked in, one corner to a session
+# (flow/kmap/view_tables.tcl). The writer's views stay beside them as
+# kmap_CORNER_writer.lib. Each corner links the kit's cells and the SRAM's
+# view, as the own checks do (SLOW_LIBS, TYP_LIBS and FAST_LIBS of the
+# Makefile), and not the partition's view, which the flow's lists hold.
+TOP_TABLE_CORNERS = slow:SLOW_LIBS typ:TYP_LIBS fast:FAST_LIBS
+TOP_TABLE_DESIGN ?= kmap
+TOP_TABLE_BLOCK  ?= kmap_bank
+TOP_TABLE_SDC    ?= $(KMAP_ROOT)/constraints/kmap.sdc
+
+$(TOP_STAMPS)/tables-$(TOP_TABLES_KEY): | $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY)
+	@for entry in $(foreach entry,$(TOP_TABLE_CORNERS),$(firstword $(subst :, ,$(entry))):$(words $($(lastword $(subst :, ,$(entry)))))); do \
+	    test $${entry#*:} -gt 1 || { echo "top-tables: no libraries for the $${entry%%:*} corner" >&2; exit 1; }; \
+	done
+	@log=$(TOP_WORK)/logs/asap7/kmap/$(TOP_VARIANT); \
+	for corner in slow typ fast; do \
+	    case $$corner in slow) libs="$(SLOW_LIBS)";; typ) libs="$(TYP_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	    view=$(abspath $(TOP_RESULTS))/$(TOP_TABLE_DESIGN)_$$corner.lib; rm -f $$view; \
+	    DESIGN=$(TOP_TABLE_DESIGN) NETLISTS="$(abspath $(TOP_BANK_VIEWS))/6_final.v $(abspath $(TOP_RESULTS))/6_final.v" \
+	    SPEF=$(abspath $(TOP_RESULTS))/6_final.spef BLOCK=$(TOP_TABLE_BLOCK) BLOCK_SPEF=$(abspath $(TOP_BANK_VIEWS))/6_final.spef \
+	    SDC=$(TOP_TABLE_SDC) CORNER=$$corner LIBS="$$libs" \
+	    SOURCE=$(abspath $(TOP_RESULTS))/$(TOP_TABLE_DESIGN)_$${corner}_writer.lib OUT=$$view \
+	        taskset -c $(TOP_CPUS) sta -no_init -threads 1 -exit $(TOP_HOOKS)/view_tables.tcl >$$log/7_tables_$$corner.log 2>&1; \
+	    status=$$?; grep -h '^view_tables:' $$log/7_tables_$$corner.log; \
+	    if [[ $$status != 0 || ! -s $$view ]] || ! grep -q '^view_tables: done' $$log/7_tables_$$corner.log; then \
+	        tail -3 $$log/7_tables_$$corner.log; echo "top-tables: the $$corner view was not measured" >&2; exit 1; \
+	    fi; \
+	done
+	touch $@
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-views top-tables top-images top-keys \
         top-picture
 top-synth:     $(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY)
 top-floorplan: $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_KEY)
@@ -166,6 +200,7 @@ top-route:     $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 top-eco:       $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
 top-final:     $(TOP_STAMPS)/final-$(TOP_FINAL_KEY)
 top-views:     $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY)
+top-tables:    $(TOP_STAMPS)/tables-$(TOP_TABLES_KEY)
 
 # Pictures of the floorplan and placement, drawn without a display from the
 # placed database that is there

@@ -37,6 +37,20 @@ foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 
+# Sign-off reads the extracted parasitics before the SDC, so the SDC's port
+# reference (at_mean_arrival) is the register nearest the mean arrival on the
+# routed wires. Read after the SDC, as this stage first did, the reference
+# was picked on unloaded wires, and the top's worst endpoint, a scan input,
+# read -0.7 ps where sign-off read +14.4 ps (runs t14 and t16).
+proc read_signoff_parasitics {} {
+    if {[catch {read_spef $::env(SPEF)} message]} {
+        give_up "$::env(SPEF) is not read: $message"
+    }
+}
+if {$stage eq "signoff"} {
+    read_signoff_parasitics
+}
+
 # Constraints as the stage reads them
 # Port delays count from the built tree only once the tree exists.
 if {$stage ne "place"} {
@@ -62,10 +76,10 @@ switch $stage {
         estimate_parasitics -global_routing
     }
     signoff {
+        # Again, since a load that the SDC sets after the parasitics is timed
+        # wrongly until they are read again
         set_propagated_clock [all_clocks]
-        if {[catch {read_spef $::env(SPEF)} message]} {
-            give_up "$::env(SPEF) is not read: $message"
-        }
+        read_signoff_parasitics
     }
 }
 

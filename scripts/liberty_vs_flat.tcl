@@ -1,8 +1,12 @@
 # ============================================================================
 # liberty_vs_flat.tcl  Liberty view of a block against its routed timing
 # ============================================================================
-# Environment: NETLIST, SPEF, LIBS (kit and SRAM libraries of the corner),
-# VIEW (the block's Liberty view of that corner), SDC, DESIGN, CORNER.
+# Environment: NETLIST (the block's final netlist, or at a top the final
+# netlists of its partitions and then its own), SPEF (parasitics of the
+# design's own nets), LIBS (kit and SRAM libraries of the corner), VIEW (the
+# design's Liberty view of that corner), SDC, DESIGN, CORNER, and at a top
+# BLOCK and BLOCK_SPEF (the partition and its parasitics, read under each
+# instance).
 # Run as: sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl
 
 proc give_up {text} {
@@ -20,7 +24,15 @@ foreach name {NETLIST SPEF LIBS VIEW SDC DESIGN CORNER} {
         give_up "$name is not set"
     }
 }
-foreach path [concat $::env(NETLIST) $::env(SPEF) $::env(VIEW) $::env(SDC) $::env(LIBS)] {
+set block      [expr {[info exists ::env(BLOCK)] ? [string trim $::env(BLOCK)] : ""}]
+set block_spef ""
+if {$block ne ""} {
+    if {![info exists ::env(BLOCK_SPEF)] || [string trim $::env(BLOCK_SPEF)] eq ""} {
+        give_up "BLOCK_SPEF is not set for $block"
+    }
+    set block_spef $::env(BLOCK_SPEF)
+}
+foreach path [concat $::env(NETLIST) $::env(SPEF) $block_spef $::env(VIEW) $::env(SDC) $::env(LIBS)] {
     if {![file isfile $path]} {
         give_up "no file at $path"
     }
@@ -47,6 +59,7 @@ set time_unit  ""
 set cap_unit   ""
 set stack      {}
 set pin        ""
+set pin_caps   {}
 foreach line [split $text \n] {
     set line [string trim $line]
     if {[regexp {^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$} $line -> group argument]} {
@@ -77,6 +90,7 @@ foreach line [split $text \n] {
         switch -- $context {
             library           { if {$name eq "time_unit"} { set time_unit $value } }
             lu_table_template { dict set templates $template $name $value }
+            pin               { if {$name eq "capacitance"} { dict set pin_caps $pin $value } }
             timing {
                 switch -- $name {
                     related_pin  { dict set timing related $value }
@@ -139,15 +153,24 @@ if {$arc_sets != [llength $arcs]} {
     give_up "[llength $arcs] timing groups read from the view's text, but OpenSTA reads $arc_sets"
 }
 
-if {[catch {read_verilog $::env(NETLIST)} message]} {
-    give_up "$::env(NETLIST) is not read: $message"
+foreach netlist $::env(NETLIST) {
+    if {[catch {read_verilog $netlist} message]} {
+        give_up "$netlist is not read: $message"
+    }
 }
 if {[catch {link_design $design} message]} {
     give_up "$design does not link: $message"
 }
-foreach instance [get_cells -hierarchical *] {
+foreach instance [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
     if {[get_property $instance liberty_cell] in {"" NULL} && [llength [get_pins -quiet -of_objects $instance]]} {
         give_up "[get_full_name $instance] has no library cell"
+    }
+}
+set instances {}
+if {$block ne ""} {
+    set instances [get_cells -hierarchical -filter "ref_name == $block" *]
+    if {![llength $instances]} {
+        give_up "no instance of $block in $design"
     }
 }
 
@@ -387,24 +410,38 @@ proc delay_from_start {end} {
     return [expr {[sta::time_sta_ui [$end data_arrival_time]] - $start}]
 }
 
-# Worst setup or hold requirement at the pin over every register it reaches
+# Worst setup or hold requirement at the pin over every register of the
+# arc's clock that it reaches. A setup or hold end under a path delay bound
+# of the SDC is the register's own check; a recovery end under one is the
+# SDC's bound from the port, read against the clock's next edge.
 proc check_figure {comparison} {
     set type [dict get $comparison type]
     lassign [split $type _] role clock_edge
     set late [expr {$role in {setup recovery}}]
+    set roles [expr {$late ? {setup recovery} : {hold removal}}]
+    set clock [clock_of [dict get $comparison related]]
     set data_edge  [expr {[dict get $comparison kind] eq "rise_constraint" ? "rise" : "fall"}]
     set clock_mark [expr {$clock_edge eq "rising" ? "^" : "v"}]
-    set ends [find_timing_paths -${data_edge}_from [get_ports [dict get $comparison pin]] \
-        -path_delay [expr {$late ? "max" : "min"}] -group_path_count 5 -endpoint_path_count 1]
+    set ends [find_timing_paths -${data_edge}_from [get_ports [dict get $comparison pin]] -to $clock \
+        -path_delay [expr {$late ? "max" : "min"}] -group_path_count 50 -endpoint_path_count 1]
     set worst ""
     foreach end $ends {
-        if {![$end is_check] || [$end check_role] ne $role || [[$end target_clk_edge] transition] ne $clock_mark} {
+        if {!([$end is_check] || [$end is_path_delay]) || [$end check_role] ni $roles
+                || [[$end target_clk_edge] transition] ne $clock_mark
+                || [get_name [[$end target_clk_edge] clock]] ne [get_name $clock]} {
             continue
         }
-        set data    [delay_from_start $end]
-        set latency [sta::time_sta_ui [$end target_clk_delay]]
-        set margin  [sta::time_sta_ui [$end margin]]
-        set value   [expr {$late ? $data - $latency + $margin : $latency - $data + $margin}]
+        set data [delay_from_start $end]
+        if {[$end is_path_delay] && [$end check_role] in {recovery removal}} {
+            if {!$late} {
+                continue
+            }
+            set value [expr {$data - [sta::time_sta_ui [$end data_required_time]] + [sta::time_sta_ui [$clock period]]}]
+        } else {
+            set latency [sta::time_sta_ui [$end target_clk_delay]]
+            set margin  [sta::time_sta_ui [$end margin]]
+            set value   [expr {$late ? $data - $latency + $margin : $latency - $data + $margin}]
+        }
         if {$worst eq "" || $value > $worst} {
             set worst $value
         }
@@ -503,7 +540,20 @@ proc check_annotation {} {
 # Passes
 # ============================================================================
 # A load set after read_spef is timed wrongly until the SPEF is read again,
-# so a pass that moves a slew or a load reads it again.
+# so a pass that moves a slew or a load reads it again. At a top every
+# partition's parasitics are read again with the top's, since the top's alone
+# would leave each net that crosses into a partition partly annotated.
+
+proc read_parasitics {} {
+    if {[catch {read_spef $::env(SPEF)} message]} {
+        give_up "$::env(SPEF) is not read: $message"
+    }
+    foreach instance $::instances {
+        if {[catch {read_spef -path [get_full_name $instance] $::block_spef} message]} {
+            give_up "$::block_spef is not read for [get_full_name $instance]: $message"
+        }
+    }
+}
 
 set results {}
 set applied {}
@@ -525,9 +575,7 @@ foreach pass $passes {
         set changed 1
     }
     if {$changed || !$reads} {
-        if {[catch {read_spef $::env(SPEF)} message]} {
-            give_up "$::env(SPEF) is not read: $message"
-        }
+        read_parasitics
         if {!$reads} {
             check_annotation
         }
@@ -545,6 +593,33 @@ foreach pass $passes {
             default                                     { set flat [check_figure $comparison] }
         }
         lappend results [dict merge $comparison [dict create flat $flat]]
+    }
+}
+
+# ============================================================================
+# Input pin capacitance at a top
+# ============================================================================
+# A top's view gives each input the capacitance of its whole net, the
+# partitions' segments included, which is the larger total that OpenSTA
+# gives the net. A partition's view keeps the writer's figure, which is not
+# compared here.
+
+set cap_results {}
+if {$block ne ""} {
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {![dict exists $pin_caps $name]} {
+            give_up "the view gives no capacitance for input $name"
+        }
+        sta::redirect_string_begin
+        report_net -digits 6 $name
+        set report [sta::redirect_string_end]
+        if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $report -> low high]} {
+            give_up "report_net gives no total capacitance for $name"
+        }
+        set flat [expr {$high eq "" ? $low : max($low, $high)}]
+        set view [sta::capacitance_sta_ui [expr {[dict get $pin_caps $name] * $cap_scale}]]
+        lappend cap_results [list $name $view $flat]
     }
 }
 
@@ -580,7 +655,7 @@ foreach port [all_inputs] {
             continue
         }
         foreach end [find_timing_paths -from $port -path_delay $delay -group_path_count 5 -endpoint_path_count 1] {
-            if {[$end is_check] && [$end check_role] in [list $role [expr {$role eq "setup" ? "recovery" : "removal"}]]} {
+            if {([$end is_check] || [$end is_path_delay]) && [$end check_role] in [list $role [expr {$role eq "setup" ? "recovery" : "removal"}]]} {
                 lappend missing "$role at $name"
                 break
             }
@@ -614,7 +689,8 @@ foreach port [all_outputs] {
 # The bar is 5% of the netlist's figure or 1 ps, whichever is larger. Without
 # the floor a figure near zero, such as a setup constraint of 3 ps, would be
 # held to 0.15 ps, far finer than any margin of the top (its hold
-# uncertainty is 8 ps).
+# uncertainty is 8 ps). An input capacitance at a top is held to 5% or
+# 0.1 fF.
 
 set floor     [sta::time_sta_ui 1e-12]
 set unmatched {}
@@ -648,6 +724,16 @@ foreach result $results {
     }
     lappend rows [list $ratio $pin $type $kind $use $point $view $flat $difference $bar]
     dict lappend groups $group [list $ratio $difference $pin $kind]
+}
+
+set cap_floor [sta::capacitance_sta_ui 0.1e-15]
+foreach entry $cap_results {
+    lassign $entry pin view flat
+    set difference [expr {$view - $flat}]
+    set bar        [expr {max(0.05 * abs($flat), $cap_floor)}]
+    set ratio      [expr {abs($difference) / $bar}]
+    lappend rows [list $ratio $pin capacitance capacitance pin "net" $view $flat $difference $bar]
+    dict lappend groups "input capacitance" [list $ratio $difference $pin capacitance]
 }
 
 puts ""

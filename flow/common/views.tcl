@@ -40,7 +40,10 @@ if {$spef ne ""} {
 }
 
 # Views
-write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
+# The top's writer view takes a name of its own (KMAP_VIEW_FILE), because its
+# tables are measured into the view afterwards (flow/kmap/view_tables.tcl).
+set view_file [expr {[info exists ::env(KMAP_VIEW_FILE)] ? $::env(KMAP_VIEW_FILE) : "${design}_$corner.lib"}]
+write_timing_model -library_name ${design}_$corner $results/$view_file
 if {[info exists ::env(KMAP_VIEW_TABLES)] && $::env(KMAP_VIEW_TABLES) eq "1"} {
     if {$spef eq ""} {
         error "views: KMAP_VIEW_TABLES needs the routed block's SPEF"
