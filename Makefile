@@ -415,6 +415,7 @@ check-faults:
 	$(call expect,liberty_unannotated,$(LIBERTY_CASE) SPEF=$(CASES)/flat_block_partial.spef sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,fail)
 	$(call expect,liberty_top_measured,$(LIBERTY_TOP_CASE) VIEW=$(CASES)/liberty_top_measured.lib sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,pass)
 	$(call expect,liberty_top_writer,$(LIBERTY_TOP_CASE) VIEW=$(CASES)/liberty_top_writer.lib sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,fail)
+	$(call expect,liberty_top_port_load,$(LIBERTY_TOP_CASE) VIEW=$(CASES)/liberty_top_port_load.lib sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,fail)
 	$(call expect,liberty_top_unlinked,$(LIBERTY_TOP_CASE) VIEW=$(CASES)/liberty_top_measured.lib BLOCK= sta -no_init -threads 1 -exit scripts/liberty_vs_flat.tcl,fail)
 	$(call expect,tables_top_partial,$(TABLES_TOP_CASE) BLOCK_SPEF=$(CASES)/flat_block_partial.spef sta -no_init -threads 1 -exit flow/kmap/view_tables.tcl,fail)
 	$(call expect,tables_top_no_block,$(TABLES_TOP_CASE) BLOCK=liberty_top sta -no_init -threads 1 -exit flow/kmap/view_tables.tcl,fail)
@@ -521,8 +522,8 @@ ci:
 # later step runs on after a failure, so that one does not hide the next.
 # The partition's sign-off runs beside the top's flow, on cores of its own,
 # since neither reads what the other writes, and the top's measured Liberty
-# views are made beside the top's sign-off, which does not read them, on one
-# core. The top's sign-off, the own checks and the hand-off take the whole
+# views are made beside the top's sign-off, which does not read them, on
+# three cores. The top's sign-off, the own checks and the hand-off take the whole
 # machine. The top's flow keeps the thread count of its recorded runs (10),
 # since runs repeat exactly only at a fixed count.
 # The flow's targets are looked up in its rule files, because a dry run of
@@ -533,8 +534,8 @@ SIGNOFF_TOP_FLOW  = top-synth top-floorplan top-place top-cts top-grt top-route 
 SIGNOFF_TOP_CPUS  ?= 0-9
 SIGNOFF_SIDE_CPUS ?= 10-14
 SIGNOFF_ALL_CPUS  ?= 0-14
-# The top's measured Liberty views, one corner at a time, beside its sign-off
-SIGNOFF_TABLES_CPUS ?= 14
+# The top's measured Liberty views, the three corners side by side, beside its sign-off
+SIGNOFF_TABLES_CPUS ?= 12-14
 
 .PHONY: signoff handoff
 signoff:

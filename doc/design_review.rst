@@ -552,3 +552,57 @@ reason for none, and the run that covers it with its result. Runs named
        91ee784, rebuilt from RTL): one feed buffer of ``u_bank1`` made RVT,
        hold +3.1 ps at FF on the path that failed, and ``SIGNOFF PASS kmap:
        28 passed`` (run record "kmap runs t14, t15 and t16").
+   * - DR-46
+     - The top's Liberty views were the view writer's (runs t12 to t16). They
+       carry the three faults of DR-44 at ``kmap``'s edge, and the writer,
+       which times the partitions through their views, ends the clock tree
+       arcs at the partitions' clock pins and gives hold arcs to crossings
+       whose hold check the SDC cuts, and setup arcs to the resets, which the
+       SDC bounds instead. A chip that times the engine's side of the edge
+       from these views reads it optimistically. On the top case of ``make
+       check-faults`` (two flat blocks, a reset bound and a second clock) the
+       writer's view has a hold arc that no path of the netlist matches and
+       output transitions up to 29.4 ps short.
+     - serious
+     - A stage after the writer (``top-tables``,
+       ``flow/kmap/view_tables.tcl``) measures the top's tables again, one
+       corner to a session, on the routed top with the partitions' routed
+       netlists and SPEF linked in under each instance: constraints with the
+       SDC's derates, clock to output early and late and output transitions
+       without them, the clock tree arcs over every register of the block,
+       input capacitance over the whole net less the SDC's port load, reset
+       arcs as recovery arcs that
+       carry the SDC's bound, and no hold arc where the SDC cuts it. ``make
+       check-liberty`` holds the top's views to the same flat timing at every
+       corner, with the partition's bar.
+     - Cases ``liberty_top_measured`` (pass), ``liberty_top_writer``,
+       ``liberty_top_port_load``, ``liberty_top_unlinked``, ``tables_top_partial`` and
+       ``tables_top_no_block`` (fail) in ``make check-faults``.
+   * - DR-47
+     - The margin check's timing of the sign-off stage at the top
+       (``scripts/endpoint_slacks.tcl``) started its 1,000 worst endpoints at
+       -0.7 ps of setup, where the sign-off read +14.4 ps (runs t14 and t16).
+       It read the SDC before the SPEF, so the SDC's port reference
+       (``at_mean_arrival``) was the register nearest the mean arrival on
+       unloaded wires, while the sign-off reads the extracted parasitics
+       first. The port budgets then counted from another register, and the
+       worst endpoint is a port path (``scan_in[25]``).
+     - minor
+     - The sign-off stage reads the SPEF, then the SDC, then the SPEF again,
+       since a load set after the parasitics is timed wrongly until they are
+       read again.
+     -
+   * - DR-48
+     - The run record of runs t14 to t16 and the README said that run t16's
+       detailed router took other rounds than run t14's on the same inputs,
+       so the router was not bound to repeat across machines. Run t16's
+       rounds in the record (17,062, 3,279, 2,397, ...) were the router's
+       ``Completing 100% with`` lines, and run t14's the ``Number of
+       violations`` lines after them. A ``make signoff`` of commit 6fac2db
+       on another machine of the same kind repeated run t14's rounds
+       (24,605, 3,997, 2,807 and 46 violations, then 0), with run t16's
+       figures at every stage.
+     - minor
+     - The record and the README give the ``Number of violations`` line of
+       each round, and the statement is withdrawn.
+     -

@@ -67,9 +67,46 @@ the later for setup and the earlier for hold. ``make check-liberty`` compares
 each table at its first and middle index points with the routed netlist at each
 corner.
 
-The top's own Liberty views are the writer's, without measured tables, so they
-carry the same three faults at ``kmap``'s edge. Timing that crosses that edge
-should be signed off flat with the top's netlist and SPEF.
+The top's writer has the same three faults at ``kmap``'s edge, and more of its
+own, because it times the partitions through their views: its clock tree arcs
+end at the partitions' clock pins, and it gives the hold arcs of crossings whose
+hold check the SDC cuts. The top's tables are therefore measured again after the
+writer, one corner to a session, on the routed top with the partitions' routed
+netlists and SPEF linked in under each instance (``flow/kmap/view_tables.tcl``,
+stage ``top-tables``). The constraints, clock to output and output transitions
+are measured as for the partition. The clock tree arcs give the earliest and
+latest clock edge at any register of the block, the partitions' registers
+included, and each input pin's capacitance is that of its whole net, the
+partitions' segments included, without the SDC's 5 fF load on the port, which
+stands for the driver's side. The writer's views stay beside the measured ones
+in the flow's results as ``kmap_slow_writer.lib`` and so on, and are not handed
+off. ``make check-liberty`` compares the top's views with the same flat timing
+at each corner, as it does the partition's.
+
+One view per corner serves both modes. The tables are measured with the flow's
+SDC (``constraints/kmap.sdc``), which leaves ``scan_en`` free, so that the
+functional paths into a scan flop's data pin and the shift paths into its scan
+input are both timed, and each arc is the worse of the two. A chip times the
+view with its own mode's constraints. Two arcs follow from the SDC's exceptions
+rather than from a register's own check:
+
+- ``scan_en`` has setup and hold arcs to both clocks that are the registers'
+  own checks. The flow's bound on it (6 ns from the port) is the flow's only,
+  and the view does not carry it.
+- ``rst_n`` and ``ring_rst_n`` have a recovery arc to their own clock and no
+  removal arc, because the SDC times their release by a bound of 1.25 ns from
+  the port to the synchronizers, without clock latency, and cuts the hold
+  check. The recovery arc carries that bound against the next edge of the
+  port's clock: for ``rst_n`` on the 1.25 ns ``clk`` it is the path's delay
+  and the flop's recovery time, and for ``ring_rst_n`` on the 20 ns
+  ``ring_clk`` it is 18.75 ns more, so that the release reaches the port
+  within 1.25 ns of the ring clock edge that launched it, less the path. The
+  engine may assert either reset at any time. It should release ``rst_n`` from
+  a register on ``clk`` and ``ring_rst_n`` from a register on ``ring_clk``, so
+  that the chip's timing of the arc holds the release to the bound; a release
+  from another clock or from a pad needs a bound of its own in the chip's SDC.
+  The synchronizers turn a release that misses the bound into one cycle's
+  delay of the release, not into a metastable reset.
 
 3  Pins
 =======

@@ -653,7 +653,10 @@ multiplexer and its share of the read multiplexer. Behind a clock gate per entry
 and the gate is shared by the entry's bits. The gates took 16,040 cells out at the
 earlier depths. The depths that the peak bursts of section 5.1 need then added
 1,808 flops and 6,320 cells, which leaves the top at 66,559 cells at synthesis,
-under the specification's 72,000 (48,000 of its own logic at sign-off).
+under the specification's 72,000 (48,000 of its own logic at sign-off). On the
+frozen RTL the sign-off of run t16 counts 61,716 cells of the top's own, buffers
+and ties aside, and 88,894 placed instances with the tree, hold and repair
+buffers, against the plan's 16,000 (run record "kmap runs t14, t15 and t16").
 
 6  Floorplan
 ============
@@ -701,11 +704,15 @@ for use, so the cut needs about 31 um, and the spine is about 40 um. Each column
 pair data goes straight north from its banks' ports to the lane FIFOs and output
 stages. Stream signals cross the north row on M7, which the partitions leave free.
 
-A top-level global route with no overflow in the spine must confirm the height
-before the floorplan is frozen. This has not been shown. On the earlier
-480 x 240 um outline with a 32 um spine, the top's global route check
-(``make top-grt``) routed the spine without overflow with a stand-in netlist,
-and overflowed with the top's own RTL (49,598 after ten rounds).
+A top-level global route with no overflow in the spine confirms the height. On
+the 548.64 x 274.32 um outline of section 6.1, the top's global route of run t16
+(``make top-grt`` in ``make signoff`` of commit 3db0624, with the top's own RTL,
+its clock tree and hold buffers) ends with 0 overflow and 16.19% of the routing
+resource used, and the detailed router then leaves 0 violations (run record
+"kmap runs t14, t15 and t16"). Run t14 gave the same figures on the same inputs.
+On the earlier 480 x 240 um outline with a 32 um spine, the same check routed the
+spine without overflow with a stand-in netlist and overflowed with the top's own
+RTL (49,598 after ten rounds), which is why the outline grew.
 
 6.3  Pins
 ---------
@@ -990,13 +997,13 @@ The voxel input register sits in the east spine, about 110 um below its pins. Th
 output stages sit in the north strip under their pins, and each ready pin drives
 its output stages' load enables directly, within the 550 ps input budget.
 
-In ``shift`` every port other than the clocks and ``scan_en`` has 4.0 ns of
-external input or output delay on the 10 ns clock of its domain (``clk``, or
-``ring_clk`` for the ring ports and scan chain 43), which leaves about 5.7 ns inside.
-In ``func`` the scan ports carry no data. ``scan_en`` and ``scan_in`` are held at 0
-by case analysis, and ``scan_out`` is excluded from timing by a false path, with
-that reason written in the SDC. The resets are asynchronous inputs, each bounded by
-1.25 ns to its synchronizer with the hold check cut.
+The stream and ring ports keep these external delays in ``shift``. The scan
+ports get 40% of the core period on the clock of their chain (``clk``, or
+``ring_clk`` for chain 43): 4.0 ns of the 10 ns shift clock in ``shift``, and
+0.5 ns in ``func``, where the test controller holds them still and ``scan_en`` is
+held at 0 by case analysis (``constraints/kmap.sdc``). The resets are
+asynchronous inputs, each bounded by 1.25 ns without clock latency to its
+synchronizer, with the hold check cut.
 
 12.3  Partition ports
 ---------------------
@@ -1146,8 +1153,10 @@ is unknown after reset, flat timing across the two levels, the RC and margin
 correlation items, the SLVT share, and a check that holds the placed design and the
 flow's settings to the floorplan and scan targets above. Two more cover the hand-off
 views: each level's LEF pins against its GDS, with the top's north edge against its
-pin table and the order of section 6.3, and the partition's Liberty view of each
-corner against its routed netlist and SPEF, within 5% or 1 ps.
+pin table and the order of section 6.3, and each level's Liberty view of each
+corner against its routed netlist and SPEF, within 5% or 1 ps. At the top the
+partitions' routed netlists and SPEF are linked in under each instance, and the
+input pin capacitance is held to 5% or 0.1 fF.
 
 13.5  RTL freeze
 ----------------
@@ -1442,8 +1451,8 @@ OpenROAD-flow-scripts with the level's configuration and hooks. A stage restarts
 from the database that the stage before it saved, and it is redone only when the
 content of its inputs changes. The databases are in
 build/flow_bank/results/asap7/kmap_bank/base and
-build/flow_top/results/asap7/kmap/base, and the run records "kmap_bank run s7"
-and "kmap run t8" give each stage's figures for the present flow. The
+build/flow_top/results/asap7/kmap/base. The run records "kmap_bank run s7" and
+"kmap runs t14, t15 and t16" give each stage's figures for the present flow. The
 partition's stages key on its own share of the generated setup, so that a
 change of the top's margins or layer RC leaves the partition and its views
 alone.
@@ -1515,8 +1524,18 @@ alone.
      - abstract LEF and Liberty per corner, one corner to a session, from the
        SDC without port drivers, read ahead of the SPEF; the partition's
        tables measured again on the routed block, with an early arc beside
-       each clocked output's late arc (``view_tables.tcl``)
+       each clocked output's late arc (``flow/common/view_tables.tcl``). The
+       top's writer views keep the name ``kmap_CORNER_writer.lib``
      - ``LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+   * - measured views, top only
+     - ``top-tables``
+     - the top's tables measured again, one corner to a session, on the routed
+       top with the partitions' routed netlists and SPEF linked in under each
+       instance (``flow/kmap/view_tables.tcl``): as for the partition, and
+       also the clock tree arcs and input pin capacitances, reset arcs as
+       recovery arcs that carry the SDC's bound, and no hold arc where the SDC
+       cuts the hold check
+     - ``kmap_slow.lib``, ``kmap_typ.lib``, ``kmap_fast.lib``
    * - early views, partition only
      - ``bank-early-views``
      - the same views from ``3_place.odb``, for the top's synthesis and

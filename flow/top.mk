@@ -159,7 +159,8 @@ $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY): | $(TOP_STAMPS)/final-$(TOP_FINAL_KEY)
 	touch $@
 
 # The top's Liberty views, measured on the routed top with the partitions'
-# routed netlists and parasitics linked in, one corner to a session
+# routed netlists and parasitics linked in, one corner to a session, the
+# three side by side (about 40 minutes and 6 GB each)
 # (flow/kmap/view_tables.tcl). The writer's views stay beside them as
 # kmap_CORNER_writer.lib. Each corner links the kit's cells and the SRAM's
 # view, as the own checks do (SLOW_LIBS, TYP_LIBS and FAST_LIBS of the
@@ -181,12 +182,18 @@ $(TOP_STAMPS)/tables-$(TOP_TABLES_KEY): | $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY)
 	    SPEF=$(abspath $(TOP_RESULTS))/6_final.spef BLOCK=$(TOP_TABLE_BLOCK) BLOCK_SPEF=$(abspath $(TOP_BANK_VIEWS))/6_final.spef \
 	    SDC=$(TOP_TABLE_SDC) CORNER=$$corner LIBS="$$libs" \
 	    SOURCE=$(abspath $(TOP_RESULTS))/$(TOP_TABLE_DESIGN)_$${corner}_writer.lib OUT=$$view \
-	        taskset -c $(TOP_CPUS) sta -no_init -threads 1 -exit $(TOP_HOOKS)/view_tables.tcl >$$log/7_tables_$$corner.log 2>&1; \
-	    status=$$?; grep -h '^view_tables:' $$log/7_tables_$$corner.log; \
-	    if [[ $$status != 0 || ! -s $$view ]] || ! grep -q '^view_tables: done' $$log/7_tables_$$corner.log; then \
-	        tail -3 $$log/7_tables_$$corner.log; echo "top-tables: the $$corner view was not measured" >&2; exit 1; \
+	        taskset -c $(TOP_CPUS) sta -no_init -threads 1 -exit $(TOP_HOOKS)/view_tables.tcl >$$log/7_tables_$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	status=0; \
+	for corner in slow typ fast; do \
+	    view=$(abspath $(TOP_RESULTS))/$(TOP_TABLE_DESIGN)_$$corner.lib; \
+	    grep -h '^view_tables:' $$log/7_tables_$$corner.log; \
+	    if [[ ! -s $$view ]] || ! grep -q '^view_tables: done' $$log/7_tables_$$corner.log; then \
+	        tail -3 $$log/7_tables_$$corner.log; echo "top-tables: the $$corner view was not measured" >&2; status=1; \
 	    fi; \
-	done
+	done; \
+	exit $$status
 	touch $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-views top-tables top-images top-keys \

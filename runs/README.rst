@@ -133,7 +133,7 @@ involve SRAM paths.
    "kmap t16 place", "placement in that make signoff, on run s14's views; run t14's figures", "e81cf63", "-204.9 / n/a", "-14.8", "n/a", "n/a", "71,406 instances", "kmap-t15"
    "kmap t16 cts", "clock tree, 6,752 hold buffers", "e81cf63", "+40.4 / 0", "+3.9", "n/a", "n/a", "88,894 instances", "kmap-t15"
    "kmap t16 grt", "global route", "e81cf63", "+5.6 / 0", "-1.7", "0", "n/a", "n/a", "kmap-t15"
-   "kmap t16 route", "detailed route, rounds 0 to 6 (17,062 to 0 violations, other rounds than run t14's)", "e81cf63", "n/a", "n/a", "0", "0 router violations", "n/a", "kmap-t15"
+   "kmap t16 route", "detailed route, rounds 0 to 6 (24,605 to 0 violations, the rounds of run t14)", "e81cf63", "n/a", "n/a", "0", "0 router violations", "n/a", "kmap-t15"
    "kmap t16 final", "ECO (7,482 swaps, one of them u_bank1's clock feed buffer; no ECO route needed) and final", "e81cf63", "+16.0 / 0", "-4.0 (FF, flow SDC)", "0", "0 router violations", "88,894 instances", "kmap-t15"
    "kmap t16 signoff", "make signoff of 3db0624: SIGNOFF PASS (28 passed, record not applicable); own checks PASS, margin correlation included; hand-off and pin check PASS", "e81cf63", "+14.4 / 0", "+3.1 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t15"
    "kmap t16 release", "signoff --release in the clean clone at 3db0624, beside that run's own checks, PASS (29 passed)", "e81cf63", "+14.4 / 0", "+3.1 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t15"

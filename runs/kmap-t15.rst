@@ -161,9 +161,16 @@ on the same cores (16:56 to 17:11) ``SIGNOFF PASS kmap_bank: 28 passed``
 (runs/excerpts/kmap_bank-release-t16.txt).
 
 The top's flow took 5,513 s on 10 threads. Placement, the clock tree and
-global route gave run t14's figures. The detailed router's rounds differed
-from run t14's (17,062, 3,279, 2,397, 46, 11, 11 and 0 violations; 21:24,
-13.5 GB at peak) but ended at 0 violations, and the ECO's figures after its swaps are
+global route gave run t14's figures. The detailed router's rounds as read
+from run t16's log were 17,062, 3,279, 2,397, 46, 11, 11 and 0 violations
+(21:24, 13.5 GB at peak). Those are the router's ``Completing 100% with``
+lines, while run t14's rounds above are the ``Number of violations`` lines
+that follow them in each round. This record first said that the rounds
+differed from run t14's. They did not: run t18 on the same inputs gives the
+same ``Completing 100% with`` lines as run t16 and, after them, run t14's
+``Number of violations`` lines (design review DR-48, run record "kmap runs
+t17 and t18"). Run t16's log itself was lost with that machine. The router
+ended at 0 violations, and the ECO's figures after its swaps are
 those that run t15 printed, in ps:
 
 =============  ==========  =========  ==========  ==========================================

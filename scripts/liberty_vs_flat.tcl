@@ -601,7 +601,8 @@ foreach pass $passes {
 # ============================================================================
 # A top's view gives each input the capacitance of its whole net, the
 # partitions' segments included, which is the larger total that OpenSTA
-# gives the net. A partition's view keeps the writer's figure, which is not
+# gives the net less the SDC's load on the port, which stands for the
+# driver's side. A partition's view keeps the writer's figure, which is not
 # compared here.
 
 set cap_results {}
@@ -617,7 +618,8 @@ if {$block ne ""} {
         if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $report -> low high]} {
             give_up "report_net gives no total capacitance for $name"
         }
-        set flat [expr {$high eq "" ? $low : max($low, $high)}]
+        set outside [sta::capacitance_sta_ui [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]]
+        set flat [expr {($high eq "" ? $low : max($low, $high)) - $outside}]
         set view [sta::capacitance_sta_ui [expr {[dict get $pin_caps $name] * $cap_scale}]]
         lappend cap_results [list $name $view $flat]
     }
@@ -777,7 +779,8 @@ foreach row $rows {
     }
 }
 lassign [lindex $rows 0] ratio pin type kind use point view flat difference bar
-set worst [format "worst %+.2f ps on %s of %s at %s (%s, view %.2f, netlist %.2f)" $difference $kind $type $pin $use $view $flat]
+set unit  [expr {$kind eq "capacitance" ? "fF" : "ps"}]
+set worst [format "worst %+.2f %s on %s of %s at %s (%s, view %.2f, netlist %.2f)" $difference $unit $kind $type $pin $use $view $flat]
 set count "[llength $rows] figures of [llength $arcs] arcs"
 if {$over} {
     give_up "$over of $count off by more than 5% or 1 ps, $worst ($label)"

@@ -127,7 +127,40 @@ set ::view_comment "write_timing_model, boundary tables measured on the routed t
 # An error anywhere leaves no view, so that no stale or half-measured view
 # is handed on.
 set tables [file join [file dirname [file normalize [info script]]] .. common view_tables.tcl]
-if {[catch {source $tables; view_annotation} message]} {
+# The shared script gives each input the total of its net; the SDC's load on
+# the port stands for the driver's side, which the view's capacitance leaves
+# out, so it is taken off here.
+proc view_port_loads {} {
+    set handle [open $::view_out]
+    set lines [split [read $handle] \n]
+    close $handle
+    set pin ""
+    set depth 0
+    set taken 0
+    for {set i 0} {$i < [llength $lines]} {incr i} {
+        set text [string trim [lindex $lines $i]]
+        if {[regexp {^pin\("([^"]+)"\)\s*\{$} $text -> pin]} {
+            set depth 0
+        } elseif {[regexp {\{$} $text]} {
+            incr depth
+        } elseif {$text eq "\}" && $depth > 0} {
+            incr depth -1
+        } elseif {$pin ne "" && $depth == 0 && [regexp {^capacitance\s*:\s*([-0-9.eE+]+);$} $text -> figure]
+                && $pin in $::input_names} {
+            set port    [get_ports $pin]
+            set outside [sta::capacitance_sta_ui [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]]
+            regexp {^(\s*)} [lindex $lines $i] -> indent
+            lset lines $i "${indent}capacitance : [format %.4f [expr {$figure - $outside}]];"
+            incr taken
+        }
+    }
+    set handle [open $::view_out w]
+    puts -nonewline $handle [join $lines \n]
+    close $handle
+    puts "view_tables: the SDC's port load taken off $taken input capacitances"
+}
+
+if {[catch {source $tables; view_annotation; view_port_loads} message]} {
     file delete -force $view_out
     regsub {^view_tables: } $message "" message
     puts "view_tables: FAIL, $message"

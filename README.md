@@ -121,40 +121,35 @@ Open (`signoff/pending` holds no sign-off miss; these are the other open items a
 
 ## Releases
 
-Release 1.2 is the annotated tag `v1.2`. It holds the RTL frozen at commit
-e81cf63 and the flow, constraints and sign-off configuration of commit
-3db0624 (the ECO of commit 91ee784 and the tree margin of commit abbda06),
-whose `make signoff SIGNOFF_ARGS=--record` from an empty cache (top run t16
-on partition run s14) gave `SIGNOFF PASS` at both levels. The commits from
-3db0624 to the tag change the pending list, runs/signoff.csv (as run t16
-recorded it), the run table and records, their excerpts, the documents, this
-README and the layout picture; no RTL, constraint, flow or sign-off
-configuration file. `signoff run --release` on the databases of that run, in
-the clean clone at commit 3db0624 (`make release-level` for each level, the
-partition's beside the top's flow and the top's beside the own checks), gave
-`SIGNOFF PASS kmap_bank: 28 passed` (runs/excerpts/kmap_bank-release-t16.txt)
-and `SIGNOFF PASS kmap: 29 passed` (runs/excerpts/kmap-release-t16.txt).
+The releases are listed below. Each is the commit named, whose `make signoff`
+run, cited beside it, gave the verdicts shown; the commits between the run's
+commit and the release's change only the run records, excerpts, documents,
+this README and the layout picture. A clone of this repository holds no tags,
+so the annotated tags are made from this table, with the commands after it; no
+tag beyond those is claimed.
 
-Release 1.1, the annotated tag `v1.1` on commit 862ed96, is the same RTL with
-the flow of commit 3359a83, before the tree margin and the ECO of release 1.2:
-top run t13 on partition run s11, `SIGNOFF PASS` at both levels, and with
-`--release` (runs/excerpts/kmap_bank-release-t13.txt,
-runs/excerpts/kmap-release-t13.txt). Its own checks failed margin correlation
-at the top's clock-tree stage (113.5 ps lost against 110 ps carried).
+| version | commit | `make signoff` run it cites | verdicts |
+|---|---|---|---|
+| 1.0 | 072355f | commit f68ce78: top run t12 on partition run s10 | `SIGNOFF PASS` at both levels (kmap_bank 27, kmap 28 passed), and with `--release` (28 and 29 passed); the partition's views as the writer gave them fail the liberty check |
+| 1.1 | 862ed96 | commit 3359a83: top run t13 on partition run s11 | `SIGNOFF PASS` at both levels (27 and 28 passed), and with `--release` (28 and 29 passed; runs/excerpts/kmap_bank-release-t13.txt, runs/excerpts/kmap-release-t13.txt); own checks: margin correlation failed at the top's tree stage (113.5 ps lost against 110 ps carried) |
+| 1.2 | 6fac2db | commit 3db0624, from an empty cache: top run t16 on partition run s14 | `SIGNOFF PASS` at both levels (27 and 28 passed, `record` not applicable), and with `--release` (28 and 29 passed; runs/excerpts/kmap_bank-release-t16.txt, runs/excerpts/kmap-release-t16.txt); own checks all passed |
 
-Release 1.0, the annotated tag `v1.0` on commit 072355f, is the same RTL with
-the partition views as the view writer gave them, top run t12 on partition run
-s10 (`SIGNOFF PASS` at both levels, and with `--release`). Its partition views
-fail the liberty check.
+```
+git tag -a v1.0 072355f -m "Ilheus-KMAP 1.0: top run t12 on partition run s10, make signoff of f68ce78"
+git tag -a v1.1 862ed96 -m "Ilheus-KMAP 1.1: top run t13 on partition run s11, make signoff of 3359a83"
+git tag -a v1.2 6fac2db -m "Ilheus-KMAP 1.2: top run t16 on partition run s14, make signoff of 3db0624"
+```
 
 Each release contains, from `make handoff`: GDS, LEF, Liberty per corner (SS,
 TT, FF), netlist, SPEF per corner and SDC per mode (func, shift) of both
 levels, in build/handoff, which are built and never committed. To rebuild it,
-run `make signoff` and then `make release` from a clean checkout. Run t16's
-`make signoff` took 16,700 s from an empty cache: 3,451 s for the
-partition's flow on 4 threads, 5,513 s for the top's flow from synthesis on
-10 threads (the partition's sign-off beside it), 4,497 s for the top's
-sign-off and 3,221 s for the own checks (beside the top's `--release` run).
+run `make signoff` and then `make release` from a clean checkout. The run
+times below are those of the machine that ran each run:
+
+| run | machine | partition's flow (4 threads) | top's flow (10 threads) | top's sign-off | own checks | whole `make signoff` |
+|---|---|---|---|---|---|---|
+| t16, commit 3db0624 | the project's machine of 2026-12-23 (15 cores) | 3,451 s | 5,513 s | 4,497 s | 3,221 s | 16,700 s |
+| t17, commit 6fac2db | another machine of the same kind | 5,991 s | 10,872 s | not reported | not reported | not reported |
 
 Open items in `signoff/pending`: none. The open items that are not sign-off
 misses are listed under "Closed and open".
