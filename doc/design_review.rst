@@ -591,7 +591,14 @@ reason for none, and the run that covers it with its result. Runs named
      - The sign-off stage reads the SPEF, then the SDC, then the SPEF again,
        since a load set after the parasitics is timed wrongly until they are
        read again.
-     -
+     - Run t18's routed top with its sign-off's SS SPEF, the old and the new
+       script side by side: the old one's worst endpoint was ``scan_out[42]``
+       at -0.7 ps, the new one reads it at +18.7 ps and its worst,
+       ``u_bank6/scan_in[1]``, at +14.4 ps, which are the sign-off's output
+       setup and setup slack. 623 endpoints moved, by up to 19.4 ps
+       (``coord_key[10]``): the ports and the registers that inputs reach,
+       since only the port reference changed (run record "kmap runs t17 and
+       t18").
    * - DR-48
      - The run record of runs t14 to t16 and the README said that run t16's
        detailed router took other rounds than run t14's on the same inputs,
