@@ -24,28 +24,26 @@ same database as runs s8, s10, s11 and s14) is in runs/kmap_bank.png, and the
 drop maps of run t7's rails in runs/kmap-drop-vdd.png and
 runs/kmap-drop-vss.png.
 
-**Status.** Both levels are signed off. `make signoff SIGNOFF_ARGS=--record`
-of commit 3db0624, run in a clean clone from an empty build cache on a
-replaced machine, rebuilt both levels from RTL and gave `SIGNOFF PASS
-kmap_bank: 27 passed` on partition run s14 (`record` not applicable, since the
-run recorded its figures; runs/excerpts/kmap_bank-signoff-t16.txt) and
-`SIGNOFF PASS kmap: 28 passed` on top run t16
-(runs/excerpts/kmap-signoff-t16.txt). Run s14 gave run s7's figures again.
-Run t16 carries the top's clock-tree setup margin of 125 ps (commit abbda06)
-and the post-route ECO that makes a partition's own clock feed RVT for a hold
-miss that the partition launches (commit 91ee784, finding DR-45), which took
-the path that failed run t14 by 0.24 ps to +3.1 ps. Its own checks
-(runs/excerpts/kmap-own-checks-t16.txt) all pass: flat timing through both
-levels in both modes and corners, scan shift, four-state reset, SLVT share,
-the final floorplan check, RC correlation and margin correlation at both
-levels (the top's tree now carries 125 ps against 105.1 ps lost), and the
-liberty check at every corner. The hand-off and the pin check pass, and
-`signoff/pending` lists no item. The clean clone has no copy of the locked
-limits beside it, so the full runs' `lock` check is not applicable there;
-CI's sign-off lane compares the lock (PASS on commit 3db0624).
-The RTL is frozen at commit e81cf63. Commit 91ee784 changes only
-flow/kmap/eco.tcl, and the commits after it up to 3db0624 only documents, run
-records, excerpts and the pin table's header.
+**Status.** Both levels are signed off, with the locked limits and the
+recorded figures compared. `make signoff` of commit b63800f, run in a clean
+clone beside the locked limits from an empty build cache on 2026-12-24, rebuilt
+both levels from RTL and gave `SIGNOFF PASS kmap_bank: 29 passed` on partition
+run s16 and `SIGNOFF PASS kmap: 30 passed` on top run t18, `lock` and `record`
+passing at both levels (runs/excerpts/kmap_bank-signoff-t18.txt,
+runs/excerpts/kmap-signoff-t18.txt, record runs/kmap-t17.rst). Every stage of
+both levels gave the figures of runs s7 and t16 again, the detailed router's
+rounds included. Commit b63800f adds to the flow of run t16 (commit 3db0624)
+the top's Liberty views measured on the routed top with the partitions' routed
+netlists and SPEF linked in (stage `top-tables`, DR-46), the liberty check at
+the top, and the margin check's sign-off stage read as sign-off reads it
+(DR-47). The run's `top-tables` counted the SDC's 5 fF port load into each
+input's capacitance; commit 4c95a93 takes it off, and its `top-tables` on run
+t18's databases gave the views that are handed off, which pass the liberty
+check at SS, TT and FF (8,065 figures of 1,207 arcs, worst +0.29 ps). The own
+checks of run t18 are listed under "Targets and results".
+The RTL is frozen at commit e81cf63. The commits after 3db0624 change no RTL,
+constraint, floorplan or stage up to the writer's views; the rows of the table
+below that name run t16 or s14 have the same figures in runs t18 and s16.
 
 ## Targets and results
 
