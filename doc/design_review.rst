@@ -575,9 +575,20 @@ reason for none, and the run that covers it with its result. Runs named
        carry the SDC's bound, and no hold arc where the SDC cuts it. ``make
        check-liberty`` holds the top's views to the same flat timing at every
        corner, with the partition's bar.
-     - Cases ``liberty_top_measured`` (pass), ``liberty_top_writer``,
-       ``liberty_top_port_load``, ``liberty_top_unlinked``, ``tables_top_partial`` and
-       ``tables_top_no_block`` (fail) in ``make check-faults``.
+     - Run t18's routed top at SS, with its sign-off's netlists and SPEF: the
+       writer's view fails ``liberty_vs_flat`` (every one of 568 constraints
+       off, hold up to 59.1 ps and the setup of ``ring_rst_n`` by 18.9 ns,
+       early clock to output up to 534.5 ps late, output transitions up to
+       307.7 ps short, the early clock tree 160.8 ps off, and hold arcs of
+       ``scan_en`` to ``ring_clk`` that no path matches). The views that
+       ``top-tables`` of commit 4c95a93 measured on run t18's databases pass
+       it at SS, TT and FF: 8,065 figures of 1,207 arcs each, worst +0.29 ps
+       (SS, output transition of ``scan_out[28]``), +0.10 ps (TT) and
+       +0.10 ps (FF) (run record "kmap runs t17 and t18"). Cases
+       ``liberty_top_measured`` (pass), ``liberty_top_writer``,
+       ``liberty_top_port_load``, ``liberty_top_unlinked``,
+       ``tables_top_partial`` and ``tables_top_no_block`` (fail) in ``make
+       check-faults``.
    * - DR-47
      - The margin check's timing of the sign-off stage at the top
        (``scripts/endpoint_slacks.tcl``) started its 1,000 worst endpoints at
