@@ -31,12 +31,11 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # Scan enable by mode
 # ============================================================================
 
+# Functional mode holds scan_en low, so the shift paths leave the timing.
+# Shift mode leaves it free, so its paths to every scan and test enable are
+# timed at the shift period, setup and hold, with the port budget below.
 if {$::sdc_mode eq "func"} {
-    # Functional mode holds scan_en low, so the shift paths leave the timing.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$::sdc_mode eq "shift"} {
-    # Shift mode holds scan_en high, so only the chains are timed.
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # ============================================================================
