@@ -141,6 +141,7 @@ module kmap_tb;
   longint  total_voxels   = 0;
   longint  total_pairs    = 0;
   longint  total_coords   = 0;
+  int      run_seed       = 1;
 
   function automatic void conclude();
     if (concluded)
@@ -220,8 +221,6 @@ module kmap_tb;
   // Main
   // ==========================================================================
   initial begin : main
-    int seed;
-
     // Quiet inputs
     rst_n         = 1'b0;
     ring_rst_n    = 1'b0;
@@ -239,16 +238,15 @@ module kmap_tb;
 
     if ($value$plusargs("test=%s", test_name) == 0)
       test_name = "workload";
-    seed = 1;
-    if ($value$plusargs("seed=%d", seed) == 0)
-      seed = 1;
-    void'($urandom(seed));
+    if ($value$plusargs("seed=%d", run_seed) == 0)
+      run_seed = 1;
+    void'($urandom(run_seed));
     scoreboard_start();
     ring_model_start();
 
     case (test_name)
       "workload":  cycle_limit = 30000;
-      "peak":      cycle_limit = 20000;
+      "peak":      cycle_limit = 22000;
       "latency":   cycle_limit = 50000;
       "stalls":    cycle_limit = 40000;
       "tilestart": cycle_limit = 50000;

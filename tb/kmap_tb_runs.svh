@@ -137,21 +137,45 @@
   // ==========================================================================
   // peak: 16-voxel bursts, each into a freshly reset block
   // ==========================================================================
-  localparam int PEAK_BURSTS = 12;
+  localparam int PEAK_FIXED  = 14;
+  localparam int PEAK_RANDOM = 16;
+  localparam int PEAK_BURSTS = PEAK_FIXED + PEAK_RANDOM;
 
-  // Patch origins {x0, y0, z0} of bursts P0 to P11
-  localparam int PEAK_ORIGINS [PEAK_BURSTS][3] = '{
+  // Patch origins {x0, y0, z0} of bursts P0 to P13
+  localparam int PEAK_ORIGINS [PEAK_FIXED][3] = '{
     '{1000, 1000,  3}, '{1000, 2000, 30}, '{3598, 2578, 14}, '{3610, 1600, 23},
     '{3040,  904, 43}, '{1366,  162, 24}, '{2144, 1952,  3}, '{2172, 1980,  3},
-    '{2048, 2048,  3}, '{ 100, 3900, 50}, '{3900,  100,  8}, '{2500, 2500, 60}
+    '{2048, 2048,  3}, '{ 100, 3900, 50}, '{3900,  100,  8}, '{2500, 2500, 60},
+    '{3923, 4009, 27}, '{1345,  873,  1}
   };
 
   task automatic run_peak();
+    int    origins [PEAK_BURSTS][3];
+    string names   [PEAK_BURSTS];
+    real   rates   [PEAK_BURSTS];
+    int    slow    [$];
     real   peak;
     real   worst;
     int    worst_burst;
     string gaps;
     string summary;
+
+    // Fixed origins
+    for (int p = 0; p < PEAK_FIXED; p++) begin
+      origins[p] = PEAK_ORIGINS[p];
+      names[p]   = $sformatf("P%0d", p);
+    end
+
+    // Random origins are drawn before the first burst, so that they depend on the
+    // seed alone and a slow burst repeats with the same +seed.
+    for (int r = 0; r < PEAK_RANDOM; r++) begin
+      origins[PEAK_FIXED + r][0] = int'($urandom_range(4095 - 3));
+      origins[PEAK_FIXED + r][1] = int'($urandom_range(4095 - 3));
+      origins[PEAK_FIXED + r][2] = int'($urandom_range(63));
+      names[PEAK_FIXED + r]      = $sformatf("R%0d", r);
+    end
+    note($sformatf("peak: bursts P0 to P%0d, then R0 to R%0d at random origins from seed %0d",
+                   PEAK_FIXED - 1, PEAK_RANDOM - 1, run_seed));
 
     worst       = 0.0;
     worst_burst = 0;
@@ -166,22 +190,26 @@
 
       accept_cycles.delete();
       recording = 1'b1;
-      push_plane(PEAK_ORIGINS[p][0], PEAK_ORIGINS[p][1], PEAK_ORIGINS[p][2], 4, 4);
+      push_plane(origins[p][0], origins[p][1], origins[p][2], 4, 4);
       wait_sent(2000);
       recording = 1'b0;
       wait_drain(5000);
       if (accept_cycles.size() != 16) begin
-        fail($sformatf("burst P%0d recorded %0d acceptances", p, accept_cycles.size()));
+        fail($sformatf("burst %s at (%0d,%0d,%0d) recorded %0d acceptances", names[p],
+                       origins[p][0], origins[p][1], origins[p][2], accept_cycles.size()));
         return;
       end
 
-      peak = real'(accept_cycles[15] - accept_cycles[0]) / 15.0;
-      gaps = "";
+      peak     = real'(accept_cycles[15] - accept_cycles[0]) / 15.0;
+      rates[p] = peak;
+      gaps     = "";
       for (int n = 1; n < 16; n++)
         gaps = {gaps, $sformatf(" %0d", accept_cycles[n] - accept_cycles[n - 1])};
-      note($sformatf("burst P%0d at (%0d,%0d,%0d): %0.3f cycles per voxel, gaps%s", p,
-                     PEAK_ORIGINS[p][0], PEAK_ORIGINS[p][1], PEAK_ORIGINS[p][2], peak, gaps));
+      note($sformatf("burst %s at (%0d,%0d,%0d): %0.3f cycles per voxel, gaps%s", names[p],
+                     origins[p][0], origins[p][1], origins[p][2], peak, gaps));
       summary = {summary, $sformatf(" %0.3f", peak)};
+      if (peak > 4.0)
+        slow.push_back(p);
       if (peak > worst) begin
         worst       = peak;
         worst_burst = p;
@@ -189,10 +217,15 @@
       check_counters(1'b0);
     end
 
-    note($sformatf("bursts P0 to P%0d:%s", PEAK_BURSTS - 1, summary));
+    // Figure and verdict
+    note($sformatf("bursts P0 to P%0d and R0 to R%0d:%s", PEAK_FIXED - 1, PEAK_RANDOM - 1, summary));
+    note($sformatf("worst burst %s at (%0d,%0d,%0d), %0d of %0d bursts above 4.0", names[worst_burst],
+                   origins[worst_burst][0], origins[worst_burst][1], origins[worst_burst][2],
+                   slow.size(), PEAK_BURSTS));
     $display("FIGURE peak_cycles_per_voxel %0.3f", worst);
-    if (worst > 4.0)
-      fail($sformatf("peak rate %0.3f cycles per voxel in burst P%0d, above 4.0", worst, worst_burst));
+    foreach (slow[n])
+      fail($sformatf("peak rate %0.3f cycles per voxel in burst %s at (%0d,%0d,%0d), above 4.0", rates[slow[n]],
+                     names[slow[n]], origins[slow[n]][0], origins[slow[n]][1], origins[slow[n]][2]));
   endtask
 
   // ==========================================================================
