@@ -98,6 +98,7 @@ module kmap (
     kmap_voxel_in u_voxel_in (
         .clk         (clk),
         .rst_n       (logic_reset_n),
+        .scan_en     (scan_en),
         .port_enable (core_port_n),
         .allow       (allow),
         .vox_valid   (vox_valid),
