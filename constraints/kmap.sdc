@@ -34,12 +34,11 @@ set_clock_uncertainty -hold  8  [get_clocks {clk ring_clk}]
 # Scan enable by mode
 # ============================================================================
 
+# Functional mode holds scan_en low, so the shift paths leave the timing.
+# Shift mode leaves it free, so its paths to every scan and test enable are
+# timed at the shift period, setup and hold, with the scan port budget below.
 if {$::sdc_mode eq "func"} {
-    # Functional mode holds scan_en low, so the shift paths leave the timing.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$::sdc_mode eq "shift"} {
-    # Shift mode holds scan_en high, so only the chains are timed.
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # ============================================================================
@@ -144,16 +143,19 @@ set_input_delay  {*}$ring_clock -min $scan_hold_extra [get_ports {scan_in[43]}]
 set_output_delay {*}$ring_clock -max $scan_budget     [get_ports {scan_out[43]}]
 set_output_delay {*}$ring_clock -min 0                [get_ports {scan_out[43]}]
 
-# Scan enable in the flow
+# Scan enable
 # scan_en changes only between shift and capture, when the tester runs both
 # clocks at the shift period of 10 ns, and function holds it at 0. The flow
 # therefore bounds it by the shift period less the tester's 40%, in place of
-# the functional period, and keeps its hold check for repair. Sign-off times
-# it in shift mode at 10 ns and holds it by case analysis in function, and
-# this bound is not read there.
+# the functional period, and keeps its hold check for repair. In shift mode
+# its paths to chain 43 on ring_clk get one shift period in place of the
+# crossing bound below, which is meant for the handshakes, and they keep their
+# hold check because the crossings' hold exception starts at registers only.
+set shift_period 10000
 if {$::sdc_mode eq "flow"} {
-    set shift_period 10000
     set_max_delay [expr {0.6 * $shift_period}] -from [get_ports scan_en]
+} elseif {$::sdc_mode eq "shift"} {
+    set_max_delay $shift_period -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # ============================================================================
@@ -184,5 +186,7 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk]      -to [get_cl
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Asynchronous clocks have no hold relation, so the crossings keep no hold check.
-set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]
+# The exception from clk starts at its registers, which leaves the hold check
+# of scan_en, whose input delay is given on clk, to the flops of chain 43.
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
