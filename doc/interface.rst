@@ -215,8 +215,8 @@ configuration and both readys high. The workload's first part preloads the table
 40% load, and the measured window follows, up to 60% load. The figure
 ``sustained_cycles_per_voxel`` is (edge accepting the window's last voxel - edge
 accepting its first voxel) / (voxels in the window - 1), and it must be at most
-5.0. The sustained rate is specified for workloads with at most 4.5 new
-outputs per voxel over the measured window.
+5.0. The limit applies to this workload, whose window has at most 4.5 new outputs
+per voxel. Other tiles can run slower.
 
 5.4  Latency
 ------------
@@ -290,7 +290,9 @@ The core's counters and sticky bits are cleared by a core reset. The sticky bits
 and the slot counter are also cleared by an apply with frame start. A refused insert
 counts once, in REFUSED_LOAD when the bank is at its load limit and otherwise in
 REFUSED_SLOTS. Requests that waited on a refused insert are refused with it and are
-not counted again.
+not counted again. REFUSED_LOAD and REFUSED_SLOTS can rise after the last transfer
+at the ports. A snapshot commanded after an apply has completed counts every
+refusal of the voxels accepted before the apply.
 
 6.3  Apply
 ----------
@@ -318,8 +320,9 @@ last sweep, the current one included, sweeps the table first, which holds
 
 A CONTROL write with bit 2 copies all core counters, the slot counter and the sticky
 bits into the snapshot registers as one coherent set, taken at one ``clk`` edge.
-STATUS bit 1 reads 1 until the copy is readable. A snapshot command while STATUS
-bit 1 is 1 is ignored.
+PAIRS and COORDS count a transfer one cycle later than VOXELS counts its voxel.
+STATUS bit 1 reads 1 from the ring cycle after an accepted command until the copy
+is readable. A snapshot command while STATUS bit 1 is 1 is ignored.
 
 7  Outcomes where requests meet
 ===============================
@@ -415,7 +418,8 @@ core leaves reset.
 After the release, the block sweeps the table and loads a configuration from the
 ring side. It takes the shadow of a pending apply, completing that apply, and
 otherwise the applied copy. ``vox_ready`` then rises, within 400 ``clk`` cycles
-plus 8 ``ring_clk`` cycles of the release when the ring domain is out of reset.
+plus 8 ``ring_clk`` cycles of the release when the ring domain is out of reset,
+and of the ring's release when the ring domain is in reset at the core's release.
 The first voxel is processed with that configuration, an empty table and slots
 from 0.
 
@@ -554,7 +558,8 @@ The top returns one ``slot_valid`` with ``slot_value`` for each ``res_new`` resu
 in the order of those results. A slot return can arrive in any cycle from the
 second after its result onward, and the bank must not assume a fixed delay,
 because the near and far columns differ. The bank writes the word after the slot
-returns.
+returns. ``res_credit`` and ``slot_credit`` may return in any cycle after the
+result that used them.
 
 9.4  Refusal and live count
 ---------------------------
@@ -572,11 +577,12 @@ waited on a refused insert is refused with it and gives no pulse.
 9.5  Configuration, sweep and status
 ------------------------------------
 
-``cfg_epoch`` and ``cfg_load_limit`` change only while ``sts_idle`` is 1 and no
-request is on its way. ``cfg_sweep`` is pulsed only in the same condition. The
-sweep writes an invalid word to every row of the four SRAMs, with ``sts_sweeping``
-high from the cycle after the pulse for 256 cycles and ``sts_idle`` low meanwhile.
-The top sends no request until ``sts_sweeping`` has fallen.
+``cfg_epoch`` and ``cfg_load_limit`` change only while ``sts_idle`` is 1 and
+``req_valid`` has been 0 for the last two cycles. ``cfg_sweep`` is pulsed only in
+the same condition. The sweep writes an invalid word to every row of the four
+SRAMs, with ``sts_sweeping`` high from the cycle after the pulse for 256 cycles and
+``sts_idle`` low meanwhile. The top sends no request until ``sts_sweeping`` has
+fallen.
 
 9.6  Reset
 ----------
@@ -586,5 +592,5 @@ banks leave reset in the same cycle as the top's logic behind them. It clears th
 request FIFO, the in-flight entries, the retry queue, the credits (to their
 initial values) and the live count. The table contents are not cleared. The top
 sweeps after every core reset, before it sends a request. During reset
-``req_credit``, ``res_valid`` and the refusal pulses are 0, and after it
-``sts_idle`` is 1.
+``req_credit``, ``res_valid`` and the refusal pulses are 0, and ``sts_idle`` rises
+at the first ``clk`` edge at which ``rst_n`` is 1.

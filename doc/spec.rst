@@ -557,9 +557,9 @@ and largest accesses per SRAM on the workload.
 -----------------------------------
 
 The coordinate stream carries one new output per cycle, so at one voxel per 5
-cycles the workload must give fewer than 5 new outputs per voxel. The sustained
-rate is specified for workloads with at most 4.5 new outputs per voxel, which
-leaves 10% of the stream for bursts.
+cycles the workload must give fewer than 5 new outputs per voxel. The workload's
+window has at most 4.5 new outputs per voxel, which leaves 10% of the stream for
+bursts.
 
 The workload is one tile of a synthetic lidar frame, defined by the scan model
 below. The tile is chosen to represent the engine's tiles and is never tuned to
@@ -570,15 +570,25 @@ Parameter                Value
 =======================  ===================================================================
 Beams                    64, elevation +2.0 to -8.33 degrees in 32 even steps, then -8.83 to
                          -24.33 degrees in 32 even steps
-Azimuth step             0.17 degrees over a full turn, 100 m range, 2 cm range noise
+Azimuth step             0.17 degrees over a full turn, 100 m range
+Range noise              normal with 2 cm sigma, one draw per return, beam by beam in the
+                         order above, from NumPy ``default_rng`` with seed 1
 Sensor height            1.73 m above a flat ground
-Scene                    street with facades at y = +7.0 m and y = -9.0 m, two cars, a pole
+Scene                    a street with two facades, two cars and a pole, each a box given
+                         below with x and y in m from the sensor and its height from the
+                         ground
+Facades                  x -40 to 60, y 7.0 to 7.5 and y -9.5 to -9.0, 8 m high
+Cars                     x 8.0 to 12.5, y -3.0 to -1.2, 1.5 m high, and x 15.0 to 19.5,
+                         y 2.0 to 3.8, 1.6 m high
+Pole                     x 5.0 to 5.3, y 5.5 to 5.8, 4.0 m high
 Voxel size               0.1 m cubic, sensor at voxel (2048, 2048), ground at z = 3
 Tile extent              32 x 32 voxels in x and y, all 64 z levels
+Tile grid                counted from the sensor voxel, tile (floor((x - 2048) / 32),
+                         floor((y - 2048) / 32))
 Tile choice              most new outputs per voxel among the tiles that reach 60% load
 Order                    ascending packed coordinate {z, y, x}, input index 0, 1, 2 and on
-Measured window          from the voxel that brings the table to 40% load to the one that
-                         brings it to 60%
+Measured window          from the voxel after the one that brings the table to 40% load to
+                         the one that brings it to 60%
 =======================  ===================================================================
 
 The generator ``python3 model/workload.py --out tests/cases`` writes the workload
@@ -587,8 +597,8 @@ and reports 3.17 new outputs per voxel in the measured window at a mean load of
 beyond a few metres the rings of a scanning lidar lie more than a voxel apart and
 each ring becomes a line of voxels with up to 9 new outputs each. A whole frame
 therefore cannot run at one voxel per 5 cycles through a coordinate stream of one
-per cycle, which the requirements fix. The sustained target applies to tiles like
-the workload's.
+per cycle, which the requirements fix. The sustained target applies to this
+workload, and other tiles can run slower.
 
 5.6  Hash
 ---------
