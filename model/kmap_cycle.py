@@ -29,6 +29,7 @@ RESULT_CREDITS     = 8
 COORD_CREDITS      = 4
 COORD_EXTRA        = 4     # coordinate FIFO entries beyond the credits
 VOXEL_TAGS         = 8     # voxel table entries
+VOXEL_QUEUE        = 16    # input register and queue behind it
 OUTPUT_STAGE       = 2
 LOAD_LIMIT         = 896
 
@@ -285,7 +286,7 @@ class Top:
         self.banks = [Bank(number, inflight_entries, self.stats) for number in range(BANKS)]
 
         # Input and expansion
-        self.input_register = None
+        self.input_queue = collections.deque()
         self.input_ready = False
         self.pace = 0
         self.expanding = None
@@ -462,28 +463,27 @@ class Top:
                     self.expanding = None
                     self.expand_step = 0
                     self.rotation = (self.rotation + OFFSETS) % 8
-        if self.expanding is None and self.input_register is not None and len(self.tags) < VOXEL_TAGS:
-            self.expanding = self.input_register + (self.voxel_number,)
+        if self.expanding is None and self.input_queue and len(self.tags) < VOXEL_TAGS:
+            self.expanding = self.input_queue.popleft() + (self.voxel_number,)
             self.tags.append(self.voxel_number)
             self.voxel_number += 1
-            self.input_register = None
         if release:
             self.tags.popleft()
 
         # Voxel input. Ready leaves a flop and stays low for 3 cycles after
-        # each acceptance and while a voxel waits for the lane engines.
+        # each acceptance and while the queue is full.
         accept = False
         if self.input_ready:
             voxel = source(cycle)
             if voxel is not None:
-                self.input_register = voxel
+                self.input_queue.append(voxel)
                 self.accepted.append(cycle)
                 accept = True
         self.pace = 3 if accept else max(self.pace - 1, 0)
-        self.input_ready = self.pace == 0 and self.input_register is None
+        self.input_ready = self.pace == 0 and len(self.input_queue) < VOXEL_QUEUE
 
     def idle(self):
-        return (self.input_register is None and self.expanding is None and not any(self.lane_keys)
+        return (not self.input_queue and self.expanding is None and not any(self.lane_keys)
                 and not self.flags and not any(self.lane_results) and not any(self.pair_stages)
                 and not any(self.coord_fifos) and not self.coord_stage and self.coord_hold is None
                 and all(not bank.fifo and not bank.arrivals and not bank.entries for bank in self.banks))
@@ -546,10 +546,11 @@ def workload_run(voxels, preload, inflight_entries=16, hash_function=bank_index,
     return top, accepted, rate(measured), measured
 
 
-# Peak bursts P0 to P11, 4 x 4 patches of plane z0 at origin (x0, y0)
+# Peak bursts P0 to P13, 4 x 4 patches of plane z0 at origin (x0, y0)
 PEAK_BURSTS = ((1000, 1000, 3), (1000, 2000, 30), (3598, 2578, 14), (3610, 1600, 23),
                (3040, 904, 43), (1366, 162, 24), (2144, 1952, 3), (2172, 1980, 3),
-               (2048, 2048, 3), (100, 3900, 50), (3900, 100, 8), (2500, 2500, 60))
+               (2048, 2048, 3), (100, 3900, 50), (3900, 100, 8), (2500, 2500, 60),
+               (3923, 4009, 27), (1345, 873, 1))
 
 
 def peak_bursts(inflight_entries=12):
