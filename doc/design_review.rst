@@ -624,3 +624,40 @@ reason for none, and the run that covers it with its result. Runs named
      - The record and the README give the ``Number of violations`` line of
        each round, and the statement is withdrawn.
      -
+   * - DR-49
+     - A 16-voxel burst into an idle block at (3923, 4009, 27) sends 95 of
+       its 432 requests to bank 0 and 84 to bank 7. The crossbar gives a bank
+       one request a cycle, so those requests back up in the lane key FIFOs,
+       the voxel table's 8 tags run out, then the key FIFOs fill and the input
+       register holds ``vox_ready`` low. The burst took 6.000 cycles per voxel
+       against the limit of 4.0, (1345, 873, 1) took 5.733, and random
+       origins up to 5.000. The twelve bursts that set the depths all ran at
+       4.000.
+     - major
+     - ``kmap_voxel_in`` holds a queue of 16 voxels behind its input
+       register. A voxel that the lane engines do not take at once moves into
+       it, so ``vox_ready`` follows only the pacing through any 16-voxel
+       burst into an idle block, whatever the hash does with its keys. The
+       uncontended path still loads the lane engines from the input register,
+       so the latency is unchanged.
+     - ``+test=peak``: bursts P0 to P13, with (3923, 4009, 27) and
+       (1345, 873, 1), and 16 random origins from the run's seed, every one at
+       4.000 at seeds 1 to 5. The same run fails on the RTL before the queue
+       at seeds 1 to 3. ``+test=latency`` gives 16 cycles and
+       ``+test=workload`` 4.408 cycles per voxel.
+   * - DR-50
+     - Both levels' SDCs held ``scan_en`` by case analysis in both sign-off
+       modes, at 0 in function and at 1 in shift, so no path from it was timed
+       for setup or hold at sign-off. It reaches about 37,000 scan flops and
+       365 clock-gate test enables, and a late or early change at the switch
+       between shift and capture would have been seen only on the tester.
+     - major
+     - Shift mode leaves ``scan_en`` free at both levels, so its paths are
+       timed at the shift period with the scan port budget. At the top its
+       paths to chain 43 on ``ring_clk`` get one shift period in place of the
+       handshake bound, and the crossings' hold exception from ``clk`` starts
+       at registers, so they keep their hold check. Function still holds it at
+       0.
+     - The shift mode's timing reports of both levels' sign-off show the paths
+       from ``scan_en``, setup and hold, at SS and FF (run record "kmap run
+       t19").

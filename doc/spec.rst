@@ -95,9 +95,9 @@ The top's own units are listed below with their place in the floorplan
 ====================  ==================================================  =====================
 Unit                  Function                                            Place
 ====================  ==================================================  =====================
-``kmap_voxel_in``     input register and skid buffer, paced to one voxel  east spine, then one
-                      per 4 cycles, holding ``vox_ready`` low in reset,   transfer stage
-                      drain, apply and sweep
+``kmap_voxel_in``     input register and a queue of 16 voxels behind it,  east spine, then one
+                      paced to one voxel per 4 cycles, holding            transfer stage
+                      ``vox_ready`` low in reset, drain, apply and sweep
 ``kmap_expand``       eight lane engines with mask and clipping           spine centre
 ``kmap_hash``         one seeded non-linear mixer per lane                spine centre
 ``kmap_voxel_table``  8 voxels (coordinate and input index) by tag,       spine centre
@@ -320,24 +320,28 @@ Sustained, one per 5 cycles    0.20                  5.4             0.675
 =============================  ====================  ==============  ====================
 
 The peak rate is the input port's acceptance rate over a 16-voxel burst into an
-idle block. The lane engines add at most one key per lane per cycle, so the pacing
-of ``kmap_voxel_in`` gives exactly 4 cycles per voxel until a key FIFO fills. A
-long burst with random banks runs slower than that. The long-burst rate is the
+idle block. The lane engines add at most one key per lane per cycle and take a
+voxel every 4 cycles while the tags and key FIFOs have room. A voxel that they
+cannot take at once moves into the queue of ``kmap_voxel_in``, which holds 16, so
+``vox_ready`` follows only the pacing through any 16-voxel burst into an idle
+block and the burst takes exactly 4 cycles per voxel, however the hash spreads its
+keys over the banks. A long burst with random banks runs slower than that. The long-burst rate is the
 cycle model's rate for the workload's measured window fed a second time, so every
 key hits at 60% load. It is planned at 4.5 cycles per voxel or better and is
 reported by ``python3 model/kmap_cycle.py``, as is the sustained rate, which was
 required at 4.5 cycles per voxel or better before the RTL was written.
 
-The peak is measured on the twelve bursts listed below, each a 4 x 4 patch of
-plane z0 at origin (x0, y0), sent in the order that the Ilheus-KMAP Interface,
-section 5.1, gives, with the reset configuration and both readys high. Every
-burst follows its own core reset, so it meets a swept table and the reset state of
-the lane rotation and of every round-robin pointer. All patches lie inside the
-coordinate space, so no offset is clipped. Bursts P2 to P5 are the patches that
-the earlier random origin of ``+test=peak`` drew with seeds 3, 4, 5 and 10, which
-ran above 4 cycles per voxel. The testbench run ``+test=peak`` and
-``python3 model/kmap_cycle.py`` run the same set, print each burst's rate, and give
-the worst as ``peak_cycles_per_voxel``.
+The limit holds for every 4 x 4 patch. Each burst is a patch of plane z0 at
+origin (x0, y0), sent in the order that the Ilheus-KMAP Interface, section 5.1,
+gives, with the reset configuration and both readys high. The testbench run
+``+test=peak`` sends the fourteen bursts listed below and 16 bursts at random
+origins drawn from the run's seed, whose patches lie inside the coordinate space.
+Every burst follows its own core reset, so it meets a swept table and the reset
+state of the lane rotation and of every round-robin pointer. The run prints each
+burst's rate, fails on any burst above 4.0 and gives the worst as
+``peak_cycles_per_voxel``. ``python3 model/kmap_cycle.py`` runs the fourteen
+listed bursts. No offset of these fourteen is clipped, and P2 to P5, P12 and P13
+load some banks far above the mean.
 
 =======  ====================  ===========================================
 Burst    Origin (x0, y0, z0)   Choice
@@ -354,30 +358,34 @@ P8       (2048, 2048, 3)       ground under the sensor
 P9       (100, 3900, 50)       near the x = 0 edge
 P10      (3900, 100, 8)        near the y = 0 edge
 P11      (2500, 2500, 60)      near the top of the z range
+P12      (3923, 4009, 27)      95 of 432 requests to bank 0, 84 to bank 7
+P13      (1345, 873, 1)        uneven bank load, near the z = 0 edge
 =======  ====================  ===========================================
 
 The rates obtained are shown below. The model figures come from
 ``python3 model/kmap_cycle.py`` on the current models, and the testbench figures
 from the runs ``+test=peak`` and ``+test=workload`` of ``signoff run
 signoff/kmap.toml --only bench`` on the RTL frozen in section 13.5, with
-``INFLIGHT_ENTRIES`` at 12, lane key FIFOs of 18 entries, the voxel table of 8
-entries and coordinate FIFOs of 8 entries.
+``INFLIGHT_ENTRIES`` at 12, the voxel queue of 16 entries, lane key FIFOs of 18
+entries, the voxel table of 8 entries and coordinate FIFOs of 8 entries.
 
 =======================================  ===================  ==========================
 Figure                                   Cycles per voxel     Source
 =======================================  ===================  ==========================
-Sustained, ``INFLIGHT_ENTRIES`` 12       4.40                 cycle model
-Sustained, ``INFLIGHT_ENTRIES`` 16       4.46                 cycle model
-Long burst, ``INFLIGHT_ENTRIES`` 16      4.38                 cycle model
-Peak, worst of P0 to P11                 4.000                cycle model
-Sustained, RTL                           4.400                ``+test=workload``
-Peak, RTL, worst of P0 to P11            4.000                ``+test=peak``
+Sustained, ``INFLIGHT_ENTRIES`` 12       4.39                 cycle model
+Sustained, ``INFLIGHT_ENTRIES`` 16       4.45                 cycle model
+Long burst, ``INFLIGHT_ENTRIES`` 16      4.26                 cycle model
+Peak, worst of P0 to P13                 4.000                cycle model
+Sustained, RTL                           4.408                ``+test=workload``
+Peak, RTL, worst of the 30 bursts        4.000                ``+test=peak``
 =======================================  ===================  ==========================
 
-Every burst of the set runs at 4.000 cycles per voxel, with a gap of exactly 4
-cycles between voxels, in the RTL and in the cycle model. The depths that give this
-were found on the same set, and the rate of each burst is shown below for the
-earlier depths and for the frozen ones.
+Every burst runs at 4.000 cycles per voxel, with a gap of exactly 4 cycles between
+voxels, in the RTL and in the cycle model. The key FIFO and coordinate FIFO depths
+were set on bursts P0 to P11 without the queue, and the rate of each of these
+bursts without the queue is shown below for the earlier depths and for the current
+ones. At the current depths without the queue, P12 and P13 ran at 6.000 and 5.733
+cycles per voxel in the RTL, so only the queue covers every patch.
 
 =======  ========================  ========================  =========================
 Burst    Key FIFO 12, coordinate   Key FIFO 18, coordinate   Key FIFO 18, coordinate
@@ -408,7 +416,7 @@ the credit and request delays and the re-read of an insert that waits for a cred
 It does not follow the crossbar's window and grant order, the order in which a
 bank's held results leave or the probe scheduler's priorities cycle by cycle. For
 that reason it ran slower than the RTL on five bursts at the earlier depths, and
-faster on P11. At the frozen depths both give 4.000 on every burst, the loops of
+faster on P11. With the queue both give 4.000 on every burst, the loops of
 section 5.3, a first-probe latency of 16 cycles and sustained rates within 0.06
 cycles per voxel of each other.
 
@@ -436,8 +444,9 @@ every burst.
 
 The key FIFOs carry a 3-bit voxel tag in place of the key and input index, and
 the voxel table holds 8 voxels. A lane takes 3 or 4 keys of a voxel, so 18 entries
-hold about five voxels, and 8 tags cover them with the voxel under expansion. No
-burst of section 5.1 waits for a tag, since every one keeps a gap of 4 cycles. With
+hold about five voxels, and 8 tags cover them with the voxel under expansion. A
+burst that loads a few banks heavily can still wait for a tag, and its voxels then
+wait in the input queue, so the port keeps its pace (section 5.1). With
 16 tags the table's eight read ports cost more cells than its storage, and the
 peak and sustained runs gave the same rates within 0.04 cycles per voxel.
 
@@ -478,9 +487,9 @@ the output stage. The extra entries carry the 16-voxel peak
 bursts. A burst into an idle block brings 108 new keys in about 64 cycles, and the
 stream drains one per cycle, so about 44 coordinates are still stored when the last
 voxel is taken. Spread evenly that is under 6 per bank, but the hash gives some banks
-more than their share. In the twelve bursts of the testbench run ``+test=peak``
-(lane key FIFOs of 18 entries), 3 extra entries gave 4.067 cycles per voxel in
-burst P9 and 4.133 in P10, and 4 give 4.000 in every burst.
+more than their share. In bursts P0 to P11 without the voxel queue (lane key
+FIFOs of 18 entries), 3 extra entries gave 4.067 cycles per voxel in burst P9 and
+4.133 in P10, and 4 gave 4.000 in every one of them.
 
 Two loops that the depths rest on are checked at the ports, the coordinate credit
 loop both behind a held stream and with the stream ready. Their lengths are shown
@@ -1092,9 +1101,10 @@ Run                Content
 =================  ======================================================================
 ``workload``       sustained lidar workload at 50% load, prints
                    ``sustained_cycles_per_voxel`` and gives the activity for power
-``peak``           the twelve 16-voxel bursts of section 5.1, each after its own core
-                   reset, prints each burst's rate and the worst as
-                   ``peak_cycles_per_voxel``
+``peak``           bursts P0 to P13 of section 5.1 and 16 bursts at random origins
+                   from the run's seed, each after its own core reset, prints each
+                   burst's rate and the worst as ``peak_cycles_per_voxel``, and fails
+                   on any burst above 4.0
 ``latency``        one offset at a time over every offset and every bank, prints the
                    worst as ``first_probe_latency_cycles``
 ``stalls``         random ready stalls, single-cycle drops and long holds, with the hold
@@ -1142,7 +1152,7 @@ tearing.
 
 On the frozen RTL of section 13.5 all eleven runs pass. The figures are a
 first-probe latency of 16 cycles, a peak of 4.000 cycles per voxel in every burst
-and a sustained rate of 4.400 cycles per voxel. On the RTL of commit 8bc6948 the
+and a sustained rate of 4.408 cycles per voxel. On the RTL of commit 8bc6948 the
 same testbench failed two runs: ``+test=peak`` gave 4.733 cycles per voxel in
 burst P9, and in ``+test=resets`` the snapshot step gave, with the reset from
 cycle 30 or 44, the counts after the reset for releases 40 to 55 and the counts
@@ -1173,7 +1183,7 @@ input pin capacitance is held to 5% or 0.1 fF.
 
 The RTL of both levels was frozen at commit fd0c595. A later change to rtl/ needs
 a reason from a report, a review finding or a failing test, and its commit gives
-that reason. Three changes followed, and the RTL now stands frozen at the last.
+that reason. Four changes followed, and the RTL now stands frozen at the last.
 
 * Commit f4f5dd1 widened the scan ports from 40 to 43 bits, because the top's
   stitching found 10,746 core-domain flops against 8,400 in seven chains (run
@@ -1186,6 +1196,9 @@ that reason. Three changes followed, and the RTL now stands frozen at the last.
 * The commit after it widens the scan ports from 43 to 44 bits, because the top's
   stitching found 12,530 core-domain flops against 12,000 in ten chains (first
   start of run t7, FLW-0994).
+* Commit 4b0350f adds the queue of 16 voxels to ``kmap_voxel_in``, because a
+  burst at (3923, 4009, 27) took 6.000 cycles per voxel (design review DR-49). The
+  partition's RTL is unchanged.
 
 14  Flow hand-over
 ==================
