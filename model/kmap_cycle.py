@@ -29,7 +29,7 @@ RESULT_CREDITS     = 8
 COORD_CREDITS      = 4
 COORD_EXTRA        = 4     # coordinate FIFO entries beyond the credits
 VOXEL_TAGS         = 8     # voxel table entries
-VOXEL_QUEUE        = 16    # input register and queue behind it
+VOXEL_QUEUE        = 12    # input register and queue behind it
 OUTPUT_STAGE       = 2
 LOAD_LIMIT         = 896
 

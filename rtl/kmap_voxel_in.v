@@ -25,7 +25,7 @@ module kmap_voxel_in (
     output wire        idle
 );
 
-    localparam DEPTH = 16;
+    localparam DEPTH = 12;
     localparam WIDTH = 47;
 
     reg              ready_flop;
@@ -34,14 +34,14 @@ module kmap_voxel_in (
     reg  [16:0]      index_register;
     reg  [1:0]       pace;
     reg  [DEPTH-1:0] vacant;
-    reg  [4:0]       used;
+    reg  [3:0]       used;
 
     wire             accept;
     wire [1:0]       pace_next;
     wire             queued;
     wire             queue_pop;
     wire             push;
-    wire [4:0]       used_next;
+    wire [3:0]       used_next;
     wire [DEPTH-1:0] filled;
     wire [DEPTH-1:0] remaining;
     wire [DEPTH-1:0] write_here;
@@ -67,21 +67,22 @@ module kmap_voxel_in (
     // queue, so the input register is free again one cycle after every
     // acceptance.
     assign push      = holding & (queued | ~head_pop);
-    assign used_next = used + {4'd0, push} - {4'd0, queue_pop};
+    assign used_next = used + {3'd0, push} - {3'd0, queue_pop};
 
     // Ready is predicted from the next state so that it can leave a flop.
     // The pace counter holds it low for three cycles after every accepted
     // voxel, which matches the four cycles a voxel spends in the lane
-    // engines. The queue takes a whole burst of 16 voxels while the lanes or
-    // the voxel table stall, so such a burst is never held back.
+    // engines. The lane engines take the first 5 voxels of a burst into an
+    // idle block before a key FIFO or the tags can stop them, so at most 10 of
+    // 16 wait, and a burst is never held back.
     always @(posedge clk) begin
         if (!rst_n) begin
             ready_flop <= 1'b0;
             holding    <= 1'b0;
             pace       <= 2'd0;
-            used       <= 5'd0;
+            used       <= 4'd0;
         end else begin
-            ready_flop <= allow & (pace_next == 2'd0) & (used_next + {4'd0, accept} < DEPTH);
+            ready_flop <= allow & (pace_next == 2'd0) & (used_next + {3'd0, accept} < DEPTH);
             holding    <= accept;
             pace       <= pace_next;
             used       <= used_next;
