@@ -634,17 +634,18 @@ reason for none, and the run that covers it with its result. Runs named
        origins up to 5.000. The twelve bursts that set the depths all ran at
        4.000.
      - major
-     - ``kmap_voxel_in`` holds a queue of 16 voxels behind its input
+     - ``kmap_voxel_in`` holds a queue of 12 voxels behind its input
        register. A voxel that the lane engines do not take at once moves into
-       it, so ``vox_ready`` follows only the pacing through any 16-voxel
-       burst into an idle block, whatever the hash does with its keys. The
-       uncontended path still loads the lane engines from the input register,
-       so the latency is unchanged.
+       it. They take the first 5 voxels of a burst into an idle block whatever
+       the banks do, so at most 10 wait, and ``vox_ready`` follows only the
+       pacing through any 16-voxel burst, whatever the hash does with its
+       keys. The uncontended path still loads the lane engines from the input
+       register, so the latency is unchanged.
      - ``+test=peak``: bursts P0 to P13, with (3923, 4009, 27) and
        (1345, 873, 1), and 16 random origins from the run's seed, every one at
-       4.000 at seeds 1 to 5. The same run fails on the RTL before the queue
+       4.000 at seeds 1 to 8. The same run fails on the RTL before the queue
        at seeds 1 to 3. ``+test=latency`` gives 16 cycles and
-       ``+test=workload`` 4.408 cycles per voxel.
+       ``+test=workload`` 4.398 cycles per voxel.
    * - DR-50
      - Both levels' SDCs held ``scan_en`` by case analysis in both sign-off
        modes, at 0 in function and at 1 in shift, so no path from it was timed

@@ -95,7 +95,7 @@ The top's own units are listed below with their place in the floorplan
 ====================  ==================================================  =====================
 Unit                  Function                                            Place
 ====================  ==================================================  =====================
-``kmap_voxel_in``     input register and a queue of 16 voxels behind it,  east spine, then one
+``kmap_voxel_in``     input register and a queue of 12 voxels behind it,  east spine, then one
                       paced to one voxel per 4 cycles, holding            transfer stage
                       ``vox_ready`` low in reset, drain, apply and sweep
 ``kmap_expand``       eight lane engines with mask and clipping           spine centre
@@ -322,10 +322,12 @@ Sustained, one per 5 cycles    0.20                  5.4             0.675
 The peak rate is the input port's acceptance rate over a 16-voxel burst into an
 idle block. The lane engines add at most one key per lane per cycle and take a
 voxel every 4 cycles while the tags and key FIFOs have room. A voxel that they
-cannot take at once moves into the queue of ``kmap_voxel_in``, which holds 16, so
-``vox_ready`` follows only the pacing through any 16-voxel burst into an idle
-block and the burst takes exactly 4 cycles per voxel, however the hash spreads its
-keys over the banks. A long burst with random banks runs slower than that. The long-burst rate is the
+cannot take at once moves into the queue of ``kmap_voxel_in``. In a burst into an
+idle block the lane engines take the first 5 voxels whatever the banks do, because
+4 voxels put at most 16 keys into a key FIFO of 18 and use 5 of the 8 tags. At
+most 10 of the 16 voxels therefore wait, and the queue holds 12, so ``vox_ready``
+follows only the pacing and every 16-voxel burst takes exactly 4 cycles per voxel,
+however the hash spreads its keys over the banks. A long burst with random banks runs slower than that. The long-burst rate is the
 cycle model's rate for the workload's measured window fed a second time, so every
 key hits at 60% load. It is planned at 4.5 cycles per voxel or better and is
 reported by ``python3 model/kmap_cycle.py``, as is the sustained rate, which was
@@ -366,7 +368,7 @@ The rates obtained are shown below. The model figures come from
 ``python3 model/kmap_cycle.py`` on the current models, and the testbench figures
 from the runs ``+test=peak`` and ``+test=workload`` of ``signoff run
 signoff/kmap.toml --only bench`` on the RTL frozen in section 13.5, with
-``INFLIGHT_ENTRIES`` at 12, the voxel queue of 16 entries, lane key FIFOs of 18
+``INFLIGHT_ENTRIES`` at 12, the voxel queue of 12 entries, lane key FIFOs of 18
 entries, the voxel table of 8 entries and coordinate FIFOs of 8 entries.
 
 =======================================  ===================  ==========================
@@ -374,9 +376,9 @@ Figure                                   Cycles per voxel     Source
 =======================================  ===================  ==========================
 Sustained, ``INFLIGHT_ENTRIES`` 12       4.39                 cycle model
 Sustained, ``INFLIGHT_ENTRIES`` 16       4.45                 cycle model
-Long burst, ``INFLIGHT_ENTRIES`` 16      4.26                 cycle model
+Long burst, ``INFLIGHT_ENTRIES`` 16      4.29                 cycle model
 Peak, worst of P0 to P13                 4.000                cycle model
-Sustained, RTL                           4.408                ``+test=workload``
+Sustained, RTL                           4.398                ``+test=workload``
 Peak, RTL, worst of the 30 bursts        4.000                ``+test=peak``
 =======================================  ===================  ==========================
 
@@ -1152,7 +1154,7 @@ tearing.
 
 On the frozen RTL of section 13.5 all eleven runs pass. The figures are a
 first-probe latency of 16 cycles, a peak of 4.000 cycles per voxel in every burst
-and a sustained rate of 4.408 cycles per voxel. On the RTL of commit 8bc6948 the
+and a sustained rate of 4.398 cycles per voxel. On the RTL of commit 8bc6948 the
 same testbench failed two runs: ``+test=peak`` gave 4.733 cycles per voxel in
 burst P9, and in ``+test=resets`` the snapshot step gave, with the reset from
 cycle 30 or 44, the counts after the reset for releases 40 to 55 and the counts
@@ -1196,7 +1198,7 @@ that reason. Four changes followed, and the RTL now stands frozen at the last.
 * The commit after it widens the scan ports from 43 to 44 bits, because the top's
   stitching found 12,530 core-domain flops against 12,000 in ten chains (first
   start of run t7, FLW-0994).
-* Commit 4b0350f adds the queue of 16 voxels to ``kmap_voxel_in``, because a
+* Commit 42abcf1 adds the queue of 12 voxels to ``kmap_voxel_in``, because a
   burst at (3923, 4009, 27) took 6.000 cycles per voxel (design review DR-49). The
   partition's RTL is unchanged.
 
