@@ -143,19 +143,16 @@ set_input_delay  {*}$ring_clock -min $scan_hold_extra [get_ports {scan_in[43]}]
 set_output_delay {*}$ring_clock -max $scan_budget     [get_ports {scan_out[43]}]
 set_output_delay {*}$ring_clock -min 0                [get_ports {scan_out[43]}]
 
-# Scan enable
+# Scan enable in the flow
 # scan_en changes only between shift and capture, when the tester runs both
 # clocks at the shift period of 10 ns, and function holds it at 0. The flow
 # therefore bounds it by the shift period less the tester's 40%, in place of
-# the functional period, and keeps its hold check for repair. In shift mode
-# its paths to chain 43 on ring_clk get one shift period in place of the
-# crossing bound below, which is meant for the handshakes, and they keep their
-# hold check because the crossings' hold exception starts at registers only.
-set shift_period 10000
+# the functional period, and keeps its hold check for repair. Sign-off times
+# it in shift mode at 10 ns, to chain 43 on ring_clk too (see the crossings
+# below), and this bound is not read there.
 if {$::sdc_mode eq "flow"} {
+    set shift_period 10000
     set_max_delay [expr {0.6 * $shift_period}] -from [get_ports scan_en]
-} elseif {$::sdc_mode eq "shift"} {
-    set_max_delay $shift_period -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # ============================================================================
@@ -182,11 +179,13 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The clocks are asynchronous. Every crossing is a handshake whose data stays
 # still until the synchronized request or acknowledge is seen, so the data is
 # bounded by one core period in each direction.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Both exceptions from clk start at its registers. This leaves scan_en, whose
+# input delay is given on clk, timed to the flops of chain 43 like any input,
+# setup and hold, which in shift mode, with both clocks at 10 ns from the
+# tester, is the relation that the tester keeps.
+set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk]      -to [get_clocks clk]
 
 # Asynchronous clocks have no hold relation, so the crossings keep no hold check.
-# The exception from clk starts at its registers, which leaves the hold check
-# of scan_en, whose input delay is given on clk, to the flops of chain 43.
 set_false_path -hold -from [all_registers -clock clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
