@@ -654,10 +654,10 @@ reason for none, and the run that covers it with its result. Runs named
        between shift and capture would have been seen only on the tester.
      - major
      - Shift mode leaves ``scan_en`` free at both levels, so its paths are
-       timed at the shift period with the scan port budget. At the top its
-       paths to chain 43 on ``ring_clk`` get one shift period in place of the
-       handshake bound, and the crossings' hold exception from ``clk`` starts
-       at registers, so they keep their hold check. Function still holds it at
+       timed at the shift period with the scan port budget. At the top the
+       crossings' setup bound and hold exception from ``clk`` start at its
+       registers, so ``scan_en`` is timed to the flops of chain 43 on
+       ``ring_clk`` like any input, setup and hold. Function still holds it at
        0.
      - The shift mode's timing reports of both levels' sign-off show the paths
        from ``scan_en``, setup and hold, at SS and FF (run record "kmap run

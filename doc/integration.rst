@@ -461,7 +461,8 @@ late, and 10% on the SRAM.
      - both 10 ns, asynchronous
    * - ``scan_en``
      - 0 by case analysis
-     - 1 by case analysis
+     - free, 4.0 ns input delay on ``clk``, timed to every scan and test enable
+       of both clocks
    * - Voxel inputs, ``pair_ready``, ``coord_ready``
      - 625 ps input delay on ``clk``
      - the same

@@ -1022,7 +1022,10 @@ The stream and ring ports keep these external delays in ``shift``. The scan
 ports get 40% of the core period on the clock of their chain (``clk``, or
 ``ring_clk`` for chain 43): 4.0 ns of the 10 ns shift clock in ``shift``, and
 0.5 ns in ``func``, where the test controller holds them still and ``scan_en`` is
-held at 0 by case analysis (``constraints/kmap.sdc``). The resets are
+held at 0 by case analysis (``constraints/kmap.sdc``). In ``shift`` ``scan_en`` is
+left free with the scan budget on ``clk``, so its paths to every scan and test
+enable are timed, to the flops of chain 43 on ``ring_clk`` too, because the
+crossings' exceptions from ``clk`` start at its registers. The resets are
 asynchronous inputs, each bounded by 1.25 ns without clock latency to its
 synchronizer, with the hold check cut.
 
