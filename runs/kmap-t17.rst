@@ -75,3 +75,19 @@ The top's sign-off (``signoff run signoff/kmap.toml -j 15``, 08:29 to 09:40,
 included), +169.9, +430.6 and +569.2 ps in ``shift``, hold +27.5, +12.8 and
 +3.1 ps, drop 1.42% (9.94 mV), 254.35 mW at TT (estimate), 61,716 cells of the
 top's own and 88,894 placed, wire length 778,319 um: run t16's figures.
+
+The run's ``top-tables`` took 6,222 s beside the sign-off and still counted the
+SDC's 5 fF port load into each input's capacitance. Commit 4c95a93 takes it off,
+and its ``top-tables`` on run t18's databases gave the views whose liberty check
+passed at SS, TT and FF: 8,065 figures of 1,207 arcs, the worst +0.29 ps at SS
+(``scan_out[28]``, rise transition), +0.10 ps at TT (``ring_out_data[2]``) and
++0.10 ps at FF (``ring_out_valid``). The writer's view at SS failed the same
+check: clock to output early by up to 534.5 ps, transitions off by up to
+307.7 ps, and a hold arc from ``scan_en`` to ``ring_clk`` that the routed top
+does not time. Beside it, the margin check's sign-off stage on the SS SPEF gave
++14.4 ps at ``u_bank6/scan_in[1]``, the sign-off's figure, where the earlier
+script gave -0.7 ps.
+
+The machine was replaced while the run's own checks were running, so the own
+checks, the hand-off, the pin check and the top's release run of run t18 have
+no result, and their logs are lost.
