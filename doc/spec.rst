@@ -341,7 +341,9 @@ origins drawn from the run's seed, whose patches lie inside the coordinate space
 Every burst follows its own core reset, so it meets a swept table and the reset
 state of the lane rotation and of every round-robin pointer. The run prints each
 burst's rate, fails on any burst above 4.0 and gives the worst as
-``peak_cycles_per_voxel``. ``python3 model/kmap_cycle.py`` runs the fourteen
+``peak_cycles_per_voxel``. It then sends a 4 x 8 patch at P12's origin with both
+output streams held, whose first 17 voxels (5 into the lane engines, 12 into the
+queue) must keep the pace. ``python3 model/kmap_cycle.py`` runs the fourteen
 listed bursts. No offset of these fourteen is clipped, and P2 to P5, P12 and P13
 load some banks far above the mean.
 

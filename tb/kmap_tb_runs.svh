@@ -155,6 +155,7 @@
     real   rates   [PEAK_BURSTS];
     int    slow    [$];
     real   peak;
+    real   held;
     real   worst;
     int    worst_burst;
     string gaps;
@@ -216,6 +217,37 @@
       end
       check_counters(1'b0);
     end
+
+    // Both streams held
+    // The lane engines take a burst's first 5 voxels whatever the banks and
+    // outputs do, and 12 more wait in the input queue, so with no result
+    // leaving the first 17 voxels of a longer patch must still keep the pace.
+    assert_core_reset();
+    wait_cycles(8);
+    release_core_reset();
+    wait_ready();
+    wait_cycles(16);
+
+    accept_cycles.delete();
+    pair_ready  = 1'b0;
+    coord_ready = 1'b0;
+    recording   = 1'b1;
+    push_plane(PEAK_ORIGINS[12][0], PEAK_ORIGINS[12][1], PEAK_ORIGINS[12][2], 4, 8);
+    wait_cycles(400);
+    pair_ready  = 1'b1;
+    coord_ready = 1'b1;
+    wait_sent(2000);
+    recording   = 1'b0;
+    wait_drain(5000);
+    if (accept_cycles.size() != 32) begin
+      fail($sformatf("held patch at P12 recorded %0d acceptances of 32", accept_cycles.size()));
+      return;
+    end
+    held = real'(accept_cycles[16] - accept_cycles[0]) / 16.0;
+    note($sformatf("first 17 voxels at P12 with both streams held: %0.3f cycles per voxel", held));
+    if (held > 4.0)
+      fail($sformatf("first 17 voxels at P12 with both streams held took %0.3f cycles per voxel, above 4.0", held));
+    check_counters(1'b0);
 
     // Figure and verdict
     note($sformatf("bursts P0 to P%0d and R0 to R%0d:%s", PEAK_FIXED - 1, PEAK_RANDOM - 1, summary));
