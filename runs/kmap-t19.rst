@@ -1,0 +1,58 @@
+.. ============================================================================
+.. kmap-t19.rst  Run t19: voxel queue and scan_en timed in shift mode
+.. ============================================================================
+
+kmap run t19
+============
+
+Run t19 is ``make signoff SIGNOFF_ARGS=--record BANK_CPUS=0-3`` of commit
+42f2867 on the project's machine of 2026-12-25 (15 cores), in a clean clone
+beside the locked limits, its ``build`` linked to an empty folder under
+/var/cache. Its partition is run s17. Two faults led to it.
+
+- A 16-voxel burst at (3923, 4009, 27) took 6.000 cycles per voxel against the
+  peak limit of 4.0, (1345, 873, 1) took 5.733, and random origins up to 5.000
+  (design review DR-49). The burst sends 95 of its 432 requests to bank 0, the
+  voxel table's 8 tags run out, the lane key FIFOs fill and the input register
+  held ``vox_ready`` low. Commit 42abcf1 puts a queue of 12 voxels behind the
+  input register. Commit 2877a26 made ``+test=peak`` send P0 to P13 and 16
+  random origins, and it failed on the RTL before the queue at seeds 1 to 3.
+- Both levels held ``scan_en`` by case analysis in both sign-off modes, so no
+  path from it was timed (DR-50). Commits 95e5e6e and 7a29bea leave it free in
+  shift mode. A first form of the top's change gave scan_en's paths to
+  ``ring_clk`` a maximum delay of 10 ns, which the early sign-off of CI
+  refused (``limits/shift: set_max_delay: 10 (at most 1.25)``, and the
+  exception matched no path before the chains are stitched). The crossings'
+  exceptions from ``clk`` now start at its registers instead.
+
+The partition's RTL is unchanged, and its flow, on cores 0 to 3 before the
+top's, took about 2.5 hours beside two CI runs (run t18: 4,160 s). It gave run s7's
+figures again: wire length 181,025 um, 0 router violations. The voxel queue
+takes the top from 12,985 to 13,564 scan flops, which puts its core-domain
+chains at 1,191 and 1,192 flops of the 1,200 allowed. A queue of 16 gave 13,757
+in CI's synthesis, 102 more core-domain flops than the 11 chains hold, and a
+depth of 12 suffices, because the lane engines take the first 5 voxels of a
+burst whatever the banks do.
+
+Partition run s17
+-----------------
+
+The partition's sign-off beside the top's flow, on cores 10 to 14, gave
+``SIGNOFF PASS kmap_bank: 28 passed`` with ``lock`` compared and ``record``
+written (runs/excerpts/kmap_bank-signoff-t19.txt). Its figures are run s7's:
+setup +16.4 ps and hold +7.5 ps (FF), drop 0.237%, 29.06 mW at TT (estimate).
+In shift mode ``scan_en`` is now timed to all 3,050 scan enables
+(runs/excerpts/kmap_bank-scan-en-t19.txt):
+
+=======  ==================  ==================  ==========================
+Corner   Setup from scan_en  Hold from scan_en   Shift mode's worst setup
+=======  ==================  ==================  ==========================
+SS       +3,873.6 ps         +77.1 ps            +3,873.6 ps (was +3,883)
+TT       +3,991.0 ps         +51.0 ps            +3,991.0 ps
+FF       +4,052.2 ps         +34.3 ps            +4,052.2 ps
+=======  ==================  ==================  ==========================
+
+Top run t19
+-----------
+
+TOP_RESULTS
