@@ -137,6 +137,16 @@ involve SRAM paths.
    "kmap t16 final", "ECO (7,482 swaps, one of them u_bank1's clock feed buffer; no ECO route needed) and final", "e81cf63", "+16.0 / 0", "-4.0 (FF, flow SDC)", "0", "0 router violations", "88,894 instances", "kmap-t15"
    "kmap t16 signoff", "make signoff of 3db0624: SIGNOFF PASS (28 passed, record not applicable); own checks PASS, margin correlation included; hand-off and pin check PASS", "e81cf63", "+14.4 / 0", "+3.1 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t15"
    "kmap t16 release", "signoff --release in the clean clone at 3db0624, beside that run's own checks, PASS (29 passed)", "e81cf63", "+14.4 / 0", "+3.1 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t15"
+   "kmap_bank s16", "make signoff BANK_CPUS=4-7 of b63800f (run t18) from an empty cache: the partition rebuilt from RTL (4,160 s); run s7's figures", "d37515a", "+16.4 / 0", "+7.5 (FF)", "0", "0", "21,393 cells", "kmap-t17"
+   "kmap_bank s16 signoff", "partition sign-off in that make signoff, PASS (29 passed, lock 2 of 2 and record 17 of 17 compared)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t17"
+   "kmap_bank s16 release", "make release-level after it, PASS (29 passed)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t17"
+   "kmap t18 final", "that make signoff's top flow (6,036 s on 10 threads), every stage at run t16's figures", "e81cf63", "+16.0 / 0", "-4.0 (FF, flow SDC)", "0", "0 router violations", "88,894 instances", "kmap-t17"
+   "kmap t18 signoff", "top sign-off in that make signoff, PASS (30 passed, lock 2 of 2 and record 18 of 18 compared); own checks, hand-off and release without a result (machine replaced)", "e81cf63", "+14.4 / 0", "+3.1 (FF)", "n/a", "0 DRC, LVS clean", "61,716 cells", "kmap-t17"
+   "kmap_bank s17", "make signoff SIGNOFF_ARGS=--record of 42f2867 (run t19) from an empty cache: the partition rebuilt from RTL, beside two CI runs; run s7's figures", "d37515a", "+16.4 / 0", "+7.5 (FF)", "0", "0", "21,393 cells", "kmap-t19"
+   "kmap_bank s17 signoff", "partition sign-off in that make signoff, PASS (28 passed, lock compared, record written); scan_en timed in shift mode", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t19"
+   "kmap t19 place", "that make signoff's top placement, RTL with the voxel queue", "42abcf1", "-269.0 / n/a", "-14.7", "n/a", "n/a", "n/a", "kmap-t19"
+   "kmap t19 cts", "clock tree, 7,166 hold buffers", "42abcf1", "+12.3 / 0", "+6.1", "n/a", "n/a", "92,205 instances", "kmap-t19"
+   "kmap t19 grt", "global route, 16.15% of the resource used", "42abcf1", "+9.8 / 0", "+0.6", "0", "n/a", "92,205 instances", "kmap-t19"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed
