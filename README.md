@@ -24,52 +24,47 @@ same database as runs s8, s10, s11 and s14) is in runs/kmap_bank.png, and the
 drop maps of run t7's rails in runs/kmap-drop-vdd.png and
 runs/kmap-drop-vss.png.
 
-**Status.** Both levels are signed off, with the locked limits and the
-recorded figures compared. `make signoff` of commit b63800f, run in a clean
-clone beside the locked limits from an empty build cache on 2026-12-24, rebuilt
-both levels from RTL and gave `SIGNOFF PASS kmap_bank: 29 passed` on partition
-run s16 and `SIGNOFF PASS kmap: 30 passed` on top run t18, `lock` and `record`
-passing at both levels (runs/excerpts/kmap_bank-signoff-t18.txt,
-runs/excerpts/kmap-signoff-t18.txt, record runs/kmap-t17.rst). Every stage of
-both levels gave the figures of runs s7 and t16 again, the detailed router's
-rounds included. Commit b63800f adds to the flow of run t16 (commit 3db0624)
-the top's Liberty views measured on the routed top with the partitions' routed
-netlists and SPEF linked in (stage `top-tables`, DR-46), the liberty check at
-the top, and the margin check's sign-off stage read as sign-off reads it
-(DR-47). The run's `top-tables` counted the SDC's 5 fF port load into each
-input's capacitance; commit 4c95a93 takes it off, and its `top-tables` on run
-t18's databases gave the views that are handed off, which pass the liberty
-check at SS, TT and FF (8,065 figures of 1,207 arcs, worst +0.29 ps). The own
-checks of run t18 are listed under "Targets and results".
-The RTL is frozen at commit e81cf63. The commits after 3db0624 change no RTL,
-constraint, floorplan or stage up to the writer's views; the rows of the table
-below that name run t16 or s14 have the same figures in runs t18 and s16.
+**Status.** The RTL of commit 42abcf1 is not yet signed off at the top.
+It adds a queue of 12 voxels to the voxel input, so that every 16-voxel 4 x 4
+patch into an idle block runs at the peak of 4.0 cycles per voxel (design
+review DR-49), and both levels now time `scan_en` in shift mode (DR-50).
+`make signoff SIGNOFF_ARGS=--record` of commit 42f2867, in a clean clone
+beside the locked limits from an empty build cache on 2026-12-25 (run t19,
+record runs/kmap-t19.rst), gave `SIGNOFF PASS kmap_bank: 28 passed` on
+partition run s17 (runs/excerpts/kmap_bank-signoff-t19.txt). The top's run t19
+had reached detailed routing when this status was written, with 0 overflow
+and +9.8 ps of setup at global route, and has no sign-off verdict yet.
+The last top signed off is run t18 (`make signoff` of commit b63800f,
+`SIGNOFF PASS kmap: 30 passed`, RTL of commit e81cf63 before the queue,
+runs/excerpts/kmap-signoff-t18.txt). The commits after 42f2867 add to the
+peak run a 4 x 8 patch with both output streams held and change only
+documents and run records.
 
 ## Targets and results
 
 The targets are the specification's (signoff/kmap.limits.toml,
 signoff/kmap_bank.limits.toml and the requirements). "Partition sign-off" is
-the partition's sign-off in `make signoff` of commit 3db0624 on run s14 (SIGNOFF
-PASS, 27 checks with `record` not applicable,
-runs/excerpts/kmap_bank-signoff-t16.txt); run s14 rebuilt run s7 from RTL
-with the same figures (runs/kmap_bank-s7.rst gives them), and every sign-off
-of that database gave the same figures. "Top sign-off" is the top's sign-off
-in that `make signoff` on run t16 (runs/kmap-t15.rst,
-runs/excerpts/kmap-signoff-t16.txt): `SIGNOFF PASS kmap: 28 passed`. Rows
-marked t7 are from run t7 (runs/kmap-t7.rst) and have not been measured again.
-The own checks' rows are from the step `own-checks` of that `make signoff`
-unless they name another run.
+the partition's sign-off in `make signoff` of commit 42f2867 on run s17
+(SIGNOFF PASS, 28 checks with `record` written,
+runs/excerpts/kmap_bank-signoff-t19.txt), whose layout figures are those of
+run s7 (runs/kmap_bank-s7.rst). "CI" is `.ci/run` on the commit named. "Top
+sign-off" rows name their run: run t18 is the last top signed off, on the RTL
+before the voxel queue (runs/kmap-t17.rst, runs/excerpts/kmap-signoff-t18.txt),
+with the figures of run t16; run t19 is the current RTL's top. Rows marked t7
+are from run t7 (runs/kmap-t7.rst) and have not been measured again. The own
+checks' rows are from run t16's `make signoff` (commit 3db0624), since the own
+checks of runs t18 and t19 have no result.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| Sustained rate, workload at 50% load | at most 5.0 cycles per voxel (4.5 planned) | 4.400 | bench `+test=workload`, top sign-off (run t16) |
-| Peak rate, twelve 16-voxel bursts P0 to P11 | at most 4.0 cycles per voxel in each | 4.000 in every burst | bench `+test=peak`, same run |
-| First-probe latency, every offset and bank | at most 16 cycles | 16 | bench `+test=latency`, same run |
-| Bench on RTL | every run passes | 11 of 11 runs, 15 of 15 items | top sign-off (run t16); CI on commit 3db0624 |
+| Sustained rate, workload at 50% load | at most 5.0 cycles per voxel (4.5 planned) | 4.398 | bench `+test=workload`, partition sign-off (run s17, commit 42f2867) and CI |
+| Peak rate, every 16-voxel 4 x 4 patch into an idle block | at most 4.0 cycles per voxel in each burst | 4.000 in each of 30 bursts (P0 to P13 and 16 random origins, seed 1; seeds 1 to 8 run by hand); the worst burst is 4.000; 4.000 over the first 17 voxels of a 4 x 8 patch with both output streams held | bench `+test=peak`, same runs (the held patch from commit 03efd80, in CI) |
+| First-probe latency, every offset and bank | at most 16 cycles | 16 | bench `+test=latency`, same runs |
+| Bench on RTL | every run passes | 11 of 11 runs, 15 of 15 items | CI on commit 7a29bea; partition sign-off (run s17) |
 | Coverage, lines and branches | at least 90% | top 100% (1,131 lines) and 100% (387 branches); partition 100% and 100% | `signoff --only bench,coverage,mutants` on the RTL of commit 52d50e7 (the scan ports widened after it); top and partition sign-off; CI on commit 648dd7f |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; partition 30 of 30, 19 of 20 (one kept as equivalent, with its reason) | same runs |
-| Partition setup at 800 MHz | slack at least 0, every mode and corner | +16.4 ps (func, SS), +170.7 ps (TT), +238.8 ps (FF), +3,883 ps (shift, SS) | partition sign-off (run s14, commit 3db0624; the same figures as run s7) |
-| Partition hold | slack at least 0 | +28.1 ps (SS), +17.9 ps (TT), +7.5 ps (FF) | same run |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 (96.7%), 20 of 20 (CI on commit 7a29bea); partition 29 of 30, 18 of 20 (partition sign-off, run s17) | same runs |
+| Partition setup at 800 MHz | slack at least 0, every mode and corner | +16.4 ps (func, SS), +170.7 ps (TT), +238.8 ps (FF); shift +3,873.6 ps (SS), +4,052.2 ps (FF), now on paths from `scan_en` | partition sign-off (run s17, commit 42f2867; runs/excerpts/kmap_bank-scan-en-t19.txt) |
+| Partition hold | slack at least 0 | +28.1 ps (SS), +17.9 ps (TT), +7.5 ps (FF); from `scan_en` +77.1 ps (SS), +34.3 ps (FF) | same run |
 | Partition clock | slew at most 60 ps, port skew at most 62.5 ps | 14.7 ps; port skew 15.5 ps (SS) | same run |
 | Partition slew | at most 320 ps | 306.5 ps (SS) | same run |
 | Partition routing, DRC, LVS | no violation | 0 router violations, 0 DRC violations, LVS clean | same run |
@@ -99,23 +94,24 @@ unless they name another run.
 ## Closed and open
 
 Closed:
-- Specification, interface, design review (DR-1 to DR-45, each with the run that covers it and its result) and integration notes in doc/.
-- Reference, cycle and Murphi models (model/); the cycle model gives the RTL's 4.000 on every peak burst.
-- Full RTL of both levels, frozen at e81cf63: a clock gate per storage entry (365 gates), key FIFOs of 18 and coordinate FIFOs of 8 entries, the snapshot handshake out of the core reset, and 44 scan ports. The self-checking bench passes its eleven runs on it, with 100% of lines and branches covered at both levels.
-- The partition from RTL to GDS and views, signed off: `SIGNOFF PASS` in `make signoff` of commits 49195f9 (run s8), fc4e2a0 and f68ce78 (run s10, rebuilt from RTL on a replaced machine), 3359a83 (run s11, the same database with measured views) and 3db0624 (run s14, rebuilt from RTL on a replaced machine with the same figures), and with `--release` on runs s7, s10, s11 and s14 (28 passed).
+- Specification, interface, design review (DR-1 to DR-50, each with the run that covers it and its result) and integration notes in doc/.
+- Reference, cycle and Murphi models (model/); the cycle model follows the voxel queue and gives the RTL's 4.000 on bursts P0 to P13.
+- Full RTL of both levels, frozen at 42abcf1: a queue of 12 voxels behind the voxel input register (DR-49), a clock gate per storage entry, key FIFOs of 18 and coordinate FIFOs of 8 entries, the snapshot handshake out of the core reset, and 44 scan ports. The self-checking bench passes its eleven runs on it, with 100% of lines and branches covered at both levels, and `+test=peak` checks every burst it sends, random origins included (CI on commit 7a29bea, 2,071 s beside the partition's flow).
+- The partition from RTL to GDS and views, signed off: `SIGNOFF PASS` in `make signoff` of commits 49195f9 (run s8), fc4e2a0 and f68ce78 (run s10, rebuilt from RTL on a replaced machine), 3359a83 (run s11, the same database with measured views) and 3db0624 (run s14, rebuilt from RTL on a replaced machine with the same figures), and with `--release` on runs s7, s10, s11 and s14 (28 passed); on run s16 in `make signoff` of b63800f (29 passed, `lock` and `record` compared) and on run s17 in `make signoff` of 42f2867 (28 passed, `record` written), whose shift mode times `scan_en` (DR-50).
 - The partition's Liberty views agree with its routed netlist at SS, TT and FF (`make check-liberty`, worst +0.32 ps), because their tables are measured on the routed block after the view writer, with early clock-to-output arcs (DR-44).
-- The top from RTL to GDS and views at full size, signed off on those views: `SIGNOFF PASS kmap: 28 passed` on run t16 in `make signoff` of commit 3db0624 from a clean clone and an empty cache (as on run t13 at commit 3359a83). Setup and hold are met in both modes at every corner, slew and capacitance within their limits, 0 router violations with no ECO route, DRC and LVS clean, drop 1.42%, and gate-level simulation and the RTL match of the ECO's netlist pass. `signoff run --release` gave `SIGNOFF PASS kmap: 29 passed` on the same database (runs/excerpts/kmap-release-t16.txt).
-- CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commits 54d3f57, eca58d3, 07f2e9a and b153c09, on commits 6934da1 (762 s), 5f64fe7, b6c8121 and 43650bb (686 s, idle machine), on commit 648dd7f (1,382 s on 5 cores beside the top's flow of run t12), on commits bed685a (700 s) and 59dcf35 (711 s, idle machine), and on commit a270ace (662 s on 5 cores beside the top's release run) on commit 862ed96, the tag v1.1 (748 s, idle machine), on commit 1bcc384 (718 s, idle machine), on commit 3db0624, whose `make signoff` this README cites (979 s, beside the partition's flow on 4 cores), and on commit e5edc8d (771 s, idle machine); the commits after e5edc8d change only this README and the opening of the run record of runs t14 to t16.
+- The top on the RTL before the voxel queue (commit e81cf63), from RTL to GDS and views at full size, signed off on those views: `SIGNOFF PASS kmap: 30 passed` on run t18 in `make signoff` of commit b63800f with `lock` and `record` compared, and `SIGNOFF PASS kmap: 28 passed` on run t16 in `make signoff` of commit 3db0624 from a clean clone and an empty cache (as on run t13 at commit 3359a83). Setup and hold are met in both modes at every corner, slew and capacitance within their limits, 0 router violations with no ECO route, DRC and LVS clean, drop 1.42%, and gate-level simulation and the RTL match of the ECO's netlist pass. `signoff run --release` gave `SIGNOFF PASS kmap: 29 passed` on the same database (runs/excerpts/kmap-release-t16.txt).
+- CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commits 54d3f57, eca58d3, 07f2e9a and b153c09, on commits 6934da1 (762 s), 5f64fe7, b6c8121 and 43650bb (686 s, idle machine), on commit 648dd7f (1,382 s on 5 cores beside the top's flow of run t12), on commits bed685a (700 s) and 59dcf35 (711 s, idle machine), and on commit a270ace (662 s on 5 cores beside the top's release run) on commit 862ed96, the tag v1.1 (748 s, idle machine), on commit 1bcc384 (718 s, idle machine), on commit 3db0624 (979 s, beside the partition's flow on 4 cores), on commit e5edc8d (771 s, idle machine), on commits b63800f and 21da453, and on commit 7a29bea (2,071 s beside the partition's flow), the RTL, testbench and constraints of run t19.
 
 Open (`signoff/pending` holds no sign-off miss; these are the other open items and known weaknesses):
-- Thin margins on run t16: hold +3.1 ps at FF (+7.5 ps in flat timing) from the partition output `u_bank1/res_key[29]` through one hold buffer to `u_slot_alloc.g_flag[1].g_far.transfer_key[29]`, the path that failed run t14 by 0.24 ps and that the ECO now holds by slowing `u_bank1`'s own clock feed buffer; setup +14.4 ps at SS (+9.9 ps flat, on another path) from `scan_in[25]` into `u_bank6`'s scan input; and the worst slew 315.4 ps against 320 ps at SS. A later change of the top's placement or tree can break them, and run t16's detailed router took other rounds than run t14's on the same inputs, so the router is not bound to repeat across machines.
-- The top's own Liberty views (`kmap_slow.lib` and the others) are the view writer's, without measured tables: their input constraints leave out the derates, their clock to output is the late path alone and their output transitions leave out the top's wire. Timing across `kmap`'s edge should be signed off flat. A probe of `view_tables.tcl` on run t13's top (slow corner, in a scratch variant) stopped at `ring_rst_n`, whose setup arc the writer takes from a recovery check, which the script does not look for.
-- The top's tree still takes the partitions' delays 10% early for its hold repair (`flow/kmap/post_cts.tcl`), a margin set when each partition output had only its late arc. It now stands as margin on top of the measured early arcs, as its comment says; with hold at +3.1 ps at FF it has not been tried without it.
-- The margin check's own timing of the sign-off stage at the top (`scripts/endpoint_slacks.tcl`, slow corner) starts its 1,000 worst endpoints at -0.7 ps of setup, where the sign-off reads +14.4 ps (runs t14 and t16); the difference has not been traced, and the check's losses may read high by it.
-- The testbench's eleven runs took 41 to 43 s of simulation on a loaded machine, over the specification's 40 s.
-- The output stage of two entries stands twice in the RTL (kmap_coord_out and kmap_pair_out) rather than as one module; the RTL is frozen.
-- The workload's whole-frame ratio of new outputs per voxel is 5.75, above 5, so the sustained target is met only on the tile window that the specification defines (design review DR-18).
-- The router's shorts beside the spine's supply stacks (runs t8 to t11, at the row edge y = 147.40 um) did not occur in runs t12 to t16, but the stacks are unchanged, so they can return; the ECO route is kept for them.
+- The top is not signed off on the current RTL (commit 42abcf1). Run t19's top flow and sign-off, the own checks and the hand-off of that run have no result yet, so the top's rows of the targets table are those of runs t16 and t18, on the RTL before the voxel queue, and the top's shift-mode paths from `scan_en` are not yet measured.
+- The bench's peak run leaves one mutant of the top alive: bit 3 of the voxel queue's count inverted in its room check (`rtl/kmap_voxel_in.v`, survivor 19 in CI). No run fills the queue beyond 4 entries, the held patch included, so the queue's depth is not seen at the ports. The partition's mutants left three alive in run s17 (`kmap_inflight.v` line 210, `kmap_bank_input.v` line 53, `kmap_sweep.v` line 15), against one before; they have no better test yet.
+- Thin margins on run t16 and t18: hold +3.1 ps at FF (+7.5 ps in flat timing) from the partition output `u_bank1/res_key[29]` through one hold buffer to `u_slot_alloc.g_flag[1].g_far.transfer_key[29]`, setup +14.4 ps at SS from `scan_in[25]` into `u_bank6`'s scan input, and the worst slew 315.4 ps against 320 ps at SS.
+- The top's measured Liberty views (commit 4c95a93) passed the liberty check on run t18's databases (worst +0.29 ps); run t19's views have not been checked. The partition's input capacitances in its views are the writer's and are not compared.
+- The top's tree still takes the partitions' delays 10% early for its hold repair (`flow/kmap/post_cts.tcl`), a margin set when each partition output had only its late arc. It now stands as margin on top of the measured early arcs, as its comment says; it has not been tried without it.
+- The testbench's eleven runs took 66 to 68 s of simulation (CI and run s17), over the specification's 40 s, because the peak run now sends 31 bursts, each after its own core reset.
+- The output stage of two entries stands twice in the RTL (kmap_coord_out and kmap_pair_out) rather than as one module, and the voxel queue's entries have the same form as the lane key FIFOs' entries in kmap_xbar; the RTL is frozen.
+- The workload's whole-frame ratio of new outputs per voxel is 5.75, above 5, so the sustained target is met only on the workload's window (design review DR-18), and other tiles can run slower.
+- The router's shorts beside the spine's supply stacks (runs t8 to t11, at the row edge y = 147.40 um) did not occur in runs t12 to t18, but the stacks are unchanged, so they can return; the ECO route is kept for them.
 
 ## Releases
 
@@ -148,6 +144,8 @@ times below are those of the machine that ran each run:
 |---|---|---|---|---|---|---|
 | t16, commit 3db0624 | the project's machine of 2026-12-23 (15 cores) | 3,451 s | 5,513 s | 4,497 s | 3,221 s | 16,700 s |
 | t17, commit 6fac2db | another machine of the same kind | 5,991 s | 10,872 s | not reported | not reported | not reported |
+| t18, commit b63800f | the project's machine of 2026-12-24 (15 cores) | 4,160 s | 6,036 s | 4,266 s | no result (machine replaced) | no result |
+| t19, commit 42f2867 | the project's machine of 2026-12-25 (15 cores) | about 9,000 s, beside two CI runs | running | no result yet | no result yet | no result yet |
 
 Open items in `signoff/pending`: none. The open items that are not sign-off
 misses are listed under "Closed and open".
