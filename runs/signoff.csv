@@ -17,16 +17,16 @@ kmap,timed_endpoints,55268
 kmap,wire_length_um,778319
 kmap_bank,bench_first_probe_latency_cycles,16
 kmap_bank,bench_peak_cycles_per_voxel,4
-kmap_bank,bench_sustained_cycles_per_voxel,4.4
+kmap_bank,bench_sustained_cycles_per_voxel,4.398
 kmap_bank,cell_area_um2,3421.11
 kmap_bank,core_area_um2,11409.5
 kmap_bank,die_area_um2,11878.6
 kmap_bank,excepted_endpoints,0
-kmap_bank,exceptions,2
+kmap_bank,exceptions,1
 kmap_bank,hold_slack_ns,0.007534
 kmap_bank,period_ns,1.25
 kmap_bank,power_mw,29.0553
 kmap_bank,setup_slack_ns,0.016386
 kmap_bank,synth_cells,23900
-kmap_bank,timed_endpoints,12856
+kmap_bank,timed_endpoints,15906
 kmap_bank,wire_length_um,181025
