@@ -147,6 +147,8 @@ involve SRAM paths.
    "kmap t19 place", "that make signoff's top placement, RTL with the voxel queue", "42abcf1", "-269.0 / n/a", "-14.7", "n/a", "n/a", "n/a", "kmap-t19"
    "kmap t19 cts", "clock tree, 7,166 hold buffers", "42abcf1", "+12.3 / 0", "+6.1", "n/a", "n/a", "92,205 instances", "kmap-t19"
    "kmap t19 grt", "global route, 16.15% of the resource used", "42abcf1", "+9.8 / 0", "+0.6", "0", "n/a", "92,205 instances", "kmap-t19"
+   "kmap t19 route", "detailed route (59:32 beside CI), rounds 25,274, 4,097, 2,895, 12, 12 and 0 violations", "42abcf1", "n/a", "n/a", "0", "0 router violations", "92,205 instances", "kmap-t19"
+   "kmap t19 eco", "ECO: 8,317 threshold swaps, one endpoint short (u_bank6/scan_in[2]), 9 pins over the slew limit; the session stopped in its ECO route, so no sign-off", "42abcf1", "-11.9 / -11.9", "+1.6 (FF, flow SDC)", "0", "n/a", "92,205 instances", "kmap-t19"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

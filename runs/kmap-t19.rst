@@ -55,4 +55,35 @@ FF       +4,052.2 ps         +34.3 ps            +4,052.2 ps
 Top run t19
 -----------
 
-TOP_RESULTS
+The top's flow started at 01:20 on cores 0 to 9 (10 threads). Its stages
+gave the figures below, at the slow corner in the flow's SDC for setup and at
+the corner named for hold:
+
+=============  ==========  ==========  ==========  ==========================================
+Stage          Setup WNS   Hold        Instances   Note
+=============  ==========  ==========  ==========  ==========================================
+placement      -269.0      -14.7       n/a         worst path the read pointer fan-out of pair
+                                                   lane 3, as in run t16 (-204.9)
+clock tree     +12.3       +6.1        92,205      7,166 hold buffers, 8.7% SLVT
+global route   +9.8        +0.6        92,205      0 overflow, 16.15% of the resource used
+detailed       n/a         n/a         92,205      0 violations after the rounds below
+route                                              (59:32, 13.1 GB at peak, beside CI)
+ECO            -11.9       +1.6 (FF)   92,205      8,317 threshold swaps, 1 setup violator
+                                                   (``u_bank6/scan_in[2]``), 9 pins over the
+                                                   slew limit
+=============  ==========  ==========  ==========  ==========================================
+
+The router's ``Number of violations`` by round were 25,274, 4,097, 2,895 and
+then 12, 12 and 0. Before its swaps the ECO read -66.7 ps of setup at
+``u_xbar.g_lane[6].vacant[17]`` and -12.0 ps of hold at SS, and its swaps left
+one endpoint short, the scan input of chain 2 into ``u_bank6``, the port path
+that was also the worst of runs t16 and t18 (+14.4 ps at sign-off). The ECO
+stage went on to an ECO route for the slew repairs.
+
+Run t19 ended in its ECO route, before the top's sign-off, so the top has no
+sign-off verdict, and its own checks, measured views and hand-off have no
+result. The ECO's -11.9 ps is the flow's figure, which read 1.6 ps above the
+sign-off's in run t16, so the sign-off is likely to miss setup on this path
+too. The next run has to recover it before sign-off, by the port buffer of
+``scan_in[2]`` or the placement of that chain's first flop in ``u_bank6``'s
+column, and the slew repairs must be judged after the ECO route.

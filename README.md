@@ -32,8 +32,11 @@ review DR-49), and both levels now time `scan_en` in shift mode (DR-50).
 beside the locked limits from an empty build cache on 2026-12-25 (run t19,
 record runs/kmap-t19.rst), gave `SIGNOFF PASS kmap_bank: 28 passed` on
 partition run s17 (runs/excerpts/kmap_bank-signoff-t19.txt). The top's run t19
-had reached detailed routing when this status was written, with 0 overflow
-and +9.8 ps of setup at global route, and has no sign-off verdict yet.
+routed with 0 overflow and 0 router violations, and its ECO left one endpoint
+11.9 ps short of setup in the flow's view (`u_bank6/scan_in[2]`, the port path
+that was also the worst of runs t16 and t18) and 9 pins over the slew limit.
+The run ended in its ECO route, so the top has no sign-off verdict on this
+RTL.
 The last top signed off is run t18 (`make signoff` of commit b63800f,
 `SIGNOFF PASS kmap: 30 passed`, RTL of commit e81cf63 before the queue,
 runs/excerpts/kmap-signoff-t18.txt). The commits after 42f2867 add to the
@@ -81,7 +84,8 @@ checks of runs t18 and t19 have no result.
 | Top routing, DRC, LVS | no violation | 0 router violations (no ECO route needed), 0 DRC violations, LVS clean (the kit has no LVS deck: metal traced to the cells' pins) | top sign-off (run t16) |
 | Top static drop | at most 1.5% | 1.42% on VDD (9.94 mV), 1.27% on VSS (8.90 mV) (estimate: SRAMs at 3 mW) | top sign-off (run t16) |
 | Top power on the workload | reported | 254.4 mW at TT (estimate: each partition counts with its own run's 29.06 mW) | top sign-off (run t16) |
-| Spine global route (DR-5) | no overflow | 0 overflow (16.19% of the resource used) | run t16's global route |
+| Spine global route (DR-5) | no overflow | 0 overflow (16.15% of the resource used) | run t19's global route (run t16: 16.19%) |
+| Top flow on the current RTL | setup and hold met, no router violation | placement -269.0 ps; tree +12.3 / +6.1 ps; global route +9.8 / +0.6 ps; 0 router violations; ECO -11.9 ps (one endpoint) and +1.6 ps hold at FF in the flow's SDC, 9 pins over the slew limit; no sign-off | run t19 (commit 42f2867), runs/kmap-t19.rst |
 | Channels between partitions | at most 12 um | 11.98 um | `check_floorplan` on run t16 (as on runs t7 and t13) |
 | SLVT share | at most 32% per level | partition 8.6%, top 9.9% | `slvt_share` on the sign-off netlists of runs s14 and t16 |
 | Scan | chains of at most 1,200 flops, every chain shifts | partition 4 chains of 762 to 763, top 44 chains of 455 to 1,140 flops, `scan_shift_sim` PASS at both levels; `check_floorplan` finds all 3,050 and 12,985 scan flops on their chains | sign-off netlists of runs s14 and t16 |
@@ -103,7 +107,7 @@ Closed:
 - CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commits 54d3f57, eca58d3, 07f2e9a and b153c09, on commits 6934da1 (762 s), 5f64fe7, b6c8121 and 43650bb (686 s, idle machine), on commit 648dd7f (1,382 s on 5 cores beside the top's flow of run t12), on commits bed685a (700 s) and 59dcf35 (711 s, idle machine), and on commit a270ace (662 s on 5 cores beside the top's release run) on commit 862ed96, the tag v1.1 (748 s, idle machine), on commit 1bcc384 (718 s, idle machine), on commit 3db0624 (979 s, beside the partition's flow on 4 cores), on commit e5edc8d (771 s, idle machine), on commits b63800f and 21da453, and on commit 7a29bea (2,071 s beside the partition's flow), the RTL, testbench and constraints of run t19.
 
 Open (`signoff/pending` holds no sign-off miss; these are the other open items and known weaknesses):
-- The top is not signed off on the current RTL (commit 42abcf1). Run t19's top flow and sign-off, the own checks and the hand-off of that run have no result yet, so the top's rows of the targets table are those of runs t16 and t18, on the RTL before the voxel queue, and the top's shift-mode paths from `scan_en` are not yet measured.
+- The top is not signed off on the current RTL (commit 42abcf1). Run t19's ECO reads -11.9 ps of setup at `u_bank6/scan_in[2]` and 9 pins over the slew limit in the flow's view, and its ECO route, sign-off, own checks, measured views and hand-off have no result (runs/kmap-t19.rst), so the top's rows of the targets table are those of runs t16 and t18, on the RTL before the voxel queue, and the top's shift-mode paths from `scan_en` are not yet measured.
 - The bench's peak run leaves one mutant of the top alive: bit 3 of the voxel queue's count inverted in its room check (`rtl/kmap_voxel_in.v`, survivor 19 in CI). No run fills the queue beyond 4 entries, the held patch included, so the queue's depth is not seen at the ports. The partition's mutants left three alive in run s17 (`kmap_inflight.v` line 210, `kmap_bank_input.v` line 53, `kmap_sweep.v` line 15), against one before; they have no better test yet.
 - Thin margins on run t16 and t18: hold +3.1 ps at FF (+7.5 ps in flat timing) from the partition output `u_bank1/res_key[29]` through one hold buffer to `u_slot_alloc.g_flag[1].g_far.transfer_key[29]`, setup +14.4 ps at SS from `scan_in[25]` into `u_bank6`'s scan input, and the worst slew 315.4 ps against 320 ps at SS.
 - The top's measured Liberty views (commit 4c95a93) passed the liberty check on run t18's databases (worst +0.29 ps); run t19's views have not been checked. The partition's input capacitances in its views are the writer's and are not compared.
@@ -145,7 +149,7 @@ times below are those of the machine that ran each run:
 | t16, commit 3db0624 | the project's machine of 2026-12-23 (15 cores) | 3,451 s | 5,513 s | 4,497 s | 3,221 s | 16,700 s |
 | t17, commit 6fac2db | another machine of the same kind | 5,991 s | 10,872 s | not reported | not reported | not reported |
 | t18, commit b63800f | the project's machine of 2026-12-24 (15 cores) | 4,160 s | 6,036 s | 4,266 s | no result (machine replaced) | no result |
-| t19, commit 42f2867 | the project's machine of 2026-12-25 (15 cores) | about 9,000 s, beside two CI runs | running | no result yet | no result yet | no result yet |
+| t19, commit 42f2867 | the project's machine of 2026-12-25 (15 cores) | about 9,000 s, beside two CI runs | ended in the ECO route after about 11,000 s | no result | no result | no result |
 
 Open items in `signoff/pending`: none. The open items that are not sign-off
 misses are listed under "Closed and open".
