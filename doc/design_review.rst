@@ -641,11 +641,14 @@ reason for none, and the run that covers it with its result. Runs named
        pacing through any 16-voxel burst, whatever the hash does with its
        keys. The uncontended path still loads the lane engines from the input
        register, so the latency is unchanged.
-     - ``+test=peak``: bursts P0 to P13, with (3923, 4009, 27) and
-       (1345, 873, 1), and 16 random origins from the run's seed, every one at
-       4.000 at seeds 1 to 8. The same run fails on the RTL before the queue
-       at seeds 1 to 3. ``+test=latency`` gives 16 cycles and
-       ``+test=workload`` 4.398 cycles per voxel.
+     - ``+test=peak``: bursts P0 to P15, with (3923, 4009, 27) and
+       (1345, 873, 1), the two bursts that fill the queue deepest in the
+       cycle model, (3885, 1936, 31) and (862, 3842, 22), and 16 random
+       origins from the run's seed, every one at 4.000 at seeds 1 to 8 (P14
+       and P15 at seeds 1 to 3). The same run fails on the RTL before the
+       queue at seeds 1 to 3, and with the queue's room check stopped at 4
+       entries P14 and P15 run at 5.200 and 4.867. ``+test=latency`` gives
+       16 cycles and ``+test=workload`` 4.398 cycles per voxel.
    * - DR-50
      - Both levels' SDCs held ``scan_en`` by case analysis in both sign-off
        modes, at 0 in function and at 1 in shift, so no path from it was timed

@@ -336,16 +336,24 @@ required at 4.5 cycles per voxel or better before the RTL was written.
 The limit holds for every 4 x 4 patch. Each burst is a patch of plane z0 at
 origin (x0, y0), sent in the order that the Ilheus-KMAP Interface, section 5.1,
 gives, with the reset configuration and both readys high. The testbench run
-``+test=peak`` sends the fourteen bursts listed below and 16 bursts at random
+``+test=peak`` sends the sixteen bursts listed below and 16 bursts at random
 origins drawn from the run's seed, whose patches lie inside the coordinate space.
 Every burst follows its own core reset, so it meets a swept table and the reset
 state of the lane rotation and of every round-robin pointer. The run prints each
 burst's rate, fails on any burst above 4.0 and gives the worst as
 ``peak_cycles_per_voxel``. It then sends a 4 x 8 patch at P12's origin with both
-output streams held, whose first 17 voxels (5 into the lane engines, 12 into the
-queue) must keep the pace. ``python3 model/kmap_cycle.py`` runs the fourteen
-listed bursts. No offset of these fourteen is clipped, and P2 to P5, P12 and P13
-load some banks far above the mean.
+output streams held, whose first 17 voxels must keep the pace. ``python3
+model/kmap_cycle.py`` runs the sixteen listed bursts and gives for each the
+deepest voxel queue, input register included. No offset of these sixteen is
+clipped, and P2 to P5 and P12 to P15 load some banks far above the mean.
+
+P14 and P15 are the bursts that fill the voxel queue deepest: of 120,000 random
+origins that ``python3 model/kmap_cycle.py --queue-search 30000 --queue-seed N``
+sends at seeds 1 to 4, 5 took the queue to 6 voxels, input register included,
+and none deeper. They are the only listed bursts that need more than 4 queue
+entries behind the register, so they show the queue's depth at the ports. The
+held patch does not: with both output streams held, the banks' buffers and the
+lane engines take its voxels, and the queue stays short.
 
 =======  ====================  ===========================================
 Burst    Origin (x0, y0, z0)   Choice
@@ -364,6 +372,8 @@ P10      (3900, 100, 8)        near the y = 0 edge
 P11      (2500, 2500, 60)      near the top of the z range
 P12      (3923, 4009, 27)      95 of 432 requests to bank 0, 84 to bank 7
 P13      (1345, 873, 1)        uneven bank load, near the z = 0 edge
+P14      (3885, 1936, 31)      116 of 432 requests to bank 6, voxel queue 6
+P15      (862, 3842, 22)       105 of 432 requests to bank 1, voxel queue 6
 =======  ====================  ===========================================
 
 The rates obtained are shown below. The model figures come from
@@ -379,9 +389,9 @@ Figure                                   Cycles per voxel     Source
 Sustained, ``INFLIGHT_ENTRIES`` 12       4.39                 cycle model
 Sustained, ``INFLIGHT_ENTRIES`` 16       4.45                 cycle model
 Long burst, ``INFLIGHT_ENTRIES`` 16      4.29                 cycle model
-Peak, worst of P0 to P13                 4.000                cycle model
+Peak, worst of P0 to P15                 4.000                cycle model
 Sustained, RTL                           4.398                ``+test=workload``
-Peak, RTL, worst of the 30 bursts        4.000                ``+test=peak``
+Peak, RTL, worst of the 32 bursts        4.000                ``+test=peak``
 =======================================  ===================  ==========================
 
 Every burst runs at 4.000 cycles per voxel, with a gap of exactly 4 cycles between
@@ -1108,7 +1118,7 @@ Run                Content
 =================  ======================================================================
 ``workload``       sustained lidar workload at 50% load, prints
                    ``sustained_cycles_per_voxel`` and gives the activity for power
-``peak``           bursts P0 to P13 of section 5.1 and 16 bursts at random origins
+``peak``           bursts P0 to P15 of section 5.1 and 16 bursts at random origins
                    from the run's seed, each after its own core reset, prints each
                    burst's rate and the worst as ``peak_cycles_per_voxel``, and fails
                    on any burst above 4.0

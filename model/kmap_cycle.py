@@ -5,6 +5,7 @@
 import argparse
 import collections
 import heapq
+import random
 import sys
 import time
 
@@ -288,6 +289,7 @@ class Top:
         # Input and expansion
         self.input_queue = collections.deque()
         self.input_ready = False
+        self.deepest_queue = 0
         self.pace = 0
         self.expanding = None
         self.expand_step = 0
@@ -481,6 +483,7 @@ class Top:
                 accept = True
         self.pace = 3 if accept else max(self.pace - 1, 0)
         self.input_ready = self.pace == 0 and len(self.input_queue) < VOXEL_QUEUE
+        self.deepest_queue = max(self.deepest_queue, len(self.input_queue))
 
     def idle(self):
         return (not self.input_queue and self.expanding is None and not any(self.lane_keys)
@@ -546,21 +549,41 @@ def workload_run(voxels, preload, inflight_entries=16, hash_function=bank_index,
     return top, accepted, rate(measured), measured
 
 
-# Peak bursts P0 to P13, 4 x 4 patches of plane z0 at origin (x0, y0)
+# Peak bursts P0 to P15, 4 x 4 patches of plane z0 at origin (x0, y0)
 PEAK_BURSTS = ((1000, 1000, 3), (1000, 2000, 30), (3598, 2578, 14), (3610, 1600, 23),
                (3040, 904, 43), (1366, 162, 24), (2144, 1952, 3), (2172, 1980, 3),
                (2048, 2048, 3), (100, 3900, 50), (3900, 100, 8), (2500, 2500, 60),
-               (3923, 4009, 27), (1345, 873, 1))
+               (3923, 4009, 27), (1345, 873, 1), (3885, 1936, 31), (862, 3842, 22))
 
 
 def peak_bursts(inflight_entries=12):
-    """Rate and acceptance gaps of each burst, each from the reset state."""
+    """Rate, acceptance gaps and deepest voxel queue (input register
+    included) of each burst, each from the reset state."""
     figures = []
     for x0, y0, z0 in PEAK_BURSTS:
         patch = [(pack(x0 + i % 4, y0 + i // 4, z0), i) for i in range(16)]
-        accepted = run(Top(inflight_entries), patch)
-        figures.append((rate(accepted), [later - earlier for earlier, later in zip(accepted, accepted[1:])]))
+        top = Top(inflight_entries)
+        accepted = run(top, patch)
+        figures.append((rate(accepted), [later - earlier for earlier, later in zip(accepted, accepted[1:])],
+                        top.deepest_queue))
     return figures
+
+
+def queue_search(count, seed, inflight_entries=12):
+    """Deepest voxel queue of 4 x 4 bursts at random origins, each from the
+    reset state: the count of bursts at each depth, and the deepest origins."""
+    draw = random.Random(seed)
+    depths = collections.Counter()
+    deepest = []
+    for _ in range(count):
+        x0, y0, z0 = draw.randrange(4093), draw.randrange(4093), draw.randrange(64)
+        patch = [(pack(x0 + i % 4, y0 + i // 4, z0), i) for i in range(16)]
+        top = Top(inflight_entries)
+        accepted = run(top, patch)
+        depths[top.deepest_queue] += 1
+        deepest.append((top.deepest_queue, rate(accepted), (x0, y0, z0)))
+    deepest.sort(key=lambda item: item[0], reverse=True)
+    return depths, deepest[:8]
 
 
 def keys_at_homes(wanted, z, seed=SEED_RESET):
@@ -634,8 +657,20 @@ def first_probe_latency(positions=48):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", default="tests/cases", metavar="DIRECTORY")
+    parser.add_argument("--queue-search", type=int, default=0, metavar="COUNT",
+                        help="only send COUNT bursts at random origins and report the deepest voxel queue")
+    parser.add_argument("--queue-seed", type=int, default=1, metavar="SEED")
     arguments = parser.parse_args()
     started = time.time()
+
+    if arguments.queue_search > 0:
+        depths, deepest = queue_search(arguments.queue_search, arguments.queue_seed)
+        print(f"queue        {arguments.queue_search} bursts from seed {arguments.queue_seed}, bursts by deepest "
+              f"voxel queue (input register included): "
+              f"{', '.join(f'{depth}: {depths[depth]}' for depth in sorted(depths))}")
+        for depth, figure, origin in deepest:
+            print(f"queue        {depth} voxels at {origin}, {figure:.3f} cycles per voxel")
+        return 0
 
     voxels, preload = read_workload(arguments.cases)
     measured_count = len(voxels) - preload
@@ -689,9 +724,9 @@ def main():
 
     # Peak bursts into a block in its reset state, INFLIGHT_ENTRIES 12
     bursts = peak_bursts()
-    for number, (figure, gaps) in enumerate(bursts):
+    for number, (figure, gaps, deepest) in enumerate(bursts):
         print(f"peak         burst P{number} at {PEAK_BURSTS[number]}: {figure:.3f} cycles per voxel, "
-              f"gaps {' '.join(str(gap) for gap in gaps)}")
+              f"gaps {' '.join(str(gap) for gap in gaps)}, deepest voxel queue {deepest}")
     worst = max(range(len(bursts)), key=lambda number: bursts[number][0])
     print(f"figure       peak_cycles_per_voxel {bursts[worst][0]:.3f}  (worst of P0 to P{len(bursts) - 1}, P{worst})")
     loops = coordinate_credit_loops()

@@ -246,7 +246,7 @@ module kmap_tb;
 
     case (test_name)
       "workload":  cycle_limit = 30000;
-      "peak":      cycle_limit = 24000;
+      "peak":      cycle_limit = 26000;
       "latency":   cycle_limit = 50000;
       "stalls":    cycle_limit = 40000;
       "tilestart": cycle_limit = 50000;

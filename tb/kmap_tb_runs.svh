@@ -137,16 +137,16 @@
   // ==========================================================================
   // peak: 16-voxel bursts, each into a freshly reset block
   // ==========================================================================
-  localparam int PEAK_FIXED  = 14;
+  localparam int PEAK_FIXED  = 16;
   localparam int PEAK_RANDOM = 16;
   localparam int PEAK_BURSTS = PEAK_FIXED + PEAK_RANDOM;
 
-  // Patch origins {x0, y0, z0} of bursts P0 to P13
+  // Patch origins {x0, y0, z0} of bursts P0 to P15
   localparam int PEAK_ORIGINS [PEAK_FIXED][3] = '{
     '{1000, 1000,  3}, '{1000, 2000, 30}, '{3598, 2578, 14}, '{3610, 1600, 23},
     '{3040,  904, 43}, '{1366,  162, 24}, '{2144, 1952,  3}, '{2172, 1980,  3},
     '{2048, 2048,  3}, '{ 100, 3900, 50}, '{3900,  100,  8}, '{2500, 2500, 60},
-    '{3923, 4009, 27}, '{1345,  873,  1}
+    '{3923, 4009, 27}, '{1345,  873,  1}, '{3885, 1936, 31}, '{ 862, 3842, 22}
   };
 
   task automatic run_peak();
@@ -220,7 +220,7 @@
 
     // Both streams held
     // The lane engines take a burst's first 5 voxels whatever the banks and
-    // outputs do, and 12 more wait in the input queue, so with no result
+    // outputs do, and the input queue takes 12 more, so with no result
     // leaving the first 17 voxels of a longer patch must still keep the pace.
     assert_core_reset();
     wait_cycles(8);
