@@ -1137,12 +1137,15 @@ Run                Content
                    (chosen with the hash, checked without it), and hits of one bank
                    at a time behind a stopped pair stream, where each bank must hold
                    at least its output stage, result FIFO, in-flight entries and
-                   request FIFO, and banks of one column kind the same number, and the
-                   continue loop of every bank over 8 positions (section 5.3)
+                   request FIFO, and banks of one column kind the same number, the
+                   continue loop of every bank over 8 positions (section 5.3), and two
+                   hits queued behind new keys of one SRAM, of which the second, on a
+                   free SRAM, must leave first while the inserts write (section 3.2)
 ``limits``         load-limit overflow at 8 live keys per bank, the same voxels again,
                    a limit of 0, four insert decisions in one bank in one cycle with
-                   room for 0 to 5 keys, keys with waiters refused at a limit of 64,
-                   and a frame start that clears the sticky bits
+                   room for 0 to 5 keys, keys with waiters refused at a limit of 64
+                   on SRAMs 1 and 3, beside hits of a live key stored at the end of the
+                   run, and a frame start that clears the sticky bits
 ``slots``          slot exhaustion with more than 2^17 new keys in one frame
 ``apply``          an apply held up by ``pair_ready`` with a ring write and a ring reset
                    during the drain, applies requested while a burst streams in, epoch

@@ -26,6 +26,8 @@ module kmap_tb;
   localparam int          RATE_VOXELS     = 24;
   localparam int          CONTINUE_RUN    = 8;
   localparam int          CONTINUE_CYCLES = 2;
+  // Keys that fill a bank's output stage, lane result FIFO and in-flight entries
+  localparam int          QUEUE_FILL      = OUTPUT_STAGE + RESULT_CREDITS + INFLIGHT;
   localparam int          RELEASE_FIRST   = 40;
   localparam int          RELEASE_LAST    = 70;
   // Slot refusals start above 2^17 - 8 x INFLIGHT_ENTRIES

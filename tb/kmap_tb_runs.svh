@@ -494,6 +494,14 @@
     logic [29:0] run_keys[$];
     logic [29:0] probe_keys[$];
     int          first_hit;
+    logic [12:0] queue_homes[$];
+    logic [29:0] queue_keys[$];
+    logic [21:0] head_tag;
+    logic [21:0] second_tag;
+    longint      head_left;
+    longint      second_left;
+    int          sram;
+    int          first;
 
     // Input indices across bit 16
     next_index = 17'h0FF00;
@@ -691,6 +699,61 @@
         fail($sformatf("bank %0d: %0d continues added %0d cycles to a hit, %0d specified",
                        b, CONTINUE_RUN, last_latency - first_hit, CONTINUE_CYCLES * CONTINUE_RUN));
     end
+
+    // Second request past a head whose SRAM is writing. New keys of one SRAM
+    // fill the output stage, lane result FIFO and in-flight entries behind a
+    // stopped pair stream, and two hits wait behind them in the request FIFO,
+    // the first on that SRAM and the second two SRAMs along. When the stream
+    // restarts, the inserts' writes keep the first hit's SRAM busy, so the
+    // second hit is dispatched first and its pair leaves first.
+    queue_homes.delete();
+    for (int b = 0; b < LANES; b++) begin
+      sram = b % 4;
+      for (int j = 0; j < QUEUE_FILL; j++)
+        queue_homes.push_back({10'(4 * j + sram), 3'(b)});
+      queue_homes.push_back({10'(4 * QUEUE_FILL + sram), 3'(b)});
+      queue_homes.push_back({10'(4 * QUEUE_FILL + (sram + 2) % 4), 3'(b)});
+    end
+    find_homes(setting.seed, 48, queue_homes, queue_keys);
+    for (int b = 0; b < LANES; b++) begin
+      push_key(queue_keys[(QUEUE_FILL + 2) * b + QUEUE_FILL]);
+      push_key(queue_keys[(QUEUE_FILL + 2) * b + QUEUE_FILL + 1]);
+    end
+    wait_sent(5000);
+    wait_drain(5000);
+    for (int b = 0; b < LANES; b++) begin
+      sram      = b % 4;
+      first     = (QUEUE_FILL + 2) * b;
+      pair_mode = READY_LOW;
+      for (int j = 0; j < QUEUE_FILL; j++)
+        push_key(queue_keys[first + j]);
+      head_tag   = {next_index, 5'd13};
+      second_tag = {next_index + 17'd1, 5'd13};
+      push_key(queue_keys[first + QUEUE_FILL]);
+      push_key(queue_keys[first + QUEUE_FILL + 1]);
+      wait_sent(5000);
+      wait_cycles(20);
+
+      pair_mode   = READY_HIGH;
+      start       = cycle;
+      head_left   = -1;
+      second_left = -1;
+      while ((head_left < 0 || second_left < 0) && cycle < start + 1000) begin
+        @(negedge clk);
+        if (head_left < 0 && !pending_key.exists(head_tag))
+          head_left = cycle;
+        if (second_left < 0 && !pending_key.exists(second_tag))
+          second_left = cycle;
+      end
+      note($sformatf("bank %0d: queued hits out %0d cycles after the restart on SRAM %0d, %0d on the writing SRAM %0d ahead of it",
+                     b, second_left - start, (sram + 2) % 4, head_left - start, sram));
+      if (head_left < 0 || second_left < 0)
+        fail($sformatf("bank %0d: queued hits not out 1000 cycles after the pair stream restarted", b));
+      else if (second_left > head_left)
+        fail($sformatf("bank %0d: hit on free SRAM %0d left %0d cycles after the hit ahead of it, whose SRAM %0d was writing",
+                       b, (sram + 2) % 4, second_left - head_left, sram));
+      wait_drain(5000);
+    end
     check_counters(1'b0);
   endtask
 
@@ -716,6 +779,11 @@
     logic [29:0] probe_keys[$];
     int       room_left [LANES];
     int       waiter_banks [2];
+    int       run_starts [2];
+    logic [12:0] end_homes[$];
+    logic [29:0] end_keys[$];
+    int       pick;
+    int       end_requests;
 
     // Load limit of 8 live keys per bank
     setting       = SETTING_RESET;
@@ -837,39 +905,62 @@
     end
 
     // Keys in flight refused at the limit, with waiters in every entry. Banks
-    // 0 and 7 hold a run of 64 live keys at the limit, and each new key has
-    // its home inside the run, so its probe walks up to 128 cycles before it
-    // is refused. Eight new keys per bank, asked in random order one bank at a
-    // time, put owners and waiters in every pair of entries. Each waiter is
-    // refused with its owner, so the apply that follows finds both banks idle.
+    // 0 and 7 each hold 63 live keys on consecutive home indices and a 64th
+    // key with the first of those homes, stored at the end of the run, so the
+    // bank is at its limit. Each new key has its home inside the run, so its
+    // probe walks up to 128 cycles before it is refused. Eight new keys per
+    // bank, asked in random order one bank at a time with the 64th key among
+    // them, put owners and waiters in every pair of entries. Each waiter is
+    // refused with its owner, so the apply that follows finds both banks idle,
+    // and every hit of the 64th key must still find it after its long walk.
+    // The runs start at 513 and 515, so the refusals are decided on SRAM 1 in
+    // bank 0 and on SRAM 3 in bank 7.
     waiter_banks = '{0, 7};
+    run_starts   = '{513, 515};
     setting.epoch = setting.epoch + 4'd1;
     setting.limit = 10'd64;
     apply_setting(setting, 1'b0);
     run_homes.delete();
     probe_homes.delete();
+    end_homes.delete();
     foreach (waiter_banks[p]) begin
-      for (int i = 0; i < 64; i++)
-        run_homes.push_back({10'(512 + i), 3'(waiter_banks[p])});
+      for (int i = 0; i < 63; i++)
+        run_homes.push_back({10'(run_starts[p] + i), 3'(waiter_banks[p])});
       for (int k = 0; k < 8; k++)
-        probe_homes.push_back({10'(512 + 8 * k), 3'(waiter_banks[p])});
+        probe_homes.push_back({10'(run_starts[p] + 8 * k), 3'(waiter_banks[p])});
+      end_homes.push_back({10'(run_starts[p]), 3'(waiter_banks[p])});
     end
     find_homes(setting.seed, 42, run_homes, run_keys);
     find_homes(setting.seed, 43, probe_homes, probe_keys);
+    find_homes(setting.seed, 44, end_homes, end_keys);
     foreach (run_keys[n])
       push_key(run_keys[n]);
+    foreach (end_keys[n])
+      push_key(end_keys[n]);
     wait_sent(5000);
     wait_drain(5000);
     pairs_before  = total_pairs;
     coords_before = total_coords;
-    foreach (waiter_banks[p])
-      for (int n = 0; n < 1500; n++)
-        push_key(probe_keys[8 * p + $urandom_range(7)]);
+    end_requests  = 0;
+    foreach (waiter_banks[p]) begin
+      for (int n = 0; n < 1500; n++) begin
+        pick = $urandom_range(8);
+        if (pick == 8) begin
+          push_key(end_keys[p]);
+          end_requests++;
+        end
+        else begin
+          push_key(probe_keys[8 * p + pick]);
+        end
+      end
+    end
     wait_sent(20000);
     check_refused(missing_keys, refused_load, refused_slots);
-    if (total_pairs != pairs_before || total_coords != coords_before)
-      fail($sformatf("%0d pairs and %0d coordinates for new keys at the load limit",
-                     total_pairs - pairs_before, total_coords - coords_before));
+    if (total_coords != coords_before)
+      fail($sformatf("%0d coordinates for new keys at the load limit", total_coords - coords_before));
+    if (total_pairs - pairs_before != end_requests)
+      fail($sformatf("%0d pairs at the load limit for %0d hits of the key at the end of the run",
+                     total_pairs - pairs_before, end_requests));
     if (missing_keys != probe_keys.size())
       fail($sformatf("%0d of %0d new keys refused at the load limit", missing_keys, probe_keys.size()));
     foreach (waiter_banks[p])
