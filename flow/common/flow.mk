@@ -13,7 +13,9 @@ TECH_DIR   := $(KMAP_BUILD)/tech
 PYTHON_EXE ?= python3
 
 # Content key of files and settings
-kmap_key = $(shell (cat $(sort $(wildcard $(1))) /dev/null; echo '$(2)') | sha256sum | cut -c1-16)
+# Paths in the settings count from the project's root, so a clone elsewhere
+# reuses the stages of one with the same content.
+kmap_key = $(shell (cat $(sort $(wildcard $(1))) /dev/null; echo '$(subst $(KMAP_ROOT)/,,$(2))') | sha256sum | cut -c1-16)
 
 # ============================================================================
 # Technology setup
