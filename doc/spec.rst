@@ -686,10 +686,11 @@ multiplexer and its share of the read multiplexer. Behind a clock gate per entry
 and the gate is shared by the entry's bits. The gates took 16,040 cells out at the
 earlier depths. The depths that the peak bursts of section 5.1 need then added
 1,808 flops and 6,320 cells, which leaves the top at 66,559 cells at synthesis,
-under the specification's 72,000 (48,000 of its own logic at sign-off). On the
-frozen RTL the sign-off of run t16 counts 61,716 cells of the top's own, buffers
-and ties aside, and 88,894 placed instances with the tree, hold and repair
-buffers, against the plan's 16,000 (run record "kmap runs t14, t15 and t16").
+under the specification's 72,000 (48,000 of its own logic at sign-off). The
+voxel queue of section 5.2 takes the frozen RTL to 68,488 cells at synthesis.
+Its sign-off in run t19 counts 63,402 cells of the top's own, buffers and ties
+aside, and 92,205 placed instances with the tree, hold and repair buffers,
+against the plan's 16,000 (run record "kmap run t19").
 
 6  Floorplan
 ============

@@ -148,7 +148,11 @@ involve SRAM paths.
    "kmap t19 cts", "clock tree, 7,166 hold buffers", "42abcf1", "+12.3 / 0", "+6.1", "n/a", "n/a", "92,205 instances", "kmap-t19"
    "kmap t19 grt", "global route, 16.15% of the resource used", "42abcf1", "+9.8 / 0", "+0.6", "0", "n/a", "92,205 instances", "kmap-t19"
    "kmap t19 route", "detailed route (59:32 beside CI), rounds 25,274, 4,097, 2,895, 12, 12 and 0 violations", "42abcf1", "n/a", "n/a", "0", "0 router violations", "92,205 instances", "kmap-t19"
-   "kmap t19 eco", "ECO: 8,317 threshold swaps, one endpoint short (u_bank6/scan_in[2]), 9 pins over the slew limit; the session stopped in its ECO route, so no sign-off", "42abcf1", "-11.9 / -11.9", "+1.6 (FF, flow SDC)", "0", "n/a", "92,205 instances", "kmap-t19"
+   "kmap t19 eco", "ECO: 8,317 threshold swaps, one endpoint short in the flow's view (u_bank6/scan_in[2]), 9 pins over the slew limit, nothing to route again; the session stopped in the final report", "42abcf1", "-11.9 / -11.9", "+1.6 (FF, flow SDC)", "0", "n/a", "92,205 instances", "kmap-t19"
+   "kmap_bank s18 signoff", "partition sign-off in the resumed make signoff (commit 20e0476, same stage keys), PASS (28 passed)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t19"
+   "kmap t19 final", "final stage, views and tables again in the resumed make signoff (2,266 s)", "42abcf1", "-11.9 / -11.9 (flow SDC)", "+1.6 (FF, flow SDC)", "0", "0 router violations", "92,205 instances", "kmap-t19"
+   "kmap t19 signoff", "top sign-off, FAIL (28 passed, electrical failed: 9 pins over the slew limit, 1 over its load limit, on two clock gates of u_pair_out lane 0 that the tree stage moved to the north edge)", "42abcf1", "+8.6 / 0", "+1.6 (FF)", "n/a", "0 DRC, LVS clean", "63,402 cells", "kmap-t19"
+   "kmap t19 eco-size trial", "ECO on run t19's routed database in a second clone, three drivers sized in place (0 pins over either limit); its ECO route stopped on DRT-1231 at its first round; not committed", "42abcf1", "-11.9 / -11.9 (flow SDC)", "+1.6 (FF, flow SDC)", "n/a", "40 at half of round 0", "92,205 instances", "kmap-t19"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

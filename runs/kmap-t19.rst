@@ -76,14 +76,101 @@ ECO            -11.9       +1.6 (FF)   92,205      8,317 threshold swaps, 1 setu
 The router's ``Number of violations`` by round were 25,274, 4,097, 2,895 and
 then 12, 12 and 0. Before its swaps the ECO read -66.7 ps of setup at
 ``u_xbar.g_lane[6].vacant[17]`` and -12.0 ps of hold at SS, and its swaps left
-one endpoint short, the scan input of chain 2 into ``u_bank6``, the port path
-that was also the worst of runs t16 and t18 (+14.4 ps at sign-off). The ECO
-stage went on to an ECO route for the slew repairs.
+one endpoint short in the flow's view, the scan input of chain 2 into
+``u_bank6``. With no router violation the ECO route had nothing to route
+(``eco: no signal net to route again``), and the swapped database was filled.
+The previous session stopped in the final report, after the GDS, and the
+stage stamps kept everything up to the ECO.
 
-Run t19 ended in its ECO route, before the top's sign-off, so the top has no
-sign-off verdict, and its own checks, measured views and hand-off have no
-result. The ECO's -11.9 ps is the flow's figure, which read 1.6 ps above the
-sign-off's in run t16, so the sign-off is likely to miss setup on this path
-too. The next run has to recover it before sign-off, by the port buffer of
-``scan_in[2]`` or the placement of that chain's first flop in ``u_bank6``'s
-column, and the slew repairs must be judged after the ECO route.
+Resumed sign-off
+----------------
+
+The same ``make signoff SIGNOFF_ARGS=--record BANK_CPUS=0-3`` was started again
+in the same clone after ``git pull`` to commit 20e0476 (documents and the
+testbench only), so every stage key was unchanged. The partition's stages and
+the top's stages through the ECO were reused, and the top's final stage, views
+and tables ran again (2,266 s). The partition's sign-off, run s18 on cores 10
+to 14, gave ``SIGNOFF PASS kmap_bank: 28 passed`` again
+(runs/excerpts/kmap_bank-signoff-s18.txt). The top's sign-off, on 15 threads
+beside a CI run and the own analyses below, took 8,909 s and gave:
+
+.. code-block:: text
+
+   FAIL  electrical   1 of 13 items passed, 5796 s
+           fail slew/func/SS: 9 pins over; worst u_pair_out.g_lane[0].g_entry[2].u_entry_gate.u_icg/ENA 0.5987 ns (at most 0.32), _061585_/B 0.5244 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst _061584_/Y 47.04 fF (at most 46.08)
+   SIGNOFF FAIL kmap (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed (runs/excerpts/kmap-signoff-t19.txt). The figures
+against run t16's, on the RTL before the queue:
+
+=========================  ========================  ========================
+Figure                     Run t16                   Run t19
+=========================  ========================  ========================
+Setup, func SS             +14.4 ps (scan input)     +8.6 ps (``scan_in[26]``
+                                                     to ``u_bank6/scan_in[2]``)
+Setup, func FF             +250.5 ps                 +219.4 ps
+Output setup, func SS      +18.7 ps                  +16.0 ps (``scan_out[42]``)
+Hold, SS / TT / FF         +27.5 / +12.8 / +3.1 ps   +16.3 / +8.7 / +1.6 ps
+Shift setup, SS / FF       +298.6 / +767.7 ps        +426.8 / +804.2 ps
+Clock slew, port skew      30.3 ps, 32.7 ps          37.4 ps, 26.7 ps (SS)
+Drop VDD / VSS             1.42% / 1.27%             1.42% / 1.27%
+Power at TT (estimate)     254.4 mW                  255.0 mW
+Cells, synthesis / own     66,552 / 61,716           68,488 / 63,402
+Timed endpoints            55,268                    71,557
+=========================  ========================  ========================
+
+The sign-off's reference register for the ports read 20.5 ps better than the
+flow's ECO (-11.9 ps) on the scan input into ``u_bank6``, as in runs t14
+and t16. In shift mode
+``scan_en`` is now timed to 13,949 endpoints, the top's scan enables, the
+clock gates' test enables and the eight partitions' ``scan_en`` pins, with
+setup +4,359.6 ps and hold +111.2 ps at SS and +39.5 ps at FF
+(runs/excerpts/kmap-scan-en-t19.txt). The hold of +1.6 ps at FF, from a
+crossbar payload register into a scan input of ``u_slot_alloc``, is thinner
+than run t16's +3.1 ps. The sign-off's mutants caught 29 of 30 and 20 of 20
+in control, leaving survivor 19 of the voxel queue, which the peak run of
+commit 168bb27 catches (CI on that commit: 30 of 30 and 20 of 20).
+
+Slew and load miss
+------------------
+
+The nine pins are on three nets. Two are the enables of the clock gates of
+``u_pair_out`` lane 0 entries 2 and 3, driven by INVx1 cells at the spine
+(``_061584_`` at (85.2, 143.4) um and ``_061691_``), and the third is their
+clock net, from ``clkbuf_3_7_0_clk_tap_spine0a_gates_net`` (BUFx12 at (59.9,
+150.7) um). After placement both gates stood at (96.7, 148.8) um beside their
+drivers. After the clock tree stage they stood at (119.9, 270.3) um, at the
+north edge beside the two clock buffers of their gated nets, among their
+registers. Their enable nets then ran 127 um from an INVx1 (524 ps at its
+output at SS) and their clock pins 180 um from the buffer (331 ps). The global
+route stage runs no repair (``SKIP_INCREMENTAL_REPAIR=1``) and the ECO swaps
+only thresholds: the two inverters were already SLVT, and the clock buffer is
+a tree cell. Which step of the tree stage moved the gates was not found in its
+log.
+
+On run t19's extracted parasitics, INVx5 and INVx3 in place of the two
+inverters give 298 and 275 ps at the enables, and a BUFx24 in place of the
+clock buffer 313 ps at the clock pins, and each fits in the free sites beside
+its cell. An ECO that sizes them in place was tried in a second clone (the flow of commit
+f8a358a with the sizing added, run t19's database through detailed route): the sizing reached 0 pins over either limit, but its ECO route of the
+six nets of the three cells stopped at its first round with
+``[ERROR DRT-1231] Pin u_xbar.g_lane\[6\].g_entry\[2\].payload_register\[13\]$_DFF_P_/SE
+does not have access point`` and 40 violations at half of the round. The
+free sites beside a cell carry other nets' wires, which the wider cells' pins
+meet, and those nets were not routed again. The trial was not committed. The
+next layout run has to keep the gates near their enable drivers or repair
+these nets before routing.
+
+Also found
+----------
+
+The top's placement key held the absolute path of ``PRE_RESIZE_TCL``, so the
+second clone's stage keys differed from run t19's from placement on, although
+the content was the same. The key now takes paths from the project's root
+(commit f8a358a), so its top keys differ from run t19's, whose stages a new
+clone therefore builds again. The trial clone reused run t19's stages through
+detailed route under the new keys by copying their stamps.
+
+The own checks of run t19 ran after the top's sign-off; their result is in
+runs/excerpts/kmap-own-checks-t19.txt.
