@@ -663,5 +663,22 @@ reason for none, and the run that covers it with its result. Runs named
        ``ring_clk`` like any input, setup and hold. Function still holds it at
        0.
      - The shift mode's timing reports of both levels' sign-off show the paths
-       from ``scan_en``, setup and hold, at SS and FF (run record "kmap run
-       t19").
+       from ``scan_en``, setup and hold, at SS and FF: at the top 13,949
+       endpoints, setup +4,359.6 ps at SS and hold +39.5 ps at FF (run record
+       "kmap run t19").
+   * - DR-51
+     - In run t19 the clock tree stage left the clock gates of ``u_pair_out``
+       lane 0 entries 2 and 3 at the north edge beside their registers, 127 um
+       from the INVx1 cells at the spine that drive their enables and 180 um
+       from their clock buffer. The enables reached 598.7 ps at SS and the
+       clock pins 330.8 ps against the 320 ps limit, and one INVx1 output
+       47.04 fF against 46.08 fF. No stage after the tree repairs a net's
+       slew by size or buffer, and the ECO's threshold swaps cannot.
+     - major
+     - Open. Sizing the three drivers in place clears both limits on the
+       extracted parasitics, but the ECO route of their nets failed, because
+       other nets' wires cross the free sites beside them. The next layout
+       run has to keep the gates near their enable drivers or repair those
+       nets before routing.
+     - The top's sign-off of run t19 fails on electrical alone (run record
+       "kmap run t19"); the miss stands in the pending list.

@@ -101,7 +101,7 @@ signoff` where they say so, and otherwise from run t16's (commit 3db0624).
 ## Closed and open
 
 Closed:
-- Specification, interface, design review (DR-1 to DR-50, each with the run that covers it and its result) and integration notes in doc/.
+- Specification, interface, design review (DR-1 to DR-51, each with the run that covers it and its result) and integration notes in doc/.
 - Reference, cycle and Murphi models (model/); the cycle model follows the voxel queue, gives the RTL's 4.000 on bursts P0 to P15 with each burst's deepest queue, and searches random origins for the deepest (`--queue-search`), which found P14 and P15.
 - Full RTL of both levels, frozen at 42abcf1: a queue of 12 voxels behind the voxel input register (DR-49), a clock gate per storage entry, key FIFOs of 18 and coordinate FIFOs of 8 entries, the snapshot handshake out of the core reset, and 44 scan ports. The self-checking bench passes its eleven runs on it, with 100% of lines and branches covered at both levels, and `+test=peak` checks every burst it sends, random origins included, and the two bursts that fill the queue deepest (CI on commit 168bb27, 2,695 s beside the top's sign-off: top mutants 30 of 30 and 20 of 20).
 - The partition from RTL to GDS and views, signed off: `SIGNOFF PASS` in `make signoff` of commits 49195f9 (run s8), fc4e2a0 and f68ce78 (run s10, rebuilt from RTL on a replaced machine), 3359a83 (run s11, the same database with measured views) and 3db0624 (run s14, rebuilt from RTL on a replaced machine with the same figures), and with `--release` on runs s7, s10, s11 and s14 (28 passed); on run s16 in `make signoff` of b63800f (29 passed, `lock` and `record` compared) and on runs s17 and s18 in `make signoff` of 42f2867 (28 passed, `record` written), whose shift mode times `scan_en` (DR-50).
