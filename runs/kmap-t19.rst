@@ -172,5 +172,27 @@ the content was the same. The key now takes paths from the project's root
 clone therefore builds again. The trial clone reused run t19's stages through
 detailed route under the new keys by copying their stamps.
 
-The own checks of run t19 ran after the top's sign-off; their result is in
-runs/excerpts/kmap-own-checks-t19.txt.
+Own checks
+----------
+
+The own checks ran after the top's sign-off (runs/excerpts/kmap-own-checks-t19.txt).
+Those that had finished when this record was written passed:
+
+=======================  ===========================================================
+Check                    Result
+=======================  ===========================================================
+``scan_shift_sim``       PASS, partition 4 chains of 762 to 763 flops, top 44 chains
+                         of 455 to 1,192 flops
+``reset_xcheck``         PASS at both levels
+``flat_timing``          PASS, func SS setup +0.4 ps and hold +16.3 ps, func FF
+                         +220.1 and +1.6 ps, shift SS +154.5 and +16.3 ps, shift FF
+                         +566.3 and +1.6 ps
+``liberty_vs_flat``      partition PASS at SS, TT and FF (worst +0.32 ps); the top's
+                         views were still being compared
+=======================  ===========================================================
+
+The worst flat setup path is the scan input of chain 2 carried on to its first
+flop inside ``u_bank6`` (``u_inflight.in_index[2][59]``). The top's liberty
+check, ``slvt_share``, the final floorplan check, the RC and margin
+correlations, the hand-off and the pin check had no result when the session's
+work was landed.

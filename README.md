@@ -91,12 +91,12 @@ signoff` where they say so, and otherwise from run t16's (commit 3db0624).
 | Top flow on the current RTL | setup and hold met, no router violation | placement -269.0 ps; tree +12.3 / +6.1 ps; global route +9.8 / +0.6 ps; 0 router violations; ECO -11.9 ps (one endpoint) and +1.6 ps hold at FF in the flow's SDC, where the sign-off reads +8.6 ps | run t19 (commit 42f2867), runs/kmap-t19.rst |
 | Channels between partitions | at most 12 um | 11.98 um | `check_floorplan` on run t16 (as on runs t7 and t13) |
 | SLVT share | at most 32% per level | partition 8.6%, top 9.9% | `slvt_share` on the sign-off netlists of runs s14 and t16 |
-| Scan | chains of at most 1,200 flops, every chain shifts | partition 4 chains of 762 to 763, top 44 chains of 455 to 1,140 flops, `scan_shift_sim` PASS at both levels; `check_floorplan` finds all 3,050 and 12,985 scan flops on their chains | sign-off netlists of runs s14 and t16 |
-| Four-state reset | no control output unknown | PASS at both levels | `reset_xcheck` on the sign-off netlists of runs s14 and t16 |
+| Scan | chains of at most 1,200 flops, every chain shifts | partition 4 chains of 762 to 763, top 44 chains of 455 to 1,192 flops, `scan_shift_sim` PASS at both levels | sign-off netlists of runs s18 and t19 (`make signoff` of commit 42f2867) |
+| Four-state reset | no control output unknown | PASS at both levels | `reset_xcheck` on the sign-off netlists of runs s18 and t19 |
 | RC correlation | within 5% per layer | PASS at both levels: partition every layer within 1.7%, top every layer within 2.7% (C of M2 -2.7%) | `rc_correlation` on runs s14 and t16 |
 | Margin correlation | margin covers the 95th percentile of slack lost | PASS at both levels: partition 55, 50, 15 ps against 33.4, 28.7, 3.8; top 180, 125, 80 ps against 111.3, 105.1, 58.9 | `margin_correlation` on runs s14 and t16 |
-| Flat timing | both levels, both corners and modes | PASS: func SS setup +9.9 ps and hold +28.5 ps; func FF setup +238.1 ps and hold +7.5 ps; shift SS +169.9 ps and +28.5 ps; shift FF +569.2 ps and +7.5 ps | `flat_timing` on run t16 with partition run s14 |
-| Partition Liberty against its routed netlist | within 5% or 1 ps | PASS at SS, TT and FF: 1,704 figures of 372 arcs, worst +0.32 ps (SS) | `liberty_vs_flat` on run s14's views |
+| Flat timing | both levels, both corners and modes | PASS: func SS setup +0.4 ps (scan input of chain 2 to its first flop in `u_bank6`) and hold +16.3 ps; func FF setup +220.1 ps and hold +1.6 ps; shift SS +154.5 ps and +16.3 ps; shift FF +566.3 ps and +1.6 ps | `flat_timing` on run t19 with partition run s18 |
+| Partition Liberty against its routed netlist | within 5% or 1 ps | PASS at SS, TT and FF: 1,704 figures of 372 arcs, worst +0.32 ps (SS) | `liberty_vs_flat` on the views of runs s14 and s18 |
 
 ## Closed and open
 
@@ -112,8 +112,8 @@ Closed:
 Open (`signoff/pending` holds the top's electrical miss; the other open items and known weaknesses follow):
 - The top is not signed off on the current RTL (commit 42abcf1): run t19's sign-off failed on electrical alone. Its clock tree stage left the clock gates of `u_pair_out` lane 0 entries 2 and 3 at the north edge beside their registers, 127 um from the INVx1 cells that drive their enables and 180 um from their clock buffer, so their enables reach 598.7 and 479.3 ps at SS and their clock pins 330.8 ps against 320 ps, and one INVx1 output carries 47.04 fF against 46.08 fF. The global route stage runs no repair and the ECO swaps only thresholds. Sizing the three drivers in place clears both limits on the extracted parasitics (298, 275 and 313 ps), but the trial's ECO route of their nets stopped on `DRT-1231` with 40 violations, since other nets' wires cross the free sites, and it was not committed (runs/kmap-t19.rst). Which step of the tree stage moved the gates is not known. The next layout run has to keep those gates near their drivers or repair the nets before routing; no such run has been made.
 - One partition mutant survives on commit d64c8ff, survivor 104 (control draw). Survivors 26 and 94 of runs s17 and s18 are caught there by the limits and hazards runs (commit 29fa896). Survivor 104 (`kmap_sweep.v` line 15, the row counter's reset value) changes no output: the row addresses an SRAM only while the sweep is active, and the sweep's start loads it with 0 (all eleven runs at seed 1 gave the same output with and without it). With `take_second` stuck at 0 in bank 0 the workload still ran at 4.600 cycles per voxel, inside the 5.0 limit, so the sustained run alone would not see that fault.
-- Thin margins on run t19: hold +1.6 ps at FF from `u_xbar.g_lane[5].g_entry[9].payload_register[2]` into a scan input of `u_slot_alloc`, setup +8.6 ps at SS from `scan_in[26]` into `u_bank6`'s scan input (the flow's ECO reads it 20.5 ps worse), and output setup +16.0 ps at SS to `scan_out[42]`.
-- Run t19's measured Liberty views of the top have not been checked against its netlist (`make check-liberty` passed on run t18's, worst +0.29 ps). The partition's input capacitances in its views are the writer's and are not compared.
+- Thin margins on run t19: hold +1.6 ps at FF from `u_xbar.g_lane[5].g_entry[9].payload_register[2]` into a scan input of `u_slot_alloc`, setup +8.6 ps at SS from `scan_in[26]` into `u_bank6`'s scan input (the flow's ECO reads it 20.5 ps worse, and flat timing +0.4 ps on to the first flop of that chain inside `u_bank6`), and output setup +16.0 ps at SS to `scan_out[42]`.
+- Run t19's own checks passed as far as they had run when this README was written (scan shift, four-state reset, flat timing, the partition's Liberty views); the top's Liberty check, `slvt_share`, the final floorplan check, the RC and margin correlations, the hand-off and the pin check of run t19 have no result (runs/kmap-t19.rst), so those rows are run t16's. The partition's input capacitances in its views are the writer's and are not compared.
 - The top's tree still takes the partitions' delays 10% early for its hold repair (`flow/kmap/post_cts.tcl`), a margin set when each partition output had only its late arc. It now stands as margin on top of the measured early arcs, as its comment says; it has not been tried without it.
 - The testbench's eleven runs took 65 s of simulation in CI on commit d64c8ff, over the specification's 40 s, because the peak run now sends 33 bursts, each after its own core reset.
 - The output stage of two entries stands twice in the RTL (kmap_coord_out and kmap_pair_out) rather than as one module, and the voxel queue's entries have the same form as the lane key FIFOs' entries in kmap_xbar; the RTL is frozen.
