@@ -187,12 +187,13 @@ Check                    Result
 ``flat_timing``          PASS, func SS setup +0.4 ps and hold +16.3 ps, func FF
                          +220.1 and +1.6 ps, shift SS +154.5 and +16.3 ps, shift FF
                          +566.3 and +1.6 ps
-``liberty_vs_flat``      partition PASS at SS, TT and FF (worst +0.32 ps); the top's
-                         views were still being compared
+``liberty_vs_flat``      partition PASS at SS, TT and FF (worst +0.32 ps); top PASS at
+                         SS (8,067 figures of 1,208 arcs, worst +0.07 ps), TT and FF
+                         still being compared
 =======================  ===========================================================
 
 The worst flat setup path is the scan input of chain 2 carried on to its first
 flop inside ``u_bank6`` (``u_inflight.in_index[2][59]``). The top's liberty
-check, ``slvt_share``, the final floorplan check, the RC and margin
+check at TT and FF, ``slvt_share``, the final floorplan check, the RC and margin
 correlations, the hand-off and the pin check had no result when the session's
 work was landed.

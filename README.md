@@ -113,7 +113,7 @@ Open (`signoff/pending` holds the top's electrical miss; the other open items an
 - The top is not signed off on the current RTL (commit 42abcf1): run t19's sign-off failed on electrical alone. Its clock tree stage left the clock gates of `u_pair_out` lane 0 entries 2 and 3 at the north edge beside their registers, 127 um from the INVx1 cells that drive their enables and 180 um from their clock buffer, so their enables reach 598.7 and 479.3 ps at SS and their clock pins 330.8 ps against 320 ps, and one INVx1 output carries 47.04 fF against 46.08 fF. The global route stage runs no repair and the ECO swaps only thresholds. Sizing the three drivers in place clears both limits on the extracted parasitics (298, 275 and 313 ps), but the trial's ECO route of their nets stopped on `DRT-1231` with 40 violations, since other nets' wires cross the free sites, and it was not committed (runs/kmap-t19.rst). Which step of the tree stage moved the gates is not known. The next layout run has to keep those gates near their drivers or repair the nets before routing; no such run has been made.
 - One partition mutant survives on commit d64c8ff, survivor 104 (control draw). Survivors 26 and 94 of runs s17 and s18 are caught there by the limits and hazards runs (commit 29fa896). Survivor 104 (`kmap_sweep.v` line 15, the row counter's reset value) changes no output: the row addresses an SRAM only while the sweep is active, and the sweep's start loads it with 0 (all eleven runs at seed 1 gave the same output with and without it). With `take_second` stuck at 0 in bank 0 the workload still ran at 4.600 cycles per voxel, inside the 5.0 limit, so the sustained run alone would not see that fault.
 - Thin margins on run t19: hold +1.6 ps at FF from `u_xbar.g_lane[5].g_entry[9].payload_register[2]` into a scan input of `u_slot_alloc`, setup +8.6 ps at SS from `scan_in[26]` into `u_bank6`'s scan input (the flow's ECO reads it 20.5 ps worse, and flat timing +0.4 ps on to the first flop of that chain inside `u_bank6`), and output setup +16.0 ps at SS to `scan_out[42]`.
-- Run t19's own checks passed as far as they had run when this README was written (scan shift, four-state reset, flat timing, the partition's Liberty views); the top's Liberty check, `slvt_share`, the final floorplan check, the RC and margin correlations, the hand-off and the pin check of run t19 have no result (runs/kmap-t19.rst), so those rows are run t16's. The partition's input capacitances in its views are the writer's and are not compared.
+- Run t19's own checks passed as far as they had run when this README was written (scan shift, four-state reset, flat timing, the partition's Liberty views, and the top's at SS: 8,067 figures of 1,208 arcs, worst +0.07 ps); the top's Liberty check at TT and FF, `slvt_share`, the final floorplan check, the RC and margin correlations, the hand-off and the pin check of run t19 have no result (runs/kmap-t19.rst), so those rows are run t16's. The partition's input capacitances in its views are the writer's and are not compared.
 - The top's tree still takes the partitions' delays 10% early for its hold repair (`flow/kmap/post_cts.tcl`), a margin set when each partition output had only its late arc. It now stands as margin on top of the measured early arcs, as its comment says; it has not been tried without it.
 - The testbench's eleven runs took 65 s of simulation in CI on commit d64c8ff, over the specification's 40 s, because the peak run now sends 33 bursts, each after its own core reset.
 - The output stage of two entries stands twice in the RTL (kmap_coord_out and kmap_pair_out) rather than as one module, and the voxel queue's entries have the same form as the lane key FIFOs' entries in kmap_xbar; the RTL is frozen.
