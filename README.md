@@ -107,7 +107,7 @@ Closed:
 - The partition from RTL to GDS and views, signed off: `SIGNOFF PASS` in `make signoff` of commits 49195f9 (run s8), fc4e2a0 and f68ce78 (run s10, rebuilt from RTL on a replaced machine), 3359a83 (run s11, the same database with measured views) and 3db0624 (run s14, rebuilt from RTL on a replaced machine with the same figures), and with `--release` on runs s7, s10, s11 and s14 (28 passed); on run s16 in `make signoff` of b63800f (29 passed, `lock` and `record` compared) and on runs s17 and s18 in `make signoff` of 42f2867 (28 passed, `record` written), whose shift mode times `scan_en` (DR-50).
 - The partition's Liberty views agree with its routed netlist at SS, TT and FF (`make check-liberty`, worst +0.32 ps), because their tables are measured on the routed block after the view writer, with early clock-to-output arcs (DR-44).
 - The top on the RTL before the voxel queue (commit e81cf63), from RTL to GDS and views at full size, signed off on those views: `SIGNOFF PASS kmap: 30 passed` on run t18 in `make signoff` of commit b63800f with `lock` and `record` compared, and `SIGNOFF PASS kmap: 28 passed` on run t16 in `make signoff` of commit 3db0624 from a clean clone and an empty cache (as on run t13 at commit 3359a83). Setup and hold are met in both modes at every corner, slew and capacitance within their limits, 0 router violations with no ECO route, DRC and LVS clean, drop 1.42%, and gate-level simulation and the RTL match of the ECO's netlist pass. `signoff run --release` gave `SIGNOFF PASS kmap: 29 passed` on the same database (runs/excerpts/kmap-release-t16.txt).
-- CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commits 54d3f57, eca58d3, 07f2e9a and b153c09, on commits 6934da1 (762 s), 5f64fe7, b6c8121 and 43650bb (686 s, idle machine), on commit 648dd7f (1,382 s on 5 cores beside the top's flow of run t12), on commits bed685a (700 s) and 59dcf35 (711 s, idle machine), and on commit a270ace (662 s on 5 cores beside the top's release run) on commit 862ed96, the tag v1.1 (748 s, idle machine), on commit 1bcc384 (718 s, idle machine), on commit 3db0624 (979 s, beside the partition's flow on 4 cores), on commit e5edc8d (771 s, idle machine), on commits b63800f and 21da453, on commit 7a29bea (2,071 s beside the partition's flow), the RTL, testbench and constraints of run t19, on commit 2e3aafc (2,450 s on cores 10 to 14 beside the top's flow), on commit 168bb27 (2,695 s beside the top's sign-off), with bursts P14 and P15 in the peak run, and on commit d64c8ff (1,347 s beside the own checks), with the partition checks of commit 29fa896; the commits after d64c8ff change only documents (this README and design review DR-51), run records, excerpts and the layout picture.
+- CI (`make ci`) in three lanes, with `make check-rst` parsing every document; `.ci/run` in a fresh clone with an empty HOME passed 14 of 14 steps on commit 8e867e7 (828 s on an idle machine), on commits 54d3f57, eca58d3, 07f2e9a and b153c09, on commits 6934da1 (762 s), 5f64fe7, b6c8121 and 43650bb (686 s, idle machine), on commit 648dd7f (1,382 s on 5 cores beside the top's flow of run t12), on commits bed685a (700 s) and 59dcf35 (711 s, idle machine), and on commit a270ace (662 s on 5 cores beside the top's release run) on commit 862ed96, the tag v1.1 (748 s, idle machine), on commit 1bcc384 (718 s, idle machine), on commit 3db0624 (979 s, beside the partition's flow on 4 cores), on commit e5edc8d (771 s, idle machine), on commits b63800f and 21da453, on commit 7a29bea (2,071 s beside the partition's flow), the RTL, testbench and constraints of run t19, on commit 2e3aafc (2,450 s on cores 10 to 14 beside the top's flow), on commit 168bb27 (2,695 s beside the top's sign-off), with bursts P14 and P15 in the peak run, on commit d64c8ff (1,347 s beside the own checks), with the partition checks of commit 29fa896, and on commit 6fd3509 (1,685 s beside the own checks); the commits after 6fd3509 change only this README, run records and excerpts.
 
 Open (`signoff/pending` holds the top's electrical miss; the other open items and known weaknesses follow):
 - The top is not signed off on the current RTL (commit 42abcf1): run t19's sign-off failed on electrical alone. Its clock tree stage left the clock gates of `u_pair_out` lane 0 entries 2 and 3 at the north edge beside their registers, 127 um from the INVx1 cells that drive their enables and 180 um from their clock buffer, so their enables reach 598.7 and 479.3 ps at SS and their clock pins 330.8 ps against 320 ps, and one INVx1 output carries 47.04 fF against 46.08 fF. The global route stage runs no repair and the ECO swaps only thresholds. Sizing the three drivers in place clears both limits on the extracted parasitics (298, 275 and 313 ps), but the trial's ECO route of their nets stopped on `DRT-1231` with 40 violations, since other nets' wires cross the free sites, and it was not committed (runs/kmap-t19.rst). Which step of the tree stage moved the gates is not known. The next layout run has to keep those gates near their drivers or repair the nets before routing; no such run has been made.
