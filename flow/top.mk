@@ -15,6 +15,7 @@ TOP_CPUS        ?= 8-11
 TOP_BANK_VIEWS  ?= $(KMAP_BUILD)/flow_bank/results/asap7/kmap_bank/base
 TOP_RESULTS      = $(TOP_WORK)/results/asap7/kmap/$(TOP_VARIANT)
 TOP_STAMPS       = $(TOP_RESULTS)/stamps
+TOP_LOGS         = $(TOP_WORK)/logs/asap7/kmap/$(TOP_VARIANT)
 TOP_SETTINGS    ?=
 
 # A stand-in source list may replace the RTL
@@ -82,10 +83,17 @@ TOP_ROUTE_KEY     := $(call kmap_key,$(TOP_HOOKS)/pre_detail_route.tcl,$(TOP_GRT
 # over the slew limit, registers too, become SLVT where hold allows, and the
 # drivers of nets above 80% of the limit keep their threshold in the hold
 # swaps (eco.tcl): an LVT register made RVT drives its net about a fifth slower.
+# A driver whose net is still over the slew limit, or itself over its load
+# limit, is then sized up in the free sites beside it until its net is under
+# 95% of the slew limit, and its nets are routed again (run t19).
 TOP_ECO_SETTINGS  := KMAP_ECO_PASSES=10 KMAP_ECO_HOLD_MARGIN=25 KMAP_ECO_HOLD_SETUP_GUARD=100 \
-                     KMAP_ECO_SETUP_MARGIN=15 KMAP_ECO_SLEW_NEAR=0.8 \
+                     KMAP_ECO_SETUP_MARGIN=15 KMAP_ECO_SLEW_NEAR=0.8 KMAP_ECO_SIZE_SHARE=0.95 \
                      KMAP_ECO_ROUTE=1 KMAP_ECO_ROUTE_ITERATIONS=5 KMAP_ECO_ROUTE_REACH=-1
-TOP_ECO_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, eco.tcl eco_route.tcl eco_fill.tcl),$(TOP_ROUTE_KEY) $(TOP_ECO_SETTINGS))
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO did not touch; that net then loses its wires too, and the ECO
+# route starts again, at most four times.
+TOP_ECO_ROUTE_ATTEMPTS := 4
+TOP_ECO_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, eco.tcl eco_route.tcl eco_fill.tcl),$(TOP_ROUTE_KEY) $(TOP_ECO_SETTINGS) ATTEMPTS=$(TOP_ECO_ROUTE_ATTEMPTS))
 TOP_FINAL_KEY     := $(call kmap_key,$(TOP_HOOKS)/post_final_report.tcl $(KMAP_ROOT)/flow/common/pin_metal.py,$(TOP_ECO_KEY))
 TOP_VIEWS_KEY     := $(call kmap_key,$(KMAP_ROOT)/flow/common/views.tcl,$(TOP_FINAL_KEY) WRITER=1)
 TOP_TABLES_KEY    := $(call kmap_key,$(KMAP_ROOT)/flow/common/view_tables.tcl $(TOP_HOOKS)/view_tables.tcl \
@@ -131,8 +139,18 @@ $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/grt-$(TOP_GRT_KEY)
 # The ECO reads the router's database and writes the filled one in its place
 $(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 	$(call top_orfs,run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_SETTINGS))
-	$(call top_orfs,run RUN_SCRIPT=$(TOP_HOOKS)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
-	    FILL_CELLS='$(TOP_FILL_CELLS)' $(TOP_ECO_SETTINGS))
+	rm -f $(TOP_RESULTS)/5_4_eco_access_pins
+	for attempt in $$(seq $(TOP_ECO_ROUTE_ATTEMPTS)); do \
+	    log=$(TOP_LOGS)/5_5_eco_route_$$attempt.log; \
+	    if $(call top_orfs,run RUN_SCRIPT=$(TOP_HOOKS)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt \
+	           FILL_CELLS='$(TOP_FILL_CELLS)' $(TOP_ECO_SETTINGS)); then break; fi; \
+	    pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log); \
+	    if test -z "$$pins" || test $$attempt -eq $(TOP_ECO_ROUTE_ATTEMPTS); then \
+	        echo "top-eco: the ECO route failed in attempt $$attempt, see $$log" >&2; exit 1; \
+	    fi; \
+	    echo "top-eco: attempt $$attempt stopped on pins without an access point: $$pins"; \
+	    echo "$$pins" >> $(TOP_RESULTS)/5_4_eco_access_pins; \
+	done
 	if test -f $(TOP_RESULTS)/5_4_eco_rejected; then \
 	    $(call top_orfs,run RUN_SCRIPT=$(TOP_HOOKS)/eco_fill.tcl RUN_LOG_NAME_STEM=5_6_eco_fill \
 	        FILL_CELLS='$(TOP_FILL_CELLS)'); \

@@ -367,6 +367,137 @@ for {set pass 0} {$pass < $::env(KMAP_ECO_PASSES)} {incr pass} {
     set slew_over [eco_slew_pins]
 }
 utl::info FLW 952 "eco: $slew_swaps drivers made SLVT for slew, [llength [eco_slew_pins]] pins left over the limit"
+
+# ----------------------------------------------------------------------------
+# Slew and load: a larger driver in the free sites beside it
+# ----------------------------------------------------------------------------
+# Run t19's tree builder put the clock gates of two u_pair_out lane 0 entries
+# beside their registers at the north edge, 127 um from the INVx1 cells that
+# drive their enables and 180 um from their BUFx12 clock buffer. Those nets
+# ended at 599 ps and 331 ps at SS, and an INVx1 output at 47.0 fF against
+# 46.08 fF, which no threshold swap reaches. The driver of a net still over
+# the slew limit, or itself over its load limit, takes the narrowest wider
+# cell of its family at the fast threshold that brings every pin of the net
+# under KMAP_ECO_SIZE_SHARE of the slew limit and within its load limit, and
+# whose width fits in the free sites to its right in its row, so no other cell
+# moves. Its pins change, so eco_route.tcl routes its nets again.
+
+proc eco_capacitance_pins {} {
+    set pins {}
+    set file $::env(REPORTS_DIR)/5_4_eco_capacitance.rpt
+    report_check_types -max_capacitance -violators > $file
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match *VIOLATED* $line]} {
+            utl::error FLW 947 "eco: unparsed capacitance report line: $line"
+        }
+    }
+    close $stream
+    return [lsort -unique $pins]
+}
+
+proc eco_usable {master} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $master]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Wider cells of a driver's family at the fast threshold, narrowest first
+proc eco_wider {master} {
+    if {![regexp {^(.*)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master -> family]} {
+        return {}
+    }
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    set found {}
+    foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$::env(KMAP_SLVT_SUFFIX)] {
+        set name [get_name $cell]
+        set candidate [[ord::get_db] findMaster $name]
+        if {$candidate ne "NULL" && [$candidate getWidth] > $width && [eco_usable $name]
+                && [regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_" $name]} {
+            lappend found [list [$candidate getWidth] $name]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 -unique $found] {lindex $entry 1}]
+}
+
+# Free width to the right of an instance, up to its row's end
+proc eco_free_width {inst} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    set limit 1e18
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox yMin] <= [$box yMin] && [$rbox yMax] >= [$box yMax] && [$rbox xMin] <= [$box xMin] && [$rbox xMax] >= [$box xMax]} {
+            set limit [$rbox xMax]
+        }
+    }
+    foreach other [$block getInsts] {
+        set obox [$other getBBox]
+        if {$other ne $inst && [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin] && [$obox xMax] > [$box xMin]
+                && [$obox xMin] < $limit} {
+            set limit [expr {min($limit, max([$obox xMin], [$box xMax]))}]
+        }
+    }
+    return [expr {$limit - [$box xMin]}]
+}
+
+# Pins of a driver's net that are over the size share of the slew limit, or
+# over their load limit
+proc eco_net_over {driver share} {
+    set net  [get_nets -of_objects $driver]
+    set pins [lmap pin [get_pins -of_objects $net] {get_full_name $pin}]
+    set over {}
+    foreach name [concat [eco_slew_pins $share] [eco_capacitance_pins]] {
+        if {$name in $pins} {
+            lappend over $name
+        }
+    }
+    return [lsort -unique $over]
+}
+
+set size_share $::env(KMAP_ECO_SIZE_SHARE)
+array set sized_cells {}
+set drivers {}
+foreach name [concat [eco_slew_pins] [eco_capacitance_pins]] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        lappend drivers [get_full_name $driver]
+    }
+}
+foreach name [lsort -unique $drivers] {
+    set driver [get_pins [string map {[ \\[ ] \\]} $name]]
+    set cell   [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(ICG|DHL|DLL|ASYNC_DFF|DFF|SDF)} $master] || [get_property $cell ref_name] eq "kmap_bank"} {
+        continue
+    }
+    set inst  [sta::sta_to_db_inst $cell]
+    set free  [eco_free_width $inst]
+    set chosen ""
+    foreach wider [eco_wider $master] {
+        if {[[[ord::get_db] findMaster $wider] getWidth] > $free} {
+            break
+        }
+        replace_cell $cell [lindex [get_lib_cells */$wider] 0]
+        set chosen $wider
+        if {[eco_net_over $driver $size_share] eq {}} {
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        utl::warn FLW 946 "eco: $name has no wider cell within its [expr {$free / double($dbu)}] um of free sites"
+        continue
+    }
+    set sized_cells([$inst getName]) $master
+    utl::info FLW 945 [format "eco: %s sized from %s to %s, %d pins of its net left over %d%% of the slew limit or the load limit" \
+        [get_full_name $cell] $master $chosen [llength [eco_net_over $driver $size_share]] [expr {round(100 * $size_share)}]]
+}
+utl::info FLW 944 "eco: [array size sized_cells] drivers sized in place, [llength [eco_slew_pins]] pins over the slew limit and [llength [eco_capacitance_pins]] over the load limit"
 kmap_slvt_cap $::env(KMAP_SLVT_CAP_PCT) $::env(KMAP_SLVT_SUFFIX)
 
 # Hold again, for the paths that the setup swaps made faster
@@ -473,16 +604,18 @@ foreach name [lsort -unique $feed_partitions] {
 utl::info FLW 976 "eco: $feed_swaps clock-feed buffers of partitions made RVT for hold from their outputs"
 
 
-# A swap moves nothing and keeps every cell's family
+# A swap moves nothing and keeps every cell's family, and a sized driver
+# keeps its origin
 set moved 0
 foreach before $boxes_before after [eco_boxes] {
-    if {$before ne $after} {
+    if {$before ne $after && !([info exists sized_cells([lindex $after 0])]
+                               && [lrange $before 0 2] eq [lrange $after 0 2] && [lindex $before 5] eq [lindex $after 5])} {
         incr moved
     }
 }
 set swaps 0
-foreach before $masters_before after [eco_masters] {
-    if {$before ne $after} {
+foreach before $masters_before after [eco_masters] inst [$block getInsts] {
+    if {$before ne $after && ![info exists sized_cells([$inst getName])]} {
         incr swaps
         if {[regsub {_(L|R|SL)$} $before ""] ne [regsub {_(L|R|SL)$} $after ""]} {
             utl::error FLW 968 "eco: $before became $after, which is not a threshold swap"
@@ -492,17 +625,18 @@ foreach before $masters_before after [eco_masters] {
 if {$moved} {
     utl::error FLW 969 "eco: $moved instances moved or changed size"
 }
-utl::info FLW 964 "eco: $swaps threshold swaps, no instance moved"
+utl::info FLW 964 "eco: $swaps threshold swaps and [array size sized_cells] drivers sized in place, no instance moved"
 
 eco_report swapped
 
 # The swaps as a script
 set stream [open $::env(RESULTS_DIR)/5_4_eco_swaps.tcl w]
-puts $stream "# Threshold swaps of the top's post-route ECO, written by flow/kmap/eco.tcl"
+puts $stream "# Threshold swaps and sized drivers of the top's post-route ECO, written by flow/kmap/eco.tcl"
 foreach inst [$block getInsts] before $masters_before {
     set after [[$inst getMaster] getName]
     if {$after ne $before} {
-        puts $stream [list kmap_eco_swap [$inst getName] $before $after]
+        puts $stream [list [expr {[info exists sized_cells([$inst getName])] ? "kmap_eco_size" : "kmap_eco_swap"}] \
+                          [$inst getName] $before $after]
     }
 }
 close $stream

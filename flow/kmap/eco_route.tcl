@@ -12,9 +12,12 @@
 # swaps need loaded, is cleared before routing, or the router would take
 # every net's guides from it and route the whole design again over its wires.
 #
-# The ECO route is kept only if the router ends with fewer violations than it
-# started with and every net routed; otherwise the swapped database is filled
-# as it is (eco_fill.tcl), and 5_4_eco_rejected says why. With
+# The nets of the drivers that eco.tcl sized are routed again with them.
+#
+# The ECO route is kept only if the router ends with no violation or fewer
+# than it started with, and every net routed; otherwise the swapped database
+# is filled as it is (eco_fill.tcl), and 5_4_eco_rejected says why. A sized
+# driver's nets must be routed, so then the stage fails instead. With
 # KMAP_ECO_ROUTE = 0 nothing is routed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -40,11 +43,31 @@ proc kmap_eco_swap {name before after} {
     replace_cell [get_cells $name] [lindex [get_lib_cells */$after] 0]
     incr ::swaps
 }
+# A sized driver's pins move, so its nets are routed again
+set sizes 0
+array set sized_nets {}
+proc kmap_eco_size {name before after} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $before} {
+        utl::error FLW 957 "eco: $name is not a $before"
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$after] 0]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            set ::sized_nets([$net getName]) 1
+        }
+    }
+    incr ::sizes
+}
 source $::env(RESULTS_DIR)/5_4_eco_swaps.tcl
-utl::info FLW 956 "eco: $swaps threshold swaps applied"
+utl::info FLW 956 "eco: $swaps threshold swaps and $sizes drivers sized applied, [array size sized_nets] nets of sized drivers"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_swapped.odb
 
 proc eco_reject {reason} {
+    if {$::sizes} {
+        utl::error FLW 943 "eco: $reason, and the nets of the $::sizes sized drivers are left unrouted"
+    }
     set stream [open $::env(RESULTS_DIR)/5_4_eco_rejected w]
     puts $stream $reason
     close $stream
@@ -59,7 +82,31 @@ if {!$::env(KMAP_ECO_ROUTE)} {
 # Nets of the router's violations
 # ----------------------------------------------------------------------------
 
-array set violated {}
+array set violated [array get sized_nets]
+
+# Pins that an earlier attempt's router found without an access point
+# (DRT-1231) lose their nets' wires and are routed with them: on run t19's
+# database the router stopped on the scan-enable pin of a register far from
+# every sized driver, on a net that no one had touched. The stage's recipe
+# (flow/top.mk) lists them in 5_4_eco_access_pins and tries again.
+set access_file $::env(RESULTS_DIR)/5_4_eco_access_pins
+set access_nets 0
+if {[file exists $access_file]} {
+    set stream [open $access_file]
+    while {[gets $stream name] >= 0} {
+        if {$name eq ""} {
+            continue
+        }
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 942 "eco: pin $name of $access_file is not a connected pin of the design"
+        }
+        set violated([[$iterm getNet] getName]) 1
+        incr access_nets
+    }
+    close $stream
+}
+utl::info FLW 941 "eco: $access_nets pins without an access point in an earlier attempt, their nets routed again"
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 if {![file exists $report]} {
     utl::error FLW 963 "eco: the router's violation report $report is missing"
@@ -147,7 +194,7 @@ foreach net [$block getNets] {
         lappend redo [list $net $guides]
     }
 }
-utl::info FLW 965 "eco: $markers router violations, [llength $redo] signal nets in them to route again"
+utl::info FLW 965 "eco: $markers router violations and [array size sized_nets] nets of sized drivers, [llength $redo] signal nets to route again"
 if {$redo eq {}} {
     eco_reject "no signal net to route again"
 }
@@ -186,7 +233,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
     eco_reject "nets are unrouted after the ECO route"
 }
-if {$left >= $markers} {
+if {$left > 0 && $left >= $markers} {
     eco_reject "the ECO route left $left violations, $markers before"
 }
 
