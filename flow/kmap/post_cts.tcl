@@ -24,6 +24,14 @@ read_sdc $::env(KMAP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Nets that the clock gates' move stretched
+# The clock gates now sit at their registers (pre_cts.tcl), away from the
+# logic that drives their enables. The placement's repair runs again, ahead
+# of timing repair, and its buffers are legalized with the rest in place.
+repair_design -max_wire_length 80 -slew_margin $::env(SLEW_MARGIN) -verbose
+detailed_placement
+estimate_parasitics -placement
+
 # Setup repair
 repair_timing -setup -setup_margin $::env(KMAP_SETUP_MARGIN_CTS) -repair_tns 100 -verbose
 
