@@ -670,15 +670,22 @@ reason for none, and the run that covers it with its result. Runs named
      - In run t19 the clock tree stage left the clock gates of ``u_pair_out``
        lane 0 entries 2 and 3 at the north edge beside their registers, 127 um
        from the INVx1 cells at the spine that drive their enables and 180 um
-       from their clock buffer. The enables reached 598.7 ps at SS and the
-       clock pins 330.8 ps against the 320 ps limit, and one INVx1 output
-       47.04 fF against 46.08 fF. No stage after the tree repairs a net's
-       slew by size or buffer, and the ECO's threshold swaps cannot.
+       from their clock buffer. The tree builder roots each gated net at the
+       centre of its registers and moves the gate there, after the taps above
+       it have been built where the gate stood: it moved 182 of the 377 gates
+       more than 10 um. The two enables reached 598.7 ps at SS and the clock
+       pins 330.8 ps against the 320 ps limit, and one INVx1 output 47.04 fF
+       against 46.08 fF. No stage after the tree sized or buffered those nets.
      - major
-     - Open. Sizing the three drivers in place clears both limits on the
-       extracted parasitics, but the ECO route of their nets failed, because
-       other nets' wires cross the free sites beside them. The next layout
-       run has to keep the gates near their enable drivers or repair those
-       nets before routing.
-     - The top's sign-off of run t19 fails on electrical alone (run record
-       "kmap run t19"); the miss stands in the pending list.
+     - The post-route ECO sizes the driver of a net still over the slew limit,
+       or itself over its load limit, in the free sites beside it and routes
+       its nets again: INVx5, INVx3 and BUFx24 here. Its ECO route stopped on
+       a pin without an access point, on a net that the ECO had not touched
+       (``DRT-1231``), so it now routes that pin's net too and starts again.
+       Placing every gate at the centre of its registers before the taps are
+       built, with the placement's repair after the tree, cleared the miss at
+       the tree stage in a trial on run t19's placement (enables 62 ps and
+       clock pins 35 ps there, against 543 and 232 ps in run t19), but no
+       layout has been finished with it.
+     - Top sign-off of run t20, the ECO on run t19's routed database: the
+       electrical check passes (run record "kmap run t20").

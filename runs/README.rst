@@ -153,6 +153,11 @@ involve SRAM paths.
    "kmap t19 final", "final stage, views and tables again in the resumed make signoff (2,266 s)", "42abcf1", "-11.9 / -11.9 (flow SDC)", "+1.6 (FF, flow SDC)", "0", "0 router violations", "92,205 instances", "kmap-t19"
    "kmap t19 signoff", "top sign-off, FAIL (28 passed, electrical failed: 9 pins over the slew limit, 1 over its load limit, on two clock gates of u_pair_out lane 0 that the tree stage moved to the north edge)", "42abcf1", "+8.6 / 0", "+1.6 (FF)", "n/a", "0 DRC, LVS clean", "63,402 cells", "kmap-t19"
    "kmap t19 eco-size trial", "ECO on run t19's routed database in a second clone, three drivers sized in place (0 pins over either limit); its ECO route stopped on DRT-1231 at its first round; not committed", "42abcf1", "-11.9 / -11.9 (flow SDC)", "+1.6 (FF, flow SDC)", "n/a", "40 at half of round 0", "92,205 instances", "kmap-t19"
+   "kmap_bank s19 signoff", "partition sign-off in make signoff SIGNOFF_ARGS=--record of c2541ba (run t20), PASS (28 passed, record written)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t20"
+   "kmap t20 eco", "that make signoff's top from the ECO on, run t19's stages through detailed route: 8,317 threshold swaps and three drivers sized (INVx5, INVx3, BUFx24); ECO route of 7 nets clean in its second attempt after DRT-1231", "42abcf1", "-11.9 / -11.9 (flow SDC)", "+1.6 (FF, flow SDC)", "0", "0 router violations", "92,205 instances", "kmap-t20"
+   "kmap t20 signoff", "top sign-off, OPEN (28 passed, electrical open: 2 clock pins of u_pair_out lane 0's gates at 321.6 ps at SS and 325.1 ps at FF against 320 ps)", "42abcf1", "+5.7 / 0", "+1.6 (FF)", "n/a", "0 DRC, LVS clean", "63,402 cells", "kmap-t20"
+   "kmap t21 cts", "tree stage of commit 2db3af7 on run t19's placement: clock gates at their registers before the taps, repair after the tree; 0 pins over the slew limit", "42abcf1", "+15.8 / 0", "+7.1", "n/a", "n/a", "91,983 instances", "kmap-t20"
+   "kmap t21 grt", "global route of that run, 16.11% of the resource used", "42abcf1", "+9.2 / 0", "-3.0 (SS)", "0", "n/a", "91,983 instances", "kmap-t20"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

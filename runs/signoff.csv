@@ -2,7 +2,7 @@ name,figure,value
 kmap,bench_first_probe_latency_cycles,16
 kmap,bench_peak_cycles_per_voxel,4
 kmap,bench_sustained_cycles_per_voxel,4.398
-kmap,cell_area_um2,12649.6
+kmap,cell_area_um2,12649.9
 kmap,core_area_um2,150503
 kmap,die_area_um2,150503
 kmap,excepted_endpoints,1160
@@ -10,11 +10,11 @@ kmap,exceptions,7
 kmap,hold_slack_ns,0.00163
 kmap,max_delays_ns,1.25
 kmap,period_ns,1.25
-kmap,power_mw,254.973
-kmap,setup_slack_ns,0.008586
+kmap,power_mw,254.979
+kmap,setup_slack_ns,0.005681
 kmap,synth_cells,68488
 kmap,timed_endpoints,71557
-kmap,wire_length_um,775946
+kmap,wire_length_um,775950
 kmap_bank,bench_first_probe_latency_cycles,16
 kmap_bank,bench_peak_cycles_per_voxel,4
 kmap_bank,bench_sustained_cycles_per_voxel,4.398
