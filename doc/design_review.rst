@@ -677,15 +677,18 @@ reason for none, and the run that covers it with its result. Runs named
        pins 330.8 ps against the 320 ps limit, and one INVx1 output 47.04 fF
        against 46.08 fF. No stage after the tree sized or buffered those nets.
      - major
-     - The post-route ECO sizes the driver of a net still over the slew limit,
-       or itself over its load limit, in the free sites beside it and routes
-       its nets again: INVx5, INVx3 and BUFx24 here. Its ECO route stopped on
-       a pin without an access point, on a net that the ECO had not touched
-       (``DRT-1231``), so it now routes that pin's net too and starts again.
-       Placing every gate at the centre of its registers before the taps are
-       built, with the placement's repair after the tree, cleared the miss at
-       the tree stage in a trial on run t19's placement (enables 62 ps and
-       clock pins 35 ps there, against 543 and 232 ps in run t19), but no
-       layout has been finished with it.
+     - Open. The post-route ECO sizes the driver of a net still over the
+       slew limit, or itself over its load limit, in the free sites beside it
+       and routes its nets again: INVx5, INVx3 and BUFx24 here. Its ECO route
+       stopped on a pin without an access point, on a net that the ECO had
+       not touched (``DRT-1231``), so it now routes that pin's net too and
+       starts again. That cleared the enables and the load, but the 180 um
+       wire still sets the gates' clock pins' slew. The tree stage now puts
+       every gate at the centre of its registers before the taps are grouped,
+       and repairs the nets that the move stretches after the tree (commit
+       2db3af7). On run t19's placement that left no pin over the slew limit
+       at the tree stage (enables 62 ps and clock pins 35 ps there, against
+       543 and 232 ps in run t19), but no layout has been finished with it.
      - Top sign-off of run t20, the ECO on run t19's routed database: the
-       electrical check passes (run record "kmap run t20").
+       electrical check is open on the two clock pins alone, at 321.6 ps at
+       SS and 325.1 ps at FF (run record "kmap run t20").
