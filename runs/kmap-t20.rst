@@ -146,8 +146,9 @@ Those that had finished when this record was written:
 =========================  ===========================================================
 Check                      Result
 =========================  ===========================================================
-``scan_shift_sim``         partition PASS, 4 chains of 762 to 763 flops; top still running
-``reset_xcheck``           not yet run
+``scan_shift_sim``         PASS, partition 4 chains of 762 to 763 flops, top 44 chains
+                           of 455 to 1,192 flops
+``reset_xcheck``           PASS at both levels
 ``flat_timing``            PASS at func SS, setup +0.5 ps and hold +17.8 ps, the
                            other three still running
 ``liberty_vs_flat``        partition PASS at SS, TT and FF (worst +0.32 ps); top
@@ -162,4 +163,6 @@ Check                      Result
                            and 60.8 ps
 =========================  ===========================================================
 
-The hand-off and the pin check were not run for run t20.
+``make handoff`` then collected both levels' views, and ``make check-pins``
+passed at both levels: 188 pins of the partition, and 606 pins of the top
+with its 419 north pins in the order of the pin table.
