@@ -149,10 +149,12 @@ Check                      Result
 ``scan_shift_sim``         PASS, partition 4 chains of 762 to 763 flops, top 44 chains
                            of 455 to 1,192 flops
 ``reset_xcheck``           PASS at both levels
-``flat_timing``            PASS at func SS, setup +0.5 ps and hold +17.8 ps, the
-                           other three still running
-``liberty_vs_flat``        partition PASS at SS, TT and FF (worst +0.32 ps); top
-                           still running
+``flat_timing``            PASS, func SS setup +0.5 ps and hold +17.8 ps, func FF
+                           +220.1 and +1.6 ps, shift SS +154.5 and +17.8 ps, shift FF
+                           +566.3 and +1.6 ps
+``liberty_vs_flat``        partition PASS at SS, TT and FF (worst +0.32 ps); top PASS
+                           at SS (8,067 figures of 1,208 arcs, worst +0.07 ps), TT
+                           and FF still being compared
 ``slvt_share``             PASS, partition 8.6%, top 8.7%
 ``check_floorplan``        PASS at both levels, channels 11.98 um, 44 chains holding
                            all 13,564 scan flops of the top
@@ -163,6 +165,8 @@ Check                      Result
                            and 60.8 ps
 =========================  ===========================================================
 
+The worst flat setup path is again the scan input of chain 2 carried on to
+its first flop inside ``u_bank6`` (``u_inflight.in_index[2][59]``).
 ``make handoff`` then collected both levels' views, and ``make check-pins``
 passed at both levels: 188 pins of the partition, and 606 pins of the top
 with its 419 north pins in the order of the pin table.
