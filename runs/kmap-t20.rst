@@ -25,7 +25,7 @@ clock gate there. In run t19 it moved 182 of the 377 gates more than 10 um,
 and these two 145 um, from the spine beside the INVx1 cells that drive their
 enables to the north edge. The tap above them had been grouped and its tree
 built where they stood, so their clock pins hung 180 um from
-``clkbuf_3_7_0_clk_tap_spine0a_gates_net``    BUFx12 L    BUFx24 SL   2 (the gates' clock pins)
+``clkbuf_3_7_0_clk_tap_spine0a_gates_net``. The move is the tree builder's and
 is not written to its log. It was found by comparing the gates' places in
 ``3_place.odb`` and ``4_cts.odb``.
 
