@@ -75,8 +75,8 @@ took 2,041 s. The top's sign-off gave:
 The enables and the inverters' load are within their limits now. The two
 clock pins are 1.6 ps over at SS, 1.2 ps at TT and 5.1 ps at FF, on the same
 180 um wire, where the flow's extraction had read 313 ps. The wire sets that
-slew, so a larger driver gains little, and the fast corner, with the faster
-driver and the same wire, is worst. The miss needs a buffer beside the gates
+slew: twice the driver took it only from 330.8 to 321.6 ps at SS, and the
+fast corner, with a faster driver on the same wire, reads the worst. The miss needs a buffer beside the gates
 or the gates' clock built where they stand.
 
 Every other check passed, and the verdict was ``SIGNOFF OPEN kmap (not
@@ -104,8 +104,8 @@ Power at TT (estimate)     255.0 mW                  255.0 mW
 Mutants                    29 of 30, 20 of 20        30 of 30, 20 of 20
 =========================  ========================  ========================
 
-The setup path at SS has the same cells as in run t19, and why it lost
-2.9 ps was not traced. The bench's eleven runs took 60 s of simulation at
+The worst setup path at SS has the same end points as in run t19, and why it
+lost 2.9 ps was not traced. The bench's eleven runs took 60 s of simulation at
 the top and 58 s at the partition.
 
 Tree stage with the gates placed first
