@@ -153,8 +153,8 @@ Check                      Result
                            +220.1 and +1.6 ps, shift SS +154.5 and +17.8 ps, shift FF
                            +566.3 and +1.6 ps
 ``liberty_vs_flat``        partition PASS at SS, TT and FF (worst +0.32 ps); top PASS
-                           at SS (8,067 figures of 1,208 arcs, worst +0.07 ps), TT
-                           and FF still being compared
+                           at SS (8,067 figures of 1,208 arcs, worst +0.07 ps) and TT
+                           (worst +0.13 ps), FF still being compared
 ``slvt_share``             PASS, partition 8.6%, top 8.7%
 ``check_floorplan``        PASS at both levels, channels 11.98 um, 44 chains holding
                            all 13,564 scan flops of the top

@@ -115,7 +115,7 @@ Open (`signoff/pending` holds the top's electrical miss; the other open items an
 - The top is not signed off on the current RTL (commit 42abcf1): run t20's sign-off is open on electrical alone. The clock pins of the clock gates of `u_pair_out` lane 0 entries 2 and 3 are at 321.6 ps at SS, 321.2 ps at TT and 325.1 ps at FF against 320 ps. The tree builder moved those gates 145 um to the centre of their registers at the north edge after the tap above them had been built, so their clock pins hang 180 um from `clkbuf_3_7_0_clk_tap_spine0a_gates_net`, and the wire sets their slew: the ECO's BUFx24 in place of the BUFx12 took it only from 330.8 to 321.6 ps at SS, where the flow's extraction had read 313 ps. Commit 2db3af7 puts every gate at the centre of its registers before the taps are grouped, and repairs the nets that the move stretches after the tree. Its tree stage on run t19's placement left no pin over the slew limit (those clock pins at 34.7 ps), but no layout has been finished with it (runs/kmap-t20.rst).
 - One partition mutant survives on commit d64c8ff, survivor 104 (control draw). Survivors 26 and 94 of runs s17 and s18 are caught there by the limits and hazards runs (commit 29fa896). Survivor 104 (`kmap_sweep.v` line 15, the row counter's reset value) changes no output: the row addresses an SRAM only while the sweep is active, and the sweep's start loads it with 0 (all eleven runs at seed 1 gave the same output with and without it). With `take_second` stuck at 0 in bank 0 the workload still ran at 4.600 cycles per voxel, inside the 5.0 limit, so the sustained run alone would not see that fault.
 - Thin margins on run t20: hold +1.6 ps at FF from `u_xbar.g_lane[5].g_entry[9].payload_register[2]` into a scan input of `u_slot_alloc`, setup +5.7 ps at SS from `scan_in[26]` into `u_bank6`'s scan input (+8.6 ps in run t19; the flow's ECO reads -11.9 ps there, and flat timing +0.5 ps on to the first flop of that chain inside `u_bank6`), and output setup +18.9 ps at SS to `scan_out[42]`.
-- Run t20's own checks were run by hand on its sign-off outputs, and some had no result when this README was written: the comparison of the top's Liberty views at TT and FF (PASS at SS, 8,067 figures of 1,208 arcs, worst +0.07 ps). `make handoff` and `make check-pins` passed on run t20 (606 pins of the top, 419 on the north edge in the pin table's order, and 188 of the partition). The partition's input capacitances in its views are the writer's and are not compared.
+- Run t20's own checks were run by hand on its sign-off outputs, and some had no result when this README was written: the comparison of the top's Liberty views at FF (PASS at SS and TT, 8,067 figures of 1,208 arcs each, worst +0.07 and +0.13 ps). `make handoff` and `make check-pins` passed on run t20 (606 pins of the top, 419 on the north edge in the pin table's order, and 188 of the partition). The partition's input capacitances in its views are the writer's and are not compared.
 - The top's tree still takes the partitions' delays 10% early for its hold repair (`flow/kmap/post_cts.tcl`), a margin set when each partition output had only its late arc. It now stands as margin on top of the measured early arcs, as its comment says; it has not been tried without it.
 - The testbench's eleven runs take 60 s of simulation in run t20's top sign-off (58 s in the partition's), over the plan's 40 s. Most of it is the design's own evaluation, at 6,000 to 7,700 clock cycles a second, and two runs have fixed floors: `slots` must stream more than 131,072 coordinates at one a cycle to pass 2^17 slots (142,515 cycles, about 20 s), and `resets` makes 93 core releases, each with its 316-cycle sweep (67,459 cycles). A trial that shortened the bench's fixed waits and drains, with every run's content kept, reached 44 to 48 s and was not committed, so the 40 s target cannot be met without removing content that the specification's testbench section requires. The limit stands as it is.
 - The output stage of two entries stands twice in the RTL (kmap_coord_out and kmap_pair_out) rather than as one module, and the voxel queue's entries have the same form as the lane key FIFOs' entries in kmap_xbar; the RTL is frozen.
