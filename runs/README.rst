@@ -158,6 +158,8 @@ involve SRAM paths.
    "kmap t20 signoff", "top sign-off, OPEN (28 passed, electrical open: 2 clock pins of u_pair_out lane 0's gates at 321.6 ps at SS and 325.1 ps at FF against 320 ps)", "42abcf1", "+5.7 / 0", "+1.6 (FF)", "n/a", "0 DRC, LVS clean", "63,402 cells", "kmap-t20"
    "kmap t21 cts", "tree stage of commit 2db3af7 on run t19's placement: clock gates at their registers before the taps, repair after the tree; 0 pins over the slew limit", "42abcf1", "+15.8 / 0", "+7.1", "n/a", "n/a", "91,983 instances", "kmap-t20"
    "kmap t21 grt", "global route of that run, 16.11% of the resource used", "42abcf1", "+9.2 / 0", "-3.0 (SS)", "0", "n/a", "91,983 instances", "kmap-t20"
+   "kmap t21 route", "detailed route of that run (57 minutes), rounds 25,427, 4,153, 2,780, 106, 12, 1 and 1 violations", "42abcf1", "n/a", "n/a", "0", "1 router violation", "91,983 instances", "kmap-t20"
+   "kmap t21 eco", "ECO of that run: no pin over the slew limit, 7,779 threshold swaps; ECO route running, no final stage or sign-off yet", "42abcf1", "+8.4 / 0 (flow SDC)", "-3.9 (FF, flow SDC)", "0", "n/a", "91,983 instances", "kmap-t20"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

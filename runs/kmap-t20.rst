@@ -131,12 +131,19 @@ Repair after the tree                  none                  274 buffers in 252 
 The same run, t21, went on from that tree stage on cores 0 to 9. Its global
 route had no overflow (16.11% of the resource used, run t19 16.15%), with
 setup +9.2 ps and hold -3.0 ps at SS in the flow's SDC (run t19 +9.8 and
-+0.6 ps), and its detailed route was running when this record was written.
++0.6 ps). Its detailed route ended its rounds at 25,427, 4,153, 2,780, 106,
+12, 1 and 1 violations (57 minutes). Before its swaps the ECO read -44.0 ps
+of setup at ``u_voxel_in.g_entry[1].payload[28]`` and no pin over the slew
+limit, so it sized no driver. After its 7,779 swaps the flow's SDC read setup
++8.4 ps at ``u_bank6/scan_in[2]`` and hold -3.9 ps at FF at
+``u_slot_alloc.g_flag[6].g_far.transfer_key[19]``, with the partitions'
+delays taken 10% early. Its ECO route of the one violation was running when
+this record was written, and the run has no final stage or sign-off yet.
 
 Own checks
 ----------
 
-The own checks were run by hand, each check's ``make`` target in the same
+The own checks (runs/excerpts/kmap-own-checks-t20.txt) were run by hand, each check's ``make`` target in the same
 clone with ``CHECK_WORK=build/checks-t20``, on run t20's sign-off outputs
 (partition run s19), beside the sign-off and CI. A first start of them was
 stopped with a CI run, and ``make signoff``'s own step was stopped once the
