@@ -86,7 +86,11 @@ TOP_ROUTE_KEY     := $(call kmap_key,$(TOP_HOOKS)/pre_detail_route.tcl,$(TOP_GRT
 # A driver whose net is still over the slew limit, or itself over its load
 # limit, is then sized up in the free sites beside it until its net is under
 # 95% of the slew limit, and its nets are routed again (run t19).
+# A data cell is slowed for hold only with 100 ps of setup slack at each of
+# its pins, a register with 50 ps: its swap costs at most 25 ps at SS, which
+# leaves more than the setup margin (eco.tcl).
 TOP_ECO_SETTINGS  := KMAP_ECO_PASSES=10 KMAP_ECO_HOLD_MARGIN=25 KMAP_ECO_HOLD_SETUP_GUARD=100 \
+                     KMAP_ECO_HOLD_REGISTER_GUARD=50 \
                      KMAP_ECO_SETUP_MARGIN=15 KMAP_ECO_SLEW_NEAR=0.8 KMAP_ECO_SIZE_SHARE=0.95 \
                      KMAP_ECO_ROUTE=1 KMAP_ECO_ROUTE_ITERATIONS=5 KMAP_ECO_ROUTE_REACH=-1
 # The router can stop on a pin without an access point (DRT-1231) on a net

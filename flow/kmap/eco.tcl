@@ -157,6 +157,7 @@ utl::info FLW 948 "eco: [array size slew_near_cells] drivers of nets above [expr
 set hold_swaps 0
 array set slew_cells {}
 set guard  $::env(KMAP_ECO_HOLD_SETUP_GUARD)
+set register_guard $::env(KMAP_ECO_HOLD_REGISTER_GUARD)
 # The margin covers the sign-off's own reference register for the ports,
 # whose clock can arrive tens of ps from the one this SDC froze after the tree
 set margin $::env(KMAP_ECO_HOLD_MARGIN)
@@ -166,14 +167,21 @@ set margin $::env(KMAP_ECO_HOLD_MARGIN)
 # crossbar lane 5 (through a NAND2 and an OA21, both RVT), which run t9 left at
 # -6.9 ps of hold at FF, gained 5.6 ps at FF from an RVT launching register and
 # 4.0 ps more from an RVT capturing one. A register is swapped only if every
-# pin of it has the guard's setup slack.
+# pin of it has the register guard's setup slack
+# (KMAP_ECO_HOLD_REGISTER_GUARD). The kit's SDFHx1 made RVT from LVT adds
+# 20 to 25 ps of clock to QN and 11 ps of setup time at SS, and 6.5 ps of
+# clock to QN at FF, at the tables' smallest loads. Under the data cells'
+# guard of 100 ps, run t21's ECO left the hop from payload entry 8 to entry 7
+# of crossbar lane 6 (two RVT buffers, a NAND2 and an OA21, RVT capturing
+# register) at -0.4 ps of hold at FF on the sign-off's derates, since its
+# LVT launching register had 84.7 ps of setup slack at its worst pin.
 proc eco_register_twin {cell} {
     set master [get_property $cell ref_name]
     if {![regexp {^(DFF|SDF)} $master] || [info exists ::slew_near_cells([get_full_name $cell])]} {
         return ""
     }
     foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin direction] in {input output} && [get_property $pin slack_max] < $::guard
+        if {[get_property $pin direction] in {input output} && [get_property $pin slack_max] < $::register_guard
                 && ![string match CLK [get_property $pin lib_pin_name]]} {
             return ""
         }
