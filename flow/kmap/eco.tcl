@@ -175,19 +175,38 @@ set margin $::env(KMAP_ECO_HOLD_MARGIN)
 # of crossbar lane 6 (two RVT buffers, a NAND2 and an OA21, RVT capturing
 # register) at -0.4 ps of hold at FF on the sign-off's derates, since its
 # LVT launching register had 84.7 ps of setup slack at its worst pin.
+#
+# The tables' smallest loads understate a register's cost: with the register
+# guard alone, run t22's first ECO ended at -11.1 ps of setup at SS
+# (u_expand.g_lane[0].select[0]), where the data cells' guard had left
+# +8.4 ps. So every register swapped in a pass is checked once the pass's
+# swaps are made, and goes back to its threshold, for good, if any of its
+# pins has less than the setup margin (KMAP_ECO_SETUP_MARGIN) left.
+proc eco_register_setup {cell} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] in {input output} && ![string match CLK [get_property $pin lib_pin_name]]} {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
 proc eco_register_twin {cell} {
     set master [get_property $cell ref_name]
-    if {![regexp {^(DFF|SDF)} $master] || [info exists ::slew_near_cells([get_full_name $cell])]} {
+    set name   [get_full_name $cell]
+    if {![regexp {^(DFF|SDF)} $master] || [info exists ::slew_near_cells($name)] || [info exists ::register_refused($name)]} {
         return ""
     }
-    foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin direction] in {input output} && [get_property $pin slack_max] < $::register_guard
-                && ![string match CLK [get_property $pin lib_pin_name]]} {
-            return ""
-        }
+    if {[eco_register_setup $cell] < $::register_guard} {
+        return ""
     }
     return [eco_twin $master R]
 }
+array set register_refused {}
+set register_reverts 0
 proc eco_hold_registers {pins endpoint picked_name} {
     upvar $picked_name picked
     set candidates {}
@@ -206,6 +225,7 @@ proc eco_hold_registers {pins endpoint picked_name} {
         set twin [eco_register_twin $cell]
         if {$twin ne ""} {
             set picked($name) $twin
+            set ::pass_registers($name) [get_property $cell ref_name]
             incr ::register_swaps
             return
         }
@@ -235,6 +255,7 @@ proc eco_hold {} {
             }
         }
         array unset picked
+        array unset ::pass_registers
         foreach entry $outputs {
             lassign $entry pins endpoint
             set found 0
@@ -272,6 +293,17 @@ proc eco_hold {} {
             replace_cell [get_cells $name] $picked($name)
             incr ::hold_swaps
             incr swapped
+        }
+        foreach name [array names ::pass_registers] {
+            set cell [get_cells $name]
+            if {[eco_register_setup $cell] < $::env(KMAP_ECO_SETUP_MARGIN)} {
+                replace_cell $cell [lindex [get_lib_cells */$::pass_registers($name)] 0]
+                set ::register_refused($name) 1
+                incr ::register_reverts
+                incr ::register_swaps -1
+                incr ::hold_swaps -1
+                incr swapped -1
+            }
         }
         if {!$swapped} {
             break
@@ -511,6 +543,7 @@ kmap_slvt_cap $::env(KMAP_SLVT_CAP_PCT) $::env(KMAP_SLVT_SUFFIX)
 # Hold again, for the paths that the setup swaps made faster
 eco_hold
 utl::info FLW 967 "eco: $hold_swaps cells slowed to RVT for hold, $register_swaps of them registers"
+utl::info FLW 977 "eco: $register_reverts registers put back to their threshold after a hold swap, for setup"
 
 # ----------------------------------------------------------------------------
 # Hold from a partition's outputs: slower threshold on its own clock feed
