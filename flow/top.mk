@@ -95,7 +95,10 @@ TOP_ECO_SETTINGS  := KMAP_ECO_PASSES=10 KMAP_ECO_HOLD_MARGIN=25 KMAP_ECO_HOLD_SE
                      KMAP_ECO_ROUTE=1 KMAP_ECO_ROUTE_ITERATIONS=5 KMAP_ECO_ROUTE_REACH=-1
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the ECO did not touch; that net then loses its wires too, and the ECO
-# route starts again, at most four times.
+# route starts again, at most four times. It starts again as well when it
+# leaves as many violations as it found on nets it had not routed
+# (FLW-0978), with those nets; the last attempt that still does so keeps the
+# swapped database unrouted (eco_route.tcl).
 TOP_ECO_ROUTE_ATTEMPTS := 4
 TOP_ECO_KEY       := $(call kmap_key,$(addprefix $(TOP_HOOKS)/, eco.tcl eco_route.tcl eco_fill.tcl),$(TOP_ROUTE_KEY) $(TOP_ECO_SETTINGS) ATTEMPTS=$(TOP_ECO_ROUTE_ATTEMPTS))
 TOP_FINAL_KEY     := $(call kmap_key,$(TOP_HOOKS)/post_final_report.tcl $(KMAP_ROOT)/flow/common/pin_metal.py,$(TOP_ECO_KEY))
@@ -143,17 +146,23 @@ $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/grt-$(TOP_GRT_KEY)
 # The ECO reads the router's database and writes the filled one in its place
 $(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 	$(call top_orfs,run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_SETTINGS))
-	rm -f $(TOP_RESULTS)/5_4_eco_access_pins
+	rm -f $(TOP_RESULTS)/5_4_eco_access_pins $(TOP_RESULTS)/5_4_eco_more_nets
 	for attempt in $$(seq $(TOP_ECO_ROUTE_ATTEMPTS)); do \
 	    log=$(TOP_LOGS)/5_5_eco_route_$$attempt.log; \
 	    if $(call top_orfs,run RUN_SCRIPT=$(TOP_HOOKS)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt \
-	           FILL_CELLS='$(TOP_FILL_CELLS)' $(TOP_ECO_SETTINGS)); then break; fi; \
+	           FILL_CELLS='$(TOP_FILL_CELLS)' $(TOP_ECO_SETTINGS) \
+	           KMAP_ECO_ATTEMPT=$$attempt KMAP_ECO_ATTEMPTS=$(TOP_ECO_ROUTE_ATTEMPTS)); then break; fi; \
 	    pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log); \
-	    if test -z "$$pins" || test $$attempt -eq $(TOP_ECO_ROUTE_ATTEMPTS); then \
+	    moved=$$(grep -c 'FLW-0978' $$log); \
+	    if { test -z "$$pins" && test "$$moved" = 0; } || test $$attempt -eq $(TOP_ECO_ROUTE_ATTEMPTS); then \
 	        echo "top-eco: the ECO route failed in attempt $$attempt, see $$log" >&2; exit 1; \
 	    fi; \
-	    echo "top-eco: attempt $$attempt stopped on pins without an access point: $$pins"; \
-	    echo "$$pins" >> $(TOP_RESULTS)/5_4_eco_access_pins; \
+	    if test -n "$$pins"; then \
+	        echo "top-eco: attempt $$attempt stopped on pins without an access point: $$pins"; \
+	        echo "$$pins" >> $(TOP_RESULTS)/5_4_eco_access_pins; \
+	    else \
+	        echo "top-eco: attempt $$attempt moved its violations onto nets that it had not routed; they are routed with the others"; \
+	    fi; \
 	done
 	if test -f $(TOP_RESULTS)/5_4_eco_rejected; then \
 	    $(call top_orfs,run RUN_SCRIPT=$(TOP_HOOKS)/eco_fill.tcl RUN_LOG_NAME_STEM=5_6_eco_fill \

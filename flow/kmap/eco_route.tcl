@@ -107,6 +107,28 @@ if {[file exists $access_file]} {
     close $stream
 }
 utl::info FLW 941 "eco: $access_nets pins without an access point in an earlier attempt, their nets routed again"
+
+# Nets onto which an earlier attempt moved a violation are routed again with
+# the others: on run t22's routed database the router left a short of
+# ``_034937_`` to VSS on M3, and its ECO route of that net alone moved it to a
+# short with ``_037444_`` on M2. The recipe keeps them in 5_4_eco_more_nets.
+set more_file $::env(RESULTS_DIR)/5_4_eco_more_nets
+set more_nets 0
+if {[file exists $more_file]} {
+    set stream [open $more_file]
+    while {[gets $stream name] >= 0} {
+        if {$name eq ""} {
+            continue
+        }
+        if {[$block findNet $name] eq "NULL"} {
+            utl::error FLW 939 "eco: net $name of $more_file is not a net of the design"
+        }
+        set violated($name) 1
+        incr more_nets
+    }
+    close $stream
+}
+utl::info FLW 938 "eco: $more_nets nets onto which an earlier attempt moved a violation, routed again"
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 if {![file exists $report]} {
     utl::error FLW 963 "eco: the router's violation report $report is missing"
@@ -234,6 +256,29 @@ if {![design_is_routed]} {
     eco_reject "nets are unrouted after the ECO route"
 }
 if {$left > 0 && $left >= $markers} {
+    # The signal nets of the violations left that this attempt did not route
+    set moved {}
+    set stream [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> name] && ![info exists violated($name)]} {
+                    set net [$block findNet $name]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                        lappend moved $name
+                    }
+                }
+            }
+        }
+    }
+    close $stream
+    set moved [lsort -unique $moved]
+    if {$moved ne {} && $::env(KMAP_ECO_ATTEMPT) < $::env(KMAP_ECO_ATTEMPTS)} {
+        set stream [open $more_file a]
+        puts $stream [join $moved \n]
+        close $stream
+        utl::error FLW 978 "eco: the ECO route left $left violations, $markers before, on [llength $moved] nets it had not routed: $moved"
+    }
     eco_reject "the ECO route left $left violations, $markers before"
 }
 
