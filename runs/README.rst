@@ -159,7 +159,10 @@ involve SRAM paths.
    "kmap t21 cts", "tree stage of commit 2db3af7 on run t19's placement: clock gates at their registers before the taps, repair after the tree; 0 pins over the slew limit", "42abcf1", "+15.8 / 0", "+7.1", "n/a", "n/a", "91,983 instances", "kmap-t20"
    "kmap t21 grt", "global route of that run, 16.11% of the resource used", "42abcf1", "+9.2 / 0", "-3.0 (SS)", "0", "n/a", "91,983 instances", "kmap-t20"
    "kmap t21 route", "detailed route of that run (57 minutes), rounds 25,427, 4,153, 2,780, 106, 12, 1 and 1 violations", "42abcf1", "n/a", "n/a", "0", "1 router violation", "91,983 instances", "kmap-t20"
-   "kmap t21 eco", "ECO of that run: no pin over the slew limit, 7,779 threshold swaps; ECO route running, no final stage or sign-off yet", "42abcf1", "+8.4 / 0 (flow SDC)", "-3.9 (FF, flow SDC)", "0", "n/a", "91,983 instances", "kmap-t20"
+   "kmap t21 eco", "ECO of that run: no pin over the slew limit, 7,779 threshold swaps; its ECO route was stopped with the session, and run t22 goes on from its detailed route", "42abcf1", "+8.4 / 0 (flow SDC)", "-3.9 (FF, flow SDC)", "0", "n/a", "91,983 instances", "kmap-t20"
+   "kmap_bank s20 signoff", "partition sign-off in make signoff SIGNOFF_ARGS=--record of 344db3e (run t22), PASS (28 passed, record written)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t22"
+   "kmap t22 eco", "run t21's detailed route with the ECO of commits 344db3e and d28e22e: 8,181 threshold swaps, 6 registers put back for setup; ECO route clean in its second attempt, with the net onto which the first moved the short", "42abcf1", "+8.4 / 0 (flow SDC)", "-3.9 (FF, flow SDC, partitions 10% early)", "0", "0 router violations", "91,983 instances", "kmap-t22"
+   "kmap t22 final", "final stage and views of that run", "42abcf1", "+8.4 / 0 (flow SDC)", "-3.9 (FF, flow SDC)", "0", "n/a", "91,983 instances, 107,999 um2, 72%", "kmap-t22"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed
