@@ -96,7 +96,7 @@ Final stage and sign-off
 The final stage read the flow's SDC unchanged from the ECO: setup +8.4 ps at
 SS (``u_bank6/scan_in[2]``) and hold -3.9 ps at FF with the partitions' delays
 taken 10% early, 91,983 logic instances and 9.0% SLVT. The top's flow from
-the ECO to its views took 1,320 s (19:45 to 21:07).
+the ECO to its views took about 4,900 s (19:45 to 21:07).
 
 The partition's sign-off, run s20 beside the top's ECO on cores 10 to 14,
 gave ``SIGNOFF PASS kmap_bank: 28 passed`` with run s7's figures
