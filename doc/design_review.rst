@@ -688,7 +688,11 @@ reason for none, and the run that covers it with its result. Runs named
        and repairs the nets that the move stretches after the tree (commit
        2db3af7). On run t19's placement that left no pin over the slew limit
        at the tree stage (enables 62 ps and clock pins 35 ps there, against
-       543 and 232 ps in run t19), but no layout has been finished with it.
+       543 and 232 ps in run t19). Run t22 is the top built from that tree
+       stage.
      - Top sign-off of run t20, the ECO on run t19's routed database: the
        electrical check is open on the two clock pins alone, at 321.6 ps at
-       SS and 325.1 ps at FF (run record "kmap run t20").
+       SS and 325.1 ps at FF (run record "kmap run t20"). Run t22: its ECO
+       found no pin over the slew limit (the worst 279.8 ps on the flow's
+       extraction), and its timing checks, run alone after its whole
+       sign-off was stopped, gave electrical PASS at every corner (no pin over, worst slew 279.8 ps at SS) and slack PASS (run record "kmap run t22").

@@ -163,6 +163,7 @@ involve SRAM paths.
    "kmap_bank s20 signoff", "partition sign-off in make signoff SIGNOFF_ARGS=--record of 344db3e (run t22), PASS (28 passed, record written)", "d37515a", "+16.4 / 0", "+7.5 (FF)", "n/a", "0", "21,393 cells", "kmap-t22"
    "kmap t22 eco", "run t21's detailed route with the ECO of commits 344db3e and d28e22e: 8,181 threshold swaps, 6 registers put back for setup; ECO route clean in its second attempt, with the net onto which the first moved the short", "42abcf1", "+8.4 / 0 (flow SDC)", "-3.9 (FF, flow SDC, partitions 10% early)", "0", "0 router violations", "91,983 instances", "kmap-t22"
    "kmap t22 final", "final stage and views of that run", "42abcf1", "+8.4 / 0 (flow SDC)", "-3.9 (FF, flow SDC)", "0", "n/a", "91,983 instances, 107,999 um2, 72%", "kmap-t22"
+   "kmap t22 signoff", "top sign-off stopped by the out-of-memory killer after 13 passed checks, no verdict; the timing checks alone: electrical, slack, corners and parasitics PASS, the rest not ended at landing", "42abcf1", "+5.4 / 0", "+0.6 (FF)", "n/a", "not run", "91,983 instances", "kmap-t22"
 
 Area is the standard-cell area where it is marked as cells, and otherwise the
 flow's design area, which at the top counts the eight partitions as placed

@@ -101,5 +101,73 @@ the ECO to its views took about 4,900 s (19:45 to 21:07).
 The partition's sign-off, run s20 beside the top's ECO on cores 10 to 14,
 gave ``SIGNOFF PASS kmap_bank: 28 passed`` with run s7's figures
 (runs/excerpts/kmap_bank-signoff-s20.txt); its bench's eleven runs took 46 s.
-The top's sign-off started at 21:07 and was running when this record was
-written.
+The top's sign-off started at 21:07 and ended at 22:16 without a verdict.
+At about 22:04 the kernel's out-of-memory killer stopped a python3 process
+of 21 GB, while the own checks' flat timing (two ``sta`` sessions of the
+whole design) and the top's three view-table sessions ran beside the
+sign-off on the machine's 47 GB. Thirteen checks had passed: lock, size,
+design, structure, equiv, bench (15 of 15 items; the eleven runs took 47 s),
+coverage, crossings, rtl, gatesim, mutants, placement and power
+(runs/excerpts/kmap-signoff-t22-stopped.txt). No further whole run could end
+within the session. The timing checks alone were then run on the same
+database, with nothing beside them (``signoff run signoff/kmap.toml -j 15
+--out build/signoff/kmap.timing --only
+corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``),
+which gives a partial verdict and is not a sign-off.
+
+The timing run's lines (runs/excerpts/kmap-timing-t22.txt):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1989 s
+   PASS  parasitics   3 of 3 items passed, 1989 s
+   PASS  slack        36 of 36 items passed, 1991 s
+   PASS  corners      11 of 11 items passed, 1992 s
+
+Its clocks, sdc, constrained and exceptions checks had not ended when the
+work landed, so the run has no verdict line. Its slack reports, read by hand:
+setup +5.4 ps at SS (``scan_in[26]`` into ``u_bank6``), +151.4 ps at TT and
++218.6 ps at FF; hold +18.2, +5.9 and +0.6 ps, the last from
+``u_xbar.g_lane[6].g_entry[8].payload_register[4]`` to entry 7, as the
+script on the flow's extraction had read (+0.62 ps); shift setup +172.7 ps at
+SS and +574.4 ps at FF. No pin is over the slew limit at any corner (worst
+279.8 ps at SS, ``place11096/A``), so run t20's electrical miss is gone.
+
+The top of run t22 is therefore not signed off. Its routing, DRC, LVS,
+drop, grid, macros and record checks were not run to an end.
+
+Own checks
+----------
+
+The own checks were run by hand, each check's ``make`` target in the same
+clone with ``CHECK_WORK=build/checks-t22`` on cores 10 and 11, on the
+netlists and parasitics that the stopped sign-off had written (both levels'
+``layout/final.v`` and the top's SS, TT and FF SPEF, complete at 21:11), and
+partition run s20's:
+
+=========================  ===========================================================
+Check                      Result
+=========================  ===========================================================
+``scan_shift_sim``         PASS, partition 4 chains of 762 to 763 flops, top 44 chains
+                           of 455 to 1,192 flops
+``reset_xcheck``           PASS at both levels
+``slvt_share``             PASS, partition 8.6%, top 9.0%
+``check_floorplan``        PASS at both levels (final databases)
+``flat_timing``            **FAIL**: func SS setup -4.5 ps at
+                           ``u_bank6/u_inflight.in_index[2][59]/SI``, the first flop
+                           of chain 2 inside ``u_bank6``, fed from ``scan_in[26]``;
+                           func SS hold +25.3 ps; func FF setup +217.1 ps and hold
+                           +0.6 ps; shift SS +172.7 and +25.3 ps; shift FF +574.4
+                           and +0.6 ps
+``rc_correlation``         partition PASS (every layer within 5%); the top's was
+                           stopped, with the rest, to leave the timing run the memory
+``margin_correlation``     not run
+``liberty_vs_flat``        not run
+=========================  ===========================================================
+
+The flat-timing miss is on the same path as run t20's +0.5 ps: the flow's
+SDC reads +8.4 ps at the partition pin ``u_bank6/scan_in[2]``, and flat
+timing carries it on to the first flop inside the partition, whose clock
+arrives earliest of the eight (mean 725.6 ps at SS, the others 750.2 to
+779.3 ps). Why the two differ by 12.9 ps was not traced. The miss stands in
+the pending list.
