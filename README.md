@@ -37,7 +37,7 @@ a verdict: a python3 process of 21 GB was stopped by the kernel's
 out-of-memory killer while the own checks ran beside it, after 13 checks had
 passed (runs/excerpts/kmap-signoff-t22-stopped.txt). The timing checks alone,
 run again on the same database, gave electrical, slack, corners and parasitics PASS (setup +5.4 ps at SS from `scan_in[26]` into `u_bank6`, hold +0.6 ps at FF, worst slew 279.8 ps against 320 ps), while its clocks, sdc, constrained and exceptions checks had not ended when the work landed, so it has no verdict line (runs/excerpts/kmap-timing-t22.txt);
-that is a partial verdict, not a sign-off. The last whole top sign-off on
+those are partial results, not a sign-off. The last whole top sign-off on
 this RTL is run t20's `SIGNOFF OPEN kmap: 28 passed; open: electrical`
 (commit c2541ba, runs/excerpts/kmap-signoff-t20.txt), on two clock pins over
 the slew limit that the tree stage of commit 2db3af7 removes. The own check
